@@ -1,0 +1,194 @@
+=======================
+Dill-CFAR design review
+=======================
+
+Before design work the plan was reviewed against the Dill-CFAR requirements
+by working concrete cases through it, and each finding below was shown with
+a failing case. All were accepted, and the fixes are part of the Dill-CFAR
+design specification. A second review of the plan with the interfaces fixed
+found five more cases (S1 to S5). No requirement was eased.
+
+The bench runs named here are those of the top-level testbench, plus the lane
+testbench ``cfar_lane_tb``. No covering test or run has completed yet, so the
+rows are planned, and the post-route check that covers S4 has not yet run.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Chains ran from ``u_part0`` to ``u_part1`` in slots 0 and 1, so the
+       first flop of ``u_part1`` took the bit that ``u_part0`` had just
+       shifted and one bit was lost at three boundaries of every chain, while
+       timing passed. The ring registers, on the ungated clock, shifted four
+       times per shift cycle.
+     - serious
+     - Chains run ``u_part3`` to ``u_part0`` and then the top, so each segment
+       shifts before the one that feeds it. The slot counter is held at slot 0
+       while ``scan_en`` is low, and the ring registers take the top's gated
+       clock in scan modes.
+     - scan shift simulation, with a flush and an unload from the first
+       shift after capture
+     - planned
+   * - R2
+     - A configuration applied to all partitions at a frame start also
+       thresholded the last lines of the previous frame, about 4,700 cells
+       still in flight, with the new scale and rank.
+     - serious
+     - Each line samples ``cfg_*`` with its first beat into a copy kept with
+       its buffer, the top changes ``cfg_*`` only when it deals a frame's first
+       line, and a lane carries rank and scale in its snapshot.
+     - ``cfgchange``
+     - planned
+   * - R3
+     - A frame cut short by ``mag_tuser`` at line 2 never sent tokens, a later
+       frame of the same parity closed it with the wrong count, and a
+       partition waited for the rest of a cut line.
+     - serious
+     - Frame-end markers to all partitions at each frame end, a cut line
+       padded to full length and dropped, tokens in order, and frames closed in
+       order with the error flag.
+     - ``malformed``
+     - planned
+   * - R4
+     - A beat accepted on the edge at which ``bist_mode`` rose was cleared by
+       the reset after BIST, and a frame paused before BIST was never closed.
+     - serious
+     - A BIST start first holds ``mag_tready`` low, drains the datapath and
+       closes an open frame with an aborted end record. ``mag_tready`` stays
+       low until all partitions are out of the reset after BIST.
+     - ``bist``
+     - planned
+   * - R5
+     - After a core reset alone the first frame ran on reset values, where a
+       zero scale makes every cell a hit, and a start bit left set would run
+       BIST again unasked.
+     - serious
+     - The core requests the configuration again and holds ``mag_tready`` low
+       until it has arrived. The BIST start is a request that the TAP clears
+       when done returns.
+     - ``reset_core``, ``reset_ring``, ``reset_tap``, ``reset_all``,
+       ``reset_xfer``
+     - planned
+   * - R6
+     - Pivots seeded around an unaligned result left intervals that shifts and
+       ORs cannot split. With a seed of 1000, a span of 4 and a k-th value of
+       995 the search ended at 991.
+     - serious
+     - The seed's low span bits are cleared before the pivots are formed, the
+       pivots are clamped, and an answer in an outer interval restarts the
+       aligned search. The bound stays at nine passes.
+     - ``cfar_lane_tb``, with seeds at block edges and range ends, ties,
+       k = 1 and k = 24, and an assertion on the pass count
+     - planned
+   * - R7
+     - Beside a line end the choice rule gave the full window, which still
+       held cells of another line.
+     - minor
+     - An incomplete half forces the other half before any test.
+     - all top-level bench runs, which check the first and last 14 cells of
+       each line against the model
+     - planned
+   * - R8
+     - North-south TopMetal2 straps ran parallel to the partitions' vertical
+       TopMetal1 pins, so no via joined them and every partition failed the
+       supply-pin check.
+     - serious
+     - TopMetal2 runs east to west and joins the partitions' TopMetal1 pins,
+       with vertical TopMetal1 trunks in the channels, the spine and the
+       margins. The drop budget is shared between the levels.
+     - flat IR, and the sign-off grid and IR checks at both levels
+     - planned
+   * - R9
+     - With each partition's pins in the middle of its spine edge, the stacked
+       queue SRAMs at the east end covered 45% of the east pin field.
+     - serious
+     - The east partitions are mirrored so that all pin fields are at the
+       inner end, and the queue SRAMs stand back to back at the east end with
+       their pins facing the partition edges.
+     - floorplan check, and top-level routing without overflow
+     - planned
+   * - R10
+     - The 256x48 read path through the bank select needed 6.20 ns of the
+       6.21 ns available, and SRAM input hold was about 0.7 ns short on some
+       130 queue nets.
+     - serious
+     - Read data is registered beside the SRAM pins with the bank select
+       after it, the SRAM clock pins are clocked early (limited by S5), and
+       ``A_BM`` is tied high.
+     - placed and routed timing, hold-buffer area
+     - planned
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - A short frame followed by two more leaves three frames open. The first
+       and the third share one parity bit, so records and tokens of the third
+       can be counted into the first, and a partition would need a third
+       marker slot.
+     - serious
+     - At most two frames are open. The dealer holds back a frame's first
+       line until the frame two before it has closed, and each partition
+       stores up to two markers, with ``line_ready`` low when both are taken.
+     - ``restart``, ``malformed``
+     - planned
+   * - S2
+     - After a BIST or a core reset in mid-frame the source goes on with the
+       interrupted frame, and the top took its next beat as line 0, beat 0,
+       so every later line was misaligned.
+     - serious
+     - After a reset, a BIST or a frame's 256th line the top discards beats
+       until ``mag_tuser`` and flags the discard in the next end record.
+     - ``restart``, ``bist``, ``reset_core``
+     - planned
+   * - S3
+     - A ring reset during an update clears the shadow and the update toggle
+       at once. The core can see a toggle event and load a cleared or
+       half-changed word, so a ring reset alone changes the configuration.
+     - serious
+     - The core stages the word and commits it only if the synchronized ring
+       reset stays inactive for a few cycles after staging, and it ignores
+       toggle events during a ring reset and shortly after it.
+     - ``reset_ring``, ``reset_xfer``
+     - planned
+   * - S4
+     - Clocked from the top's tree, which runs to the clock gates by the
+       centre and back, the magnitude port registers start so late that
+       ``mag_tready`` cannot reach its pin within the 2.05 ns left inside.
+     - serious
+     - The magnitude port registers are few, sit at the west end and are
+       clocked from an early branch near the ``clk`` pin, within the domain's
+       skew. This is a clock-tree matter with no RTL change.
+     - post-route port-skew and slack checks in placed and routed timing
+     - not yet run
+   * - S5
+     - The planned 0.7 to 1.0 ns advance of the SRAM clock pins alone exceeds
+       the skew limit of 0.6 ns per domain.
+     - serious
+     - The advance is limited so that the SRAM clock pins stay within the
+       domain's skew, and the rest of the SRAM input hold is covered by data
+       delay within the hold-buffer limit.
+     - placed and routed timing, hold-buffer area
+     - planned

@@ -1,0 +1,648 @@
+=================================
+Dill-CFAR interface specification
+=================================
+
+Dill-CFAR is seen from outside through two AXI4-Stream ports on the core clock
+(magnitude lines in, detection records out), a register ring for the
+configuration and status, a TAP for memory BIST, and the scan ports. Inside,
+each partition is seen by the top through a line bus, a hit bus, the
+configuration lines and a few BIST and status signals. This document gives
+what is visible at those ports and registers. The function, the record
+formats, the line-bus protocol, frame handling and reset behaviour are in the
+Dill-CFAR design specification, and verification needs both documents.
+
+
+Top-level ports
+===============
+
+Reset values hold while the reset of the port's clock domain is asserted and
+until the logic behind the port acts on it. All outputs of the block come
+straight from registers, except ``scan_out``, which comes from the last cell of
+its chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 20 9 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - core reset, active low
+   * - ``mag_tdata``
+     - in
+     - 32
+     - ``clk``
+     -
+     - two cells, cell 2j in bits 15:0 and cell 2j+1 in bits 31:16
+   * - ``mag_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+     - beat valid
+   * - ``mag_tready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - beat accepted when high with ``mag_tvalid``
+   * - ``mag_tlast``
+     - in
+     - 1
+     - ``clk``
+     -
+     - last beat of a line (beat 511)
+   * - ``mag_tuser``
+     - in
+     - 1
+     - ``clk``
+     -
+     - first beat of a frame
+   * - ``det_tdata``
+     - out
+     - 48
+     - ``clk``
+     - 0
+     - record
+   * - ``det_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - record valid
+   * - ``det_tready``
+     - in
+     - 1
+     - ``clk``
+     -
+     - record taken when high with ``det_tvalid``
+   * - ``det_tlast``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - high on frame-end records only
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     -
+     - ring clock, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     -
+     - serial data into bit 39
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - 0
+     - bit 0 of the ring register
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     -
+     - update instead of shift
+   * - ``tap_tck``
+     - in
+     - 1
+     -
+     -
+     - TAP clock, asynchronous to ``clk``
+   * - ``tap_trst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - TAP reset, active low
+   * - ``tap_tms``
+     - in
+     - 1
+     - ``tap_tck``
+     -
+     - TAP mode select
+   * - ``tap_tdi``
+     - in
+     - 1
+     - ``tap_tck``
+     -
+     - TAP data in
+   * - ``tap_tdo``
+     - out
+     - 1
+     - ``tap_tck``, falling edge
+     - 0
+     - TAP data out, 0 when not shifting
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     -
+     - test mode (capture and shift)
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     -
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``shift_clk3`` in shift
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``shift_clk_top`` in shift
+     - 0
+     - chain outputs
+
+``mag_tready`` is 0 during a core reset, until the configuration has arrived
+after it, from a BIST request until the datapath is idle after the BIST, and
+whenever the skid buffer is full. While the top waits for ``mag_tuser`` it
+keeps ``mag_tready`` high and discards the beats. ``det_tvalid``, once high,
+stays high with ``det_tdata`` and ``det_tlast`` unchanged until
+``det_tready`` takes the record. The block does not rely on the source
+holding ``mag_tvalid``.
+
+
+Partition ports
+===============
+
+The partition ``cfar_partition`` has one parameter, ``LANES`` (default 4).
+All ports are on the partition's ``clk`` except ``rst_n`` and ``scan_mode``,
+and all outputs come straight from registers. The line-bus and hit-bus
+protocols are in the Dill-CFAR design specification, Line bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 9 60
+
+   * - Port
+     - Dir
+     - Width
+     - Reset
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - clock from the top's clock gate for this partition
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - reset, asynchronous, synchronized again inside (bypassed in scan mode)
+   * - ``line_valid``
+     - in
+     - 1
+     -
+     - beat valid
+   * - ``line_ready``
+     - out
+     - 1
+     - 0
+     - a free line buffer and room for a marker
+   * - ``line_first``
+     - in
+     - 1
+     -
+     - first beat of a line
+   * - ``line_index``
+     - in
+     - 8
+     -
+     - line in the frame, valid with ``line_first``
+   * - ``line_frame``
+     - in
+     - 1
+     -
+     - frame parity, valid with ``line_first`` and ``line_close``
+   * - ``line_drop``
+     - in
+     - 1
+     -
+     - on a line's last beat, discard the line
+   * - ``line_close``
+     - in
+     - 1
+     -
+     - frame-end marker, carries no data
+   * - ``line_data``
+     - in
+     - 32
+     -
+     - two cells, as on ``mag_tdata``
+   * - ``hit_valid``
+     - out
+     - 1
+     - 0
+     - record or token valid
+   * - ``hit_ready``
+     - in
+     - 1
+     -
+     - record or token taken
+   * - ``hit_data``
+     - out
+     - 48
+     - 0
+     - hit record or token
+   * - ``cfg_rank_full``
+     - in
+     - 5
+     -
+     - sampled with each ``line_first`` start
+   * - ``cfg_rank_half``
+     - in
+     - 4
+     -
+     - sampled with each ``line_first`` start
+   * - ``cfg_scale``
+     - in
+     - 8
+     -
+     - sampled with each ``line_first`` start
+   * - ``cfg_vi_limit``
+     - in
+     - 8
+     -
+     - sampled with each ``line_first`` start
+   * - ``cfg_mr_limit``
+     - in
+     - 8
+     -
+     - sampled with each ``line_first`` start
+   * - ``cfg_seed_span``
+     - in
+     - 4
+     -
+     - sampled with each ``line_first`` start
+   * - ``stat_idle``
+     - out
+     - 1
+     - 0
+     - no line stored or in process, no marker pending, hit FIFO empty,
+       lanes idle, out of reset and not in BIST
+   * - ``bist_mode``
+     - in
+     - 1
+     -
+     - drives ``A_BIST_EN`` of the four SRAMs
+   * - ``bist_run``
+     - in
+     - 1
+     -
+     - a rising edge while ``bist_mode`` is high starts the March
+   * - ``bist_done``
+     - out
+     - 1
+     - 0
+     - March finished, held until ``bist_run`` falls
+   * - ``bist_fail``
+     - out
+     - 1
+     - 0
+     - result, valid while ``bist_done`` is high
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - static test mode
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - 0
+     - chain outputs, tied low in RTL and connected by the scan stitch
+
+
+Timing budgets
+==============
+
+The budgets are input and output delays outside the block, measured from the
+clock named in the table at the port (the Dill-CFAR requirements, Clocks,
+modes and interfaces). Minimum input and output delays are 0. Inputs are
+driven by sg13g2_buf_4 and outputs drive 20 fF. The clocks are defined in the
+Dill-CFAR design specification, Clocks and modes. A port whose registers are
+on a shift clock in shift mode is timed against that clock.
+
+.. list-table:: Top level
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - func, bist
+     - capture
+     - shift
+   * - ``mag_*``
+     - 4.16 ns on ``clk`` (65%)
+     - 6.5 ns on ``clk``
+     - 26 ns on ``shift_clk_top``
+   * - ``det_*``
+     - 2.9 ns on ``clk`` (45%)
+     - 4.5 ns on ``clk``
+     - 18 ns on ``shift_clk_top``
+   * - ``ring_in``, ``ring_out``, ``ring_update``
+     - 8 ns on ``ring_clk``
+     - 4 ns on ``clk``
+     - 16 ns on ``shift_clk_top``
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 16 ns on ``tap_tck``
+     - 16 ns on ``tap_tck``
+     - 16 ns on ``tap_tck``
+   * - ``scan_mode``, ``scan_en``
+     - 2.56 ns on ``clk``
+     - 4 ns on ``clk``
+     - 4 ns on ``clk``
+   * - ``scan_in``
+     - 2.56 ns on ``clk``
+     - 4 ns on ``clk``
+     - 16 ns on ``shift_clk3``
+   * - ``scan_out``
+     - 2.56 ns on ``clk``
+     - 4 ns on ``clk``
+     - 16 ns on ``shift_clk_top``
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - 4 ns on ``clk``
+     - 4 ns on ``clk``
+   * - ``tap_trst_n``
+     - asynchronous
+     - 16 ns on ``tap_tck``
+     - 16 ns on ``tap_tck``
+
+Every share is that of the requirements (65%, 45% and 40% of the period of
+the clock named). ``tap_tdo`` is launched on the falling edge of ``tap_tck``
+and captured outside on the next rising edge. In shift, ``scan_in`` feeds
+``u_part3``, the first segment of each chain, and ``scan_out`` leaves the
+top's segment. In the functional modes the resets are asynchronous and enter
+synchronizers, so only their minimum low time is specified. In scan modes the
+tester drives ``rst_n`` and ``ring_rst_n`` in step with ``clk``.
+
+At the partition level the top drives every partition input from a register
+beside the pin field and captures every partition output in a register there,
+so ``hit_ready`` too comes from a register. The partition's budgets allow for
+that register's clock-to-output delay, a buffer, up to 300 um of wire and the
+skew across the hierarchy.
+
+.. list-table:: Partition level
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - func, bist
+     - capture
+     - shift
+   * - all other ports except ``clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in``
+     - 2.0 ns
+     - 6.5 ns
+     - 16 ns
+   * - ``scan_out``
+     - 2.0 ns
+     - 5.0 ns
+     - 16 ns
+
+In capture and shift the partition's scan data pass the lockup latches in the
+top, which set the scan budgets. ``scan_en`` does not come from a register.
+It reaches the partitions from the top's port through the top's buffer tree,
+so its partition budget is checked by flat timing across the hierarchy.
+
+
+Register ring
+=============
+
+The block's ring register is 40 bits. On each rising edge of ``ring_clk``
+with ``ring_update`` low the register shifts, ``ring <= {ring_in,
+ring[39:1]}``, and ``ring_out`` shows ``ring[0]``. A word is therefore shifted
+in with bit 0 first, and the old content leaves with bit 0 first. On an edge
+with ``ring_update`` high there is no shift. The shadow takes ``ring[36:0]``
+and the ring register takes the status word. The ring register resets to 0
+and the shadow to the defaults below, whose word is 37'h0_C606_0A132.
+
+.. list-table:: Configuration word
+   :header-rows: 1
+   :widths: 12 20 10 12 46
+
+   * - Bits
+     - Field
+     - Width
+     - Default
+     - Meaning
+   * - 4:0
+     - ``cfg_rank_full``
+     - 5
+     - 18
+     - k for the full window, used as clamp(value, 1, 24)
+   * - 8:5
+     - ``cfg_rank_half``
+     - 4
+     - 9
+     - k for a half window, used as clamp(value, 1, 12)
+   * - 16:9
+     - ``cfg_scale``
+     - 8
+     - 0x50 (5.0)
+     - threshold factor, 4.4 unsigned
+   * - 24:17
+     - ``cfg_vi_limit``
+     - 8
+     - 0x30 (3.0)
+     - variability limit K_VI, 4.4 unsigned
+   * - 32:25
+     - ``cfg_mr_limit``
+     - 8
+     - 0x30 (3.0)
+     - mean-ratio limit K_MR, 4.4 unsigned
+   * - 36:33
+     - ``cfg_seed_span``
+     - 4
+     - 6
+     - log2 of the span of the seeded first pass
+   * - 39:37
+     -
+     - 3
+     -
+     - ignored
+
+.. list-table:: Status word
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Meaning
+   * - 0
+     - BIST done: the last BIST started since the core's reset has finished
+   * - 1
+     - BIST fail: that BIST failed (valid when bit 0 is set)
+   * - 2
+     - the core has committed a configuration since its reset
+   * - 3
+     - sticky flag 42 (misplaced ``mag_tlast``) of any end record since the
+       core's reset
+   * - 4
+     - sticky flag 43 (early end), as above
+   * - 5
+     - sticky flag 44 (aborted for BIST), as above
+   * - 6
+     - sticky flag 45 (beats discarded), as above
+   * - 22:7
+     - frames closed since the core's reset, wrapping at 16 bits
+   * - 39:23
+     - zero
+
+Bits 0 and 1 are cleared when a BIST starts and by a core reset, but not by
+the datapath reset at the end of a BIST. The rules for the host (spacing of
+updates, the first edges after a ring reset) and the age of the captured
+status are in the Dill-CFAR design specification, Register ring and
+crossings and Resets.
+
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 4'b0001. ``tap_tdo`` shifts out the least significant bit first,
+changes on the falling edge of ``tap_tck`` and is 0 outside Shift-IR and
+Shift-DR. In scan mode the TAP is held in reset.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Instruction
+     - Code
+     - Length
+     - Data register
+   * - IDCODE
+     - 4'b0001
+     - 32
+     - 32'h1CFA_0001, captured. This is the instruction after reset.
+   * - MBIST_CTRL
+     - 4'b1000
+     - 1
+     - Capture gives the start request. Update-DR with 1 sets the request
+       unless it is already set. Update-DR with 0 has no effect. The request
+       clears when the core's done returns through the synchronizer.
+   * - MBIST_STAT
+     - 4'b1001
+     - 3
+     - Captures {fail, done, busy}, so busy is shifted out first. busy is the
+       pending request. done is set when a BIST finishes while a request is
+       pending and cleared when a new request is set. fail is that BIST's
+       result.
+   * - BYPASS
+     - 4'b1111 and all other codes
+     - 1
+     - Captures 0.
+
+The core's done and fail come back through synchronizers on ``tap_tck``. A
+BIST that finishes after a TAP reset sets neither done nor fail.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Detection queue written and read in one cycle
+     - Both happen. The queue holds 512 records in its SRAMs. A write is
+       refused when the queue held 512 records at the start of the cycle, even
+       if one leaves in that cycle. A record can leave at the earliest in the
+       cycle after it was written, and an empty queue gives ``det_tvalid``
+       low. The output registers may hold up to two more records, so only
+       order and the absence of loss are verified, not the exact capacity.
+   * - Several partitions offer a record or token in one cycle
+     - The collector takes one item per cycle, round-robin, starting with the
+       partition after the one it served last. Each partition's records keep
+       their order. The order between partitions is free, and the bench checks
+       each partition's records in order and each frame's records as a set.
+   * - A frame's fourth token offered with another partition's hit
+     - The end record is written after all hit records that preceded the
+       frame's tokens. The other hit belongs to the next frame, and whether it
+       comes before or after the end record is free.
+   * - Ring update during a frame
+     - The new configuration applies from the next frame start. The exact
+       window is in the Dill-CFAR design specification, Configuration.
+   * - Commit and line 0 of a frame in one cycle
+     - The frame uses the word committed before that cycle, and the new word
+       applies from the following frame.
+   * - ``ring_update`` in the same ``ring_clk`` cycle as the core's request
+     - The shadow takes the new word and the update toggle flips once. That
+       one flip answers the request, and the core commits the new word.
+   * - Shift and update on one ``ring_clk`` edge
+     - ``ring_update`` wins and the ring does not shift.
+   * - BIST request during traffic
+     - The core stops accepting beats, drains, and closes a frame in progress
+       with an end record carrying flag 44 before ``bist_mode`` rises. BIST
+       waits while the consumer holds ``det_tready`` low. Beats offered during
+       the drain are not accepted, and after the BIST they are discarded until
+       ``mag_tuser`` (flag 45 in the next frame).
+   * - A marker and a line start for one partition
+     - One start transfer per cycle on each partition's bus, in the order the
+       dealer sends them. A marker does not fall inside a line. Its token
+       follows all records of the lines received before it. Markers to
+       different partitions may go in the same cycle.
+   * - Ring reset during an update
+     - The staged word is dropped, the core keeps its old configuration and
+       the shadow returns to the defaults. The host must load the word again.
+   * - Ring reset while the core waits for its configuration
+     - The core repeats its request. The ring side answers after its reset,
+       and the core commits the default word.
+   * - Core reset during a status handshake
+     - The ring keeps the last status word that completed, not a torn one.
+       After the reset the core starts a new handshake with its reset status.
+   * - Core reset during an update's staging
+     - The staged word is lost, but the core's request after the reset
+       fetches the shadow, which already holds the new word.
+   * - MBIST_CTRL written while a request is pending
+     - No effect.
+   * - TAP reset during a BIST
+     - The request clears, the BIST completes, and its result is dropped.
+   * - TAP reset just after a request
+     - Whether the BIST starts is free. Once the core has seen the request it
+       completes the BIST, and the result is dropped.
+   * - Core reset during a BIST
+     - The BIST is abandoned. The TAP request is still set, so the BIST runs
+       again once the core holds its configuration.

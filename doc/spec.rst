@@ -1,0 +1,687 @@
+==============================
+Dill-CFAR design specification
+==============================
+
+Dill-CFAR is the order-statistic CFAR detector of our imaging radar
+processor. It takes range-Doppler magnitude frames of 256 lines of 1,024
+cells, finds for each cell the k-th smallest value of a window of reference
+cells around it, and reports a hit when the cell exceeds that statistic times
+a scale factor. It runs at 156.25 MHz in IHP SG13G2.
+
+The design has two hardened levels. The top ``dill_cfar`` receives the lines,
+deals whole lines round-robin to four copies of the partition
+``cfar_partition``, collects the hit records they produce, queues them and
+sends them out. All the detection work is done in the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 14 34
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Memories
+   * - partition
+     - ``cfar_partition``
+     - ``u_part0`` to ``u_part3``
+     - 28,000
+     - four RM_IHPSG13_1P_256x32_c2_bm_bist (ping-pong line buffers)
+   * - top
+     - ``dill_cfar``
+     -
+     - 15,000
+     - two RM_IHPSG13_1P_256x48_c2_bm_bist (detection queue)
+
+The partition has one parameter, ``LANES``, the number of selection lanes. Its
+default is 4, the value the top uses, and 2 to 5 are accepted. Only 4 and 5
+meet the throughput target (see Throughput and frame_cycles). SRAMs, clock
+gates, clock muxes, synchronizers, reset synchronizers and lockup latches sit
+behind wrapper modules (``sram_256x32``, ``sram_256x48``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``reset_sync``, ``scan_lockup``).
+
+Ports, registers, timing budgets and the outcome of colliding requests are
+in the Dill-CFAR interface specification. The placement is described in
+Dill-CFAR floorplan and clocking.
+
+
+Data flow
+=========
+
+A magnitude beat carries two cells, cell 2j in bits 15:0 and cell 2j+1 in
+bits 31:16. The top counts beats and lines itself, so a line is always 512
+beats and a frame 256 lines. Beats enter a two-entry skid buffer at the west
+edge. ``mag_tready`` comes straight from a register, because little of the
+period is left inside the block for this port (see Sizes and margins).
+
+The dealer sends line n of a frame to partition n mod 4 over a registered line
+bus, with one register stage by each pair of partition pin fields. With the
+first beat of each line it also drives the frame's configuration, which the
+partition keeps with that line's buffer.
+
+A partition writes the line into its free line buffer, a pair of 256x32 SRAMs
+holding two cells a word. The other buffer is read into a 29-cell window
+register (12 lagging reference cells, 2 guard cells, the cell under test, 2
+guard cells and 12 leading reference cells). The window moves one cell every
+``ceil(20/LANES)`` cycles, five at ``LANES`` = 4. Read data is registered
+beside the SRAM pins before any logic. The window and the running sums of the
+variability-index unit treat consecutive lines as one continuous stream, and
+the next line is written into the other buffer long before the window needs
+it, so there is no gap at a line end.
+
+The variability-index unit keeps running sums and sums of squares of both
+halves and chooses the full window or one half. It runs a fixed number of
+cells ahead of the window, so its choice is ready when a lane takes the cell.
+
+Lanes take cells in turn. A lane copies the 24 reference cells, the cell
+under test, the window choice, the line's rank and scale, and the line, cell
+and parity for the record into its snapshot register. It then finds the k-th
+smallest chosen cell in a slot of 20 cycles and compares the cell under test
+with the scaled result. Hits become 48-bit records, which wait in a small hit
+FIFO at the partition edge. A full FIFO stops the lane schedule, which stops
+the window, which keeps ``line_ready`` low.
+
+The top's collector takes records round-robin from the four partitions into
+the detection queue, which spans the two 256x48 SRAMs interleaved by entry
+parity. Each bank's read data is registered beside its pins and the bank
+select and prefetch register follow those registers, so one record can leave
+every cycle while one is written. A full queue stops the collector. Records
+are not dropped, so backpressure from ``det_tready`` reaches ``mag_tready``.
+
+
+Function
+========
+
+The function is bit-exact. The reference model and the RTL must agree on all
+records.
+
+Window
+------
+
+The cells of a line are x[c] for c = 0 to 1023, 16-bit unsigned. For the cell
+under test c, the lagging half is L = x[c-14] to x[c-3] (lower indices) and
+the leading half is D = x[c+3] to x[c+14]. The cells c-2, c-1, c+1 and c+2
+are guard cells and take no part.
+
+A half is incomplete if any of its cells lies outside the line, so L is
+incomplete for c < 14 and D for c > 1009. Cells of neighbouring lines take no
+part.
+
+Variability and mean tests
+--------------------------
+
+For each half, S is the sum of its 12 cells (20 bits) and Q the sum of their
+squares (36 bits). The limits are 4.4 unsigned numbers and are used below as
+8-bit integers.
+
+* A half is variable when ``12 * 16 * Q > cfg_vi_limit * S * S``.
+* The means differ when ``16 * max(S_L, S_D) > cfg_mr_limit * min(S_L, S_D)``.
+
+A half of all zeros is not variable, and two halves of all zeros do not
+differ. Both tests are exact integer comparisons without division.
+
+Choice rule
+-----------
+
+The first rule that applies gives the window:
+
+1. L incomplete gives the leading half. D incomplete gives the lagging half.
+2. Exactly one half variable gives the other half.
+3. Both halves variable gives the full window.
+4. Neither half variable gives the half with the larger sum when the means
+   differ (the leading half when the sums are equal), and otherwise the full
+   window.
+
+For example, at c = 5 the lagging half is incomplete, so the leading half is
+chosen whatever the tests say.
+
+Rank and statistic
+------------------
+
+The rank is k = clamp(``cfg_rank_full``, 1, 24) for the full window and
+k = clamp(``cfg_rank_half``, 1, 12) for a half, so a rank of 0 acts as 1 and
+a rank above the cell count acts as the largest. The statistic T is the k-th
+smallest value of the chosen cells, where k = 1 is the minimum and equal
+values each count.
+
+Threshold
+---------
+
+The cell is a hit when ``16 * x[c] > T * cfg_scale``, a strict unsigned
+comparison with the 4.4 scale used as an 8-bit integer. Each hit gives one
+record.
+
+Selection by seeded passes
+--------------------------
+
+A lane finds T by passes. A pass compares all chosen cells with three pivots,
+counts the cells below each pivot (``x < p``) and keeps the quarter of the
+value interval that holds the k-th value. The first cycle of a pass holds the
+72 comparators and three 24-input counts, and the second the count test and
+the next pivots. Within an aligned interval the next pivots are shifts and
+ORs with no carry chain.
+
+The first pass is seeded from the lane's previous result s. With B the seed
+with its low ``cfg_seed_span`` bits cleared, the pivots are B - 2^span, B and
+B + 2^span, clamped to 0 to 65535. The two inner intervals are aligned blocks
+of 2^span values. An answer in an inner interval continues the aligned search
+in that block. An answer in an outer interval restarts the aligned search over
+the whole range with pivots 0x4000, 0x8000 and 0xC000. The seed of a lane is
+0 after reset. It changes only the number of passes, not T.
+
+Each aligned pass divides the interval by four, so the whole 16-bit range
+takes 8 passes and a block of 2^span values takes ceil(span/2) passes. The
+worst case is the seeded pass followed by a restart, 1 + 8 = 9 passes of two
+cycles. The slot of 20 cycles is one cycle for the snapshot, up to 18 for the
+passes and one for the result.
+
+Example: the previous result is 1000, span is 4 and the k-th value is 995.
+B is 992 and the pivots are 976, 992 and 1008. The answer lies in the inner
+block [992, 1008), the next pivots are 996, 1000 and 1004, then 993, 994 and
+995, and T = 995 after three passes.
+
+Lanes take cells strictly in turn along the continuous stream, so lane i
+takes the cells c with c mod ``LANES`` = i when ``LANES`` divides 1,024. At
+``LANES`` of 3 or 5 the turn carries across line ends. Either way a lane gets
+a new cell once every 20 cycles or more.
+
+
+Records
+=======
+
+Records on the detection stream are 48 bits. Hit records are made by the
+partition and pass through the top unchanged.
+
+.. list-table:: Hit record
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 47
+     - kind, 0
+   * - 46
+     - frame parity
+   * - 45:38
+     - line index in the frame
+   * - 37:28
+     - cell index, 0 to 1023
+   * - 27:26
+     - window: 0 full, 1 leading half, 2 lagging half
+   * - 25:10
+     - magnitude of the cell under test
+   * - 9:0
+     - statistic T, bits 15:6
+
+The frame-end record is made by the top and is the only record sent with
+``det_tlast`` high.
+
+.. list-table:: Frame-end record
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 47
+     - kind, 1
+   * - 46
+     - frame parity
+   * - 45
+     - beats were discarded while waiting for ``mag_tuser`` before this frame
+   * - 44
+     - frame aborted for BIST
+   * - 43
+     - frame ended early (``mag_tuser`` before line 256, any cut line dropped)
+   * - 42
+     - misplaced ``mag_tlast`` seen in this frame
+   * - 41:33
+     - lines of this frame processed (complete and not dropped), 0 to 256
+   * - 32:19
+     - zero
+   * - 18:0
+     - hit records of this frame sent
+
+On the hit bus a partition also sends a token for each frame-end marker it
+has received, ``{1'b1, parity, 46'b0}``. Tokens are consumed by the collector
+and do not reach the detection stream.
+
+The first frame after a core reset or a BIST has parity 0, and the parity
+changes with every frame started, whether it ends normally, early or aborted.
+
+
+Line bus
+========
+
+The line bus carries lines and frame-end markers from the top to a partition.
+Its ports are listed in the Dill-CFAR interface specification, Partition
+ports.
+
+* A start transfer is a cycle with ``line_valid & line_ready & (line_first |
+  line_close)``. The top holds a start beat (valid, data and flags) until it
+  is taken. ``line_first`` and ``line_close`` are never high together.
+* A ``line_first`` start is beat 0 of a line and carries ``line_index`` (0 to
+  255) and ``line_frame`` (the parity). The other 511 beats follow as cycles
+  with ``line_valid`` high and both flags low. The partition takes each of
+  them in the cycle it is presented, whatever ``line_ready`` is. The top may
+  leave cycles with ``line_valid`` low between them and sends no start until
+  all 512 beats have been sent.
+* ``line_drop`` is valid on the 512th beat only. When it is high the line is
+  discarded, gives no records, and its buffer is freed.
+* A marker is a single ``line_close`` start, never inside a line. It carries
+  the parity of the frame it closes on ``line_frame`` and means that all lines
+  of that frame for this partition have been sent before it.
+* ``line_ready`` comes from a register. It is 1 when the partition has a free
+  line buffer and room for a marker (it stores up to two pending markers), and
+  it is 0 during reset and BIST.
+* ``cfg_*`` are sampled with each ``line_first`` start into a copy kept with
+  that line's buffer, and a lane carries rank and scale in its snapshot.
+
+The hit bus back to the top is an ordinary valid and ready handshake.
+``hit_data`` is held while ``hit_valid`` is high and not taken. Records leave
+in cell order within a line and lines leave in the order received. A marker's
+token follows all records of the lines received before the marker.
+
+
+Frame handling
+==============
+
+Counting
+--------
+
+The top counts beats and lines. ``mag_tuser`` marks the first beat of a frame
+and ``mag_tlast`` the last beat of a line, but the count rules. A misplaced
+``mag_tlast`` (high on a beat that is not beat 511, or low on beat 511) sets
+flag 42 of the current frame and changes nothing else.
+
+Waiting for mag_tuser
+---------------------
+
+After a reset, after a BIST and after a frame's 256th line, the top accepts and
+discards beats until one has ``mag_tuser`` high. That beat is line 0, beat 0
+of the next frame. If any beat was discarded, flag 45 is set in that frame's
+end record. ``mag_tlast`` is not checked on discarded beats.
+
+Early end
+---------
+
+A beat with ``mag_tuser`` high before the frame's 256th line is complete ends
+the frame early (flag 43). If a line is in progress, the dealer pads it to
+512 beats and sets ``line_drop`` on its last beat. It then sends the markers
+and starts the new frame with this beat as its line 0, beat 0. For example,
+``mag_tuser`` on beat 100 of line 7 gives a frame of seven processed lines,
+line 7 is dropped, and the new frame begins with that beat.
+
+Closing a frame
+---------------
+
+At the end of every frame, normal, early or aborted for BIST, the dealer sends
+one marker to each partition in order with its lines. When the collector has
+taken the tokens of a frame from all four partitions, the top writes that
+frame's end record into the queue, and the frame is closed. Frames close in
+order. All hit records of a frame precede its end record, but records of the
+next frame may come before it, so the consumer sorts records by parity.
+
+At most two frames are open, where a frame is open from its first beat until
+its end record has been written into the queue. The dealer holds back a
+frame's first line until the frame two before it has closed. One parity bit
+therefore always tells the open frames apart, and two stored markers per
+partition are always enough.
+
+
+Configuration
+=============
+
+The configuration is six fields, loaded over the register ring. Their layout,
+ranges and reset values are in the Dill-CFAR interface specification, Register
+ring. The core applies a new configuration at the next frame start only.
+
+The core commits a word that has crossed from the ring (see Register ring and
+crossings) into its configuration register. The dealer copies that register
+onto ``cfg_*`` when it presents line 0 of a frame and keeps ``cfg_*`` until it
+presents line 0 of the next frame. Because each line is sampled with its
+first beat, lines still in progress from the earlier frame keep the
+configuration they started with.
+
+For verification, the commit follows the ``ring_clk`` edge that sampled
+``ring_update`` by at most 16 core cycles, and the dealer has presented line 0
+of a frame once more than 64 beats of that frame have been accepted. An update
+whose edge comes after the 64th beat of frame F and at least 16 core cycles
+before the first beat of frame F+1 is accepted therefore applies from F+1 on,
+and not to F. An update nearer a frame start may apply to either frame.
+
+
+Register ring and crossings
+===========================
+
+The ring register is a shift register on ``ring_clk``, daisy-chained through
+``ring_in`` and ``ring_out``. While ``ring_update`` is low it shifts on every
+rising edge. A cycle with ``ring_update`` high copies the configuration bits
+into the shadow register and loads the status word into the ring register, so
+the shifts that bring in the next word read the status out.
+
+Three crossings join the ring and the core:
+
+* Update. The shadow is a held word qualified by an update toggle in the ring
+  domain, which is synchronized into ``clk``. On a toggle event the core stages
+  the shadow and commits it only if the synchronized ring reset stays inactive
+  for 4 core cycles after staging. Otherwise it keeps the old configuration.
+  The core also ignores any toggle event seen while the synchronized ring
+  reset is active or within 4 core cycles after it.
+* Request. After a core reset the core asks for the configuration again by
+  flipping a request toggle, synchronized into ``ring_clk``. The ring side
+  answers by flipping the update toggle without changing the shadow. While it
+  waits, the core flips the request again every 256 core cycles, because a
+  request that meets a ring reset is lost. For the first three ``ring_clk``
+  cycles after its reset is released, the ring side only takes the
+  synchronized request as its reference and answers no edge, so a ring reset
+  alone produces no answer.
+* Status. The core sends its status word by a four-phase request and
+  acknowledge into a held status word in the ring domain, and starts a new
+  handshake whenever the last one has completed. The held word is not torn
+  and is at most 32 ``ring_clk`` cycles old when an update captures it.
+
+Two updates must be at least 4 ``ring_clk`` cycles apart, so that the core
+has staged the first word before the shadow changes again. A full reload
+always meets this.
+
+
+TAP and BIST
+============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions BYPASS, IDCODE, MBIST_CTRL and MBIST_STAT. Codes and registers
+are in the Dill-CFAR interface specification, TAP.
+
+A BIST is started by writing 1 to MBIST_CTRL. This sets a request in the TAP,
+which reaches the core through a synchronizer and stays set until the core's
+done returns. The core then:
+
+1. holds ``mag_tready`` low and lets the skid buffer, dealer, partitions, hit
+   FIFOs and detection queue drain (the consumer must give ``det_tready``),
+2. closes a frame in progress with markers and an end record with flag 44
+   (a line in progress is padded and dropped as for an early end),
+3. raises ``bist_mode``, which drives ``A_BIST_EN`` of every SRAM, then
+   ``bist_run`` for the partitions and for the queue's engine,
+4. waits for all ``bist_done`` signals, then lowers ``bist_run`` and
+   ``bist_mode``,
+5. returns done and fail to the TAP, where fail is the OR of all engines,
+6. resets the datapath, holding each partition's ``rst_n`` low for at least
+   the minimum length of ``rst_n`` (see Resets), and keeps ``mag_tready``
+   low until the ``stat_idle`` of all partitions is high again,
+7. then waits for ``mag_tuser`` as after a reset.
+
+Each partition has a March C- engine for its four SRAMs, and the top has
+one for its two. March C- writes and reads every word with all zeros and all
+ones on the SRAMs' BIST pins, with ``A_BIST_CLK`` on the wrapper's clock. A
+rising ``bist_run`` while ``bist_mode`` is high starts the engine.
+``bist_done`` rises when it has finished and stays high until ``bist_run``
+falls, and ``bist_fail`` is valid while ``bist_done`` is high. ``bist_done``
+rises within 40,000 core cycles of ``bist_run``.
+
+The configuration, the status counters and the flags are kept across a BIST.
+A request still set when a core reset ends is served once the core holds its
+configuration again, with ``mag_tready`` low throughout.
+
+
+Resets
+======
+
+Each domain has a reset of its own, asserted asynchronously and released
+through a two-stage ``reset_sync`` in that domain. ``rst_n`` is synchronized
+again inside each partition. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Resets the core of the top and of all partitions. The queue is
+       emptied, queued records are lost and open frames are forgotten. The
+       core then asks for the shadow configuration again and holds
+       ``mag_tready`` low until the word has arrived and all partitions are
+       out of reset, then discards beats until ``mag_tuser``. The ring and
+       the TAP are not affected, and the ring keeps the last status word it
+       received until the core sends a new one.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Resets the ring register, the shadow (to the defaults), the held
+       status word and the ring side of the crossings, without an
+       update toggle, so the core keeps its configuration. A staged word
+       whose commit meets the reset is dropped.
+   * - ``tap_trst_n``
+     - 4 ``tap_tck`` cycles
+     - Puts the TAP in Test-Logic-Reset, loads IDCODE and clears the
+       MBIST_CTRL request. A BIST already running in the core completes, and
+       its result is dropped.
+
+The minimum lengths cover the synchronizers and the crossings. The 4
+``ring_clk`` cycles of a ring reset last 80 ns, more than the 4 core cycles
+that a staged word waits plus the synchronizer, in all modes.
+
+After release, each domain's logic acts from the third rising edge of its
+clock (the first two load the synchronizer), or from the fourth if the
+release misses the first edge's setup. The partitions synchronize ``rst_n``
+once more and follow two edges later. A ``ring_update`` or shift on those
+first edges may be ignored. When the core reset and the ring reset overlap in
+any order, the core's repeated request gets an answer after both have ended,
+and ``mag_tready`` rises within 1,000 core cycles of the later release.
+
+
+Scan
+====
+
+Scan uses eight chains in each partition and eight in the top, stitched by
+location and balanced so that the longest chain of a level is at most 5% longer
+than the shortest (the Dill-CFAR requirements, Targets). Chain k runs from
+``scan_in[k]`` through ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``,
+then the top's segment, to ``scan_out[k]``.
+
+In shift (``scan_en`` high) the tester drives ``clk`` at 100 MHz. A two-bit
+slot counter on the ungated clock steers five ``clock_gate`` cells. Partition
+p is clocked in slot p (``shift_clk0`` to ``shift_clk3``) and the top's own
+registers in slot 0 (``shift_clk_top``), so each shift clock runs at 25 MHz
+and the four partitions shift 10 ns apart. This spreads the load on the tester
+supply. The counter is held at slot 0 while ``scan_en`` is low, so the first
+edge of every shift burst clocks ``u_part0`` and the top, the second
+``u_part1``, and so on. The counter and the gate enables are not scanned. In
+capture and in functional mode all gates are open.
+
+With this order each segment shifts before the segment that feeds it, 30 ns
+after that segment's previous shift and 10 ns before its next, so no bit is
+lost at a boundary. A lockup latch (``scan_lockup``, sg13g2_dllrq_1, open
+while its launching clock is low) sits in the top wherever a chain changes
+shift clock, four per chain. The one between ``u_part0`` and the top covers
+the skew of two trees clocked on the same edge. Hold between shift slots at
+the partition boundary must close within the hold-buffer limit (see Sizes and
+margins).
+
+When ``scan_mode`` is high the reset synchronizers are bypassed, the ring
+registers are clocked from the top's gated clock through ``clock_mux``, and
+the TAP is held in reset. The TAP registers are not scanned.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 30
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Modes
+   * - ``clk``
+     - port
+     - 6.4
+     - func, bist
+   * - ``clk``
+     - port (tester)
+     - 10.0
+     - capture, shift
+   * - ``shift_clk0`` to ``shift_clk3``, ``shift_clk_top``
+     - top clock gates
+     - 40.0, high 5 ns
+     - shift
+   * - ``ring_clk``
+     - port, asynchronous
+     - 20.0
+     - all
+   * - ``tap_tck``
+     - port, asynchronous
+     - 40.0
+     - all
+
+In shift, ``shift_clkp`` rises on the tester edges 4m + p (at 10p ns within
+each 40 ns) and ``shift_clk_top`` with ``shift_clk0``. A partition sees only
+``clk``, at 6.4 ns in func and bist, 10 ns in capture, and 40 ns with a 5 ns
+pulse in shift. Uncertainty is 190 ps for setup and 50 ps for hold on all
+clocks, derates are 5% early and late on cells and nets, and timing is signed
+off at slow_1p08V_125C for setup and at that corner and fast_1p32V_m40C for
+hold, in all four modes. The SRAMs' fast model is characterized at -55 C and
+stands in at the fast corner.
+
+
+Throughput and frame_cycles
+===========================
+
+At ``LANES`` = 4 a lane finishes a cell every 20 cycles, so a partition
+finishes one every 5 cycles and a line of 1,024 cells every 5,120 cycles. The
+four partitions work on consecutive lines at once, so the block finishes a line
+every 1,280 cycles, 0.8 cells a cycle, and a 256-line frame in 327,680 cycles.
+The limit is 328,000 cycles (the Dill-CFAR requirements, Function). The
+margin of 320 cycles a frame is 1.25 cycles per line at the input, or 5 cycles
+(one window step) per line in each partition. No per-line overhead is
+therefore allowed in steady state. The input could take 2 cells a cycle, so
+in steady state ``mag_tready`` is high for 40% of the cycles.
+
+At ``LANES`` = 5 the window steps every 4 cycles (262,144 cycles a frame), and
+at 2 and 3 it steps every 10 and 7 cycles, which misses the limit.
+
+``frame_cycles`` is defined on the magnitude stream. Let A(n) be the clock
+cycle at which the first beat of the n-th line since the workload started
+(counted across frames from 0) is accepted. The bench feeds continuous
+dense-clutter frames with ``det_tready`` always high and prints
+``FIGURE frame_cycles N`` with N = (A(272) - A(240)) * 256 / 32, rounded down.
+The 32 lines of the window include the frame boundary at line 256.
+
+
+Sizes and margins
+=================
+
+The figures here are derived from the kit's libraries and the planned cell
+counts. None of them comes from a placed or routed run yet.
+
+SRAM read
+---------
+
+The SRAMs give read data 5.3 ns after their clock at the slow corner (the
+kit's Liberty, at the small load of a register beside the pins). With the 5%
+late derate and a register's setup of about 0.31 ns, the path needs
+5.3 x 1.05 + 0.31 = 5.88 ns against 6.4 - 0.19 = 6.21 ns. That leaves 0.33 ns
+for the wire to the register beside the pins and for clock skew. Advancing the
+SRAM clock by up to about 0.4 ns adds that much to the margin. No logic may
+sit between the SRAM and its first register, so in the queue the bank select
+comes after those registers.
+
+Skew
+----
+
+Clock skew is at most 0.6 ns within a domain and 0.8 ns across the hierarchy,
+between a sink in the top and a sink in a partition (the Dill-CFAR
+requirements, Targets). The SRAM clock advance
+and the early branch of the magnitude port both count within these limits.
+
+Clock advance and hold
+----------------------
+
+The SRAM inputs need 0.9 ns (256x32) and 1.1 ns (256x48) of hold at the slow
+corner. The SRAM clock pins are clocked early by at most about 0.4 ns, which
+keeps the domain within its skew limit and leaves 0.2 ns for the spread of the
+other sinks above the nominal latency. The rest of the hold, 0.5 to 0.7 ns,
+is covered by data delay, made of the launching register's clock-to-output
+delay, the wire and, at worst, one delay cell (sg13g2_dlygate4sd3_1,
+16.3 um2) per SRAM input net.
+
+Hold buffers
+------------
+
+Hold buffers must stay under 2% of cell area at each level (the Dill-CFAR
+requirements, Targets). At the outline's
+20 um2 per cell, the worst case of one delay cell on each functional and BIST
+input of the SRAMs is 344 nets and 5,600 um2 in a partition (1.0% of
+560,000 um2) and 236 nets and 3,900 um2 in the top (1.3% of 300,000 um2). The
+rest of the allowance is left for ordinary hold repair, mostly at the shift
+boundaries. These are estimates until the hold-buffer area script has run on
+a routed design.
+
+Magnitude port
+--------------
+
+The magnitude stream has 4.16 ns of input and output delay (see the Dill-CFAR
+interface specification, Timing budgets), so 6.4 - 4.16 - 0.19 = 2.05 ns is
+left inside for each port path. For ``mag_tready`` this covers the register's
+clock latency, its clock-to-output delay and the path to the pin. With about
+0.8 ns for clock-to-output and the output buffer, the port registers can be at
+most about 1.25 ns late. They are therefore clocked from an early branch near
+the ``clk`` pin, kept few and at the west end. Within the skew limits this
+bounds the latest sink at about 1.85 ns in the top and 2.05 ns in a partition
+(estimates, to be checked after routing). The early branch also keeps the hold
+fixing on the inputs small, because their minimum input delay is zero.
+
+Outline
+-------
+
+The outline is a 1.2:1 rectangle (the Dill-CFAR requirements, Physical). The
+partitions sit two by two around a
+horizontal spine that holds the top's logic, with a plain channel of at most
+30 um between the west and east partitions. A partition's width is set by its
+SRAMs and pin field, its height by its cell area.
+
+* Partition width. Two 416.64 x 118.78 um SRAMs side by side (833.3 um) at the
+  outer end of the spine edge, and the pin field of about 400 um at its inner
+  end, give about 1,237 um.
+* Spine. The two 596.48 x 118.78 um queue SRAMs back to back (237.6 um) with a
+  routing channel of about 31 um on each side give about 300 um.
+* Partition area. At 62% utilization (standard-cell area over the placeable
+  area, which excludes the SRAMs) and about 20 um2 per cell, 28,000 cells need
+  903,000 um2, and the four SRAMs add 198,000 um2, so about 1,101,000 um2.
+* Die. With a 20 um margin on each side, the width is 2 x W + 30 + 40 and the
+  height 2 x H + 300 + 40. Setting width = 1.2 x height and W x H to the
+  partition area gives W = 1,237 um and H = 890 um, so the die is about
+  2,544 x 2,120 um (5.4 mm2).
+
+In the spine, 15,000 cells of 20 um2 fill 48% of the 621,500 um2 left beside
+the queue SRAMs. The spine's height is fixed by the queue SRAMs, so the top
+stays under 62% unless it grows to about 19,300 cells.
+
+The final size comes from 62% utilization of the synthesized partition at RTL
+freeze, by the same two equations. RTL freeze has not been declared, so these
+figures are planning values.
+
+Power and IR drop
+-----------------
+
+The static IR drop target is 2% per rail at 1.25 times the power of the
+dense-clutter workload, and at 1.25 times the power of shift with every flop
+toggling (the Dill-CFAR requirements, Targets). IR drop scales with current, so
+at the workload's power the budget is 2% / 1.25 = 1.6%. It is shared as 1.1%
+for the top and 0.5% inside a partition, because the drops of the two levels
+add. The top's share includes the drop along the partitions' TopMetal1, which
+neither level's analysis sees whole, so a flat IR run of the project checks the
+sum at 1.25 times the workload's power and in shift. In shift the partitions
+toggle in different slots, which spreads the peak but not the average that
+static analysis uses.
+
+Partitions route signals on Metal1 to Metal5 and build their grid on Metal5
+and TopMetal1, whose vertical straps are their supply pins. The top routes
+signals on Metal1 to Metal5 too and adds TopMetal2 straps, east to west, for
+power. Each rail enters at five taps on the north edge and five on the south.
+TopMetal2 lines must keep 5 um apart wherever one of them is wider than 5 um
+and they run side by side for more than 50 um (the kit's rule TM2.bR), in
+straps and rings too. The project measures this itself.
