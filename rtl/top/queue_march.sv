@@ -1,0 +1,147 @@
+// March C- engine for the two detection queue SRAMs.
+//
+// Both banks run the same operations on their BIST ports: up w0, up r0 w1,
+// up r1 w0, down r0 w1, down r1 w0, up r0, with all-zero and all-one words.
+// Read data comes back through the queue's read registers two cycles after
+// the read, where it is compared with the expected word.
+module queue_march (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        run,
+  output logic        done,
+  output logic        fail,
+
+  output logic        bist_men,
+  output logic        bist_wen,
+  output logic        bist_ren,
+  output logic [7:0]  bist_addr,
+  output logic [47:0] bist_din,
+  input  logic [47:0] bank0_read,
+  input  logic [47:0] bank1_read
+);
+
+  localparam logic [2:0] ELEMENT_LAST = 3'd5;
+
+  logic       run_q;
+  logic       active_q;
+  logic [2:0] element_q;
+  logic [7:0] address_q;
+  logic       write_phase_q;
+  logic [1:0] flush_q;
+  logic       descending_q;
+
+  // Operations of the current element
+  logic has_read;
+  logic has_write;
+  logic read_value;
+  logic write_value;
+  logic descending;
+  logic doing_read;
+  logic doing_write;
+  logic step_done;
+  logic address_last;
+
+  always_comb begin
+    has_read    = (element_q != 3'd0);
+    has_write   = (element_q != ELEMENT_LAST);
+    read_value  = (element_q == 3'd2) || (element_q == 3'd4);
+    write_value = (element_q == 3'd1) || (element_q == 3'd3);
+  end
+
+  assign descending = descending_q;
+
+  assign doing_read   = active_q && has_read && !write_phase_q;
+  assign doing_write  = active_q && has_write && (write_phase_q || !has_read);
+  assign step_done    = active_q && (doing_write || !has_write);
+  assign address_last = descending ? (address_q == 8'd0) : (address_q == 8'd255);
+
+  assign bist_men  = doing_read || doing_write;
+  assign bist_wen  = doing_write;
+  assign bist_ren  = doing_read;
+  assign bist_addr = address_q;
+  assign bist_din  = {48{write_value}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_q         <= 1'b0;
+      active_q      <= 1'b0;
+      element_q     <= 3'd0;
+      address_q     <= 8'd0;
+      write_phase_q <= 1'b0;
+      flush_q       <= 2'd0;
+      descending_q  <= 1'b0;
+      done          <= 1'b0;
+    end else begin
+      run_q <= run;
+      if (run && !run_q) begin
+        active_q      <= 1'b1;
+        element_q     <= 3'd0;
+        address_q     <= 8'd0;
+        write_phase_q <= 1'b0;
+        descending_q  <= 1'b0;
+        done          <= 1'b0;
+      end else if (!run) begin
+        active_q <= 1'b0;
+        flush_q  <= 2'd0;
+        done     <= 1'b0;
+      end else if (active_q) begin
+        if (doing_read && has_write) begin
+          write_phase_q <= 1'b1;
+        end
+        if (step_done) begin
+          write_phase_q <= 1'b0;
+          if (address_last) begin
+            if (element_q == ELEMENT_LAST) begin
+              active_q <= 1'b0;
+              flush_q  <= 2'd3;
+            end else begin
+              element_q <= element_q + 3'd1;
+              // Elements 3 and 4 run downwards
+              if ((element_q == 3'd2) || (element_q == 3'd3)) begin
+                address_q    <= 8'd255;
+                descending_q <= 1'b1;
+              end else begin
+                address_q    <= 8'd0;
+                descending_q <= 1'b0;
+              end
+            end
+          end else if (descending) begin
+            address_q <= address_q - 8'd1;
+          end else begin
+            address_q <= address_q + 8'd1;
+          end
+        end
+      end else if (flush_q != 2'd0) begin
+        // Wait for the last reads to reach the compare
+        flush_q <= flush_q - 2'd1;
+        if (flush_q == 2'd1) begin
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Compare, two cycles after the read
+  logic [1:0] compare_valid_q;
+  logic [1:0] compare_value_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid_q <= 2'b00;
+      compare_value_q <= 2'b00;
+      fail            <= 1'b0;
+    end else begin
+      compare_valid_q <= {compare_valid_q[0], doing_read};
+      compare_value_q <= {compare_value_q[0], read_value};
+      if (run && !run_q) begin
+        fail <= 1'b0;
+      end else if (compare_valid_q[1]) begin
+        if ((bank0_read != {48{compare_value_q[1]}}) || (bank1_read != {48{compare_value_q[1]}})) begin
+          fail <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
