@@ -1,0 +1,45 @@
+# cfar_partition placement: global placement, design repair, legalization, placed timing
+set flow_dir [file dirname [file normalize [info script]]]
+set stage 3_place
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/reports.tcl
+source $flow_dir/settings.tcl
+
+# Placement is timed in the functional mode at the slow corner
+set functional [lsearch -inline -glob $::env(SDC) */func.sdc]
+if {$functional eq ""} {
+  error "no func.sdc in SDC ($::env(SDC))"
+}
+read_sdc $functional
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Design repair. The functional constraints hold scan_en at 0, which would leave its 4,500 loads
+# unbuffered, so the case is lifted for this step and the enable gets its buffer tree.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Legalization
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net $supply_nets {
+  check_power_grid -net $net
+}
+
+# Placed timing
+estimate_parasitics -placement
+report_stage_timing 3_place
+
+write_stage
+
+# Views of the placed partition for the top at the slow corner, written by a session of their own
+# because the functional constraints' driving cells, once read, can't be taken back
+set views $::env(BUILD_DIR)/views
+file mkdir $views
+exec env LEVEL=$level IN_DB=$::env(OUT_DB) CORNER=slow ABSTRACT_DIR=$views SDC=$functional \
+  THREADS=$::env(THREADS) [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) \
+  -log $views/abstract_slow.log $flow_dir/abstract.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,73 @@
+# Layout settings of the partition cfar_partition, by stage
+
+# Floorplan: outline. The core holds the netlist after the scan swap at the planned utilization,
+# macros included. The width follows the height so that the top keeps its 1.2:1 outline with two
+# partitions side by side around a 300 um spine, a 29.5 um channel and 20 um margins:
+# 2 w + 69.5 = 1.2 (2 h + 340), so w = 1.2 h + 169.25.
+set utilization 0.62
+set width_per_height 1.2
+set width_offset 169.25
+set core_margin_x 4.8
+set core_margin_y 3.78
+
+# Floorplan: line-buffer SRAMs in two rows of two. The south row is mirrored (MX) so that the pins
+# on the macro's lower edge face north, and the north row stays R0 with its pins facing south.
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_gap 4.8
+set sram_rows {
+  south MX
+  north R0
+}
+
+# Floorplan: keep-outs around the SRAMs, wider on the pin edge for the 186 pins of each
+set macro_halo 5.0
+set macro_pin_halo 15.0
+
+# Floorplan: pin field on the north edge at the east end, interfaces from west to east in the order
+# that the top's spine meets them, so that the clock and reset sit nearest the die centre
+set pin_field_length 400.0
+set pin_field_corner 10.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_interfaces {
+  line  {line_*}
+  hit   {hit_*}
+  cfg   {cfg_*}
+  bist  {bist_* stat_idle}
+  scan  {scan_*}
+  clock {clk rst_n}
+}
+
+# Floorplan: routing layers and tracks
+set signal_layer_bottom Metal1
+set signal_layer_top Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Floorplan: scan flops and their twins; the chains are stitched after global placement
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_tie_cell {sg13g2_tielo L_LO}
+
+# Power grid: Metal1 rails, Metal5 straps across the core and over the SRAMs' Metal4 supply pins,
+# TopMetal1 straps as the partition's supply pins. The core's Metal5 straps are counted in rows,
+# since each lies on a rail of its net: VDD 7 rows above the core edge, VSS 7 rows above that,
+# the pair repeated every 14 rows (52.92 um).
+set supply_nets {VDD VSS}
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_rows 7
+set m5_strap_offset_rows 7
+set m5_sram_strap_width 2.0
+set m5_sram_strap_pitch 20.0
+set tm1_strap_width 4.0
+set tm1_strap_pitch 60.0
+set tm1_strap_offset 20.0
+
+# Placement
+set place_density 0.70
