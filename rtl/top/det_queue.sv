@@ -4,8 +4,10 @@
 // wins and the write waits a cycle, after which both pointers sit on opposite
 // banks and stream together. Read data is registered beside each bank, then
 // the bank select writes it into a four-entry prefetch buffer. Reads are issued
-// against five credits, one for each record between the read and the port, so
-// the buffer never overflows and det_tready reaches no SRAM pin.
+// against four credits, one for each record between the read and the pop from
+// that buffer, so the buffer never overflows. The output stage pops without
+// waiting for det_tready, which therefore reaches neither the credits nor an
+// SRAM pin.
 module det_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,7 +21,6 @@ module det_queue (
   output logic        prefetch_valid,
   output logic [47:0] prefetch_data,
   input  logic        prefetch_pop,
-  input  logic        record_sent,
 
   output logic        idle,
 
@@ -34,7 +35,7 @@ module det_queue (
   output logic [47:0] bank1_read_q
 );
 
-  localparam logic [2:0] CREDITS = 3'd5;
+  localparam logic [2:0] CREDITS = 3'd4;
 
   // Pointers and counts
   // The next count is one of three values prepared from registers, so the
@@ -63,8 +64,8 @@ module det_queue (
   assign write_fire  = write_valid && write_ready;
   assign stored_up   = write_fire && !issue_q;
   assign stored_down = issue_q && !write_fire;
-  assign credit_up   = record_sent && !issue_q;
-  assign credit_down = issue_q && !record_sent;
+  assign credit_up   = prefetch_pop && !issue_q;
+  assign credit_down = issue_q && !prefetch_pop;
 
   always_comb begin
     if (stored_up) begin
@@ -219,7 +220,7 @@ module det_queue (
   assign prefetch_valid = (prefetch_count_q != 3'd0);
   assign prefetch_data  = prefetch_q[prefetch_read_q];
 
-  // Every credit back means no record is stored, in flight or at the port
+  // Every credit back means no record is stored, in flight or in the buffer
   assign idle = stored_zero_q && (credit_q == CREDITS);
 
 endmodule

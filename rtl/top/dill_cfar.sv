@@ -509,7 +509,8 @@ module dill_cfar (
   logic        prefetch_valid;
   logic [47:0] prefetch_data;
   logic        prefetch_pop;
-  logic        record_sent;
+  logic        store_idle;
+  logic        output_idle;
 
   det_queue u_det_queue (
     .clk            (shift_clk_top),
@@ -520,8 +521,7 @@ module dill_cfar (
     .prefetch_valid (prefetch_valid),
     .prefetch_data  (prefetch_data),
     .prefetch_pop   (prefetch_pop),
-    .record_sent    (record_sent),
-    .idle           (queue_idle),
+    .idle           (store_idle),
     .bist_mode      (bist_mode),
     .bist_men       (queue_bist_men),
     .bist_wen       (queue_bist_wen),
@@ -538,11 +538,13 @@ module dill_cfar (
     .prefetch_valid (prefetch_valid),
     .prefetch_data  (prefetch_data),
     .prefetch_pop   (prefetch_pop),
-    .record_sent    (record_sent),
     .det_tdata      (det_tdata),
     .det_tvalid     (det_tvalid),
     .det_tlast      (det_tlast),
-    .det_tready     (det_tready)
+    .det_tready     (det_tready),
+    .idle           (output_idle)
   );
+
+  assign queue_idle = store_idle && output_idle;
 
 endmodule

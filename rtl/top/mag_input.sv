@@ -1,7 +1,7 @@
 // Magnitude stream input at the west edge.
 //
 // The port registers take mag_t* in every cycle with no logic in front of
-// them, and a two-entry skid buffer behind them holds the beats that arrive
+// them, and a three-entry skid buffer behind them holds the beats that arrive
 // while the registered mag_tready falls. The framing logic counts beats and
 // lines, applies the mag_tuser and mag_tlast rules and passes the dealer a
 // stream of line beats and frame closes. A cut line is padded to 512 beats here.
@@ -66,12 +66,12 @@ module mag_input (
   assign port_beat = port_valid_q && port_ready_q;
 
   // Skid buffer
-  logic [31:0] skid_data_q [2];
-  logic [1:0]  skid_user_q;
-  logic [1:0]  skid_last_q;
+  logic [31:0] skid_data_q [3];
+  logic [2:0]  skid_user_q;
+  logic [2:0]  skid_last_q;
   logic [1:0]  skid_count_q;
-  logic        skid_write_q;
-  logic        skid_read_q;
+  logic [1:0]  skid_write_q;
+  logic [1:0]  skid_read_q;
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
@@ -108,35 +108,42 @@ module mag_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count_q <= 2'd0;
-      skid_write_q <= 1'b0;
-      skid_read_q  <= 1'b0;
+      skid_write_q <= 2'd0;
+      skid_read_q  <= 2'd0;
     end else begin
       skid_count_q <= skid_count_next;
       if (skid_push) begin
-        skid_write_q <= !skid_write_q;
+        skid_write_q <= (skid_write_q == 2'd2) ? 2'd0 : skid_write_q + 2'd1;
       end
       if (skid_pop) begin
-        skid_read_q <= !skid_read_q;
+        skid_read_q <= (skid_read_q == 2'd2) ? 2'd0 : skid_read_q + 2'd1;
       end
     end
   end
 
   // Ready register
-  // A beat may still arrive in the port registers in the cycle after mag_tready
-  // was high, so ready is given only while the buffer keeps room for it.
-  logic stat_idle_all_q;
-  logic ready_next;
+  // Ready is decided from registers at this end alone, without the pop, which
+  // depends on the dealer by the centre. It needs room for the beat in the
+  // port registers, the beat that the current ready may bring and one more,
+  // and the third entry covers the cycle before a pop shows in the count.
+  // The admission terms come from the centre, so they are registered here.
+  logic       stat_idle_all_q;
+  logic       admit_q;
+  logic [2:0] skid_claim;
+  logic       ready_next;
 
-  assign ready_next = !hold && config_ready && partitions_up &&
-                      ((skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !mag_tready));
+  assign skid_claim = {1'b0, skid_count_q} + {2'd0, port_beat} + {2'd0, mag_tready};
+  assign ready_next = admit_q && (skid_claim <= 3'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_tready      <= 1'b0;
+      admit_q         <= 1'b0;
       stat_idle_all_q <= 1'b0;
       partitions_up   <= 1'b0;
     end else begin
       mag_tready      <= ready_next;
+      admit_q         <= !hold && config_ready && partitions_up;
       stat_idle_all_q <= &stat_idle;
       if (stat_idle_all_q) begin
         partitions_up <= 1'b1;

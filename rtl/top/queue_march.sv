@@ -3,7 +3,8 @@
 // Both banks run the same operations on their BIST ports: up w0, up r0 w1,
 // up r1 w0, down r0 w1, down r1 w0, up r0, with all-zero and all-one words.
 // Read data comes back through the queue's read registers two cycles after
-// the read, where it is compared with the expected word.
+// the read. Each bank compares it there with its own copy of the expected bit
+// into a mismatch flag, and the two flags reach fail a cycle later.
 module queue_march (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +29,7 @@ module queue_march (
   logic [2:0] element_q;
   logic [7:0] address_q;
   logic       write_phase_q;
-  logic [1:0] flush_q;
+  logic [2:0] flush_q;
   logic       descending_q;
 
   // Operations of the current element
@@ -69,7 +70,7 @@ module queue_march (
       element_q     <= 3'd0;
       address_q     <= 8'd0;
       write_phase_q <= 1'b0;
-      flush_q       <= 2'd0;
+      flush_q       <= 3'd0;
       descending_q  <= 1'b0;
       done          <= 1'b0;
     end else begin
@@ -83,7 +84,7 @@ module queue_march (
         done          <= 1'b0;
       end else if (!run) begin
         active_q <= 1'b0;
-        flush_q  <= 2'd0;
+        flush_q  <= 3'd0;
         done     <= 1'b0;
       end else if (active_q) begin
         if (doing_read && has_write) begin
@@ -94,7 +95,7 @@ module queue_march (
           if (address_last) begin
             if (element_q == ELEMENT_LAST) begin
               active_q <= 1'b0;
-              flush_q  <= 2'd3;
+              flush_q  <= 3'd4;
             end else begin
               element_q <= element_q + 3'd1;
               // Elements 3 and 4 run downwards
@@ -112,35 +113,50 @@ module queue_march (
             address_q <= address_q + 8'd1;
           end
         end
-      end else if (flush_q != 2'd0) begin
-        // Wait for the last reads to reach the compare
-        flush_q <= flush_q - 2'd1;
-        if (flush_q == 2'd1) begin
+      end else if (flush_q != 3'd0) begin
+        // Wait for the last reads to reach fail
+        flush_q <= flush_q - 3'd1;
+        if (flush_q == 3'd1) begin
           done <= 1'b1;
         end
       end
     end
   end
 
-  // Compare, two cycles after the read
-  logic [1:0] compare_valid_q;
-  logic [1:0] compare_value_q;
+  // Compare beside each bank, two cycles after the read
+  // The expected bit is copied once per bank, so that neither copy fans out
+  // across the SRAM stack, and each 48-bit compare ends in that bank's flag.
+  logic       compare_valid_q;
+  logic       compare_value_q;
+  logic [1:0] check_q;
+  logic [1:0] expected_q;
+  logic [1:0] mismatch_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_valid_q <= 2'b00;
-      compare_value_q <= 2'b00;
-      fail            <= 1'b0;
+      compare_valid_q <= 1'b0;
+      compare_value_q <= 1'b0;
+      check_q         <= 2'b00;
+      expected_q      <= 2'b00;
+      mismatch_q      <= 2'b00;
     end else begin
-      compare_valid_q <= {compare_valid_q[0], doing_read};
-      compare_value_q <= {compare_value_q[0], read_value};
-      if (run && !run_q) begin
-        fail <= 1'b0;
-      end else if (compare_valid_q[1]) begin
-        if ((bank0_read != {48{compare_value_q[1]}}) || (bank1_read != {48{compare_value_q[1]}})) begin
-          fail <= 1'b1;
-        end
-      end
+      compare_valid_q <= doing_read;
+      compare_value_q <= read_value;
+      check_q         <= {2{compare_valid_q}};
+      expected_q      <= {2{compare_value_q}};
+      mismatch_q[0]   <= check_q[0] && (bank0_read != {48{expected_q[0]}});
+      mismatch_q[1]   <= check_q[1] && (bank1_read != {48{expected_q[1]}});
+    end
+  end
+
+  // Result, a cycle after the compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (run && !run_q) begin
+      fail <= 1'b0;
+    end else if (mismatch_q != 2'b00) begin
+      fail <= 1'b1;
     end
   end
 
