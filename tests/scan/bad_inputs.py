@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Makes bad stitched netlists from good ones and expects the scan check and the shift simulation to fail them."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from scan_check import read_chain_file  # noqa: E402
+
+PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+
+
+def verilog_name(name):
+    return name if PLAIN_NAME.fullmatch(name) else f"\\{name} "
+
+
+def instance_span(text, name):
+    match = re.search(r"^ *\S+ " + re.escape(verilog_name(name)) + r" *\(", text, re.MULTILINE)
+    if not match:
+        raise SystemExit(f"bad_inputs: no instance {name}")
+    end = text.index(");", match.end())
+    return match.start(), end + 2
+
+
+def pin_net(text, name, pin):
+    start, end = instance_span(text, name)
+    match = re.search(r"\." + pin + r"\(\s*(\\\S+ |[^)\s]+)\s*\)", text[start:end])
+    if not match:
+        raise SystemExit(f"bad_inputs: {name} has no pin {pin}")
+    return match.group(1).strip()
+
+
+def set_pin(text, name, pin, net):
+    start, end = instance_span(text, name)
+    block, count = re.subn(r"\." + pin + r"\(\s*(\\\S+ |[^)\s]+)\s*\)", lambda _: f".{pin}({net})", text[start:end])
+    if count != 1:
+        raise SystemExit(f"bad_inputs: {name} has no pin {pin}")
+    return text[:start] + block + text[end:]
+
+
+def as_net(net):
+    return f"{net} " if net.startswith("\\") else net
+
+
+def run(command):
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--partition-netlist", default=os.path.join(ROOT, "build/cfar_partition/scan/cfar_partition.v"))
+    parser.add_argument("--partition-chains", default=os.path.join(ROOT, "build/cfar_partition/scan/chains.txt"))
+    parser.add_argument("--top-netlist", default=os.path.join(ROOT, "build/dill_cfar/scan/dill_cfar.v"))
+    parser.add_argument("--top-chains", default=os.path.join(ROOT, "build/dill_cfar/scan/chains.txt"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build/scan_bad_inputs"))
+    args = parser.parse_args()
+
+    for path in (args.partition_netlist, args.partition_chains, args.top_netlist, args.top_chains):
+        if not os.path.isfile(path):
+            print(f"bad_inputs: missing {path}")
+            return 1
+    shutil.rmtree(args.work, ignore_errors=True)
+    os.makedirs(args.work)
+    with open(args.partition_netlist) as handle:
+        partition = handle.read()
+    with open(args.top_netlist) as handle:
+        top = handle.read()
+    partition_chains = read_chain_file(args.partition_chains)
+
+    def write(name, text):
+        path = os.path.join(args.work, name)
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
+
+    check = [sys.executable, os.path.join(ROOT, "scripts/scan_check.py")]
+    simulate = [sys.executable, os.path.join(ROOT, "scripts/scan_shift_sim.py")]
+    with_partition = ["--partition-netlist", args.partition_netlist, "--partition-chains", args.partition_chains]
+    cases = []
+
+    # Good inputs pass
+    cases.append(("good partition, check", check + [args.partition_netlist, args.partition_chains], True, []))
+    cases.append(("good top, check", check + [args.top_netlist, args.top_chains] + with_partition, True, []))
+    cases.append(("good partition, simulation", simulate + [args.partition_netlist, args.partition_chains,
+                                                            "--work", os.path.join(args.work, "sim_good_partition")],
+                  True, []))
+    cases.append(("good top, simulation", simulate + [args.top_netlist, args.top_chains] + with_partition +
+                  ["--work", os.path.join(args.work, "sim_good_top")], True, []))
+
+    # Broken chain: one shift input of chain 3 in the partition tied low
+    victim = partition_chains[3]["cells"][100][0]
+    broken = write("partition_broken_chain.v", set_pin(partition, victim, "SCD", "1'b0"))
+    cases.append((f"partition chain 3 broken at {victim}, check", check + [broken, args.partition_chains], False,
+                  ["FAIL chain 3", "FAIL coverage"]))
+    cases.append(("partition chain 3 broken, simulation",
+                  simulate + [broken, args.partition_chains, "--work", os.path.join(args.work, "sim_broken")],
+                  False, ["MISMATCH chain 3"]))
+
+    # Missing lockup: the latch between u_part1 and u_part0 on chain 2 replaced by a wire
+    latch = "g_chain[2].u_lockup_part1.u_latch"
+    data = pin_net(top, latch, "D")
+    output = pin_net(top, latch, "Q")
+    start, end = instance_span(top, latch)
+    missing = top[:start] + top[end:]
+    missing = missing.replace("endmodule", f" assign {as_net(output)} = {as_net(data)};\nendmodule", 1)
+    missing = write("top_missing_lockup.v", missing)
+    cases.append((f"top without {latch}, check", check + [missing, args.top_chains] + with_partition, False,
+                  ["FAIL chain 2", "FAIL lockup latches"]))
+
+    # Chain end on a synchronizer's first stage: the partition's reset synchronizer moved to the end of
+    # chain 0
+    first_stage = None
+    for k, chain in partition_chains.items():
+        names = [name for name, _ in chain["cells"]]
+        for i, name in enumerate(names[:-1]):
+            if re.search(r"(^|\.)meta_q(\$|\[|$)", name):
+                first_stage = (k, i, name, names[i + 1])
+    if first_stage is None:
+        print("bad_inputs: no synchronizer first stage inside a partition chain")
+        return 1
+    k, i, name, successor = first_stage
+    ended = set_pin(partition, successor, "SCD", as_net(pin_net(partition, name, "SCD")))
+    last_q = re.search(r"assign scan_out\[0\] = (\\\S+ |\S+);", ended)
+    if not last_q:
+        raise SystemExit("bad_inputs: scan_out[0] is not assigned from a flop's net")
+    ended = set_pin(ended, name, "SCD", as_net(last_q.group(1).strip()))
+    ended = ended.replace(last_q.group(0), f"assign scan_out[0] = {as_net(pin_net(ended, name, 'Q'))};")
+    ended = write("partition_first_stage_end.v", ended)
+    cases.append((f"partition chain 0 ending on {name}, check", check + [ended, args.partition_chains], False,
+                  ["FAIL chain ends"]))
+
+    # Shift slots against the chain order: u_part3 in slot 0 and u_part0 in slot 3, u_part2 and
+    # u_part1 swapped as well, so that each segment shifts after the one that feeds it
+    reversed_slots = top
+    for first, second in (("u_scan_clocking.u_gate_part0.u_icg", "u_scan_clocking.u_gate_part3.u_icg"),
+                          ("u_scan_clocking.u_gate_part1.u_icg", "u_scan_clocking.u_gate_part2.u_icg")):
+        first_enable = pin_net(reversed_slots, first, "GATE")
+        second_enable = pin_net(reversed_slots, second, "GATE")
+        reversed_slots = set_pin(reversed_slots, first, "GATE", as_net(second_enable))
+        reversed_slots = set_pin(reversed_slots, second, "GATE", as_net(first_enable))
+    reversed_slots = write("top_slots_against_chain.v", reversed_slots)
+    cases.append(("top with shift slots against the chain order, simulation",
+                  simulate + [reversed_slots, args.top_chains] + with_partition +
+                  ["--work", os.path.join(args.work, "sim_reversed")], False, ["MISMATCH chain"]))
+
+    missed = 0
+    for label, command, should_pass, expected in cases:
+        status, output = run(command)
+        lines = output.splitlines()
+        found = all(any(line.startswith(item) for line in lines) for item in expected)
+        if should_pass:
+            good = status == 0
+        else:
+            good = status != 0 and found
+        missed += not good
+        shown = [line for line in lines if any(line.startswith(item) for item in expected)][:2]
+        verdict = ("passes" if status == 0 else "fails") + (": " + " | ".join(shown) if shown else "")
+        print(f"{'ok' if good else 'WRONG'} {label}: {verdict}")
+        with open(os.path.join(args.work, re.sub(r"\W+", "_", label).strip("_") + ".log"), "w") as log:
+            log.write(output)
+    print("bad inputs:", "every bad input failed, every good one passed" if not missed else f"{missed} cases wrong")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
