@@ -1,0 +1,37 @@
+# dill_cfar placement: the spine's logic, design repair and placed timing at the slow corner
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/reports.tcl
+source $flow_dir/settings.tcl
+
+# Placement is timed in the functional mode at the slow corner
+set functional [lsearch -inline -glob $::env(SDC) */func.sdc]
+if {$functional eq ""} {
+  error "no func.sdc in SDC ($::env(SDC))"
+}
+read_sdc $functional
+
+# Global placement, then the scan chains stitched by location
+global_placement -timing_driven -density $place_density
+source $flow_dir/../scan/stitch.tcl
+estimate_parasitics -placement
+
+# Design repair. The functional constraints hold scan_en at 0, which would leave its loads
+# unbuffered, so the case is lifted for this step and the enable gets its buffer tree.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Legalization
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net $supply_nets {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+# Placed timing
+estimate_parasitics -placement
+report_stage_timing 3_place
+
+write_stage

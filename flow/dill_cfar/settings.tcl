@@ -1,0 +1,78 @@
+# Layout settings of the top level dill_cfar, by stage
+
+# Floorplan: outline. The spine grows to whole rows, the channel shrinks to whole sites, and the
+# west and east margins follow from the aspect ratio.
+set aspect_ratio 1.2
+set spine_height 300.0
+set channel_width 29.5
+set margin_y 20.0
+
+# Floorplan: partitions by quadrant
+set partition_master cfar_partition
+set partitions {
+  u_part0 R0   south west
+  u_part2 MY   south east
+  u_part1 MX   north west
+  u_part3 R180 north east
+}
+
+# Floorplan: detection queue SRAMs, lower then upper
+set queue_sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set queue_sram_orientations {R0 MX}
+set queue_sram_east_gap 40.0
+
+# Floorplan: strip at the west end of the spine for the magnitude port registers
+set port_register_strip 40.0
+
+# Floorplan: keep-outs. Row pieces shorter than the minimum are removed, which empties the channels.
+set macro_halo 5.0
+set row_min_width 25.0
+
+# Floorplan: pins by interface and edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set clock_port clk
+set pin_interfaces {
+  clock_reset west  {clk rst_n}
+  magnitude   west  {mag_*}
+  detection   east  {det_*}
+  ring        south {ring_*}
+  tap         south {tap_*}
+  scan        south {scan_*}
+}
+
+# Floorplan: routing layers and tracks
+set signal_layer_bottom Metal1
+set signal_layer_top Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Floorplan: scan flops and their twins; the chains are stitched after global placement
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+
+# Power grid: ring in the margins, TopMetal1 trunks, TopMetal2 straps, Metal5 over the queue SRAMs.
+# The ring keeps out of the partitions' 5 um halo, which would cut its TopMetal1, and fits in the
+# 18.9 um margin.
+set supply_nets {VDD VSS}
+set ring_width 4.0
+set ring_spacing 3.0
+set ring_core_offset 6.0
+set tm1_trunk_width 6.0
+set tm1_trunk_spacing 3.0
+set tm1_spine_pitch 150.0
+set tm2_strap_width 10.0
+set tm2_strap_spacing 6.0
+set tm2_strap_pitch 100.0
+set tm2_edge_offset 15.0
+set m5_sram_strap_width 3.0
+set m5_sram_strap_pitch 20.0
+set taps_per_edge 5
+
+# Placement
+set place_density 0.55

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# The floorplan check must fail a top whose partition u_part2 is turned from MY to R0, and the scan
+# item of a floorplan whose chains are not stitched yet.
+#   tests/check_floorplan_bad.sh [PLACED_DEF [FLOORPLAN_DEF]]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+good=${1:-$root/build/dill_cfar/3_place.def}
+unstitched=${2:-$root/build/dill_cfar/1_floorplan.def}
+partition_lef=${ABSTRACT_DIR:-$root/build/cfar_partition/abstract}/cfar_partition.lef
+lefs=(--lef "$partition_lef")
+for path in "$good" "$unstitched" "$partition_lef"; do
+    if [ ! -f "$path" ]; then
+        echo "check_floorplan_bad: missing $path" >&2
+        exit 1
+    fi
+done
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# Bad input: u_part2 in R0 (DEF N) where the plan has MY (DEF FN)
+sed -E 's/^( *- u_part2 cfar_partition \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \) )FN /\1N /' "$good" > "$work/bad.def"
+if cmp -s "$good" "$work/bad.def"; then
+    echo "check_floorplan_bad: u_part2 is not MY in $good, so no bad input was made" >&2
+    exit 1
+fi
+
+# The good input passes the orientation item, the bad one fails it and the check exits non-zero
+python3 "$root/scripts/check_floorplan.py" "$good" --settings "$root/flow/dill_cfar/settings.tcl" "${lefs[@]}" \
+    > "$work/good.txt" || true
+if ! grep -q '^PASS   macro orientation:' "$work/good.txt"; then
+    echo "check_floorplan_bad: the good input does not pass the orientation item" >&2
+    cat "$work/good.txt" >&2
+    exit 1
+fi
+status=0
+python3 "$root/scripts/check_floorplan.py" "$work/bad.def" --settings "$root/flow/dill_cfar/settings.tcl" "${lefs[@]}" \
+    > "$work/bad.txt" || status=$?
+cat "$work/bad.txt"
+if [ "$status" -eq 0 ] || ! grep -q '^FAIL   macro orientation: .*u_part2 is R0' "$work/bad.txt"; then
+    echo "check_floorplan_bad: the check did not fail the turned partition (exit $status)" >&2
+    exit 1
+fi
+echo "check_floorplan_bad: the turned partition failed as expected (exit $status)"
+
+# Before stitching the scan item fails and says so
+status=0
+python3 "$root/scripts/check_floorplan.py" "$unstitched" --settings "$root/flow/dill_cfar/settings.tcl" "${lefs[@]}" \
+    > "$work/unstitched.txt" || status=$?
+grep '^FAIL   scan chains:' "$work/unstitched.txt" || true
+if [ "$status" -eq 0 ] || ! grep -q '^FAIL   scan chains: not stitched' "$work/unstitched.txt"; then
+    echo "check_floorplan_bad: the check did not fail the unstitched chains (exit $status)" >&2
+    exit 1
+fi
+echo "check_floorplan_bad: the unstitched chains failed as expected (exit $status)"
