@@ -4,7 +4,7 @@ include tools/tools.mk
 LEVELS := cfar_partition dill_cfar
 LANES_TRIAL := 2 3 4 5
 
-.PHONY: all synth place equiv early bench counts lanes
+.PHONY: all synth place equiv early bench counts lanes check model-check lane-bench xcheck floorplan-check scan-check
 all: synth
 
 # Synthesis
@@ -38,14 +38,19 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call stage_target,$(level),1_floorplan,)))
 $(foreach level,$(LEVELS),$(eval $(call stage_target,$(level),2_pdn,1_floorplan)))
 $(foreach level,$(LEVELS),$(eval $(call stage_target,$(level),3_place,2_pdn)))
+$(eval $(call stage_target,cfar_partition,4_cts,3_place))
+$(eval $(call stage_target,cfar_partition,5_route,4_cts))
+$(eval $(call stage_target,cfar_partition,6_finish,5_route))
+.PHONY: route
+route: 6_finish-cfar_partition
 
 .PHONY: abstract $(addprefix abstract-,$(ABSTRACT_CORNERS))
 abstract: $(addprefix abstract-,$(ABSTRACT_CORNERS))
-$(addprefix abstract-,$(ABSTRACT_CORNERS)): abstract-%: 3_place-cfar_partition
-	$(call abstract_recipe,build/cfar_partition/3_place.odb,$*)
+$(addprefix abstract-,$(ABSTRACT_CORNERS)): abstract-%: 6_finish-cfar_partition
+	$(call abstract_recipe,build/cfar_partition/6_final.odb,$*)
 
 ifeq ($(LEVEL),)
-place: 3_place-cfar_partition abstract 3_place-dill_cfar
+place: 6_finish-cfar_partition abstract 3_place-dill_cfar
 else
 place: 3_place-$(LEVEL)
 endif
@@ -70,3 +75,39 @@ endif
 bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	$(call bench_recipe,$*)
+
+# Own checks
+model-check:
+	python3 model/test_model.py
+
+lane-bench:
+	$(call sim_recipe,cfar_lane_tb,tb/cfar_lane_tb.sv,,lane)
+
+# Four-state run of the reset test: no control output may be unknown after reset
+xcheck:
+	$(call sim_recipe,dill_cfar_tb,tb/dill_cfar_tb.sv,+test=reset_all +period_ns=6.4,reset_all)
+
+floorplan-check:
+	python3 scripts/check_floorplan.py build/cfar_partition/3_place.def --settings flow/cfar_partition/settings.tcl
+	python3 scripts/check_floorplan.py build/dill_cfar/3_place.def --settings flow/dill_cfar/settings.tcl \
+	    --lef $(ABSTRACT_DIR)/cfar_partition.lef
+	bash tests/check_floorplan_bad.sh
+	python3 scripts/check_placed_timing.py build/cfar_partition/reports/3_place/summary.txt \
+	    build/dill_cfar/reports/3_place/summary.txt
+
+# Scan chains of the placed levels: structure, a shift simulation through every chain, and the
+# bad inputs that each must fail
+PART_SCAN := build/cfar_partition/scan
+TOP_SCAN := build/dill_cfar/scan
+scan-check:
+	python3 scripts/scan_check.py $(PART_SCAN)/cfar_partition.v $(PART_SCAN)/chains.txt
+	python3 scripts/scan_check.py $(TOP_SCAN)/dill_cfar.v $(TOP_SCAN)/chains.txt \
+	    --partition-netlist $(PART_SCAN)/cfar_partition.v --partition-chains $(PART_SCAN)/chains.txt
+	python3 scripts/scan_shift_sim.py $(PART_SCAN)/cfar_partition.v $(PART_SCAN)/chains.txt
+	python3 scripts/scan_shift_sim.py $(TOP_SCAN)/dill_cfar.v $(TOP_SCAN)/chains.txt \
+	    --partition-netlist $(PART_SCAN)/cfar_partition.v --partition-chains $(PART_SCAN)/chains.txt
+	python3 tests/scan/bad_inputs.py
+
+# Every landing check, with a tally
+check:
+	scripts/check_all.sh

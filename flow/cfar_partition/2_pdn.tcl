@@ -25,22 +25,15 @@ add_global_connection -net $ground_net -pin_pattern "^([join [dict get $supply_p
 global_connect
 set_voltage_domain -name Core -power $power_net -ground $ground_net
 
-# Core grid. The TopMetal1 straps are the partition's supply pins, which the top joins from
-# TopMetal2; the Metal5 straps tie them together across the rows. Every Metal5 strap lies on a
-# rail of its own net, because the via stacks from the rails to TopMetal1 pass Metal5 and a strap
-# of the other net would cut them off. Rails of VDD are an odd number of rows above the core edge.
-set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set m5_strap_pitch [expr {2 * $m5_strap_rows * $row_height}]
+# Core grid: Metal1 rails joined straight to the TopMetal1 straps, which are the partition's
+# supply pins and which the top joins from TopMetal2. Core straps on Metal5 would lie along the
+# horizontal rails, and their via walls would close Metal2 and Metal4 to every crossing wire.
 define_pdn_grid -name core -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -followpins -width $rail_width
-add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch \
-  -spacing [expr {$m5_strap_rows * $row_height - $m5_strap_width}] \
-  -offset [expr {$m5_strap_offset_rows * $row_height - $m5_strap_width / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
   -offset $tm1_strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid: Metal5 straps across the upright Metal4 supply pins, joined to the TopMetal1 straps
 # above. The pitch is short enough for both the VDD! pins, which cover a third of the macro's

@@ -1,4 +1,5 @@
-# cfar_partition views for the top: abstract LEF and the timing model of one corner
+# cfar_partition views for the top: abstract LEF and the timing model of one corner, from the
+# routed database
 set flow_dir [file dirname [file normalize [info script]]]
 set stage abstract
 source $flow_dir/../common/setup.tcl
@@ -28,10 +29,17 @@ foreach sdc $::env(SDC) {
   close $input
 }
 close $output
-read_sdc $constraints
-
-# Parasitics as far as the layout goes
-estimate_parasitics -placement
+# Views of the routed partition carry its clock tree and extracted parasitics, and those of a
+# placed one the placer's estimates
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PARASITICS)
+} else {
+  read_sdc $constraints
+  estimate_parasitics -placement
+}
 
 write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib

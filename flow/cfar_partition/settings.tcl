@@ -54,15 +54,10 @@ set scan_twins {
 set scan_enable_port scan_en
 set scan_tie_cell {sg13g2_tielo L_LO}
 
-# Power grid: Metal1 rails, Metal5 straps across the core and over the SRAMs' Metal4 supply pins,
-# TopMetal1 straps as the partition's supply pins. The core's Metal5 straps are counted in rows,
-# since each lies on a rail of its net: VDD 7 rows above the core edge, VSS 7 rows above that,
-# the pair repeated every 14 rows (52.92 um).
+# Power grid: Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins, TopMetal1 straps
+# as the partition's supply pins
 set supply_nets {VDD VSS}
 set rail_width 0.44
-set m5_strap_width 2.0
-set m5_strap_rows 7
-set m5_strap_offset_rows 7
 set m5_sram_strap_width 2.0
 set m5_sram_strap_pitch 20.0
 set tm1_strap_width 4.0
