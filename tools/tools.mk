@@ -41,13 +41,14 @@ STAGE_SDC = constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
 define layout_recipe
 	@mkdir -p build/$(1)/logs
 	@$(STAGE) build/$(1)/stamps/$(2) \
-	    -i flow/$(1)/$(2).tcl $(addprefix -i ,$(wildcard flow/$(1)/settings*.tcl flow/common tools/hooks)) \
+	    -i flow/$(1)/$(2).tcl $(addprefix -i ,$(wildcard flow/$(1)/settings*.tcl flow/common flow/scan tools/hooks)) \
 	    -i tools/tools.mk -i build/$(1)/synth/$(1).v $(foreach sdc,$(STAGE_SDC),-i $(sdc)) \
-	    $(if $(3),-i $(3)) $(if $(filter dill_cfar,$(1)),-i $(ABSTRACT_DIR)) \
+	    $(if $(3),-i $(3)) $(if $(filter dill_cfar,$(1)),-i $(ABSTRACT_DIR)) $(if $(filter 6_finish,$(2)),-i scripts/gds_merge.py) \
 	    -w "$(TOOL_VERSIONS)" \
 	    -o build/$(1)/$(2).odb \
 	    -- env LEVEL=$(1) BUILD_DIR=build/$(1) IN_DB=$(3) OUT_DB=build/$(1)/$(2).odb \
 	        NETLIST=build/$(1)/synth/$(1).v SDC="$(STAGE_SDC)" THREADS=$(THREADS_$(1)) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	        PYTHON_EXE=$(PYTHON_EXE) \
 	        $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS_$(1)) \
 	        -log build/$(1)/logs/$(2).log --run-record build/$(1)/logs/$(2).run.json flow/$(1)/$(2).tcl
 endef
@@ -61,10 +62,10 @@ define abstract_recipe
 	@mkdir -p $(ABSTRACT_DIR) build/cfar_partition/logs
 	@$(STAGE) build/cfar_partition/stamps/abstract_$(2) \
 	    -i flow/cfar_partition/abstract.tcl $(addprefix -i ,$(wildcard flow/cfar_partition/settings*.tcl flow/common tools/hooks)) \
-	    -i tools/tools.mk -i $(1) -i constraints/cfar_partition/capture.sdc \
+	    -i tools/tools.mk -i $(1) -i build/cfar_partition/5_route.spef -i constraints/cfar_partition/capture.sdc \
 	    -w "$(TOOL_VERSIONS)" \
 	    -o $(ABSTRACT_DIR)/cfar_partition.lef -o $(ABSTRACT_DIR)/cfar_partition_$(2).lib \
-	    -- env LEVEL=cfar_partition BUILD_DIR=build/cfar_partition IN_DB=$(1) CORNER=$(2) \
+	    -- env LEVEL=cfar_partition BUILD_DIR=build/cfar_partition IN_DB=$(1) CORNER=$(2) PARASITICS=build/cfar_partition/5_route.spef \
 	        ABSTRACT_DIR=$(ABSTRACT_DIR) SDC=constraints/cfar_partition/capture.sdc THREADS=$(THREADS_cfar_partition) \
 	        $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS_cfar_partition) \
 	        -log build/cfar_partition/logs/abstract_$(2).log --run-record build/cfar_partition/logs/abstract_$(2).run.json \
@@ -85,5 +86,19 @@ define early_recipe
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --early $(2)
 endef
 define bench_recipe
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --only lock,design,bench
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/$(1).bench
+endef
+
+# Four-state simulation: $(1) bench top, $(2) bench files, $(3) plusargs, $(4) run name. The kit's
+# cell and SRAM models stand in for the cells that the wrappers place.
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+define sim_recipe
+	@mkdir -p build/sim/$(4)
+	@{ echo +define+FUNCTIONAL; echo --timescale 1ns/1ps; printf '%s\n' $(SIM_MODELS); \
+	   grep -v '^ *$$' $(FILE_LIST); printf '%s\n' $(2); } > build/sim/$(4)/files.f
+	poppy sim -f build/sim/$(4)/files.f --top $(1) --seed 1 $(3) 2>&1 | tee build/sim/$(4)/sim.log
+	@tail -n 1 build/sim/$(4)/sim.log | grep -qx 'BENCH PASS'
 endef
