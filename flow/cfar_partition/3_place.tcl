@@ -14,13 +14,16 @@ read_sdc $functional
 
 # Global placement
 global_placement -timing_driven -density $place_density
+source $flow_dir/../scan/stitch.tcl
 estimate_parasitics -placement
 
-# Design repair. The functional constraints hold scan_en at 0, which would leave its 4,500 loads
-# unbuffered, so the case is lifted for this step and the enable gets its buffer tree.
-unset_case_analysis [get_ports $scan_enable_port]
+# Port buffers and design repair. The functional constraints hold scan_mode and scan_en at 0,
+# which would leave both without a port buffer and scan_en's loads without a buffer tree, so the
+# case is lifted for these steps.
+unset_case_analysis [get_ports "scan_mode $scan_enable_port"]
+buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports "scan_mode $scan_enable_port"]
 
 # Legalization
 detailed_placement
