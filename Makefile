@@ -92,8 +92,9 @@ floorplan-check:
 	python3 scripts/check_floorplan.py build/dill_cfar/3_place.def --settings flow/dill_cfar/settings.tcl \
 	    --lef $(ABSTRACT_DIR)/cfar_partition.lef
 	bash tests/check_floorplan_bad.sh
-	python3 scripts/check_placed_timing.py build/cfar_partition/reports/3_place/summary.txt \
+	python3 scripts/check_stage_timing.py placed build/cfar_partition/reports/3_place/summary.txt \
 	    build/dill_cfar/reports/3_place/summary.txt
+	python3 scripts/check_stage_timing.py routed build/cfar_partition/reports/5_route/summary.txt
 
 # Scan chains of the placed levels: structure, a shift simulation through every chain, and the
 # bad inputs that each must fail

@@ -3,6 +3,8 @@ design = "designs/cfar_partition.json"
 
 [files]
 synth = "build/cfar_partition/synth/cfar_partition.v"
+def = "build/cfar_partition/6_final.def"
+gds = "build/cfar_partition/6_final.gds"
 
 # Modes
 [[mode]]
@@ -48,3 +50,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Detection queue of the top, which the bench around the partition holds
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The kit's own technology and cell views, which the layout is built from: their via rules name
+# the generated TopVia1 arrays, and the TopMetal2 spacing table states the wide-line rule
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Scan chains are stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in at the floorplan and stitched after global placement"

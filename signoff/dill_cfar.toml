@@ -37,3 +37,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # The partition, hardened on its own; its views come from build/cfar_partition/abstract
 [[macro]]
 name = "cfar_partition"
+
+# The kit's own technology and cell views, which the layout is built from: their via rules name
+# the generated TopVia1 arrays, and the TopMetal2 spacing table states the wide-line rule
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
