@@ -8,9 +8,18 @@ a failing case. All were accepted, and the fixes are part of the Dill-CFAR
 design specification. A second review of the plan with the interfaces fixed
 found five more cases (S1 to S5). No requirement was eased.
 
-The bench runs named here are those of the top-level testbench, plus the lane
-testbench ``cfar_lane_tb``. No covering test or run has completed yet, so the
-rows are planned, and the post-route check that covers S4 has not yet run.
+The bench runs named here are the twelve runs of the top-level testbench,
+plus the lane testbench ``cfar_lane_tb``, and all of them pass. R01 to R08
+are the runs in the project's run table. A row is closed when everything that
+covers it has passed. Where only part has run, the state says which part is
+open. The top has no clock tree or routing yet, so every row that needs them
+is still open.
+
+Some later changes came from layout runs rather than from a review: the
+three-entry skid buffer with its local admission, the output skid register
+and the queue BIST's compare beside each bank (R03), and the partition's
+power grid without Metal5 over the core (R05). They are recorded with those
+runs and have not had a review of their own.
 
 
 First review
@@ -18,7 +27,7 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 8 30 20 8
+   :widths: 5 25 8 26 18 18
 
    * - ID
      - Failing case
@@ -37,9 +46,11 @@ First review
        shifts before the one that feeds it. The slot counter is held at slot 0
        while ``scan_en`` is low, and the ring registers take the top's gated
        clock in scan modes.
-     - scan shift simulation, with a flush and an unload from the first
-       shift after capture
-     - planned
+     - scan shift simulation through every chain of both levels, with a
+       flush and an unload from the first shift after capture
+       (``make scan-check``)
+     - passes at placement, open on the routed
+       top
    * - R2
      - A configuration applied to all partitions at a frame start also
        thresholded the last lines of the previous frame, about 4,700 cells
@@ -49,7 +60,7 @@ First review
        its buffer, the top changes ``cfg_*`` only when it deals a frame's first
        line, and a lane carries rank and scale in its snapshot.
      - ``cfgchange``
-     - planned
+     - passes
    * - R3
      - A frame cut short by ``mag_tuser`` at line 2 never sent tokens, a later
        frame of the same parity closed it with the wrong count, and a
@@ -59,7 +70,7 @@ First review
        padded to full length and dropped, tokens in order, and frames closed in
        order with the error flag.
      - ``malformed``
-     - planned
+     - passes
    * - R4
      - A beat accepted on the edge at which ``bist_mode`` rose was cleared by
        the reset after BIST, and a frame paused before BIST was never closed.
@@ -68,7 +79,7 @@ First review
        closes an open frame with an aborted end record. ``mag_tready`` stays
        low until all partitions are out of the reset after BIST.
      - ``bist``
-     - planned
+     - passes
    * - R5
      - After a core reset alone the first frame ran on reset values, where a
        zero scale makes every cell a hit, and a start bit left set would run
@@ -79,7 +90,7 @@ First review
        when done returns.
      - ``reset_core``, ``reset_ring``, ``reset_tap``, ``reset_all``,
        ``reset_xfer``
-     - planned
+     - pass
    * - R6
      - Pivots seeded around an unaligned result left intervals that shifts and
        ORs cannot split. With a seed of 1000, a span of 4 and a k-th value of
@@ -90,7 +101,7 @@ First review
        aligned search. The bound stays at nine passes.
      - ``cfar_lane_tb``, with seeds at block edges and range ends, ties,
        k = 1 and k = 24, and an assertion on the pass count
-     - planned
+     - passes
    * - R7
      - Beside a line end the choice rule gave the full window, which still
        held cells of another line.
@@ -98,7 +109,7 @@ First review
      - An incomplete half forces the other half before any test.
      - all top-level bench runs, which check the first and last 14 cells of
        each line against the model
-     - planned
+     - pass
    * - R8
      - North-south TopMetal2 straps ran parallel to the partitions' vertical
        TopMetal1 pins, so no via joined them and every partition failed the
@@ -108,7 +119,7 @@ First review
        with vertical TopMetal1 trunks in the channels, the spine and the
        margins. The drop budget is shared between the levels.
      - flat IR, and the sign-off grid and IR checks at both levels
-     - planned
+     - partition's IR passed (R07), top's and flat IR open
    * - R9
      - With each partition's pins in the middle of its spine edge, the stacked
        queue SRAMs at the east end covered 45% of the east pin field.
@@ -116,8 +127,9 @@ First review
      - The east partitions are mirrored so that all pin fields are at the
        inner end, and the queue SRAMs stand back to back at the east end with
        their pins facing the partition edges.
-     - floorplan check, and top-level routing without overflow
-     - planned
+     - floorplan check (``make floorplan-check``), and top-level routing
+       without overflow
+     - floorplan check passes, top routing open
    * - R10
      - The 256x48 read path through the bank select needed 6.20 ns of the
        6.21 ns available, and SRAM input hold was about 0.7 ns short on some
@@ -126,17 +138,11 @@ First review
      - Read data is registered beside the SRAM pins with the bank select
        after it, the SRAM clock pins are clocked early (limited by S5), and
        ``A_BM`` is tied high.
-     - placed and routed timing, hold-buffer area
-     - planned
-
-
-Second review
-=============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 29 8 30 20 8
-
+     - placed and routed timing at both corners in every mode, hold-buffer
+       area
+     - partition closed: routed timing met at both corners in func and
+       shift (R08), sign-off slack in all four modes (R07), hold buffers
+       within the limit (R08). Top open.
    * - ID
      - Failing case
      - Severity
@@ -153,7 +159,7 @@ Second review
        line until the frame two before it has closed, and each partition
        stores up to two markers, with ``line_ready`` low when both are taken.
      - ``restart``, ``malformed``
-     - planned
+     - pass
    * - S2
      - After a BIST or a core reset in mid-frame the source goes on with the
        interrupted frame, and the top took its next beat as line 0, beat 0,
@@ -162,7 +168,7 @@ Second review
      - After a reset, a BIST or a frame's 256th line the top discards beats
        until ``mag_tuser`` and flags the discard in the next end record.
      - ``restart``, ``bist``, ``reset_core``
-     - planned
+     - pass
    * - S3
      - A ring reset during an update clears the shadow and the update toggle
        at once. The core can see a toggle event and load a cleared or
@@ -172,23 +178,27 @@ Second review
        reset stays inactive for a few cycles after staging, and it ignores
        toggle events during a ring reset and shortly after it.
      - ``reset_ring``, ``reset_xfer``
-     - planned
+     - pass
    * - S4
      - Clocked from the top's tree, which runs to the clock gates by the
        centre and back, the magnitude port registers start so late that
-       ``mag_tready`` cannot reach its pin within the 2.05 ns left inside.
+       ``mag_tready`` cannot reach its pin in the time left inside the block
+       (the Dill-CFAR design specification, Sizes and margins).
      - serious
      - The magnitude port registers are few, sit at the west end and are
        clocked from an early branch near the ``clk`` pin, within the domain's
-       skew. This is a clock-tree matter with no RTL change.
-     - post-route port-skew and slack checks in placed and routed timing
-     - not yet run
+       skew. The next value of ``mag_tready`` depends only on registers of
+       the input stage (R03).
+     - post-route port-skew and slack checks of the top
+     - open: the top has no clock tree yet. Its placement met the port
+       paths with ideal clocks once the admission was made local (R04).
    * - S5
      - The planned 0.7 to 1.0 ns advance of the SRAM clock pins alone exceeds
-       the skew limit of 0.6 ns per domain.
+       the skew limit per domain.
      - serious
      - The advance is limited so that the SRAM clock pins stay within the
        domain's skew, and the rest of the SRAM input hold is covered by data
        delay within the hold-buffer limit.
      - placed and routed timing, hold-buffer area
-     - planned
+     - partition closed: SRAM clocks advanced within the skew limit and
+       hold met (R08). Top open.

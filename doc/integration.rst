@@ -37,7 +37,10 @@ Hand-off views
 
 The views are made by the repository's Makefile from a clean checkout. The
 libraries and the SRAM models come from the IHP SG13G2 kit and are not handed
-over.
+over. So far the partition's views exist, made from its routed layout (R08):
+GDS, LEF, Liberty at the slow, typical and fast corners, the routed netlist
+and its parasitics. The partition's LEF and Liberty are also what the top is
+synthesized and placed against. The top's views follow once it is routed.
 
 
 Clocks and resets
@@ -59,22 +62,58 @@ Power
 =====
 
 VDD and VSS are taken from the chip grid at five taps each on the north and
-south edges of the block. The block uses all routing layers up to TopMetal2,
-so no chip signal may be routed over it. The drop inside the block is budgeted
-in the Dill-CFAR design specification, Power and IR drop, and the chip grid
-must deliver the rails at the taps.
+south edges of the block, on its outermost TopMetal2 straps (Dill-CFAR
+floorplan and clocking, Power grid). The block uses all routing layers up to
+TopMetal2, so no chip signal may be routed over it. The drop inside the block
+is budgeted in the Dill-CFAR design specification, Power and IR drop, and the
+chip grid must deliver the rails at the taps.
 
 
 Scan chains
 ===========
 
-For each level a text file lists the eight chains. Each chain starts with a
-line ``chain K scan_in[K] scan_out[K] LENGTH`` and continues with one line per
-cell in shift order, from scan-in to scan-out, giving the instance path and its
-shift clock. Lockup latches are listed as cells too. A chip-level
-chain k is the top's chain k with the four partitions' chain k inserted in
-the order given in the Dill-CFAR design specification, Scan, so the chip's
-pattern generator reads the partition files and the top's file together.
+The scan stitch writes one chain file for each level, in the level's scan
+folder of the build. The file is plain text. Its first line is the comment
+``# scan chains of LEVEL, written by flow/scan/stitch.tcl``, with LEVEL the
+level's module name. Each of the eight chains then starts with the line
+
+::
+
+    chain K scan_in[K] scan_out[K] LENGTH
+
+and continues with one line per element in shift order, from ``scan_in[K]``
+to ``scan_out[K]``. An element line holds the instance name as the
+netlist spells it, without the escape of an escaped identifier, and the shift
+clock of that element. LENGTH counts the level's own flops in the chain, so
+it leaves out partitions and lockup latches.
+
+In a partition every element is a flop on ``clk``. In the top, chain K lists
+first the partitions and lockup latches that it passes, then the top's own
+flops on ``shift_clk_top``. A partition is one line with its instance name and
+its shift clock, and stands for chain K of the partition's file. A lockup
+latch is listed with the shift clock of the segment that launches into it.
+The top's chain 0 begins as follows.
+
+::
+
+    # scan chains of dill_cfar, written by flow/scan/stitch.tcl
+    chain 0 scan_in[0] scan_out[0] 188
+    u_part3 shift_clk3
+    g_chain[0].u_lockup_part3.u_latch shift_clk3
+    u_part2 shift_clk2
+    g_chain[0].u_lockup_part2.u_latch shift_clk2
+    u_part1 shift_clk1
+    g_chain[0].u_lockup_part1.u_latch shift_clk1
+    u_part0 shift_clk0
+    g_chain[0].u_lockup_part0.u_latch shift_clk0
+    u_mag_input.port_data_q[6]$_DFF_P_ shift_clk_top
+
+The chip's pattern generator therefore reads the partition's file and the
+top's file together, and expands each partition line into that partition's
+chain. The current stitch at placement gives partition chains of 565 and 566
+flops and top segments of 188, so a full chain holds 2,448 to 2,452 flops and
+four lockup latches. The shift order and clocking are given in the Dill-CFAR
+design specification, Scan.
 
 
 BIST and configuration
@@ -91,8 +130,10 @@ cycle, as in the Dill-CFAR interface specification, Register ring.
 Not yet available
 =================
 
-No level has been signed off. Until both have, all views above are
-provisional, and timing models, parasitics and results taken from it are
-estimates. The README gives the current state, what is closed and open, and
-the commit its figures come from. The scan chain files exist only after the
-scan stitch of a routed design.
+No level has been signed off. The partition is routed, and the top is placed
+but has no clock tree or routing yet. Until both levels are signed off, all
+views above are provisional, and timing models, parasitics and results taken
+from them are estimates. The chain files are written again by every stitch,
+so their lengths and order change with each placement until RTL freeze. The
+README gives the current state, what is closed and open, and the commit its
+figures come from.

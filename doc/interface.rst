@@ -181,9 +181,12 @@ its chain.
      - 0
      - chain outputs
 
-``mag_tready`` is 0 during a core reset, until the configuration has arrived
-after it, from a BIST request until the datapath is idle after the BIST, and
-whenever the skid buffer is full. While the top waits for ``mag_tuser`` it
+``mag_tready`` is 0 during a core reset and until the configuration has
+arrived after it, and from a BIST request until the datapath is idle again
+after the BIST. The terms that admit beats are registered at the west end, so
+``mag_tready`` falls two cycles after the core takes a BIST request. Otherwise
+it is low only while the three-entry skid buffer has no room for every beat
+on its way from the port and one more. While the top waits for ``mag_tuser`` it
 keeps ``mag_tready`` high and discards the beats. ``det_tvalid``, once high,
 stays high with ``det_tdata`` and ``det_tlast`` unchanged until
 ``det_tready`` takes the record. The block does not rely on the source
@@ -413,13 +416,14 @@ top's segment. In the functional modes the resets are asynchronous and enter
 synchronizers, so only their minimum low time is specified. In scan modes the
 tester drives ``rst_n`` and ``ring_rst_n`` in step with ``clk``.
 
-At the partition level the top drives every partition input from a register
-beside the pin field and captures every partition output in a register there,
-so ``hit_ready`` too comes from a register. The partition's budgets allow for
-that register's clock-to-output delay, a buffer, up to 300 um of wire and the
-skew across the hierarchy.
+At the partition level the top drives every partition input from a register,
+so ``hit_ready`` too comes from a register. The input budget allows for that
+register's clock-to-output delay, a buffer, up to 300 um of wire and the skew
+across the hierarchy. The top's dealer, collector and BIST controller use
+every partition output in logic before their own registers, so outputs get
+the same time at the partition's side.
 
-.. list-table:: Partition level
+.. list-table:: Partition level, on ``clk`` at its pin
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -427,21 +431,27 @@ skew across the hierarchy.
      - func, bist
      - capture
      - shift
-   * - all other ports except ``clk``
+   * - inputs except ``clk`` and ``scan_in``, input delay
      - 2.0 ns
      - 2.0 ns
      - 2.0 ns
-   * - ``scan_in``
+   * - outputs except ``scan_out``, output delay
+     - 4.4 ns
+     - 8.0 ns
+     - 38 ns
+   * - ``scan_in``, input delay
      - 2.0 ns
      - 6.5 ns
      - 16 ns
-   * - ``scan_out``
-     - 2.0 ns
+   * - ``scan_out``, output delay
+     - 4.4 ns
      - 5.0 ns
      - 16 ns
 
-In capture and shift the partition's scan data pass the lockup latches in the
-top, which set the scan budgets. ``scan_en`` does not come from a register.
+An output delay of the period less 2.0 ns leaves an output valid 2.0 ns after
+the clock, and in shift the period is 40 ns. In capture and shift the
+partition's scan data pass the lockup latches in the top, which set the scan
+budgets. ``scan_en`` does not come from a register.
 It reaches the partitions from the top's port through the top's buffer tree,
 so its partition budget is checked by flat timing across the hierarchy.
 
@@ -586,13 +596,20 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Detection queue written and read in one cycle
+   * - Detection queue written and read in one cycle, different banks
      - Both happen. The queue holds 512 records in its SRAMs. A write is
        refused when the queue held 512 records at the start of the cycle, even
-       if one leaves in that cycle. A record can leave at the earliest in the
-       cycle after it was written, and an empty queue gives ``det_tvalid``
-       low. The output registers may hold up to two more records, so only
-       order and the absence of loss are verified, not the exact capacity.
+       if one is read in that cycle. A record written in cycle t gives
+       ``det_tvalid`` at the earliest in cycle t + 5, and an empty queue gives
+       ``det_tvalid`` low. Beyond the SRAMs, up to four records are between a
+       read and the prefetch buffer's output, and the skid and output
+       registers hold two more, so the queue and the output stage together
+       hold 518 records. The bench verifies order and the absence of loss,
+       not this capacity.
+   * - Detection queue written and read in one cycle, same bank
+     - The read goes first. The write waits one cycle in the collector's
+       output register and is written in the next cycle, when the two
+       pointers sit on opposite banks. No record is lost or reordered.
    * - Several partitions offer a record or token in one cycle
      - The collector takes one item per cycle, round-robin, starting with the
        partition after the one it served last. Each partition's records keep
@@ -616,8 +633,10 @@ Where requests meet
    * - BIST request during traffic
      - The core stops accepting beats, drains, and closes a frame in progress
        with an end record carrying flag 44 before ``bist_mode`` rises. BIST
-       waits while the consumer holds ``det_tready`` low. Beats offered during
-       the drain are not accepted, and after the BIST they are discarded until
+       waits while the consumer holds ``det_tready`` low. Beats accepted
+       before ``mag_tready`` falls are processed as usual before an open frame
+       is closed. Beats offered
+       after it are not accepted, and after the BIST they are discarded until
        ``mag_tuser`` (flag 45 in the next frame).
    * - A marker and a line start for one partition
      - One start transfer per cycle on each partition's bus, in the order the

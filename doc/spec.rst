@@ -15,23 +15,29 @@ sends them out. All the detection work is done in the partitions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 22 14 34
+   :widths: 12 16 18 12 14 28
 
    * - Level
      - Module
      - Instances
      - Planned cells
+     - Synthesized cells (R01)
      - Memories
    * - partition
      - ``cfar_partition``
      - ``u_part0`` to ``u_part3``
      - 28,000
+     - 33,663
      - four RM_IHPSG13_1P_256x32_c2_bm_bist (ping-pong line buffers)
    * - top
      - ``dill_cfar``
      -
      - 15,000
+     - 5,558
      - two RM_IHPSG13_1P_256x48_c2_bm_bist (detection queue)
+
+The partition is above its planned count and within the allowance of the
+Dill-CFAR requirements. Nothing was added or cut to meet the plan.
 
 The partition has one parameter, ``LANES``, the number of selection lanes. Its
 default is 4, the value the top uses, and 2 to 5 are accepted. Only 4 and 5
@@ -50,28 +56,37 @@ Data flow
 
 A magnitude beat carries two cells, cell 2j in bits 15:0 and cell 2j+1 in
 bits 31:16. The top counts beats and lines itself, so a line is always 512
-beats and a frame 256 lines. Beats enter a two-entry skid buffer at the west
-edge. ``mag_tready`` comes straight from a register, because little of the
-period is left inside the block for this port (see Sizes and margins).
+beats and a frame 256 lines. The port registers at the west edge take every
+beat offered, and a three-entry skid buffer behind them holds the beats that
+arrive while ``mag_tready`` falls. ``mag_tready`` comes straight from a
+register whose next value depends only on registers at the west end, because
+little of the period is left inside the block for this port (see Sizes and
+margins). The terms that admit beats, such as the BIST hold and the arrival of
+the configuration, come from the centre and are registered at the west end
+before they reach it.
 
 The dealer sends line n of a frame to partition n mod 4 over a registered line
-bus, with one register stage by each pair of partition pin fields. With the
+bus. One register stage drives ``u_part0`` and ``u_part1`` and feeds a second,
+which drives ``u_part2`` and ``u_part3``. With the
 first beat of each line it also drives the frame's configuration, which the
 partition keeps with that line's buffer.
 
 A partition writes the line into its free line buffer, a pair of 256x32 SRAMs
-holding two cells a word. The other buffer is read into a 29-cell window
-register (12 lagging reference cells, 2 guard cells, the cell under test, 2
-guard cells and 12 leading reference cells). The window moves one cell every
-``ceil(20/LANES)`` cycles, five at ``LANES`` = 4. Read data is registered
-beside the SRAM pins before any logic. The window and the running sums of the
-variability-index unit treat consecutive lines as one continuous stream, and
-the next line is written into the other buffer long before the window needs
-it, so there is no gap at a line end.
+holding two cells a word (beats 0 to 255 in the first, 256 to 511 in the
+second). A line is read out only once it is complete, so a buffer is never
+written and read at once. The cells are shifted into a 30-cell window
+register: 12 lagging reference cells, 2 guard cells, the cell under test, 2
+guard cells, 12 leading reference cells, and one look-ahead cell beyond them.
+The window moves one cell every ``ceil(20/LANES)`` cycles, five at ``LANES`` =
+4. Read data is registered beside the SRAM pins before any logic. The window
+and the running sums of the variability-index unit treat consecutive lines as
+one continuous stream, and the next line is complete in the other buffer
+before the window needs it, so there is no gap at a line end.
 
 The variability-index unit keeps running sums and sums of squares of both
-halves and chooses the full window or one half. It runs a fixed number of
-cells ahead of the window, so its choice is ready when a lane takes the cell.
+halves and chooses the full window or one half. The look-ahead cell lets it
+work on the window of the next cell, one position ahead of the lanes, so its
+choice is ready when a lane takes that cell.
 
 Lanes take cells in turn. A lane copies the 24 reference cells, the cell
 under test, the window choice, the line's rank and scale, and the line, cell
@@ -83,10 +98,17 @@ the window, which keeps ``line_ready`` low.
 
 The top's collector takes records round-robin from the four partitions into
 the detection queue, which spans the two 256x48 SRAMs interleaved by entry
-parity. Each bank's read data is registered beside its pins and the bank
-select and prefetch register follow those registers, so one record can leave
-every cycle while one is written. A full queue stops the collector. Records
-are not dropped, so backpressure from ``det_tready`` reaches ``mag_tready``.
+parity. A read and a write go to different banks, so in steady state one
+record is written and one read in every cycle. When both want the same bank
+the read goes first and the write waits a cycle, after which the two pointers
+sit on opposite banks. Each bank's read data is registered beside its pins,
+and the bank select after those registers writes it into a four-entry
+prefetch buffer. Reads are issued against four credits, which come back as
+records leave the prefetch buffer, so that buffer never overflows. A record
+leaves it whenever the one-record skid register beside the output registers
+is empty, so ``det_tready`` reaches only the output registers and neither the
+credits nor an SRAM pin. A full queue stops the collector. Records are not
+dropped, so backpressure from ``det_tready`` reaches ``mag_tready``.
 
 
 Function
@@ -305,7 +327,7 @@ Early end
 ---------
 
 A beat with ``mag_tuser`` high before the frame's 256th line is complete ends
-the frame early (flag 43). If a line is in progress, the dealer pads it to
+the frame early (flag 43). If a line is in progress, the top pads it to
 512 beats and sets ``line_drop`` on its last beat. It then sends the markers
 and starts the new frame with this beat as its line 0, beat 0. For example,
 ``mag_tuser`` on beat 100 of line 7 gives a frame of seven processed lines,
@@ -412,7 +434,11 @@ done returns. The core then:
 
 Each partition has a March C- engine for its four SRAMs, and the top has
 one for its two. March C- writes and reads every word with all zeros and all
-ones on the SRAMs' BIST pins, with ``A_BIST_CLK`` on the wrapper's clock. A
+ones on the SRAMs' BIST pins, with ``A_BIST_CLK`` on the wrapper's clock. The
+top's engine runs both banks together. Each bank's read data is compared
+beside its pins, in the queue's read registers, with a copy of the expected
+value kept there, and the two mismatch flags are ORed into fail a cycle
+later, so no compare crosses the SRAM stack. A
 rising ``bist_run`` while ``bist_mode`` is high starts the engine.
 ``bist_done`` rises when it has finished and stays high until ``bist_run``
 falls, and ``bist_fail`` is valid while ``bist_done`` is high. ``bist_done``
@@ -467,19 +493,26 @@ After release, each domain's logic acts from the third rising edge of its
 clock (the first two load the synchronizer), or from the fourth if the
 release misses the first edge's setup. The partitions synchronize ``rst_n``
 once more and follow two edges later. A ``ring_update`` or shift on those
-first edges may be ignored. When the core reset and the ring reset overlap in
-any order, the core's repeated request gets an answer after both have ended,
-and ``mag_tready`` rises within 1,000 core cycles of the later release.
+first edges may be ignored.
+
+After a core reset alone with the ring running, the configuration arrives and
+``mag_tready`` rises between 4 and 200 core cycles after the release. A
+request that meets a ring reset is lost, and the core repeats it every 256
+cycles. When a ring reset outlasts the core reset by up to 155 core cycles,
+the first repeat is answered and ``mag_tready`` rises 258 to 360 cycles after
+the core's release. When the two resets overlap in any order, the repeated
+request gets an answer after both have ended, and ``mag_tready`` rises within
+1,000 core cycles of the later release.
 
 
 Scan
 ====
 
-Scan uses eight chains in each partition and eight in the top, stitched by
-location and balanced so that the longest chain of a level is at most 5% longer
-than the shortest (the Dill-CFAR requirements, Targets). Chain k runs from
-``scan_in[k]`` through ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``,
-then the top's segment, to ``scan_out[k]``.
+Scan uses eight chains in each partition and eight in the top, balanced so
+that the longest chain of a level is at most 5% longer than the shortest (the
+Dill-CFAR requirements, Targets). Chain k runs from ``scan_in[k]`` through
+``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, then the top's segment,
+to ``scan_out[k]``.
 
 In shift (``scan_en`` high) the tester drives ``clk`` at 100 MHz. A two-bit
 slot counter on the ungated clock steers five ``clock_gate`` cells. Partition
@@ -499,6 +532,16 @@ shift clock, four per chain. The one between ``u_part0`` and the top covers
 the skew of two trees clocked on the same edge. Hold between shift slots at
 the partition boundary must close within the hold-buffer limit (see Sizes and
 margins).
+
+The flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement of each level. The stitch walks the
+placed flops in a serpentine, cuts the walk into eight chains whose lengths
+differ by one flop at most, and connects each from its scan input to its scan
+output. In the top it keeps only the flops on ``shift_clk_top`` in the chains
+and puts the others, the slot counter and the TAP, back to plain flops. A
+chain never ends on the first stage of a synchronizer. The chains of each
+level are listed in a chain file (see the Dill-CFAR integration notes, Scan
+chains).
 
 When ``scan_mode`` is high the reset synchronizers are bypassed, the ring
 registers are clocked from the top's gated clock through ``clock_mux``, and
@@ -568,14 +611,16 @@ cycle at which the first beat of the n-th line since the workload started
 (counted across frames from 0) is accepted. The bench feeds continuous
 dense-clutter frames with ``det_tready`` always high and prints
 ``FIGURE frame_cycles N`` with N = (A(272) - A(240)) * 256 / 32, rounded down.
-The 32 lines of the window include the frame boundary at line 256.
+The 32 lines of the window include the frame boundary at line 256. The
+workload run of the top-level testbench measures exactly the steady-state
+figure above, so the design has no per-line overhead.
 
 
 Sizes and margins
 =================
 
-The figures here are derived from the kit's libraries and the planned cell
-counts. None of them comes from a placed or routed run yet.
+The budgets below were derived from the kit's libraries before layout. Where
+a placed or routed run has since measured a figure, the run is named.
 
 SRAM read
 ---------
@@ -585,17 +630,18 @@ kit's Liberty, at the small load of a register beside the pins). With the 5%
 late derate and a register's setup of about 0.31 ns, the path needs
 5.3 x 1.05 + 0.31 = 5.88 ns against 6.4 - 0.19 = 6.21 ns. That leaves 0.33 ns
 for the wire to the register beside the pins and for clock skew. Advancing the
-SRAM clock by up to about 0.4 ns adds that much to the margin. No logic may
-sit between the SRAM and its first register, so in the queue the bank select
-comes after those registers.
+SRAM clock adds to the margin. No logic may sit between the SRAM and its first
+register, so in the queue the bank select comes after those registers, and
+the top's layout fixes each queue read register in the two rows beside the
+pin it takes.
 
 Skew
 ----
 
 Clock skew is at most 0.6 ns within a domain and 0.8 ns across the hierarchy,
 between a sink in the top and a sink in a partition (the Dill-CFAR
-requirements, Targets). The SRAM clock advance
-and the early branch of the magnitude port both count within these limits.
+requirements, Targets). The SRAM clock advance and the early branch of the
+magnitude port both count within these limits.
 
 Clock advance and hold
 ----------------------
@@ -605,20 +651,21 @@ corner. The SRAM clock pins are clocked early by at most about 0.4 ns, which
 keeps the domain within its skew limit and leaves 0.2 ns for the spread of the
 other sinks above the nominal latency. The rest of the hold, 0.5 to 0.7 ns,
 is covered by data delay, made of the launching register's clock-to-output
-delay, the wire and, at worst, one delay cell (sg13g2_dlygate4sd3_1,
-16.3 um2) per SRAM input net.
+delay, the wire and, where that is not enough, delay cells placed by hold
+repair. The advance that the partition's tree reached is given in the
+Dill-CFAR floorplan and clocking, Clocking.
 
 Hold buffers
 ------------
 
 Hold buffers must stay under 2% of cell area at each level (the Dill-CFAR
-requirements, Targets). At the outline's
-20 um2 per cell, the worst case of one delay cell on each functional and BIST
-input of the SRAMs is 344 nets and 5,600 um2 in a partition (1.0% of
-560,000 um2) and 236 nets and 3,900 um2 in the top (1.3% of 300,000 um2). The
-rest of the allowance is left for ordinary hold repair, mostly at the shift
-boundaries. These are estimates until the hold-buffer area script has run on
-a routed design.
+requirements, Targets). The worst case planned for the top was one delay cell
+(sg13g2_dlygate4sd3_1, 16.3 um2) on each of the 236 functional and BIST input
+nets of its SRAMs, 3,900 um2 or 1.3% of a planned 300,000 um2. The rest of the
+allowance is left for ordinary hold repair, mostly at the shift boundaries. In
+the routed partition, hold repair left 252 delay cells of 2,018 um2, 0.34% of
+its cell area (R08). The top has no clock tree yet, so its share is not
+measured.
 
 Magnitude port
 --------------
@@ -630,39 +677,54 @@ clock latency, its clock-to-output delay and the path to the pin. With about
 0.8 ns for clock-to-output and the output buffer, the port registers can be at
 most about 1.25 ns late. They are therefore clocked from an early branch near
 the ``clk`` pin, kept few and at the west end. Within the skew limits this
-bounds the latest sink at about 1.85 ns in the top and 2.05 ns in a partition
-(estimates, to be checked after routing). The early branch also keeps the hold
-fixing on the inputs small, because their minimum input delay is zero.
+bounds the latest sink at about 1.85 ns in the top and 2.05 ns in a partition.
+The early branch also keeps the hold fixing on the inputs small, because their
+minimum input delay is zero.
+
+The next value of ``mag_tready`` depends on six registers of the input stage
+only: the skid buffer's count, the port's valid and ready registers,
+``mag_tready`` itself and the registered admission. An earlier version took
+the dealer's ready from the centre of the die and missed its path by 1.57 ns
+in the first placement of the top (R03). With the local admission the top's
+placement met setup with ideal clocks (R04). The latency bounds above are
+checked once the top's tree is built.
 
 Outline
 -------
 
 The outline is a 1.2:1 rectangle (the Dill-CFAR requirements, Physical). The
-partitions sit two by two around a
-horizontal spine that holds the top's logic, with a plain channel of at most
-30 um between the west and east partitions. A partition's width is set by its
-SRAMs and pin field, its height by its cell area.
+partitions sit two by two around a horizontal spine that holds the top's
+logic, with a plain channel of at most 30 um between the west and east
+partitions. RTL freeze has not been declared, so the outline follows the
+synthesized netlist: every floorplan run derives it again as below.
 
-* Partition width. Two 416.64 x 118.78 um SRAMs side by side (833.3 um) at the
-  outer end of the spine edge, and the pin field of about 400 um at its inner
-  end, give about 1,237 um.
-* Spine. The two 596.48 x 118.78 um queue SRAMs back to back (237.6 um) with a
-  routing channel of about 31 um on each side give about 300 um.
-* Partition area. At 62% utilization (standard-cell area over the placeable
-  area, which excludes the SRAMs) and about 20 um2 per cell, 28,000 cells need
-  903,000 um2, and the four SRAMs add 198,000 um2, so about 1,101,000 um2.
-* Die. With a 20 um margin on each side, the width is 2 x W + 30 + 40 and the
-  height 2 x H + 300 + 40. Setting width = 1.2 x height and W x H to the
-  partition area gives W = 1,237 um and H = 890 um, so the die is about
-  2,544 x 2,120 um (5.4 mm2).
+* Partition aspect. With a channel of 29.5 um, a spine of 300 um and margins
+  of 20 um, a die of 1.2:1 needs 2w + 69.5 = 1.2 (2h + 340) for a partition
+  of width w and height h, so w = 1.2h + 169.25.
+* Partition area. Utilization is the area of the cells after the scan swap
+  plus that of the SRAMs, over the core area, and its target is 62% (the
+  Dill-CFAR requirements, Physical). The synthesized partition has
+  689,401 um2 of cells and SRAMs, and the scan flops add 65,623 um2, so the
+  core needs 1,217,780 um2.
+* Partition outline. The floorplan takes the fewest whole rows whose core,
+  with the width that the aspect gives, holds that area. That is 249 rows of
+  2,704 sites, a core of 1297.92 x 941.22 um inside margins of 4.8 and
+  3.78 um, so the partition is 1307.52 x 948.78 um at 61.8% (56.4% without
+  the scan flops), as first placed in R02. Its width leaves room for the two
+  SRAMs side by side at the outer end of the spine edge and the pin field of
+  400 um at the inner end.
+* Die. The core is two partitions and the channel wide, rounded down to
+  whole sites, which leaves a channel of 29.28 um. It is two partitions and
+  the spine high, rounded up to whole rows, which gives a spine of 302.40 um.
+  The north and south margins are the five rows nearest 20 um, 18.90 um, and
+  the west and east margins, 20.64 um, follow from the aspect on the site
+  grid. The die is 2685.60 x 2237.76 um (6.0 mm2), a ratio of 1.2001, as
+  placed in R04.
 
-In the spine, 15,000 cells of 20 um2 fill 48% of the 621,500 um2 left beside
-the queue SRAMs. The spine's height is fixed by the queue SRAMs, so the top
-stays under 62% unless it grows to about 19,300 cells.
-
-The final size comes from 62% utilization of the synthesized partition at RTL
-freeze, by the same two equations. RTL freeze has not been declared, so these
-figures are planning values.
+The spine's height is fixed by the two 596.48 x 118.78 um queue SRAMs back to
+back, with a routing channel of about 32 um between each and the partition
+edge it faces. The top's placed cells take about a quarter of the spine
+beside them (R04).
 
 Power and IR drop
 -----------------
@@ -678,10 +740,15 @@ sum at 1.25 times the workload's power and in shift. In shift the partitions
 toggle in different slots, which spreads the peak but not the average that
 static analysis uses.
 
-Partitions route signals on Metal1 to Metal5 and build their grid on Metal5
-and TopMetal1, whose vertical straps are their supply pins. The top routes
+Partitions route signals on Metal1 to Metal5. Their Metal1 rails are joined
+straight to vertical TopMetal1 straps, which are the partition's supply pins,
+and Metal5 is used for power only over the SRAMs. A first grid with Metal5
+straps along the rails left via walls that closed Metal2 and Metal4 to every
+crossing wire, and the partition could not be routed (R05). The top routes
 signals on Metal1 to Metal5 too and adds TopMetal2 straps, east to west, for
 power. Each rail enters at five taps on the north edge and five on the south.
 TopMetal2 lines must keep 5 um apart wherever one of them is wider than 5 um
 and they run side by side for more than 50 um (the kit's rule TM2.bR), in
-straps and rings too. The project measures this itself.
+straps and rings too. The top's power-grid stage measures this itself and
+fails on a closer pair. The grids are described in the Dill-CFAR floorplan and
+clocking, Power grid.
