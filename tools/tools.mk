@@ -37,13 +37,14 @@ define synth_recipe
 endef
 
 # One layout stage: $(1) level, $(2) stage, $(3) input database or empty
-STAGE_SDC = constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
+STAGE_SDC = $(foreach mode,func shift capture bist,constraints/$(1)/$(mode).sdc)
 define layout_recipe
 	@mkdir -p build/$(1)/logs
 	@$(STAGE) build/$(1)/stamps/$(2) \
 	    -i flow/$(1)/$(2).tcl $(addprefix -i ,$(wildcard flow/$(1)/settings*.tcl flow/common flow/scan tools/hooks)) \
 	    -i tools/tools.mk -i build/$(1)/synth/$(1).v $(foreach sdc,$(STAGE_SDC),-i $(sdc)) \
 	    $(if $(3),-i $(3)) $(if $(filter dill_cfar,$(1)),-i $(ABSTRACT_DIR)) $(if $(filter 6_finish,$(2)),-i scripts/gds_merge.py) \
+	    $(if $(and $(filter dill_cfar,$(1)),$(filter 6_finish,$(2))),-i build/cfar_partition/6_final.gds) \
 	    -w "$(TOOL_VERSIONS)" \
 	    -o build/$(1)/$(2).odb \
 	    -- env LEVEL=$(1) BUILD_DIR=build/$(1) IN_DB=$(3) OUT_DB=build/$(1)/$(2).odb \
@@ -79,6 +80,24 @@ define equiv_recipe
 	    -w "$(TOOL_VERSIONS)" \
 	    -o build/$(1)/eqcheck/report.json \
 	    -- env THREADS=$(EQCHECK_THREADS) tools/eqcheck.sh $(1) $(2) build/$(1)/synth/stages
+endef
+
+# Equivalence of a level's last layout netlist with the RTL, scan held off. The last netlist is
+# 6_final.v unless the placed database is newer (the later stages not yet rerun), and otherwise one
+# written from 3_place.odb. EQUIV_NETLIST checks another netlist of one level, in build/LEVEL/eqcheck_$(EQUIV_RUN).
+EQUIV_LEVELS = $(LEVELS)
+EQUIV_NETLIST :=
+EQUIV_RUN := final
+final_source = $(or $(EQUIV_NETLIST),$(shell if [ -e build/$(1)/6_final.v ] && ! [ build/$(1)/3_place.odb -nt build/$(1)/6_final.v ]; \
+    then echo build/$(1)/6_final.v; else echo build/$(1)/3_place.odb; fi))
+define equiv_final_recipe
+	@$(STAGE) build/$(1)/stamps/eqcheck_$(EQUIV_RUN) \
+	    -i tools/eqcheck.sh -i tools/eqcheck/$(1)_final.yaml -i tools/eqcheck/write_netlist.tcl -i $(FILE_LIST) -i rtl \
+	    -i $(call final_source,$(1)) $(addprefix -i ,$(wildcard build/$(1)/synth/stages)) \
+	    -w "$(TOOL_VERSIONS)" \
+	    -o build/$(1)/eqcheck_$(EQUIV_RUN)/report.json \
+	    -- env THREADS=$(EQCHECK_THREADS) tools/eqcheck.sh --final $(1) $(call final_source,$(1)) $(EQUIV_RUN)
+
 endef
 
 # Sign-off runs
