@@ -41,8 +41,11 @@ $(foreach level,$(LEVELS),$(eval $(call stage_target,$(level),3_place,2_pdn)))
 $(eval $(call stage_target,cfar_partition,4_cts,3_place))
 $(eval $(call stage_target,cfar_partition,5_route,4_cts))
 $(eval $(call stage_target,cfar_partition,6_finish,5_route))
+$(eval $(call stage_target,dill_cfar,4_cts,3_place))
+$(eval $(call stage_target,dill_cfar,5_route,4_cts))
+$(eval $(call stage_target,dill_cfar,6_finish,5_route))
 .PHONY: route
-route: 6_finish-cfar_partition
+route: 6_finish-cfar_partition 6_finish-dill_cfar
 
 .PHONY: abstract $(addprefix abstract-,$(ABSTRACT_CORNERS))
 abstract: $(addprefix abstract-,$(ABSTRACT_CORNERS))
@@ -59,6 +62,7 @@ endif
 equiv: $(addprefix equiv-,$(LEVELS))
 equiv-%: synth-%
 	$(call equiv_recipe,$*,build/$*/synth/$*.v)
+equiv-final: ; $(foreach level,$(EQUIV_LEVELS),$(call equiv_final_recipe,$(level)))
 
 # Sign-off: constraints on the synthesized netlists (or, with EARLY_STAGE=3_place, on the placed
 # layouts), and the bench on the RTL

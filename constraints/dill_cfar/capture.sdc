@@ -17,10 +17,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan mode: the tester drives each reset straight to its flops, the ring takes the top's clock and
-# the TAP is held in reset. scan_en is left free, so both its fall ahead of the capture edge and the
-# paths it selects are timed.
+# Scan mode: the ring takes the top's clock and the TAP is held in reset. scan_en is left free, so
+# both its fall ahead of the capture edge and the paths it selects are timed.
 set_case_analysis 1 [get_ports scan_mode]
+
+# The tester holds the core and ring resets inactive through scan shift and capture, as the
+# specification's scan section states; the resets reach their flops straight past the bypassed
+# synchronizers and are timed in the functional modes only.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

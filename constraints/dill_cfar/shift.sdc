@@ -37,9 +37,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan shift: every flop loads its scan input, the tester drives each reset straight to its flops,
-# the ring takes the top's clock and the TAP is held in reset
+# Scan shift: every flop loads its scan input, the ring takes the top's clock and the TAP is held
+# in reset
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
+# The tester holds the core and ring resets inactive through scan shift and capture, as the
+# specification's scan section states; the resets reach their flops straight past the bypassed
+# synchronizers and are timed in the functional modes only.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

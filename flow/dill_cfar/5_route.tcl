@@ -1,0 +1,213 @@
+# dill_cfar routing: diodes at the partitions' edges, global route, antennas, detailed route, fill
+set flow_dir [file dirname [file normalize [info script]]]
+set stage 5_route
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/reports.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/settings_route.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports [stage_reports 5_route]
+set ::clock_tree_built 1
+read_timing_scenes
+set figures [open $reports/figures.txt w]
+
+proc record {step args} {
+  global figures
+  puts $figures "$step [join $args]"
+  puts "$step [join $args]"
+  flush $figures
+}
+proc record_timing {step} {
+  foreach line [scene_timing] {
+    record $step $line
+  }
+}
+
+# Overflow of the last global route, from its congestion report. The router keeps its markers in
+# the database and writes old ones into a new report where a route adds none, so they are cleared
+# before each route and the report is read only where the route left markers.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+}
+proc overflow {report} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL" || [$category getMarkerCount] == 0} { return 0 }
+  set input [open $report]
+  set count 0
+  foreach {match value} [regexp -all -inline {congestion:([0-9]+)} [read $input]] {
+    incr count $value
+  }
+  close $input
+  return $count
+}
+proc violation_count {file} {
+  set input [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $input]]
+  close $input
+  return $count
+}
+
+# Diodes at the partitions' edges. The partitions' abstracts carry no antenna values, so the
+# router can't see a long top-level wire into a partition's input, nor one from a partition's
+# output to a gate here. Each such input pin and each gate input that a partition drives gets a
+# diode beside it before the routes are made.
+set diode_master [$db findMaster $antenna_diode]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [[$cell getMaster] isBlock]} { continue }
+        add_diode $net {*}[$cell getLocation]
+      }
+    }
+  }
+}
+detailed_placement
+check_placement
+global_connect
+record placement edge_diodes $diodes
+
+# Global route on Metal1 to Metal5, with the first set of kept room that leaves no overflow,
+# starting from the set last used. TopMetal1 and TopMetal2 carry the supply grid alone.
+proc route_globally {step} {
+  global layer_adjustment_sets adjustment_set reports
+  while 1 {
+    set adjustments [lindex $layer_adjustment_sets $adjustment_set]
+    foreach {layer adjustment} $adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    clear_route_markers
+    global_route -congestion_report_file $reports/congestion_$step.rpt -allow_congestion -verbose
+    set overflow [overflow $reports/congestion_$step.rpt]
+    record $step overflow "$overflow with [join $adjustments]"
+    if {$overflow == 0 || $adjustment_set == [llength $layer_adjustment_sets] - 1} { return $overflow }
+    incr adjustment_set
+  }
+}
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set adjustment_set 0
+set overflow [route_globally global_route]
+estimate_parasitics -global_routing
+read_constraints
+record_timing global_route
+
+# Repair of what the routes cost, then the routes again, in a second round too where the new
+# routes leave ends short of the margins
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  if {$overflow > 0} { break }
+  if {[sta::worst_slack -max] >= $route_setup_margin && [sta::worst_slack -min] >= $route_hold_margin} { break }
+  repair_timing -setup -setup_margin $route_setup_margin
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $route_hold_margin
+  set_dont_use $hold_delay_cells
+  detailed_placement
+  check_placement
+  set overflow [route_globally repair_$round]
+  estimate_parasitics -global_routing
+  record_timing repair_$round
+}
+
+# Antennas: diodes where the global routes break the rules, then the count left
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+check_placement
+set antennas [check_antennas -report_file $reports/antennas_global.rpt]
+record global_route antenna_violations $antennas
+estimate_parasitics -global_routing
+record_timing antennas
+report_stage_timing 5_route_global
+
+# Detailed routing only from a route that can close: no overflow, and setup nearly met
+set setup [sta::worst_slack -max]
+if {$overflow > 0 || $setup < $route_setup_limit} {
+  write_db [file rootname $::env(OUT_DB)]_global.odb
+  close $figures
+  error [format "global route left overflow %d and setup %.3f ns (the limit is %.2f ns): not routed in detail" \
+    $overflow $setup $route_setup_limit]
+}
+detailed_route -output_drc $reports/drc.rpt
+record detailed_route router_violations [violation_count $reports/drc.rpt]
+
+# Extracted parasitics, timed from their SPEF as the stage's figures are
+set parasitics [file rootname $::env(OUT_DB)].spef
+proc extract {parasitics} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $parasitics
+  read_spef $parasitics
+}
+
+# Repair on extracted wires. Hold at the scan ports and partition pins came out up to 0.2 ns
+# worse than at global route, so what the extraction shows is repaired once more and the touched
+# nets are routed again.
+extract $parasitics
+record_timing extracted
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $extracted_hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $extracted_hold_margin
+  set_dont_use $hold_delay_cells
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc.rpt
+  record repaired router_violations [violation_count $reports/drc.rpt]
+  extract $parasitics
+  record_timing repaired
+}
+
+# Fill, supply pins, and the checks of the finished routing
+filler_placement $fill_cells
+global_connect
+check_placement
+# The supplies enter at taps on the grid's top layer, with no pins of their own
+foreach net $supply_nets {
+  check_power_grid -net $net -dont_require_terminals
+}
+drt::check_drc -output_file $reports/drc_filled.rpt
+set violations [violation_count $reports/drc_filled.rpt]
+record filled drc_violations $violations
+set antennas [check_antennas -report_file $reports/antennas.rpt]
+record filled antenna_violations $antennas
+dict for {name value} [hold_cells] {
+  record filled $name [expr {[string is integer $value] ? $value : [format %.2f $value]}]
+}
+
+# The database is written before extraction, which drops the router's patches
+write_stage
+
+# Timing on extracted parasitics
+extract $parasitics
+record_timing detailed_route
+set port_pins [port_registers]
+foreach scene [lmap each [sta::scenes] { $each name }] {
+  if {[string match func_* $scene]} {
+    foreach line [clock_figures $scene [magnitude_registers] $port_pins] {
+      record detailed_route $line
+    }
+  }
+}
+report_stage_timing 5_route
+close $figures
+
+if {$violations > 0 || $antennas > 0} {
+  error "routing left $violations rule violations and $antennas antenna violations"
+}

@@ -1,0 +1,58 @@
+# dill_cfar final views: database, DEF, netlist, and the GDS with the partitions' layout merged in
+set flow_dir [file dirname [file normalize [info script]]]
+set stage 6_finish
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/reports.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/settings_route.tcl
+
+set block [ord::get_db_block]
+set final $::env(BUILD_DIR)/6_final
+
+# The routed layout as it stands: legal placement, supply pins joined, every net routed. The
+# supplies enter at taps on the grid's top layer, with no pins of their own.
+check_placement
+foreach net $supply_nets {
+  check_power_grid -net $net -dont_require_terminals
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wires, [lindex $unrouted 0] first"
+}
+
+# Database, DEF and netlist. Fill cells carry no logic and stay out of the netlist.
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells $fill_cells $final.v
+if {[file normalize $::env(OUT_DB)] ne [file normalize $final.odb]} {
+  file copy -force $final.odb $::env(OUT_DB)
+}
+
+# GDS from the DEF, with the kit's layer map and the layouts of the cells, the SRAMs and the
+# partition, whose final GDS lies in its build folder beside the abstract views
+set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set layouts [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach sram $kit_srams {
+  if {[[ord::get_db] findMaster $sram] ne "NULL"} {
+    lappend lefs $kit/sg13g2_sram/lef/$sram.lef
+    lappend layouts $kit/sg13g2_sram/gds/$sram.gds
+  }
+}
+dict for {name lef} $blocks {
+  set layout [file normalize [file dirname [file dirname $lef]]/6_final.gds]
+  if {![file exists $layout]} {
+    error "no layout of $name yet ($layout): its own flow writes it in its last stage"
+  }
+  lappend lefs [file normalize $lef]
+  lappend layouts $layout
+}
+set project [file dirname [file dirname $flow_dir]]
+puts [exec $::env(PYTHON_EXE) $project/scripts/gds_merge.py --def $final.def --top $level \
+  --map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --lef {*}$lefs --cells {*}$layouts \
+  --output $final.gds 2>@1]
