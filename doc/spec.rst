@@ -545,7 +545,9 @@ chains).
 
 When ``scan_mode`` is high the reset synchronizers are bypassed, the ring
 registers are clocked from the top's gated clock through ``clock_mux``, and
-the TAP is held in reset. The TAP registers are not scanned.
+the TAP is held in reset. The TAP registers are not scanned. The tester holds
+``rst_n`` and ``ring_rst_n`` high through scan shift and capture, so the
+bypassed resets are timed in the functional modes only.
 
 
 Clocks and modes
