@@ -84,18 +84,18 @@ endef
 
 # Equivalence of a level's last layout netlist with the RTL, scan held off. The last netlist is
 # 6_final.v unless the placed database is newer (the later stages not yet rerun), and otherwise one
-# written from 3_place.odb. EQUIV_NETLIST checks another netlist of one level, in build/LEVEL/eqcheck_$(EQUIV_RUN).
+# written from 3_place.odb. EQUIV_NETLIST checks another netlist of one level, in build/LEVEL/equiv_$(EQUIV_RUN).
 EQUIV_LEVELS = $(LEVELS)
 EQUIV_NETLIST :=
 EQUIV_RUN := final
 final_source = $(or $(EQUIV_NETLIST),$(shell if [ -e build/$(1)/6_final.v ] && ! [ build/$(1)/3_place.odb -nt build/$(1)/6_final.v ]; \
     then echo build/$(1)/6_final.v; else echo build/$(1)/3_place.odb; fi))
 define equiv_final_recipe
-	@$(STAGE) build/$(1)/stamps/eqcheck_$(EQUIV_RUN) \
+	@$(STAGE) build/$(1)/stamps/equiv_$(EQUIV_RUN) \
 	    -i tools/eqcheck.sh -i tools/eqcheck/$(1)_final.yaml -i tools/eqcheck/write_netlist.tcl -i $(FILE_LIST) -i rtl \
 	    -i $(call final_source,$(1)) $(addprefix -i ,$(wildcard build/$(1)/synth/stages)) \
 	    -w "$(TOOL_VERSIONS)" \
-	    -o build/$(1)/eqcheck_$(EQUIV_RUN)/report.json \
+	    -o build/$(1)/equiv_$(EQUIV_RUN)/verdict \
 	    -- env THREADS=$(EQCHECK_THREADS) tools/eqcheck.sh --final $(1) $(call final_source,$(1)) $(EQUIV_RUN)
 
 endef
