@@ -4,7 +4,7 @@ include tools/tools.mk
 LEVELS := cfar_partition dill_cfar
 LANES_TRIAL := 2 3 4 5
 
-.PHONY: all synth place equiv early bench counts lanes check model-check lane-bench xcheck floorplan-check scan-check
+.PHONY: all synth place route equiv equiv-final early bench counts lanes check model-check lane-bench xcheck floorplan-check scan-check
 all: synth
 
 # Synthesis

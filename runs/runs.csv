@@ -1,0 +1,10 @@
+run,commit,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+R01,afb4cbd,cfar_partition,synthesis,,,,,,,"33,663 cells at LANES=4 (32,251 logic); 21,235 / 26,641 / 39,687 at LANES=2 / 3 / 5"
+R01,afb4cbd,dill_cfar,synthesis,,,,,,,"5,558 cells with the partitions as black boxes; 140,206 in all at LANES=4"
+R02,814cd9f,cfar_partition,placement,-0.061,-0.061,-0.445,,,581002,"outline 1307.52 x 948.78 um from 62% with scan twins; ideal clocks"
+R03,afb4cbd,dill_cfar,placement,-0.651,-0.651,,,,,"stand-in partition views; queue BIST compare across both SRAMs; mag_tready through the dealer -1.57 ns with the skid buffer in the west strip"
+R04,c530755,dill_cfar,placement,0.260,0.000,-0.156,,,150321,"after the RTL fix of the port paths; ideal clocks"
+R05,c530755,cfar_partition,global route,-1.457,,,31708,,,"Metal5 core straps along the rails: via walls block Metal2 and Metal4; detailed route refused"
+R06,67fed3a,cfar_partition,GDS,0.316,0.000,0.046,0,0,992099,"core grid Metal1 to TopMetal1; extracted, slow and fast corners; area includes fill"
+R07,b3ac9d6,cfar_partition,sign-off,0.442,,0.070,0,0,594350,"whole sign-off on the R06 layout with the configuration of 327f5fb: 27 passed; electrical (44 ports without a buffer) and record failed"
+R08,40bc254,cfar_partition,GDS,0.235,0.000,0.070,0,0,992099,"every port buffered; extracted, slow and fast corners; area includes fill"
