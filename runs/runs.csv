@@ -8,3 +8,5 @@ R05,c530755,cfar_partition,global route,-1.457,,,31708,,,"Metal5 core straps alo
 R06,67fed3a,cfar_partition,GDS,0.316,0.000,0.046,0,0,992099,"core grid Metal1 to TopMetal1; extracted, slow and fast corners; area includes fill"
 R07,b3ac9d6,cfar_partition,sign-off,0.442,,0.070,0,0,594350,"whole sign-off on the R06 layout with the configuration of 327f5fb: 27 passed; electrical (44 ports without a buffer) and record failed"
 R08,40bc254,cfar_partition,GDS,0.235,0.000,0.070,0,0,992099,"every port buffered; extracted, slow and fast corners; area includes fill"
+R09,90d4190,cfar_partition,GDS,0.376,0.000,0.055,0,0,,"repair in all four modes at both corners; hold cells 0.34% of cell area; SRAM clocks 0.35 to 0.38 ns early"
+R10,172dad8,dill_cfar,GDS,0.090,0.000,0.084,0,0,,"all four modes at both corners; hold cells 0.73%; skew 0.39 ns among the top's registers, 0.862 ns across the hierarchy on the partition views"
