@@ -10,3 +10,5 @@ R07,b3ac9d6,cfar_partition,sign-off,0.442,,0.070,0,0,594350,"whole sign-off on t
 R08,40bc254,cfar_partition,GDS,0.235,0.000,0.070,0,0,992099,"every port buffered; extracted, slow and fast corners; area includes fill"
 R09,90d4190,cfar_partition,GDS,0.376,0.000,0.055,0,0,,"repair in all four modes at both corners; hold cells 0.34% of cell area; SRAM clocks 0.35 to 0.38 ns early"
 R10,172dad8,dill_cfar,GDS,0.090,0.000,0.084,0,0,,"all four modes at both corners; hold cells 0.73%; skew 0.39 ns among the top's registers, 0.862 ns across the hierarchy on the partition views"
+R11,352560e,cfar_partition,sign-off,0.385,,0.112,0,0,593630,"whole sign-off of the R09 layout: SIGNOFF PASS, 28 checks passed; recorded in runs/signoff.csv"
+R12,352560e,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 12 passed, 0 failed"

@@ -63,3 +63,45 @@ sources.VSS = [["TopMetal2", 268.56, 2193.79], ["TopMetal2", 805.68, 2193.79], [
 # the generated TopVia1 arrays, and the TopMetal2 spacing table states the wide-line rule
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Lockup latches between the chain segments, where the shift clock changes
+[[allow]]
+what = "latch"
+names = ["g_chain*.u_lockup_part*.u_latch"]
+reason = "lockup latches (sg13g2_dllrq_1, open while the launching clock is low) between scan segments on different shift clocks"
+
+# Crossings between the core, the register ring and the TAP
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "tap_trst_n"]
+modes = ["func", "bist"]
+reason = "each domain's reset is asserted asynchronously and released through a two-stage synchronizer in that domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.update_toggle_q", "u_config_ring.request_toggle_q", "u_config_ring.status_request_q", "u_config_ring.status_ack_q", "u_config_ring.ring_alive_q", "u_jtag_tap.bist_request", "u_bist_control.tap_done"]
+reason = "update and request toggles, the status request and acknowledge, the ring-alive flag, and the BIST request and done levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow_q"]
+to = ["u_config_ring.staged_q"]
+reason = "the shadow configuration is held while the synchronized update toggle announces it, and staged on that toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.status_held_q"]
+to = ["u_config_ring.status_ring_q"]
+reason = "the status word is held by the core until the synchronized acknowledge lets the ring copy it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_control.tap_fail"]
+to = ["u_jtag_tap.fail_flag_q"]
+reason = "the BIST result is held while done is high, and the TAP takes it on the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.shadow_q"]
+to = ["scan_out"]
+reason = "a shadow register ends a top scan chain; scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
