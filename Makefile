@@ -113,6 +113,31 @@ scan-check:
 	    --partition-netlist $(PART_SCAN)/cfar_partition.v --partition-chains $(PART_SCAN)/chains.txt
 	python3 tests/scan/bad_inputs.py
 
+# Own checks of the targets that sign-off doesn't measure, each with the bad inputs it must fail.
+# Run once both levels are through 6_finish; make -k -j4 own-checks runs four timing sessions at once.
+FLAT_TIMING_DIR := build/own_checks/flat_timing
+FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func bist capture shift,flat-timing-$(mode)-$(corner)))
+
+.PHONY: own-checks hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad $(FLAT_RUNS)
+own-checks: hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad
+
+hold-area-check:
+	python3 scripts/check_hold_area.py
+hold-area-bad:
+	python3 tests/check_hold_area/bad_inputs.py
+
+tm2-spacing-check:
+	python3 scripts/check_tm2_spacing.py
+tm2-spacing-bad:
+	python3 tests/check_tm2_spacing/bad_inputs.py
+
+flat-timing: $(FLAT_RUNS)
+$(FLAT_RUNS): flat-timing-%:
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+flat-timing-bad:
+	python3 tests/flat_timing/bad_inputs.py
+
 # Every landing check, with a tally
 check:
 	scripts/check_all.sh

@@ -17,6 +17,7 @@ steps=(
   "early      make early EARLY_STAGE=3_place"
   "floorplan  make floorplan-check"
   "scan       make scan-check"
+  "own        make -k -j4 own-checks"
 )
 
 mkdir -p build/ci

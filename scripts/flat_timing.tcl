@@ -1,0 +1,441 @@
+# Flat timing of dill_cfar with every partition copy's own netlist and parasitics, one mode and corner a session
+#   MODE=func CORNER=slow sta -no_init -no_splash -exit scripts/flat_timing.tcl
+set root [file dirname [file dirname [file normalize [info script]]]]
+proc setting {name default} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+set mode [setting MODE func]
+set corner [setting CORNER slow]
+set session $mode/$corner
+set out_dir [setting FLAT_TIMING_DIR $root/build/own_checks/flat_timing]
+
+# Limits of the specification
+set setup_limit_ns 0.0
+set hold_limit_ns 0.0
+set level_skew_limit_ns 0.6
+set hierarchy_skew_limit_ns 0.8
+
+# Every line goes to the log and to a summary beside the reports
+file mkdir $out_dir
+set summary [open $out_dir/[string map {/ _} $session].txt w]
+set failed 0
+proc result {verdict text} {
+  global failed summary
+  puts "$verdict $text"
+  puts $summary "$verdict $text"
+  if {$verdict ne "PASS"} { set failed 1 }
+}
+proc note {text} {
+  global summary
+  puts "NOTE $text"
+  puts $summary "NOTE $text"
+}
+proc stop {text} {
+  global summary
+  result FAIL $text
+  close $summary
+  exit 1
+}
+
+# Inputs: both levels' final netlists and parasitics. Before the top is routed, its placement's
+# input netlist stands in without parasitics, and the run says so and fails its inputs item.
+set final_top 1
+if {[info exists ::env(TOP_NETLIST)]} {
+  set top_netlist $::env(TOP_NETLIST)
+  set top_spef [setting TOP_SPEF ""]
+} elseif {[file exists $root/build/dill_cfar/6_final.v]} {
+  set top_netlist $root/build/dill_cfar/6_final.v
+  set top_spef $root/build/dill_cfar/5_route.spef
+} elseif {[file exists $root/build/dill_cfar/scan/dill_cfar.v]} {
+  set top_netlist $root/build/dill_cfar/scan/dill_cfar.v
+  set top_spef ""
+  set final_top 0
+} else {
+  stop "flat_timing $session inputs: no 6_final.v or scan/dill_cfar.v under $root/build/dill_cfar"
+}
+set partition [setting PARTITION cfar_partition]
+set partition_netlist [setting PARTITION_NETLIST $root/build/$partition/6_final.v]
+set partition_spef [setting PARTITION_SPEF $root/build/$partition/5_route.spef]
+set sdc [setting SDC $root/constraints/dill_cfar/$mode.sdc]
+set kit [setting KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
+if {![dict exists {slow 1 fast 1} $corner]} {
+  stop "flat_timing $session inputs: unknown corner $corner (slow or fast)"
+}
+# The SRAM views have their fast corner at -55 C, the cells theirs at -40 C
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  lappend liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+set inputs [list $top_netlist $partition_netlist $partition_spef $sdc {*}$liberty]
+if {$top_spef ne ""} { lappend inputs $top_spef }
+foreach path $inputs {
+  if {![file readable $path]} { stop "flat_timing $session inputs: $path is missing" }
+}
+note "flat_timing $session top netlist $top_netlist, parasitics [expr {$top_spef eq "" ? "none" : $top_spef}]"
+note "flat_timing $session partition netlist $partition_netlist, parasitics $partition_spef"
+note "flat_timing $session constraints $sdc, views [join [lmap path $liberty {file tail $path}] {, }]"
+
+# Parasitics across partition pins. The top's SPEF ends each such net at the pin and the
+# partition's begins it there, and the timer joins neither to the other, so the wire inside the
+# partition would be left out, the clock pin's among them. Each such net of the top is written
+# again with the inside wire of every copy it reaches, joined at a node in place of the pin.
+# Coupling capacitance becomes capacitance to ground, as the timer takes it anyway.
+proc spef_nets {path keep} {
+  set names {}
+  set nets {}
+  set input [open $path]
+  set section header
+  set header {}
+  while {[gets $input line] >= 0} {
+    if {$line eq "*NAME_MAP"} { set section names; continue }
+    if {[string match "\\*D_NET *" $line]} {
+      set section net
+      lassign [regexp -all -inline {\S+} $line] -> net total
+      set block [dict create name $net total $total conn {} cap {} res {}]
+      set part conn
+      continue
+    }
+    switch -- $section {
+      header { if {[string match "\\**" $line]} { lappend header $line } }
+      names { if {[regexp {^(\*[0-9]+) (.+)$} $line -> index name]} { dict set names $index $name } }
+      net {
+        switch -glob -- $line {
+          "\\*CONN" { set part conn }
+          "\\*CAP" { set part cap }
+          "\\*RES" { set part res }
+          "\\*END" {
+            if {[{*}$keep $block $names]} { dict set nets [dict get $block name] $block }
+            set section between
+          }
+          default { if {[string trim $line] ne ""} { dict lappend block $part $line } }
+        }
+      }
+    }
+  }
+  close $input
+  return [list $header $names $nets]
+}
+proc spef_name {token names} {
+  if {[regexp {^(\*[0-9]+)(:.*)?$} $token -> index rest] && [dict exists $names $index]} {
+    return [dict get $names $index]$rest
+  }
+  return $token
+}
+proc has_port {block names} {
+  foreach line [dict get $block conn] {
+    if {[string match "\\*P *" $line]} { return 1 }
+  }
+  return 0
+}
+proc reaches_copy {block names} {
+  global copies
+  foreach line [dict get $block conn] {
+    if {[regexp {^\*I (\S+):\S+ } $line -> instance] && [spef_name $instance $names] in $copies} { return 1 }
+  }
+  return 0
+}
+# A node of a net: its own internal node, a pin of a copy, or any other pin
+proc node_kind {token net names} {
+  global copies
+  set name [spef_name $token $names]
+  if {![regexp {^(.*):([^:]+)$} $name -> prefix suffix]} { return [list port $name] }
+  if {$token eq $net || [spef_name [lindex [split $token :] 0] $names] eq [spef_name $net $names]} {
+    return [list internal $suffix]
+  }
+  if {$prefix in $copies} { return [list copy $prefix $suffix] }
+  return [list pin $name]
+}
+proc fields {line} { regexp -all -inline {\S+} $line }
+proc stitched_net {block top_names inner inner_names} {
+  set net [dict get $block name]
+  set name [spef_name $net $top_names]
+  set total [dict get $block total]
+  set conn {}
+  set cap {}
+  set res {}
+  set joins {}
+
+  # Top side: the copies' pins become joints
+  foreach line [dict get $block conn] {
+    set words [fields $line]
+    set kind [node_kind [lindex $words 1] $net $top_names]
+    if {[lindex $kind 0] eq "copy"} {
+      dict set joins "[lindex $kind 1] [lindex $kind 2]" [expr {900000 + [dict size $joins]}]
+      continue
+    }
+    lappend conn [join [lreplace $words 1 1 [spef_name [lindex $words 1] $top_names]]]
+  }
+  set top_node [list apply {{token net names joins name} {
+    set kind [node_kind $token $net $names]
+    switch [lindex $kind 0] {
+      internal { return "$name:[lindex $kind 1]" }
+      copy { return "$name:[dict get $joins "[lindex $kind 1] [lindex $kind 2]"]" }
+      default { return [lindex $kind 1] }
+    }
+  }}]
+  foreach line [dict get $block cap] {
+    set words [fields $line]
+    lappend cap "[{*}$top_node [lindex $words 1] $net $top_names $joins $name] [lindex $words end]"
+  }
+  foreach line [dict get $block res] {
+    set words [fields $line]
+    lappend res "[{*}$top_node [lindex $words 1] $net $top_names $joins $name]\
+      [{*}$top_node [lindex $words 2] $net $top_names $joins $name] [lindex $words 3]"
+  }
+
+  # Partition side: each copy's inside wire, its port node on the joint
+  set offset 0
+  dict for {key joint} $joins {
+    lassign $key copy port
+    incr offset 1000000
+    if {![dict exists $inner $port]} {
+      error "$name reaches $copy/$port, which has no net in the partition's parasitics"
+    }
+    set wire [dict get $inner $port]
+    set inner_net [dict get $wire name]
+    set total [expr {$total + [dict get $wire total]}]
+    set inner_node [list apply {{token net names copy port joint offset name} {
+      if {$token eq $port} { return "$name:$joint" }
+      set kind [node_kind $token $net $names]
+      switch [lindex $kind 0] {
+        internal { return "$name:[expr {$offset + [lindex $kind 1]}]" }
+        port { return "$name:$joint" }
+        default { return "$copy/[lindex $kind end]" }
+      }
+    }}]
+    foreach line [dict get $wire conn] {
+      set words [fields $line]
+      if {[lindex $words 0] eq "*I"} {
+        lappend conn [join [lreplace $words 1 1 "$copy/[spef_name [lindex $words 1] $inner_names]"]]
+      }
+    }
+    foreach line [dict get $wire cap] {
+      set words [fields $line]
+      lappend cap "[{*}$inner_node [lindex $words 1] $inner_net $inner_names $copy $port $joint $offset $name]\
+        [lindex $words end]"
+    }
+    foreach line [dict get $wire res] {
+      set words [fields $line]
+      lappend res "[{*}$inner_node [lindex $words 1] $inner_net $inner_names $copy $port $joint $offset $name]\
+        [{*}$inner_node [lindex $words 2] $inner_net $inner_names $copy $port $joint $offset $name] [lindex $words 3]"
+    }
+  }
+  set text "*D_NET $name $total\n*CONN\n[join $conn \n]\n*CAP\n"
+  set index 0
+  foreach line $cap { append text "[incr index] $line\n" }
+  append text "*RES\n"
+  set index 0
+  foreach line $res { append text "[incr index] $line\n" }
+  return "$text*END\n"
+}
+
+# Design, each partition copy's parasitics, then the top's with the nets across its pins joined
+if {[catch {
+  foreach path $liberty { read_liberty $path }
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
+  link_design dill_cfar
+} message]} {
+  stop "flat_timing $session: the netlists do not link: $message"
+}
+set copies [lsort [lmap cell [get_cells -filter "ref_name == $partition" *] { get_full_name $cell }]]
+if {![llength $copies]} { stop "flat_timing $session: no instance of $partition in $top_netlist" }
+if {[catch {
+  foreach copy $copies { read_spef -path $copy $partition_spef }
+  if {$top_spef ne ""} {
+    lassign [spef_nets $partition_spef has_port] -> inner_names inner_nets
+    set inner {}
+    dict for {net wire} $inner_nets {
+      foreach line [dict get $wire conn] {
+        if {[regexp {^\*P (\S+) } $line -> port]} { dict set inner $port $wire }
+      }
+    }
+    lassign [spef_nets $top_spef reaches_copy] header top_names crossing_nets
+    set stitched $out_dir/${mode}_${corner}_stitched.spef
+    set output [open $stitched w]
+    puts $output [join $header \n]
+    dict for {net block} $crossing_nets { puts -nonewline $output [stitched_net $block $top_names $inner $inner_names] }
+    close $output
+    read_spef $top_spef
+    read_spef $stitched
+    note "flat_timing $session parasitics: [dict size $crossing_nets] nets across partition pins joined to the\
+      copies' inside wire in $stitched"
+  }
+} message]} {
+  stop "flat_timing $session: parasitics unreadable: $message"
+}
+if {$final_top && $top_spef ne ""} {
+  result PASS "flat_timing $session inputs: final netlists and parasitics of both levels, $partition placed as\
+    [join $copies {, }]"
+} else {
+  result FAIL "flat_timing $session inputs: the top's final layout is missing, so $top_netlist was timed\
+    [expr {$top_spef eq "" ? "without parasitics" : "with $top_spef"}]"
+}
+
+# Constraints as sign-off reads them: port budgets against the built tree, clocks propagated.
+# Sign-off's top-level run sees the partitions as macros, so its port budgets count from the mean
+# over the top's own registers. The partitions' clock pins are cut while the SDC is read, so that
+# its budgets here count from the same mean, and joined again after.
+set ::clock_tree_built 1
+set clock_pin [setting PARTITION_CLOCK_PIN clk]
+set cut {}
+foreach copy $copies {
+  lappend cut {*}[get_pins -quiet -of_objects [get_nets -quiet $copy/$clock_pin] -filter "direction == input"]
+}
+if {![llength $cut]} { stop "flat_timing $session: no load of the partitions' $clock_pin pins found" }
+set_disable_timing $cut
+if {[catch { read_sdc $sdc } message]} {
+  stop "flat_timing $session: $sdc unreadable: $message"
+}
+unset_disable_timing $cut
+foreach clock [all_clocks] {
+  if {![$clock is_virtual] && ![$clock is_propagated]} { set_propagated_clock $clock }
+}
+
+# Parasitics: every driver with loads annotated, to every load. Drivers without loads need none.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+    set section whole
+  } elseif {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+    if {$section eq "whole"} {
+      # A port drives the net of its own name
+      set object [get_pins -quiet $pin]
+      set net [expr {$object eq "" ? [get_nets -quiet $pin] : [get_nets -quiet -of_objects $object]}]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {$net eq "" || [llength $loads]} { lappend unannotated $pin }
+    } elseif {$section eq "partial"} {
+      lappend partial $pin
+    }
+  }
+}
+if {![llength $unannotated] && ![llength $partial]} {
+  result PASS "flat_timing $session parasitics: every driver with loads annotated to all its loads"
+} else {
+  result FAIL "flat_timing $session parasitics: [llength $unannotated] drivers with loads unannotated\
+    ([join [lrange $unannotated 0 4] {, }]), [llength $partial] annotated to some loads only\
+    ([join [lrange $partial 0 4] {, }])"
+}
+
+# Setup and hold: worst and total negative slack, and the worst paths in a report
+proc worst_endpoint {report} {
+  if {[regexp {Endpoint: (\S+)} $report -> endpoint]} { return $endpoint }
+  return "none"
+}
+set name [string map {/ _} $session]
+foreach {side check limit} [list max setup $setup_limit_ns min hold $hold_limit_ns] {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count 20 -sort_by_slack -digits 3 -fields {slew cap input_pins}
+  set report [sta::redirect_string_end]
+  set file [open $out_dir/${name}_$check.rpt w]
+  puts $file $report
+  close $file
+  if {abs($worst) > 1e20} {
+    result FAIL "flat_timing $session $check: no constrained path"
+    continue
+  }
+  result [expr {$worst >= $limit ? "PASS" : "FAIL"}] [format "flat_timing %s %s: WNS %.3f ns, TNS %.3f ns\
+    (worst endpoint %s), limit %.1f ns" $session $check $worst $total [worst_endpoint $report] $limit]
+}
+
+# Skew. A pin's arrival is the clock's arrival at the register's clock pin for its active edge,
+# midway between early and late (derates applied, no pessimism removed), less the time of the
+# clock edge that launched it. A domain is one clock: every edge-triggered register and SRAM
+# clock pin that it reaches. Latches and clock gates are no sinks. Skew is the spread of the
+# registers' arrivals, within each level (top, each partition copy) and over all of them. The
+# SRAMs' clock pins are kept apart, because the tree clocks them early on purpose: their advance
+# is reported, and within a level they must still fit the level's limit.
+proc level_of {name} {
+  global copies
+  foreach copy $copies {
+    if {[string first "$copy/" $name] == 0} { return $copy }
+  }
+  return top
+}
+set arrivals {}
+set unread 0
+set table [open $out_dir/${name}_arrivals.csv w]
+puts $table "pin,clock,level,kind,latency_ns"
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set full [get_full_name $pin]
+  set kind [expr {[string match sg13g2_* [get_property [$pin instance] ref_name]] ? "register" : "sram"}]
+  sta::redirect_string_begin
+  report_arrival -digits 6 $pin
+  set text [sta::redirect_string_end]
+  set found 0
+  foreach {match clock edge early late} [regexp -all -inline {\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    set waveform [[get_clocks $clock] waveform]
+    set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]
+    set latency [expr {($early + $late) / 2.0 - $edge_time}]
+    dict lappend arrivals $clock [list $full [level_of $full] $kind $latency]
+    puts $table [format "%s,%s,%s,%s,%.4f" $full $clock [level_of $full] $kind $latency]
+    set found 1
+  }
+  if {!$found} { incr unread }
+}
+close $table
+if {$unread} {
+  note "flat_timing $session skew: $unread register clock pins see no rising clock edge and are in no domain"
+}
+if {![dict size $arrivals]} {
+  result FAIL "flat_timing $session skew: no clock reaches a register"
+}
+
+proc spread {entries} {
+  set latencies [lmap entry $entries { lindex $entry 3 }]
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  list [expr {$high - $low}] $low $high [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+proc skew_result {label entries limit} {
+  lassign [spread $entries] width low high mean
+  result [expr {$width <= $limit ? "PASS" : "FAIL"}] [format "%s: spread %.3f ns over %d pins (%.3f to %.3f ns,\
+    mean %.3f ns), limit %.1f ns" $label $width [llength $entries] $low $high $mean $limit]
+}
+dict for {clock entries} $arrivals {
+  set registers [lsearch -all -inline -index 2 $entries register]
+  set srams [lsearch -all -inline -index 2 $entries sram]
+  set levels [lsort -unique [lmap entry $entries { lindex $entry 1 }]]
+  foreach level $levels {
+    set level_registers [lsearch -all -inline -index 1 $registers $level]
+    set level_srams [lsearch -all -inline -index 1 $srams $level]
+    if {[llength $level_registers]} {
+      skew_result "flat_timing $session skew $clock $level registers" $level_registers $level_skew_limit_ns
+    }
+    if {[llength $level_srams] && [llength $level_registers]} {
+      set mean [lindex [spread $level_registers] 3]
+      set advances [lmap entry $level_srams { expr {$mean - [lindex $entry 3]} }]
+      note [format "flat_timing %s skew %s %s: %d SRAM clock pins %.3f to %.3f ns ahead of the registers' mean"\
+        $session $clock $level [llength $level_srams] [tcl::mathfunc::min {*}$advances] \
+        [tcl::mathfunc::max {*}$advances]]
+      skew_result "flat_timing $session skew $clock $level registers and SRAMs" [concat $level_registers $level_srams] \
+        $level_skew_limit_ns
+    }
+  }
+  # The SRAMs' advance is bounded within each level only, so across the hierarchy their spread is
+  # a figure, not an item
+  if {[llength [lsort -unique [lmap entry $registers { lindex $entry 1 }]]] > 1} {
+    skew_result "flat_timing $session skew $clock hierarchy registers" $registers $hierarchy_skew_limit_ns
+    if {[llength $srams]} {
+      lassign [spread $entries] width low high
+      note [format "flat_timing %s skew %s hierarchy registers and SRAMs: spread %.3f ns over %d pins\
+        (%.3f to %.3f ns)"\
+        $session $clock $width [llength $entries] $low $high]
+    }
+  }
+}
+
+close $summary
+exit $failed
