@@ -70,7 +70,15 @@ module cfar_hit_fifo #(
 
   assign occupancy = stored + CW'(hit_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !store_write || (stored < CW'(STORE)) || load_output)
+  // Checks are armed once a reset has been seen at a clock edge. From a random power-up state the
+  // first edges can come before the reset has reached these registers through the synchronizers.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !store_write || (stored < CW'(STORE)) || load_output)
     else $error("cfar_hit_fifo: write into a full FIFO");
 
 endmodule

@@ -314,13 +314,21 @@ module cfar_lane (
   assign result_last   = (cell_q == 10'd1023);
   assign result_record = {1'b0, parity_q, line_q, cell_q, window_q, cut_q, low[15:6]};
 
+  // Checks are armed once a reset has been seen at a clock edge. From a random power-up state the
+  // first edges can come before the reset has reached these registers through the synchronizers.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // Pass n ends at the close of slot cycle 2n-1, so being done by cycle 18
   // means that the selection took at most nine passes.
-  assert property (@(posedge clk) disable iff (!rst_n) !(busy && slot == 5'(SLOT - 2)) || done)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(busy && slot == 5'(SLOT - 2)) || done)
     else $error("cfar_lane: selection took more than nine passes");
 
   // the registered seed must match its inputs at the snapshot
-  assert property (@(posedge clk) disable iff (!rst_n) !start || (done && seed_below_q == seed_below && seed_base_q == seed_base && seed_above_q == seed_above && seed_high_q == seed_step[16:1]))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start || (done && seed_below_q == seed_below && seed_base_q == seed_base && seed_above_q == seed_above && seed_high_q == seed_step[16:1]))
     else $error("cfar_lane: seed inputs changed just before a snapshot");
 
 endmodule

@@ -386,14 +386,22 @@ module cfar_line_buffer (
   assign marker_parity = order_parity[order_head];
   assign empty         = (lines_held == 2'd0) & (markers_held == 2'd0) & (order_count == 4'd0);
 
+  // Checks are armed once a reset has been seen at a clock edge. From a random power-up state the
+  // first edges can come before the reset has reached these registers through the synchronizers.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !line_retire || ((order_count != 4'd0) && !order_marker[order_head]))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !line_retire || ((order_count != 4'd0) && !order_marker[order_head]))
     else $error("cfar_line_buffer: a line retired out of order");
-  assert property (@(posedge clk) disable iff (!rst_n) !start_line || !buffer_busy[free_buffer])
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start_line || !buffer_busy[free_buffer])
     else $error("cfar_line_buffer: line started without a free buffer");
-  assert property (@(posedge clk) disable iff (!rst_n) !order_push || (order_count < 4'd5))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !order_push || (order_count < 4'd5))
     else $error("cfar_line_buffer: more than three lines and two markers waiting");
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_push && words_stored == 2'd2))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(word_push && words_stored == 2'd2))
     else $error("cfar_line_buffer: word store overflow");
 
 endmodule

@@ -105,12 +105,20 @@ module cfar_scheduler #(
   assign write_valid   = result_hit | token_written;
   assign write_data    = token_written ? {1'b1, marker_parity, 46'd0} : result_record;
 
+  // Checks are armed once a reset has been seen at a clock edge. From a random power-up state the
+  // first edges can come before the reset has reached these registers through the synchronizers.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) (lane_valid & (lane_valid - LANES'(1))) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (lane_valid & (lane_valid - LANES'(1))) == '0)
     else $error("cfar_scheduler: two lanes finished in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) (lane_start & lane_busy & ~lane_valid) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (lane_start & lane_busy & ~lane_valid) == '0)
     else $error("cfar_scheduler: snapshot into a busy lane");
-  assert property (@(posedge clk) disable iff (!rst_n) !result_hit || (occupancy < CW'(DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !result_hit || (occupancy < CW'(DEPTH)))
     else $error("cfar_scheduler: record with no room in the hit FIFO");
 
 endmodule
