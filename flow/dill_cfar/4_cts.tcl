@@ -69,39 +69,11 @@ insert_buffer -buffer_cell $trunk_buffer -load_pins $trunk_loads -load_pins_on_d
   -location [list [expr {[microns $pin_x] + $trunk_buffer_offset}] [microns $pin_y]] \
   -buffer_name clock_trunk -net_name clock_trunk
 
-# Magnitude branch: the registers stand in a narrow strip by the clock pin, so their leaves are
-# built here, a leaf for each run of registers along the strip, under one head buffer. The head
-# hangs on the clock port while the trees are built, so that the top's tree doesn't take it for a
-# sink to balance, and moves to its tap in the gated tree after.
-set hand_built {}
-set leaves {}
-set ordered [lsort -integer -index 0 [lmap inst $magnitude_registers {list [lindex [$inst getLocation] 1] $inst}]]
-for {set first 0} {$first < [llength $ordered]} {incr first $cts_cluster_size} {
-  set run [lmap item [lrange $ordered $first [expr {$first + $cts_cluster_size - 1}]] {lindex $item 1}]
-  set x 0
-  set y 0
-  foreach inst $run {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set leaf [insert_buffer -buffer_cell $magnitude_leaf_buffer -load_pins [lmap inst $run {get_pins [$inst getName]/CLK}] \
-    -load_pins_on_diff_nets -location [list [microns [expr {$x / [llength $run]}]] [microns [expr {$y / [llength $run]}]]] \
-    -buffer_name magnitude_clock -net_name magnitude_clock]
-  lappend leaves [get_pins [get_full_name $leaf]/A]
-  lappend hand_built [$block findInst [get_full_name $leaf]]
-}
-set magnitude_head [insert_buffer -buffer_cell [lindex $branch_near_buffers 0] -load_pins $leaves -load_pins_on_diff_nets \
-  -location [location_of $top_gate] -buffer_name magnitude_clock -net_name magnitude_clock]
-set magnitude_head [$block findInst [get_full_name $magnitude_head]]
-lappend hand_built $magnitude_head
-[$magnitude_head findITerm A] disconnect
-[$magnitude_head findITerm A] connect $root
-
 # Partition clock buffers: each partition's clock pin gets a strong buffer of its own beside its
 # gate, fed straight from the gate after the trees are built. The gate's lockup latches keep their
 # own tree, which would otherwise be balanced against the partition's internal latency and push
 # the pin late.
+set hand_built {}
 set partition_buffers {}
 foreach gate $partition_gates {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -138,6 +110,18 @@ foreach {buffer gate} $partition_buffers {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
 }
+
+# Lockup latch trees: each starts with a small buffer beside its gate. The gate is a weak cell, and
+# a tree whose first buffer the builder placed by the latches, up to 150 um away, slowed its edge
+# and made the partition's clock pin up to 0.1 ns later than the others.
+foreach {buffer gate} $partition_buffers {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} { lappend loads [pin_of $iterm] }
+  }
+  insert_buffer -buffer_cell $lockup_clock_buffer -load_pins $loads -location [location_of $gate] \
+    -buffer_name lockup_clock -net_name lockup_clock
+}
 estimate_parasitics -placement
 
 # Port budgets follow the tree
@@ -161,7 +145,9 @@ proc register_mean {scene} {
 # Branches with a head buffer by their sinks and a far buffer at a tap of the top's gated tree.
 # A tap is the driver of a net of that tree within reach of the head and of the right polarity.
 # Each round, a branch outside its window tries the taps nearest its aim by the delay last
-# measured, with every pair of sizes, and keeps the best whose edge at the sinks is sharp enough.
+# measured, with every pair of sizes, and keeps the best whose edges at the sinks and at the head
+# are sharp enough. The taps tried differ in arrival, one for each level of the tree: taps of one
+# level arrive alike, and a branch whose sizes can't reach the aim from one needs another level.
 proc branch_setting {branch} {
   set far [dict get $branch far]
   list [[$far findITerm A] getNet] [$far getLocation] [$far getMaster] [[dict get $branch head] getMaster]
@@ -201,7 +187,8 @@ proc branch_taps {branch scene} {
   return $taps
 }
 proc place_branches {aims scene} {
-  global branches branch_far_buffers branch_near_buffers branch_slew_limit branch_taps db
+  global branches branch_far_buffers branch_near_buffers branch_slew_limit branch_wire_slew_limit \
+    branch_taps branch_tap_spread db
   set moved 0
   dict for {name branch} $branches {
     lassign [dict get $aims $name] aim low high
@@ -214,8 +201,16 @@ proc place_branches {aims scene} {
       lassign $tap net location arrival
       lappend ranked [list [expr {abs($arrival + [dict get $branch delay] - $aim)}] $net $location $arrival]
     }
+    set candidates {}
+    foreach candidate [lsort -real -index 0 $ranked] {
+      set close 0
+      foreach chosen $candidates {
+        if {abs([lindex $chosen 3] - [lindex $candidate 3]) < $branch_tap_spread} { set close 1 }
+      }
+      if {!$close && [llength $candidates] < $branch_taps} { lappend candidates $candidate }
+    }
     set best ""
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$branch_taps - 1}]] {
+    foreach candidate $candidates {
       lassign $candidate error net location tap_arrival
       foreach far_name $branch_far_buffers {
         foreach head_name $branch_near_buffers {
@@ -223,7 +218,9 @@ proc place_branches {aims scene} {
           set head_master [$db findMaster $head_name]
           set_branch $branch $net $location $far_master $head_master
           set miss [expr {abs([branch_arrival $branch $scene] - $aim)}]
-          if {[get_property [dict get $branch pin] slew_max_rise] > $branch_slew_limit} {
+          set head_input [get_pins [[dict get $branch head] getName]/A]
+          if {[get_property [dict get $branch pin] slew_max_rise] > $branch_slew_limit
+              || [get_property $head_input slew_max_rise] > $branch_wire_slew_limit} {
             set miss [expr {$miss + 1.0}]
           }
           if {$best eq "" || $miss < [lindex $best 0]} {
@@ -257,20 +254,11 @@ foreach net [clock_nets_below [list $top_net]] {
   }
 }
 
-# Magnitude branch: a far buffer ahead of its head, fed from the top's gated tree near the pin
 set branches {}
-set far [insert_buffer -buffer_cell [lindex $branch_far_buffers 0] -load_pins [get_pins [$magnitude_head getName]/A] \
-  -location [location_of $top_gate] -buffer_name magnitude_clock -net_name magnitude_clock]
-set far [$block findInst [get_full_name $far]]
-[$far findITerm A] disconnect
-[$far findITerm A] connect $top_net
-estimate_parasitics -placement
-dict set branches magnitude [dict create head $magnitude_head far $far \
-  pin [get_pins [[lindex $magnitude_registers 0] getName]/CLK] reach $magnitude_tap_distance delay $branch_buffer_delay]
 
 # Reset branch: the partitions' timing views time rst_n against their registers through the
 # scan-mode reset bypass, which leaves the top about 2.5 ns of the period for it. The registers
-# that drive the partitions' resets take an early branch like the magnitude registers.
+# that drive the partitions' resets take an early branch.
 set reset_pins {}
 foreach pin [get_fanin -to [get_pins -of_objects [get_cells -filter "ref_name == $partition_master" *] -filter "name == rst_n"] \
     -startpoints_only] {
@@ -341,11 +329,11 @@ foreach net [clock_nets_below $roots] {
 }
 estimate_parasitics -placement
 
-# Aims at the slow corner: the magnitude registers at a fixed latency, the SRAMs ahead of the mean
+# Aims at the slow corner: the reset registers at a fixed latency, the SRAMs ahead of the mean
 for {set round 1} {$round <= $branch_rounds} {incr round} {
   set mean [register_mean $scene]
-  lassign $magnitude_clock_window low high
-  set aims [dict create magnitude [list $magnitude_clock_aim $low $high] reset [list $magnitude_clock_aim $low $high]]
+  lassign $reset_clock_window low high
+  set aims [dict create reset [list $reset_clock_aim $low $high]]
   lassign $sram_clock_window low high
   if {[llength $ring_registers]} {
     set ring_delay [expr {[mean [lmap pin $ring_registers {rise_arrival $pin $scene $ring_clock}]] \
@@ -354,7 +342,7 @@ for {set round 1} {$round <= $branch_rounds} {incr round} {
     dict set aims ring [list $aim [expr {$aim - $ring_clock_tolerance}] [expr {$aim + $ring_clock_tolerance}]]
   }
   dict for {name branch} $branches {
-    if {$name ni {magnitude ring reset}} {
+    if {$name ni {ring reset}} {
       dict set aims $name [list [expr {$mean - $sram_clock_advance}] [expr {$mean - $high}] [expr {$mean - $low}]]
     }
   }
@@ -445,6 +433,21 @@ foreach net [clock_nets_below $roots] {
 }
 estimate_parasitics -placement
 
+# Branch buffers are made legal where they were tapped and then fixed there. Setup repair moves
+# cells along late paths, clock buffers among them, and a far buffer that it moved next to its
+# head lost the wire delay that its aim counted on (0.19 ns).
+detailed_placement
+dict for {name branch} $branches {
+  foreach buffer [list [dict get $branch far] [dict get $branch head]] {
+    $buffer setPlacementStatus FIRM
+  }
+}
+estimate_parasitics -placement
+set mean [register_mean $scene]
+dict for {name branch} $branches {
+  puts [format "%s: clock at %.3f ns once placed, registers' mean %.3f ns" $name [branch_arrival $branch $scene] $mean]
+}
+
 # Setup repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 
@@ -463,6 +466,11 @@ set figures [open $reports/clock.txt w]
 foreach each [lmap scene [sta::scenes] { $scene name }] {
   if {![string match func_* $each]} { continue }
   foreach line [clock_figures $each $magnitude_registers $port_pins] {
+    puts $figures $line
+  }
+}
+foreach each [lmap scene [sta::scenes] { $scene name }] {
+  foreach line [port_offset_figures $each] {
     puts $figures $line
   }
 }

@@ -56,6 +56,7 @@ proc violation_count {file} {
 # diode beside it before the routes are made.
 set diode_master [$db findMaster $antenna_diode]
 set diodes 0
+proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 proc add_diode {net x y} {
   global block diode_master diodes
   set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
@@ -64,6 +65,7 @@ proc add_diode {net x y} {
   [$diode findITerm A] connect $net
   incr diodes
 }
+set partition_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} { continue }
   foreach iterm [$inst getITerms] {
@@ -72,6 +74,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       add_diode $net $x $y
+      dict lappend partition_inputs $net [pin_name $iterm] edge_diode_[expr {$diodes - 1}]/A
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         set cell [$load getInst]
@@ -81,10 +84,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A net into several partitions can pass the cells' fanout limit once its diodes are added. Its
+# partition pins move behind a buffer of their own, with their diodes.
+set split 0
+dict for {net pins} $partition_inputs {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads <= $max_fanout} { continue }
+  insert_buffer -buffer_cell $edge_split_buffer -load_pins [get_pins $pins] -buffer_name edge_split -net_name edge_split
+  incr split
+}
 detailed_placement
 check_placement
 global_connect
 record placement edge_diodes $diodes
+record placement edge_split_nets $split
 
 # Global route on Metal1 to Metal5, with the first set of kept room that leaves no overflow,
 # starting from the set last used. TopMetal1 and TopMetal2 carry the supply grid alone.
@@ -203,6 +220,11 @@ foreach scene [lmap each [sta::scenes] { $each name }] {
     foreach line [clock_figures $scene [magnitude_registers] $port_pins] {
       record detailed_route $line
     }
+  }
+}
+foreach scene [lmap each [sta::scenes] { $each name }] {
+  foreach line [port_offset_figures $scene] {
+    record detailed_route $line
   }
 }
 report_stage_timing 5_route

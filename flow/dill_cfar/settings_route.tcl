@@ -9,34 +9,37 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 
 # Clock tree: the clock port feeds the top's gate beside it and a trunk buffer, which carries the
-# clock along the spine to the partitions' gates and the shift slot counter by the centre
+# clock along the spine to the partitions' gates and the shift slot counter by the centre. Each
+# partition's gate drives a strong buffer to the partition's clock pin and a small one to its
+# lockup latches.
 set trunk_buffer sg13g2_buf_16
 set trunk_buffer_offset 20.0
 set partition_clock_buffer sg13g2_buf_16
+set lockup_clock_buffer sg13g2_buf_2
 
-# Clock tree: the magnitude port registers hang on an early branch of the top's gated tree near
-# the clock pin. The stream leaves them about 2 ns of the period, so their clock must arrive no
-# later than about 1.1 ns after the port at the slow corner. The aim is on placement estimates
-# before repair, from which the extracted routes came out about 0.2 ns earlier, and as late as
-# that allows, to keep them near the mean of the top's other registers.
+# Clock tree: the magnitude port registers are placed in a strip by the clock pin and join the
+# top's tree like any other register, since their port budgets count from the mean arrival
 set magnitude_group magnitude_ports
-set magnitude_leaf_buffer sg13g2_buf_4
-set magnitude_clock_aim 1.24
-set magnitude_clock_window {1.21 1.27}
-set magnitude_tap_distance 800.0
 
-# Clock tree: the registers that drive the partitions' resets, on an early branch with the same aim
+# Clock tree: the registers that drive the partitions' resets hang on an early branch of the top's
+# tree. The partitions' views time rst_n through their scan-mode reset bypass, which leaves the top
+# about 2.5 ns of the period, so these registers are clocked about 0.27 ns ahead of the mean at
+# the slow corner. No earlier, because in capture mode they are scan flops on port paths and must
+# stay within 0.3 ns of the mean. The aim is on placement estimates, from which the extracted
+# routes came out about 0.12 ns earlier, much as the mean did.
+set reset_clock_aim 1.30
+set reset_clock_window {1.28 1.32}
 set reset_tap_distance 1400.0
 
 # Clock tree: each queue SRAM's two clock pins get a pair of buffers of their own, fed from the
-# tree net that clocks them about 0.35 ns ahead of the top's registers at the slow corner. The
+# tree net that clocks them about 0.32 ns ahead of the top's registers at the slow corner. The
 # advance is held to 0.4 ns so that skew stays inside 0.6 ns, and the rest of the SRAMs' input
 # hold is left to hold repair. The window is narrower than that on placement estimates, since
 # the extracted routes moved the advance by up to 0.04 ns either way.
-set sram_clock_advance 0.35
-set sram_clock_window {0.32 0.38}
+set sram_clock_advance 0.32
+set sram_clock_window {0.29 0.35}
 set sram_clock_pins {A_CLK A_BIST_CLK}
-set sram_tap_distance 1800.0
+set sram_tap_distance 2400.0
 
 # Clock tree: the register ring's registers in the scan modes, which take the gated clock through
 # the clock mux, within this of the top registers' mean
@@ -44,12 +47,14 @@ set ring_clock_tolerance 0.05
 set ring_tap_distance 1400.0
 
 # Clock tree: buffers tried on a branch, far one at the tap and near one by the sinks, and the
-# sharpest edge allowed at the sinks at the slow corner
+# slowest edges allowed at the slow corner, at the sinks and at the head's input after the wire
 set branch_far_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set branch_near_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set branch_buffer_delay 0.3
 set branch_slew_limit 0.12
-set branch_taps 4
+set branch_wire_slew_limit 0.3
+set branch_taps 5
+set branch_tap_spread 0.1
 set branch_rounds 5
 
 # Clock tree: the shift slot counter's chain, buffers of about 0.1 ns each at the slow corner
@@ -83,7 +88,12 @@ set layer_adjustment_sets {
 set route_setup_margin 0.1
 set route_hold_margin 0.05
 set route_repair_rounds 2
+
+# Diodes: one beside each partition pin and each gate that a partition drives, and more where the
+# global routes break the rules. A diode counts against the cells' fanout limit of eight.
 set antenna_diode sg13g2_antennanp
+set max_fanout 8
+set edge_split_buffer sg13g2_buf_8
 set antenna_ratio_margin 10
 
 # Repair on the extracted detailed routes, where these still miss
@@ -243,9 +253,10 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
-# Clock figures of one scene of the functional mode, where clk clocks every register of the core: the top's own registers (the magnitude port registers apart), the
-# port registers' offsets from the mean, the partitions' clock pins and registers by their timing
-# views, the SRAM clock pins, and the skews of the specification
+# Clock figures of one scene of the functional mode, where clk clocks every register of the core:
+# the top's own registers with the magnitude port registers also on their own, the port registers'
+# offsets from the mean, the partitions' clock pins and registers by their timing views, the SRAM
+# clock pins, and the skews of the specification
 proc clock_figures {scene magnitude_registers port_pins} {
   global blocks
   set magnitude [lmap inst $magnitude_registers {$inst getName}]
@@ -303,6 +314,41 @@ proc clock_figures {scene magnitude_registers port_pins} {
   lappend lines [format "%s hierarchy_skew_ns %.3f" $scene [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
   lappend lines [format "%s hierarchy_skew_with_macros_ns %.3f" $scene \
     [expr {[tcl::mathfunc::max {*}$macros] - [tcl::mathfunc::min {*}$macros]}]]
+  return $lines
+}
+
+# Port registers of one scene against the mean of their own clock, for every clock of the scene's
+# mode: in the scan modes the ring registers and the scan flops take the gated clocks. Clock gates
+# and macros are left out, as in the mean.
+proc port_offset_figures {scene} {
+  set mode [lindex [split $scene _] 0]
+  set_mode $mode
+  set means {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} { continue }
+      set arrival [rise_arrival $pin $scene $name]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {[llength $arrivals]} { dict set means $name [mean $arrivals] }
+  }
+  set offsets {}
+  foreach pin [port_registers] {
+    if {[[sta::sta_to_db_inst [$pin instance]] findITerm GCLK] ne "NULL"} { continue }
+    dict for {name mean} $means {
+      set arrival [rise_arrival $pin $scene $name]
+      if {$arrival ne ""} { dict lappend offsets $name [expr {$arrival - $mean}] }
+    }
+  }
+  set lines {}
+  dict for {name values} $offsets {
+    lappend lines [format "%s port_register_offset_by_clock_ns %s %.3f %.3f (%d registers)" $scene $name \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
   return $lines
 }
 
