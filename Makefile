@@ -138,6 +138,15 @@ $(FLAT_RUNS): flat-timing-%:
 flat-timing-bad:
 	python3 tests/flat_timing/bad_inputs.py
 
+# Sign-off of every level from its sources: both layouts to GDS, the whole sign-off run of the
+# partition and then of the top (which needs the partition's passing run), and the own checks
+.PHONY: signoff
+signoff: route
+	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) --out build/signoff/cfar_partition.full
+	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) --out build/signoff/dill_cfar.full
+	$(MAKE) equiv-final scan-check floorplan-check
+	$(MAKE) -k -j4 own-checks
+
 # Every landing check, with a tally
 check:
 	scripts/check_all.sh

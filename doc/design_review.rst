@@ -182,16 +182,18 @@ First review
    * - S4
      - Clocked from the top's tree, which runs to the clock gates by the
        centre and back, the magnitude port registers start so late that
-       ``mag_tready`` cannot reach its pin in the time left inside the block
-       (the Dill-CFAR design specification, Sizes and margins).
+       ``mag_tready`` cannot reach its pin in the time left inside the block.
      - serious
-     - The magnitude port registers are few, sit at the west end and are
-       clocked from an early branch near the ``clk`` pin, within the domain's
-       skew. The next value of ``mag_tready`` depends only on registers of
-       the input stage (R03).
-     - post-route port-skew and slack checks of the top
-     - open: the top has no clock tree yet. Its placement met the port
-       paths with ideal clocks once the admission was made local (R04).
+     - The top's clock gate sits beside the ``clk`` pin, and the port budgets
+       count from the mean clock arrival of the registers, so the port
+       registers are ordinary sinks kept within 0.05 ns of the mean. An early
+       branch was tried (R10) and widened the skew across the hierarchy to
+       0.862 ns, so it was removed (R13). The next value of ``mag_tready``
+       depends only on registers of the input stage (R03, R04).
+     - post-route slack of the top in every mode, its port-register offsets,
+       and sign-off's clocks and slack checks
+     - pass in the flow's routed timing (R13); the top's sign-off on R13 is
+       listed in the run table
    * - S5
      - The planned 0.7 to 1.0 ns advance of the SRAM clock pins alone exceeds
        the skew limit per domain.

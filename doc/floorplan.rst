@@ -200,13 +200,19 @@ Clocking
 ========
 
 ``clk`` enters at the west end of the spine. The clock gate of the top's
-registers (``shift_clk_top``) sits in the magnitude port strip next to the
-``clk`` pin, so the port registers can take an early branch right after it,
-and their clock is not delayed by the run to the centre and back. The rest of
-the top's tree runs east along the spine from the same gate. The ungated
-trunk runs along the spine to the slot counter and the four partition gates
-by the centre, and each gated clock goes a short way to its partition's
-``clk`` pin in the pin field. The top's tree has not been built yet.
+registers (``shift_clk_top``) sits next to the ``clk`` pin, and the top's tree
+runs east along the spine from it. The ungated trunk runs along the spine to
+the slot counter and the four partition gates by the centre, and each gated
+clock has a driver of its own at its partition's ``clk`` pin, with a separate
+small tree for the lockup latches. The magnitude port registers are ordinary
+sinks of the top's tree: port budgets count from the mean clock arrival of the
+registers, so an early branch would gain nothing and would only widen the
+skew. Three branches are aimed on purpose: the two queue SRAMs are clocked
+about 0.35 ns early, and the registers that drive the partitions' ``rst_n``
+pins arrive near 1.3 ns. In the routed top (R13) the top's registers arrive at
+1.43 ns on average at the slow corner with a spread of 0.38 ns, the partitions'
+``clk`` pins at 0.75 to 0.76 ns, and every port register lies within 0.05 ns of
+its clock's mean in the functional mode (0.25 ns in capture).
 
 Inside a partition the tree starts at the ``clk`` pin at the east end and
 reaches the SRAMs at the west end. It is built with leaves of at most eight

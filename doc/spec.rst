@@ -642,8 +642,7 @@ Skew
 
 Clock skew is at most 0.6 ns within a domain and 0.8 ns across the hierarchy,
 between a sink in the top and a sink in a partition (the Dill-CFAR
-requirements, Targets). The SRAM clock advance and the early branch of the
-magnitude port both count within these limits.
+requirements, Targets). The SRAM clock advance counts within these limits.
 
 Clock advance and hold
 ----------------------
@@ -674,14 +673,12 @@ Magnitude port
 
 The magnitude stream has 4.16 ns of input and output delay (see the Dill-CFAR
 interface specification, Timing budgets), so 6.4 - 4.16 - 0.19 = 2.05 ns is
-left inside for each port path. For ``mag_tready`` this covers the register's
-clock latency, its clock-to-output delay and the path to the pin. With about
-0.8 ns for clock-to-output and the output buffer, the port registers can be at
-most about 1.25 ns late. They are therefore clocked from an early branch near
-the ``clk`` pin, kept few and at the west end. Within the skew limits this
-bounds the latest sink at about 1.85 ns in the top and 2.05 ns in a partition.
-The early branch also keeps the hold fixing on the inputs small, because their
-minimum input delay is zero.
+left inside for each port path. The budget counts from the mean clock arrival
+of the registers, so the path inside covers the port register's offset from
+that mean, its clock-to-output delay and the wire to the pin. The magnitude
+port registers are therefore kept few, at the west end and on the top's
+ordinary tree near its mean arrival, and the top's clock gate sits beside the
+``clk`` pin so that the tree does not run to the centre and back.
 
 The next value of ``mag_tready`` depends on six registers of the input stage
 only: the skid buffer's count, the port's valid and ready registers,

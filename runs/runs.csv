@@ -12,3 +12,5 @@ R09,90d4190,cfar_partition,GDS,0.376,0.000,0.055,0,0,,"repair in all four modes 
 R10,172dad8,dill_cfar,GDS,0.090,0.000,0.084,0,0,,"all four modes at both corners; hold cells 0.73%; skew 0.39 ns among the top's registers, 0.862 ns across the hierarchy on the partition views"
 R11,352560e,cfar_partition,sign-off,0.385,,0.112,0,0,593630,"whole sign-off of the R09 layout: SIGNOFF PASS, 28 checks passed; recorded in runs/signoff.csv"
 R12,352560e,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 12 passed, 0 failed"
+R13,0285940,dill_cfar,GDS,0.073,0.000,0.071,0,0,,"magnitude registers on the ordinary tree; hierarchy skew 0.576 ns (was 0.862); port registers within 0.05 ns of the mean in func; hold cells 0.83%"
+R14,64cd835,dill_cfar,sign-off,0.113,,0.096,0,0,157510,"whole sign-off of the R10 layout: 28 passed; gatesim failed from random start seed 2 on a partition assertion before reset, record not yet written"
