@@ -14,27 +14,28 @@ in `doc/interface.rst`, and its floorplan and clocks in `doc/floorplan.rst`.
 
 The picture is drawn from the routed GDS of run R10 by `scripts/gds_picture.py`.
 
-**Status: not signed off.** RTL freeze has not been declared. Both levels are routed to GDS; the
-partition has had a whole sign-off run, the top not yet. What is closed and open is listed below.
+**Status: not signed off.** The partition passes sign-off; the top does not yet. RTL freeze has
+not been declared. What is closed and open is listed below.
 
 ## Targets and results
 
-Figures come from commit 172dad8 and the runs before it, in the runs named in `runs/runs.csv`.
+Figures come from the runs named in `runs/runs.csv`, made at the commits given there; the layout
+figures are those of commit 0285940 (runs R09 and R13) unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner, four modes | 6.4 ns (10 ns in capture, 40 ns shift slots) | partition +0.376 ns, top +0.090 ns after routing (flow's extraction) | R09, R10 |
-| hold at both corners, four modes | not negative | partition +0.055 ns, top +0.084 ns | R09, R10 |
-| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4) | R01, bench |
-| skew per domain | 0.6 ns | partition registers 0.056 ns (0.407 ns with the SRAM clocks advanced), top registers 0.391 ns | R09, R10 |
-| skew across the hierarchy | 0.8 ns | **0.862 ns** at the slow corner, on the partition views (missed) | R10 |
-| hold buffers | under 2% of cell area | partition 0.34%, top 0.73% | R09, R10 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift | partition within its 0.5% share by sign-off (R07); top and flat run not yet made | R07 |
+| core clock, setup at the slow corner, four modes | 6.4 ns (10 ns in capture, 40 ns shift slots) | partition +0.376 ns, top +0.073 ns after routing (flow's extraction); sign-off slack PASS at both levels | R09, R13, R11, R14 |
+| hold at both corners, four modes | not negative | partition +0.055 ns, top +0.071 ns | R09, R13 |
+| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R14 |
+| skew per domain | 0.6 ns | partition registers 0.056 ns (0.407 ns with the SRAM clocks advanced), top registers 0.377 ns | R09, R13 |
+| skew across the hierarchy | 0.8 ns | 0.576 ns at the slow corner | R13 |
+| hold buffers | under 2% of cell area | partition 0.34%, top 0.83% | R09, R13 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift | each level within its share by sign-off (partition 0.5%, top 1.1%); the flat run of both levels is open | R11, R14 |
 | scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 565 to 566, top segment 8 x 188, full chains 2,448 to 2,452 with 4 lockup latches; shift simulation 0 mismatches | `make scan-check` |
 | utilization | 62% | partition 61.8% at the floorplan (cells and SRAMs over the core); die 2685.60 x 2237.76 um | R02 |
-| cells (estimates) | partition 28,000, top 15,000, 127,000 in all | partition 33,663, top 5,985, 140,600 in all after synthesis | R01 |
-| router and antenna | none | 0 and 0 at both levels | R09, R10 |
-| sign-off | SIGNOFF PASS at both levels | partition: 27 of 29 checks in its first whole run (R07), rerun under way; top: not run | R07 |
+| cells (estimates) | partition 28,000, top 15,000, 127,000 in all | partition 33,663, top 5,985, about 140,600 in all after synthesis | R01 |
+| router violations and antennas | none | 0 and 0 at both levels | R09, R13 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (R11); top: 28 checks passed on the R10 layout, gatesim and record failed (R14) | R11, R14 |
 
 ## Closed and open
 
@@ -48,29 +49,22 @@ Closed, each with its run or check:
 - Synthesis of both levels at full size, equivalence of the synthesized and of the last layout
   netlists with the RTL.
 - Both levels placed, clock-tree built, routed and streamed to GDS with no router violation or
-  antenna, timing met in all four modes at both corners on the flow's extraction.
+  antenna, timing met in all four modes at both corners.
 - Scan: eight chains per level, the structure check and the shift simulation through every chain.
-- Partition sign-off: every check but `electrical` (port buffers, since fixed) and `record`
-  passed in R07.
+- Own checks: hold-buffer area, TopMetal2 spacing (TM2.bR) and flat timing with skew per level and
+  across the hierarchy (`make own-checks`).
+- The partition's whole sign-off: SIGNOFF PASS (R11).
 
 Open:
 
-- Skew across the hierarchy is 0.862 ns against 0.8 (R10): the magnitude port registers take an
-  early branch (1.04 ns) for the port budget, while the partitions' registers arrive at 1.84 to
-  1.96 ns. Listed in `signoff/pending`.
-- The top's whole sign-off has not run; the partition's rerun after the port-buffer fix is under
-  way. Neither level is signed off.
-- Flat timing across the hierarchy, the flat static IR run of both levels, and the TopMetal2
-  spacing and hold-area scripts on the final layouts are not yet part of `make check`.
-- RTL freeze is not declared, so the outline still follows the netlist.
-- Weakness found by probing: from a random two-state start with some seeds (for example
-  `+verilator+seed+7`), RTL assertions in the partition fire at the first clock edge, before any
-  reset has acted, because the second reset synchronizer inside the partition gets no reset edge
-  in a two-state simulator. Sign-off's runs (seed 1), the four-state runs and gate-level
-  simulation pass.
+- The top is not signed off. Its whole run on the R10 layout (R14) failed gate-level simulation
+  on a partition assertion that judged random registers before reset, since fixed, and had no
+  record row yet.
+- The flat static IR run of both levels together is not written (listed in `signoff/pending`).
+- RTL freeze is not declared, so the outline still follows the netlist, and coverage is not yet
+  part of the landing checks (it passes in the whole sign-off runs).
 - Mutants that no test at the ports can catch are listed with their reasons in
   `runs/mutants.rst`.
-- `make signoff` (every level rebuilt from a clean checkout and signed off) is not written yet.
 
 ## Using the repository
 
@@ -83,7 +77,7 @@ levels through sign-off, the lane bench, a four-state reset run, synthesis, equi
 layout of both levels to GDS, the equivalence of the last layout netlists, the early sign-off
 on both placed levels, the floorplan, placement-timing and scan checks, and prints a tally.
 
-Other targets: `make synth`, `make place` (partition to GDS, its views, then the top to
+Other targets: `make signoff` (both levels rebuilt, signed off, and the own checks), `make synth`, `make place` (partition to GDS, its views, then the top to
 placement), `make route` (both levels to GDS), `make equiv-final`, `make equiv`, `make early EARLY_STAGE=3_place`, `make bench`,
 `make counts`, `make lanes` (synthesis trials over LANES). Stages rerun only when the content
 of their inputs changes; `build/` may be a link to a cache folder.
