@@ -1,5 +1,6 @@
 # Dill-CFAR build: synthesis, layout stages, equivalence and sign-off runs
 include tools/tools.mk
+include tools/views.mk
 
 LEVELS := cfar_partition dill_cfar
 LANES_TRIAL := 2 3 4 5
@@ -137,6 +138,21 @@ $(FLAT_RUNS): flat-timing-%:
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl
 flat-timing-bad:
 	python3 tests/flat_timing/bad_inputs.py
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, parasitics and constraints of both levels
+VIEWS_DIR := build/views
+.PHONY: views $(addprefix top-views-,$(ABSTRACT_CORNERS))
+$(addprefix top-views-,$(ABSTRACT_CORNERS)): top-views-%: 6_finish-dill_cfar
+	$(call views_recipe,$*)
+views: route abstract $(addprefix top-views-,$(ABSTRACT_CORNERS))
+	mkdir -p $(VIEWS_DIR)/cfar_partition $(VIEWS_DIR)/dill_cfar
+	cp build/cfar_partition/6_final.gds build/cfar_partition/6_final.v build/cfar_partition/5_route.spef \
+	    $(ABSTRACT_DIR)/cfar_partition.lef $(ABSTRACT_DIR)/cfar_partition_*.lib build/cfar_partition/scan/chains.txt \
+	    $(VIEWS_DIR)/cfar_partition/
+	cp constraints/cfar_partition/*.sdc $(VIEWS_DIR)/cfar_partition/
+	cp build/dill_cfar/6_final.gds build/dill_cfar/6_final.v build/dill_cfar/5_route.spef \
+	    build/dill_cfar/scan/chains.txt $(VIEWS_DIR)/dill_cfar/
+	cp constraints/dill_cfar/*.sdc $(VIEWS_DIR)/dill_cfar/
 
 # Sign-off of every level from its sources: both layouts to GDS, the whole sign-off run of the
 # partition and then of the top (which needs the partition's passing run), and the own checks
