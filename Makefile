@@ -161,7 +161,16 @@ signoff: route
 	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) --out build/signoff/cfar_partition.full
 	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) --out build/signoff/dill_cfar.full
 	$(MAKE) equiv-final scan-check floorplan-check
-	$(MAKE) -k -j4 own-checks
+	$(MAKE) -k -j4 own-checks flat-ir flat-ir-bad
+
+# Flat static IR of both levels together, from the power of the whole sign-off runs
+FLAT_IR_DIR := build/own_checks/flat_ir
+.PHONY: flat-ir flat-ir-func flat-ir-shift flat-ir-bad
+flat-ir: flat-ir-func flat-ir-shift
+flat-ir-func flat-ir-shift: flat-ir-%:
+	CASE=$* FLAT_IR_DIR=$(FLAT_IR_DIR) openroad -no_init -no_splash -exit scripts/flat_ir.tcl
+flat-ir-bad:
+	python3 tests/flat_ir/bad_inputs.py
 
 # Every landing check, with a tally
 check:
