@@ -15,4 +15,4 @@ R12,352560e,both,landing checks,,,,,,,"make check on a clean clone with an empty
 R13,0285940,dill_cfar,GDS,0.073,0.000,0.071,0,0,,"magnitude registers on the ordinary tree; hierarchy skew 0.576 ns (was 0.862); port registers within 0.05 ns of the mean in func; hold cells 0.83%"
 R14,64cd835,dill_cfar,sign-off,0.113,,0.096,0,0,157510,"whole sign-off of the R10 layout: 28 passed; gatesim failed from random start seed 2 on a partition assertion before reset, record not yet written"
 R15,8094e0d,cfar_partition,sign-off,0.385,,0.112,0,0,593630,"whole sign-off after arming the assertions at reset: SIGNOFF PASS, 28 checks; figures equal to R11"
-R16,bbb7f45,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 13 passed, 0 failed, 25 minutes"
+R16,0285940,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 13 passed, 0 failed, 25 minutes"
