@@ -105,7 +105,7 @@ define early_recipe
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --early $(2)
 endef
 define bench_recipe
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/$(1).bench
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$(1).bench
 endef
 
 # Four-state simulation: $(1) bench top, $(2) bench files, $(3) plusargs, $(4) run name. The kit's
