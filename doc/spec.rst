@@ -694,8 +694,28 @@ Outline
 The outline is a 1.2:1 rectangle (the Dill-CFAR requirements, Physical). The
 partitions sit two by two around a horizontal spine that holds the top's
 logic, with a plain channel of at most 30 um between the west and east
-partitions. RTL freeze has not been declared, so the outline follows the
-synthesized netlist: every floorplan run derives it again as below.
+partitions. The RTL was frozen with ``LANES`` = 4 at commit 8094e0d, its last
+change, and the outline below is the frozen one. A later RTL change needs a
+reason from a report, a review or a failing test. The floorplan stage still
+derives the outline from the netlist as below, which for the frozen RTL gives
+exactly these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core area (um2)
+   * - ``cfar_partition``
+     - 1307.52 x 948.78
+     - 1297.92 x 941.22
+     - 1,221,628
+   * - ``dill_cfar``
+     - 2685.60 x 2237.76
+     - 2644.32 x 2199.96
+     - 5,817,398
 
 * Partition aspect. With a channel of 29.5 um, a spine of 300 um and margins
   of 20 um, a die of 1.2:1 needs 2w + 69.5 = 1.2 (2h + 340) for a partition

@@ -16,3 +16,5 @@ R13,0285940,dill_cfar,GDS,0.073,0.000,0.071,0,0,,"magnitude registers on the ord
 R14,64cd835,dill_cfar,sign-off,0.113,,0.096,0,0,157510,"whole sign-off of the R10 layout: 28 passed; gatesim failed from random start seed 2 on a partition assertion before reset, record not yet written"
 R15,8094e0d,cfar_partition,sign-off,0.385,,0.112,0,0,593630,"whole sign-off after arming the assertions at reset: SIGNOFF PASS, 28 checks; figures equal to R11"
 R16,0285940,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 13 passed, 0 failed, 25 minutes"
+R17,bcc8ef1,dill_cfar,sign-off,0.106,,0.072,0,0,157880,"whole sign-off of the R13 layout with the partition of R15: SIGNOFF PASS, 30 checks; recorded in runs/signoff.csv"
+R18,bcc8ef1,both,flat IR,,,,,,,"flat static IR of both levels: func at 1.25 times 0.901% VDD / 0.917% VSS; shift, every flop toggling, 1.25 times: 1.651% / 1.605%; limit 2%"
