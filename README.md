@@ -14,28 +14,30 @@ in `doc/interface.rst`, and its floorplan and clocks in `doc/floorplan.rst`.
 
 The picture is drawn from the routed GDS of run R10 by `scripts/gds_picture.py`.
 
-**Status: not signed off.** The partition passes sign-off; the top does not yet. RTL freeze has
-not been declared. What is closed and open is listed below.
+**Status: both levels give SIGNOFF PASS** (partition R15, top R17), and the project's own checks
+pass (R16, R18). The RTL is frozen at commit 8094e0d. Those runs were made on layouts built by
+the committed flow; one `make signoff` from a clean checkout, which repeats them all, has not
+been run yet. What is closed and open is listed below.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, made at the commits given there; the layout
-figures are those of commit 0285940 (runs R09 and R13) unless a row says otherwise.
+figures are those of commit 0285940 (runs R09 and R13), which the sign-off runs R15 and R17 read.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner, four modes | 6.4 ns (10 ns in capture, 40 ns shift slots) | partition +0.376 ns, top +0.073 ns after routing (flow's extraction); sign-off slack PASS at both levels | R09, R13, R11, R14 |
-| hold at both corners, four modes | not negative | partition +0.055 ns, top +0.071 ns | R09, R13 |
-| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R14 |
+| core clock, setup at the slow corner, four modes | 6.4 ns (10 ns in capture, 40 ns shift slots) | sign-off: partition +0.385 ns, top +0.106 ns (flow: +0.376 and +0.073 ns) | R15, R17 |
+| hold at both corners, four modes | not negative | sign-off: partition +0.112 ns, top +0.072 ns | R15, R17 |
+| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R17 |
 | skew per domain | 0.6 ns | partition registers 0.056 ns (0.407 ns with the SRAM clocks advanced), top registers 0.377 ns | R09, R13 |
-| skew across the hierarchy | 0.8 ns | 0.576 ns at the slow corner | R13 |
+| skew across the hierarchy | 0.8 ns | 0.576 ns at the slow corner (0.862 ns in R10, before the clock rework) | R13 |
 | hold buffers | under 2% of cell area | partition 0.34%, top 0.83% | R09, R13 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift | each level within its share by sign-off (partition 0.5%, top 1.1%); the flat run of both levels is open | R11, R14 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift | flat, both levels: 0.917% at 1.25 times the workload, 1.651% in shift with every flop toggling (also at 1.25 times); each level within its share by sign-off | R18, R15, R17 |
 | scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 565 to 566, top segment 8 x 188, full chains 2,448 to 2,452 with 4 lockup latches; shift simulation 0 mismatches | `make scan-check` |
 | utilization | 62% | partition 61.8% at the floorplan (cells and SRAMs over the core); die 2685.60 x 2237.76 um | R02 |
 | cells (estimates) | partition 28,000, top 15,000, 127,000 in all | partition 33,663, top 5,985, about 140,600 in all after synthesis | R01 |
 | router violations and antennas | none | 0 and 0 at both levels | R09, R13 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (R11); top: 28 checks passed on the R10 layout, gatesim and record failed (R14) | R11, R14 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS: partition 28 checks, top 30 checks | R15, R17 |
 
 ## Closed and open
 
@@ -44,27 +46,27 @@ Closed, each with its run or check:
 - Specification, interface, floorplan and integration documents, and the review table with the
   plan review's ten findings and the second review's five cases (`doc/design_review.rst`).
 - Bit-exact reference model with its self-check and generated cases; the bench (twelve runs) and
-  the lane bench pass, and sign-off's bench and mutant checks pass at both levels (top 27 of 30
-  and 19 of 20, partition 26 of 30 and 16 of 20 caught).
+  the lane bench pass, and sign-off's bench, coverage and mutant checks pass at both levels (top
+  27 of 30 and 19 of 20, partition 26 of 30 and 16 of 20 caught).
 - Synthesis of both levels at full size, equivalence of the synthesized and of the last layout
   netlists with the RTL.
 - Both levels placed, clock-tree built, routed and streamed to GDS with no router violation or
-  antenna, timing met in all four modes at both corners.
-- Scan: eight chains per level, the structure check and the shift simulation through every chain.
-- Own checks: hold-buffer area, TopMetal2 spacing (TM2.bR) and flat timing with skew per level and
-  across the hierarchy (`make own-checks`).
-- The partition's whole sign-off: SIGNOFF PASS (R11).
+  antenna; sign-off passes at both levels (R15, R17).
+- Own checks: scan chains and the shift simulation through every chain, the four-state reset run,
+  hold-buffer area, TopMetal2 spacing (TM2.bR), flat timing with skew per level and across the
+  hierarchy (`make own-checks`), and the flat static IR of both levels (`make flat-ir`, R18).
+- RTL freeze, with the outline in the specification's Outline section.
 
 Open:
 
-- The top is not signed off. Its whole run on the R10 layout (R14) failed gate-level simulation
-  on a partition assertion that judged random registers before reset, since fixed, and had no
-  record row yet.
-- The flat static IR run of both levels together is not written (listed in `signoff/pending`).
-- RTL freeze is not declared, so the outline still follows the netlist, and coverage is not yet
-  part of the landing checks (it passes in the whole sign-off runs).
+- One `make signoff` run from a clean checkout has not been made; the passing runs read layouts
+  that `make route` built from the committed flow.
+- The scan check and the shift simulation read the netlists that the stitch writes at placement,
+  not the routed netlists; the routed netlists are proved equal to the RTL with scan held off.
 - Mutants that no test at the ports can catch are listed with their reasons in
   `runs/mutants.rst`.
+- Cell counts are off the plan's estimates: the partition has 33,663 cells against 28,000 and the
+  top 5,985 against 15,000, with LANES = 4, which the throughput limit needs (R01).
 
 ## Using the repository
 
@@ -72,15 +74,27 @@ The test command is
 
     make check
 
-which CI runs through `.ci/run`. It runs the model's self-check, the bench and mutants at both
-levels through sign-off, the lane bench, a four-state reset run, synthesis, equivalence, the
-layout of both levels to GDS, the equivalence of the last layout netlists, the early sign-off
-on both placed levels, the floorplan, placement-timing and scan checks, and prints a tally.
+which CI runs through `.ci/run`. It runs the model's self-check, the bench, coverage and mutants
+at both levels through sign-off, the lane bench, a four-state reset run, synthesis, equivalence of
+the synthesized netlists, the layout of both levels to GDS, equivalence of the last layout
+netlists, the early sign-off on both placed levels, the floorplan, stage-timing and scan checks,
+and the own checks of hold area, TopMetal2 spacing and flat timing, and prints a tally. It takes
+about 25 minutes on this machine (R16).
 
-Other targets: `make signoff` (both levels rebuilt, signed off, and the own checks), `make synth`, `make place` (partition to GDS, its views, then the top to
-placement), `make route` (both levels to GDS), `make equiv-final`, `make equiv`, `make early EARLY_STAGE=3_place`, `make bench`,
-`make counts`, `make lanes` (synthesis trials over LANES). Stages rerun only when the content
-of their inputs changes; `build/` may be a link to a cache folder.
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | both levels to GDS, the whole sign-off of the partition and then of the top, the own checks and the flat IR |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and chain files |
+| `make route`, `make place` | both levels to GDS; the partition to GDS and the top to placement |
+| `make synth`, `make counts`, `make lanes` | synthesis, cell counts, and synthesis trials over LANES |
+| `make equiv`, `make equiv-final` | equivalence of the synthesized and of the last layout netlists |
+| `make early EARLY_STAGE=3_place`, `make bench` | sign-off's early checks and its bench, coverage and mutants |
+| `make own-checks`, `make flat-ir`, `make scan-check`, `make floorplan-check` | the project's own checks |
+
+Stages rerun only when the content of their inputs changes; `build/` may be a link to a cache
+folder.
 
 The project needs the `signoff` command (the project's sign-off), the IHP SG13G2 kit under
 `PDK_ROOT`, OpenROAD-flow-scripts under `FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.
