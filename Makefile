@@ -101,17 +101,19 @@ floorplan-check:
 	    build/dill_cfar/reports/3_place/summary.txt
 	python3 scripts/check_stage_timing.py routed build/cfar_partition/reports/5_route/summary.txt
 
-# Scan chains of the placed levels: structure, a shift simulation through every chain, and the
+# Scan chains of the routed levels: structure, a shift simulation through every chain, and the
 # bad inputs that each must fail
 PART_SCAN := build/cfar_partition/scan
 TOP_SCAN := build/dill_cfar/scan
+PART_FINAL := build/cfar_partition/6_final.v
+TOP_FINAL := build/dill_cfar/6_final.v
 scan-check:
-	python3 scripts/scan_check.py $(PART_SCAN)/cfar_partition.v $(PART_SCAN)/chains.txt
-	python3 scripts/scan_check.py $(TOP_SCAN)/dill_cfar.v $(TOP_SCAN)/chains.txt \
-	    --partition-netlist $(PART_SCAN)/cfar_partition.v --partition-chains $(PART_SCAN)/chains.txt
-	python3 scripts/scan_shift_sim.py $(PART_SCAN)/cfar_partition.v $(PART_SCAN)/chains.txt
-	python3 scripts/scan_shift_sim.py $(TOP_SCAN)/dill_cfar.v $(TOP_SCAN)/chains.txt \
-	    --partition-netlist $(PART_SCAN)/cfar_partition.v --partition-chains $(PART_SCAN)/chains.txt
+	python3 scripts/scan_check.py $(PART_FINAL) $(PART_SCAN)/chains.txt
+	python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
+	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt
+	python3 scripts/scan_shift_sim.py $(PART_FINAL) $(PART_SCAN)/chains.txt
+	python3 scripts/scan_shift_sim.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
+	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt
 	python3 tests/scan/bad_inputs.py
 
 # Own checks of the targets that sign-off doesn't measure, each with the bad inputs it must fail.
