@@ -61,8 +61,6 @@ Open:
 
 - One `make signoff` run from a clean checkout has not been made; the passing runs read layouts
   that `make route` built from the committed flow.
-- The scan check and the shift simulation read the netlists that the stitch writes at placement,
-  not the routed netlists; the routed netlists are proved equal to the RTL with scan held off.
 - Mutants that no test at the ports can catch are listed with their reasons in
   `runs/mutants.rst`.
 - Cell counts are off the plan's estimates: the partition has 33,663 cells against 28,000 and the
