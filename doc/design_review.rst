@@ -9,17 +9,23 @@ design specification. A second review of the plan with the interfaces fixed
 found five more cases (S1 to S5). No requirement was eased.
 
 The bench runs named here are the twelve runs of the top-level testbench,
-plus the lane testbench ``cfar_lane_tb``, and all of them pass. R01 to R08
+plus the lane testbench ``cfar_lane_tb``, and all of them pass. R01 to R18
 are the runs in the project's run table. A row is closed when everything that
 covers it has passed. Where only part has run, the state says which part is
-open. The top has no clock tree or routing yet, so every row that needs them
-is still open.
+open. Both levels are routed and have passed the whole sign-off, the partition
+in R11 and again in R15 after its assertions were armed at reset, and the top
+in R17 on the layout of R13. The own checks (``make floorplan-check``,
+``make scan-check`` and ``make own-checks``) passed in the landing checks of
+R16 on the same layouts. These runs read layouts that ``make route`` built
+from the committed flow, and one ``make signoff`` from a clean checkout has
+not been run.
 
 Some later changes came from layout runs rather than from a review: the
 three-entry skid buffer with its local admission, the output skid register
-and the queue BIST's compare beside each bank (R03), and the partition's
-power grid without Metal5 over the core (R05). They are recorded with those
-runs and have not had a review of their own.
+and the queue BIST's compare beside each bank (R03), the partition's
+power grid without Metal5 over the core (R05), and the top's clock tree with
+the magnitude port registers as ordinary sinks (R13). They are recorded with
+those runs and have not had a design review of their own.
 
 
 First review
@@ -49,8 +55,9 @@ First review
      - scan shift simulation through every chain of both levels, with a
        flush and an unload from the first shift after capture
        (``make scan-check``)
-     - passes at placement, open on the routed
-       top
+     - passes on both levels' routed netlists (10,073 and 40,228 bits
+       compared, no mismatch); R16 ran it on the netlists of the stitch at
+       placement
    * - R2
      - A configuration applied to all partitions at a frame start also
        thresholded the last lines of the previous frame, about 4,700 cells
@@ -119,7 +126,9 @@ First review
        with vertical TopMetal1 trunks in the channels, the spine and the
        margins. The drop budget is shared between the levels.
      - flat IR, and the sign-off grid and IR checks at both levels
-     - partition's IR passed (R07), top's and flat IR open
+     - pass: IR in the whole sign-off of the partition (R15) and of the top
+       (R17), and flat IR of both levels at 1.25 times the power (R18), worst
+       rail 0.917% in func and 1.651% in shift against 2%
    * - R9
      - With each partition's pins in the middle of its spine edge, the stacked
        queue SRAMs at the east end covered 45% of the east pin field.
@@ -129,7 +138,8 @@ First review
        their pins facing the partition edges.
      - floorplan check (``make floorplan-check``), and top-level routing
        without overflow
-     - floorplan check passes, top routing open
+     - pass: floorplan check (R16), and the top routed without overflow or
+       router violations (R13)
    * - R10
      - The 256x48 read path through the bank select needed 6.20 ns of the
        6.21 ns available, and SRAM input hold was about 0.7 ns short on some
@@ -140,9 +150,9 @@ First review
        ``A_BM`` is tied high.
      - placed and routed timing at both corners in every mode, hold-buffer
        area
-     - partition closed: routed timing met at both corners in func and
-       shift (R08), sign-off slack in all four modes (R07), hold buffers
-       within the limit (R08). Top open.
+     - pass: sign-off slack in all four modes at both corners for the
+       partition (R15) and the top (R17), and hold cells 0.34% and 0.83% of
+       cell area (R09, R13), within the limit of ``make own-checks`` (R16)
    * - ID
      - Failing case
      - Severity
@@ -191,9 +201,11 @@ First review
        0.862 ns, so it was removed (R13). The next value of ``mag_tready``
        depends only on registers of the input stage (R03, R04).
      - post-route slack of the top in every mode, its port-register offsets,
-       and sign-off's clocks and slack checks
-     - pass in the flow's routed timing (R13); the top's sign-off on R13 is
-       listed in the run table
+       sign-off's clocks and slack checks, and flat timing with skew across
+       the hierarchy (``make own-checks``)
+     - pass: port registers within 0.05 ns of the mean in func (R13),
+       sign-off clocks and slack (R17), flat timing with 0.576 ns of skew
+       across the hierarchy at the slow corner against 0.8 ns (R13, R16)
    * - S5
      - The planned 0.7 to 1.0 ns advance of the SRAM clock pins alone exceeds
        the skew limit per domain.
@@ -201,6 +213,8 @@ First review
      - The advance is limited so that the SRAM clock pins stay within the
        domain's skew, and the rest of the SRAM input hold is covered by data
        delay within the hold-buffer limit.
-     - placed and routed timing, hold-buffer area
-     - partition closed: SRAM clocks advanced within the skew limit and
-       hold met (R08). Top open.
+     - placed and routed timing, hold-buffer area, and flat timing with
+       skew per level (``make own-checks``)
+     - pass: partition SRAM clocks 0.35 to 0.38 ns early (R09), skew per
+       level within 0.6 ns with the SRAM clock pins included (R16), hold met
+       at both levels (R15, R17) with 0.34% and 0.83% hold cells (R09, R13)

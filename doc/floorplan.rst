@@ -8,10 +8,10 @@ four partitions, and the records leave from the queue at the east end. The
 partitions sit two by two above and below the spine, mirrored so that each
 partition's pin field faces the spine at its inner end, by the centre of the
 die. The sizes follow from the outline derived in the Dill-CFAR design
-specification, Sizes and margins. Until RTL freeze every floorplan run derives
-the outline again from the synthesized netlist, so the coordinates below are
-those of the latest placement of each level (R08 for the partition, R04 for
-the top).
+specification, Outline, which is frozen with the RTL. The floorplan stage
+still derives the outline from the synthesized netlist, and for the frozen RTL
+it gives exactly those figures. The coordinates below are those of the routed
+layouts (R09 for the partition, R13 for the top).
 
 
 Placement
@@ -224,7 +224,7 @@ above. The flow picks the tap and the buffer sizes that clock the SRAM about
 0.35 ns ahead of the registers' mean at the slow corner, and leaves the rest
 of the SRAM input hold to hold repair.
 
-.. list-table:: Partition clock tree (R08)
+.. list-table:: Partition clock tree (R08, unchanged in R09)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -264,8 +264,12 @@ The floorplan check (``make floorplan-check``) holds each placed level and its
 flow settings to this plan: outline and ratio, SRAM and partition positions
 and orientations, pin sides, keep-outs, channel width, routing layers and the
 scan chains. It passes on both placed levels, and each of its bad inputs makes
-it fail. It reports utilization without judging it, because the target
-applies at RTL freeze. The same make target also holds the placed setup slack
-of each level within 5% of the period, and the routed partition's setup and
-hold slack at zero or above. The skew at the top's port registers and SRAM
-clock pins is checked once the top's tree is built.
+it fail. It reports utilization without judging it. The 62% target is met by
+the way the outline is derived, which for the frozen RTL gives the partition
+61.8% (the Dill-CFAR design specification, Outline). The same make target also
+holds the placed setup slack of each level within 5% of the period, and the
+routed partition's setup and hold slack at zero or above. The skew of both
+levels together, SRAM clock pins included, is checked by the flat timing
+check (``make own-checks``), which passes (R16). The skew across the
+hierarchy is 0.576 ns at the slow corner (R13). The port-register offsets of the routed top are
+reported by its routing stage (R13).

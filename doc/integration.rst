@@ -11,6 +11,10 @@ given in Dill-CFAR floorplan and clocking, Pins.
 Hand-off views
 ==============
 
+``make views`` builds the views of both levels from their routed layouts and
+writes them to ``build/views/LEVEL/``, one folder for ``dill_cfar`` and one for
+``cfar_partition``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -18,29 +22,29 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - the top with the four partitions merged in
-   * - LEF
-     - abstract of the top, with pins and the power taps
-   * - Liberty
-     - timing model of the top in the functional mode at slow_1p08V_125C and
-       fast_1p32V_m40C
+     - the routed layout, for the top with the four partitions merged in
    * - netlist
-     - routed Verilog netlist of each level, with the scan chains stitched
+     - routed Verilog netlist, with the scan chains stitched
    * - SPEF
-     - parasitics of each level at both corners
+     - parasitics extracted from the routed layout
+   * - LEF
+     - abstract of the routed layout, with its signal and supply pins and
+       its blockages
+   * - Liberty
+     - timing model at the slow, typical and fast corners, one file each
    * - SDC
-     - constraints of the top for each mode (func, bist, capture, shift)
+     - the level's constraints for each mode (func, bist, capture, shift)
    * - scan chains
-     - chain definitions of each level, described below
-   * - results
-     - the IR, timing and BIST results of the sign-off runs
+     - the chain file of the level, described below
 
-The views are made by the repository's Makefile from a clean checkout. The
-libraries and the SRAM models come from the IHP SG13G2 kit and are not handed
-over. So far the partition's views exist, made from its routed layout (R08):
-GDS, LEF, Liberty at the slow, typical and fast corners, the routed netlist
-and its parasitics. The partition's LEF and Liberty are also what the top is
-synthesized and placed against. The top's views follow once it is routed.
+The top's LEF and Liberty are written by ``flow/dill_cfar/views.tcl``, and the
+partition's come from its abstract step, which also gives the top the views
+that it is synthesized and placed against. Both are written under the capture
+constraints, where ``scan_en`` is free and the reset reaches every flop, so
+the timing models hold the arcs of every mode. The results of the sign-off
+runs (R15, R17) and of the flat IR run (R18) are recorded with those runs.
+The libraries and the SRAM models come from the IHP SG13G2 kit and are not
+handed over.
 
 
 Clocks and resets
@@ -106,14 +110,15 @@ The top's chain 0 begins as follows.
     g_chain[0].u_lockup_part1.u_latch shift_clk1
     u_part0 shift_clk0
     g_chain[0].u_lockup_part0.u_latch shift_clk0
-    u_mag_input.port_data_q[6]$_DFF_P_ shift_clk_top
+    u_mag_input.port_data_q[21]$_DFF_P_ shift_clk_top
 
 The chip's pattern generator therefore reads the partition's file and the
 top's file together, and expands each partition line into that partition's
-chain. The current stitch at placement gives partition chains of 565 and 566
-flops and top segments of 188, so a full chain holds 2,448 to 2,452 flops and
-four lockup latches. The shift order and clocking are given in the Dill-CFAR
-design specification, Scan.
+chain. The chain lengths are fixed with the frozen RTL. Partition chain 0
+holds 566 flops and the others 565, and every top segment holds 188, so chain
+0 holds 2,452 flops in all, the others 2,448, each with four lockup latches.
+The shift order and clocking are given in the Dill-CFAR design specification,
+Scan.
 
 
 BIST and configuration
@@ -127,13 +132,14 @@ over the register ring by shifting in the 40-bit word and giving one update
 cycle, as in the Dill-CFAR interface specification, Register ring.
 
 
-Not yet available
-=================
+Open items
+==========
 
-No level has been signed off. The partition is routed, and the top is placed
-but has no clock tree or routing yet. Until both levels are signed off, all
-views above are provisional, and timing models, parasitics and results taken
-from them are estimates. The chain files are written again by every stitch,
-so their lengths and order change with each placement until RTL freeze. The
-README gives the current state, what is closed and open, and the commit its
-figures come from.
+Both levels have passed the whole sign-off (R15, R17) on layouts that
+``make route`` built from the committed flow. One ``make signoff`` from a clean
+checkout, which repeats all of it, has not been run, and no run in the run
+table has built the views with ``make views`` yet. The chain files are the
+stitch's output at placement; the scan check and the shift simulation read
+them with the routed netlists. The README gives
+the current state, what is closed and open, and the commit its figures come
+from.
