@@ -137,8 +137,8 @@ Open items
 
 Both levels have passed the whole sign-off (R15, R17) on layouts that
 ``make route`` built from the committed flow. One ``make signoff`` from a clean
-checkout, which repeats all of it, has not been run, and no run in the run
-table has built the views with ``make views`` yet. The chain files are the
+checkout, which repeats all of it, has not been run. ``make views`` built
+the views after a rebuild from synthesis that reproduced both layouts (R19). The chain files are the
 stitch's output at placement; the scan check and the shift simulation read
 them with the routed netlists. The README gives
 the current state, what is closed and open, and the commit its figures come
