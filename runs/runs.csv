@@ -19,3 +19,4 @@ R16,0285940,both,landing checks,,,,,,,"make check on a clean clone with an empty
 R17,bcc8ef1,dill_cfar,sign-off,0.106,,0.072,0,0,157880,"whole sign-off of the R13 layout with the partition of R15: SIGNOFF PASS, 30 checks; recorded in runs/signoff.csv"
 R18,bcc8ef1,both,flat IR,,,,,,,"flat static IR of both levels: func at 1.25 times 0.901% VDD / 0.917% VSS; shift, every flop toggling, 1.25 times: 1.651% / 1.605%; limit 2%"
 R19,9a77087,both,views,0.073,0.000,0.071,0,0,,"make views after a rebuild from synthesis: both levels reproduce R09 and R13 (partition +0.376 / +0.055 ns, top +0.073 / +0.071 ns) and the views of three corners are written"
+R20,fec85b3,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME, with coverage and the own checks: 13 passed, 0 failed, 30 minutes"

@@ -15,7 +15,7 @@ in `doc/interface.rst`, and its floorplan and clocks in `doc/floorplan.rst`.
 The picture is drawn from the routed GDS of run R10 by `scripts/gds_picture.py`.
 
 **Status: both levels give SIGNOFF PASS** (partition R15, top R17), and the project's own checks
-pass (R16, R18). The RTL is frozen at commit 8094e0d. Those runs were made on layouts built by
+pass (R18, R20). The RTL is frozen at commit 8094e0d. Those runs were made on layouts built by
 the committed flow; one `make signoff` from a clean checkout, which repeats them all, has not
 been run yet. What is closed and open is listed below.
 
@@ -77,7 +77,7 @@ at both levels through sign-off, the lane bench, a four-state reset run, synthes
 the synthesized netlists, the layout of both levels to GDS, equivalence of the last layout
 netlists, the early sign-off on both placed levels, the floorplan, stage-timing and scan checks,
 and the own checks of hold area, TopMetal2 spacing and flat timing, and prints a tally. It takes
-about 25 minutes on this machine (R16).
+about 30 minutes on this machine (R20).
 
 Other targets:
 
