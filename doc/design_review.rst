@@ -16,9 +16,8 @@ open. Both levels are routed and have passed the whole sign-off, the partition
 in R11 and again in R15 after its assertions were armed at reset, and the top
 in R17 on the layout of R13. The own checks (``make floorplan-check``,
 ``make scan-check`` and ``make own-checks``) passed in the landing checks of
-R16 on the same layouts. These runs read layouts that ``make route`` built
-from the committed flow, and one ``make signoff`` from a clean checkout has
-not been run.
+R16 on the same layouts. One ``make signoff`` from a clean checkout then
+rebuilt both levels and gave SIGNOFF PASS at both again (R21).
 
 Some later changes came from layout runs rather than from a review: the
 three-entry skid buffer with its local admission, the output skid register

@@ -136,8 +136,8 @@ Open items
 ==========
 
 Both levels have passed the whole sign-off (R15, R17) on layouts that
-``make route`` built from the committed flow. One ``make signoff`` from a clean
-checkout, which repeats all of it, has not been run. ``make views`` built
+``make route`` built from the committed flow, and again in one ``make signoff``
+from a clean checkout (R21). ``make views`` built
 the views after a rebuild from synthesis that reproduced both layouts (R19). The chain files are the
 stitch's output at placement; the scan check and the shift simulation read
 them with the routed netlists. The README gives

@@ -14,10 +14,9 @@ in `doc/interface.rst`, and its floorplan and clocks in `doc/floorplan.rst`.
 
 The picture is drawn from the routed GDS of run R10 by `scripts/gds_picture.py`.
 
-**Status: both levels give SIGNOFF PASS** (partition R15, top R17), and the project's own checks
-pass (R18, R20). The RTL is frozen at commit 8094e0d. Those runs were made on layouts built by
-the committed flow; one `make signoff` from a clean checkout, which repeats them all, has not
-been run yet. What is closed and open is listed below.
+**Status: signed off.** Both levels give SIGNOFF PASS (partition R15, top R17), again in one
+`make signoff` from a clean checkout (R21), and the project's own checks pass (R18, R20). The
+RTL is frozen at commit 8094e0d. What is closed and open is listed below.
 
 ## Targets and results
 
@@ -59,8 +58,8 @@ Closed, each with its run or check:
 
 Open:
 
-- One `make signoff` run from a clean checkout has not been made; the passing runs read layouts
-  that `make route` built from the committed flow.
+- In the clean-checkout run (R21) the lock check was not applicable, because no locked copy lay
+  beside that clone; it passes in the repository's own runs (R15, R17).
 - Mutants that no test at the ports can catch are listed with their reasons in
   `runs/mutants.rst`.
 - Cell counts are off the plan's estimates: the partition has 33,663 cells against 28,000 and the
