@@ -20,4 +20,4 @@ R17,bcc8ef1,dill_cfar,sign-off,0.106,,0.072,0,0,157880,"whole sign-off of the R1
 R18,bcc8ef1,both,flat IR,,,,,,,"flat static IR of both levels: func at 1.25 times 0.901% VDD / 0.917% VSS; shift, every flop toggling, 1.25 times: 1.651% / 1.605%; limit 2%"
 R19,9a77087,both,views,0.073,0.000,0.071,0,0,,"make views after a rebuild from synthesis: both levels reproduce R09 and R13 (partition +0.376 / +0.055 ns, top +0.073 / +0.071 ns) and the views of three corners are written"
 R20,fec85b3,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME, with coverage and the own checks: 13 passed, 0 failed, 30 minutes"
-R21,83f8305,both,sign-off,,,,,,,"make signoff on a clean clone with an empty HOME: both levels rebuilt from the sources, SIGNOFF PASS for cfar_partition (28 checks) and dill_cfar (30 checks); lock not applicable there (no locked copy beside the clone); scan, floorplan and equivalence checks passed"
+R21,83f8305,both,sign-off,,,,,,,"make signoff on a clean clone with an empty HOME: both levels rebuilt from the sources, SIGNOFF PASS for cfar_partition (28 checks) and dill_cfar (30 checks); lock not applicable there (no locked copy beside the clone); scan, floorplan and equivalence checks, the own checks and the flat IR passed; make exited 0 after 68 minutes"
