@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Planted-fault BIST runs in poppy, one a line of the run list, then a tally
+set -u
+files=$1
+runs=$2
+out=$3
+threads=$4
+mkdir -p "$out"
+
+total=0
+good=0
+while read -r name outcome plusargs; do
+  case "$name" in ''|'#'*) continue ;; esac
+  total=$((total + 1))
+  log=$out/$name.log
+  poppy sim -f "$files" --top dill_cfar_tb --seed 1 --threads "$threads" +test=bist_fault $plusargs > "$log" 2>&1
+  status=$?
+  last=$(tail -n 1 "$log")
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+    result=pass
+  else
+    result=fail
+  fi
+  if [ "$result" = "$outcome" ]; then
+    good=$((good + 1))
+    echo "bist-faults: ok $name ($result)"
+  else
+    echo "bist-faults: MISS $name: $result, expected $outcome (exit $status, $log)"
+    grep -m 3 -E 'ERROR|Error|error' "$log" | sed 's/^/    /'
+  fi
+done < "$runs"
+
+if [ "$total" -eq 0 ]; then
+  echo "bist-faults: no runs in $runs"
+  exit 1
+fi
+echo "bist-faults: $good of $total runs as expected"
+[ "$good" -eq "$total" ]
