@@ -43,6 +43,14 @@ output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# The partition's own bench, for the cases that the top never drives it into: two stored markers,
+# lines stored while the hit FIFO is empty, and BIST on its pins
+[[extra_bench]]
+top = "cfar_partition_tb"
+files = ["tb/cfar_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bus", "+test=bist"]
+
 # Line buffers
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
