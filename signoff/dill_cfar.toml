@@ -105,3 +105,17 @@ scheme = "other"
 from = ["u_config_ring.shadow_q"]
 to = ["scan_out"]
 reason = "a shadow register ends a top scan chain; scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
+
+# A partition's March engine that skips its reads, or ends its descending elements at their first
+# address, passes every fault-free BIST. The planted-fault runs of the bench catch both.
+[[fault]]
+name = "march_skips_reads"
+patch = "tests/faults/march_skips_reads.patch"
+command = "make bist-faults"
+says = "bist-faults: MISS part3_sram0_stuck"
+
+[[fault]]
+name = "march_skips_descending"
+patch = "tests/faults/march_skips_descending.patch"
+command = "make bist-faults"
+says = "bist-faults: MISS part3_sram2_coupling"
