@@ -217,3 +217,129 @@ First review
      - pass: partition SRAM clocks 0.35 to 0.38 ns early (R09), skew per
        level within 0.6 ns with the SRAM clock pins included (R16), hold met
        at both levels (R15, R17) with 0.34% and 0.83% hold cells (R09, R13)
+
+
+Review of the per-memory BIST result
+====================================
+
+The proposed change gives each of the 18 SRAMs its own BIST fail bit, four
+from each partition's March engine and two from the queue's, and shows the
+18-bit map in MBIST_STAT beside fail, done and busy. It was reviewed against
+the specification, the interface and the present RTL by working resets of
+each domain, TAP sequences and planted faults through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - B1
+     - A core reset lands after the TAP's done synchronizer has taken
+       ``tap_done`` high but before the TAP loads the result, up to about two
+       ``tap_tck`` cycles after done rises. ``rst_n`` clears ``tap_done`` and
+       the map together, yet the TAP still sees done, loads an all-zero map
+       and drops the request. MBIST_STAT then shows done with fail 0, the
+       BIST is not run again, and a failing SRAM passes. A reset on the load
+       edge itself can leave the map torn. Today's single fail bit has the
+       same fault.
+     - serious
+     - The TAP commits a loaded map, sets done and drops the request only if
+       the synchronized done is still high two ``tap_tck`` cycles after the
+       load, which shows that the core held done and the map a whole cycle
+       past it. Otherwise the TAP discards the map and keeps the request, and
+       the core runs the BIST again after its reset. fail is formed in the TAP
+       as the OR of the committed map. The interface's list of colliding
+       requests gets this case.
+     - planted-fault runs with a core reset stepped through every core cycle
+       from ``tap_done`` rising to four ``tap_tck`` cycles later, each ending
+       with the planted bit set and never with done and a clear map
+     - open: to be built
+   * - B2
+     - Nothing in sign-off's bench can set a map bit. The kit's SRAM models
+       never fail, the bench may not reach inside the design, and the top's
+       bench already has the twelve runs that sign-off allows. A mutant that
+       holds map bit 9 at 0, or swaps bits 8 and 9, passes every run, as the
+       March engines' mutants already do. New expressions in the March engine
+       can enter the draw, and the partition's mutant check stands exactly at
+       its bar of 26 of 30.
+     - serious
+     - The planted-fault runs form a bench of the project's own beside the
+       lane bench, run by ``make check``. Each run forces one data-out bit of
+       one macro stuck at 0 or at 1 by its instance path, in the RTL and on
+       the final netlists, and checks that the map shows exactly that bit and
+       that fail is set. One run plants faults in two partitions at once. Map
+       mutants that sign-off's bench cannot reach are listed with this bench
+       as their check, and a count below its bar stands in the pending list
+       until the bench is improved.
+     - the planted-fault runs, and sign-off's mutant check at both levels
+     - open: to be built
+   * - B3
+     - Taken as written, the two queue bits are the existing mismatch flags
+       of ``queue_march``. Each is high for one cycle after a failing compare,
+       and done rises two cycles after the last compare, so even a fault in
+       the last read is gone by then. Bits 16 and 17 read 0 while fail
+       reads 1.
+     - minor
+     - ``queue_march`` keeps one sticky bit for each bank, set by that bank's
+       mismatch flag and cleared with ``fail`` on the rising ``run``, and
+       ``fail`` becomes their OR. The last compare reaches them a cycle before
+       done, as it reaches ``fail`` today.
+     - planted-fault runs in ``u_bank0`` and ``u_bank1``
+     - open: to be built
+   * - B4
+     - MBIST_STAT becomes 21 bits, and a 3-bit scan still reads it only while
+       this TAP is alone between the chip's TDI and TDO. With TDI, another TAP
+       and then this block in one chain, a 35-bit scan that reads the other
+       TAP's 32-bit IDCODE with MBIST_STAT selected here returns busy, done,
+       fail and map bits 0 to 17, followed by only 14 bits of that IDCODE.
+       With the order reversed, a write to the other TAP loads map bits in
+       place of its data.
+     - minor
+     - MBIST_STAT stays 3 bits. The map is read through a new instruction
+       MBIST_MAP (``4'b1010``, 18 bits, bit i is SRAM i), captured from the
+       same register, so every length already given stays valid. The
+       interface's instruction table and the integration notes list the new
+       instruction and its length.
+     - the bench's ``bist`` run, reading MBIST_STAT with 4 bits (the fourth
+       must be the first TDI bit) and MBIST_MAP with 18 bits
+     - open: to be built
+   * - B5
+     - A part fails with map bit 9. The proposal names that SRAM only by its
+       RTL path (``u_part2``, ``g_sram[1]``) and in the reference model, and
+       neither is handed off. In the hand-off layout the macro is
+       ``u_line_buffer.g_sram[1].u_sram.u_macro`` inside the partition's own
+       GDS, and ``u_part2`` is placed mirrored (FN), so that SRAM is the second
+       from the east end of its southern, outer row. Nor can a test program
+       learn from the proposal that a scan test clears the map, since scan
+       mode holds the TAP in reset.
+     - minor
+     - The interface's TAP section and the integration notes give a table of
+       the 18 bits with each macro's instance path in the hand-off netlists
+       and layouts, the buffer and beats it holds, and its row and end on the
+       die after the partition's orientation. They also state that the map is
+       valid only with done and is cleared by a new request, a TAP reset and
+       scan mode, so it is read before any scan test. All four bits of one
+       partition, or both queue bits, set together point to the shared March
+       engine or its test-pin nets rather than to separate SRAMs.
+     - the planted-fault runs, one for each of the 18 macros, each reached
+       by the path in the table
+     - open: to be built
+   * - B6
+     - Sign-off's crossing list declares the result as held data from
+       ``u_bist_control.tap_fail`` into ``u_jtag_tap.fail_flag_q`` only. The
+       TAP's new map register is then an undeclared crossing, and once fail is
+       formed from the map (B1) the entry names a register that no longer
+       exists. Either way the crossings check fails.
+     - minor
+     - The qualified entry takes the 18-bit ``u_bist_control.tap_fail`` into
+       the TAP's map register, which loads on the synchronized done. The
+       existing 6.4 ns bound from ``clk`` to ``tap_tck`` already covers the 18
+       paths, which settle long before the load two ``tap_tck`` edges after
+       done is sampled. The SDC comment on the TAP crossings speaks of the map.
+     - sign-off's crossings check at the top
+     - open: to be built

@@ -97,7 +97,7 @@ and 15 um on the pin edge.
      - R0, pins facing south
 
 The pin field runs along the north edge from x = 897.5 um to 1297.5 um and
-holds the 158 signal pins on Metal4. The pins are grouped by interface in the
+holds the 161 signal pins on Metal4. The pins are grouped by interface in the
 order in which the top's spine meets them, from west to east: line bus, hit
 bus, configuration, BIST and status, scan, then clock and reset nearest the
 die centre. The placer puts the window register between the SRAM rows, with

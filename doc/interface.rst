@@ -328,9 +328,10 @@ protocols are in the Dill-CFAR design specification, Line bus.
      - March finished, held until ``bist_run`` falls
    * - ``bist_fail``
      - out
-     - 1
+     - 4
      - 0
-     - result, valid while ``bist_done`` is high
+     - bit s is the result of line-buffer SRAM s (``u_line_buffer.g_sram[s]``),
+       cleared when the March starts, valid while ``bist_done`` is high
    * - ``scan_mode``
      - in
      - 1
@@ -577,14 +578,140 @@ Shift-DR. In scan mode the TAP is held in reset.
      - Captures {fail, done, busy}, so busy is shifted out first. busy is the
        pending request. done is set when a BIST finishes while a request is
        pending and cleared when a new request is set. fail is that BIST's
-       result.
+       result, the OR of the MBIST_MAP bits.
+   * - MBIST_MAP
+     - 4'b1010
+     - 18
+     - Captures the map of failing SRAMs, bit 0 shifted out first. Bit i is
+       set when SRAM i of the table below failed the last BIST. The map is
+       cleared when a new request is set and by a TAP reset, and it is valid
+       while done is set.
    * - BYPASS
      - 4'b1111 and all other codes
      - 1
      - Captures 0.
 
-The core's done and fail come back through synchronizers on ``tap_tck``. A
-BIST that finishes after a TAP reset sets neither done nor fail.
+The core's done comes back through a synchronizer on ``tap_tck``, and the
+map is held by the core while done is high. The TAP takes the map on the
+first cycle in which it sees done and keeps it only if done is still high
+three ``tap_tck`` cycles later. Only then does it set done, load MBIST_MAP
+and withdraw the request. A core reset in that window drops done, so the
+TAP discards the map, keeps the request, and the core runs the BIST again
+after its reset. A BIST that finishes after a TAP reset sets neither done
+nor any map bit. The TAP is held in reset in scan mode, so the map must be
+read before a scan test.
+
+Each bit of MBIST_MAP names one SRAM. The positions are the centres of the
+macros on the die, in micrometres from its lower left corner, with the
+partitions placed as in Dill-CFAR floorplan and clocking. A line buffer is
+two SRAMs, the first holding beats 0 to 255 of a line and the second beats 256
+to 511.
+
+.. list-table:: SRAMs of MBIST_MAP
+   :header-rows: 1
+   :widths: 6 40 30 12 12
+
+   * - Bit
+     - Instance
+     - Content
+     - x
+     - y
+   * - 0
+     - ``u_part0.u_line_buffer.g_sram[0].u_sram.u_macro``
+     - line buffer 0, beats 0 to 255
+     - 233.8
+     - 82.1
+   * - 1
+     - ``u_part0.u_line_buffer.g_sram[1].u_sram.u_macro``
+     - line buffer 0, beats 256 to 511
+     - 655.2
+     - 82.1
+   * - 2
+     - ``u_part0.u_line_buffer.g_sram[2].u_sram.u_macro``
+     - line buffer 1, beats 0 to 255
+     - 233.8
+     - 904.5
+   * - 3
+     - ``u_part0.u_line_buffer.g_sram[3].u_sram.u_macro``
+     - line buffer 1, beats 256 to 511
+     - 655.2
+     - 904.5
+   * - 4
+     - ``u_part1.u_line_buffer.g_sram[0].u_sram.u_macro``
+     - line buffer 0, beats 0 to 255
+     - 233.8
+     - 2155.7
+   * - 5
+     - ``u_part1.u_line_buffer.g_sram[1].u_sram.u_macro``
+     - line buffer 0, beats 256 to 511
+     - 655.2
+     - 2155.7
+   * - 6
+     - ``u_part1.u_line_buffer.g_sram[2].u_sram.u_macro``
+     - line buffer 1, beats 0 to 255
+     - 233.8
+     - 1333.2
+   * - 7
+     - ``u_part1.u_line_buffer.g_sram[3].u_sram.u_macro``
+     - line buffer 1, beats 256 to 511
+     - 655.2
+     - 1333.2
+   * - 8
+     - ``u_part2.u_line_buffer.g_sram[0].u_sram.u_macro``
+     - line buffer 0, beats 0 to 255
+     - 2451.8
+     - 82.1
+   * - 9
+     - ``u_part2.u_line_buffer.g_sram[1].u_sram.u_macro``
+     - line buffer 0, beats 256 to 511
+     - 2030.4
+     - 82.1
+   * - 10
+     - ``u_part2.u_line_buffer.g_sram[2].u_sram.u_macro``
+     - line buffer 1, beats 0 to 255
+     - 2451.8
+     - 904.5
+   * - 11
+     - ``u_part2.u_line_buffer.g_sram[3].u_sram.u_macro``
+     - line buffer 1, beats 256 to 511
+     - 2030.4
+     - 904.5
+   * - 12
+     - ``u_part3.u_line_buffer.g_sram[0].u_sram.u_macro``
+     - line buffer 0, beats 0 to 255
+     - 2451.8
+     - 2155.7
+   * - 13
+     - ``u_part3.u_line_buffer.g_sram[1].u_sram.u_macro``
+     - line buffer 0, beats 256 to 511
+     - 2030.4
+     - 2155.7
+   * - 14
+     - ``u_part3.u_line_buffer.g_sram[2].u_sram.u_macro``
+     - line buffer 1, beats 0 to 255
+     - 2451.8
+     - 1333.2
+   * - 15
+     - ``u_part3.u_line_buffer.g_sram[3].u_sram.u_macro``
+     - line buffer 1, beats 256 to 511
+     - 2030.4
+     - 1333.2
+   * - 16
+     - ``u_det_queue.u_bank0.u_macro``
+     - detection queue, bank 0
+     - 2327.1
+     - 1059.5
+   * - 17
+     - ``u_det_queue.u_bank1.u_macro``
+     - detection queue, bank 1
+     - 2327.1
+     - 1178.3
+
+All four SRAMs of a partition are tested by one engine with the same
+accesses, and both queue banks by another. All four bits of one partition, or
+both queue bits, set together therefore point to that engine or its nets
+rather than to four separate memories.
+
 
 
 Where requests meet
@@ -665,3 +792,8 @@ Where requests meet
    * - Core reset during a BIST
      - The BIST is abandoned. The TAP request is still set, so the BIST runs
        again once the core holds its configuration.
+   * - Core reset just after a BIST's done
+     - Within three ``tap_tck`` cycles of the TAP seeing done, the TAP
+       discards the map it took and keeps the request, and the BIST runs
+       again after the reset. Later, the TAP has kept the map and the result
+       stands.

@@ -411,7 +411,7 @@ TAP and BIST
 ============
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
-instructions BYPASS, IDCODE, MBIST_CTRL and MBIST_STAT. Codes and registers
+instructions BYPASS, IDCODE, MBIST_CTRL, MBIST_STAT and MBIST_MAP. Codes and registers
 are in the Dill-CFAR interface specification, TAP.
 
 A BIST is started by writing 1 to MBIST_CTRL. This sets a request in the TAP,
@@ -426,7 +426,8 @@ done returns. The core then:
    ``bist_run`` for the partitions and for the queue's engine,
 4. waits for all ``bist_done`` signals, then lowers ``bist_run`` and
    ``bist_mode``,
-5. returns done and fail to the TAP, where fail is the OR of all engines,
+5. returns done and a map of 18 fail bits, one for each SRAM, to the TAP,
+   where fail is the OR of the map,
 6. resets the datapath, holding each partition's ``rst_n`` low for at least
    the minimum length of ``rst_n`` (see Resets), and keeps ``mag_tready``
    low until the ``stat_idle`` of all partitions is high again,
@@ -437,11 +438,12 @@ one for its two. March C- writes and reads every word with all zeros and all
 ones on the SRAMs' BIST pins, with ``A_BIST_CLK`` on the wrapper's clock. The
 top's engine runs both banks together. Each bank's read data is compared
 beside its pins, in the queue's read registers, with a copy of the expected
-value kept there, and the two mismatch flags are ORed into fail a cycle
-later, so no compare crosses the SRAM stack. A
+value kept there, and each bank's mismatch flag sets that bank's fail bit a
+cycle later, so no compare crosses the SRAM stack. A partition's engine keeps
+one fail bit for each of its SRAMs in the same way. A
 rising ``bist_run`` while ``bist_mode`` is high starts the engine.
 ``bist_done`` rises when it has finished and stays high until ``bist_run``
-falls, and ``bist_fail`` is valid while ``bist_done`` is high. ``bist_done``
+falls, and the fail bits are valid while ``bist_done`` is high. ``bist_done``
 rises within 40,000 core cycles of ``bist_run``.
 
 The configuration, the status counters and the flags are kept across a BIST.

@@ -150,6 +150,30 @@ FLAG_BIST = 1 << 2
 FLAG_EARLY = 1 << 1
 FLAG_TLAST = 1 << 0
 
+# MBIST_MAP: line-buffer SRAM s of partition p, then the two queue banks
+PARTITIONS = 4
+LINE_BUFFER_SRAMS = 4
+QUEUE_BANKS = 2
+BIST_MAP_BITS = PARTITIONS * LINE_BUFFER_SRAMS + QUEUE_BANKS
+
+
+def bist_map_bit(partition=None, sram=None, bank=None):
+    if bank is not None:
+        if partition is not None or sram is not None or not 0 <= bank < QUEUE_BANKS:
+            raise ValueError("a queue bank is named alone, as 0 or 1")
+        return PARTITIONS * LINE_BUFFER_SRAMS + bank
+    if not (0 <= partition < PARTITIONS and 0 <= sram < LINE_BUFFER_SRAMS):
+        raise ValueError("partition 0 to 3 and SRAM 0 to 3")
+    return partition * LINE_BUFFER_SRAMS + sram
+
+
+def bist_status(failing):
+    """MBIST_STAT {fail, done, busy} and MBIST_MAP after a finished BIST with these bits failing."""
+    fail_map = 0
+    for bit in failing:
+        fail_map |= 1 << bit
+    return (int(fail_map != 0) << 2) | (1 << 1), fail_map
+
 
 @dataclass(frozen=True)
 class Config:

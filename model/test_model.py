@@ -384,6 +384,21 @@ def test_case_files_check_against_model():
             assert [frame << 48 | record for frame, record in result.ends] == body[beats + changes + hits:]
 
 
+def test_bist_map():
+    bits = [model.bist_map_bit(partition, sram) for partition in range(4) for sram in range(4)]
+    bits += [model.bist_map_bit(bank=bank) for bank in range(2)]
+    assert bits == list(range(model.BIST_MAP_BITS))
+    assert model.bist_map_bit(2, 1) == 9
+    assert model.bist_status([]) == (0b010, 0)
+    assert model.bist_status([17]) == (0b110, 1 << 17)
+    for bad in ({"partition": 4, "sram": 0}, {"partition": 0, "sram": 4}, {"bank": 2}, {"partition": 0, "bank": 0}):
+        try:
+            model.bist_map_bit(**bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"bist_map_bit accepted {bad}")
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
@@ -403,3 +418,4 @@ def main():
 
 if __name__ == "__main__":
     sys.exit(main())
+

@@ -97,8 +97,8 @@ reason = "the status word is held by the core until the synchronized acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.tap_fail"]
-to = ["u_jtag_tap.fail_flag_q"]
-reason = "the BIST result is held while done is high, and the TAP takes it on the synchronized done"
+to = ["u_jtag_tap.map_taken_q"]
+reason = "the map of failing SRAMs is held while done is high, and the TAP takes it on the synchronized done and keeps it only if done stays high three more cycles"
 
 [[crossing]]
 scheme = "other"

@@ -86,8 +86,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 # No hold check from the core to the ring
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# TAP and core crossings. The BIST request and done pass two-flop synchronizers, and the fail bit
-# is held while done passes, so each path only needs to settle within one core period.
+# TAP and core crossings. The BIST request and done pass two-flop synchronizers, and the map of
+# failing SRAMs is held while done passes, so each path only needs to settle within one core period.
 # Bound from the TAP to the core
 set_max_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk] 6.4
 # No hold check from the TAP to the core

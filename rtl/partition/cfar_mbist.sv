@@ -2,14 +2,14 @@
 // The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
 // up(r0), with all-zero and all-one words. All four SRAMs get the same access
 // each cycle, and read data is checked from the registers beside their pins,
-// three cycles after the read was issued.
+// three cycles after the read was issued, and each SRAM has its own fail bit.
 module cfar_mbist (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             bist_mode,
   input  logic             bist_run,
   output logic             bist_done,
-  output logic             bist_fail,
+  output logic [3:0]       bist_fail,
 
   // SRAM test port
   output logic             men,
@@ -61,7 +61,7 @@ module cfar_mbist (
       second    <= 1'b0;
       drain     <= 2'd0;
       bist_done <= 1'b0;
-      bist_fail <= 1'b0;
+      bist_fail <= 4'b0000;
     end else begin
       run_seen <= bist_run;
       if (!bist_mode) begin
@@ -74,7 +74,7 @@ module cfar_mbist (
         address   <= 8'd0;
         second    <= 1'b0;
         bist_done <= 1'b0;
-        bist_fail <= 1'b0;
+        bist_fail <= 4'b0000;
       end else if (active) begin
         if (two_ops && !second) begin
           second <= 1'b1;
@@ -103,7 +103,7 @@ module cfar_mbist (
       if (check_valid[2]) begin
         for (int s = 0; s < 4; s++) begin
           if (read_data[s] != {32{check_value[2]}}) begin
-            bist_fail <= 1'b1;
+            bist_fail[s] <= 1'b1;
           end
         end
       end

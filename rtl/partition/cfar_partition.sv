@@ -37,7 +37,7 @@ module cfar_partition #(
   input  logic        bist_mode,
   input  logic        bist_run,
   output logic        bist_done,
-  output logic        bist_fail,
+  output logic [3:0]  bist_fail,
 
   // scan
   input  logic        scan_mode,

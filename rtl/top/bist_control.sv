@@ -3,8 +3,8 @@
 // A start request from the TAP first holds mag_tready low and lets the
 // datapath drain, with an open frame closed by an aborted frame-end record.
 // Only then are bist_mode and bist_run raised for the partitions and the
-// queue's own March engine. When every engine is done the result goes back to
-// the TAP, the datapath is reset, and ready stays held until every partition
+// queue's own March engine. When every engine is done the result of each SRAM
+// goes back to the TAP, the datapath is reset, and ready stays held until every partition
 // is idle again. A request withdrawn by a TAP reset lets the run finish and
 // drops its result.
 module bist_control (
@@ -14,7 +14,7 @@ module bist_control (
   // TAP handshake
   input  logic        tap_request,
   output logic        tap_done,
-  output logic        tap_fail,
+  output logic [17:0] tap_fail,
 
   // Datapath
   input  logic        config_ready,
@@ -32,7 +32,7 @@ module bist_control (
   output logic        bist_mode,
   output logic        bist_run,
   input  logic [3:0]  part_done,
-  input  logic [3:0]  part_fail,
+  input  logic [3:0][3:0] part_fail,
 
   // Queue SRAM BIST port
   output logic        queue_men,
@@ -66,8 +66,8 @@ module bist_control (
   );
 
   // Queue March engine
-  logic queue_done;
-  logic queue_fail;
+  logic       queue_done;
+  logic [1:0] queue_fail;
 
   queue_march u_queue_march (
     .clk        (clk),
@@ -95,11 +95,14 @@ module bist_control (
   logic       hold_q;
   logic       start;
   logic       abandoned_q;
-  logic       all_done;
-  logic       any_fail;
+  logic        all_done;
+  logic [17:0] fail_map;
+  logic        any_fail;
 
   assign all_done = (part_done == 4'b1111) && queue_done;
-  assign any_fail = (part_fail != 4'b0000) || queue_fail;
+  // SRAM 4p+s is line buffer s of partition p, SRAMs 16 and 17 the queue banks
+  assign fail_map = {queue_fail, part_fail};
+  assign any_fail = (fail_map != 18'd0);
 
   // A request left set across a core reset is served once the configuration
   // is back. The hold covers the request's first cycle too, so mag_tready
@@ -120,7 +123,7 @@ module bist_control (
       bist_run       <= 1'b0;
       datapath_rst_n <= 1'b1;
       tap_done       <= 1'b0;
-      tap_fail       <= 1'b0;
+      tap_fail       <= 18'd0;
       result_done    <= 1'b0;
       result_fail    <= 1'b0;
     end else begin
@@ -172,7 +175,7 @@ module bist_control (
             result_fail <= any_fail;
             if (!abandoned_q && request) begin
               tap_done <= 1'b1;
-              tap_fail <= any_fail;
+              tap_fail <= fail_map;
             end
             state_q <= STATE_FINISH;
           end

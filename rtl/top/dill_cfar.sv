@@ -135,9 +135,9 @@ module dill_cfar (
     .config_ready (config_ready)
   );
 
-  logic tap_bist_request;
-  logic tap_bist_done;
-  logic tap_bist_fail;
+  logic        tap_bist_request;
+  logic        tap_bist_done;
+  logic [17:0] tap_bist_fail;
 
   jtag_tap u_jtag_tap (
     .tck          (tap_tck),
@@ -160,7 +160,7 @@ module dill_cfar (
   logic        bist_mode;
   logic        bist_run;
   logic [3:0]  part_bist_done;
-  logic [3:0]  part_bist_fail;
+  logic [3:0][3:0] part_bist_fail;
   logic [3:0]  stat_idle;
   logic        queue_bist_men;
   logic        queue_bist_wen;

@@ -1,9 +1,12 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the memory BIST registers.
 //
 // MBIST_CTRL takes a start request that is passed to the core as a level once
-// the previous handshake has ended. The request is withdrawn when the core's
-// done level arrives, and MBIST_STAT then shows done and the result until the
-// next request.
+// the previous handshake has ended. When the core's done level arrives, the
+// TAP takes the core's map of failing SRAMs and keeps it only if done is still
+// high three cycles later, since a core reset in that window clears the map. It
+// then withdraws the request, and MBIST_STAT and MBIST_MAP show the result
+// until the next request. A dropped map leaves the request set, so the core
+// runs the BIST again after its reset.
 module jtag_tap (
   input  logic tck,
   input  logic trst_n,
@@ -13,8 +16,8 @@ module jtag_tap (
 
   // Memory BIST handshake with the core
   output logic bist_request,
-  input  logic bist_done,
-  input  logic bist_fail
+  input  logic        bist_done,
+  input  logic [17:0] bist_fail
 );
 
   localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
@@ -37,6 +40,7 @@ module jtag_tap (
   localparam logic [3:0] IR_IDCODE     = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
+  localparam logic [3:0] IR_MBIST_MAP  = 4'b1010;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1CFA_0001;
 
@@ -97,10 +101,13 @@ module jtag_tap (
   logic done_sync;
   logic done_seen_q;
   logic start_pending_q;
-  logic done_flag_q;
-  logic fail_flag_q;
-  logic busy;
-  logic start_write;
+  logic        done_flag_q;
+  logic [17:0] map_taken_q;
+  logic [1:0]  confirm_q;
+  logic [17:0] fail_map_q;
+  logic        fail;
+  logic        busy;
+  logic        start_write;
 
   sync_2ff u_sync_done (
     .clk   (tck),
@@ -110,6 +117,7 @@ module jtag_tap (
   );
 
   assign busy = start_pending_q || bist_request;
+  assign fail = (fail_map_q != 18'd0);
 
   // Data registers
   logic [31:0] dr_shift_q;
@@ -123,13 +131,15 @@ module jtag_tap (
       case (instruction_q)
         IR_IDCODE:     dr_shift_q <= IDCODE_VALUE;
         IR_MBIST_CTRL: dr_shift_q <= {31'd0, busy};
-        IR_MBIST_STAT: dr_shift_q <= {29'd0, fail_flag_q, done_flag_q, busy};
+        IR_MBIST_STAT: dr_shift_q <= {29'd0, fail, done_flag_q, busy};
+        IR_MBIST_MAP:  dr_shift_q <= {14'd0, fail_map_q};
         default:       dr_shift_q <= 32'd0;
       endcase
     end else if (state_q == SHIFT_DR) begin
       case (instruction_q)
         IR_IDCODE:     dr_shift_q <= {tdi, dr_shift_q[31:1]};
         IR_MBIST_STAT: dr_shift_q[2:0] <= {tdi, dr_shift_q[2:1]};
+        IR_MBIST_MAP:  dr_shift_q[17:0] <= {tdi, dr_shift_q[17:1]};
         default:       dr_shift_q[0] <= tdi;
       endcase
     end
@@ -142,21 +152,35 @@ module jtag_tap (
       bist_request    <= 1'b0;
       done_seen_q     <= 1'b0;
       done_flag_q     <= 1'b0;
-      fail_flag_q     <= 1'b0;
+      map_taken_q     <= 18'd0;
+      confirm_q       <= 2'd0;
+      fail_map_q      <= 18'd0;
     end else begin
       done_seen_q <= done_sync;
       if (start_write && !busy) begin
         start_pending_q <= 1'b1;
         done_flag_q     <= 1'b0;
-        fail_flag_q     <= 1'b0;
+        fail_map_q      <= 18'd0;
       end else if (start_pending_q && !done_sync) begin
         start_pending_q <= 1'b0;
         bist_request    <= 1'b1;
       end
+
+      // Map taken on done, kept once done has stayed high for three more cycles
       if (bist_request && done_sync && !done_seen_q) begin
-        bist_request <= 1'b0;
-        done_flag_q  <= 1'b1;
-        fail_flag_q  <= bist_fail;
+        map_taken_q <= bist_fail;
+        confirm_q   <= 2'd1;
+      end else if (confirm_q != 2'd0) begin
+        if (!done_sync) begin
+          confirm_q <= 2'd0;
+        end else if (confirm_q == 2'd3) begin
+          confirm_q    <= 2'd0;
+          bist_request <= 1'b0;
+          done_flag_q  <= 1'b1;
+          fail_map_q   <= map_taken_q;
+        end else begin
+          confirm_q <= confirm_q + 2'd1;
+        end
       end
     end
   end

@@ -4,14 +4,14 @@
 // up r1 w0, down r0 w1, down r1 w0, up r0, with all-zero and all-one words.
 // Read data comes back through the queue's read registers two cycles after
 // the read. Each bank compares it there with its own copy of the expected bit
-// into a mismatch flag, and the two flags reach fail a cycle later.
+// into a mismatch flag, which sets that bank's fail bit a cycle later.
 module queue_march (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        run,
   output logic        done,
-  output logic        fail,
+  output logic [1:0]  fail,
 
   output logic        bist_men,
   output logic        bist_wen,
@@ -149,14 +149,14 @@ module queue_march (
     end
   end
 
-  // Result, a cycle after the compare
+  // Result of each bank, a cycle after the compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fail <= 1'b0;
+      fail <= 2'b00;
     end else if (run && !run_q) begin
-      fail <= 1'b0;
-    end else if (mismatch_q != 2'b00) begin
-      fail <= 1'b1;
+      fail <= 2'b00;
+    end else begin
+      fail <= fail | mismatch_q;
     end
   end
 
