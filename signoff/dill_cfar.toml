@@ -119,3 +119,11 @@ name = "march_skips_descending"
 patch = "tests/faults/march_skips_descending.patch"
 command = "make bist-faults"
 says = "bist-faults: MISS part3_sram2_coupling"
+
+# A TAP that keeps the map as soon as it sees done lets a core reset in the next cycles end a
+# failing BIST with done and a clear map. The core-reset sweep of the planted-fault runs catches it.
+[[fault]]
+name = "tap_keeps_unconfirmed_map"
+patch = "tests/faults/tap_keeps_unconfirmed_map.patch"
+command = "make bist-faults"
+says = "bist-faults: MISS core_reset_sweep"
