@@ -37,7 +37,7 @@ module cfar_partition_tb;
   logic bist_mode = 1'b0;
   logic bist_run = 1'b0;
   wire bist_done;
-  wire bist_fail;
+  wire [3:0] bist_fail;
   wire [7:0] scan_out;
 
   cfar_partition dut (
@@ -471,7 +471,7 @@ module cfar_partition_tb;
       fail($sformatf("bist_done still low %0d cycles after bist_run", BIST_LIMIT));
     repeat (20) begin
       @(posedge clk);
-      if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      if (bist_done !== 1'b1 || bist_fail !== 4'b0000)
         fail($sformatf("bist_done %b bist_fail %b while bist_run is high after a fault-free March", bist_done,
                        bist_fail));
     end
