@@ -1,11 +1,11 @@
-# dill_cfar hand-off views of one corner: abstract LEF and timing model of the routed top
+# dill_cfar hand-off views of one corner: timing model of the routed top, and its abstract LEF
 set flow_dir [file dirname [file normalize [info script]]]
 set stage views
 source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/reports.tcl
 
 # Constraints without driving cells, which would be counted into every arc of the model
-set folder $::env(VIEWS_DIR)
+set folder $::env(VIEWS_WORK)
 file mkdir $folder
 set constraints $folder/${level}_$corner.sdc
 set output [open $constraints w]
@@ -28,11 +28,14 @@ foreach sdc $::env(SDC) {
 }
 close $output
 
+# Parasitics of this corner
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(PARASITICS)
 
-write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
-puts "views: $folder/$level.lef and ${level}_$corner.lib from [file tail $::env(IN_DB)]"
+if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
+puts "views: ${level}_$corner.lib in $folder from [file tail $::env(IN_DB)] and [file tail $::env(PARASITICS)]"
