@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+import stil
+
 CHAINS = 8
 BALANCE_PCT = 5.0
 PARTITION_MASTER = "cfar_partition"
@@ -584,6 +586,71 @@ def check_level(netlist, chain_path, report, partition_lengths=None):
     return lengths
 
 
+# Scan definitions of the top, held to the chains traced through both routed netlists
+
+def check_definitions(netlist, partition, chain_path, definitions_path, report):
+    definitions = stil.read(definitions_path)
+    print(f"definitions {definitions_path}: {len(definitions.chains)} chains")
+    file_chains = read_chain_file(chain_path)
+    listed = {chain.scan_in: chain for chain in definitions.chains}
+    report.item(len(definitions.chains) == CHAINS and len(listed) == CHAINS, "definitions chain count",
+                f"{len(definitions.chains)} chains on {len(listed)} scan inputs, {CHAINS} planned")
+    gates = {source for _, _, source in trace_chain(netlist, 0)[0]}
+    ports = {netlist.source(netlist.net(gate, "CLK")) for gate in gates
+             if gate in netlist.master and netlist.net(gate, "CLK") is not None}
+    partition_traces = {k: trace_chain(partition, k)[0] for k in range(CHAINS)}
+
+    for k in range(CHAINS):
+        chain = listed.get(f"scan_in[{k}]")
+        if chain is None:
+            report.item(False, f"definitions chain {k}", f"no ScanChain starts at scan_in[{k}]")
+            continue
+        faults = []
+        if chain.scan_out != f"scan_out[{k}]":
+            faults.append(f"ends at {chain.scan_out}")
+        if chain.inversion:
+            faults.append("listed as inverting")
+        if chain.master_clock not in ports:
+            faults.append(f"shifts on {chain.master_clock}, traced from {sorted(map(str, ports))}")
+
+        # Cells and lockups as traced, and each segment's shift clock as the chain file names it
+        cells = []
+        lockups = []
+        segments = []
+        clocks = {name: clock for name, clock in file_chains.get(k, {"cells": []})["cells"]}
+        own = []
+        for kind, name, _ in trace_chain(netlist, k)[0]:
+            if kind == "partition":
+                inner = [f"{name}/{cell}" for kind_inner, cell, _ in partition_traces[k] if kind_inner == "flop"]
+                segments.append((name, len(cells) + 1, len(cells) + len(inner), clocks.get(name)))
+                cells += inner
+            elif kind == "lockup":
+                lockups.append((name, len(cells), clocks.get(name)))
+            else:
+                own.append(name)
+        if own:
+            segments.append((netlist.module.name, len(cells) + 1, len(cells) + len(own),
+                             LEVEL_CLOCK[netlist.module.name]))
+            cells += own
+
+        if chain.length != len(cells):
+            faults.append(f"ScanLength {chain.length}, traced {len(cells)}")
+        if chain.cells != cells:
+            at = next((i for i, (a, b) in enumerate(zip(chain.cells, cells)) if a != b),
+                      min(len(chain.cells), len(cells)))
+            faults.append(f"differs from the netlists at cell {at + 1} "
+                          f"({chain.cells[at] if at < len(chain.cells) else 'end'} listed, "
+                          f"{cells[at] if at < len(cells) else 'end'} traced)")
+        listed_segments, listed_lockups = stil.chain_layout(chain)
+        if [segment[:4] for segment in listed_segments] != segments:
+            faults.append(f"segments {[segment[:4] for segment in listed_segments]}, traced {segments}")
+        if listed_lockups != lockups:
+            faults.append(f"lockup latches {listed_lockups}, traced {lockups}")
+        report.item(not faults, f"definitions chain {k}", "; ".join(faults[:3]) if faults else
+                    f"{len(cells)} cells in {len(segments)} segments, {len(lockups)} lockup latches, "
+                    f"as traced")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="stitched netlist of the level")
@@ -591,6 +658,7 @@ def main():
     parser.add_argument("--partition-netlist", help="stitched partition netlist, for a top")
     parser.add_argument("--partition-chains", help="chain file of the partition, for a top")
     parser.add_argument("--liberty", action="append", help="Liberty for pin directions (repeatable)")
+    parser.add_argument("--definitions", help="scan definitions (STIL) of a top, held to the traced chains")
     args = parser.parse_args()
 
     report = Report()
@@ -627,7 +695,11 @@ def main():
         definitions = {PARTITION_MASTER: modules[PARTITION_MASTER]} if uses_partition else {}
         netlist = Netlist(modules[tops[0]], directions, definitions)
         check_level(netlist, args.chains, report, partition_lengths)
-    except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
+        if args.definitions:
+            if not uses_partition:
+                raise CheckError("--definitions is for a top with its partitions")
+            check_definitions(netlist, partition, args.chains, args.definitions, report)
+    except (CheckError, stil.StilError, OSError, ValueError, IndexError, KeyError) as error:
         report.item(False, "scan check", f"could not run: {error}")
 
     print("scan check:", "FAIL" if report.failed else "PASS")

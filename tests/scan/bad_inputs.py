@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Makes bad stitched netlists from good ones and expects the scan check and the shift simulation to fail them."""
+"""Makes bad stitched netlists and scan definitions from good ones and expects the scan check and the shift
+simulation to fail them."""
 
 import argparse
 import os
@@ -82,15 +83,31 @@ def main():
     check = [sys.executable, os.path.join(ROOT, "scripts/scan_check.py")]
     simulate = [sys.executable, os.path.join(ROOT, "scripts/scan_shift_sim.py")]
     with_partition = ["--partition-netlist", args.partition_netlist, "--partition-chains", args.partition_chains]
+
+    # Scan definitions of the top, written from the same chain files
+    definitions = os.path.join(args.work, "dill_cfar.stil")
+    status, output = run([sys.executable, os.path.join(ROOT, "scripts/write_scan_stil.py"),
+                          "--netlist", args.top_netlist, "--chains", args.top_chains,
+                          "--partition-chains", args.partition_chains,
+                          "--shift-sdc", os.path.join(ROOT, "constraints/dill_cfar/shift.sdc"),
+                          "--capture-sdc", os.path.join(ROOT, "constraints/dill_cfar/capture.sdc"),
+                          "-o", definitions])
+    if status != 0:
+        print(f"bad_inputs: the scan definitions could not be written: {output.strip()}")
+        return 1
+    with open(definitions) as handle:
+        good_definitions = handle.read()
+    with_definitions = with_partition + ["--definitions", definitions]
+    simulate_top = ["--partition-netlist", args.partition_netlist]
     cases = []
 
     # Good inputs pass
     cases.append(("good partition, check", check + [args.partition_netlist, args.partition_chains], True, []))
-    cases.append(("good top, check", check + [args.top_netlist, args.top_chains] + with_partition, True, []))
+    cases.append(("good top, check", check + [args.top_netlist, args.top_chains] + with_definitions, True, []))
     cases.append(("good partition, simulation", simulate + [args.partition_netlist, args.partition_chains,
                                                             "--work", os.path.join(args.work, "sim_good_partition")],
                   True, []))
-    cases.append(("good top, simulation", simulate + [args.top_netlist, args.top_chains] + with_partition +
+    cases.append(("good top, simulation", simulate + [args.top_netlist, definitions] + simulate_top +
                   ["--work", os.path.join(args.work, "sim_good_top")], True, []))
 
     # Broken chain: one shift input of chain 3 in the partition tied low
@@ -146,8 +163,39 @@ def main():
         reversed_slots = set_pin(reversed_slots, second, "GATE", as_net(first_enable))
     reversed_slots = write("top_slots_against_chain.v", reversed_slots)
     cases.append(("top with shift slots against the chain order, simulation",
-                  simulate + [reversed_slots, args.top_chains] + with_partition +
+                  simulate + [reversed_slots, definitions] + simulate_top +
                   ["--work", os.path.join(args.work, "sim_reversed")], False, ["MISMATCH chain"]))
+
+    # Definitions out of order: 64 cells of chain 5 inside u_part2 listed backwards
+    lines = good_definitions.split("\n")
+    start = lines.index('  ScanChain "chain5" {')
+    cells = [i for i in range(start, len(lines)) if lines[i].startswith('      "u_part2/')][:64]
+    if len(cells) < 64:
+        print("bad_inputs: chain 5 of the definitions has fewer than 64 cells in u_part2")
+        return 1
+    reordered = list(lines)
+    for i, j in zip(cells, reversed(cells)):
+        reordered[i] = lines[j]
+    reordered = write("top_definitions_reordered.stil", "\n".join(reordered))
+    cases.append(("top definitions with 64 cells of chain 5 reversed, check",
+                  check + [args.top_netlist, args.top_chains] + with_partition + ["--definitions", reordered],
+                  False, ["FAIL definitions chain 5"]))
+    cases.append(("top definitions with 64 cells of chain 5 reversed, simulation",
+                  simulate + [args.top_netlist, reordered] + simulate_top +
+                  ["--work", os.path.join(args.work, "sim_reordered")], False, ["MISMATCH chain 5"]))
+
+    # Definitions whose shift strobes scan_out in the second slot, after the top's segment has moved:
+    # the simulation must follow the procedure as written and see every bit one shift early
+    shift_at = good_definitions.index("    Shift {")
+    late = good_definitions[shift_at:].replace('V { "_so" = \\r8 X; "clk" = P; }', 'V { "_so" = \\r8 #; "clk" = P; }', 1)
+    late = late.replace('V { "_si" = \\r8 #; "_so" = \\r8 #; "clk" = P; }', 'V { "_si" = \\r8 #; "_so" = \\r8 X; "clk" = P; }', 1)
+    if late == good_definitions[shift_at:]:
+        print("bad_inputs: the shift of the definitions has no scan-out strobe to move")
+        return 1
+    late = write("top_definitions_late_strobe.stil", good_definitions[:shift_at] + late)
+    cases.append(("top definitions strobing scan_out after the top's shift edge, simulation",
+                  simulate + [args.top_netlist, late] + simulate_top +
+                  ["--work", os.path.join(args.work, "sim_late_strobe")], False, ["MISMATCH chain"]))
 
     missed = 0
     for label, command, should_pass, expected in cases:
