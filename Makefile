@@ -101,7 +101,8 @@ floorplan-check:
 	    build/dill_cfar/reports/3_place/summary.txt
 	python3 scripts/check_stage_timing.py routed build/cfar_partition/reports/5_route/summary.txt
 
-# Scan chains of the routed levels: structure, a shift simulation through every chain, and the
+# Scan chains of the routed levels: structure, the top's scan definitions as handed off against its
+# netlists, a shift simulation through every chain (the top's driven by those definitions), and the
 # bad inputs that each must fail
 PART_SCAN := build/cfar_partition/scan
 TOP_SCAN := build/dill_cfar/scan
@@ -110,10 +111,9 @@ TOP_FINAL := build/dill_cfar/6_final.v
 scan-check:
 	python3 scripts/scan_check.py $(PART_FINAL) $(PART_SCAN)/chains.txt
 	python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
-	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt
+	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt --definitions $(SCAN_DEFINITIONS)
 	python3 scripts/scan_shift_sim.py $(PART_FINAL) $(PART_SCAN)/chains.txt
-	python3 scripts/scan_shift_sim.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
-	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt
+	python3 scripts/scan_shift_sim.py $(TOP_FINAL) $(SCAN_DEFINITIONS) --partition-netlist $(PART_FINAL)
 	python3 tests/scan/bad_inputs.py
 
 # Own checks of the targets that sign-off doesn't measure, each with the bad inputs it must fail.
@@ -141,20 +141,70 @@ $(FLAT_RUNS): flat-timing-%:
 flat-timing-bad:
 	python3 tests/flat_timing/bad_inputs.py
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, parasitics and constraints of both levels
-VIEWS_DIR := build/views
-.PHONY: views $(addprefix top-views-,$(ABSTRACT_CORNERS))
-$(addprefix top-views-,$(ABSTRACT_CORNERS)): top-views-%: 6_finish-dill_cfar
+# Hand-off views of the top: GDS, netlist, LEF, Liberty and parasitics by corner, constraints by mode
+# and corner, and the scan definitions, in build/views/dill_cfar. The text views are copied to
+# views/dill_cfar, where they are committed. make -j4 views runs four sessions at a time.
+VIEWS_DIR := build/views/dill_cfar
+VIEWS_WORK := build/views/work
+COMMITTED_VIEWS := views/dill_cfar
+VIEW_MODES := func bist capture shift
+HANDOFF_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(ABSTRACT_CORNERS),$(mode)_$(corner)))
+SCAN_DEFINITIONS := $(COMMITTED_VIEWS)/dill_cfar.stil
+
+.PHONY: views views-parasitics views-timing views-sdc views-scan $(addprefix views-timing-,$(ABSTRACT_CORNERS)) \
+    $(addprefix views-sdc-,$(HANDOFF_RUNS))
+views-parasitics: route abstract
+	$(call corner_spef_recipe,cfar_partition)
+	$(call corner_spef_recipe,dill_cfar)
+
+views-timing: $(addprefix views-timing-,$(ABSTRACT_CORNERS))
+$(addprefix views-timing-,$(ABSTRACT_CORNERS)): views-timing-%: views-parasitics
 	$(call views_recipe,$*)
-views: route abstract $(addprefix top-views-,$(ABSTRACT_CORNERS))
-	mkdir -p $(VIEWS_DIR)/cfar_partition $(VIEWS_DIR)/dill_cfar
-	cp build/cfar_partition/6_final.gds build/cfar_partition/6_final.v build/cfar_partition/5_route.spef \
-	    $(ABSTRACT_DIR)/cfar_partition.lef $(ABSTRACT_DIR)/cfar_partition_*.lib build/cfar_partition/scan/chains.txt \
-	    $(VIEWS_DIR)/cfar_partition/
-	cp constraints/cfar_partition/*.sdc $(VIEWS_DIR)/cfar_partition/
-	cp build/dill_cfar/6_final.gds build/dill_cfar/6_final.v build/dill_cfar/5_route.spef \
-	    build/dill_cfar/scan/chains.txt $(VIEWS_DIR)/dill_cfar/
-	cp constraints/dill_cfar/*.sdc $(VIEWS_DIR)/dill_cfar/
+
+# Hand-off constraints of one mode and corner. The committed SDC is timed as it stands, then with
+# each port reference reduced to its clock, and the difference in each port's slack gives the figure
+# that replaces the reference; the hand-off SDC is then timed alone. All of it runs in OpenROAD, the
+# sign-off's timer, because the router's session picked other reference registers (for clk in func
+# at the slow corner) and so would give other figures.
+HANDOFF_TIMING = env ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=build/dill_cfar/6_final.def
+HANDOFF_TIMER = openroad -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl
+views-sdc: $(addprefix views-sdc-,$(HANDOFF_RUNS))
+	python3 scripts/handoff_sdc.py compare $(addprefix $(VIEWS_WORK)/sdc/,$(HANDOFF_RUNS)) --sdc-dir $(VIEWS_DIR) \
+	    --report $(VIEWS_WORK)/sdc/check.txt
+	python3 tests/views/bad_inputs.py
+$(addprefix views-sdc-,$(HANDOFF_RUNS)): views-sdc-%: views-parasitics
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); work=$(VIEWS_WORK)/sdc/$*; \
+	timing="$(HANDOFF_TIMING) CORNER=$$corner SPEF=$(VIEWS_DIR)/dill_cfar_$$corner.spef"; \
+	rm -rf $$work && mkdir -p $$work && \
+	$$timing SDC=constraints/dill_cfar/$$mode.sdc OUT=$$work/committed REFERENCES=$$work/references.tsv \
+	    $(HANDOFF_TIMER) > $$work/committed.log 2>&1 && \
+	python3 scripts/handoff_sdc.py bare constraints/dill_cfar/$$mode.sdc $$work/bare.sdc && \
+	$$timing SDC=$$work/bare.sdc OUT=$$work/bare $(HANDOFF_TIMER) > $$work/bare.log 2>&1 && \
+	python3 scripts/handoff_sdc.py write constraints/dill_cfar/$$mode.sdc $$work $(VIEWS_DIR)/dill_cfar_$*.sdc \
+	    --corner $$corner && \
+	$$timing SDC=$(VIEWS_DIR)/dill_cfar_$*.sdc OUT=$$work/handoff $(HANDOFF_TIMER) > $$work/handoff.log 2>&1 && \
+	echo "views: $(VIEWS_DIR)/dill_cfar_$*.sdc" || { echo "views: hand-off constraints $* failed, logs in $$work"; exit 1; }
+
+views-scan: route
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/write_scan_stil.py --netlist $(TOP_FINAL) --chains $(TOP_SCAN)/chains.txt \
+	    --partition-chains $(PART_SCAN)/chains.txt --shift-sdc constraints/dill_cfar/shift.sdc \
+	    --capture-sdc constraints/dill_cfar/capture.sdc -o $(VIEWS_DIR)/dill_cfar.stil
+
+# The views, and the scan definitions as committed checked and simulated on the routed netlists
+views: views-timing views-sdc views-scan
+	cp build/dill_cfar/6_final.gds $(VIEWS_DIR)/dill_cfar.gds
+	cat $(PART_FINAL) $(TOP_FINAL) > $(VIEWS_DIR)/dill_cfar.v
+	mkdir -p $(COMMITTED_VIEWS)
+	rm -f $(COMMITTED_VIEWS)/*
+	cp $(VIEWS_DIR)/dill_cfar.lef $(VIEWS_DIR)/dill_cfar_*.lib $(VIEWS_DIR)/dill_cfar_*.sdc $(VIEWS_DIR)/dill_cfar.stil \
+	    $(COMMITTED_VIEWS)/
+	python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt --partition-netlist $(PART_FINAL) \
+	    --partition-chains $(PART_SCAN)/chains.txt --definitions $(SCAN_DEFINITIONS) > $(VIEWS_WORK)/scan_check.log \
+	    || { cat $(VIEWS_WORK)/scan_check.log; exit 1; }
+	python3 scripts/scan_shift_sim.py $(TOP_FINAL) $(SCAN_DEFINITIONS) --partition-netlist $(PART_FINAL) \
+	    --work $(VIEWS_WORK)/shift_sim
+	@ls $(VIEWS_DIR)
 
 # Sign-off of every level from its sources: both layouts to GDS, the whole sign-off run of the
 # partition and then of the top (which needs the partition's passing run), and the own checks
