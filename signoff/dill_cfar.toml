@@ -46,6 +46,23 @@ gds = "build/cfar_partition/6_final.gds"
 lib = { slow = "build/cfar_partition/abstract/cfar_partition_slow.lib", typical = "build/cfar_partition/abstract/cfar_partition_typ.lib", fast = "build/cfar_partition/abstract/cfar_partition_fast.lib" }
 report = "build/signoff/cfar_partition.full/report.json"
 
+# Hand-off views, committed as make views writes them from the routed layouts
+[[rebuilt]]
+committed = "views/dill_cfar/*.lef"
+built = "build/views/dill_cfar/*.lef"
+
+[[rebuilt]]
+committed = "views/dill_cfar/*.lib"
+built = "build/views/dill_cfar/*.lib"
+
+[[rebuilt]]
+committed = "views/dill_cfar/*.sdc"
+built = "build/views/dill_cfar/*.sdc"
+
+[[rebuilt]]
+committed = "views/dill_cfar/*.stil"
+built = "build/views/dill_cfar/*.stil"
+
 # Scan chains are stitched after global placement, through the partitions and the lockup latches
 [[inserted]]
 hold = { scan_en = 0 }
