@@ -195,8 +195,8 @@ views-scan: route
 views: views-timing views-sdc views-scan
 	cp build/dill_cfar/6_final.gds $(VIEWS_DIR)/dill_cfar.gds
 	cat $(PART_FINAL) $(TOP_FINAL) > $(VIEWS_DIR)/dill_cfar.v
+	rm -rf $(COMMITTED_VIEWS)
 	mkdir -p $(COMMITTED_VIEWS)
-	rm -f $(COMMITTED_VIEWS)/*
 	cp $(VIEWS_DIR)/dill_cfar.lef $(VIEWS_DIR)/dill_cfar_*.lib $(VIEWS_DIR)/dill_cfar_*.sdc $(VIEWS_DIR)/dill_cfar.stil \
 	    $(COMMITTED_VIEWS)/
 	python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt --partition-netlist $(PART_FINAL) \

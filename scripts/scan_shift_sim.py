@@ -435,7 +435,7 @@ def main():
     parser.add_argument("netlist", help="stitched netlist of the level")
     parser.add_argument("definitions", help="scan definitions of the top (STIL), or a partition's chain file")
     parser.add_argument("--partition-netlist", help="stitched partition netlist, for a top")
-    parser.add_argument("--work", help="folder for the testbench and the run (default: beside the definitions)")
+    parser.add_argument("--work", help="folder for the testbench and the run (default: the level's scan folder of the build)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -444,7 +444,7 @@ def main():
         level = next((name for name in ("dill_cfar", "cfar_partition") if name in modules), None)
         if level is None:
             raise CheckError(f"{args.netlist} holds neither dill_cfar nor cfar_partition")
-        work = os.path.abspath(args.work or os.path.join(os.path.dirname(args.definitions), "shift_sim"))
+        work = os.path.abspath(args.work or os.path.join(ROOT, "build", level, "scan", "shift_sim"))
         os.makedirs(work, exist_ok=True)
 
         sources = [args.netlist]
