@@ -151,7 +151,7 @@ VIEW_MODES := func bist capture shift
 HANDOFF_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(ABSTRACT_CORNERS),$(mode)_$(corner)))
 SCAN_DEFINITIONS := $(COMMITTED_VIEWS)/dill_cfar.stil
 
-.PHONY: views views-parasitics views-timing views-sdc views-scan $(addprefix views-timing-,$(ABSTRACT_CORNERS)) \
+.PHONY: views views-build views-parasitics views-timing views-sdc views-scan $(addprefix views-timing-,$(ABSTRACT_CORNERS)) \
     $(addprefix views-sdc-,$(HANDOFF_RUNS))
 views-parasitics: route abstract
 	$(call corner_spef_recipe,cfar_partition)
@@ -191,10 +191,14 @@ views-scan: route
 	    --partition-chains $(PART_SCAN)/chains.txt --shift-sdc constraints/dill_cfar/shift.sdc \
 	    --capture-sdc constraints/dill_cfar/capture.sdc -o $(VIEWS_DIR)/dill_cfar.stil
 
-# The views, and the scan definitions as committed checked and simulated on the routed netlists
-views: views-timing views-sdc views-scan
+# Every view in the build, which the sign-off's rebuilt check compares with the committed ones
+views-build: views-timing views-sdc views-scan
 	cp build/dill_cfar/6_final.gds $(VIEWS_DIR)/dill_cfar.gds
 	cat $(PART_FINAL) $(TOP_FINAL) > $(VIEWS_DIR)/dill_cfar.v
+
+# The views, with the text views copied for commit, and the scan definitions as copied checked and
+# simulated on the routed netlists
+views: views-build
 	rm -rf $(COMMITTED_VIEWS)
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEWS_DIR)/dill_cfar.lef $(VIEWS_DIR)/dill_cfar_*.lib $(VIEWS_DIR)/dill_cfar_*.sdc $(VIEWS_DIR)/dill_cfar.stil \
@@ -207,10 +211,12 @@ views: views-timing views-sdc views-scan
 	@ls $(VIEWS_DIR)
 
 # Sign-off of every level from its sources: both layouts to GDS, the whole sign-off run of the
-# partition and then of the top (which needs the partition's passing run), and the own checks
+# partition and then of the top (which needs the partition's passing run, and the views built afresh
+# to compare with the committed ones), and the own checks
 .PHONY: signoff
 signoff: route
 	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) --out build/signoff/cfar_partition.full
+	$(MAKE) views-build
 	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) --out build/signoff/dill_cfar.full
 	$(MAKE) equiv-final scan-check floorplan-check
 	$(MAKE) -k -j4 own-checks flat-ir flat-ir-bad

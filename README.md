@@ -83,7 +83,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | both levels to GDS, the whole sign-off of the partition and then of the top, the own checks and the flat IR |
-| `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, and Liberty, SPEF and SDC by corner, with the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit |
+| `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, and Liberty, SPEF and SDC by corner, with the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit, which `make views-build` leaves out |
 | `make route`, `make place` | both levels to GDS; the partition to GDS and the top to placement |
 | `make synth`, `make counts`, `make lanes` | synthesis, cell counts, and synthesis trials over LANES |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the last layout netlists |
