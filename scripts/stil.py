@@ -136,9 +136,6 @@ class Definitions:
         self.chains = []
         self.procedures = {}
         self.macros = {}
-        self.header = {}
-
-    # Signal and group names
 
     def members(self, name, line=0):
         if name in self.groups:
@@ -146,12 +143,6 @@ class Definitions:
         if name in self.signals:
             return [name]
         raise StilError(f"line {line}: {name} is neither a signal nor a group")
-
-    def inputs(self):
-        return [name for name, direction in self.signals.items() if direction == "In"]
-
-    def outputs(self):
-        return [name for name, direction in self.signals.items() if direction == "Out"]
 
 
 def expand_data(words, line):
@@ -299,10 +290,8 @@ def read(path):
         if statement.block is None:
             raise StilError(f"line {statement.line}: top-level statement {keyword!r} not understood")
         if keyword == "Header":
-            for entry in statement.block:
-                if entry.words[0][0] != "ann" and len(entry.words) == 2:
-                    definitions.header[entry.keyword] = entry.words[1][1]
-        elif keyword == "Signals":
+            continue
+        if keyword == "Signals":
             for entry in statement.block:
                 words = entry.words
                 if len(words) != 2 or words[1][1] not in ("In", "Out", "InOut"):
