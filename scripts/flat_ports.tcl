@@ -49,7 +49,8 @@ read_spef $top_spef
 read_spef $stitched
 
 # Constraints of the mode, with the partitions' clock pins cut while they are read, as in the
-# flat timing check
+# flat timing check. Port budgets then count from the built tree's mean arrival, as in sign-off.
+set ::clock_tree_built 1
 set cut {}
 foreach copy $copies {
   lappend cut {*}[get_pins -quiet -of_objects [get_nets -quiet $copy/clk] -filter "direction == input"]
@@ -105,9 +106,11 @@ foreach copy $copies {
     sta::redirect_string_begin
     report_arrival -digits 6 $pin
     set text [sta::redirect_string_end]
+    # A generated shift clock's edge comes later in its period, and the latency counts from it
     foreach {match clock low high} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
-      lappend early $low
-      lappend late $high
+      set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+      lappend early [expr {$low - $edge}]
+      lappend late [expr {$high - $edge}]
     }
   }
   if {![llength $early]} { stop "no clock arrival at the loads of $copy/clk" }
