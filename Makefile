@@ -141,6 +141,25 @@ $(FLAT_RUNS): flat-timing-%:
 flat-timing-bad:
 	python3 tests/flat_timing/bad_inputs.py
 
+# Figures of the result tables: port timing in the flat design (after flat-timing of the same mode
+# and corner), and the BIST handshake's steps in the bench's bist run
+FLAT_PORT_RUNS := $(subst flat-timing-,flat-ports-,$(FLAT_RUNS))
+.PHONY: flat-ports bist-timing result-tables result-tables-bad $(FLAT_PORT_RUNS)
+flat-ports: $(FLAT_PORT_RUNS)
+$(FLAT_PORT_RUNS): flat-ports-%:
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) \
+	    sta -no_init -no_splash -exit scripts/flat_ports.tcl
+bist-timing:
+	$(call sim_recipe,dill_cfar_tb,tb/dill_cfar_tb.sv scripts/bist_probe.sv,+test=bist +period_ns=6.4,bist_timing)
+
+# Result tables of doc/results from the final runs, named in runs/runs.csv, for example
+#   make result-tables RUNS="--commit C --partition-run R30 --top-run R31 --flat-run R32 --views-run R33 \
+#       --bist-run R34 --faults-run R35 --faults-log LOG"
+result-tables:
+	python3 scripts/result_tables.py $(RUNS)
+result-tables-bad:
+	python3 tests/result_tables/bad_inputs.py
+
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, parasitics and constraints of both levels
 VIEWS_DIR := build/views
 .PHONY: views $(addprefix top-views-,$(ABSTRACT_CORNERS))
