@@ -21,3 +21,5 @@ R18,bcc8ef1,both,flat IR,,,,,,,"flat static IR of both levels: func at 1.25 time
 R19,9a77087,both,views,0.073,0.000,0.071,0,0,,"make views after a rebuild from synthesis: both levels reproduce R09 and R13 (partition +0.376 / +0.055 ns, top +0.073 / +0.071 ns) and the views of three corners are written"
 R20,fec85b3,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME, with coverage and the own checks: 13 passed, 0 failed, 30 minutes"
 R21,83f8305,both,sign-off,,,,,,,"make signoff on a clean clone with an empty HOME: both levels rebuilt from the sources, SIGNOFF PASS for cfar_partition (28 checks) and dill_cfar (30 checks); lock not applicable there (no locked copy beside the clone); scan, floorplan and equivalence checks, the own checks and the flat IR passed; make exited 0 after 68 minutes"
+R22,a4977a6,both,flat timing,0.377,0.000,0.117,,,,"flat timing and flat port timing of the R21 layouts (top DEF equal to the one R17 signed off) in four modes at the slow and fast corners: every item passed; setup +0.377 ns and hold +0.117 ns in func"
+R23,748382f,dill_cfar,BIST probe,,,,,,,"the bench's bist run with the BIST probe bound in, RTL of 78c3722: BENCH PASS; the March takes 2,566 core cycles from bist_run to the result"
