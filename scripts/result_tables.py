@@ -107,7 +107,7 @@ class Signoff:
         self.report = json.loads(read_text(folder / "report.json"))
         for key in ["name", "verdict", "release", "figures", "checks", "inputs"]:
             need(key in self.report, f"{folder}/report.json has no '{key}'")
-        need(self.report["name"] == level, f"{folder}/report.json is the report of {self.report['name']}, not {level}")
+        need(self.report.get("top") == level, f"{folder}/report.json is a report of {self.report.get('top')}, not {level}")
         self.corners = sorted(path.name for path in (folder / "timing" / "func").iterdir()) \
             if (folder / "timing" / "func").is_dir() else []
         need(self.corners, f"{folder}/timing/func holds no corner")
@@ -451,10 +451,11 @@ class Tables:
         for role in ["partition", "top", "flat", "views", "bist"]:
             self.runs[role] = Run(role, getattr(args, f"{role}_run"), args.commit, table)
         self.faults_run = None if args.faults_run == "none" else Run("faults", args.faults_run, args.commit, table)
-        self.signoff = {level: Signoff(self.build / "signoff" / f"{level}.full", level) for level in LEVELS}
+        folders = {"cfar_partition": args.partition_signoff, "dill_cfar": args.top_signoff}
+        self.signoff = {level: Signoff(self.build / "signoff" / folders[level], level) for level in LEVELS}
         self.flat = FlatRun(self.build / "own_checks" / "flat_timing")
         self.liberty = {corner: Liberty(self.views / f"dill_cfar_{corner}.lib") for corner in CORNER_NAMES}
-        self.def_path = self.build / "dill_cfar" / "6_final.def"
+        self.def_path, self.def_key = self.signed_def()
         self.check_def()
 
     def header(self, roles, what):
@@ -471,10 +472,17 @@ class Tables:
             parts.append(f"{names[role]} {run.id} at commit {run.commit[:7]}")
         return "Runs: " + ", ".join(parts) + ".\n\n"
 
+    def signed_def(self):
+        # The DEF that the top's sign-off read, wherever the last stage or ECO left it
+        keys = [key for key in self.signoff["dill_cfar"].report["inputs"] if key.endswith(".def")]
+        need(len(keys) == 1, f"the sign-off report of dill_cfar lists {len(keys)} DEF inputs, not one")
+        key = keys[0]
+        path = self.build / key[len("build/"):] if key.startswith("build/") else ROOT / key
+        return path, key
+
     def check_def(self):
-        key = "build/dill_cfar/6_final.def"
+        key = self.def_key
         inputs = self.signoff["dill_cfar"].report["inputs"]
-        need(key in inputs, f"the sign-off report of dill_cfar lists no {key}")
         digest = hashlib.sha256(self.def_path.read_bytes() if self.def_path.is_file() else b"").hexdigest()
         need(self.def_path.is_file(), f"{self.def_path} is missing")
         need(digest == inputs[key], f"{self.def_path} is not the layout that the sign-off run "
@@ -1066,6 +1074,8 @@ def main():
         parser.add_argument(f"--{role}-run", required=True, help=f"run id of the {what}, as R17 or R17@COMMIT")
     parser.add_argument("--faults-run", required=True, help="run id of the planted-fault runs, or none")
     parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--partition-signoff", default="cfar_partition.full", help="sign-off folder under BUILD/signoff")
+    parser.add_argument("--top-signoff", default="dill_cfar.full", help="sign-off folder under BUILD/signoff")
     parser.add_argument("--views", default=str(ROOT / "views" / "dill_cfar"))
     parser.add_argument("--bist-log", help="log of the BIST probe run (default BUILD/sim/bist_timing/sim.log)")
     parser.add_argument("--faults-log", help="log of the planted-fault runs")
