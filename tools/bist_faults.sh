@@ -1,16 +1,22 @@
 #!/usr/bin/env bash
-# Planted-fault BIST runs in poppy, one a line of the run list, then a tally
+# Planted-fault BIST runs in poppy, one a line of the run list or only the runs named after the
+# first four arguments, then a tally
 set -u
 files=$1
 runs=$2
 out=$3
 threads=$4
+shift 4
+selected=" $* "
 mkdir -p "$out"
 
 total=0
 good=0
 while read -r name outcome plusargs; do
   case "$name" in ''|'#'*) continue ;; esac
+  if [ $# -gt 0 ]; then
+    case "$selected" in *" $name "*) selected=${selected/ $name / } ;; *) continue ;; esac
+  fi
   total=$((total + 1))
   log=$out/$name.log
   poppy sim -f "$files" --top dill_cfar_tb --seed 1 --threads "$threads" +test=bist_fault $plusargs > "$log" 2>&1
@@ -32,6 +38,10 @@ done < "$runs"
 
 if [ "$total" -eq 0 ]; then
   echo "bist-faults: no runs in $runs"
+  exit 1
+fi
+if [ -n "${selected// /}" ]; then
+  echo "bist-faults: not in $runs:${selected% }"
   exit 1
 fi
 echo "bist-faults: $good of $total runs as expected"
