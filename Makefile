@@ -236,9 +236,11 @@ check:
 
 # Bench runs of the simulator outside sign-off: planted SRAM faults through BIST, each SRAM once,
 # with a tally, and the partition's own bench
-.PHONY: bist-faults partition-bench
+.PHONY: bist-faults bist-faults-netlist partition-bench
 bist-faults:
 	$(call bist_faults_recipe)
+bist-faults-netlist:
+	$(call bist_faults_netlist_recipe)
 partition-bench:
 	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bus +period_ns=6.4,partition_bus)
 	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bist +period_ns=6.4,partition_bist)
