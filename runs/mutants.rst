@@ -68,29 +68,95 @@ fault module into the kit's memory model, plants a stuck-at bit, an
 address-decoder fault or a coupling fault in one of the 18 SRAMs, runs BIST
 twice through the TAP, and checks that MBIST_MAP holds exactly that SRAM's bit
 with fail set in MBIST_STAT. A coupling fault has its aggressor above its
-victim, so only the descending element down(r0,w1) reads it. The runs are
-entered in the top's sign-off configuration as faults, each a patch of the
-March engine under ``tests/faults/``. Their patches change the engine of
-every partition, not only ``u_part3``.
+victim, so only the descending element down(r0,w1) reads it. Two runs plant
+two faults at once and must see exactly both bits: ``two_partitions`` (a
+stuck-at bit in ``u_part0``'s SRAM 1 and a coupling fault in ``u_part3``'s
+SRAM 2) and ``partition_and_queue`` (a coupling fault in ``u_part2``'s SRAM 3
+and a stuck-at bit in queue bank 0). The runs are entered in the top's
+sign-off configuration as faults, each a patch of the March engine under
+``tests/faults/``. Their patches change the engine of every partition, not
+only ``u_part3``.
 
-=========================== ================================================ =========================================
-fault                       runs that miss under it                          the check's line
-=========================== ================================================ =========================================
-march_skips_reads (6)       all 16 line-buffer runs                          ``bist-faults: MISS part3_sram0_stuck``
-march_skips_descending (90) the four coupling runs whose aggressor is        ``bist-faults: MISS part3_sram2_coupling``
-                            below address 255, and the two decoder runs
-                            whose second address is below the first
-=========================== ================================================ =========================================
+The table below comes from ``signoff run signoff/dill_cfar.toml --only faults``
+at commit 614d9dc, with 27 runs in the list.
+
+=========================== ================================================ ======== =========================================
+fault                       runs that miss under it                          expected the check's line
+=========================== ================================================ ======== =========================================
+march_skips_reads (6)       all 16 line-buffer runs, both two-fault runs     8 of 27  ``bist-faults: MISS part3_sram0_stuck``
+                            and ``core_reset_sweep``
+march_skips_descending (90) the four coupling runs whose aggressor is        18 of 27 ``bist-faults: MISS part3_sram2_coupling``
+                            below address 255, the two decoder runs whose
+                            second address is below the first, both
+                            two-fault runs, and ``bad_expects_only_one``
+tap_keeps_unconfirmed_map   ``core_reset_sweep``                             26 of 27 ``bist-faults: MISS core_reset_sweep``
+=========================== ================================================ ======== =========================================
 
 The run ``part2_sram0_coupling``, with its aggressor at address 255, is still
-caught under 90, because the shortened element visits that one address.
-``signoff run signoff/dill_cfar.toml --only faults`` passes with both faults
-and a third, ``tap_keeps_unconfirmed_map``, in which the TAP keeps the map as
-soon as it sees done. The run ``core_reset_sweep`` places a core reset in every
-core cycle from 70 before to 50 after the return of ``mag_tready`` at the end
-of a BIST. With the correct TAP, 70 of its 121 resets come before the TAP has
-kept the map and the BIST runs again. Under that fault, the 12 resets from 19
-to 8 cycles before that return leave done set with a clear map.
+caught under 90, because the shortened element visits that one address. The
+bad input ``bad_expects_only_one`` plants the faults of ``two_partitions`` but
+expects only SRAM 1. It passes under 90, because the engine then misses the
+coupling fault in ``u_part3``'s SRAM 2. In ``tap_keeps_unconfirmed_map`` the
+TAP keeps the map as soon as it sees done. The run ``core_reset_sweep`` places
+a core reset in every core cycle from 70 before to 50 after the return of
+``mag_tready`` at the end of a BIST. With the correct TAP, 70 of its 121
+resets come before the TAP has kept the map and the BIST runs again. Under
+that fault, the 12 resets from 19 to 8 cycles before that return leave done
+set with a clear map.
+
+The run list holds five bad inputs, which must fail: a map that names another
+SRAM than the one planted, a fault in SRAM 18 (which does not exist), a second
+fault in SRAM 18, two faults in one SRAM, and the two faults of
+``two_partitions`` with only one bit expected. The fault module counts how
+often each requested fault was planted and fails the run unless every count is
+one. The runs with two faults give their map in ``+expect_map``, so a second
+fault whose plusargs are misspelt fails the run instead of dropping out of both
+the plant and the expected map. ``make bist-faults`` took 18 s for the 27 runs
+at commit 614d9dc, with the machine's load at about 20.
+
+Planted faults on the routed netlists
+-------------------------------------
+
+``make bist-faults-netlist`` runs planted-fault runs on the routed netlists of
+both levels (``TOP_FINAL`` and ``PART_FINAL``, by default
+``build/dill_cfar/6_final.v`` and ``build/cfar_partition/6_final.v``) with the
+kit's cell and SRAM models, in zero delay. The bench holds ``scan_mode``,
+``scan_en`` and ``scan_in`` at 0. ``BIST_FAULT_NETLIST_RUNS`` names the runs,
+and an empty value runs the whole list. A name missing from the list, or a
+missing netlist, fails the target.
+
+In the netlists the macros are escaped names such as
+``\u_line_buffer.g_sram[1].u_sram.u_macro``. The simulator prints these
+without the escape, so the RTL's paths already match. The fault module also
+drops backslashes and spaces from its path before matching, for simulators
+that print the escaped form. That step was checked by calling it on both
+forms, not by a run, because neither the simulator nor Icarus nor Verilator
+prints the escape.
+
+The netlists were copies of the main build's, which carry the partition's
+four-bit ``bist_fail`` (sha256 ``3daa68f6`` for the top and ``88a3c468`` for
+the partition). The runs were made at commit 614d9dc with
+``make bist-faults-netlist TOP_FINAL=build/final_netlists/dill_cfar/6_final.v
+PART_FINAL=build/final_netlists/cfar_partition/6_final.v``:
+
+=========================== ============ ========== =====
+runs                        as expected  wall time  load
+=========================== ============ ========== =====
+default five                5 of 5       8.4 s      20
+whole list (27)             27 of 27     77 s       20
+=========================== ============ ========== =====
+
+The default five are ``clean``, ``part2_sram1_stuck``,
+``queue_bank1_coupling``, ``two_partitions`` and ``bad_plants_nothing``. Of
+the whole list, ``core_reset_sweep`` takes 39 s and every other run 1 to 2 s.
+The sweep gave the same figures as on the RTL (``mag_tready`` back 2,603
+cycles after the request, 70 of 121 resets before the TAP kept the map).
+
+The netlists cannot take the March engine's fault patches, so no netlist run
+has been seen to miss under a design fault. Only the five bad inputs, which
+fail on the netlists as on the RTL, show that the check can fail there. The
+runs have no SDF timing, so they check the function of the routed logic and
+the clock gating at zero delay, not its timing.
 
 Other survivors
 ---------------
