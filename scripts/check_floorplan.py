@@ -21,6 +21,10 @@ LOCKUP_CELLS = ("sg13g2_dllrq_1",)
 PARTITION_ORDER = ("u_part3", "u_part2", "u_part1", "u_part0")
 PARTITION_PIN_FIELD_UM = 420.0
 UTILIZATION_TARGET_PCT = 62.0
+FROZEN_DIE_UM = {"cfar_partition": (1307.52, 948.78), "dill_cfar": (2685.60, 2237.76)}
+OUTLINE_TOLERANCE_UM = 0.005
+FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
+SRAM_MASTERS = ("RM_IHPSG13_",)
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # DEF orientations by their usual names
@@ -278,31 +282,50 @@ def main():
     cells = {name: c for name, c in components.items() if name not in blocks}
     unplaced = [name for name, c in components.items() if c["at"] is None]
 
-    # Outline
+    # Outline, frozen with the RTL: the die in the layout and in the settings
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
-    if top_level:
-        verdict = "PASS" if abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO else "FAIL"
-        check.item("outline", verdict, f"{width:.2f} x {height:.2f} um, ratio {ratio:.4f} "
-                   f"(target {ASPECT_RATIO} within {ASPECT_TOLERANCE * 100:.1f}%)")
+    faults = []
+    frozen = FROZEN_DIE_UM.get(level)
+    if frozen is None:
+        faults.append(f"no frozen outline for {level}")
     else:
-        check.item("outline", "N/A", f"{width:.2f} x {height:.2f} um; the 1.2:1 ratio is the top's")
+        if abs(width - frozen[0]) > OUTLINE_TOLERANCE_UM or abs(height - frozen[1]) > OUTLINE_TOLERANCE_UM:
+            faults.append(f"die {width:.2f} x {height:.2f} um, frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+        try:
+            planned = (float(settings["die_width"]), float(settings["die_height"]))
+        except (KeyError, ValueError):
+            planned = None
+        if planned is None:
+            faults.append("the settings give no die_width and die_height")
+        elif abs(planned[0] - frozen[0]) > OUTLINE_TOLERANCE_UM or abs(planned[1] - frozen[1]) > OUTLINE_TOLERANCE_UM:
+            faults.append(f"settings die {planned[0]:.2f} x {planned[1]:.2f} um")
+    if top_level and abs(ratio - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
+        faults.append(f"ratio {ratio:.4f}, target {ASPECT_RATIO} within {ASPECT_TOLERANCE * 100:.1f}%")
+    verdict = "FAIL" if faults else "PASS"
+    check.item("outline", verdict, "; ".join(faults) if faults else
+               f"die {width:.2f} x {height:.2f} um as frozen, in the layout and the settings"
+               + (f", ratio {ratio:.4f}" if top_level else ""))
 
-    # Utilization
-    die_area = width * height
-    block_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n in blocks)
-    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n in cells)
-    row_area = 0.0
-    for words in design["rows"]:
-        site = macros.get(words[2], {"size": (0.0, 0.0)})["size"]
-        row_area += float(words[7]) * float(words[9]) * site[0] * site[1]
-    if row_area <= 0:
-        check.item("utilization", "FAIL", "no rows, or no LEF for their site")
+    # Utilization: cells (fill left out) and SRAMs over the core
+    margins = [float(settings[key]) for key in ("core_margin_x", "core_margin_y", "margin_x", "margin_y")
+               if key in settings]
+    sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items()
+                    if n in blocks and blocks[n]["master"].startswith(SRAM_MASTERS))
+    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items()
+                    if n in cells and not cells[n]["master"].startswith(FILL_MASTERS))
+    if len(margins) != 2:
+        check.item("utilization", "FAIL", "the settings give no core margins")
     else:
+        core_area = (width - 2 * margins[0]) * (height - 2 * margins[1])
+        partition_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items()
+                             if n in blocks and blocks[n]["master"] == partition_master)
+        beside = (f" ({100 * (cell_area + sram_area) / (core_area - partition_area):.1f}% of the core outside the "
+                  f"partitions)" if partition_area else "")
         check.item("utilization", "REPORT",
-                   f"cells {cell_area:.0f} um2 in {row_area:.0f} um2 of rows ({100 * cell_area / row_area:.1f}%), "
-                   f"cells and macros {100 * (cell_area + block_area) / die_area:.1f}% of the die; "
-                   f"the {UTILIZATION_TARGET_PCT:.0f}% target applies at RTL freeze and is not judged here")
+                   f"cells {cell_area:.0f} um2 and SRAMs {sram_area:.0f} um2 in a core of {core_area:.0f} um2, "
+                   f"{100 * (cell_area + sram_area) / core_area:.1f}%{beside}; the {UTILIZATION_TARGET_PCT:.0f}% "
+                   f"target applies at RTL freeze and is not judged here")
 
     # Macro orientation
     faults, notes = [], []

@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# The floorplan check must fail a top whose partition u_part2 is turned from MY to R0, and the scan
-# item of a floorplan whose chains are not stitched yet.
-#   tests/check_floorplan_bad.sh [PLACED_DEF [FLOORPLAN_DEF]]
+# The floorplan check must fail a top whose partition u_part2 is turned from MY to R0, the scan
+# item of a floorplan whose chains are not stitched yet, and a partition whose die is one row taller
+# than the frozen outline.
+#   tests/check_floorplan_bad.sh [PLACED_DEF [FLOORPLAN_DEF [PARTITION_DEF]]]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 good=${1:-$root/build/dill_cfar/3_place.def}
 unstitched=${2:-$root/build/dill_cfar/1_floorplan.def}
+partition=${3:-$root/build/cfar_partition/3_place.def}
 partition_lef=${ABSTRACT_DIR:-$root/build/cfar_partition/abstract}/cfar_partition.lef
 lefs=(--lef "$partition_lef")
-for path in "$good" "$unstitched" "$partition_lef"; do
+for path in "$good" "$unstitched" "$partition" "$partition_lef"; do
     if [ ! -f "$path" ]; then
         echo "check_floorplan_bad: missing $path" >&2
         exit 1
@@ -54,3 +56,20 @@ if [ "$status" -eq 0 ] || ! grep -q '^FAIL   scan chains: not stitched' "$work/u
     exit 1
 fi
 echo "check_floorplan_bad: the unstitched chains failed as expected (exit $status)"
+
+# Bad input: the partition's die one row (3.78 um) taller than the frozen outline
+sed -E 's/^DIEAREA \( 0 0 \) \( 1307520 948780 \) ;/DIEAREA ( 0 0 ) ( 1307520 952560 ) ;/' "$partition" > "$work/taller.def"
+if cmp -s "$partition" "$work/taller.def"; then
+    echo "check_floorplan_bad: $partition does not have the frozen die, so no bad input was made" >&2
+    exit 1
+fi
+status=0
+python3 "$root/scripts/check_floorplan.py" "$work/taller.def" --settings "$root/flow/cfar_partition/settings.tcl" \
+    > "$work/taller.txt" || status=$?
+grep '^FAIL   outline:' "$work/taller.txt" || true
+if [ "$status" -eq 0 ] || ! grep -q '^FAIL   outline: die 1307.52 x 952.56 um' "$work/taller.txt"; then
+    echo "check_floorplan_bad: the check did not fail the taller die (exit $status)" >&2
+    exit 1
+fi
+echo "check_floorplan_bad: the taller die failed as expected (exit $status)"
+

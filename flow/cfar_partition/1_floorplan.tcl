@@ -11,47 +11,22 @@ set block [ord::get_db_block]
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {microns} { return [ord::microns_to_dbu $microns] }
 
-# Netlist area after the scan swap, macros included
-set netlist_area 0.0
-set scan_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  set netlist_area [expr {$netlist_area + $area}]
-  if {[dict exists $scan_twins [$master getName]]} {
-    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
-    set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
-  }
-}
-set placed_area [expr {$netlist_area + $scan_area}]
-set core_target [expr {$placed_area / $utilization}]
-puts [format "outline: netlist %.0f um2, scan swap %+.0f um2, %.0f um2 at %.0f%% is a core of %.0f um2" \
-  $netlist_area $scan_area $placed_area [expr {100 * $utilization}] $core_target]
-
-# Outline: the fewest whole rows whose core, with the width that the top's aspect asks for, holds
-# the target area
+# Outline, frozen with the RTL; the core inside the margins must be whole rows of whole sites
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore]} {
     set site [[$inst getMaster] getSite]
     break
   }
 }
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set rows 1
-while 1 {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin_y}]
-  set sites [expr {int(($width_per_height * $die_height + $width_offset - 2 * $core_margin_x) / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  if {$core_width * $core_height >= $core_target} break
-  incr rows
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set sites [expr {$core_width / [microns [$site getWidth]]}]
+set rows [expr {$core_height / [microns [$site getHeight]]}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error [format "outline: a core of %.2f x %.2f um is not whole sites and rows" $core_width $core_height]
 }
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um (%d rows of %d sites), utilization %.1f%% (%.1f%% before the scan swap)" \
-  $die_width $die_height $core_width $core_height $rows $sites \
-  [expr {100 * $placed_area / ($core_width * $core_height)}] \
-  [expr {100 * $netlist_area / ($core_width * $core_height)}]]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um (%d rows of %d sites)" \
+  $die_width $die_height $core_width $core_height [expr {round($rows)}] [expr {round($sites)}]]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,12 +1,10 @@
 # Layout settings of the partition cfar_partition, by stage
 
-# Floorplan: outline. The core holds the netlist after the scan swap at the planned utilization,
-# macros included. The width follows the height so that the top keeps its 1.2:1 outline with two
-# partitions side by side around a 300 um spine, a 29.5 um channel and 20 um margins:
-# 2 w + 69.5 = 1.2 (2 h + 340), so w = 1.2 h + 169.25.
-set utilization 0.62
-set width_per_height 1.2
-set width_offset 169.25
+# Floorplan: outline, frozen with the RTL. It was sized for 62% utilization and for a top of 1.2:1
+# with two partitions side by side around a 300 um spine (the Dill-CFAR design specification,
+# Outline), and no later netlist moves it.
+set die_width 1307.52
+set die_height 948.78
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -66,3 +64,4 @@ set tm1_strap_offset 20.0
 
 # Placement
 set place_density 0.70
+

@@ -10,34 +10,28 @@ set block [ord::get_db_block]
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {microns} { return [ord::microns_to_dbu $microns] }
 
-# Outline from the partition size, on the site and row grid
+# Outline, frozen with the RTL, with the spine and channels that the partitions leave in the core.
+# The core must be whole rows of whole sites.
 set partition [$db findMaster $partition_master]
-foreach lib [$db getLibs] {
-  if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set partition_width [$partition getWidth]
-set partition_height [$partition getHeight]
-set core_width [expr {(2 * $partition_width + [dbu $channel_width]) / $site_width * $site_width}]
-set channel [expr {$core_width - 2 * $partition_width}]
-set core_height [expr {int(ceil(double(2 * $partition_height + [dbu $spine_height]) / $row_height)) * $row_height}]
-set margin_bottom [expr {int(round([dbu $margin_y] / double($row_height))) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_bottom}]
-set margin_left [expr {int(round(($aspect_ratio * $die_height - $core_width) / 2 / $site_width)) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_left}]
-
-set partition_width [microns $partition_width]
-set partition_height [microns $partition_height]
-set channel_width [microns $channel]
-set margin_x [microns $margin_left]
-set margin_y [microns $margin_bottom]
-set die_width [microns $die_width]
-set die_height [microns $die_height]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set channel_width [expr {$die_width - 2 * $margin_x - 2 * $partition_width}]
 set spine_height [expr {$die_height - 2 * $margin_y - 2 * $partition_height}]
 puts [format "outline: partition %.2f x %.2f, spine %.2f, channel %.2f, margins x %.2f y %.2f" \
   $partition_width $partition_height $spine_height $channel_width $margin_x $margin_y]
 puts [format "outline: die %.2f x %.2f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+if {$channel_width <= 0 || $channel_width > $channel_limit || $spine_height <= 0} {
+  error [format "outline: partitions of %.2f x %.2f um leave a channel of %.2f um and a spine of %.2f um" \
+    $partition_width $partition_height $channel_width $spine_height]
+}
+foreach lib [$db getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
+}
+set sites [expr {($die_width - 2 * $margin_x) / [microns [$site getWidth]]}]
+set rows [expr {($die_height - 2 * $margin_y) / [microns [$site getHeight]]}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error [format "outline: the core inside margins of %.2f and %.2f um is not whole sites and rows" $margin_x $margin_y]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,11 +1,13 @@
 # Layout settings of the top level dill_cfar, by stage
 
-# Floorplan: outline. The spine grows to whole rows, the channel shrinks to whole sites, and the
-# west and east margins follow from the aspect ratio.
-set aspect_ratio 1.2
-set spine_height 300.0
-set channel_width 29.5
-set margin_y 20.0
+# Floorplan: outline, frozen with the RTL (the Dill-CFAR design specification, Outline). The
+# partitions sit in the core's corners, so the spine and the channels are what the partition's
+# size leaves between them. The channel may be 30 um at most.
+set die_width 2685.60
+set die_height 2237.76
+set margin_x 20.64
+set margin_y 18.90
+set channel_limit 30.0
 
 # Floorplan: partitions by quadrant
 set partition_master cfar_partition
@@ -76,3 +78,4 @@ set taps_per_edge 5
 
 # Placement
 set place_density 0.55
+
