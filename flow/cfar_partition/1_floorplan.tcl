@@ -169,9 +169,6 @@ puts "scan: $swapped flops swapped to their scan twins"
 # buffering its 4,500 loads until then
 $low_net setDoNotTouch 1
 
-set area [design_area]
-puts [format "floorplan: %d cells, %.0f um2 of cells and %.0f um2 of macros in %.0f um2 of core, %.1f%%" \
-  [dict get $area cells] [dict get $area cell_area] [dict get $area macro_area] \
-  [dict get $area core_area] [dict get $area utilization]]
+report_stage_area 1_floorplan
 
 write_stage

@@ -25,6 +25,9 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] nets have no wires, [lindex $unrouted 0] first"
 }
 
+# Areas and utilization of the final layout
+report_stage_area 6_finish
+
 # Database, DEF and netlist. Fill cells carry no logic and stay out of the netlist.
 write_db $final.odb
 write_def $final.def

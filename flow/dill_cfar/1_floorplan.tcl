@@ -238,4 +238,6 @@ foreach name $queue_srams {
 }
 puts "queue read registers: $fixed fixed beside the SRAM pins"
 
+report_stage_area 1_floorplan
+
 write_stage
