@@ -23,6 +23,7 @@ PARTITION_PIN_FIELD_UM = 420.0
 UTILIZATION_TARGET_PCT = 62.0
 FROZEN_DIE_UM = {"cfar_partition": (1307.52, 948.78), "dill_cfar": (2685.60, 2237.76)}
 OUTLINE_TOLERANCE_UM = 0.005
+SPARE_SHARE_PCT = (0.5, 2.0)
 FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 SRAM_MASTERS = ("RM_IHPSG13_",)
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -307,7 +308,8 @@ def main():
                f"die {width:.2f} x {height:.2f} um as frozen, in the layout and the settings"
                + (f", ratio {ratio:.4f}" if top_level else ""))
 
-    # Utilization: cells (fill left out) and SRAMs over the core
+    # Utilization: cells (spares included, fill left out) and SRAMs over the core
+    spare_prefix = settings.get("spare_prefix", "")
     margins = [float(settings[key]) for key in ("core_margin_x", "core_margin_y", "margin_x", "margin_y")
                if key in settings]
     sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items()
@@ -523,6 +525,9 @@ def main():
                f"{len(blocks)} macros with halos of {halo_min} um, {len(design['blockages'])} blockages, "
                f"no cell of {len(cells)} inside a macro, halo or hard blockage")
 
+    # Spare cells
+    check_spares(check, design, macros, settings, boxes, keep_outs, signal_pins, scale)
+
     # Routing layers
     faults = []
     limit = LAYER_ORDER.index(TOP_LAYER)
@@ -544,11 +549,136 @@ def main():
                f"{settings.get('signal_layer_top', '?')}")
 
     # Scan chains
-    check_scan(check, design, macros, top_level, partition_master)
+    check_scan(check, design, macros, top_level, partition_master, spare_prefix)
     return 1 if check.failed else 0
 
 
-def check_scan(check, design, macros, top_level, partition_master):
+def placed_rect(component, size, rect, scale):
+    """A LEF rectangle of a macro in the die's frame, for the orientations that the floorplans use."""
+    width, height = size
+    x, y = component["at"][0] / scale, component["at"][1] / scale
+    x0, y0, x1, y1 = rect
+    if component["orient"] in ("S", "FN"):
+        x0, x1 = width - x1, width - x0
+    if component["orient"] in ("S", "FS"):
+        y0, y1 = height - y1, height - y0
+    return (x + x0, y + y0, x + x1, y + y1)
+
+
+def check_spares(check, design, macros, settings, boxes, keep_outs, signal_pins, scale):
+    """Spare clusters: placed on rows and sites, clear of keep-outs and pin fields, inputs tied within
+    their cluster, outputs open, and about the planned share of the cell area."""
+    prefix = settings.get("spare_prefix", "")
+    if not prefix:
+        check.item("spare cells", "FAIL", "the settings give no spare_prefix")
+        return
+    components = design["components"]
+    spares = {n: c for n, c in components.items() if n.startswith(prefix)}
+    if not spares:
+        check.item("spare cells", "FAIL", f"no cell named {prefix}*")
+        return
+    faults = []
+    clearance = float(settings.get("spare_pin_clearance", "0"))
+
+    # Rows and sites, and no overlap with the cells of the same row
+    rows = []
+    for words in design["rows"]:
+        x, y, count, step = float(words[3]) / scale, float(words[4]) / scale, int(words[7]), float(words[11]) / scale
+        rows.append((x, y, x + count * step, step))
+    by_row = {}
+    for name, box in boxes.items():
+        if name in components and not macros[components[name]["master"]]["size"][0] > 50.0:
+            by_row.setdefault(round(box[1], 3), []).append((name, box))
+    off_grid, overlapping = [], []
+    for name in spares:
+        box = boxes.get(name)
+        if box is None:
+            faults.append(f"{name} unplaced")
+            continue
+        row = next((r for r in rows if abs(r[1] - box[1]) < 1e-3 and r[0] - 1e-3 <= box[0] and box[2] <= r[2] + 1e-3),
+                   None)
+        if row is None or abs(((box[0] - row[0]) / row[3]) - round((box[0] - row[0]) / row[3])) > 1e-3:
+            off_grid.append(name)
+        for other, other_box in by_row.get(round(box[1], 3), []):
+            if other != name and overlap(box, other_box):
+                overlapping.append(f"{name} on {other}")
+    if off_grid:
+        faults.append(f"{len(off_grid)} off the rows' sites ({off_grid[0]})")
+    if overlapping:
+        faults.append(f"{len(overlapping)} overlaps ({overlapping[0]})")
+
+    # Keep-outs, and the pin fields of the ports and of the macros with the clearance around them
+    fields = []
+    for name, pin in signal_pins.items():
+        if pin["at"] is not None:
+            x, y = pin["at"][0] / scale, pin["at"][1] / scale
+            fields.append((f"port {name}", (x - clearance, y - clearance, x + clearance, y + clearance)))
+    for name, component in components.items():
+        macro = macros[component["master"]]
+        if name not in boxes or not macro["size"][0] > 50.0:
+            continue
+        rects = [placed_rect(component, macro["size"], r[1:], scale) for pin in macro["pins"].values()
+                 if pin["use"] not in ("POWER", "GROUND") for r in pin["rects"]]
+        if rects:
+            field = (min(r[0] for r in rects) - clearance, min(r[1] for r in rects) - clearance,
+                     max(r[2] for r in rects) + clearance, max(r[3] for r in rects) + clearance)
+            fields.append((f"pin field of {name}", field))
+    intruders = []
+    for name in spares:
+        box = boxes.get(name)
+        for owner, area in keep_outs + fields:
+            if box is not None and overlap(box, area):
+                intruders.append(f"{name} inside {owner}")
+                break
+    if intruders:
+        faults.append(f"{len(intruders)} inside keep-outs or pin fields ({intruders[0]})")
+
+    # Inputs tied to a tie cell of the cluster, outputs open
+    def cluster(name):
+        return name.rsplit("_", 1)[0]
+
+    open_inputs = {(n, p) for n, c in spares.items() for p, pin in macros[c["master"]]["pins"].items()
+                   if pin["direction"] == "INPUT" and pin["use"] not in ("POWER", "GROUND")}
+    wiring = []
+    for net, connections in design["nets"].items():
+        members = [(n, p) for n, p in connections if n in spares]
+        if not members:
+            continue
+        drivers = [(n, p) for n, p in members if macros[spares[n]["master"]]["pins"][p]["direction"] == "OUTPUT"]
+        ties = [(n, p) for n, p in drivers if "tie" in spares[n]["master"]]
+        if len(members) != len(connections) or len(ties) != 1 or len(drivers) != 1 or \
+                len({cluster(n) for n, _ in members}) != 1:
+            wiring.append(net)
+            continue
+        open_inputs -= set(members)
+    if wiring:
+        faults.append(f"{len(wiring)} nets of spare cells reach beyond a cluster or are not driven by its tie cell "
+                      f"({wiring[0]})")
+    if open_inputs:
+        name, pin = sorted(open_inputs)[0]
+        faults.append(f"{len(open_inputs)} spare inputs not tied ({name}/{pin})")
+
+    # Share of the cell area
+    area = {n: (b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items()
+            if n in components and not macros[components[n]["master"]]["size"][0] > 50.0
+            and not components[n]["master"].startswith(FILL_MASTERS)}
+    spare_area = sum(a for n, a in area.items() if n in spares)
+    other_area = sum(a for n, a in area.items() if n not in spares)
+    share = 100.0 * spare_area / other_area if other_area else 0.0
+    if not SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1]:
+        faults.append(f"{share:.2f}% of the cell area, planned {SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]}%")
+    clusters = sorted({cluster(n) for n in spares})
+    kinds = {}
+    for component in spares.values():
+        kinds[component["master"]] = kinds.get(component["master"], 0) + 1
+    verdict = "FAIL" if faults else "PASS"
+    check.item("spare cells", verdict, "; ".join(faults) if faults else
+               f"{len(clusters)} clusters of {len(spares)} cells ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}), "
+               f"{spare_area:.0f} um2 = {share:.2f}% of the cell area, on rows and sites, clear of keep-outs and of "
+               f"pin fields by {clearance:.0f} um, inputs tied within their cluster, outputs open")
+
+
+def check_scan(check, design, macros, top_level, partition_master, spare_prefix):
     components, nets = design["components"], design["nets"]
     loads, driver = {}, {}
     for net, connections in nets.items():
@@ -571,7 +701,8 @@ def check_scan(check, design, macros, top_level, partition_master):
         for component, pin in connections:
             net_of[(component, pin)] = net
 
-    scan_flops = [n for n, c in components.items() if "SCD" in macros.get(c["master"], {"pins": {}})["pins"]]
+    scan_flops = [n for n, c in components.items() if "SCD" in macros.get(c["master"], {"pins": {}})["pins"]
+                  and not (spare_prefix and n.startswith(spare_prefix))]
     if not scan_flops:
         check.item("scan chains", "FAIL", "no scan flops in the design")
         return

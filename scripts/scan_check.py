@@ -21,6 +21,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)[a-z0-9]*_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_MUX = re.compile(r"^sg13g2_mux2_\d+$")
 FIRST_STAGE = re.compile(r"(^|[./])meta_q(\$|\[|$)")
+SPARE = re.compile(r"^spare_")
 SUPPLY_PIN = re.compile(r"^(VDD|VSS)")
 
 
@@ -560,8 +561,8 @@ def check_level(netlist, chain_path, report, partition_lengths=None):
     report.item(not ends, "chain ends", "; ".join(ends) if ends else
                 "no chain ends on a synchronizer's first stage")
 
-    # Coverage
-    scan_flops = [name for name, master in netlist.master.items() if SCAN_FLOP.match(master)]
+    # Coverage; the spare flops stay out of the chains
+    scan_flops = [name for name, master in netlist.master.items() if SCAN_FLOP.match(master) and not SPARE.match(name)]
     missing = [name for name in scan_flops if name not in on_chain]
     doubled = [name for name, ks in on_chain.items() if len(ks) > 1]
     plain = [name for name, master in netlist.master.items()

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The floorplan check must fail a top whose partition u_part2 is turned from MY to R0, the scan
-# item of a floorplan whose chains are not stitched yet, and a partition whose die is one row taller
-# than the frozen outline.
+# item of a floorplan whose chains are not stitched yet, a partition whose die is one row taller
+# than the frozen outline, and a top with a spare cell moved into a channel.
 #   tests/check_floorplan_bad.sh [PLACED_DEF [FLOORPLAN_DEF [PARTITION_DEF]]]
 set -euo pipefail
 
@@ -73,3 +73,18 @@ if [ "$status" -eq 0 ] || ! grep -q '^FAIL   outline: die 1307.52 x 952.56 um' "
 fi
 echo "check_floorplan_bad: the taller die failed as expected (exit $status)"
 
+# Bad input: spare_0_nand2 moved into the channel between u_part0 and u_part2
+sed -E 's/^( *- spare_0_nand2 \S+ \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\11335360 498960 /' "$good" > "$work/channel.def"
+if cmp -s "$good" "$work/channel.def"; then
+    echo "check_floorplan_bad: no spare_0_nand2 in $good, so no bad input was made" >&2
+    exit 1
+fi
+status=0
+python3 "$root/scripts/check_floorplan.py" "$work/channel.def" --settings "$root/flow/dill_cfar/settings.tcl" "${lefs[@]}" \
+    > "$work/channel.txt" || status=$?
+grep '^FAIL   spare cells:' "$work/channel.txt" || true
+if [ "$status" -eq 0 ] || ! grep -q '^FAIL   spare cells: .*spare_0_nand2 inside placement blockage' "$work/channel.txt"; then
+    echo "check_floorplan_bad: the check did not fail the spare cell in the channel (exit $status)" >&2
+    exit 1
+fi
+echo "check_floorplan_bad: the spare cell in the channel failed as expected (exit $status)"

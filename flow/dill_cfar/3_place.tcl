@@ -14,6 +14,25 @@ read_sdc $functional
 # Global placement, then the scan chains stitched by location
 global_placement -timing_driven -density $place_density
 source $flow_dir/../scan/stitch.tcl
+
+# Spare cells, after the stitch so that no chain takes their flops: clusters of about 1% of the cell
+# area on a grid over the spine's rows, clear of the partitions, the queue SRAMs, their halos and
+# pin fields, the channels and the magnitude port strip. The logic cells are kept from repair by
+# dont_touch. The flop is left free, because the tree builder stops at a dont_touch register, and
+# its clock is tied low instead.
+source $flow_dir/../common/spare_cells.tcl
+lassign [spare_cluster_size $spare_cells] cluster_width cluster_area
+set clusters [expr {max(1, int(round($spare_area_share * [dict get [design_area] cell_area_um2] / $cluster_area)))}]
+set keep_outs [spare_keep_outs $spare_pin_clearance]
+lassign [spare_grid $clusters $cluster_width $keep_outs] pitch columns lines sites
+set index 0
+foreach site $sites {
+  foreach inst [spare_cluster $spare_prefix$index $site $spare_cells] {
+    if {[$inst findITerm CLK] eq "NULL"} { $inst setDoNotTouch 1 }
+  }
+  incr index
+}
+report_spare_cells 3_place $spare_prefix $pitch $columns $lines
 estimate_parasitics -placement
 
 # Port buffers and design repair. The functional constraints hold scan_mode and scan_en at 0,

@@ -79,3 +79,19 @@ set taps_per_edge 5
 # Placement
 set place_density 0.55
 
+# Placement: spare cells for metal-only changes, about 1% of the cell area in clusters on a grid.
+# Each kind's inputs go to the tie cell named beside it, so that neither tie drives more than the
+# cells' fanout limit of 8. The flop's clock and reset are held low.
+set spare_prefix spare_
+set spare_area_share 0.01
+set spare_pin_clearance 40.0
+set spare_cells {
+  nand2 sg13g2_nand2_2  tiehi
+  nor2  sg13g2_nor2_2   tiehi
+  inv   sg13g2_inv_4    tiehi
+  buf   sg13g2_buf_4    tiehi
+  tiehi sg13g2_tiehi    {}
+  tielo sg13g2_tielo    {}
+  mux2  sg13g2_mux2_2   tielo
+  flop  sg13g2_sdfrbp_1 tielo
+}
