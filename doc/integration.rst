@@ -132,6 +132,134 @@ over the register ring by shifting in the 40-bit word and giving one update
 cycle, as in the Dill-CFAR interface specification, Register ring.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a logic fix found after tapeout can be
+made in the metal and via layers alone. The spares are grouped in clusters
+spread over the placement area. Each cluster holds the cells below side by
+side in one row, with every input tied to one of the cluster's own tie cells
+and every output left open, so a spare does nothing until a change wires it
+up. Names start with ``spare_`` and the cluster's number, for example
+``spare_17_mux2``. A partition's spares lie inside its hardened block, so in the
+top's netlist they appear as ``u_part2.spare_17_mux2`` and can only be reached
+by a change to the partition's layout.
+
+.. list-table:: Cells of cluster N
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Instance
+     - Cell
+     - Inputs
+   * - ``spare_N_nand2``
+     - sg13g2_nand2_2
+     - A and B tied high
+   * - ``spare_N_nor2``
+     - sg13g2_nor2_2
+     - A and B tied high
+   * - ``spare_N_inv``
+     - sg13g2_inv_4
+     - A tied high
+   * - ``spare_N_buf``
+     - sg13g2_buf_4
+     - A tied high
+   * - ``spare_N_tiehi``
+     - sg13g2_tiehi
+     - drives ``spare_N_tiehi_net``
+   * - ``spare_N_tielo``
+     - sg13g2_tielo
+     - drives ``spare_N_tielo_net``
+   * - ``spare_N_mux2``
+     - sg13g2_mux2_2
+     - A0, A1 and S tied low
+   * - ``spare_N_flop``
+     - sg13g2_sdfrbp_1
+     - D, SCD, SCE, CLK and RESET_B tied low
+
+The inputs are split between the two tie cells so that neither drives more
+than eight pins, the cells' fanout limit. The gates have twice and the
+inverter and buffer four times the smallest drive of their kind. The flop is
+a scan flop with both outputs. It is held in reset with its clock low, so it
+is no sink of any clock tree and its outputs are known in simulation.
+
+The placement stage adds the clusters right after the scan stitch, so no
+chain passes through them. It lays a regular grid over the extent of the
+rows and takes the widest pitch at which the grid points that a cluster can
+use give enough clusters for 1% of the standard-cell area. A point is skipped
+where the cluster would leave its row or touch a macro with its halo, a
+placement blockage (the top's channels), a region (the magnitude port strip),
+a fixed cell (the queue read registers) or the 40 um around the signal pins
+of a port or a macro. The clusters are fixed on their sites before
+legalization, so the other cells make room around them, and they keep their
+places through the clock tree and routing stages. Their logic cells are kept
+from repair by dont_touch. The flop is left free, because the tree builder
+stops at a dont_touch register.
+
+.. list-table:: Spare cells at placement
+   :header-rows: 1
+   :widths: 18 11 10 13 14 34
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um2)
+     - Share of the cell area
+     - Grid
+   * - ``cfar_partition``
+     - 42
+     - 336
+     - 6,325
+     - 1.08%
+     - 143.73 um pitch, 9 by 6 points, 12 of them on the SRAMs and their
+       halos
+   * - ``dill_cfar``
+     - 10
+     - 80
+     - 1,506
+     - 1.00%
+     - 201.84 um pitch, 13 points along the spine's centre line, 3 of them
+       on the queue SRAMs
+   * - whole block
+     - 178
+     - 1,424
+     - 26,806
+     -
+     - four partitions and the top
+
+The figures come from the layout flow at commit 4669678 (``make
+6_finish-dill_cfar``, with the top's thread count at 4), whose placement
+stages write them to ``build/LEVEL/reports/3_place/spare_cells.txt``. That
+file also lists the box of every cluster, and ``area.txt`` beside it gives the
+spare area within the level's utilization. The floorplan check (``make
+floorplan-check``) holds every spare to its row and sites, clear of the
+keep-outs and pin fields, with its inputs tied within its cluster and its
+outputs open, and the scan checks leave the spare flops out of the chains'
+coverage.
+
+To use a spare, a change disconnects the inputs it needs from the tie net and
+wires them and the output in metal. The other cells of the cluster stay tied.
+A spare flop must also be joined to its clock and reset nets, which adds one
+sink to a tree that was balanced without it.
+
+.. figure:: images/cfar_partition_layout.png
+   :width: 100%
+
+   The routed partition: standard-cell density from light to dark blue, the
+   four line-buffer SRAMs in grey, spare clusters in red, the pin field in
+   orange at the east end of the north edge, and the TopMetal1 straps as thin
+   grey lines.
+
+.. figure:: images/dill_cfar_layout.png
+   :width: 100%
+
+   The routed top with the four partitions merged in: the channels between
+   them in green, the partitions' pin fields in orange along the spine, the
+   top's spares on the spine's centre line and the TopMetal2 straps as darker
+   grey lines. Both pictures are drawn by ``scripts/gds_picture.py`` from the
+   final GDS of the flow at commit 4669678.
+
+
 Open items
 ==========
 
