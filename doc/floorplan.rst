@@ -8,10 +8,10 @@ four partitions, and the records leave from the queue at the east end. The
 partitions sit two by two above and below the spine, mirrored so that each
 partition's pin field faces the spine at its inner end, by the centre of the
 die. The sizes follow from the outline derived in the Dill-CFAR design
-specification, Outline, which is frozen with the RTL. The floorplan stage
-still derives the outline from the synthesized netlist, and for the frozen RTL
-it gives exactly those figures. The coordinates below are those of the routed
-layouts (R09 for the partition, R13 for the top).
+specification, Outline, which is frozen with the RTL. Each level's floorplan
+stage takes the frozen die and core margins from its settings. The
+coordinates below are those of the routed layouts (R09 for the partition,
+R13 for the top).
 
 
 Placement
@@ -261,12 +261,13 @@ Checks
 ======
 
 The floorplan check (``make floorplan-check``) holds each placed level and its
-flow settings to this plan: outline and ratio, SRAM and partition positions
-and orientations, pin sides, keep-outs, channel width, routing layers and the
-scan chains. It passes on both placed levels, and each of its bad inputs makes
-it fail. It reports utilization without judging it. The 62% target is met by
-the way the outline is derived, which for the frozen RTL gives the partition
-61.8% (the Dill-CFAR design specification, Outline). The same make target also
+flow settings to this plan: the frozen outline and the ratio, SRAM and
+partition positions and orientations, pin sides, keep-outs, channel width,
+spare cells, routing layers and the scan chains. It passes on both placed
+levels, and each of its bad inputs makes it fail. It reports utilization
+without judging it. The 62% target was met by the way the outline was
+derived, which gave the partition 61.8% at the floorplan (the Dill-CFAR
+design specification, Outline). The same make target also
 holds the placed setup slack of each level within 5% of the period, and the
 routed partition's setup and hold slack at zero or above. The skew of both
 levels together, SRAM clock pins included, is checked by the flat timing

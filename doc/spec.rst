@@ -696,9 +696,10 @@ partitions sit two by two around a horizontal spine that holds the top's
 logic, with a plain channel of at most 30 um between the west and east
 partitions. The RTL was frozen with ``LANES`` = 4 at commit 8094e0d, its last
 change, and the outline below is the frozen one. A later RTL change needs a
-reason from a report, a review or a failing test. The floorplan stage still
-derives the outline from the netlist as below, which for the frozen RTL gives
-exactly these figures.
+reason from a report, a review or a failing test. The outline was derived as
+below. Each level's floorplan stage now takes the die and core margins as
+fixed figures from its settings, so that a later netlist cannot move them,
+and the floorplan check holds the layouts to them.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +726,7 @@ exactly these figures.
   Dill-CFAR requirements, Physical). The synthesized partition has
   689,401 um2 of cells and SRAMs, and the scan flops add 65,623 um2, so the
   core needs 1,217,780 um2.
-* Partition outline. The floorplan takes the fewest whole rows whose core,
+* Partition outline. The floorplan took the fewest whole rows whose core,
   with the width that the aspect gives, holds that area. That is 249 rows of
   2,704 sites, a core of 1297.92 x 941.22 um inside margins of 4.8 and
   3.78 um, so the partition is 1307.52 x 948.78 um at 61.8% (56.4% without
