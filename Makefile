@@ -177,3 +177,14 @@ flat-ir-bad:
 # Every landing check, with a tally
 check:
 	scripts/check_all.sh
+
+# ECO round after routing: the level's edit list (eco/<level>/edits.tcl, or ECO_EDITS) on
+# build/<level>/6_final.odb as it stands, into build/<level>/7_eco.*, and the equivalence of its
+# netlist with the RTL
+ECO_EDITS :=
+eco_edits = $(or $(ECO_EDITS),eco/$(1)/edits.tcl)
+.PHONY: $(addprefix 7_eco-,$(LEVELS)) $(addprefix equiv-eco-,$(LEVELS))
+$(addprefix 7_eco-,$(LEVELS)): 7_eco-%:
+	$(call eco_recipe,$*,$(call eco_edits,$*),$(ECO_NETLIST))
+$(addprefix equiv-eco-,$(LEVELS)): equiv-eco-%:
+	$(MAKE) --no-print-directory equiv-final EQUIV_LEVELS=$* EQUIV_NETLIST=build/$*/7_eco.v EQUIV_RUN=eco

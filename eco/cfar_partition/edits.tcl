@@ -1,0 +1,1 @@
+# Partition ECO edits: none
