@@ -3,8 +3,13 @@ design = "designs/dill_cfar.json"
 
 [files]
 synth = "build/dill_cfar/synth/dill_cfar.v"
-def = "build/dill_cfar/6_final.def"
-gds = "build/dill_cfar/6_final.gds"
+def = "build/dill_cfar/7_eco.def"
+gds = "build/dill_cfar/7_eco.gds"
+
+# The ECO round after routing, against the routed layout that it started from
+[frozen]
+start = "build/dill_cfar/6_final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # Modes
 [[mode]]

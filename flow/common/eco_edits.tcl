@@ -15,9 +15,9 @@ proc eco_buffer {cell name args} {
   set net [dict get $options -net]
   set pins [dict get $options -pins]
   if {$pins ne ""} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name -net_name $name]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name -net_name ${name}_net]
   } elseif {$net ne ""} {
-    set buffer [insert_buffer -buffer_cell $cell -net [get_nets $net] -buffer_name $name -net_name $name]
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets $net] -buffer_name $name -net_name ${name}_net]
   } else {
     error "eco_buffer: give -net or -pins"
   }
@@ -48,7 +48,7 @@ proc eco_clone {name loads {clone ""}} {
   if {[llength $outputs] != 1} { error "eco_clone: $name drives [llength $outputs] nets, not one" }
   set output [lindex $outputs 0]
   set old [[$inst findITerm $output] getNet]
-  set net [odb::dbNet_create $block $clone]
+  set net [odb::dbNet_create $block ${clone}_net]
   [$copy findITerm $output] connect $net
   foreach load $loads {
     lassign [split $load /] cell pin
@@ -94,6 +94,7 @@ proc eco_repair_setup {endpoints args} {
     }
     if {!$gained} { break }
   }
+  eco_note repair_setup [llength $pins] endpoints [format "worst %.3f ns" [lindex [eco_worst_path $pins] 0]]
 }
 
 # Hold on named pins by a delay cell before each
@@ -101,7 +102,7 @@ proc eco_repair_hold {pins cell} {
   set index 0
   foreach pin $pins {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_$index -net_name eco_hold_$index]
+      -buffer_name eco_hold_$index -net_name eco_hold_${index}_net]
     eco_note hold_buffer [get_full_name $buffer] $cell $pin
     incr index
   }
