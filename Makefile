@@ -185,6 +185,41 @@ ECO_EDITS :=
 eco_edits = $(or $(ECO_EDITS),eco/$(1)/edits.tcl)
 .PHONY: $(addprefix 7_eco-,$(LEVELS)) $(addprefix equiv-eco-,$(LEVELS))
 $(addprefix 7_eco-,$(LEVELS)): 7_eco-%:
-	$(call eco_recipe,$*,$(call eco_edits,$*),$(ECO_NETLIST))
+	$(call eco_recipe,$*,$(call eco_edits,$*))
 $(addprefix equiv-eco-,$(LEVELS)): equiv-eco-%:
 	$(MAKE) --no-print-directory equiv-final EQUIV_LEVELS=$* EQUIV_NETLIST=build/$*/7_eco.v EQUIV_RUN=eco
+
+# Functional change as an ECO (eco/README.rst): eco/<level>/change.patch, or ECO_CHANGE, applied to
+# a copy of the committed repository in build/eco_<level>/repo and synthesized there. Its netlist
+# patch goes into the layout that signoff/<level>.toml reads, through the edit list
+# eco/<level>/change.tcl, and the result is proved equal to the changed RTL and signed off by
+# signoff/<level>_eco.toml.
+ECO_CHANGE :=
+eco_copy = build/eco_$(1)/repo
+eco_base = $(shell sed -n 's|^def = "build/$(1)/\(.*\)\.def"$$|\1|p' signoff/$(1).toml)
+ECO_LOGIC_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MACRO_LIBS = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: $(addprefix eco-change-,$(LEVELS)) $(addprefix eco-patch-,$(LEVELS)) $(addprefix eco-signoff-,$(LEVELS))
+$(addprefix eco-change-,$(LEVELS)): eco-change-%:
+	scripts/eco_copy.sh $* $(or $(ECO_CHANGE),eco/$*/change.patch) $(call eco_copy,$*) $(call eco_base,$*)
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$* eco-patch-$*
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory 7_eco-$* ECO_START=build/$*/eco_start.odb ECO_EDITS=eco/$*/change.tcl
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory equiv-eco-$*
+
+# Run in the copy: the edit list of the change, from the synthesized netlist of the start
+$(addprefix eco-patch-,$(LEVELS)): eco-patch-%:
+	python3 scripts/eco_patch.py rename --new build/$*/synth/$*.v --logic-lib $(ECO_LOGIC_LIB) --output build/$*/eco_new.v
+	$(call eco_detect_recipe,$*,build/$*/eco_start_synth.v,build/$*/eco_new.v,build/$*/eco)
+	python3 scripts/eco_patch.py patch --top $* --before build/$*/eco_before.v --after build/$*/eco_after.v \
+	    --new build/$*/synth/$*.v --layout build/$*/eco_start.v --logic-lib $(ECO_LOGIC_LIB) \
+	    --lib $(ECO_MACRO_LIBS) $(if $(filter dill_cfar,$*),$(ABSTRACT_DIR)/cfar_partition_slow.lib) \
+	    --output build/$*/eco_patch.tcl
+
+# Sign-off of the change in its copy. Its configuration must equal the level's from the modes on,
+# which the first step holds it to.
+ECO_SIGNOFF_ARGS :=
+eco_config_body = awk '/^\[files\]/ { skip = 1 } /^\# Modes/ { skip = 0 } !skip' $(1)
+$(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
+	diff <($(call eco_config_body,signoff/$*.toml)) <($(call eco_config_body,signoff/$*_eco.toml))
+	cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$*_eco

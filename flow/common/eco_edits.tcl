@@ -180,3 +180,262 @@ proc eco_note {kind args} {
   lappend eco_edits_done [list $kind {*}$args]
   eco_record edit $kind {*}$args
 }
+
+# Netlist patch of a functional change, as scripts/eco_patch.py writes it: new cells, each on a
+# free spare cell of its master where one stands (spare_*), their connections, the inputs that move
+# to the new logic, and the logic that is left without loads
+set eco_buffer_cells {^sg13g2_(buf|dlygate)[a-z0-9]*_[0-9]+$}
+set eco_state_cells {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)}
+
+proc eco_patch_begin {} {
+  global eco_patch_names eco_patch_new eco_patch_dropped
+  set eco_patch_names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set eco_patch_names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set eco_patch_new {}
+  set eco_patch_dropped {}
+}
+
+proc eco_patch_inst {name} {
+  global eco_patch_names
+  if {![dict exists $eco_patch_names $name]} { error "eco patch: no cell $name in the layout" }
+  return [dict get $eco_patch_names $name]
+}
+
+proc eco_patch_cell {name master} {
+  global eco_patch_names eco_patch_new
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { error "eco patch: no master $master" }
+  set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+  dict set eco_patch_names $name $inst
+  lappend eco_patch_new $inst
+}
+
+# Net of a patch source: cell:NAME/PIN or pin:NAME/PIN (an output, given a net if it has none) or
+# port:NAME
+proc eco_patch_net {source} {
+  set block [ord::get_db_block]
+  if {![regexp {^(cell|pin|port):(.*)$} $source -> kind name]} { error "eco patch: source $source" }
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco patch: no port $name" }
+    return [$bterm getNet]
+  }
+  set slash [string last / $name]
+  set iterm [[eco_patch_inst [string range $name 0 $slash-1]] findITerm [string range $name $slash+1 end]]
+  if {$iterm eq "NULL"} { error "eco patch: no pin $name" }
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block eco_net_[llength [$block getNets]]]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+proc eco_patch_connect {name pin source} {
+  set iterm [[eco_patch_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco patch: $name has no pin $pin" }
+  $iterm disconnect
+  $iterm connect [eco_patch_net $source]
+}
+
+# An input that moves to new logic. A chain of buffers that serves it alone, such as hold cells
+# before a register, stays in front of it and takes the new signal at its head.
+proc eco_patch_sink {name pin source} {
+  global eco_buffer_cells eco_patch_dropped
+  set iterm [[eco_patch_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco patch: $name has no pin $pin" }
+  while {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2
+         && [llength [[$iterm getNet] getBTerms]] == 0} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $eco_buffer_cells [[[$driver getInst] getMaster] getName]]} { break }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  set net [eco_patch_net $source]
+  if {[$iterm getNet] eq $net} { return }
+  if {[$iterm getNet] ne "NULL"} { lappend eco_patch_dropped [$iterm getNet] }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc eco_patch_port {name source} {
+  global eco_buffer_cells eco_patch_dropped
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "eco patch: no port $name" }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp $eco_buffer_cells [[[$driver getInst] getMaster] getName]]} {
+    error "eco patch: port $name is not driven by a buffer"
+  }
+  eco_patch_sink [string map {\\ {}} [[$driver getInst] getName]] A $source
+}
+
+proc eco_patch_remove {name} {
+  global eco_patch_dropped
+  set inst [eco_patch_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend eco_patch_dropped [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Spares, places of new cells, and the sweep of the logic that the moved inputs left without loads
+proc eco_patch_end {} {
+  global eco_patch_new eco_patch_dropped eco_state_cells
+  set block [ord::get_db_block]
+
+  # Free spares by master: spare_* cells whose outputs drive nothing
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set free 0
+      }
+    }
+    if {$free} { dict lappend spares [[$inst getMaster] getName] $inst }
+  }
+
+  # Cells next to placed ones first, each on the nearest free spare of its master or else at the
+  # mean place of its neighbours, so that legalization puts it beside them
+  set used 0
+  set placed 0
+  set pending $eco_patch_new
+  while {[llength $pending]} {
+    set waiting {}
+    foreach inst $pending {
+      set centre [eco_patch_centre $inst]
+      if {$centre eq "" && [llength $waiting] + 1 < [llength $pending]} {
+        lappend waiting $inst
+        continue
+      }
+      if {$centre eq ""} {
+        set core [$block getCoreArea]
+        set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+      }
+      lassign $centre x y
+      set master [[$inst getMaster] getName]
+      set spare [eco_patch_nearest [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] $x $y]
+      if {$spare ne ""} {
+        dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $spare]
+        foreach iterm [$spare getITerms] {
+          if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { $iterm disconnect }
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} { continue }
+          set pin [[$iterm getMTerm] getName]
+          $iterm disconnect
+          [$spare findITerm $pin] connect $net
+        }
+        eco_note spare [$spare getName] $master for [$inst getName]
+        odb::dbInst_destroy $inst
+        incr used
+      } else {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr placed
+      }
+    }
+    set pending $waiting
+  }
+
+  eco_note patch [llength $eco_patch_new] new_cells $used on_spares $placed placed
+}
+
+
+# Logic that the moved inputs left without loads, from the nets that they were taken from, for a
+# change that may remove cells: the patch leaves it in place by default, so that no start cell
+# moves or goes. Antenna diodes on such a net go with its driver.
+proc eco_patch_sweep {} {
+  global eco_patch_dropped eco_state_cells
+  set swept 0
+  set nets $eco_patch_dropped
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]] > 0 || [eco_patch_loads $net] > 0} { continue }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { continue }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp $eco_state_cells [$master getName]] || [$inst isDoNotTouch]
+          || [string match spare_* [$inst getName]]} { continue }
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && ([eco_patch_loads [$iterm getNet]] > 0 || [llength [[$iterm getNet] getBTerms]] > 0)} {
+          set loaded 1
+        }
+      }
+      if {$loaded} { continue }
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$pin_net isSpecial]} { continue }
+        if {[$iterm isInputSignal]} {
+          lappend next $pin_net
+        } else {
+          lappend eco_patch_dropped $pin_net
+          foreach load [$pin_net getITerms] {
+            if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+              odb::dbInst_destroy [$load getInst]
+            }
+          }
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr swept
+    }
+    set nets $next
+  }
+  foreach net [lsort -unique $eco_patch_dropped] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  eco_note sweep $swept cells
+}
+
+# Mean place of the placed cells that share a net with a cell, or empty where none is placed
+proc eco_patch_centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+        lassign [$cell getLocation] cell_x cell_y
+        set x [expr {$x + $cell_x}]
+        set y [expr {$y + $cell_y}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} { return "" }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Loads of a net, antenna diodes aside
+proc eco_patch_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+  }
+  return $loads
+}
+
+proc eco_patch_nearest {cells x y} {
+  set best ""
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return $best
+}

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Copy of the committed repository with a functional change applied, for an ECO of one level:
+#   scripts/eco_copy.sh LEVEL PATCH COPY BASE
+# The copy's build folder reaches this one's for what the ECO only reads: the level's signed-off
+# layout BASE (its database, DEF and netlist, as eco_start.*), the synthesized netlist that it was
+# built from, and the partition's views, layout and sign-off run.
+set -euo pipefail
+
+[ $# -eq 4 ] || { echo "usage: scripts/eco_copy.sh LEVEL PATCH COPY BASE" >&2; exit 2; }
+level=$1
+patch=$(realpath "$2")
+copy=$3
+base=$4
+build=$(realpath build)
+for file in "$build/$level/$base.odb" "$build/$level/$base.def" "$build/$level/$base.v" "$build/$level/synth/$level.v"; do
+    [ -e "$file" ] || { echo "eco_copy: no $file" >&2; exit 1; }
+done
+
+# Repository at HEAD, with the change
+rm -rf "$copy"
+mkdir -p "$copy"
+git archive HEAD | tar -x -C "$copy"
+git -C "$copy" apply --verbose "$patch"
+
+# Build folder
+mkdir -p "$copy/build/$level" "$copy/build/signoff"
+for kind in odb def v; do
+    ln -s "$build/$level/$base.$kind" "$copy/build/$level/eco_start.$kind"
+done
+ln -s "$build/$level/synth/$level.v" "$copy/build/$level/eco_start_synth.v"
+if [ "$level" != cfar_partition ]; then
+    ln -s "$build/cfar_partition" "$copy/build/cfar_partition"
+fi
+if [ -e "$build/signoff/cfar_partition.full" ]; then
+    ln -s "$(realpath "$build/signoff/cfar_partition.full")" "$copy/build/signoff/cfar_partition.full"
+fi
+echo "eco_copy: $copy holds HEAD with $2 applied; its layout starts from build/$level/$base.odb"

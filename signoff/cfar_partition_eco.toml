@@ -1,0 +1,73 @@
+include = "signoff/cfar_partition.limits.toml"
+design = "designs/cfar_partition.json"
+
+[files]
+synth = "build/cfar_partition/synth/cfar_partition.v"
+def = "build/cfar_partition/7_eco.def"
+gds = "build/cfar_partition/7_eco.gds"
+
+# A functional change made as an ECO, in the copy of the repository where make eco-change-cfar_partition
+# applied it: the RTL and synthesis are the change's, the layout is the signed-off one with the
+# change's netlist patch. Cells of the patch take free spares where they can, and the logic that it
+# replaces stays in place, so no start cell moves or goes.
+[frozen]
+start = "build/cfar_partition/eco_start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional change: only its own cells and the nets that reach them may differ"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cfar_partition/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cfar_partition/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cfar_partition/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfar_partition/shift.sdc"]
+
+# Port budgets, derived in the constraints from the top's registers beside the pin field
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Line buffers
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Detection queue of the top, which the bench around the partition holds
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The kit's own technology and cell views, which the layout is built from: their via rules name
+# the generated TopVia1 arrays, and the TopMetal2 spacing table states the wide-line rule
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Scan chains are stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in at the floorplan and stitched after global placement"
