@@ -226,7 +226,9 @@ proc eco_patch_net {source} {
   set iterm [[eco_patch_inst [string range $name 0 $slash-1]] findITerm [string range $name $slash+1 end]]
   if {$iterm eq "NULL"} { error "eco patch: no pin $name" }
   if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block eco_net_[llength [$block getNets]]]
+    set index [llength [$block getNets]]
+    while {[$block findNet eco_net_$index] ne "NULL"} { incr index }
+    set net [odb::dbNet_create $block eco_net_$index]
     $iterm connect $net
   }
   return [$iterm getNet]
