@@ -193,7 +193,8 @@ $(addprefix equiv-eco-,$(LEVELS)): equiv-eco-%:
 # a copy of the committed repository in build/eco_<level>/repo and synthesized there. Its netlist
 # patch goes into the layout that signoff/<level>.toml reads, through the edit list
 # eco/<level>/change.tcl, and the result is proved equal to the changed RTL and signed off by
-# signoff/<level>_eco.toml.
+# signoff/<level>_eco.toml. The equivalence runs without the change's synthesis stages as hints,
+# since the layout is mostly the old synthesis: with them the proof ended undecided.
 ECO_CHANGE :=
 eco_copy = build/eco_$(1)/repo
 eco_base = $(shell sed -n 's|^def = "build/$(1)/\(.*\)\.def"$$|\1|p' signoff/$(1).toml)
@@ -205,6 +206,7 @@ $(addprefix eco-change-,$(LEVELS)): eco-change-%:
 	scripts/eco_copy.sh $* $(or $(ECO_CHANGE),eco/$*/change.patch) $(call eco_copy,$*) $(call eco_base,$*)
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$* eco-patch-$*
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory 7_eco-$* ECO_START=build/$*/eco_start.odb ECO_EDITS=eco/$*/change.tcl
+	rm -rf $(call eco_copy,$*)/build/$*/synth/stages
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory equiv-eco-$*
 
 # Run in the copy: the edit list of the change, from the synthesized netlist of the start
