@@ -156,13 +156,14 @@ views: route abstract $(addprefix top-views-,$(ABSTRACT_CORNERS))
 	    build/dill_cfar/scan/chains.txt $(VIEWS_DIR)/dill_cfar/
 	cp constraints/dill_cfar/*.sdc $(VIEWS_DIR)/dill_cfar/
 
-# Sign-off of every level from its sources: both layouts to GDS, the whole sign-off run of the
-# partition and then of the top (which needs the partition's passing run), and the own checks
+# Sign-off of every level from its sources: both layouts to GDS and the top's ECO round, the whole
+# sign-off run of the partition and then of the top (which needs the partition's passing run), and
+# the own checks
 .PHONY: signoff
-signoff: route
+signoff: route 7_eco-dill_cfar
 	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) --out build/signoff/cfar_partition.full
 	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) --out build/signoff/dill_cfar.full
-	$(MAKE) equiv-final scan-check floorplan-check
+	$(MAKE) equiv-final equiv-eco-dill_cfar scan-check floorplan-check
 	$(MAKE) -k -j4 own-checks flat-ir flat-ir-bad
 
 # Flat static IR of both levels together, from the power of the whole sign-off runs

@@ -220,7 +220,7 @@ proc eco_patch_net {source} {
   if {$kind eq "port"} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco patch: no port $name" }
-    return [$bterm getNet]
+    return [eco_patch_port_net [$bterm getNet]]
   }
   set slash [string last / $name]
   set iterm [[eco_patch_inst [string range $name 0 $slash-1]] findITerm [string range $name $slash+1 end]]
@@ -232,6 +232,23 @@ proc eco_patch_net {source} {
     $iterm connect $net
   }
   return [$iterm getNet]
+}
+
+# An input port's signal as the logic reads it: behind the port's buffer, which sign-off wants
+# between every port and its logic
+proc eco_patch_port_net {net} {
+  global eco_buffer_cells
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [regexp $eco_buffer_cells [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set output [[[lindex $loads 0] getInst] findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { return [$output getNet] }
+  }
+  return $net
 }
 
 proc eco_patch_connect {name pin source} {
