@@ -244,7 +244,7 @@ proc eco_patch_port_net {net} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] == 1 && [regexp $eco_buffer_cells [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp $eco_buffer_cells [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set output [[[lindex $loads 0] getInst] findITerm X]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} { return [$output getNet] }
   }
