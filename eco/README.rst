@@ -1,0 +1,118 @@
+ECO rounds
+==========
+
+An ECO round changes a routed layout in place. It starts from a level's routed database, applies a
+list of edits, places only the cells that are new or changed, routes again only the nets that they
+touch, and writes a new database, DEF, netlist and GDS beside the old ones. The frozen RTL and
+stages 1 to 6 stay as they are, so ``make route`` still rebuilds the start of every round.
+
+Timing rounds
+-------------
+
+``make 7_eco-<level>`` applies ``eco/<level>/edits.tcl`` (or the list named by ``ECO_EDITS``) to
+``build/<level>/6_final.odb`` (or ``ECO_START``) and writes ``build/<level>/7_eco.*``. The list is
+a Tcl file of edit commands, applied in order:
+
+================================================== ==================================================
+Edit                                               Effect
+================================================== ==================================================
+``eco_resize CELL MASTER``                         another size of one cell
+``eco_buffer MASTER NAME -net NET``                a buffer after the net's driver
+``eco_buffer MASTER NAME -pins {PIN ...}``         a buffer in front of the given loads
+``eco_clone CELL {PIN ...} NAME``                  a copy of a gate beside it, which takes over the
+                                                   given loads of its output
+``eco_repair_setup {PIN ...} -margin NS``          setup on the named endpoints, by trying every size
+                                                   of each cell on their worst path
+``eco_repair_hold {PIN ...} MASTER``               a delay cell in front of each named pin
+``source FILE``                                    a netlist patch (below), or any other edits
+================================================== ==================================================
+
+Sizing in ``eco_repair_setup`` keeps a size only if the named endpoints gain and no scene's setup
+or hold falls below both its figure before the change and the floor (``-hold_floor``, 0.03 ns by
+default). An empty list is allowed and gives a copy of the start, routed and filled again.
+
+The stage runs three router sessions. The first times the start on its own extraction, the second
+makes the round, and the third extracts and times the result. Extraction removes the router's
+patches from a database, so the session that writes the database only reads the first one's
+parasitics. Each corner gets its own SPEF from one extraction, with the wire capacitance 12% above
+the rules' nominal value at the slow corner and 12% below it at the fast one, as sign-off takes
+them. On the top's worst paths these figures read 57 to 70 ps more pessimistic than sign-off's
+(run R22).
+
+In the round, fill is taken out, the edits are made inside an incremental global route, and
+``repair_design`` mends any fanout, slew or capacitance limit that they broke. Every unchanged cell
+is locked while the detailed placer legalizes the new and changed ones, so no neighbour moves. The
+touched nets lose their wires and are routed again, antenna diodes are added where the new routes
+need them, and the start's fill is put back wherever no new cell sits. The round fails on any
+router or antenna violation and on an unrouted net.
+
+Results and reports:
+
+========================================= =============================================================
+File                                      Contents
+========================================= =============================================================
+``build/<level>/7_eco.odb``, ``.def``     the layout after the round
+``build/<level>/7_eco.v``, ``.gds``       its netlist without fill, and its GDS (the top's with the
+                                          partition's layout, ``ECO_PARTITION_LAYOUT``)
+``reports/7_eco_start/``                  timing of the start, both corners, every mode
+``reports/7_eco_round/figures.txt``       the edits made, cells placed, nets routed, violations
+``reports/7_eco/``                        timing of the result, as the other stages report it
+========================================= =============================================================
+
+``make equiv-eco-<level>`` proves ``7_eco.v`` equal to the RTL, as ``make equiv-final`` does for
+``6_final.v``. Where sign-off reads the round's layout, ``signoff/<level>.toml`` names ``7_eco.def``
+and ``7_eco.gds`` under ``[files]`` and compares them with ``6_final.def`` in a ``[frozen]`` table.
+The top's configuration reads its round this way from R22 on, and ``make signoff`` runs that round.
+The partition's does not, so a round there is a trial until its abstract views are written again
+from ``7_eco.odb`` (``make abstract`` reads ``6_final.odb``) and the top merges its GDS.
+
+Functional changes
+------------------
+
+A change of the RTL or of a test that is asked for as an ECO is written as a patch against the
+repository, ``eco/<level>/change.patch``, with paths from the repository's root. Then::
+
+    make eco-change-<level>                 # or ECO_CHANGE=path/to/other.patch
+    make eco-signoff-<level>                # ECO_SIGNOFF_ARGS="--only ..." while working
+
+``eco-change`` copies the committed repository into ``build/eco_<level>/repo`` and applies the
+patch there. The copy's build folder reaches this one's for the layout that
+``signoff/<level>.toml`` reads (as ``eco_start.*``), the synthesized netlist it was built from and
+the partition's views, layout and sign-off run. In the copy it then:
+
+#. synthesizes the changed RTL,
+#. finds the inputs that the change reaches. The netlist that the layout was built from takes on
+   the new one in the router's netlist update, with the new gates renamed so that none pairs with
+   an old gate by name. An input counts as reached where the update gave it another net or rebuilt
+   the logic in front of it, unless that logic reads at most 16 signals and computes the same
+   truth table as before,
+#. writes ``build/<level>/eco_patch.tcl`` with ``scripts/eco_patch.py``. The logic in front of each
+   reached input is copied from the new synthesis, back to ports, registers and macros, which keep
+   their names from synthesis to layout,
+#. runs the round with ``eco/<level>/change.tcl``, which sources that patch. Each new cell takes
+   the nearest free spare cell of its master (``spare_*``, whose outputs drive nothing) and is
+   otherwise placed at the mean place of its neighbours and legalized. An input behind a chain of
+   buffers, such as hold cells in front of a register, keeps the chain,
+#. proves the new ``7_eco.v`` equal to the changed RTL (``equiv-eco``).
+
+``eco-signoff`` runs ``signoff/<level>_eco.toml`` in the copy. It includes the same locked limits
+and differs from ``signoff/<level>.toml`` only in ``[files]`` (the copy's synthesis and the round's
+layout) and ``[frozen]`` (the start layout, with ports, pins, outline, placement and clock tree
+kept). The target fails first if the rest of the two configurations has drifted apart.
+
+Edits of the change's own, hold buffers for instance, go into ``eco/<level>/change.tcl`` after
+the patch. The patch leaves the logic that it replaces in place, unloaded, so that no start cell
+moves or goes. ``eco_patch_sweep`` after it removes that logic, but then ``placement`` must leave
+the ``[frozen]`` table of the change's configuration.
+
+Limits of the mechanism
+-----------------------
+
+- A register that the change adds is a plain flop off the scan chains, clocked from the net that
+  synthesis gave it. The clock tree check then judges its branch.
+- A register whose kind the change alters, or a changed port list, is refused.
+- The patch copies whole cones, so a change deep in wide logic can copy many cells. The test of
+  the mechanism (a scratch change of ``det_tlast`` at the top, not committed) copied 38 cells for
+  one reached input.
+- Only exit 0 of the equivalence check is a pass. The changed synthesis's stages are not used as
+  hints, because they describe a netlist that the layout mostly is not.
