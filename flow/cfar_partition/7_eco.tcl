@@ -35,10 +35,6 @@ set eco_edits_done {}
 source $::env(ECO_EDITS)
 global_connect
 eco_record edits count [llength $eco_edits_done]
-
-# Electrical limits: a patch can load a driver past its fanout, slew or capacitance limit, which
-# new buffers mend
-repair_design
 eco_record_timing edits
 
 # Legalization of new and changed cells alone

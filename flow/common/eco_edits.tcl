@@ -185,6 +185,8 @@ proc eco_note {kind args} {
 # free spare cell of its master where one stands (spare_*), their connections, the inputs that move
 # to the new logic, and the logic that is left without loads
 set eco_buffer_cells {^sg13g2_(buf|dlygate)[a-z0-9]*_[0-9]+$}
+set eco_max_fanout 8
+set eco_fanout_buffer sg13g2_buf_4
 set eco_state_cells {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)}
 
 proc eco_patch_begin {} {
@@ -195,6 +197,7 @@ proc eco_patch_begin {} {
   }
   set eco_patch_new {}
   set eco_patch_dropped {}
+  set eco_patch_loaded {}
 }
 
 proc eco_patch_inst {name} {
@@ -252,10 +255,13 @@ proc eco_patch_port_net {net} {
 }
 
 proc eco_patch_connect {name pin source} {
+  global eco_patch_loaded
   set iterm [[eco_patch_inst $name] findITerm $pin]
   if {$iterm eq "NULL"} { error "eco patch: $name has no pin $pin" }
+  set net [eco_patch_net $source]
   $iterm disconnect
-  $iterm connect [eco_patch_net $source]
+  $iterm connect $net
+  if {![string match cell:* $source]} { dict lappend eco_patch_loaded [$net getName] [list $name $pin] }
 }
 
 # An input that moves to new logic. A chain of buffers that serves it alone, such as hold cells
@@ -299,7 +305,7 @@ proc eco_patch_remove {name} {
 
 # Spares, places of new cells, and the sweep of the logic that the moved inputs left without loads
 proc eco_patch_end {} {
-  global eco_patch_new eco_patch_dropped eco_state_cells
+  global eco_patch_new eco_patch_dropped eco_state_cells eco_patch_loaded eco_max_fanout eco_fanout_buffer
   set block [ord::get_db_block]
 
   # Free spares by master: spare_* cells whose outputs drive nothing
@@ -319,6 +325,7 @@ proc eco_patch_end {} {
   # mean place of its neighbours, so that legalization puts it beside them
   set used 0
   set placed 0
+  set on_spare {}
   set pending $eco_patch_new
   while {[llength $pending]} {
     set waiting {}
@@ -348,6 +355,7 @@ proc eco_patch_end {} {
           [$spare findITerm $pin] connect $net
         }
         eco_note spare [$spare getName] $master for [$inst getName]
+        dict set on_spare [$inst getName] [$spare getName]
         odb::dbInst_destroy $inst
         incr used
       } else {
@@ -359,7 +367,25 @@ proc eco_patch_end {} {
     set pending $waiting
   }
 
-  eco_note patch [llength $eco_patch_new] new_cells $used on_spares $placed placed
+  # Fanout: a net of the layout that the patch loads past the cells' limit gives the patch's loads
+  # to buffers of their own, a limit's worth each
+  set buffers 0
+  dict for {name loads} $eco_patch_loaded {
+    set net [$block findNet $name]
+    if {[eco_patch_loads $net] <= $eco_max_fanout} { continue }
+    set pins {}
+    foreach load $loads {
+      lassign $load cell pin
+      if {[dict exists $on_spare $cell]} { set cell [dict get $on_spare $cell] }
+      lappend pins $cell/$pin
+    }
+    for {set first 0} {$first < [llength $pins]} {incr first $eco_max_fanout} {
+      insert_buffer -buffer_cell $eco_fanout_buffer -load_pins [get_pins [lrange $pins $first $first+$eco_max_fanout-1]] \
+        -buffer_name eco_fanout_$buffers -net_name eco_fanout_${buffers}_net
+      incr buffers
+    }
+  }
+  eco_note patch [llength $eco_patch_new] new_cells $used on_spares $placed placed $buffers fanout_buffers
 }
 
 
