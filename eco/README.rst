@@ -39,9 +39,9 @@ the rules' nominal value at the slow corner and 12% below it at the fast one, as
 them. On the top's worst paths these figures read 57 to 70 ps more pessimistic than sign-off's
 (run R22).
 
-In the round, fill is taken out, the edits are made inside an incremental global route, and
-``repair_design`` mends any fanout, slew or capacitance limit that they broke. Every unchanged cell
-is locked while the detailed placer legalizes the new and changed ones, so no neighbour moves. The
+In the round, fill is taken out and the edits are made inside an incremental global route. Every
+unchanged cell is locked while the detailed placer legalizes the new and changed ones, so no
+neighbour moves. The
 touched nets lose their wires and are routed again, antenna diodes are added where the new routes
 need them, and the start's fill is put back wherever no new cell sits. The round fails on any
 router or antenna violation and on an unrouted net.
@@ -92,7 +92,9 @@ the partition's views, layout and sign-off run. In the copy it then:
 #. runs the round with ``eco/<level>/change.tcl``, which sources that patch. Each new cell takes
    the nearest free spare cell of its master (``spare_*``, whose outputs drive nothing) and is
    otherwise placed at the mean place of its neighbours and legalized. An input behind a chain of
-   buffers, such as hold cells in front of a register, keeps the chain,
+   buffers, such as hold cells in front of a register, keeps the chain. Where the patch loads a
+   net of the layout past the cells' fanout limit of eight, its loads go behind buffers of their
+   own, and an input port is read behind its input buffer,
 #. proves the new ``7_eco.v`` equal to the changed RTL (``equiv-eco``).
 
 ``eco-signoff`` runs ``signoff/<level>_eco.toml`` in the copy. It includes the same locked limits
@@ -111,6 +113,10 @@ Limits of the mechanism
 - A register that the change adds is a plain flop off the scan chains, clocked from the net that
   synthesis gave it. The clock tree check then judges its branch.
 - A register whose kind the change alters, or a changed port list, is refused.
+- Fanout buffers take only the patch's loads, so a net already at its limit before the patch still
+  ends one over it. The run record of the result's timing session then fails on its limits check.
+  A round repairs no slew or capacitance limit, because ``repair_design`` also changed cells that
+  sign-off had passed.
 - The patch copies whole cones, so a change deep in wide logic can copy many cells. The test of
   the mechanism (a scratch change of ``det_tlast`` at the top, not committed) copied 38 cells for
   one reached input.

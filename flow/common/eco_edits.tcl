@@ -380,7 +380,8 @@ proc eco_patch_end {} {
       lappend pins $cell/$pin
     }
     for {set first 0} {$first < [llength $pins]} {incr first $eco_max_fanout} {
-      insert_buffer -buffer_cell $eco_fanout_buffer -load_pins [get_pins [lrange $pins $first $first+$eco_max_fanout-1]] \
+      set last [expr {$first + $eco_max_fanout - 1}]
+      insert_buffer -buffer_cell $eco_fanout_buffer -load_pins [get_pins [lrange $pins $first $last]] \
         -buffer_name eco_fanout_$buffers -net_name eco_fanout_${buffers}_net
       incr buffers
     }
