@@ -196,7 +196,8 @@ proc eco_fill_cells {} {
   set fill {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getSourceType]]
     }
   }
   return $fill
@@ -211,7 +212,7 @@ proc eco_restore_fill {fill changed} {
   }
   set restored 0
   foreach cell $fill {
-    lassign $cell name master x y orient
+    lassign $cell name master x y orient source
     set master [$db findMaster $master]
     set x_max [expr {$x + [$master getWidth]}]
     set y_max [expr {$y + [$master getHeight]}]
@@ -228,6 +229,7 @@ proc eco_restore_fill {fill changed} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setSourceType $source
     incr restored
   }
   return $restored
