@@ -110,6 +110,11 @@ the ``[frozen]`` table of the change's configuration.
 Limits of the mechanism
 -----------------------
 
+- An edit list names cells of the layout that it was made on. When stages 1 to 6 run again, with
+  spare cells for instance, repair buffers can take other names, and the round stops at the first
+  name that it can't find. The list of ``eco/dill_cfar/edits.tcl`` must then be made again from
+  the new layout's worst paths.
+
 - A register that the change adds is a plain flop off the scan chains, clocked from the net that
   synthesis gave it. The clock tree check then judges its branch.
 - A register whose kind the change alters, or a changed port list, is refused.

@@ -66,20 +66,34 @@ cells added, moved                  (start)      1, 0
 nets rerouted                       (start)      6
 =================================== ============ ============
 
-The stage's own timing reads the same paths 57 to 70 ps worse than sign-off (+0.037 before and
-+0.124 after), so it errs on the safe side. The next path, inside the queue's memory test, is
+At commit 404e864 the stage wrote the same netlist and, but for the restored filler cells'
+source attribute, the same DEF, and the same three checks gave the same figures
+(``build/signoff/eco_r22_final``). The stage's own timing reads these paths 57 to 70 ps worse
+than sign-off (+0.037 before and +0.124 after), so it errs on the safe side. The next path, inside the queue's memory test, is
 0.52 ns from the limit, so further rounds on the reset would gain little.
 
 ``--only placement,routing,antenna,structure,equiv,grid,crossings,clocks`` passed on the same
-layout (``build/signoff/eco_r22_layout``). Its run of drc, lvs, power and ir failed for a missing
-file, the partition's sign-off report, which the worktree lacked, and was run again with it as
-``build/signoff/eco_r22_decks``. The whole sign-off of the top on ``7_eco`` has not been run.
+layout (``build/signoff/eco_r22_layout``). Its drc, lvs, power and ir could not run there for want
+of the partition's sign-off report, and were run again with a link to the R15 report
+(``build/signoff/eco_r22_decks``). Power passed. LVS passed 11 of its 12 items and failed the
+partition's, because that report names the partition's GDS in the main build and not this
+worktree's copy of it:
+
+::
+
+    ERROR lvs          11 of 12 items passed, 2076 s
+            error inside/cfar_partition: nothing shows that this macro is clean: give its SPICE
+            as netlist, or give its gds and sign that off first
+
+The whole sign-off of the top on ``7_eco``, after the partition's own in the same build, has not
+been run. It is the next step, and ``make signoff`` now makes it.
 
 R23: an empty round on the partition
 ------------------------------------
 
 ``make 7_eco-cfar_partition`` with the empty ``eco/cfar_partition/edits.tcl`` changed no cell and
-no net, put all 44,166 filler cells back and left no violation. The timing of start and result
+no net, put all 44,166 filler cells back and left no violation. At commit 404e864 its DEF equals
+``6_final.def`` line for line, and its netlist ``6_final.v``. The timing of start and result
 matched in every scene (+0.163 ns setup, +0.041 ns hold on the stage's extraction), and
 ``make equiv-eco-cfar_partition`` proved ``7_eco.v`` equal to the RTL in 7 s. The partition's
 sign-off still reads ``6_final``.
@@ -88,7 +102,7 @@ R24: the functional-change mechanism
 ------------------------------------
 
 A scratch patch changed one line of the top's detection output (``det_tlast`` taken from bits 47
-and 46 of the record instead of bit 47 alone) and was run at commit 8c9434e with
+and 46 of the record instead of bit 47 alone) and was run at commit 95335dd with
 ``make eco-change-dill_cfar ECO_CHANGE=<scratch patch>`` and ``make eco-signoff-dill_cfar
 ECO_SIGNOFF_ARGS="--only slack,electrical,frozen,equiv,structure,placement,routing,antenna,clocks"``.
 The patch is not committed.
@@ -98,29 +112,31 @@ The patch is not committed.
     eco_patch: build/dill_cfar/eco_patch.tcl: 1 changed inputs, 38 cells of logic, 0 registers
     added, 0 removed; 3 inputs that the update rebuilt compute the same function and are left alone
     eco_patch: changed u_det_output.det_tlast$_DFFE_PP0P_/D
+    edit patch 38 new_cells 0 on_spares 38 placed 3 fanout_buffers
 
 Synthesis of the changed RTL restructured logic across the whole top, so a structural comparison
 of the two netlists had flagged 1,221 register inputs. The router's netlist update, with the new
 gates renamed, and the truth-table test of small cones leave the one input that the change
-reaches. The round placed the 38 cells of the patch and the buffers that ``repair_design`` added,
-routed 63 nets again and left no violation. ``equiv-eco`` proved the result equal to the changed
-RTL in 6 s, and the sign-off run passed every check that it ran:
+reaches. The round placed the 38 cells of the patch and three fanout buffers, routed 61 nets again
+and left no violation. ``equiv-eco`` proved the result equal to the changed RTL in 7 s, and the
+sign-off run passed every check that it ran:
 
 ::
 
-    PASS  frozen       6 of 6 items passed, 26 s
-    PASS  equiv        6 of 6 items passed, 20 s
-    PASS  electrical   37 of 37 items passed, 157 s
-    PASS  slack        84 of 84 items passed, 157 s
-    PASS  clocks       38 of 38 items passed, 212 s
-    figures: ... setup_slack_ns=0.18079 hold_slack_ns=0.072525
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        84 of 84 items passed, 204 s
+    PASS  clocks       38 of 38 items passed, 240 s
+    figures: ... setup_slack_ns=0.18078 hold_slack_ns=0.072077
 
-Three faults were found on the way and mended before that run. The first round put 12 register
-outputs past the fanout limit of eight, which failed the run record of the timing session, and
-the round now runs ``repair_design`` after its edits. The equivalence ended undecided after three
-minutes with the synthesis stages of either netlist as hints, and now runs without them. A sign-off
-run failed ``port_buffers``, because the patch had joined ``det_tready`` to a new gate ahead of
-the port's input buffer, and the patch now reads input ports behind their buffers.
+Four faults were found on the way and mended before that run. The first round put 12 register
+outputs past the fanout limit of eight, which failed the run record of the timing session.
+``repair_design`` after the edits mended that, but it also resized a buffer of the top that
+sign-off had passed, so the patch now buffers only its own loads. The equivalence ended undecided
+after three minutes with the synthesis stages of either netlist as hints, and now runs without
+them. A sign-off run failed ``port_buffers``, because the patch had joined ``det_tready`` to a new
+gate ahead of the port's input buffer, and the patch now reads input ports behind their buffers.
 
 A separate session put five spare cells beside the register and applied the same patch: five of
 the 38 cells took spares of their master and the other 33 were placed. Spare cells are not in the
