@@ -85,8 +85,10 @@ worktree's copy of it:
             error inside/cfar_partition: nothing shows that this macro is clean: give its SPICE
             as netlist, or give its gds and sign that off first
 
-The whole sign-off of the top on ``7_eco``, after the partition's own in the same build, has not
-been run. It is the next step, and ``make signoff`` now makes it.
+DRC was stopped after 70 minutes without a verdict, so the decks have not judged the round's
+layout. The router's own check found no violation after fill. The whole sign-off of the top on
+``7_eco``, after the partition's own in the same build, has not been run. It is the next step, and
+``make signoff`` now makes it.
 
 R23: an empty round on the partition
 ------------------------------------
