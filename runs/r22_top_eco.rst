@@ -66,7 +66,7 @@ cells added, moved                  (start)      1, 0
 nets rerouted                       (start)      6
 =================================== ============ ============
 
-At commit 404e864 the stage wrote the same netlist and, but for the restored filler cells'
+At commit bfc3430 the stage wrote the same netlist and, but for the restored filler cells'
 source attribute, the same DEF, and the same three checks gave the same figures
 (``build/signoff/eco_r22_final``). The stage's own timing reads these paths 57 to 70 ps worse
 than sign-off (+0.037 before and +0.124 after), so it errs on the safe side. The next path, inside the queue's memory test, is
@@ -94,7 +94,7 @@ R23: an empty round on the partition
 ------------------------------------
 
 ``make 7_eco-cfar_partition`` with the empty ``eco/cfar_partition/edits.tcl`` changed no cell and
-no net, put all 44,166 filler cells back and left no violation. At commit 404e864 its DEF equals
+no net, put all 44,166 filler cells back and left no violation. At commit bfc3430 its DEF equals
 ``6_final.def`` line for line, and its netlist ``6_final.v``. The timing of start and result
 matched in every scene (+0.163 ns setup, +0.041 ns hold on the stage's extraction), and
 ``make equiv-eco-cfar_partition`` proved ``7_eco.v`` equal to the RTL in 7 s. The partition's
@@ -104,7 +104,7 @@ R24: the functional-change mechanism
 ------------------------------------
 
 A scratch patch changed one line of the top's detection output (``det_tlast`` taken from bits 47
-and 46 of the record instead of bit 47 alone) and was run at commit 95335dd with
+and 46 of the record instead of bit 47 alone) and was run at commit 67e86c5 with
 ``make eco-change-dill_cfar ECO_CHANGE=<scratch patch>`` and ``make eco-signoff-dill_cfar
 ECO_SIGNOFF_ARGS="--only slack,electrical,frozen,equiv,structure,placement,routing,antenna,clocks"``.
 The patch is not committed.

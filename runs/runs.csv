@@ -23,4 +23,4 @@ R20,fec85b3,both,landing checks,,,,,,,"make check on a clean clone with an empty
 R21,83f8305,both,sign-off,,,,,,,"make signoff on a clean clone with an empty HOME: both levels rebuilt from the sources, SIGNOFF PASS for cfar_partition (28 checks) and dill_cfar (30 checks); lock not applicable there (no locked copy beside the clone); scan, floorplan and equivalence checks, the own checks and the flat IR passed; make exited 0 after 68 minutes"
 R22,5a6db1c,dill_cfar,ECO round,0.181,0.000,0.072,0,0,,"7_eco: the reset mux in front of the partitions' rst_n cloned; sign-off --only slack,electrical,frozen passed, setup +0.106 to +0.181 ns; equivalent to the RTL"
 R23,5a6db1c,cfar_partition,ECO round,0.163,0.000,0.041,0,0,,"7_eco with an empty edit list: no cell or net changed, fill restored, equivalent to the RTL; stage figures on its own extraction"
-R24,95335dd,dill_cfar,ECO of a change,0.181,0.000,0.072,0,0,,"scratch change of det_tlast (not committed) through make eco-change: 1 reached input, 38 patch cells; equivalent to the changed RTL; eco-signoff --only slack,electrical,frozen,equiv,structure,placement,routing,antenna,clocks passed"
+R24,67e86c5,dill_cfar,ECO of a change,0.181,0.000,0.072,0,0,,"scratch change of det_tlast (not committed) through make eco-change: 1 reached input, 38 patch cells; equivalent to the changed RTL; eco-signoff --only slack,electrical,frozen,equiv,structure,placement,routing,antenna,clocks passed"
