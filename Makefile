@@ -1,6 +1,7 @@
 # Dill-CFAR build: synthesis, layout stages, equivalence and sign-off runs
 include tools/tools.mk
 include tools/views.mk
+include tools/eco.mk
 
 LEVELS := cfar_partition dill_cfar
 LANES_TRIAL := 2 3 4 5

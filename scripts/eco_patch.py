@@ -268,7 +268,7 @@ def main():
     patch_command.add_argument("--before", required=True,
                                help="synthesized netlist that the layout was built from, as the router read it")
     patch_command.add_argument("--after", required=True,
-                               help="the same after it took on the change (tools/eco_detect.tcl)")
+                               help="the same after it took on the change (tools/eco/detect.tcl)")
     patch_command.add_argument("--new", required=True, help="synthesized netlist of the change")
     patch_command.add_argument("--layout", required=True, help="netlist of the routed layout")
     patch_command.add_argument("--logic-lib", nargs="+", required=True, help="Liberty of the standard cells")

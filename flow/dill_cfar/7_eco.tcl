@@ -6,8 +6,9 @@ source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/reports.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/settings_route.tcl
-source $flow_dir/../common/eco.tcl
-source $flow_dir/../common/eco_edits.tcl
+source $flow_dir/../eco/eco.tcl
+source $flow_dir/../eco/edits.tcl
+source [file normalize $flow_dir/../../tools/eco/hooks/$level/7_eco_round.tcl]
 
 set block [ord::get_db_block]
 set reports [stage_reports 7_eco_round]

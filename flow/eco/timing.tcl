@@ -8,7 +8,7 @@ source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/reports.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/settings_route.tcl
-source $flow_dir/../common/eco.tcl
+source $flow_dir/../eco/eco.tcl
 set ::clock_tree_built 1
 
 set reports [stage_reports $stage]
