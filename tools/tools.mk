@@ -121,4 +121,3 @@ define sim_recipe
 	poppy sim -f build/sim/$(4)/files.f --top $(1) --seed 1 $(3) 2>&1 | tee build/sim/$(4)/sim.log
 	@tail -n 1 build/sim/$(4)/sim.log | grep -qx 'BENCH PASS'
 endef
-
