@@ -1,6 +1,7 @@
 # Dill-CFAR build: synthesis, layout stages, equivalence and sign-off runs
 include tools/tools.mk
 include tools/views.mk
+include tools/eco.mk
 
 LEVELS := cfar_partition dill_cfar
 LANES_TRIAL := 2 3 4 5
@@ -229,15 +230,15 @@ views: views-build
 	    --work $(VIEWS_WORK)/shift_sim
 	@ls $(VIEWS_DIR)
 
-# Sign-off of every level from its sources: both layouts to GDS, the whole sign-off run of the
-# partition and then of the top (which needs the partition's passing run, and the views built afresh
-# to compare with the committed ones), and the own checks
+# Sign-off of every level from its sources: both layouts to GDS and the top's ECO round, the whole
+# sign-off run of the partition and then of the top (which needs the partition's passing run, and the
+# views built afresh to compare with the committed ones), and the own checks
 .PHONY: signoff
-signoff: route
+signoff: route 7_eco-dill_cfar
 	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) --out build/signoff/cfar_partition.full
 	$(MAKE) views-build
 	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) --out build/signoff/dill_cfar.full
-	$(MAKE) equiv-final scan-check floorplan-check
+	$(MAKE) equiv-final equiv-eco-dill_cfar scan-check floorplan-check
 	$(MAKE) -k -j4 own-checks flat-ir flat-ir-bad
 
 # Flat static IR of both levels together, from the power of the whole sign-off runs
@@ -263,3 +264,51 @@ bist-faults-netlist:
 partition-bench:
 	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bus +period_ns=6.4,partition_bus)
 	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bist +period_ns=6.4,partition_bist)
+
+# ECO round after routing: the level's edit list (eco/<level>/edits.tcl, or ECO_EDITS) on
+# build/<level>/6_final.odb as it stands, into build/<level>/7_eco.*, and the equivalence of its
+# netlist with the RTL
+ECO_EDITS :=
+eco_edits = $(or $(ECO_EDITS),eco/$(1)/edits.tcl)
+.PHONY: $(addprefix 7_eco-,$(LEVELS)) $(addprefix equiv-eco-,$(LEVELS))
+$(addprefix 7_eco-,$(LEVELS)): 7_eco-%:
+	$(call eco_recipe,$*,$(call eco_edits,$*))
+$(addprefix equiv-eco-,$(LEVELS)): equiv-eco-%:
+	$(MAKE) --no-print-directory equiv-final EQUIV_LEVELS=$* EQUIV_NETLIST=build/$*/7_eco.v EQUIV_RUN=eco
+
+# Functional change as an ECO (eco/README.rst): eco/<level>/change.patch, or ECO_CHANGE, applied to
+# a copy of the committed repository in build/eco_<level>/repo and synthesized there. Its netlist
+# patch goes into the layout that signoff/<level>.toml reads, through the edit list
+# eco/<level>/change.tcl, and the result is proved equal to the changed RTL and signed off by
+# signoff/<level>_eco.toml. The equivalence runs without the change's synthesis stages as hints,
+# since the layout is mostly the old synthesis: with them the proof ended undecided.
+ECO_CHANGE :=
+eco_copy = build/eco_$(1)/repo
+eco_base = $(shell sed -n 's|^def = "build/$(1)/\(.*\)\.def"$$|\1|p' signoff/$(1).toml)
+ECO_LOGIC_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MACRO_LIBS = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: $(addprefix eco-change-,$(LEVELS)) $(addprefix eco-patch-,$(LEVELS)) $(addprefix eco-signoff-,$(LEVELS))
+$(addprefix eco-change-,$(LEVELS)): eco-change-%:
+	scripts/eco_copy.sh $* $(or $(ECO_CHANGE),eco/$*/change.patch) $(call eco_copy,$*) $(call eco_base,$*)
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$* eco-patch-$*
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory 7_eco-$* ECO_START=build/$*/eco_start.odb ECO_EDITS=eco/$*/change.tcl
+	rm -rf $(call eco_copy,$*)/build/$*/synth/stages
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory equiv-eco-$*
+
+# Run in the copy: the edit list of the change, from the synthesized netlist of the start
+$(addprefix eco-patch-,$(LEVELS)): eco-patch-%:
+	python3 scripts/eco_patch.py rename --new build/$*/synth/$*.v --logic-lib $(ECO_LOGIC_LIB) --output build/$*/eco_new.v
+	$(call eco_detect_recipe,$*,build/$*/eco_start_synth.v,build/$*/eco_new.v,build/$*/eco)
+	python3 scripts/eco_patch.py patch --top $* --before build/$*/eco_before.v --after build/$*/eco_after.v \
+	    --new build/$*/synth/$*.v --layout build/$*/eco_start.v --logic-lib $(ECO_LOGIC_LIB) \
+	    --lib $(ECO_MACRO_LIBS) $(if $(filter dill_cfar,$*),$(ABSTRACT_DIR)/cfar_partition_slow.lib) \
+	    --output build/$*/eco_patch.tcl
+
+# Sign-off of the change in its copy. Its configuration must equal the level's from the modes on,
+# which the first step holds it to.
+ECO_SIGNOFF_ARGS :=
+eco_config_body = awk '/^\[files\]/ { skip = 1 } /^\# Modes/ { skip = 0 } !skip' $(1)
+$(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
+	diff <($(call eco_config_body,signoff/$*.toml)) <($(call eco_config_body,signoff/$*_eco.toml))
+	cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$*_eco

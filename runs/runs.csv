@@ -23,3 +23,6 @@ R20,fec85b3,both,landing checks,,,,,,,"make check on a clean clone with an empty
 R21,83f8305,both,sign-off,,,,,,,"make signoff on a clean clone with an empty HOME: both levels rebuilt from the sources, SIGNOFF PASS for cfar_partition (28 checks) and dill_cfar (30 checks); lock not applicable there (no locked copy beside the clone); scan, floorplan and equivalence checks, the own checks and the flat IR passed; make exited 0 after 68 minutes"
 R22,a4977a6,both,flat timing,0.377,0.000,0.117,,,,"flat timing and flat port timing of the R21 layouts (top DEF equal to the one R17 signed off) in four modes at the slow and fast corners: every item passed; setup +0.377 ns and hold +0.117 ns in func"
 R23,748382f,dill_cfar,BIST probe,,,,,,,"the bench's bist run with the BIST probe bound in, RTL of 78c3722: BENCH PASS; the March takes 2,566 core cycles from bist_run to the result"
+R24,5a6db1c,dill_cfar,ECO round,0.181,0.000,0.072,0,0,,"7_eco: the reset mux in front of the partitions' rst_n cloned; sign-off --only slack,electrical,frozen passed, setup +0.106 to +0.181 ns; equivalent to the RTL"
+R25,5a6db1c,cfar_partition,ECO round,0.163,0.000,0.041,0,0,,"7_eco with an empty edit list: no cell or net changed, fill restored, equivalent to the RTL; stage figures on its own extraction"
+R26,67e86c5,dill_cfar,ECO of a change,0.181,0.000,0.072,0,0,,"scratch change of det_tlast (not committed) through make eco-change: 1 reached input, 38 patch cells; equivalent to the changed RTL; eco-signoff --only slack,electrical,frozen,equiv,structure,placement,routing,antenna,clocks passed"
