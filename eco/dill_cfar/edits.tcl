@@ -1,5 +1,4 @@
 # Top ECO edits
 
-# Round 1: the reset mux drives both partition reset inverters. A copy of it beside it takes the
-# inverter of u_part0 and u_part2, which halves the load on each.
-eco_clone _04925_ {rebuffer2313/A} eco_reset_mux
+# None on this layout. The round of run R24 cloned the reset mux of the previous layout, whose cell
+# names this one no longer has; its worst paths here are met with margin (runs/r24_top_eco.rst).
