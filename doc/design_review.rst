@@ -258,7 +258,8 @@ each domain, TAP sequences and planted faults through it.
      - planted-fault runs with a core reset stepped through every core cycle
        from ``tap_done`` rising to four ``tap_tck`` cycles later, each ending
        with the planted bit set and never with done and a clear map
-     - open: to be built
+     - fixed in 78c3722; the planted-fault runs pass (``make bist-faults``),
+       and the sign-off fault of a TAP that keeps an unconfirmed map is caught
    * - B2
      - Nothing in sign-off's bench can set a map bit. The kit's SRAM models
        never fail, the bench may not reach inside the design, and the top's
@@ -277,7 +278,12 @@ each domain, TAP sequences and planted faults through it.
        as their check, and a count below its bar stands in the pending list
        until the bench is improved.
      - the planted-fault runs, and sign-off's mutant check at both levels
-     - open: to be built
+     - fixed: 27 planted-fault runs pass on the RTL and on the routed netlists
+       (``make bist-faults``, ``make bist-faults-netlist``), two of them with
+       faults in two SRAMs; sign-off's fault check shows that they catch the
+       March engine skipping its reads or its descending elements. Sign-off's
+       own mutant check still counts those two mutants as survivors, because
+       its bench cannot plant a fault
    * - B3
      - Taken as written, the two queue bits are the existing mismatch flags
        of ``queue_march``. Each is high for one cycle after a failing compare,
@@ -290,7 +296,7 @@ each domain, TAP sequences and planted faults through it.
        ``fail`` becomes their OR. The last compare reaches them a cycle before
        done, as it reaches ``fail`` today.
      - planted-fault runs in ``u_bank0`` and ``u_bank1``
-     - open: to be built
+     - fixed in 78c3722; the runs in ``u_bank0`` and ``u_bank1`` pass
    * - B4
      - MBIST_STAT becomes 21 bits, and a 3-bit scan still reads it only while
        this TAP is alone between the chip's TDI and TDO. With TDI, another TAP
@@ -307,7 +313,8 @@ each domain, TAP sequences and planted faults through it.
        instruction and its length.
      - the bench's ``bist`` run, reading MBIST_STAT with 4 bits (the fourth
        must be the first TDI bit) and MBIST_MAP with 18 bits
-     - open: to be built
+     - fixed in 78c3722; the bench's ``bist`` run reads both registers at
+       their lengths with a pattern shifted in behind them
    * - B5
      - A part fails with map bit 9. The proposal names that SRAM only by its
        RTL path (``u_part2``, ``g_sram[1]``) and in the reference model, and
@@ -328,7 +335,8 @@ each domain, TAP sequences and planted faults through it.
        engine or its test-pin nets rather than to separate SRAMs.
      - the planted-fault runs, one for each of the 18 macros, each reached
        by the path in the table
-     - open: to be built
+     - fixed: the table is in the Dill-CFAR interface specification, TAP, and
+       the runs of all 18 macros pass
    * - B6
      - Sign-off's crossing list declares the result as held data from
        ``u_bist_control.tap_fail`` into ``u_jtag_tap.fail_flag_q`` only. The
@@ -342,4 +350,5 @@ each domain, TAP sequences and planted faults through it.
        paths, which settle long before the load two ``tap_tck`` edges after
        done is sampled. The SDC comment on the TAP crossings speaks of the map.
      - sign-off's crossings check at the top
-     - open: to be built
+     - fixed: the crossing entry names ``u_jtag_tap.map_taken_q``; sign-off's
+       crossings check passes at the top
