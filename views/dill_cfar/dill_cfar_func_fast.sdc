@@ -30,50 +30,50 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.6392 ns late and 0.5465 ns early at the fast corner, at
-# u_mag_input.skid_data_q[0][1]$_DFFE_PP_/CLK
+# below include: 0.5850 ns late and 0.4991 ns early at the fast corner, at
+# u_mag_input.skid_data_q[1][2]$_DFFE_PP_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 0.4345 ns late and 0.3814 ns early at the fast corner, at
-# u_config_ring.ring_q[21]$_DFF_PP0_/CLK
+# below include: 0.4753 ns late and 0.4185 ns early at the fast corner, at
+# u_config_ring.ring_q[39]$_DFF_PP0_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3134 ns late and 0.2690 ns early at the fast corner, at
-# u_jtag_tap.dr_shift_q[25]$_DFFE_PP0P_/CLK
+# below include: 0.3061 ns late and 0.2689 ns early at the fast corner, at
+# u_jtag_tap.map_taken_q[15]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 4.7992 $magnitude_in
-set_input_delay -clock clk -min 0.5465 $magnitude_in
-set_output_delay -clock clk -max 3.5208 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.5465 [get_ports mag_tready]
+set_input_delay -clock clk -max 4.7450 $magnitude_in
+set_input_delay -clock clk -min 0.4991 $magnitude_in
+set_output_delay -clock clk -max 3.5750 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.4991 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 3.5392 [get_ports det_tready]
-set_input_delay -clock clk -min 0.5465 [get_ports det_tready]
-set_output_delay -clock clk -max 2.2608 $detection_out
-set_output_delay -clock clk -min -0.5465 $detection_out
+set_input_delay -clock clk -max 3.4850 [get_ports det_tready]
+set_input_delay -clock clk -min 0.4991 [get_ports det_tready]
+set_output_delay -clock clk -max 2.3150 $detection_out
+set_output_delay -clock clk -min -0.4991 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.1992 $test_in
-set_input_delay -clock clk -min 0.5465 $test_in
-set_output_delay -clock clk -max 2.5600 [get_ports {scan_out[1]}]
-set_output_delay -clock clk -max 1.9208 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
-set_output_delay -clock clk -min -0.5465 [get_ports scan_out*]
+set_input_delay -clock clk -max 3.1450 $test_in
+set_input_delay -clock clk -min 0.4991 $test_in
+set_output_delay -clock clk -max 2.5600 [get_ports {scan_out[4] scan_out[3] scan_out[1]}]
+set_output_delay -clock clk -max 1.9750 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[2] scan_out[0]}]
+set_output_delay -clock clk -min -0.4991 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 8.4345 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.3814 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 7.5655 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.3814 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 8.4753 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 0.4185 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 7.5247 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.4185 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3134 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.2690 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.6866 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2690 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.3061 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.2689 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.6939 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2689 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.
@@ -95,8 +95,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 # No hold check from the core to the ring
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# TAP and core crossings. The BIST request and done pass two-flop synchronizers, and the fail bit
-# is held while done passes, so each path only needs to settle within one core period.
+# TAP and core crossings. The BIST request and done pass two-flop synchronizers, and the map of
+# failing SRAMs is held while done passes, so each path only needs to settle within one core period.
 # Bound from the TAP to the core
 set_max_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk] 6.4
 # No hold check from the TAP to the core

@@ -55,60 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.7151 ns late and 0.6317 ns early at the fast corner, at
+# below include: 0.6231 ns late and 0.5498 ns early at the fast corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 0.6439 ns late and 0.5500 ns early at the fast corner, at
-# u_hit_collector.slot_data_q[139]$_DFFE_PP_/CLK
+# below include: 0.5976 ns late and 0.5082 ns early at the fast corner, at
+# u_det_queue.bank0_read_q[40]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 0.4451 ns late and 0.3824 ns early at the fast corner, at
-# g_chain[2].u_lockup_part3.u_latch/GATE_N
+# below include: 0.4572 ns late and 0.3934 ns early at the fast corner, at
+# g_chain[7].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3134 ns late and 0.2690 ns early at the fast corner, at
-# u_jtag_tap.dr_shift_q[25]$_DFFE_PP0P_/CLK
+# below include: 0.3061 ns late and 0.2689 ns early at the fast corner, at
+# u_jtag_tap.map_taken_q[15]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 26.5341 $magnitude_in
-set_input_delay -clock shift_clk_top -min 0.4569 $magnitude_in
-set_output_delay -clock shift_clk_top -max 25.4659 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -0.4569 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 26.4923 $magnitude_in
+set_input_delay -clock shift_clk_top -min 0.4194 $magnitude_in
+set_output_delay -clock shift_clk_top -max 25.5077 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -0.4194 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 18.5341 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 0.4569 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 17.4659 $detection_out
-set_output_delay -clock shift_clk_top -min -0.4569 $detection_out
+set_input_delay -clock shift_clk_top -max 18.4923 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 0.4194 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 17.5077 $detection_out
+set_output_delay -clock shift_clk_top -min -0.4194 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 4.7151 $test_in
-set_input_delay -clock clk -min 0.6317 $test_in
+set_input_delay -clock clk -max 4.6231 $test_in
+set_input_delay -clock clk -min 0.5498 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.1614 [get_ports scan_in*]
-set_input_delay -clock shift_clk3 -min 0.1397 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 15.4659 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -0.4569 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.1671 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.1443 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 15.5077 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -0.4194 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 16.5341 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 0.4569 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 15.4659 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -0.4569 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 16.4923 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 0.4194 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 15.5077 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -0.4194 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3134 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.2690 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.6866 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2690 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.3061 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.2689 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.6939 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2689 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.

@@ -55,61 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 1.0487 ns late and 0.9281 ns early at the typ corner, at
+# below include: 0.9139 ns late and 0.8079 ns early at the typ corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 0.9902 ns late and 0.8520 ns early at the typ corner, at
-# u_det_queue.prefetch_q[0][23]$_DFFE_PP_/CLK
+# below include: 0.8984 ns late and 0.7707 ns early at the typ corner, at
+# u_det_queue.prefetch_q[3][37]$_DFFE_PP_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 0.6681 ns late and 0.5780 ns early at the typ corner, at
-# g_chain[2].u_lockup_part3.u_latch/GATE_N
+# below include: 0.6912 ns late and 0.5998 ns early at the typ corner, at
+# g_chain[7].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.4960 ns late and 0.4287 ns early at the typ corner, at
-# u_jtag_tap.dr_shift_q[25]$_DFFE_PP0P_/CLK
+# below include: 0.4790 ns late and 0.4224 ns early at the typ corner, at
+# u_jtag_tap.ir_shift_q[0]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 26.8238 $magnitude_in
-set_input_delay -clock shift_clk_top -min 0.7098 $magnitude_in
-set_output_delay -clock shift_clk_top -max 25.1762 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -0.7098 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 26.7395 $magnitude_in
+set_input_delay -clock shift_clk_top -min 0.6355 $magnitude_in
+set_output_delay -clock shift_clk_top -max 25.2605 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -0.6355 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 18.8238 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 0.7098 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 17.1762 $detection_out
-set_output_delay -clock shift_clk_top -min -0.7098 $detection_out
+set_input_delay -clock shift_clk_top -max 18.7395 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 0.6355 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 17.2605 $detection_out
+set_output_delay -clock shift_clk_top -min -0.6355 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 5.0487 $test_in
-set_input_delay -clock clk -min 0.9281 $test_in
+set_input_delay -clock clk -max 4.9139 $test_in
+set_input_delay -clock clk -min 0.8079 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.2549 [get_ports {scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
-set_input_delay -clock shift_clk3 -max 16.2548 [get_ports {scan_in[7] scan_in[6]}]
-set_input_delay -clock shift_clk3 -min 0.2227 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 15.1762 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -0.7098 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.2642 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.2311 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 15.2605 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -0.6355 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 16.8238 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 0.7098 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 15.1762 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -0.7098 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 16.7395 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 0.6355 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 15.2605 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -0.6355 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.4960 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.4287 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.5040 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.4287 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.4790 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.4224 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.5210 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.4224 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.
