@@ -232,14 +232,18 @@ views: views-build
 
 # Sign-off of every level from its sources: both layouts to GDS and the top's ECO round, the whole
 # sign-off run of the partition and then of the top (which needs the partition's passing run, and the
-# views built afresh to compare with the committed ones), and the own checks
-.PHONY: signoff
+# views built afresh to compare with the committed ones), and the own checks. make release does the
+# same under the release bars, where nothing may be open and the figures must match runs/signoff.csv.
+SIGNOFF_FLAGS :=
+.PHONY: signoff release
 signoff: route 7_eco-dill_cfar
-	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) --out build/signoff/cfar_partition.full
+	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cfar_partition.full
 	$(MAKE) views-build
-	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) --out build/signoff/dill_cfar.full
-	$(MAKE) equiv-final equiv-eco-dill_cfar scan-check floorplan-check
+	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/dill_cfar.full
+	$(MAKE) equiv-final equiv-eco-dill_cfar scan-check floorplan-check bist-faults-netlist
 	$(MAKE) -k -j4 own-checks flat-ir flat-ir-bad
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Flat static IR of both levels together, from the power of the whole sign-off runs
 FLAT_IR_DIR := build/own_checks/flat_ir
