@@ -1,16 +1,19 @@
 # Hand-off views of the routed top (included by the Makefile after tools.mk)
 
+# The top's last layout is its ECO round's
+final_db = $(if $(filter dill_cfar,$(1)),build/dill_cfar/7_eco.odb,build/$(1)/6_final.odb)
+
 VIEWS_THREADS := 4
 
 # Parasitics of level $(1) at every corner, from one extraction of its final database
 define corner_spef_recipe
 	@mkdir -p $(VIEWS_DIR) build/$(1)/logs
 	@$(STAGE) build/$(1)/stamps/views_spef \
-	    -i scripts/corner_spef.tcl -i flow/common -i tools/tools.mk -i tools/views.mk -i build/$(1)/6_final.odb \
+	    -i scripts/corner_spef.tcl -i flow/common -i tools/tools.mk -i tools/views.mk -i $(call final_db,$(1)) \
 	    $(if $(filter dill_cfar,$(1)),-i $(ABSTRACT_DIR)) \
 	    -w "$(TOOL_VERSIONS)" \
 	    $(foreach corner,$(ABSTRACT_CORNERS),-o $(VIEWS_DIR)/$(1)_$(corner).spef) \
-	    -- env LEVEL=$(1) IN_DB=build/$(1)/6_final.odb CORNER=typ SPEF_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
+	    -- env LEVEL=$(1) IN_DB=$(call final_db,$(1)) CORNER=typ SPEF_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
 	        $(if $(filter dill_cfar,$(1)),ABSTRACT_DIR=$(ABSTRACT_DIR)) \
 	        $(LAYPNR) -exit -no_init -no_splash -threads $(VIEWS_THREADS) \
 	        -log build/$(1)/logs/views_spef.log --run-record build/$(1)/logs/views_spef.run.json \
@@ -22,11 +25,11 @@ endef
 define views_recipe
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) build/dill_cfar/logs
 	@$(STAGE) build/dill_cfar/stamps/views_$(1) \
-	    -i flow/dill_cfar/views.tcl -i flow/common -i tools/tools.mk -i tools/views.mk -i build/dill_cfar/6_final.odb \
+	    -i flow/dill_cfar/views.tcl -i flow/common -i tools/tools.mk -i tools/views.mk -i $(call final_db,dill_cfar) \
 	    -i $(VIEWS_DIR)/dill_cfar_$(1).spef -i constraints/dill_cfar/capture.sdc -i $(ABSTRACT_DIR) \
 	    -w "$(TOOL_VERSIONS)" \
 	    -o $(VIEWS_WORK)/dill_cfar_$(1).lib $(if $(filter slow,$(1)),-o $(VIEWS_WORK)/dill_cfar.lef) \
-	    -- env LEVEL=dill_cfar BUILD_DIR=build/dill_cfar IN_DB=build/dill_cfar/6_final.odb CORNER=$(1) \
+	    -- env LEVEL=dill_cfar BUILD_DIR=build/dill_cfar IN_DB=$(call final_db,dill_cfar) CORNER=$(1) \
 	        PARASITICS=$(VIEWS_DIR)/dill_cfar_$(1).spef VIEWS_WORK=$(VIEWS_WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	        LEF=$(if $(filter slow,$(1)),$(VIEWS_WORK)/dill_cfar.lef) \
 	        SDC=constraints/dill_cfar/capture.sdc THREADS=$(VIEWS_THREADS) \
