@@ -108,7 +108,7 @@ floorplan-check:
 PART_SCAN := build/cfar_partition/scan
 TOP_SCAN := build/dill_cfar/scan
 PART_FINAL := build/cfar_partition/6_final.v
-TOP_FINAL := build/dill_cfar/6_final.v
+TOP_FINAL := build/dill_cfar/7_eco.v
 scan-check:
 	python3 scripts/scan_check.py $(PART_FINAL) $(PART_SCAN)/chains.txt
 	python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
@@ -173,7 +173,7 @@ SCAN_DEFINITIONS := $(COMMITTED_VIEWS)/dill_cfar.stil
 
 .PHONY: views views-build views-parasitics views-timing views-sdc views-scan $(addprefix views-timing-,$(ABSTRACT_CORNERS)) \
     $(addprefix views-sdc-,$(HANDOFF_RUNS))
-views-parasitics: route abstract
+views-parasitics: route abstract 7_eco-dill_cfar
 	$(call corner_spef_recipe,cfar_partition)
 	$(call corner_spef_recipe,dill_cfar)
 
@@ -186,7 +186,7 @@ $(addprefix views-timing-,$(ABSTRACT_CORNERS)): views-timing-%: views-parasitics
 # that replaces the reference; the hand-off SDC is then timed alone. All of it runs in OpenROAD, the
 # sign-off's timer, because the router's session picked other reference registers (for clk in func
 # at the slow corner) and so would give other figures.
-HANDOFF_TIMING = env ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=build/dill_cfar/6_final.def
+HANDOFF_TIMING = env ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=build/dill_cfar/7_eco.def
 HANDOFF_TIMER = openroad -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl
 views-sdc: $(addprefix views-sdc-,$(HANDOFF_RUNS))
 	python3 scripts/handoff_sdc.py compare $(addprefix $(VIEWS_WORK)/sdc/,$(HANDOFF_RUNS)) --sdc-dir $(VIEWS_DIR) \
@@ -213,7 +213,7 @@ views-scan: route
 
 # Every view in the build, which the sign-off's rebuilt check compares with the committed ones
 views-build: views-timing views-sdc views-scan
-	cp build/dill_cfar/6_final.gds $(VIEWS_DIR)/dill_cfar.gds
+	cp build/dill_cfar/7_eco.gds $(VIEWS_DIR)/dill_cfar.gds
 	cat $(PART_FINAL) $(TOP_FINAL) > $(VIEWS_DIR)/dill_cfar.v
 
 # The views, with the text views copied for commit, and the scan definitions as copied checked and

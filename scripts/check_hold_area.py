@@ -13,7 +13,7 @@ MACRO_LEFS = sorted(glob.glob(os.path.join(KIT, "sg13g2_sram", "lef", "*.lef")))
     "build/cfar_partition/abstract/cfar_partition.lef"]
 LEVELS = [
     ("cfar_partition", "build/cfar_partition/6_final.def", "build/cfar_partition/6_final.v"),
-    ("dill_cfar", "build/dill_cfar/6_final.def", "build/dill_cfar/6_final.v"),
+    ("dill_cfar", "build/dill_cfar/7_eco.def", "build/dill_cfar/7_eco.v"),
 ]
 
 # Hold repair names its buffers hold<N>. It also resizes cells it finds on a hold path into delay

@@ -494,7 +494,7 @@ def main():
 
     layouts = arguments.layouts
     if not layouts:
-        final = ["build/dill_cfar/6_final.def", "build/dill_cfar/6_final.gds"]
+        final = ["build/dill_cfar/7_eco.def", "build/dill_cfar/7_eco.gds"]
         layouts = final if os.path.isfile(final[0]) else ["build/dill_cfar/2_pdn.def"]
         print(f"NOTE tm2_spacing inputs: {' '.join(layouts)}")
 

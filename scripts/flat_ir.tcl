@@ -9,7 +9,7 @@ set case [setting CASE func]
 set out_dir [setting FLAT_IR_DIR $root/build/own_checks/flat_ir]
 set kit [setting KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
 set partition [setting PARTITION cfar_partition]
-set top_def [setting TOP_DEF $root/build/dill_cfar/6_final.def]
+set top_def [setting TOP_DEF $root/build/dill_cfar/7_eco.def]
 # Netlists and parasitics for the shift case are taken from beside each DEF
 set partition_def [setting PARTITION_DEF $root/build/$partition/6_final.def]
 set partition_lef [setting PARTITION_LEF $root/build/$partition/6_final.lef]
@@ -40,7 +40,10 @@ if {[setting FLAT_IR_PHASE ""] eq "shift_power"} {
   set def [expr {$level eq $partition ? $partition_def : $top_def}]
   read_verilog [file rootname $def].v
   link_design $level
-  read_spef [file dirname $def]/5_route.spef
+  # The top's ECO round extracts its own result; a partition keeps its routing stage's
+  set spef [file rootname $def].spef
+  if {![file exists $spef]} { set spef [file dirname $def]/5_route.spef }
+  read_spef $spef
   # The top's shift constraints make its shift clocks generated clocks by edges, with which the
   # timer's power analysis gave each register about a thousand times its Liberty power. Its tester
   # clock and the top's own shift clock are therefore defined here as plain clocks of the same

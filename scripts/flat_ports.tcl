@@ -18,8 +18,8 @@ set flat_dir [setting FLAT_TIMING_DIR $build/own_checks/flat_timing]
 set out [setting OUT $flat_dir/${mode}_${corner}_ports.csv]
 
 # Inputs as the flat timing check takes them
-set top_netlist [setting TOP_NETLIST $build/dill_cfar/6_final.v]
-set top_spef [setting TOP_SPEF $build/dill_cfar/5_route.spef]
+set top_netlist [setting TOP_NETLIST $build/dill_cfar/7_eco.v]
+set top_spef [setting TOP_SPEF $build/dill_cfar/7_eco.spef]
 set partition cfar_partition
 set partition_netlist [setting PARTITION_NETLIST $build/$partition/6_final.v]
 set partition_spef [setting PARTITION_SPEF $build/$partition/5_route.spef]

@@ -44,15 +44,15 @@ set final_top 1
 if {[info exists ::env(TOP_NETLIST)]} {
   set top_netlist $::env(TOP_NETLIST)
   set top_spef [setting TOP_SPEF ""]
-} elseif {[file exists $root/build/dill_cfar/6_final.v]} {
-  set top_netlist $root/build/dill_cfar/6_final.v
-  set top_spef $root/build/dill_cfar/5_route.spef
+} elseif {[file exists $root/build/dill_cfar/7_eco.v]} {
+  set top_netlist $root/build/dill_cfar/7_eco.v
+  set top_spef $root/build/dill_cfar/7_eco.spef
 } elseif {[file exists $root/build/dill_cfar/scan/dill_cfar.v]} {
   set top_netlist $root/build/dill_cfar/scan/dill_cfar.v
   set top_spef ""
   set final_top 0
 } else {
-  stop "flat_timing $session inputs: no 6_final.v or scan/dill_cfar.v under $root/build/dill_cfar"
+  stop "flat_timing $session inputs: no 7_eco.v or scan/dill_cfar.v under $root/build/dill_cfar"
 }
 set partition [setting PARTITION cfar_partition]
 set partition_netlist [setting PARTITION_NETLIST $root/build/$partition/6_final.v]

@@ -6,10 +6,12 @@ synth = "build/dill_cfar/synth/dill_cfar.v"
 def = "build/dill_cfar/7_eco.def"
 gds = "build/dill_cfar/7_eco.gds"
 
-# The ECO round after routing (make 7_eco-dill_cfar) is what sign-off reads. Its edit list is empty on
-# this layout, so its result is the routed layout itself and there is nothing to freeze against; a
-# round with edits takes a [frozen] table here with start = "build/dill_cfar/6_final.def" and keep =
-# ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"], as in run R24.
+# The ECO round after routing, against the routed layout that it started from. Its buffers in front
+# of the queue SRAMs' clock pins are new cells of the clock tree, which is therefore not kept.
+[frozen]
+start = "build/dill_cfar/6_final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO round adds two buffers to the queue SRAMs' clock and changes nothing else"
 
 # Modes
 [[mode]]

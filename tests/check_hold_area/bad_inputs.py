@@ -52,8 +52,8 @@ def run(level, def_path, netlist_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", default="dill_cfar")
-    parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build/dill_cfar/6_final.def"))
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/dill_cfar/6_final.v"))
+    parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build/dill_cfar/7_eco.def"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/dill_cfar/7_eco.v"))
     parser.add_argument("--keep", help="folder to keep the bad inputs in")
     arguments = parser.parse_args()
     for path in (arguments.def_path, arguments.netlist):

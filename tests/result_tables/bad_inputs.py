@@ -101,7 +101,7 @@ def main():
              replace(r"(flat_timing bist/fast setup: WNS [-0-9.]+ ns),.*$", r"\1"), r"unparsed line"),
             ("flat port table without a partition's latency", "own_checks/flat_timing/shift_slow_ports.csv",
              replace(r"^u_part2/clk,clock,,latency_late,.*\n", ""), r"no latency of u_part2/clk"),
-            ("DEF that the sign-off run did not read", "dill_cfar/6_final.def",
+            ("DEF that the sign-off run did not read", "dill_cfar/7_eco.def",
              replace(r"^DESIGN dill_cfar ;", "DESIGN dill_cfar ;\n# changed"), r"is not the layout that the sign-off run"),
             ("tap list with a tap off its strap", "dill_cfar/2_pdn.taps",
              replace(r"\[\"TopMetal2\", 268\.56, 2177\.79\]", '["TopMetal2", 268.56, 2170.00]'), r"lies on no TopMetal2 strap"),

@@ -23,7 +23,7 @@ def main():
                         help="a good run of make views, named MODE_CORNER")
     parser.add_argument("--sdc-dir", default=os.path.join(ROOT, "build/views/dill_cfar"))
     parser.add_argument("--abstract-dir", default=os.path.join(ROOT, "build/cfar_partition/abstract"))
-    parser.add_argument("--def", dest="layout", default=os.path.join(ROOT, "build/dill_cfar/6_final.def"))
+    parser.add_argument("--def", dest="layout", default=os.path.join(ROOT, "build/dill_cfar/7_eco.def"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/views/work/bad_inputs"))
     args = parser.parse_args()
 
