@@ -26,3 +26,11 @@ R23,748382f,dill_cfar,BIST probe,,,,,,,"the bench's bist run with the BIST probe
 R24,5a6db1c,dill_cfar,ECO round,0.181,0.000,0.072,0,0,,"7_eco: the reset mux in front of the partitions' rst_n cloned; sign-off --only slack,electrical,frozen passed, setup +0.106 to +0.181 ns; equivalent to the RTL"
 R25,5a6db1c,cfar_partition,ECO round,0.163,0.000,0.041,0,0,,"7_eco with an empty edit list: no cell or net changed, fill restored, equivalent to the RTL; stage figures on its own extraction"
 R26,67e86c5,dill_cfar,ECO of a change,0.181,0.000,0.072,0,0,,"scratch change of det_tlast (not committed) through make eco-change: 1 reached input, 38 patch cells; equivalent to the changed RTL; eco-signoff --only slack,electrical,frozen,equiv,structure,placement,routing,antenna,clocks passed"
+R27,a1e05a8,cfar_partition,route,0.178,0.000,0.052,0,0,,"rebuilt from the RTL of 78c3722 (a BIST fail bit for each SRAM) with the outline fixed in the settings and 42 spare clusters: 33,798 cells after synthesis; utilization 61.8% at the floorplan and 65.4% on the final layout (cells after the scan swap, spares and SRAMs over the core)"
+R28,a1e05a8,dill_cfar,route,0.518,0.000,0.070,0,0,,"rebuilt on the partition of R27 with 10 spare clusters: 6,199 cells after synthesis; outside the partitions 32.8% at the floorplan and 35.2% on the final layout"
+R29,63ea344,cfar_partition,sign-off,0.237,0.000,0.111,,0,,"whole sign-off with --record of R27: SIGNOFF PASS (29 checks, 5 not applicable); mutants 26 of 30 and 18 of 20; 42.7 mW"
+R30,33af4e2,dill_cfar,sign-off,0.491,0.000,0.107,,0,,"whole sign-off with --record of R28 through an empty ECO round: 31 passed, crossings failed on chain ends that the stitch moved (u_config_ring.ring_q, u_reset_ring.sync_q); named in 9d6b132"
+R31,417aa9a,both,flat timing,0.179,0.000,0.060,,,,"flat timing of R27 and R28: met in every mode at both corners; the top's clock domain spread 0.639 ns over its registers and SRAMs in capture and shift at the slow corner (limit 0.6), ring registers at 1.559 ns against queue SRAMs at 0.920 ns"
+R32,ede0f9b,dill_cfar,ECO round,0.424,0.000,0.055,0,0,,"a buffer in front of each queue SRAM's clock pins: SRAM clock 1.04 to 1.17 ns at the slow corner; stage timing setup 0.488 to 0.424 ns, fast hold 0.099 to 0.055 ns; 2 cells added, none moved; equivalent to the RTL"
+R33,5ec94f5,dill_cfar,sign-off,0.458,0.000,0.104,,0,,"whole sign-off with --record of the ECO round R32: SIGNOFF PASS (33 checks, record not applicable), frozen 6 of 6, rebuilt 20 of 20, faults 3 of 3; mutants 27 of 30 and 19 of 20; 184.7 mW"
+R34,5ec94f5,both,flat timing,0.179,0.000,0.060,,,,"flat timing after R32: every item passed; top registers and SRAMs spread 0.535 ns in capture and shift at the slow corner, hierarchy 0.521 ns; func setup +0.179 ns, hold +0.060 ns at the fast corner"

@@ -15,16 +15,16 @@ cfar_partition,timed_endpoints,60438
 cfar_partition,wire_length_um,2.08864e+06
 dill_cfar,bench_cycles,371956
 dill_cfar,bench_frame_cycles,327680
-dill_cfar,cell_area_um2,157882
+dill_cfar,cell_area_um2,167037
 dill_cfar,core_area_um2,759660
 dill_cfar,die_area_um2,6.00973e+06
-dill_cfar,excepted_endpoints,532
+dill_cfar,excepted_endpoints,764
 dill_cfar,exceptions,35
-dill_cfar,hold_slack_ns,0.071694
+dill_cfar,hold_slack_ns,0.103968
 dill_cfar,max_delays_ns,16.4
 dill_cfar,period_ns,6.4
-dill_cfar,power_mw,186.677
-dill_cfar,setup_slack_ns,0.106473
-dill_cfar,synth_cells,5980
-dill_cfar,timed_endpoints,17785
-dill_cfar,wire_length_um,715184
+dill_cfar,power_mw,184.731
+dill_cfar,setup_slack_ns,0.458042
+dill_cfar,synth_cells,6193
+dill_cfar,timed_endpoints,18205
+dill_cfar,wire_length_um,729834
