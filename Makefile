@@ -240,8 +240,8 @@ signoff: route 7_eco-dill_cfar
 	$(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cfar_partition.full
 	$(MAKE) views-build
 	$(SIGNOFF) run signoff/dill_cfar.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/dill_cfar.full
-	$(MAKE) equiv-final equiv-eco-dill_cfar scan-check floorplan-check bist-faults-netlist
-	$(MAKE) -k -j4 own-checks flat-ir flat-ir-bad
+	$(MAKE) -k -j4 equiv-final equiv-eco-dill_cfar scan-check floorplan-check bist-faults-netlist own-checks flat-ir \
+	    flat-ir-bad
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
