@@ -62,3 +62,19 @@ equal to the RTL (``make equiv-eco-dill_cfar``). The top's sign-off reads the ro
 holds it to the routed one by its frozen table (logic, ports, pins, pin order, outline and
 placement kept; the clock tree is not kept, since the buffers are new clock cells). The figures
 after the round are in R33 and R34 in ``runs/runs.csv``.
+
+The partition's placed estimate
+-------------------------------
+
+Since the per-SRAM BIST result, the placed partition misses the flow's gate for placed timing
+(-0.32 ns, 5% of the period): ``make floorplan-check`` reads -0.508 ns with ideal clocks in R27,
+against -0.104 ns for the layout before the change. The worst path enters at ``line_valid`` (2.0 ns
+input budget) and reaches the line buffer's SRAM address registers. The port buffer that the
+placement stage inserts is a ``sg13g2_buf_1`` on a 0.127 pF net (0.535 ns, slew 0.658 ns), and the
+stage repairs only slew and load, not setup. The clock stage's repair closes the path (+0.260 ns
+after the tree, +0.178 ns routed, +0.237 ns at sign-off).
+
+A trial in a separate copy, not committed, added ``repair_timing -setup -setup_margin 0.0`` after
+``repair_design`` in ``flow/cfar_partition/3_place.tcl`` and gave +0.361 ns at placement. It was
+not taken into the released layouts, which had been signed off by then, so the miss stands in
+``signoff/pending`` with that fix as the next step.

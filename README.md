@@ -7,63 +7,73 @@ whole lines round-robin to four copies of the hardened partition `cfar_partition
 48-bit hit and frame-end records out on a second stream. Each partition slides a 24-cell
 reference window along its lines, chooses the full window or one half by a variability-index
 test, finds the k-th ranked cell with four selection lanes, and compares the cell under test
-with the scaled statistic. The design is specified in `doc/spec.rst`, its ports and registers
-in `doc/interface.rst`, and its floorplan and clocks in `doc/floorplan.rst`.
+with the scaled statistic. Every one of the 18 SRAMs is tested by a March C- BIST from the TAP,
+which names each failing memory. The design is specified in `doc/spec.rst`, its ports and
+registers in `doc/interface.rst`, its floorplan and clocks in `doc/floorplan.rst`, and what the
+chip needs to integrate it in `doc/integration.rst`.
 
-![Routed top level: four partitions around the spine, queue SRAMs at the east end](doc/images/dill_cfar_routed.png)
+![Routed top level: four partitions around the spine, queue SRAMs at the east end, spare clusters in red](doc/images/dill_cfar_routed.png)
 
-The picture is drawn from the routed GDS of run R10 by `scripts/gds_picture.py`.
+The picture is drawn from the final GDS of the top (run R33) by `scripts/gds_picture.py`.
 
-**Status: signed off.** Both levels give SIGNOFF PASS (partition R15, top R17), again in one
-`make signoff` from a clean checkout (R21), and the project's own checks pass (R18, R20). The
-RTL is frozen at commit 8094e0d. What is closed and open is listed below.
+**Status: release 1.0, signed off** (see Release below). Both levels give SIGNOFF PASS on their
+final layouts (partition R29, top R33 after its ECO round R32). One own check misses its gate and
+is listed in `signoff/pending`: the partition's placed timing estimate (below).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, made at the commits given there; the layout
-figures are those of commit 0285940 (runs R09 and R13), which the sign-off runs R15 and R17 read.
+Figures come from the runs named in `runs/runs.csv`, made at the commits given there. The final
+layouts are those of commit a1e05a8 (R27, R28) with the top's ECO round of ede0f9b (R32).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner, four modes | 6.4 ns (10 ns in capture, 40 ns shift slots) | sign-off: partition +0.385 ns, top +0.106 ns (flow: +0.376 and +0.073 ns) | R15, R17 |
-| hold at both corners, four modes | not negative | sign-off: partition +0.112 ns, top +0.072 ns | R15, R17 |
-| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R17 |
-| skew per domain | 0.6 ns | partition registers 0.056 ns (0.407 ns with the SRAM clocks advanced), top registers 0.377 ns | R09, R13 |
-| skew across the hierarchy | 0.8 ns | 0.576 ns at the slow corner (0.862 ns in R10, before the clock rework) | R13 |
-| hold buffers | under 2% of cell area | partition 0.34%, top 0.83% | R09, R13 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift | flat, both levels: 0.917% at 1.25 times the workload, 1.651% in shift with every flop toggling (also at 1.25 times); each level within its share by sign-off | R18, R15, R17 |
-| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 565 to 566, top segment 8 x 188, full chains 2,448 to 2,452 with 4 lockup latches; shift simulation 0 mismatches | `make scan-check` |
-| utilization | 62% | partition 61.8% at the floorplan (cells and SRAMs over the core); die 2685.60 x 2237.76 um | R02 |
-| cells (estimates) | partition 28,000, top 15,000, 127,000 in all | partition 33,663, top 5,985, about 140,600 in all after synthesis | R01 |
-| router violations and antennas | none | 0 and 0 at both levels | R09, R13 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS: partition 28 checks, top 30 checks | R15, R17 |
+| setup at the slow corner, four modes | 6.4 ns (10 ns in capture, 40 ns shift slots) | sign-off: partition +0.237 ns, top +0.458 ns; flat, both levels: +0.179 ns | R29, R33, R34 |
+| hold at both corners, four modes | not negative | sign-off: partition +0.111 ns, top +0.104 ns; flat: +0.060 ns | R29, R33, R34 |
+| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R33 |
+| skew per domain | 0.6 ns | partition registers 0.125 ns (0.561 ns with its SRAM clocks advanced), top registers and SRAMs 0.326 ns in func and 0.535 ns in capture and shift (0.639 ns before the ECO round) | R34, R31 |
+| skew across the hierarchy | 0.8 ns | 0.521 ns at the slow corner | R34 |
+| hold buffers | under 2% of cell area | partition 0.424%, top 1.530% | R35 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift | flat, both levels: VDD 0.890% and VSS 0.859% at 1.25 times the workload; shift with every flop toggling (also at 1.25 times) 1.671% and 1.492% | R35 |
+| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 565 to 566, top segments 8 x 190 to 191, full chains 2,450 to 2,455 cells (0.2%) with 4 lockup latches each; shift simulation from the STIL file, 40,282 bits, 0 mismatches | R35 |
+| utilization | 62% at freeze | partition 61.8% at the floorplan, 65.4% final (cells after the scan swap, spares and SRAMs over the core); top outside the partitions 35.2% final | R27, R28 |
+| outline | 1.2:1, channels of 30 um at most | die 2685.60 x 2237.76 um (6,009,728 um2, goal 6,010,000), partition 1307.52 x 948.78 um (goal 1,240,600 um2), channels 29.28 um | R29, R33 |
+| cells | estimates: partition 28,000, top 15,000, 127,000 in all | planned sizes, as synthesized: partition 33,798, top 6,199, 141,391 in all; 162,014 as placed with the clock tree, repair and spares | R27, R28 |
+| spare cells | about 1% of the standard-cell area | 178 clusters of 8 cells (NAND2, NOR2, inverter, buffer, MUX2, scan flop, tie cells): partition 1.08%, top 1.00% | R27, R28 |
+| BIST | every SRAM tested, result per memory | 18 fail bits in MBIST_MAP; 27 planted-fault runs on the RTL (each SRAM named by its own bit) and 5 on the routed netlists pass | R35 |
+| router violations and antennas | none | 0 and 0 at both levels | R27, R28, R32 |
+| sign-off | SIGNOFF PASS at both levels | partition 29 checks, top 33 checks; release bars: R36 | R29, R33, R36 |
 
 ## Closed and open
 
 Closed, each with its run or check:
 
-- Specification, interface, floorplan and integration documents, and the review table with the
-  plan review's ten findings and the second review's five cases (`doc/design_review.rst`).
-- Bit-exact reference model with its self-check and generated cases; the bench (twelve runs) and
-  the lane bench pass, and sign-off's bench, coverage and mutant checks pass at both levels (top
-  27 of 30 and 19 of 20, partition 26 of 30 and 16 of 20 caught).
-- Synthesis of both levels at full size, equivalence of the synthesized and of the last layout
-  netlists with the RTL.
-- Both levels placed, clock-tree built, routed and streamed to GDS with no router violation or
-  antenna; sign-off passes at both levels (R15, R17).
-- Own checks: scan chains and the shift simulation through every chain, the four-state reset run,
-  hold-buffer area, TopMetal2 spacing (TM2.bR), flat timing with skew per level and across the
-  hierarchy (`make own-checks`), and the flat static IR of both levels (`make flat-ir`, R18).
-- RTL freeze, with the outline in the specification's Outline section.
+- Specification, interface, floorplan, integration notes and the review table, with the review
+  of the per-memory BIST result (B1 to B6) and the tests that cover it (`doc/design_review.rst`).
+- Bit-exact reference model with its self-check; the bench (twelve runs), the partition's own
+  bench, the lane bench and the planted-fault BIST runs pass. Sign-off's mutant check passes at
+  both levels (top 27 of 30 and 19 of 20, partition 26 of 30 and 18 of 20, R29 and R33); its
+  fault check shows that the planted-fault runs catch a March engine that skips its reads or its
+  descending elements, and a TAP that keeps an unconfirmed result.
+- Both levels laid out with the fixed outline and spare cells, routed and streamed to GDS, the
+  top closed by a scripted ECO round on its routed database (`make 7_eco-dill_cfar`, R32), and
+  whole sign-off passes at both levels with the record of their figures (R29, R33).
+- Equivalence of the synthesized, routed and ECO netlists with the RTL.
+- Own checks: scan structure and shift simulation from the hand-off STIL file, the four-state
+  reset run, hold-buffer area, TopMetal2 spacing, flat timing and skew, and the flat static IR
+  (R34, R35).
+- Hand-off views (`make views`, committed in `views/dill_cfar/`): LEF, Liberty at three corners,
+  stand-alone SDC by mode and corner, STIL chain definitions; GDS, netlist and SPEF are built.
 
 Open:
 
-- In the clean-checkout run (R21) the lock check was not applicable, because no locked copy lay
-  beside that clone; it passes in the repository's own runs (R15, R17).
-- Mutants that no test at the ports can catch are listed with their reasons in
-  `runs/mutants.rst`.
-- Cell counts are off the plan's estimates: the partition has 33,663 cells against 28,000 and the
-  top 5,985 against 15,000, with LANES = 4, which the throughput limit needs (R01).
+- The partition's placed timing estimate, with ideal clocks, is -0.508 ns against the flow's gate
+  of -0.32 ns (listed in `signoff/pending`). The routed partition meets timing with +0.237 ns at
+  sign-off; the fix is setup repair at placement (see runs/r27_rebuild_and_eco.rst).
+- Sign-off's own mutant check still counts top mutants 6 and 90 as survivors, because its bench
+  may not plant a fault inside the design; the project's planted-fault runs catch both (sign-off
+  fault check, R33). Other survivors are explained in `runs/mutants.rst`.
+- The planted-fault runs on the routed netlists run at zero delay, and the STIL file has been read
+  only by the project's own reader, not by a test-pattern tool.
 
 ## Using the repository
 
@@ -72,17 +82,22 @@ The test command is
     make check
 
 which CI runs through `.ci/run`. It runs the model's self-check, the bench, coverage and mutants
-at both levels through sign-off, the lane bench, a four-state reset run, synthesis, equivalence of
-the synthesized netlists, the layout of both levels to GDS, equivalence of the last layout
-netlists, the early sign-off on both placed levels, the floorplan, stage-timing and scan checks,
-and the own checks of hold area, TopMetal2 spacing and flat timing, and prints a tally. It takes
-about 30 minutes on this machine (R20).
+at both levels through sign-off, the lane bench, the partition bench, the planted-fault BIST runs,
+a four-state reset run, synthesis, equivalence of the synthesized netlists, the layout of both
+levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the routed
+netlists, the top's ECO round with its equivalence, the early sign-off on both placed levels, the
+floorplan, stage-timing and scan checks, and the own checks of hold area, TopMetal2 spacing and
+flat timing, and prints a tally. It took about 30 minutes on this machine before the ECO round and
+the planted-fault runs were added (R20).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels to GDS, the whole sign-off of the partition and then of the top, the own checks and the flat IR |
+| `make signoff` | both levels to GDS and the top's ECO round, the whole sign-off of the partition and then of the top, the own checks, the planted-fault runs on the routed netlists and the flat IR |
+| `make release` | `make signoff` under sign-off's release bars |
+| `make 7_eco-LEVEL`, `make equiv-eco-LEVEL` | the ECO round of a level on its routed database with the edit list `eco/LEVEL/edits.tcl`, and its equivalence; `eco/README.rst` gives the functional-change flow |
+| `make bist-faults`, `make bist-faults-netlist`, `make partition-bench` | planted-fault BIST runs on the RTL and on the routed netlists, and the partition's own bench |
 | `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, and Liberty, SPEF and SDC by corner, with the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit, which `make views-build` leaves out |
 | `make route`, `make place` | both levels to GDS; the partition to GDS and the top to placement |
 | `make synth`, `make counts`, `make lanes` | synthesis, cell counts, and synthesis trials over LANES |
