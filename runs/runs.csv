@@ -34,3 +34,4 @@ R31,417aa9a,both,flat timing,0.179,0.000,0.060,,,,"flat timing of R27 and R28: m
 R32,ede0f9b,dill_cfar,ECO round,0.424,0.000,0.055,0,0,,"a buffer in front of each queue SRAM's clock pins: SRAM clock 1.04 to 1.17 ns at the slow corner; stage timing setup 0.488 to 0.424 ns, fast hold 0.099 to 0.055 ns; 2 cells added, none moved; equivalent to the RTL"
 R33,5ec94f5,dill_cfar,sign-off,0.458,0.000,0.104,,0,,"whole sign-off with --record of the ECO round R32: SIGNOFF PASS (33 checks, record not applicable), frozen 6 of 6, rebuilt 20 of 20, faults 3 of 3; mutants 27 of 30 and 19 of 20; 184.7 mW"
 R34,5ec94f5,both,flat timing,0.179,0.000,0.060,,,,"flat timing after R32: every item passed; top registers and SRAMs spread 0.535 ns in capture and shift at the slow corner, hierarchy 0.521 ns; func setup +0.179 ns, hold +0.060 ns at the fast corner"
+R35,5ec94f5,both,own checks,,,,,,,"after R32: hold buffers partition 0.424% and top 1.530%; TopMetal2 spacing 0 pairs; flat IR func VDD 0.890% and VSS 0.859%, shift 1.671% and 1.492%; scan check and shift simulation from the STIL file (40,282 bits, 0 mismatches); planted-fault runs 27 of 27 on the RTL and 5 of 5 on the routed netlists; equivalence of the ECO and final netlists; floorplan check failed only on the partition's placed estimate, since listed"
