@@ -9,6 +9,7 @@ threads=$4
 shift 4
 selected=" $* "
 mkdir -p "$out"
+: > "$out/fault_runs.txt"
 
 total=0
 good=0
@@ -30,6 +31,12 @@ while read -r name outcome plusargs; do
   if [ "$result" = "$outcome" ]; then
     good=$((good + 1))
     echo "bist-faults: ok $name ($result)"
+    if [ "$outcome" = pass ]; then
+      if ! grep -m 1 '^FAULT RUN ' "$log" >> "$out/fault_runs.txt"; then
+        good=$((good - 1))
+        echo "bist-faults: MISS $name: no FAULT RUN line in $log"
+      fi
+    fi
   else
     echo "bist-faults: MISS $name: $result, expected $outcome (exit $status, $log)"
     grep -m 3 -E 'ERROR|Error|error' "$log" | sed 's/^/    /'
