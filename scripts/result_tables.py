@@ -8,6 +8,7 @@ import json
 import math
 import os
 import re
+import tomllib
 import sys
 import tempfile
 from pathlib import Path
@@ -473,10 +474,13 @@ class Tables:
         return "Runs: " + ", ".join(parts) + ".\n\n"
 
     def signed_def(self):
-        # The DEF that the top's sign-off read, wherever the last stage or ECO left it
-        keys = [key for key in self.signoff["dill_cfar"].report["inputs"] if key.endswith(".def")]
-        need(len(keys) == 1, f"the sign-off report of dill_cfar lists {len(keys)} DEF inputs, not one")
-        key = keys[0]
+        # The DEF that the top's sign-off read as its layout ([files] def), wherever the last stage or
+        # ECO left it; a frozen table's start is another DEF input
+        with open(ROOT / "signoff" / "dill_cfar.toml", "rb") as config:
+            key = tomllib.load(config).get("files", {}).get("def")
+        need(key is not None, "signoff/dill_cfar.toml names no [files] def")
+        need(key in self.signoff["dill_cfar"].report["inputs"],
+             f"the sign-off report of dill_cfar does not list its layout {key} among its inputs")
         path = self.build / key[len("build/"):] if key.startswith("build/") else ROOT / key
         return path, key
 
@@ -870,22 +874,23 @@ class Tables:
                     "the ``FAULT RUN`` lines of that run's log.\n")
         path = Path(self.args.faults_log)
         rows = []
-        pattern = re.compile(r"^FAULT RUN (\S+) sram=(-?\d+) map=(0x[0-9a-fA-F]+|[01]{18}) (PASS|FAIL)$")
+        pattern = re.compile(r"^FAULT RUN (\S+) sram=(-?\d+) map=(0x[0-9a-fA-F]+|[01]{18})(?: expect=([01]{18}))? (PASS|FAIL)$")
         for line in read_text(path).splitlines():
             if not line.startswith("FAULT RUN"):
                 continue
             match = pattern.match(line)
             need(match, f"{path}: unparsed line '{line}'")
-            kind, sram, text, verdict = match.group(1), int(match.group(2)), match.group(3), match.group(4)
+            kind, sram, text, expect, verdict = (match.group(1), int(match.group(2)), match.group(3), match.group(4),
+                                                   match.group(5))
             need(-1 <= sram < SRAM_COUNT, f"{path}: sram={sram} names no SRAM")
             value = int(text, 16) if text.startswith("0x") else int(text, 2)
             need(value < (1 << SRAM_COUNT), f"{path}: map {text} is wider than {SRAM_COUNT} bits")
-            expected = 0 if sram < 0 else 1 << sram
+            expected = int(expect, 2) if expect else (0 if sram < 0 else 1 << sram)
             rows.append([kind, sram_name(sram), format(value, f"0{SRAM_COUNT}b"),
                          "yes" if value == expected else "no", verdict])
         out = self.header(["faults"], "planted-fault log")
         out += self.run_note(["faults"])
-        out += rst_table(["Fault", "SRAM planted", "MBIST_MAP read (bit 17 to 0)", "Map shows only the planted SRAM", "Run"], rows,
+        out += rst_table(["Fault", "SRAM planted", "MBIST_MAP read (bit 17 to 0)", "Map shows exactly the planted SRAMs", "Run"], rows,
                          "Planted-fault runs", [12, 40, 24, 12, 12])
         return out
 
