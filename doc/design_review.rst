@@ -9,15 +9,14 @@ design specification. A second review of the plan with the interfaces fixed
 found five more cases (S1 to S5). No requirement was eased.
 
 The bench runs named here are the twelve runs of the top-level testbench,
-plus the lane testbench ``cfar_lane_tb``, and all of them pass. R01 to R18
-are the runs in the project's run table. A row is closed when everything that
-covers it has passed. Where only part has run, the state says which part is
-open. Both levels are routed and have passed the whole sign-off, the partition
-in R11 and again in R15 after its assertions were armed at reset, and the top
-in R17 on the layout of R13. The own checks (``make floorplan-check``,
-``make scan-check`` and ``make own-checks``) passed in the landing checks of
-R16 on the same layouts. One ``make signoff`` from a clean checkout then
-rebuilt both levels and gave SIGNOFF PASS at both again (R21).
+plus the lane testbench ``cfar_lane_tb``, the partition's own testbench and
+the planted-fault BIST runs, and all of them pass. R01 to R35 are the runs in
+the project's run table. A row is closed when everything that covers it has
+passed. The runs named in the rows are those that first closed them. Since
+the per-SRAM BIST result, both levels were laid out again (R27, R28), the
+top was closed by an ECO round (R32), and the whole sign-off passed at both
+levels again (R29, R33), as did the own checks (R34, R35), so every row
+below holds on the final layouts.
 
 Some later changes came from layout runs rather than from a review: the
 three-entry skid buffer with its local admission, the output skid register

@@ -33,7 +33,7 @@ sends them out. All the detection work is done in the partitions.
      - 6,199
      - two RM_IHPSG13_1P_256x48_c2_bm_bist (detection queue)
 
-The planned cells are the synthesized counts at ``LANES`` = 4 (run R27),
+The planned cells are the synthesized counts at ``LANES`` = 4 (runs R27 and R28),
 141,391 in all with the four partitions. They replace the first estimates of
 28,000 and 15,000 cells, which the synthesized design differs from with every
 unit present, and nothing was added or cut to meet them.

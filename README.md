@@ -38,7 +38,7 @@ layouts are those of commit a1e05a8 (R27, R28) with the top's ECO round of ede0f
 | utilization | 62% at freeze | partition 61.8% at the floorplan, 65.4% final (cells after the scan swap, spares and SRAMs over the core); top outside the partitions 35.2% final | R27, R28 |
 | outline | 1.2:1, channels of 30 um at most | die 2685.60 x 2237.76 um (6,009,728 um2, goal 6,010,000), partition 1307.52 x 948.78 um (goal 1,240,600 um2), channels 29.28 um | R29, R33 |
 | cells | estimates: partition 28,000, top 15,000, 127,000 in all | planned sizes, as synthesized: partition 33,798, top 6,199, 141,391 in all; 162,014 as placed with the clock tree, repair and spares | R27, R28 |
-| spare cells | about 1% of the standard-cell area | 178 clusters of 8 cells (NAND2, NOR2, inverter, buffer, MUX2, scan flop, tie cells): partition 1.08%, top 1.00% | R27, R28 |
+| spare cells | about 1% of the standard-cell area | 178 clusters of 8 cells (NAND2, NOR2, inverter, buffer, MUX2, scan flop, tie cells): partition 1.10%, top 1.00% | R27, R28 |
 | BIST | every SRAM tested, result per memory | 18 fail bits in MBIST_MAP; 27 planted-fault runs on the RTL (each SRAM named by its own bit) and 5 on the routed netlists pass | R35 |
 | router violations and antennas | none | 0 and 0 at both levels | R27, R28, R32 |
 | sign-off | SIGNOFF PASS at both levels | partition 29 checks, top 33 checks; release bars: R36 | R29, R33, R36 |
