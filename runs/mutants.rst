@@ -4,7 +4,7 @@ Mutants that survive the bench
 Sign-off's mutant check passes at both levels. The figures below come from
 ``signoff run signoff/<level>.toml --only design,bench,coverage,mutants -j 4``,
 run before and after the partition's own bench was added and the per-memory
-BIST result was merged.
+BIST result was merged, and from the whole sign-off runs of the final layouts.
 
 ========= ================================ ========== =========== ========== ===========
 level     run                              commit     all         control    survivors
@@ -14,6 +14,8 @@ top       after                            8c62f87    27 of 30    19 of 20   6, 
 partition before                           c6492e2    27 of 30    16 of 20   4, 5, 24, 93, 95, 99, 106
 partition with its own bench               4f3b745    27 of 30    18 of 20   4, 5, 24, 93, 95
 partition after                            ecbbf56    26 of 30    18 of 20   4, 5, 24, 27, 93, 95
+top       final layout, sign-off R33       5ec94f5    27 of 30    19 of 20   6, 22, 26, 90
+partition final layout, sign-off R29       63ea344    26 of 30    18 of 20   4, 5, 24, 27, 93, 95
 ========= ================================ ========== =========== ========== ===========
 
 The top first stood at 24 of 30 (commit ea219d6). Five of its survivors then
