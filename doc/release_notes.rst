@@ -31,14 +31,17 @@ runs have been read.
 Contents
 ========
 
-* RTL of both levels, frozen at commit 8094e0d, with the per-SRAM BIST fail
-  map added after the Dill-CFAR design review, Review of the per-memory BIST
-  result.
-* The top-level testbench with its twelve runs, the lane testbench and the
+* RTL of both levels: the design frozen at commit 8094e0d with the per-SRAM
+  BIST result of commit 78c3722 (MBIST_MAP), reviewed in the Dill-CFAR design
+  review, Review of the per-memory BIST result.
+* The top-level testbench with its twelve runs, the partition's own
+  testbench, the lane testbench, the planted-fault BIST runs and the
   bit-exact reference model.
-* Constraints of both levels for the four modes, the synthesis, scan,
-  floorplan, power grid, placement, clock tree, routing and view scripts, and
-  the sign-off configurations.
+* Constraints of both levels for the four modes; the synthesis, scan,
+  floorplan, power grid, placement, spare-cell, clock tree, routing, ECO and
+  view scripts; and the sign-off configurations with their locked limits.
+* Layouts of both levels with 178 spare clusters, the top closed by one ECO
+  round on its routed database (runs R27, R28 and R32).
 * The documents: the Dill-CFAR design specification, the interface
   specification, floorplan and clocking, the design review, the integration
   notes, and the timing, BIST and IR results.
@@ -53,7 +56,8 @@ The hand-off views are listed in the Dill-CFAR integration notes, Hand-off
 views: the merged GDS, the LEF, Liberty at the slow, typical and fast
 corners, the routed netlist of both levels, SPEF at each corner, stand-alone
 SDC for each mode and corner, and the scan chains in STIL. ``make views``
-builds them from the routed layouts.
+builds them from the final layouts, and the text views are committed in
+``views/dill_cfar/``, where sign-off compares them with the ones just built.
 
 
 Results
@@ -61,46 +65,37 @@ Results
 
 * Timing, skew, latency, port budgets and the views' port timing against the
   flat design: Dill-CFAR timing results.
-* Memory BIST, its length, the TAP sequence and its results on the routed
-  netlists: Dill-CFAR memory BIST results.
-* Static IR drop of each level and of both together: the IR results.
+* Memory BIST, its length, the TAP sequence and its results on the RTL and
+  on the routed netlists: Dill-CFAR memory BIST results.
+* Static IR drop of both levels together, in func, in shift and in the
+  busiest window of the workload: Dill-CFAR IR results.
 
 
 Open items and known misses
 ===========================
 
-Each item names the run or the record that shows it. This list is read again
-from the final runs before the release.
+Each item names the run or the record that shows it.
 
-* The Liberty views of R19 give shorter clock-to-output delays than the flat
-  design of the same layout on every output, by up to 0.35 ns at the slow
-  corner on ``ring_out``, ``tap_tdo`` and ``scan_out`` (R22, Dill-CFAR timing
-  results, Port timing of the views). They were extracted with one set of
-  parasitics for all corners. The views of the release are extracted at each
-  corner, and the table of the final runs gives what remains.
+* The partition's placed timing estimate, with ideal clocks, is -0.508 ns
+  against the flow's gate of -0.32 ns (R27), listed in ``signoff/pending``.
+  The routed partition meets timing at sign-off with +0.237 ns (R29). Setup
+  repair at placement clears it in a trial (runs/r27_rebuild_and_eco.rst) and
+  is the next layout's first change.
+* The Liberty views give clock-to-output delays shorter than the flat design
+  on some outputs, by up to 0.265 ns on ``tap_tdo``, 0.229 ns on ``ring_out``
+  and 0.157 ns on ``scan_out`` at the slow corner (views of R33 against flat
+  timing R34). The integration notes say how to budget those outputs.
 * The Liberty views relate the ring ports to ``clk``, because they are written
   under the capture constraints. In the functional modes those ports are on
   ``ring_clk``, which the stand-alone SDC times.
-* The sign-off runs R15 and R17 precede the per-SRAM fail map. Their bench
-  ``bist`` run read the 3-bit MBIST_STAT, and the map has been read by the
-  bench on the RTL (R23) only. The design review's items B1 to B4 stand open
-  until the planted-fault runs and a new sign-off of both levels have run.
-* The planted-fault runs are not yet part of the tables, so the table of
-  planted faults in Dill-CFAR memory BIST results has no rows.
 * Flat timing runs at the slow and fast corners only. The typical corner is
   timed by sign-off at each level.
-* Sign-off has not been run with ``--release``.
-* In the clean-checkout run R21 the lock check was not applicable, because no
-  locked copy lay beside that clone. It passes in R15 and R17.
 * Mutants that survive sign-off's mutant check, the top's 6, 22, 26 and 90
-  and the partition's 4, 5, 24, 27, 93, 95, 99 and 106, are listed with their
-  reasons in ``runs/mutants.rst``. Both levels pass the check.
-* The cell counts are off the plan's estimates: the partition has 33,663
-  cells against 28,000 and the top 5,985 against 15,000 (R01), with
-  ``LANES`` = 4, which the throughput target needs.
+  and the partition's 4, 5, 24, 27, 93 and 95, are listed with their reasons
+  in ``runs/mutants.rst``. Both levels pass the check. Top mutants 6 and 90
+  are caught by the planted-fault runs, which sign-off's fault check confirms.
+* The planted-fault runs on the routed netlists run at zero delay, and the
+  STIL file has been read only by the project's own reader and shift
+  simulation.
 * Figures at the fast corner that rest on the SRAMs are estimates, because
   the kit's fast SRAM model is characterized at -55 C.
-* The spare cells and the ECO stage are added to the layouts for this
-  release, and their runs are added to this list.
-* ``signoff/pending`` is not present at this commit, so sign-off lists no
-  pending item.
