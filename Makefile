@@ -177,3 +177,25 @@ flat-ir-bad:
 # Every landing check, with a tally
 check:
 	scripts/check_all.sh
+
+# Functional IR peak: the busiest 20-cycle windows of the workload on the final netlists, their power
+# by the timer, the flat IR at the peak window's power, and the results of all three cases with the
+# drop map for doc/ir.rst. A case over the limit still gets its report, which then fails.
+PEAK_DIR := build/peak_window
+IR_STARTED :=
+.PHONY: ir peak-window flat-ir-peak flat-ir-peak-bad ir-report
+ir:
+	@mkdir -p $(PEAK_DIR) && date +%s > $(PEAK_DIR)/ir_started
+	$(MAKE) peak-window
+	-$(MAKE) -k -j3 flat-ir-func flat-ir-shift flat-ir-peak
+	$(MAKE) ir-report IR_STARTED=$(PEAK_DIR)/ir_started
+peak-window:
+	python3 scripts/peak_window.py --out $(PEAK_DIR) --simulator tools/gatesim.sh
+flat-ir-peak:
+	CASE=peak PEAK_POWER_DIR=$(PEAK_DIR)/power/peak FLAT_IR_DIR=$(FLAT_IR_DIR) \
+	    openroad -no_init -no_splash -exit scripts/flat_ir.tcl
+flat-ir-peak-bad:
+	python3 tests/flat_ir/bad_peak.py
+ir-report:
+	python3 scripts/ir_report.py --flat-ir $(FLAT_IR_DIR) --peak $(PEAK_DIR) --results doc/ir_results.inc \
+	    --image-dir doc/images $(if $(IR_STARTED),--started $(IR_STARTED))

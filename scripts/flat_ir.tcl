@@ -16,13 +16,15 @@ set partition_lef [setting PARTITION_LEF $root/build/$partition/6_final.lef]
 set taps [setting TAPS $root/build/dill_cfar/2_pdn.taps]
 set top_power [setting TOP_POWER $root/build/signoff/dill_cfar.full/power/instances.tsv]
 set partition_power [setting PARTITION_POWER $root/build/signoff/$partition.full/power/instances.tsv]
+# The peak window's power, one table for the top and one for each copy
+set peak_dir [setting PEAK_POWER_DIR $root/build/peak_window/power/peak]
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # Limits of the specification. Sign-off takes power at the typical corner, so the drop is
-# judged against its supply.
+# judged against its supply. The peak window is taken at its own power.
 set supply_v [setting SUPPLY_V 1.2]
 set limit_pct 2.0
-set workload_scale 1.25
+set scales {func 1.25 shift 1.25 peak 1.0}
 
 # Power in scan shift, one level a session. Each level's netlist is timed with its parasitics and
 # its shift constraints, every register output toggles once a shift cycle (one transition each
@@ -86,11 +88,15 @@ proc stop {text} {
   close $summary
   exit 1
 }
-if {$case ni {func shift}} { stop "flat_ir $case: unknown case (func or shift)" }
-
+if {![dict exists $scales $case]} { stop "flat_ir $case: unknown case (func, shift or peak)" }
+set workload_scale [dict get $scales $case]
 
 # Inputs
-set inputs [list $top_def $partition_def $partition_lef $taps $top_power $partition_power]
+if {$case eq "peak"} {
+  set inputs [list $top_def $partition_def $partition_lef $taps $peak_dir/top.tsv]
+} else {
+  set inputs [list $top_def $partition_def $partition_lef $taps $top_power $partition_power]
+}
 foreach path $inputs {
   if {![file readable $path]} { stop "flat_ir $case inputs: $path is missing" }
 }
@@ -196,27 +202,45 @@ note "flat_ir $case flat database: [llength [$block getInsts]] instances, $parti
   [join $copy_names {, }]"
 
 # Instance power, the partition's for every copy: in func each level's own sign-off figures, in
-# shift those of the sessions above. Both cases are scaled by the specification's factor.
+# shift those of the sessions above, both scaled by the specification's factor. In peak each copy
+# has its own table from the window, since the copies work on different lines.
 proc read_power {path} {
   set input [open $path]
   gets $input header
   set column [lsearch -exact [split $header \t] total_w]
   if {$column < 0} { error "$path has no total_w column" }
   set rows {}
+  set number 1
   while {[gets $input line] >= 0} {
+    incr number
     set fields [split $line \t]
-    dict set rows [lindex $fields 0] [lindex $fields $column]
+    set watts [lindex $fields $column]
+    if {![string is double -strict $watts]} { error "$path line $number has no power: $line" }
+    dict set rows [lindex $fields 0] $watts
   }
   close $input
+  if {![dict size $rows]} { error "$path holds no instance" }
   return $rows
 }
 set powers {}
-set inner_rows [read_power $partition_power]
-foreach prefix $copy_names {
-  dict for {name watts} $inner_rows { dict set powers $prefix/$name $watts }
-}
-dict for {name watts} [read_power $top_power] {
-  if {$name ni $copy_names} { dict set powers $name $watts }
+if {[catch {
+  if {$case eq "peak"} {
+    set top_power $peak_dir/top.tsv
+    foreach prefix $copy_names {
+      if {![file readable $peak_dir/$prefix.tsv]} { error "$peak_dir/$prefix.tsv is missing" }
+      dict for {name watts} [read_power $peak_dir/$prefix.tsv] { dict set powers $prefix/$name $watts }
+    }
+  } else {
+    set inner_rows [read_power $partition_power]
+    foreach prefix $copy_names {
+      dict for {name watts} $inner_rows { dict set powers $prefix/$name $watts }
+    }
+  }
+  dict for {name watts} [read_power $top_power] {
+    if {$name ni $copy_names} { dict set powers $name $watts }
+  }
+} message]} {
+  stop "flat_ir $case power: $message"
 }
 # The layout's names carry DEF escapes, the power reports' do not
 set layout_names {}

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Bad inputs of the peak window's checks, each of which must fail: the VCD reader, the window's power,
+the flat IR in the peak case and the IR report. Needs the results of make peak-window and make ir."""
+
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+PEAK = os.path.join(ROOT, "build", "peak_window")
+FLAT_IR = os.path.join(ROOT, "build", "own_checks", "flat_ir")
+COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
+FACTOR = 12.0
+
+GOOD_VCD = """$timescale 1ps $end
+$scope module tb $end
+$var wire 1 ! clk $end
+$scope module dut $end
+$var wire 1 ! clk $end
+$var wire 4 " bus [3:0] $end
+$var wire 1 !! flag $end
+$upscope $end
+$upscope $end
+$enddefinitions $end
+#0
+$dumpvars
+0!
+b0000 "
+x!!
+$end
+#3200
+1!
+b0101 "
+0!!
+#6400
+0!
+#9600
+1!
+b1010 "
+1!!
+#12800
+0!
+#14400
+"""
+# Toggles of dut's nets in cycles of 6400 ps from 1600 ps: clk twice a cycle, bus 2 then 4 bits,
+# flag's x to 0 not at all and 0 to 1 once
+GOOD_COUNTS = [2 + 2, 2 + 4 + 1]
+
+checks = []
+
+
+def check(name, passed, detail=""):
+    checks.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} flat_ir bad peak input: {name}" + (f" ({detail})" if detail else ""))
+
+
+def reader_cases(work):
+    reader = os.path.join(work, "peak_window")
+    subprocess.run(["cc", "-O2", "-o", reader, os.path.join(ROOT, "scripts", "peak_window.c")], check=True)
+
+    def run(text, *words):
+        path = os.path.join(work, "case.vcd")
+        with open(path, "w") as handle:
+            handle.write(text)
+        return subprocess.run([reader, words[0], path, *words[1:]], capture_output=True, text=True)
+
+    # The good file first, so that the bad ones are seen to fail for their fault alone
+    counts = os.path.join(work, "counts.tsv")
+    good = run(GOOD_VCD, "count", counts, "6400", "1600", "dut=tb.dut")
+    found = []
+    if good.returncode == 0:
+        with open(counts) as handle:
+            found = [int(line.split("\t")[2]) for line in handle.read().splitlines()[3:]]
+    check("reader counts a good VCD", good.returncode == 0 and found == GOOD_COUNTS, f"{found} against {GOOD_COUNTS}")
+
+    clip_dir = os.path.join(work, "clip")
+    os.makedirs(clip_dir)
+    good_clip = run(GOOD_VCD, "clip", clip_dir, "1600:8000")
+    check("reader cuts a window out of a good VCD", good_clip.returncode == 0
+          and os.path.exists(os.path.join(clip_dir, "window_1600_8000.vcd")), good_clip.stderr.strip())
+
+    cut = GOOD_VCD.split("$enddefinitions")[0]
+    result = run(cut, "count", counts, "6400", "1600", "dut=tb.dut")
+    check("a VCD cut off in its header fails", result.returncode != 0, result.stderr.strip())
+    result = run(GOOD_VCD + "1?\n", "count", counts, "6400", "1600", "dut=tb.dut")
+    check("a change of an unknown identifier fails", result.returncode != 0, result.stderr.strip())
+    result = run(GOOD_VCD + "#14500\nnonsense\n", "count", counts, "6400", "1600", "dut=tb.dut")
+    check("a line that is no value change fails", result.returncode != 0, result.stderr.strip())
+    result = run(GOOD_VCD, "count", counts, "6400", "1600", "dut=tb.dut.u_part9")
+    check("a scope that declares nothing fails", result.returncode != 0, result.stderr.strip())
+    result = run(GOOD_VCD, "clip", clip_dir, "9600:20000")
+    check("a window past the VCD's end fails", result.returncode != 0, result.stderr.strip())
+
+
+def power_case(work):
+    windows = os.path.join(PEAK, "windows")
+    vcds = sorted(os.listdir(windows)) if os.path.isdir(windows) else []
+    if not vcds:
+        check("window power with a scope the VCD lacks fails", False, f"no window VCD in {windows}: run make peak-window")
+        return
+    env = dict(os.environ, LEVEL="cfar_partition", SCOPE="dill_cfar_tb/dut/u_part9",
+               VCDS=os.path.join(windows, vcds[0]), OUT_DIR=os.path.join(work, "power"), TABLE="u_part9.tsv")
+    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", "peak_power.tcl")],
+                         env=env, capture_output=True, text=True)
+    verdict = [line for line in run.stdout.splitlines() if line.startswith(("PASS peak_power", "FAIL peak_power"))]
+    check("window power with a scope the VCD lacks fails", run.returncode != 0 and verdict
+          and verdict[0].startswith("FAIL") and "no activity" in verdict[0], verdict[0] if verdict else "no verdict")
+
+
+def copy_tables(work, name):
+    folder = os.path.join(work, name)
+    source = os.path.join(PEAK, "power", "peak")
+    os.makedirs(folder)
+    for table in ["top"] + COPIES:
+        shutil.copy(os.path.join(source, f"{table}.tsv"), folder)
+    return folder
+
+
+def flat_ir(folder, out):
+    env = dict(os.environ, CASE="peak", PEAK_POWER_DIR=folder, FLAT_IR_DIR=out)
+    run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", "flat_ir.tcl")],
+                         env=env, capture_output=True, text=True)
+    return run.returncode, [line for line in run.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+
+
+def flat_ir_cases(work):
+    if not os.path.exists(os.path.join(PEAK, "power", "peak", "top.tsv")):
+        check("flat IR peak cases", False, "no peak window power: run make peak-window")
+        return
+
+    folder = copy_tables(work, "missing")
+    os.remove(os.path.join(folder, "u_part2.tsv"))
+    code, lines = flat_ir(folder, os.path.join(work, "out_missing"))
+    check("a partition copy without its table fails", code != 0 and any("u_part2.tsv is missing" in line for line in lines),
+          lines[-1] if lines else "")
+
+    folder = copy_tables(work, "unreadable")
+    with open(os.path.join(folder, "u_part1.tsv"), "a") as handle:
+        handle.write("extra_instance\tsg13g2_inv_1\t1e-6\t1e-6\t0\tnot-a-number\n")
+    code, lines = flat_ir(folder, os.path.join(work, "out_unreadable"))
+    check("a power row that can't be read fails", code != 0 and any("has no power" in line for line in lines),
+          lines[-1] if lines else "")
+
+    # Every instance at FACTOR times its window power, so the drop goes well over 2%
+    folder = copy_tables(work, "scaled")
+    for table in ["top"] + COPIES:
+        path = os.path.join(folder, f"{table}.tsv")
+        with open(path) as handle:
+            header, *rows = handle.read().splitlines()
+        columns = header.split("\t")
+        scaled = [header]
+        for row in rows:
+            fields = row.split("\t")
+            for index, name in enumerate(columns):
+                if name.endswith("_w"):
+                    fields[index] = repr(float(fields[index]) * FACTOR)
+            scaled.append("\t".join(fields))
+        with open(path, "w") as handle:
+            handle.write("\n".join(scaled) + "\n")
+    code, lines = flat_ir(folder, os.path.join(work, "out_scaled"))
+    drops = [line for line in lines if line.startswith(("FAIL flat_ir peak VDD: drop", "FAIL flat_ir peak VSS: drop"))]
+    check(f"the window power at {FACTOR:g} times fails both rails", code != 0 and len(drops) == 2,
+          f"{len(drops)} of 2 drop items failed")
+
+
+def report_case(work):
+    summaries = os.path.join(work, "flat_ir")
+    os.makedirs(summaries)
+    for case in ("func", "shift", "peak"):
+        source = os.path.join(FLAT_IR, f"{case}.txt")
+        if not os.path.exists(source):
+            check("a report with a rail missing fails", False, f"{source} is missing: run make ir")
+            return
+        with open(source) as handle:
+            lines = handle.read().splitlines()
+        if case == "peak":
+            lines = [line for line in lines if " VSS: drop " not in line]
+        with open(os.path.join(summaries, f"{case}.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    run = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "ir_report.py"), "--flat-ir", summaries,
+                          "--peak", PEAK, "--results", os.path.join(work, "results.inc"), "--image-dir", work],
+                         capture_output=True, text=True)
+    check("a report with a rail missing fails", run.returncode != 0 and "FAIL" in run.stdout
+          and not os.path.exists(os.path.join(work, "results.inc")), run.stdout.strip())
+
+
+def main():
+    with tempfile.TemporaryDirectory(prefix="flat_ir_peak_bad_") as work:
+        reader_cases(work)
+        power_case(work)
+        report_case(work)
+        flat_ir_cases(work)
+    failed = checks.count(False)
+    print(f"{'PASS' if not failed else 'FAIL'} flat_ir bad peak inputs: {len(checks) - failed} of {len(checks)} as expected")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
