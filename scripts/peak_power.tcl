@@ -70,6 +70,23 @@ if {[catch {
 file delete -force $views_dir
 set scene [sta::cmd_scene]
 
+# The parasitics must be those of this netlist: every driver with a load takes its net's wire. A
+# clock buffer that the tree left without a sink has no wire and stays out of the count.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated} $report -> partial]} { stop "the parasitic annotation can't be read" }
+set unannotated [lmap line [split $report \n] {
+  if {![regexp {^\s+(\S+)$} $line -> driver]} { continue }
+  set pin [get_pins -quiet $driver]
+  if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 1} { continue }
+  set driver
+}]
+if {$partial > 0 || [llength $unannotated]} {
+  stop "$spef does not fit $netlist: [llength $unannotated] loaded drivers without parasitics, $partial in part\
+    (first [join [lrange $unannotated 0 2] {, }])"
+}
+
 # Capacitance of every net with its pins, which weighs its toggles in the search for the window
 if {$caps ne ""} {
   set output [open $caps w]

@@ -183,6 +183,24 @@ def read_total(path):
     return total
 
 
+def check_signoff_tables(levels):
+    """The sign-off runs must be of these layouts: each netlist instance in its level's power table."""
+    for level in levels:
+        with open(os.path.join(ROOT, "build", level, "6_final.v")) as handle:
+            instances = {name.replace("\\", "") for cell, name in
+                         re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\?\S+)\s*\(", handle.read(), re.M) if cell != "module"}
+        table = os.path.join(ROOT, "build", "signoff", f"{level}.full", "power", "instances.tsv")
+        try:
+            with open(table) as handle:
+                rows = {line.split("\t", 1)[0] for line in handle.read().splitlines()[1:]}
+        except OSError as error:
+            raise PeakError(f"the sign-off power table can't be read: {error}")
+        missing = sorted(instances - rows)
+        if not instances or missing:
+            raise PeakError(f"{table} is of another layout: {len(missing)} of the {len(instances)} instances of"
+                            f" build/{level}/6_final.v are not in it (first {', '.join(missing[:3])})")
+
+
 def signoff_power_mw():
     path = os.path.join(ROOT, "build", "signoff", f"{TOP}.full", "report.json")
     try:
@@ -223,6 +241,7 @@ def main():
         # falling edge. The bench's inputs, ring clock and TAP clock never change at those times.
         offset_ps = period_ps // 4
         copies = partition_copies(os.path.join(ROOT, "build", TOP, "6_final.v"))
+        check_signoff_tables([TOP, PARTITION])
         groups = ["top"] + copies
         file_list = os.path.join(out, "files.f")
         write_file_list(file_list, bench_files)

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs of the peak window's checks, each of which must fail: the VCD reader, the window's power,
-the flat IR in the peak case and the IR report. Needs the results of make peak-window and make ir."""
+"""Bad inputs of the peak window's checks, each of which must fail. Needs the results of make ir."""
 
 import os
 import shutil
@@ -109,6 +108,40 @@ def power_case(work):
           and verdict[0].startswith("FAIL") and "no activity" in verdict[0], verdict[0] if verdict else "no verdict")
 
 
+def parasitics_case(work):
+    env = dict(os.environ, LEVEL="cfar_partition", CAPS_OUT=os.path.join(work, "caps.tsv"),
+               SPEF=os.path.join(ROOT, "build", "signoff", "dill_cfar.full", "parasitics", "typ_1p20V_25C.spef"))
+    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", "peak_power.tcl")],
+                         env=env, capture_output=True, text=True)
+    verdict = [line for line in run.stdout.splitlines() if line.startswith(("PASS peak_power", "FAIL peak_power"))]
+    check("the top's parasitics on the partition's netlist fail", run.returncode != 0 and verdict
+          and "does not fit" in verdict[0], verdict[0][:160] if verdict else "no verdict")
+
+
+def signoff_table_case(work):
+    # A copy of the build whose partition power table has one instance renamed
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import peak_window
+    fake = os.path.join(work, "root")
+    table_dir = os.path.join(fake, "build", "signoff", "cfar_partition.full", "power")
+    os.makedirs(table_dir)
+    os.makedirs(os.path.join(fake, "build", "cfar_partition"))
+    os.symlink(os.path.join(ROOT, "build", "cfar_partition", "6_final.v"),
+               os.path.join(fake, "build", "cfar_partition", "6_final.v"))
+    with open(os.path.join(ROOT, "build", "signoff", "cfar_partition.full", "power", "instances.tsv")) as handle:
+        lines = handle.read().splitlines()
+    with open(os.path.join(table_dir, "instances.tsv"), "w") as handle:
+        handle.write("\n".join([lines[0]] + [line.replace("_29277_\t", "_29277_renamed\t") for line in lines[1:]]) + "\n")
+    peak_window.ROOT = fake
+    try:
+        peak_window.check_signoff_tables(["cfar_partition"])
+        check("a sign-off power table of another layout fails", False, "passed")
+    except peak_window.PeakError as error:
+        check("a sign-off power table of another layout fails", "1 of the" in str(error), str(error)[-80:])
+    finally:
+        peak_window.ROOT = ROOT
+
+
 def copy_tables(work, name):
     folder = os.path.join(work, name)
     source = os.path.join(PEAK, "power", "peak")
@@ -190,6 +223,8 @@ def main():
     with tempfile.TemporaryDirectory(prefix="flat_ir_peak_bad_") as work:
         reader_cases(work)
         power_case(work)
+        parasitics_case(work)
+        signoff_table_case(work)
         report_case(work)
         flat_ir_cases(work)
     failed = checks.count(False)
