@@ -185,7 +185,8 @@ PEAK_DIR := build/peak_window
 IR_STARTED :=
 .PHONY: ir peak-window flat-ir-peak flat-ir-peak-bad ir-report
 ir:
-	@mkdir -p $(PEAK_DIR) && date +%s > $(PEAK_DIR)/ir_started
+	@mkdir -p $(PEAK_DIR) && echo "$$(date +%s) $$(git rev-parse --short HEAD) $$(git status --porcelain \
+	    --untracked-files=no | wc -l)" > $(PEAK_DIR)/ir_started
 	$(MAKE) peak-window
 	-$(MAKE) -k -j3 flat-ir-func flat-ir-shift flat-ir-peak
 	$(MAKE) ir-report IR_STARTED=$(PEAK_DIR)/ir_started
