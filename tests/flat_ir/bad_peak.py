@@ -44,8 +44,10 @@ b1010 "
 #14400
 """
 # Toggles of dut's nets in cycles of 6400 ps from 1600 ps: clk twice a cycle, bus 2 then 4 bits,
-# flag's x to 0 not at all and 0 to 1 once
+# flag's x to 0 not at all and 0 to 1 once. Weighted, each bus bit by its own power of two.
 GOOD_COUNTS = [2 + 2, 2 + 4 + 1]
+WEIGHTS = "net\tcap_ff\nclk\t2.0\nbus[3]\t8\nbus[2]\t4\nbus[1]\t2\nbus[0]\t1\nflag\t0.5\n"
+GOOD_WEIGHTED = [2 * 2.0 + 4 + 1, 2 * 2.0 + 8 + 4 + 2 + 1 + 0.5]
 
 checks = []
 
@@ -67,12 +69,30 @@ def reader_cases(work):
 
     # The good file first, so that the bad ones are seen to fail for their fault alone
     counts = os.path.join(work, "counts.tsv")
-    good = run(GOOD_VCD, "count", counts, "6400", "1600", "dut=tb.dut")
-    found = []
+    weights = os.path.join(work, "weights.tsv")
+    with open(weights, "w") as handle:
+        handle.write(WEIGHTS)
+    good = run(GOOD_VCD, "count", counts, "6400", "1600", f"dut=tb.dut={weights}")
+    found = weighted = []
     if good.returncode == 0:
         with open(counts) as handle:
-            found = [int(line.split("\t")[2]) for line in handle.read().splitlines()[3:]]
-    check("reader counts a good VCD", good.returncode == 0 and found == GOOD_COUNTS, f"{found} against {GOOD_COUNTS}")
+            rows = [line.split("\t") for line in handle.read().splitlines() if not line.startswith("#")][1:]
+        found = [int(row[2]) for row in rows]
+        weighted = [float(row[3]) for row in rows]
+    check("reader counts a good VCD", good.returncode == 0 and found == GOOD_COUNTS and weighted == GOOD_WEIGHTED,
+          f"{found} and {weighted} against {GOOD_COUNTS} and {GOOD_WEIGHTED}")
+
+    # A net without a capacitance leaves its toggles unweighted, which the search must refuse
+    with open(weights, "w") as handle:
+        handle.write(WEIGHTS.replace("flag\t0.5\n", ""))
+    unweighted = run(GOOD_VCD, "count", counts, "6400", "1600", f"dut=tb.dut={weights}")
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import peak_window
+    try:
+        peak_window.read_cycles(counts, 6400, 1600, ["dut"])
+        check("a net without a capacitance fails the search", False, f"reader exit {unweighted.returncode}, read")
+    except peak_window.PeakError as error:
+        check("a net without a capacitance fails the search", unweighted.returncode == 0, str(error)[-60:])
 
     clip_dir = os.path.join(work, "clip")
     os.makedirs(clip_dir)
