@@ -68,7 +68,7 @@ Results
 * Memory BIST, its length, the TAP sequence and its results on the RTL and
   on the routed netlists: Dill-CFAR memory BIST results.
 * Static IR drop of both levels together, in func, in shift and in the
-  busiest window of the workload: Dill-CFAR IR results.
+  busiest window of the workload: Dill-CFAR static IR drop.
 
 
 Open items and known misses

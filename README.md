@@ -9,8 +9,9 @@ reference window along its lines, chooses the full window or one half by a varia
 test, finds the k-th ranked cell with four selection lanes, and compares the cell under test
 with the scaled statistic. Every one of the 18 SRAMs is tested by a March C- BIST from the TAP,
 which names each failing memory. The design is specified in `doc/spec.rst`, its ports and
-registers in `doc/interface.rst`, its floorplan and clocks in `doc/floorplan.rst`, and what the
-chip needs to integrate it in `doc/integration.rst`.
+registers in `doc/interface.rst`, its floorplan and clocks in `doc/floorplan.rst`, what the
+chip needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.rst`,
+`doc/bist.rst` and `doc/ir.rst`. `doc/release_notes.rst` lists what release 1.0 holds.
 
 ![Routed top level: four partitions around the spine, queue SRAMs at the east end, spare clusters in red](doc/images/dill_cfar_routed.png)
 
@@ -104,6 +105,7 @@ Other targets:
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the last layout netlists |
 | `make early EARLY_STAGE=3_place`, `make bench` | sign-off's early checks and its bench, coverage and mutants |
 | `make own-checks`, `make flat-ir`, `make scan-check`, `make floorplan-check` | the project's own checks |
+| `make ir` | the workload on the final netlists, its busiest 20-cycle windows, their power, and the flat IR in func, shift and the peak window, with the results and drop map of `doc/ir.rst` (about 30 minutes) |
 
 Stages rerun only when the content of their inputs changes; `build/` may be a link to a cache
 folder.
