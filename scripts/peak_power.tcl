@@ -71,7 +71,8 @@ file delete -force $views_dir
 set scene [sta::cmd_scene]
 
 # The parasitics must be those of this netlist: every driver with a load takes its net's wire. A
-# clock buffer that the tree left without a sink has no wire and stays out of the count.
+# clock buffer that the tree left without a sink, and a spare cell's open output, have no wire and
+# stay out of the count.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
@@ -79,7 +80,7 @@ if {![regexp {Found (\d+) partially unannotated} $report -> partial]} { stop "th
 set unannotated [lmap line [split $report \n] {
   if {![regexp {^\s+(\S+)$} $line -> driver]} { continue }
   set pin [get_pins -quiet $driver]
-  if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 1} { continue }
+  if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} { continue }
   set driver
 }]
 if {$partial > 0 || [llength $unannotated]} {
