@@ -34,7 +34,7 @@ layouts are those of commit a1e05a8 (R27, R28) with the top's ECO round of ede0f
 | skew per domain | 0.6 ns | partition registers 0.125 ns (0.561 ns with its SRAM clocks advanced), top registers and SRAMs 0.326 ns in func and 0.535 ns in capture and shift (0.639 ns before the ECO round) | R34, R31 |
 | skew across the hierarchy | 0.8 ns | 0.521 ns at the slow corner | R34 |
 | hold buffers | under 2% of cell area | partition 0.424%, top 1.530% | R35 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift | flat, both levels: VDD 0.890% and VSS 0.859% at 1.25 times the workload; shift with every flop toggling (also at 1.25 times) 1.671% and 1.492% | R35 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift | flat, both levels: VDD 0.890% and VSS 0.859% at 1.25 times the workload; shift with every flop toggling (also at 1.25 times) 1.671% and 1.492%; busiest 20-cycle window of the workload (209.8 mW, 0.91 of 1.25 times the average) 0.838% and 0.796% | R35, R36 |
 | scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 565 to 566, top segments 8 x 190 to 191, full chains 2,450 to 2,455 cells (0.2%) with 4 lockup latches each; shift simulation from the STIL file, 40,282 bits, 0 mismatches | R35 |
 | utilization | 62% at freeze | partition 61.8% at the floorplan, 65.4% final (cells after the scan swap, spares and SRAMs over the core); top outside the partitions 35.2% final | R27, R28 |
 | outline | 1.2:1, channels of 30 um at most | die 2685.60 x 2237.76 um (6,009,728 um2, goal 6,010,000), partition 1307.52 x 948.78 um (goal 1,240,600 um2), channels 29.28 um | R29, R33 |
