@@ -2,6 +2,7 @@
 """Bad inputs of the peak window's checks, each of which must fail. Needs the results of make ir."""
 
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -151,7 +152,12 @@ def signoff_table_case(work):
     with open(os.path.join(ROOT, "build", "signoff", "cfar_partition.full", "power", "instances.tsv")) as handle:
         lines = handle.read().splitlines()
     with open(os.path.join(table_dir, "instances.tsv"), "w") as handle:
-        handle.write("\n".join([lines[0]] + [line.replace("_29277_\t", "_29277_renamed\t") for line in lines[1:]]) + "\n")
+        # the first logic cell of the table, since fill is not in the netlist
+        index = next(number for number, line in enumerate(lines[1:], 1)
+                     if not re.search(r"\t\S*(fill|decap)", line))
+        name, rest = lines[index].split("\t", 1)
+        lines[index] = f"{name}_renamed\t{rest}"
+        handle.write("\n".join(lines) + "\n")
     peak_window.ROOT = fake
     try:
         peak_window.check_signoff_tables(["cfar_partition"])
