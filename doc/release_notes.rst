@@ -2,8 +2,8 @@
 Dill-CFAR release notes
 =======================
 
-Release 1.0 (draft)
-===================
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Dill-CFAR, the order-statistic CFAR
 detector of the imaging radar processor, as one hard block ``dill_cfar`` for
@@ -12,20 +12,28 @@ partition ``cfar_partition`` (four selection lanes each) and the two detection
 queue SRAMs, and it handles frames of 256 lines of 1,024 cells at one frame
 per 327,680 core cycles.
 
-The fields below are written by ``scripts/result_tables.py`` from the runs
-that it is given. The release verdict is entered at release, once the final
-runs have been read.
-
-.. include:: results/release_fields.rst
+The release is commit fb34d60. ``make release`` on a clean checkout of it,
+with an empty HOME, rebuilt both levels to the layouts of runs R27, R28 and
+R32 and ran sign-off under its release bars, with nothing open (run R37):
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
-   * - Field
-     - Value
-   * - release verdict
-     - entered at release
+   * - Level
+     - Verdict under the release bars (R37)
+   * - ``cfar_partition``
+     - SIGNOFF PASS, 30 checks; setup +0.237 ns, hold +0.112 ns, 42.7 mW
+   * - ``dill_cfar``
+     - SIGNOFF PASS, 34 checks; setup +0.458 ns, hold +0.104 ns, 184.7 mW
+
+The same run passed the equivalence of the final netlists, the scan and
+floorplan checks, the planted-fault runs on the routed netlists, the own
+checks and the flat IR. The floorplan check reported the one listed miss
+below. The tables of the result documents come from the whole sign-off runs
+of the same layouts (R29, R33) and the own checks (R34 to R36):
+
+.. include:: results/release_fields.rst
 
 
 Contents

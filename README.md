@@ -17,9 +17,13 @@ chip needs to integrate it in `doc/integration.rst`, and its results in `doc/tim
 
 The picture is drawn from the final GDS of the top (run R33) by `scripts/gds_picture.py`.
 
-**Status: release 1.0, signed off** (see Release below). Both levels give SIGNOFF PASS on their
-final layouts (partition R29, top R33 after its ECO round R32). One own check misses its gate and
-is listed in `signoff/pending`: the partition's placed timing estimate (below).
+**Status: release 1.0, at commit fb34d60.** `make release` from a clean checkout with an empty HOME
+rebuilt both levels and gave SIGNOFF PASS under sign-off's release bars at both (R37), and every own
+check passed, with the one miss that `signoff/pending` lists: the partition's placed timing estimate
+misses the flow's gate, while its routed timing is met (below). The figures in this README come from
+the runs named beside them, on the layouts that R37 rebuilt; later commits add the peak IR analysis
+(`make ir`, its scripts and tests) and documents only. `doc/release_notes.rst` lists what the
+release holds.
 
 ## Targets and results
 
@@ -42,7 +46,7 @@ layouts are those of commit a1e05a8 (R27, R28) with the top's ECO round of ede0f
 | spare cells | about 1% of the standard-cell area | 178 clusters of 8 cells (NAND2, NOR2, inverter, buffer, MUX2, scan flop, tie cells): partition 1.10%, top 1.00% | R27, R28 |
 | BIST | every SRAM tested, result per memory | 18 fail bits in MBIST_MAP; 27 planted-fault runs on the RTL (each SRAM named by its own bit) and 5 on the routed netlists pass | R35 |
 | router violations and antennas | none | 0 and 0 at both levels | R27, R28, R32 |
-| sign-off | SIGNOFF PASS at both levels | partition 29 checks, top 33 checks; release bars: R36 | R29, R33, R36 |
+| sign-off | SIGNOFF PASS at both levels | partition 29 checks, top 33 checks; under the release bars partition 30 and top 34 checks, nothing open | R29, R33, R37 |
 
 ## Closed and open
 
