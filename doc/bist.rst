@@ -193,18 +193,33 @@ Planted faults
 ==============
 
 The SRAM models in the bench are fault-free, so a passing ``bist`` run shows
-only that no SRAM is reported falsely. The planted-fault runs plant one fault
-in one SRAM's model each, run BIST through the TAP and check that MBIST_MAP
-names exactly that SRAM. The
-generator reads one line per run from their log, in the form
+only that no SRAM is reported falsely. The planted-fault runs
+(``make bist-faults``, ``tests/bist_faults/runs.txt``) bind a fault module
+into the kit's memory model from the bench, without changing the model or the
+design, and plant a fault in the SRAMs that a run names: a bit stuck at one
+address, an address-decoder fault (a write to one address also writes
+another), or a coupling fault that only the descending element down(r0,w1)
+finds (a rising bit in a higher word sets the same bit of a lower one). Each
+of the 18 SRAMs fails once, six with each kind, two runs plant faults in two
+SRAMs, and one sweeps a core reset through every cycle around the end of a
+BIST. Each run runs BIST twice through the TAP and checks MBIST_STAT, the
+ring status and that MBIST_MAP names exactly the planted SRAMs. Sign-off's
+bench may not reach inside the design, so these runs stand beside it, and
+sign-off's fault check confirms that they catch a March engine that skips its
+reads or its descending elements and a TAP that keeps an unconfirmed map. A
+few of the runs also run on the routed netlists (``make
+bist-faults-netlist``).
+
+Each run that must pass ends with one line that the generator of the table
+below reads, in the form
 
 ::
 
-    FAULT RUN <kind> sram=<i> map=<map> PASS|FAIL
+    FAULT RUN <kind> sram=<i> map=<map> expect=<map> PASS|FAIL
 
-where ``<i>`` is the planted SRAM's bit (-1 for a run with no fault) and
-``<map>`` is MBIST_MAP as read, as 18 binary digits with bit 17 first or as
-hexadecimal with ``0x``. No other line format is read, and a ``FAULT RUN``
-line in any other form stops the generator.
+where ``<i>`` is the first planted SRAM's bit (-1 for a run with no fault),
+the first ``<map>`` is MBIST_MAP as read and the second the map that the run
+expects, each as 18 binary digits with bit 17 first. No other line format is
+read, and a ``FAULT RUN`` line in any other form stops the generator.
 
 .. include:: results/bist_faults.rst
