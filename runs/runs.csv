@@ -38,3 +38,4 @@ R35,5ec94f5,both,own checks,,,,,,,"after R32: hold buffers partition 0.424% and 
 R36,30bfaca,both,IR,,,,,,,"make ir on the final layouts: the whole workload run on the routed netlists (371,955 cycles), 15 busiest 20-cycle windows timed; peak window 209.8 mW, 1.136 times the sign-off average of 184.7 mW and 0.909 of 1.25 times it; flat static drop VDD/VSS func 0.890%/0.859%, shift 1.671%/1.492%, peak window 0.838%/0.796%; worst node in the top's spine"
 R37,fb34d60,both,release,0.237,0.000,0.104,0,0,,"make release on a clean clone with an empty HOME: layouts rebuilt equal to R27, R28 and R32 (same DEFs); signoff --release: cfar_partition SIGNOFF PASS (30 checks, record 16 of 16), dill_cfar SIGNOFF PASS (34 checks, record, rebuilt, frozen and faults included); equivalence, scan, floorplan (the listed placed estimate), planted-fault runs on the netlists, own checks and flat IR passed with the figures of R34 and R35; make exited 0. A first attempt at 1311597 failed the top's rebuilt check on three stale constraint files in the committed views"
 R38,c1c1c20,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 16 passed, 1 failed (the planted-fault runs on the netlists ran before the ECO round that writes their netlist; order fixed in fb34d60, and the step then passed)"
+R39,843ed37,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 17 passed, 0 failed, 28 minutes (the bench, coverage and mutants of both levels 18 of them)"

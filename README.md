@@ -92,8 +92,8 @@ a four-state reset run, synthesis, equivalence of the synthesized netlists, the 
 levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the routed
 netlists, the top's ECO round with its equivalence, the early sign-off on both placed levels, the
 floorplan, stage-timing and scan checks, and the own checks of hold area, TopMetal2 spacing and
-flat timing, and prints a tally. It took about 30 minutes on this machine before the ECO round and
-the planted-fault runs were added (R20).
+flat timing, and prints a tally. It takes about 28 minutes on this machine (R39: 17 passed, 0
+failed).
 
 Other targets:
 
