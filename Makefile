@@ -171,15 +171,63 @@ VIEW_MODES := func bist capture shift
 HANDOFF_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(ABSTRACT_CORNERS),$(mode)_$(corner)))
 SCAN_DEFINITIONS := $(COMMITTED_VIEWS)/dill_cfar.stil
 
-.PHONY: views views-build views-parasitics views-timing views-sdc views-scan $(addprefix views-timing-,$(ABSTRACT_CORNERS)) \
-    $(addprefix views-sdc-,$(HANDOFF_RUNS))
+# Liberty views by the modes that each serves, written in the first of them (the interface
+# specification, Timing budgets, gives each port's clock by mode)
+comma := ,
+VIEW_KINDS := func_bist capture_shift
+view_modes = $(subst _, ,$(1))
+VIEW_RUNS := $(foreach kind,$(VIEW_KINDS),$(foreach corner,$(ABSTRACT_CORNERS),$(kind)-$(corner)))
+FLAT_VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(ABSTRACT_CORNERS),$(mode)-$(corner)))
+VIEW_PORTS = sta -no_init -no_splash -exit scripts/view_ports.tcl
+PORTS_WORK := $(VIEWS_WORK)/ports
+# The view (or mode) and corner of a views-timing-VIEW-CORNER or views-flat-MODE-CORNER target, and the
+# modes that a view serves
+vk = $(firstword $(subst -, ,$*))
+vc = $(lastword $(subst -, ,$*))
+vm = $(call view_modes,$(vk))
+
+.PHONY: views views-build views-parasitics views-timing views-lef views-sdc views-scan views-check-bad \
+    $(addprefix views-stitch-,$(ABSTRACT_CORNERS)) $(addprefix views-flat-,$(FLAT_VIEW_RUNS)) \
+    $(addprefix views-timing-,$(VIEW_RUNS)) $(addprefix views-sdc-,$(HANDOFF_RUNS))
 views-parasitics: route abstract 7_eco-dill_cfar
 	$(call corner_spef_recipe,cfar_partition)
 	$(call corner_spef_recipe,dill_cfar)
 
-views-timing: $(addprefix views-timing-,$(ABSTRACT_CORNERS))
-$(addprefix views-timing-,$(ABSTRACT_CORNERS)): views-timing-%: views-parasitics
-	$(call views_recipe,$*)
+# Parasitics of the nets across the partition pins, joined to the copies' inside wire, by corner
+$(addprefix views-stitch-,$(ABSTRACT_CORNERS)): views-stitch-%: views-parasitics
+	@mkdir -p $(VIEWS_WORK)
+	tclsh scripts/stitch_spef.tcl $(VIEWS_DIR)/cfar_partition_$*.spef $(VIEWS_DIR)/dill_cfar_$*.spef $(TOP_FINAL) \
+	    $(VIEWS_WORK)/dill_cfar_$*_stitched.spef
+
+# Port timing of the flat design in one mode at one corner, as a chip's timer sees the block
+.SECONDEXPANSION:
+$(addprefix views-flat-,$(FLAT_VIEW_RUNS)): views-flat-%: views-stitch-$$(lastword $$(subst -, ,$$*))
+	@mkdir -p $(PORTS_WORK) build/dill_cfar/stamps
+	@$(STAGE) build/dill_cfar/stamps/views_flat_$(subst -,_,$*) -i scripts/view_ports.tcl -i $(TOP_FINAL) -i $(PART_FINAL) \
+	    -i $(VIEWS_DIR)/cfar_partition_$(vc).spef -i $(VIEWS_DIR)/dill_cfar_$(vc).spef \
+	    -i $(VIEWS_WORK)/dill_cfar_$(vc)_stitched.spef -i constraints/dill_cfar/$(vk).sdc \
+	    -o $(PORTS_WORK)/flat_$(subst -,_,$*).csv \
+	    -- sh -c 'SIDE=flat MODE=$(vk) CORNER=$(vc) STITCHED_SPEF=$(VIEWS_WORK)/dill_cfar_$(vc)_stitched.spef \
+	        OUT=$(PORTS_WORK)/flat_$(subst -,_,$*).csv $(VIEW_PORTS) > $(PORTS_WORK)/flat_$(subst -,_,$*).log 2>&1 \
+	        || { tail -n 20 $(PORTS_WORK)/flat_$(subst -,_,$*).log; exit 1; }'
+
+# A view of one kind at one corner: the writer's model, timed as the chip would time it in each mode
+# that it serves; the tables that ask less than the flat design needs moved to its figures; then the
+# view timed again and compared, which fails on any arc still optimistic by more than 1 ps
+$(addprefix views-timing-,$(VIEW_RUNS)): views-timing-%: views-stitch-$$(lastword $$(subst -, ,$$*)) \
+    $$(foreach mode,$$(call view_modes,$$(firstword $$(subst -, ,$$*))),views-flat-$$(mode)-$$(lastword $$(subst -, ,$$*)))
+	$(call views_recipe,$(vk),$(vc),$(firstword $(vm)))
+	scripts/view_fit.sh $(vk) $(vc) $(VIEWS_WORK)/dill_cfar_$(vk)_$(vc)_raw.lib $(VIEWS_DIR)/dill_cfar_$(vk)_$(vc).lib \
+	    $(PORTS_WORK)
+	$(call no_router_line,$(VIEWS_DIR)/dill_cfar_$(vk)_$(vc).lib)
+
+views-lef: 7_eco-dill_cfar
+	@mkdir -p $(VIEWS_DIR)
+	$(call views_lef_recipe)
+
+views-timing: $(addprefix views-timing-,$(VIEW_RUNS)) views-lef
+	rm -f $(filter-out $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/dill_cfar_$(subst -,_,$(run)).lib),$(wildcard $(VIEWS_DIR)/*.lib))
+	python3 tests/views/check_bad.py
 
 # Hand-off constraints of one mode and corner. The committed SDC is timed as it stands, then with
 # each port reference reduced to its clock, and the difference in each port's slack gives the figure

@@ -1,4 +1,4 @@
-# Port timing of dill_cfar in the flat design, for comparison with the block's Liberty views
+# Port budgets and partition clock latency of dill_cfar in the flat design, for the result tables
 #   MODE=capture CORNER=slow sta -no_init -no_splash -exit scripts/flat_ports.tcl
 # Reads the parasitics that scripts/flat_timing.tcl joined across the partition pins, so that
 # session must have run first for the same mode and corner.
@@ -118,55 +118,6 @@ foreach copy $copies {
   puts $file [format "%s/clk,clock,,latency_late,%.4f" $copy [tcl::mathfunc::max {*}$late]]
 }
 
-# Arcs as the Liberty views give them. The views are written under the capture constraints, so the
-# comparison is made in that mode only. A Liberty arc counts from the clock edge at the clock pin,
-# without uncertainty or derates, so every port is timed here against the ideal edge of its clock
-# at zero delay, with neither.
-if {$mode eq "capture"} {
-  set_clock_uncertainty 0 [all_clocks]
-  unset_timing_derate
-  proc port_clock {name} {
-    expr {$name in {tap_tms tap_tdi tap_tdo} ? "tap_tck" : "clk"}
-  }
-  set timed_inputs {}
-  foreach port $inputs {
-    set name [get_full_name $port]
-    if {$name in {rst_n ring_rst_n tap_trst_n scan_mode}} continue
-    unset_input_delay $port
-    set_input_delay 0 -clock [port_clock $name] $port
-    lappend timed_inputs $port
-  }
-  foreach port $outputs {
-    unset_output_delay $port
-    set_output_delay 0 -clock [port_clock [get_full_name $port]] $port
-  }
-  foreach port $timed_inputs {
-    set name [get_full_name $port]
-    set clock [port_clock $name]
-    set period [get_property [get_clocks $clock] period]
-    set setup [worst [list -from $port] max setup slack]
-    set hold [worst [list -from $port] min hold slack]
-    if {$setup eq "" || $hold eq ""} {
-      puts $file "$name,input,$clock,arc,unconstrained"
-      continue
-    }
-    puts $file [format "%s,input,%s,setup,%.4f" $name $clock [expr {$period - $setup * $ns}]]
-    puts $file [format "%s,input,%s,hold,%.4f" $name $clock [expr {-$hold * $ns}]]
-  }
-  foreach port $outputs {
-    set name [get_full_name $port]
-    set clock [port_clock $name]
-    set late [worst [list -to $port] max "" data_arrival_time]
-    set early [worst [list -to $port] min "" data_arrival_time]
-    if {$late eq "" || $early eq ""} {
-      puts $file "$name,output,$clock,arc,unconstrained"
-      continue
-    }
-    # tap_tdo is launched on the falling edge, half a period after the edge that the arrival counts from
-    set offset [expr {$name eq "tap_tdo" ? [get_property [get_clocks $clock] period] / 2.0 : 0.0}]
-    puts $file [format "%s,output,%s,delay_max,%.4f" $name $clock [expr {$late * $ns - $offset}]]
-    puts $file [format "%s,output,%s,delay_min,%.4f" $name $clock [expr {$early * $ns - $offset}]]
-  }
-}
+# The views' arcs are compared with the flat design by scripts/view_ports.tcl (make views)
 close $file
 puts "PASS flat_ports $mode/$corner: [llength $inputs] inputs and [llength $outputs] outputs in $out"
