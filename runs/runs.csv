@@ -39,3 +39,5 @@ R36,30bfaca,both,IR,,,,,,,"make ir on the final layouts: the whole workload run 
 R37,fb34d60,both,release,0.237,0.000,0.104,0,0,,"make release on a clean clone with an empty HOME: layouts rebuilt equal to R27, R28 and R32 (same DEFs); signoff --release: cfar_partition SIGNOFF PASS (30 checks, record 16 of 16), dill_cfar SIGNOFF PASS (34 checks, record, rebuilt, frozen and faults included); equivalence, scan, floorplan (the listed placed estimate), planted-fault runs on the netlists, own checks and flat IR passed with the figures of R34 and R35; make exited 0. A first attempt at 1311597 failed the top's rebuilt check on three stale constraint files in the committed views"
 R38,c1c1c20,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 16 passed, 1 failed (the planted-fault runs on the netlists ran before the ECO round that writes their netlist; order fixed in fb34d60, and the step then passed)"
 R39,843ed37,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 17 passed, 0 failed, 28 minutes (the bench, coverage and mutants of both levels 18 of them)"
+R40,090445e,dill_cfar,views' port check,,,,,,,"release 1.0's Liberty views (fb34d60) timed as a chip's timer would, against the flat design with the corners' parasitics (scripts/view_ports.tcl): late delays of tap_tdo, ring_out, scan_out and the detection stream within 2.2 ps and on the safe side at the slow corner (the 1.0 table read them below the load axis and without the clock driver); optimistic elsewhere: scan_en setup 0.198 ns and scan_in 0.059 ns (partitions through their nominal-parasitic views), early delays and holds 1 to 36 ps (lumped pin wire), and in func ring_out 0.401 ns early from the wrong clock and no reset arcs; runs/r40_view_arcs.rst"
+R41,090445e,dill_cfar,views,,,,,,,"make views with the views by mode: dill_cfar_func_bist and dill_cfar_capture_shift at slow, typ and fast written from the flat design and fitted to it (203 to 215 tables moved a view and corner, resets carry their bound); every port, edge and kind of every served mode asks at least what the flat design needs within 1 ps at every corner; LEF, SDC and STIL unchanged; check_bad 7 of 7"

@@ -22,6 +22,8 @@ SRAM_COUNT = 18
 # Liberty tables are read at this clock and data transition and this output load
 LIBERTY_SLEW_NS = 0.0966
 LIBERTY_LOAD_PF = 0.020
+# Liberty views by the modes that each serves
+VIEW_KINDS = ["func_bist", "capture_shift"]
 
 
 class ReadError(Exception):
@@ -455,7 +457,8 @@ class Tables:
         folders = {"cfar_partition": args.partition_signoff, "dill_cfar": args.top_signoff}
         self.signoff = {level: Signoff(self.build / "signoff" / folders[level], level) for level in LEVELS}
         self.flat = FlatRun(self.build / "own_checks" / "flat_timing")
-        self.liberty = {corner: Liberty(self.views / f"dill_cfar_{corner}.lib") for corner in CORNER_NAMES}
+        self.liberty = {corner: Liberty(self.views / f"dill_cfar_func_bist_{corner}.lib") for corner in CORNER_NAMES}
+        self.view_ports = Path(args.view_ports) if args.view_ports else self.build / "views" / "work" / "ports"
         self.def_path, self.def_key = self.signed_def()
         self.check_def()
 
@@ -647,7 +650,7 @@ class Tables:
             rows.append([corner, ns(min(values["min_clock_tree_path"])), ns(max(values["max_clock_tree_path"]))])
         text += self.run_note(["views"])
         text += rst_table(["Corner", "Minimum (ns)", "Maximum (ns)"], rows,
-                          f"Insertion delay of ``clk`` in the block's Liberty views, at {LIBERTY_SLEW_NS} ns transition",
+                          f"Insertion delay of ``clk`` in the block's functional Liberty views, at {LIBERTY_SLEW_NS} ns transition",
                           [30, 35, 35])
         text += "\n"
         worst = {}
@@ -739,56 +742,60 @@ class Tables:
             text += "\n"
         return text
 
-    # Port timing of the views against flat timing
+    # Port timing of the views against the flat design, as make views compared them
 
-    def liberty_value(self, corner, port, kind):
-        arcs = self.liberty[corner].arcs(port)
-        if kind in ("setup", "hold"):
-            values = [value for arc in arcs if arc["type"] in (f"{kind}_rising", f"{kind}_falling")
-                      for value in arc["tables"].values()]
-            need(values, f"{self.liberty[corner].path}: no {kind} arc on {port}")
-            return max(values)
-        edge = [arc for arc in arcs if arc["type"] in ("rising_edge", "falling_edge")]
-        late = [value for arc in edge if not arc["early"] for name, value in arc["tables"].items() if name.startswith("cell_")]
-        early = [value for arc in edge if arc["early"] for name, value in arc["tables"].items() if name.startswith("cell_")]
-        need(late and early, f"{self.liberty[corner].path}: no early and late delay arcs on {port}")
-        return max(late) if kind == "delay_max" else min(early)
+    def view_margins(self):
+        """{(view, corner): [rows of scripts/view_check.py compare]}"""
+        found = {}
+        for view in VIEW_KINDS:
+            for corner in CORNER_NAMES:
+                path = self.view_ports / f"compare_{view}_{corner}.csv"
+                rows = list(csv.reader(read_text(path).splitlines()))
+                need(rows and rows[0] == ["view", "mode", "corner", "port", "direction", "clock", "edge", "kind",
+                                          "flat_ns", "view_ns", "margin_ns"], f"{path}: unexpected columns")
+                need(not any(row and row[0] == "FAIL" for row in rows), f"{path}: the views' port check failed")
+                need(len(rows) > 1, f"{path}: no ports")
+                for row in rows[1:]:
+                    need(len(row) == 11 and row[0] == view and row[2] == corner, f"{path}: unparsed row {row}")
+                found[(view, corner)] = rows[1:]
+        return found
 
     def ports_against_flat(self):
-        text = self.header(["views", "flat"], "Liberty views and flat port timing")
-        text += self.run_note(["views", "flat"])
-        ports = {port for (port, kind) in self.flat.ports[("capture", "slow")] if "/" not in port}
+        text = self.header(["views"], "views' port check")
+        text += self.run_note(["views"])
+        margins = self.view_margins()
+        ports = {row[3] for rows in margins.values() for row in rows}
         groups = group_ports(ports, TOP_GROUPS, "dill_cfar")
+        labels = {"latest": "setup", "earliest": "hold", "late": "late delay", "early": "early delay"}
         rows = []
-        for name, members in groups.items():
-            timed = [port for port in members if port in self.liberty["slow"].pins and
-                     any(arc["type"] != "" for arc in self.liberty["slow"].arcs(port))]
-            if not timed:
-                continue
-            direction = self.flat.ports[("capture", "slow")][(timed[0], "budget_setup_slack")]["direction"]
-            kinds = [("setup", max), ("hold", max)] if direction == "input" else [("delay_max", max), ("delay_min", min)]
-            for kind, pick in kinds:
-                views = {corner: pick(self.liberty_value(corner, port, kind) for port in timed) for corner in CORNER_NAMES}
-                flat = {}
+        for view in VIEW_KINDS:
+            for name, members in groups.items():
+                if not members:
+                    continue
+                cells = [name, " and ".join(view.split("_"))]
                 clocks = set()
-                for corner in ("slow", "fast"):
-                    values = []
-                    for port in timed:
-                        entry = self.flat.ports[("capture", corner)].get((port, kind))
-                        need(entry and entry["value"] is not None, f"flat ports capture/{corner}: no {kind} of {port}")
-                        values.append(entry["value"])
-                        clocks.add(entry["clock"])
-                    flat[corner] = pick(values)
-                # The views are optimistic where they ask less of the chip than the flat design needs
-                sign = -1.0 if kind == "delay_min" else 1.0
-                margin = max(sign * (flat[corner] - views[corner]) for corner in ("slow", "fast"))
-                label = {"setup": "setup", "hold": "hold", "delay_max": "delay, late", "delay_min": "delay, early"}[kind]
-                rows.append([name, label, ", ".join(f"``{clock}``" for clock in sorted(clocks))] +
-                            [ns(views[corner]) for corner in CORNER_NAMES] + [ns(flat["slow"]), ns(flat["fast"])] +
-                            [ns(margin) if margin > 0.0005 else "no"])
-        text += rst_table(["Ports", "Arc", "Clock", "Liberty slow", "Liberty typ", "Liberty fast", "Flat slow", "Flat fast",
-                           "Views optimistic by"], rows, "Port timing at the block's pins, views against flat timing (ns)",
-                          [24, 11, 11, 9, 9, 9, 9, 9, 9])
+                worst = {}
+                for corner in CORNER_NAMES:
+                    timed = [row for row in margins[(view, corner)] if row[3] in members and row[10] != ""]
+                    for row in timed:
+                        clocks.add(row[5])
+                    if timed:
+                        worst[corner] = min(timed, key=lambda row: float(row[10]))
+                cells.append(", ".join(f"``{clock}``" for clock in sorted(clocks)) or "none")
+                if not worst:
+                    rows.append(cells + ["not timed"] * len(CORNER_NAMES) + ["none", "no"])
+                    continue
+                need(set(worst) == set(CORNER_NAMES), f"{name} in {view}: timed at some corners only")
+                cells += [ns(float(worst[corner][10])) for corner in CORNER_NAMES]
+                slow = worst["slow"]
+                cells.append(f"{labels[slow[7]]}, {slow[6]}, {slow[1]}")
+                short = min(float(worst[corner][10]) for corner in ("slow", "fast"))
+                cells.append("no" if short >= -0.001 else ns(-short))
+                rows.append(cells)
+        text += rst_table(["Ports", "View's modes", "Clock", "Least margin slow", "Least margin typ",
+                           "Least margin fast", "Binding arc, slow", "Views optimistic by"], rows,
+                          "Port timing of the Liberty views against the flat design, as a chip's timer sees them (ns)",
+                          [22, 12, 12, 9, 9, 9, 17, 10])
         return text
 
     # BIST
@@ -1059,7 +1066,7 @@ class Tables:
                          f"{'with' if report['release'] else 'without'} the release bars (--release)"])
         failed = [f"{mode}/{corner}" for (mode, corner), session in self.flat.sessions.items() if session["failed"]]
         rows.append(["flat timing", "every item passed" if not failed else "failed in " + ", ".join(failed)])
-        return text + rst_table(["Field", "Value"], rows, "Release 1.0 fields", [35, 65])
+        return text + rst_table(["Field", "Value"], rows, "Runs behind the result tables", [35, 65])
 
 
 def sram_name(index):
@@ -1082,6 +1089,7 @@ def main():
     parser.add_argument("--partition-signoff", default="cfar_partition.full", help="sign-off folder under BUILD/signoff")
     parser.add_argument("--top-signoff", default="dill_cfar.full", help="sign-off folder under BUILD/signoff")
     parser.add_argument("--views", default=str(ROOT / "views" / "dill_cfar"))
+    parser.add_argument("--view-ports", help="folder of the views' port check (default BUILD/views/work/ports)")
     parser.add_argument("--bist-log", help="log of the BIST probe run (default BUILD/sim/bist_timing/sim.log)")
     parser.add_argument("--faults-log", help="log of the planted-fault runs")
     parser.add_argument("--runs-table", default=str(ROOT / "runs" / "runs.csv"))
@@ -1090,9 +1098,13 @@ def main():
     # The command as the tables print it leaves out where the inputs lay
     args.command = "python3 scripts/result_tables.py --commit " + args.commit + "".join(
         f" --{role}-run {getattr(args, role + '_run')}" for role in ["partition", "top", "flat", "views", "bist", "faults"])
+    # Inputs under the repository are named from its root, as make names them, whatever folder the
+    # build link points to
     if args.faults_log:
-        log = Path(args.faults_log).resolve()
-        args.command += " --faults-log " + str(log.relative_to(ROOT) if log.is_relative_to(ROOT) else log)
+        log = os.path.relpath(os.path.abspath(args.faults_log), ROOT)
+        if log.startswith(".."):
+            parser.error(f"--faults-log {args.faults_log} is outside the repository")
+        args.command += " --faults-log " + log
     if args.faults_run != "none" and not args.faults_log:
         parser.error("--faults-log is needed with --faults-run")
 

@@ -273,7 +273,7 @@ def compare(args):
                                 f" design needs (flat {flat:.4f}, view {view:.4f})")
             table.append([args.view_name, mode, args.corner, port, direction, clock, edge, kind,
                           "untimed" if flat is None else f"{flat:.4f}", "untimed" if view is None else f"{view:.4f}",
-                          "" if ahead is None else f"{-ahead:.4f}"])
+                          "" if ahead is None else f"{0.0 - ahead + 0.0:.4f}"])
     with open(args.report, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["view", "mode", "corner", "port", "direction", "clock", "edge", "kind", "flat_ns", "view_ns",

@@ -72,13 +72,16 @@ def main():
     parser.add_argument("--views", default=str(ROOT / "views" / "dill_cfar"))
     arguments = parser.parse_args()
     build, views = Path(arguments.build).resolve(), Path(arguments.views).resolve()
-    for path in [build / "signoff" / "dill_cfar.full" / "report.json", views / "dill_cfar_slow.lib"]:
+    for path in [build / "signoff" / "dill_cfar.full" / "report.json", views / "dill_cfar_func_bist_slow.lib"]:
         if not path.is_file():
             print(f"bad_inputs: missing {path}")
             return 1
 
-    with tempfile.TemporaryDirectory() as folder:
-        work = Path(folder)
+    # The work folder lies under the repository's build folder, since the generator names its inputs
+    # from the repository's root
+    (ROOT / "build").mkdir(exist_ok=True)
+    with tempfile.TemporaryDirectory(dir=ROOT / "build", prefix="result_tables_bad_") as folder:
+        work = ROOT / "build" / Path(folder).name
         (work / "runs.csv").write_text("run,commit,level,stage reached\n" +
                                        "".join(f"R{index},{COMMIT},both,test\n" for index in range(1, 7)))
         (work / "faults.log").write_text(good_faults_log())
@@ -109,6 +112,10 @@ def main():
              replace(r"^BENCH PASS$", "BENCH FAIL"), r"run\.test=bist\.seed2\.log did not pass"),
             ("BIST probe log without the result at the core", "sim/bist_timing/sim.log",
              replace(r"^BIST EVENT core_done .*\n", ""), r"has no core_done"),
+            ("views' port check that failed", "views/work/ports/compare_func_bist_fast.csv",
+             replace(r"\Z", "FAIL,func: tap_tdo rise late: the view asks 0.0020 ns less\n"), r"the views' port check failed"),
+            ("views' port check with a row cut short", "views/work/ports/compare_capture_shift_slow.csv",
+             replace(r"^(capture_shift,capture,slow,tap_tdo,output,tap_tck,rise,late),.*$", r"\1"), r"unparsed row"),
         ]
         for label, relative, change, expected in cases:
             bad = overlay(build, work, relative, change)
@@ -118,10 +125,12 @@ def main():
         bad_views.mkdir()
         for entry in views.iterdir():
             (bad_views / entry.name).symlink_to(entry)
-        (bad_views / "dill_cfar_typ.lib").unlink()
-        text = (views / "dill_cfar_typ.lib").read_text()
-        (bad_views / "dill_cfar_typ.lib").write_text(text.replace("timing_type : setup_rising;", "timing_type : setup_falling_gone;"))
-        results.append(run(arguments, build, bad_views, work, "Liberty view without setup arcs", r"no setup arc"))
+        (bad_views / "dill_cfar_func_bist_typ.lib").unlink()
+        text = (views / "dill_cfar_func_bist_typ.lib").read_text()
+        (bad_views / "dill_cfar_func_bist_typ.lib").write_text(
+            text.replace("timing_type : max_clock_tree_path;", "timing_type : max_clock_tree_path_gone;"))
+        results.append(run(arguments, build, bad_views, work, "Liberty view without its clock tree arcs",
+                           r"no clock tree arcs on clk"))
 
         (work / "faults_bad.log").write_text(good_faults_log() + "FAULT RUN stuck sram=3 map=0b1000 PASS\n")
         results.append(run(arguments, build, views, work, "fault log with a map in another notation",
