@@ -1,6 +1,6 @@
 # Port timing of dill_cfar as a chip's timer sees it, from the flat design or from a Liberty view
 #   SIDE=flat MODE=func CORNER=slow sta -no_init -no_splash -exit scripts/view_ports.tcl
-#   SIDE=view VIEW=views/dill_cfar/dill_cfar_func_slow.lib MODE=func CORNER=slow sta ... scripts/view_ports.tcl
+#   SIDE=view VIEW=views/dill_cfar/dill_cfar_func_bist_slow.lib MODE=func CORNER=slow sta ... scripts/view_ports.tcl
 #
 # Both sides are timed alike: the clocks of the mode's constraints on the clock ports, the same
 # driving cell on every input and load on every output, the mode's derates and case analysis on
@@ -52,10 +52,16 @@ proc port_clock {name} {
   return clk
 }
 
-# The mode's constraints, by line
+# The mode's constraints, by line. DRIVER, where set, replaces the driving cell of the constraints on
+# both sides, to see how a view fitted with one driver serves another.
 set input [open $sdc]
 set sdc_text [read $input]
 close $input
+if {[info exists ::env(DRIVER)] && $::env(DRIVER) ne ""} {
+  if {![regsub -all -line {(set_driving_cell\s+-lib_cell\s+)\S+} $sdc_text "\\1$::env(DRIVER)" sdc_text]} {
+    stop "no set_driving_cell in $sdc to replace by $::env(DRIVER)"
+  }
+}
 set logical {}
 set pending ""
 foreach line [split $sdc_text \n] {
@@ -136,7 +142,8 @@ if {$side eq "flat"} {
   read_sdc $kept
   unset_disable_timing $cut
 } else {
-  set view [setting VIEW $root/views/dill_cfar/dill_cfar_${mode}_$corner.lib]
+  set served [dict get {func func_bist bist func_bist capture capture_shift shift capture_shift} $mode]
+  set view [setting VIEW $root/views/dill_cfar/dill_cfar_${served}_$corner.lib]
   if {![file readable $view]} { stop "$view is missing" }
   read_liberty $cells
   read_liberty $view
