@@ -187,3 +187,25 @@ carries a comment in the view.
 optimistic in func and bist at the slow corner), an input made 2 ps optimistic, an output made
 untimed, an unparsed figure, a run without its header, a run short of its last ports and a model
 with an unbalanced brace: each fails, and the fitted view passes.
+
+
+R44: other drivers than the interface's
+---------------------------------------
+
+The interface specification drives every input with ``sg13g2_buf_4`` and loads every output with
+20 fF, and the views are fitted there. R44 probes the fitted functional view at the slow corner
+with another driver on every input, clock pins included, on both sides (``DRIVER=sg13g2_buf_1`` and
+``DRIVER=sg13g2_buf_16`` for ``scripts/view_ports.tcl``, then ``scripts/view_check.py compare``):
+
+* With ``sg13g2_buf_1`` the reset arcs ask too little: ``ring_rst_n`` by 0.516 ns, ``tap_trst_n``
+  by 0.545 ns and ``rst_n`` by 0.168 ns. Their bound ignores clock latency, while the view's arc
+  counts from the clock pin, so a later clock at the pin gives the chip that much more time. Every
+  other arc stays within 1 ps.
+* With ``sg13g2_buf_16`` the hold of ``scan_in[3]``, ``scan_in[4]`` and ``tap_tdi`` is 1.1 to 3.7 ps
+  short, from the lumped pin wire; every other arc stays within 1 ps.
+
+So the views serve the interface's drivers as the check shows. By the same reasoning, any clock
+latency of the chip's own ahead of the block's clock pins, which the reset's launch does not share,
+gives the reset arcs that much more time than the bound allows. The integration notes tell a chip
+to time the resets by the bound of the stand-alone SDC, which holds for any latency, and list both
+findings as known limits.
