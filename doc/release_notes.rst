@@ -2,6 +2,55 @@
 Dill-CFAR release notes
 =======================
 
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit 7bb14e0. It changes the block's Liberty views and
+nothing in the layout: the DEFs that ``make signoff`` writes are those of
+release 1.0, byte for byte (sha256 ``1dc7b77b`` for the partition's
+``6_final.def``, ``f99aa7cc`` for the top's ``6_final.def`` and ``09ddcbd5``
+for its ``7_eco.def``, in the layouts of release 1.0, runs R27, R28 and R32,
+and in the clean-checkout run R42).
+
+What changed from 1.0:
+
+* The Liberty views come by mode. ``dill_cfar_func_bist_CORNER.lib`` serves
+  func and bist, with the ring ports on ``ring_clk`` and ``tap_tdo`` on the
+  falling edge of ``tap_tck``; ``dill_cfar_capture_shift_CORNER.lib`` serves
+  capture and shift, with every port but the TAP's on the tester clock. Each
+  is written from the flat design, both levels' routed netlists with the
+  corner's parasitics, in place of the top over the partitions' own views.
+  The capture-only ``dill_cfar_CORNER.lib`` of 1.0 leave ``views/``.
+* ``make views`` times each view as a chip's timer would, in every mode that it
+  serves, against the flat design timed the same way, moves the tables that
+  ask less than the flat design needs to its figures, and fails on any arc
+  still optimistic by more than 1 ps. No arc is: Dill-CFAR timing results,
+  Port timing of the views (run R41). The integration notes say which view
+  serves which mode and which arcs carry moved figures.
+* The clock-to-output figures that release 1.0 listed as optimistic (up to
+  0.265 ns on ``tap_tdo``) came from the way its comparison read the tables;
+  timed as a chip's timer times them, release 1.0's late delays were within
+  2.2 ps of the flat design and on the safe side. Its real shortfalls were
+  elsewhere: the ring ports on the wrong clock and no reset arcs in the
+  functional modes, 0.198 ns of setup on ``scan_en`` and 0.059 ns on
+  ``scan_in``, and early delays and holds 1 to 36 ps short. Run R40
+  (``runs/r40_view_arcs.rst``) gives each cause.
+* The generated result tables name their inputs by their paths in the
+  repository, and ``make check`` runs the views' port check as its
+  eighteenth step.
+
+``make release`` on a clean checkout of 7bb14e0 with an empty HOME rebuilt
+both levels and the views and gave SIGNOFF PASS at both levels under the
+release bars, with sign-off's ``rebuilt`` check finding the six new Liberty
+views, the LEF, the SDC and the STIL file equal to the committed ones
+(run R42, 81 minutes; ``runs/r40_view_arcs.rst``). ``make check`` on another
+clean checkout passed its 18 steps (R43). The figures of the results
+documents and of the README are those of release 1.0 (R29, R33 to R36), with
+the views' port table from R41. Later commits add the driver probe option of
+the views' port check (R44), the result tables' generator changes and
+documents; the views that they build are the same.
+
+
 Release 1.0
 ===========
 
@@ -62,7 +111,7 @@ Views
 
 The hand-off views are listed in the Dill-CFAR integration notes, Hand-off
 views: the merged GDS, the LEF, Liberty at the slow, typical and fast
-corners, the routed netlist of both levels, SPEF at each corner, stand-alone
+corners (by mode from release 1.0.1), the routed netlist of both levels, SPEF at each corner, stand-alone
 SDC for each mode and corner, and the scan chains in STIL. ``make views``
 builds them from the final layouts, and the text views are committed in
 ``views/dill_cfar/``, where sign-off compares them with the ones just built.
@@ -89,13 +138,12 @@ Each item names the run or the record that shows it.
   The routed partition meets timing at sign-off with +0.237 ns (R29). Setup
   repair at placement clears it in a trial (runs/r27_rebuild_and_eco.rst) and
   is the next layout's first change.
-* The Liberty views give clock-to-output delays shorter than the flat design
-  on some outputs, by up to 0.265 ns on ``tap_tdo``, 0.229 ns on ``ring_out``
-  and 0.157 ns on ``scan_out`` at the slow corner (views of R33 against flat
-  timing R34). The integration notes say how to budget those outputs.
-* The Liberty views relate the ring ports to ``clk``, because they are written
-  under the capture constraints. In the functional modes those ports are on
-  ``ring_clk``, which the stand-alone SDC times.
+* The Liberty views are fitted to the flat design with the interface's
+  drivers (``sg13g2_buf_4``, 20 fF). With ``sg13g2_buf_1`` on every input
+  their reset arcs ask up to 0.545 ns less than the flat design needs, and
+  with ``sg13g2_buf_16`` the hold of ``scan_in`` and ``tap_tdi`` is up to
+  3.7 ps short (R44). The integration notes say to time the resets by the
+  stand-alone SDC.
 * Flat timing runs at the slow and fast corners only. The typical corner is
   timed by sign-off at each level.
 * Mutants that survive sign-off's mutant check, the top's 6, 22, 26 and 90

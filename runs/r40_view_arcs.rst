@@ -1,5 +1,5 @@
-R40 and R41: the ports of the Liberty views
-============================================
+R40 to R44: the ports of the Liberty views and release 1.0.1
+=============================================================
 
 Release 1.0's timing results listed four port groups whose Liberty clock-to-output delays were
 shorter than the flat design's at the slow corner: ``tap_tdo`` by 0.265 ns, ``ring_out`` by
@@ -209,3 +209,33 @@ latency of the chip's own ahead of the block's clock pins, which the reset's lau
 gives the reset arcs that much more time than the bound allows. The integration notes tell a chip
 to time the resets by the bound of the stand-alone SDC, which holds for any latency, and list both
 findings as known limits.
+
+
+R42 and R43: release 1.0.1 from a clean checkout
+------------------------------------------------
+
+R42 is ``make release`` on a clean clone of 7bb14e0 with an empty HOME (81 minutes, make exited 0).
+Both layouts came out as release 1.0's, DEF for DEF: sha256 ``1dc7b77bd1dd7ed3`` for the
+partition's ``6_final.def``, ``f99aa7cc7b1621b5`` for the top's ``6_final.def`` and
+``09ddcbd55c0604ea`` for its ``7_eco.def``, as in the build of R27, R28 and R32. The top's sign-off
+under the release bars, from its log::
+
+    PASS  rebuilt      20 of 20 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  slack        84 of 84 items passed, 509 s
+    PASS  clocks       38 of 38 items passed, 706 s
+    PASS  mutants      2 of 2 items passed, 1257 s
+    PASS  faults       3 of 3 items passed, 24 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dill_cfar: 33 passed; not applicable: lock
+
+``rebuilt`` compared each of the six Liberty views, the LEF, the twelve SDC files and the STIL file
+of ``views/dill_cfar/`` with the ones that the run's ``make views-build`` wrote ("0 entries differ"
+for each view). The partition gave ``SIGNOFF PASS cfar_partition: 29 passed`` with setup +0.237 ns,
+hold +0.112 ns and 42.7 mW, the top setup +0.458 ns, hold +0.104 ns and 184.7 mW, as in R37. The
+lock check had no locked copy beside the clone, as in R37.
+
+R43 is ``make check`` on another clean clone of 7bb14e0 with an empty HOME: 18 passed, 0 failed, in
+35 minutes. Its views' port check passed at every view and corner, and the views it built equal the
+committed ones byte for byte.

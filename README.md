@@ -11,19 +11,22 @@ with the scaled statistic. Every one of the 18 SRAMs is tested by a March C- BIS
 which names each failing memory. The design is specified in `doc/spec.rst`, its ports and
 registers in `doc/interface.rst`, its floorplan and clocks in `doc/floorplan.rst`, what the
 chip needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.rst`,
-`doc/bist.rst` and `doc/ir.rst`. `doc/release_notes.rst` lists what release 1.0 holds.
+`doc/bist.rst` and `doc/ir.rst`. `doc/release_notes.rst` lists what each release holds.
 
 ![Routed top level: four partitions around the spine, queue SRAMs at the east end, spare clusters in red](doc/images/dill_cfar_routed.png)
 
 The picture is drawn from the final GDS of the top (run R33) by `scripts/gds_picture.py`.
 
-**Status: release 1.0, at commit fb34d60.** `make release` from a clean checkout with an empty HOME
-rebuilt both levels and gave SIGNOFF PASS under sign-off's release bars at both (R37), and every own
-check passed, with the one miss that `signoff/pending` lists: the partition's placed timing estimate
-misses the flow's gate, while its routed timing is met (below). The figures in this README come from
-the runs named beside them, on the layouts that R37 rebuilt; later commits add the peak IR analysis
-(`make ir`, its scripts and tests) and documents only. `doc/release_notes.rst` lists what the
-release holds.
+**Status: release 1.0.1, at commit 7bb14e0.** `make release` from a clean checkout with an empty
+HOME rebuilt both levels to release 1.0's layouts (the same DEFs) and gave SIGNOFF PASS under
+sign-off's release bars at both, with the views rebuilt and equal to the committed ones (R42), and
+`make check` passed its 18 steps (R43). Release 1.0.1 replaces release 1.0's Liberty views, which
+were written in capture only, with views by mode that ask no less of the chip than the flat design
+needs on any port (R41); the layouts and every other view are 1.0's. The one own-check miss is the
+one that `signoff/pending` lists: the partition's placed timing estimate misses the flow's gate,
+while its routed timing is met (below). The figures in this README come from the runs named beside
+them, on the layouts that R42 rebuilt; later commits add the views' driver probe (R44) and
+documents only. `doc/release_notes.rst` lists what releases 1.0 and 1.0.1 hold.
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ layouts are those of commit a1e05a8 (R27, R28) with the top's ECO round of ede0f
 | spare cells | about 1% of the standard-cell area | 178 clusters of 8 cells (NAND2, NOR2, inverter, buffer, MUX2, scan flop, tie cells): partition 1.10%, top 1.00% | R27, R28 |
 | BIST | every SRAM tested, result per memory | 18 fail bits in MBIST_MAP; 27 planted-fault runs on the RTL (each SRAM named by its own bit) and 5 on the routed netlists pass | R35 |
 | router violations and antennas | none | 0 and 0 at both levels | R27, R28, R32 |
-| sign-off | SIGNOFF PASS at both levels | partition 29 checks, top 33 checks; under the release bars partition 30 and top 34 checks, nothing open | R29, R33, R37 |
+| sign-off | SIGNOFF PASS at both levels | partition 29 checks, top 33 checks; under the release bars partition 30 and top 34 checks, nothing open (R37); release 1.0.1 under the release bars: partition 29 and top 33 checks with rebuilt 20 of 20 on the new views, lock not applicable in a clean clone | R29, R33, R37, R42 |
 
 ## Closed and open
 
@@ -66,8 +69,13 @@ Closed, each with its run or check:
 - Own checks: scan structure and shift simulation from the hand-off STIL file, the four-state
   reset run, hold-buffer area, TopMetal2 spacing, flat timing and skew, and the flat static IR
   (R34, R35).
-- Hand-off views (`make views`, committed in `views/dill_cfar/`): LEF, Liberty at three corners,
-  stand-alone SDC by mode and corner, STIL chain definitions; GDS, netlist and SPEF are built.
+- Hand-off views (`make views`, committed in `views/dill_cfar/`): LEF; Liberty by mode
+  (`dill_cfar_func_bist` for func and bist, `dill_cfar_capture_shift` for capture and shift) at
+  three corners, written from the flat design and checked against it as a chip's timer sees the
+  block, with no arc asking less than the flat design needs (R41, `doc/timing.rst`, Port timing
+  of the views); stand-alone SDC by mode and corner; STIL chain definitions; GDS, netlist and
+  SPEF are built. Release 1.0's views were optimistic on other arcs than it listed: run R40
+  (`runs/r40_view_arcs.rst`) gives each cause.
 
 Open:
 
@@ -77,6 +85,10 @@ Open:
 - Sign-off's own mutant check still counts top mutants 6 and 90 as survivors, because its bench
   may not plant a fault inside the design; the project's planted-fault runs catch both (sign-off
   fault check, R33). Other survivors are explained in `runs/mutants.rst`.
+- The Liberty views are fitted to the flat design with the interface's drivers (`sg13g2_buf_4`,
+  20 fF). With `sg13g2_buf_1` on every input their reset arcs ask up to 0.545 ns less than the
+  flat design needs, and with `sg13g2_buf_16` two hold arcs are up to 3.7 ps short (R44); the
+  integration notes have the chip time the resets by the stand-alone SDC's bound.
 - The planted-fault runs on the routed netlists run at zero delay, and the STIL file has been read
   only by the project's own reader, not by a test-pattern tool.
 
@@ -90,10 +102,10 @@ which CI runs through `.ci/run`. It runs the model's self-check, the bench, cove
 at both levels through sign-off, the lane bench, the partition bench, the planted-fault BIST runs,
 a four-state reset run, synthesis, equivalence of the synthesized netlists, the layout of both
 levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the routed
-netlists, the top's ECO round with its equivalence, the early sign-off on both placed levels, the
-floorplan, stage-timing and scan checks, and the own checks of hold area, TopMetal2 spacing and
-flat timing, and prints a tally. It takes about 28 minutes on this machine (R39: 17 passed, 0
-failed).
+netlists, the top's ECO round with its equivalence, the views' port check, the early sign-off on
+both placed levels, the floorplan, stage-timing and scan checks, and the own checks of hold area,
+TopMetal2 spacing and flat timing, and prints a tally. It takes about 35 minutes on this machine
+(R43: 18 passed, 0 failed).
 
 Other targets:
 
@@ -103,7 +115,7 @@ Other targets:
 | `make release` | `make signoff` under sign-off's release bars |
 | `make 7_eco-LEVEL`, `make equiv-eco-LEVEL` | the ECO round of a level on its routed database with the edit list `eco/LEVEL/edits.tcl`, and its equivalence; `eco/README.rst` gives the functional-change flow |
 | `make bist-faults`, `make bist-faults-netlist`, `make partition-bench` | planted-fault BIST runs on the RTL and on the routed netlists, and the partition's own bench |
-| `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, and Liberty, SPEF and SDC by corner, with the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit, which `make views-build` leaves out |
+| `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, Liberty by mode and corner with their port check against the flat design (`make views-timing`), SPEF by corner, SDC by mode and corner, and the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit, which `make views-build` leaves out |
 | `make route`, `make place` | both levels to GDS; the partition to GDS and the top to placement |
 | `make synth`, `make counts`, `make lanes` | synthesis, cell counts, and synthesis trials over LANES |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the last layout netlists |
@@ -115,7 +127,8 @@ Stages rerun only when the content of their inputs changes; `build/` may be a li
 folder.
 
 The project needs the `signoff` command (the project's sign-off), the IHP SG13G2 kit under
-`PDK_ROOT`, OpenROAD-flow-scripts under `FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.
+`PDK_ROOT`, OpenROAD-flow-scripts under `FLOW_HOME`, OpenROAD with OpenSTA (`sta`), KLayout,
+Verilator, Tcl (`tclsh`) and Python 3.
 The synthesis, layout, simulation and equivalence tools, their versions and which step each
 runs are listed in `tools/README.rst`; everything that names them lives in `tools/`.
 
