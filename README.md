@@ -25,8 +25,8 @@ were written in capture only, with views by mode that ask no less of the chip th
 needs on any port (R41); the layouts and every other view are 1.0's. The one own-check miss is the
 one that `signoff/pending` lists: the partition's placed timing estimate misses the flow's gate,
 while its routed timing is met (below). The figures in this README come from the runs named beside
-them, on the layouts that R42 rebuilt; later commits add the views' driver probe (R44) and
-documents only. `doc/release_notes.rst` lists what releases 1.0 and 1.0.1 hold.
+them, on the layouts that R42 rebuilt; later commits add the views' driver probe (R44), the CI's
+list of tools and documents only. `doc/release_notes.rst` lists what releases 1.0 and 1.0.1 hold.
 
 ## Targets and results
 
