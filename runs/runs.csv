@@ -44,3 +44,4 @@ R41,090445e,dill_cfar,views,,,,,,,"make views with the views by mode: dill_cfar_
 R44,6ffee62,dill_cfar,views' port check,,,,,,,"probe of the fitted functional view at the slow corner with other drivers on every input (DRIVER=sg13g2_buf_1 and sg13g2_buf_16): with buf_1 the reset arcs ask up to 0.545 ns less than the flat design needs (their bound ignores clock latency), with buf_16 the hold of scan_in and tap_tdi up to 3.7 ps short; every other arc within 1 ps; listed in the integration and release notes"
 R42,7bb14e0,both,release,0.237,0.000,0.104,0,0,,"make release on a clean clone with an empty HOME, 81 minutes: both layouts rebuilt to the DEFs of release 1.0 (sha256 1dc7b77b, f99aa7cc, 09ddcbd5); cfar_partition SIGNOFF PASS (29 checks), dill_cfar SIGNOFF PASS (33 checks, record 17 of 17, frozen 6 of 6, faults 3 of 3) under --release, with rebuilt 20 of 20 judging the six new Liberty views, the LEF, SDC and STIL; views' port check and its bad inputs passed; equivalence, scan, floorplan (the listed placed estimate), planted-fault runs on the netlists, own checks and flat IR passed; make exited 0"
 R43,7bb14e0,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 18 passed, 0 failed, 35 minutes; the views built there equal the committed ones and its DEFs equal release 1.0's"
+R45,d872252,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME after the release commit's documents and the views' driver probe: 18 passed, 0 failed, 33 minutes"

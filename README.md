@@ -105,7 +105,7 @@ levels to GDS, equivalence of the last layout netlists, the planted-fault runs o
 netlists, the top's ECO round with its equivalence, the views' port check, the early sign-off on
 both placed levels, the floorplan, stage-timing and scan checks, and the own checks of hold area,
 TopMetal2 spacing and flat timing, and prints a tally. It takes about 35 minutes on this machine
-(R43: 18 passed, 0 failed).
+(R43 at the release commit and R45 at d872252: 18 passed, 0 failed).
 
 Other targets:
 
