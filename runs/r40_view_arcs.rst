@@ -232,7 +232,8 @@ under the release bars, from its log::
 
 ``rebuilt`` compared each of the six Liberty views, the LEF, the twelve SDC files and the STIL file
 of ``views/dill_cfar/`` with the ones that the run's ``make views-build`` wrote ("0 entries differ"
-for each view). The partition gave ``SIGNOFF PASS cfar_partition: 29 passed`` with setup +0.237 ns,
+for each view). ``make views`` in the same clone afterwards rewrote ``views/dill_cfar/`` from that
+build, and ``git status`` showed no change. The partition gave ``SIGNOFF PASS cfar_partition: 29 passed`` with setup +0.237 ns,
 hold +0.112 ns and 42.7 mW, the top setup +0.458 ns, hold +0.104 ns and 184.7 mW, as in R37. The
 lock check had no locked copy beside the clone, as in R37.
 

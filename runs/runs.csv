@@ -42,6 +42,6 @@ R39,843ed37,both,landing checks,,,,,,,"make check on a clean clone with an empty
 R40,090445e,dill_cfar,views' port check,,,,,,,"release 1.0's Liberty views (fb34d60) timed as a chip's timer would, against the flat design with the corners' parasitics (scripts/view_ports.tcl): late delays of tap_tdo, ring_out, scan_out and the detection stream within 2.2 ps and on the safe side at the slow corner (the 1.0 table read them below the load axis and without the clock driver); optimistic elsewhere: scan_en setup 0.198 ns and scan_in 0.059 ns (partitions through their nominal-parasitic views), early delays and holds 1 to 36 ps (lumped pin wire), and in func ring_out 0.401 ns early from the wrong clock and no reset arcs; runs/r40_view_arcs.rst"
 R41,090445e,dill_cfar,views,,,,,,,"make views with the views by mode: dill_cfar_func_bist and dill_cfar_capture_shift at slow, typ and fast written from the flat design and fitted to it (203 to 215 tables moved a view and corner, resets carry their bound); every port, edge and kind of every served mode asks at least what the flat design needs within 1 ps at every corner; LEF, SDC and STIL unchanged; check_bad 7 of 7"
 R44,6ffee62,dill_cfar,views' port check,,,,,,,"probe of the fitted functional view at the slow corner with other drivers on every input (DRIVER=sg13g2_buf_1 and sg13g2_buf_16): with buf_1 the reset arcs ask up to 0.545 ns less than the flat design needs (their bound ignores clock latency), with buf_16 the hold of scan_in and tap_tdi up to 3.7 ps short; every other arc within 1 ps; listed in the integration and release notes"
-R42,7bb14e0,both,release,0.237,0.000,0.104,0,0,,"make release on a clean clone with an empty HOME, 81 minutes: both layouts rebuilt to the DEFs of release 1.0 (sha256 1dc7b77b, f99aa7cc, 09ddcbd5); cfar_partition SIGNOFF PASS (29 checks), dill_cfar SIGNOFF PASS (33 checks, record 17 of 17, frozen 6 of 6, faults 3 of 3) under --release, with rebuilt 20 of 20 judging the six new Liberty views, the LEF, SDC and STIL; views' port check and its bad inputs passed; equivalence, scan, floorplan (the listed placed estimate), planted-fault runs on the netlists, own checks and flat IR passed; make exited 0"
+R42,7bb14e0,both,release,0.237,0.000,0.104,0,0,,"make release on a clean clone with an empty HOME, 81 minutes: both layouts rebuilt to the DEFs of release 1.0 (sha256 1dc7b77b, f99aa7cc, 09ddcbd5); cfar_partition SIGNOFF PASS (29 checks), dill_cfar SIGNOFF PASS (33 checks, record 17 of 17, frozen 6 of 6, faults 3 of 3) under --release, with rebuilt 20 of 20 judging the six new Liberty views, the LEF, SDC and STIL; views' port check and its bad inputs passed, and make views afterwards left views/ unchanged; equivalence, scan, floorplan (the listed placed estimate), planted-fault runs on the netlists, own checks and flat IR passed; make exited 0"
 R43,7bb14e0,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 18 passed, 0 failed, 35 minutes; the views built there equal the committed ones and its DEFs equal release 1.0's"
 R45,d872252,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME after the release commit's documents and the views' driver probe: 18 passed, 0 failed, 33 minutes"
