@@ -189,7 +189,9 @@ vm = $(call view_modes,$(vk))
 .PHONY: views views-build views-parasitics views-timing views-lef views-sdc views-scan views-check-bad \
     $(addprefix views-stitch-,$(ABSTRACT_CORNERS)) $(addprefix views-flat-,$(FLAT_VIEW_RUNS)) \
     $(addprefix views-timing-,$(VIEW_RUNS)) $(addprefix views-sdc-,$(HANDOFF_RUNS))
-views-parasitics: route abstract 7_eco-dill_cfar
+# In an ECO's copy the layout is the round's alone, so make views VIEWS_AFTER= there
+VIEWS_AFTER := route abstract 7_eco-dill_cfar
+views-parasitics: $(VIEWS_AFTER)
 	$(call corner_spef_recipe,cfar_partition)
 	$(call corner_spef_recipe,dill_cfar)
 
@@ -221,7 +223,7 @@ $(addprefix views-timing-,$(VIEW_RUNS)): views-timing-%: views-stitch-$$(lastwor
 	    $(PORTS_WORK)
 	$(call no_router_line,$(VIEWS_DIR)/dill_cfar_$(vk)_$(vc).lib)
 
-views-lef: 7_eco-dill_cfar
+views-lef: $(filter 7_eco-dill_cfar,$(VIEWS_AFTER))
 	@mkdir -p $(VIEWS_DIR)
 	$(call views_lef_recipe)
 
@@ -253,7 +255,7 @@ $(addprefix views-sdc-,$(HANDOFF_RUNS)): views-sdc-%: views-parasitics
 	$$timing SDC=$(VIEWS_DIR)/dill_cfar_$*.sdc OUT=$$work/handoff $(HANDOFF_TIMER) > $$work/handoff.log 2>&1 && \
 	echo "views: $(VIEWS_DIR)/dill_cfar_$*.sdc" || { echo "views: hand-off constraints $* failed, logs in $$work"; exit 1; }
 
-views-scan: route
+views-scan: $(filter route,$(VIEWS_AFTER))
 	@mkdir -p $(VIEWS_DIR)
 	python3 scripts/write_scan_stil.py --netlist $(TOP_FINAL) --chains $(TOP_SCAN)/chains.txt \
 	    --partition-chains $(PART_SCAN)/chains.txt --shift-sdc constraints/dill_cfar/shift.sdc \
@@ -343,10 +345,15 @@ ECO_MACRO_LIBS = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p0
 .PHONY: $(addprefix eco-change-,$(LEVELS)) $(addprefix eco-patch-,$(LEVELS)) $(addprefix eco-signoff-,$(LEVELS))
 $(addprefix eco-change-,$(LEVELS)): eco-change-%:
 	scripts/eco_copy.sh $* $(or $(ECO_CHANGE),eco/$*/change.patch) $(call eco_copy,$*) $(call eco_base,$*)
-	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$* eco-patch-$*
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$* $(if $(call eco_generated,$*),eco-patch-$*)
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory 7_eco-$* ECO_START=build/$*/eco_start.odb ECO_EDITS=eco/$*/change.tcl
+	python3 scripts/eco_chains.py $(call eco_copy,$*)/build/$*/eco_start_chains.txt \
+	    $(call eco_copy,$*)/build/$*/reports/7_eco_round/figures.txt $(call eco_copy,$*)/build/$*/scan/chains.txt
 	rm -rf $(call eco_copy,$*)/build/$*/synth/stages
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory equiv-eco-$*
+
+# A change whose edit list sources the generated patch; a hand-written list needs none
+eco_generated = $(shell grep -l 'eco_patch\.tcl' eco/$(1)/change.tcl 2>/dev/null)
 
 # Run in the copy: the edit list of the change, from the synthesized netlist of the start
 $(addprefix eco-patch-,$(LEVELS)): eco-patch-%:

@@ -3,7 +3,7 @@
 #   scripts/eco_copy.sh LEVEL PATCH COPY BASE
 # The copy's build folder reaches this one's for what the ECO only reads: the level's signed-off
 # layout BASE (its database, DEF and netlist, as eco_start.*), the synthesized netlist that it was
-# built from, and the partition's views, layout and sign-off run.
+# built from, its scan chains and grid taps, and the partition's views, layout and sign-off run.
 set -euo pipefail
 
 [ $# -eq 4 ] || { echo "usage: scripts/eco_copy.sh LEVEL PATCH COPY BASE" >&2; exit 2; }
@@ -22,12 +22,27 @@ mkdir -p "$copy"
 git archive HEAD | tar -x -C "$copy"
 git -C "$copy" apply --verbose "$patch"
 
+# Views that the change's layout gives, committed beside the change, in place of the start's
+if [ -d "eco/$level/views" ]; then
+    rm -rf "$copy/views/$level"
+    mkdir -p "$copy/views/$level"
+    cp eco/$level/views/* "$copy/views/$level/"
+fi
+
 # Build folder
 mkdir -p "$copy/build/$level" "$copy/build/signoff"
 for kind in odb def v; do
     ln -s "$build/$level/$base.$kind" "$copy/build/$level/eco_start.$kind"
 done
 ln -s "$build/$level/synth/$level.v" "$copy/build/$level/eco_start_synth.v"
+for file in scan/chains.txt 2_pdn.taps; do
+    if [ -e "$build/$level/$file" ]; then
+        ln -s "$build/$level/$file" "$copy/build/$level/eco_start_$(basename "$file")"
+    fi
+done
+if [ -e "$copy/build/$level/eco_start_2_pdn.taps" ]; then
+    ln -s eco_start_2_pdn.taps "$copy/build/$level/2_pdn.taps"
+fi
 if [ "$level" != cfar_partition ]; then
     ln -s "$build/cfar_partition" "$copy/build/cfar_partition"
 fi

@@ -38,9 +38,11 @@ global_connect
 eco_record edits count [llength $eco_edits_done]
 eco_record_timing edits
 
-# Legalization of new and changed cells alone
+# Legalization of new and changed cells alone. A metal-only round has none.
 set changed [eco_changed_cells $cells]
-eco_legalize $changed
+if {!$eco_metal_only} {
+  eco_legalize $changed
+}
 eco_record placement changed_cells [llength $changed]
 
 # Routes of the touched nets, global then detailed
@@ -53,7 +55,7 @@ eco_record detailed_route router_violations [eco_violations $reports/drc.rpt]
 
 # Antennas: rerouted long nets can break the rules again, so diodes and routes are repeated
 set antennas [check_antennas -report_file $reports/antennas_routed.rpt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+for {set round 1} {$antennas > 0 && !$eco_metal_only && $round <= 3} {incr round} {
   global_route -start_incremental
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   set diodes [eco_changed_cells $cells]
@@ -67,7 +69,11 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 # Fill: the start's fill where nothing new sits, then the gaps; supply pins
 set changed [eco_changed_cells $cells]
 eco_record fill restored [eco_restore_fill $fill $changed] of [llength $fill]
-filler_placement -prefix eco_fill_ $fill_cells
+if {$eco_metal_only} {
+  eco_metal_only_check $cells
+} else {
+  filler_placement -prefix eco_fill_ $fill_cells
+}
 global_connect
 check_placement
 foreach net $supply_nets {

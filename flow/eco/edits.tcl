@@ -306,6 +306,7 @@ proc eco_patch_remove {name} {
 # Spares, places of new cells, and the sweep of the logic that the moved inputs left without loads
 proc eco_patch_end {} {
   global eco_patch_new eco_patch_dropped eco_state_cells eco_patch_loaded eco_max_fanout eco_fanout_buffer
+  global eco_metal_only
   set block [ord::get_db_block]
 
   # Free spares by master: spare_* cells whose outputs drive nothing
@@ -341,6 +342,12 @@ proc eco_patch_end {} {
       }
       lassign $centre x y
       set master [[$inst getMaster] getName]
+      if {$eco_metal_only} {
+        set master [eco_spare_master $master [dict keys $spares]]
+        if {$master eq "" || ![llength [dict get $spares $master]]} {
+          error "metal-only ECO: no free spare for [$inst getName] ([[$inst getMaster] getName])"
+        }
+      }
       set spare [eco_patch_nearest [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] $x $y]
       if {$spare ne ""} {
         dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $spare]
@@ -378,6 +385,9 @@ proc eco_patch_end {} {
       lassign $load cell pin
       if {[dict exists $on_spare $cell]} { set cell [dict get $on_spare $cell] }
       lappend pins $cell/$pin
+    }
+    if {$eco_metal_only} {
+      error "metal-only ECO: $name would take [llength $pins] patch loads past the fanout limit"
     }
     for {set first 0} {$first < [llength $pins]} {incr first $eco_max_fanout} {
       set last [expr {$first + $eco_max_fanout - 1}]
@@ -484,4 +494,129 @@ proc eco_patch_nearest {cells x y} {
     }
   }
   return $best
+}
+
+# Metal-only rounds: every cell of the change is a spare of the clusters, rewired. The base layers
+# stay as they are, so nothing is added, removed, moved or resized, and no diode is inserted.
+set eco_metal_only 0
+set eco_spare_families {
+  {^sg13g2_nand2_[0-9]+$} {^sg13g2_nor2_[0-9]+$} {^sg13g2_inv_[0-9]+$} {^sg13g2_buf_[0-9]+$}
+  {^sg13g2_mux2_[0-9]+$} {^sg13g2_sdfrbpq?_[0-9]+$} {^sg13g2_tiehi$} {^sg13g2_tielo$}
+}
+
+proc eco_metal_only {} {
+  global eco_metal_only
+  set eco_metal_only 1
+  eco_patch_begin
+  eco_record metal_only spares [llength [eco_free_spares]] free
+}
+
+# Spare master that stands for a master of the change: the same function at another drive, or a
+# scan flop with its scan pins held for a plain one. Empty where no spare kind fits.
+proc eco_spare_master {master spare_masters} {
+  global eco_spare_families
+  if {[regexp {^sg13g2_dfrbpq?_[0-9]+$} $master]} {
+    set master [string map {sg13g2_dfrbp sg13g2_sdfrbp} $master]
+  }
+  foreach family $eco_spare_families {
+    if {![regexp $family $master]} { continue }
+    foreach spare $spare_masters {
+      if {[regexp $family $spare]} { return $spare }
+    }
+  }
+  return ""
+}
+
+# Spare cells whose outputs drive nothing
+proc eco_free_spares {} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco_patch_loads [$iterm getNet]] > 0} {
+        set used 1
+      }
+    }
+    if {!$used} { lappend free $inst }
+  }
+  return $free
+}
+
+# A spare taken by name for a cell of a hand-written patch. It must be free and of the master given.
+proc eco_spare {name master} {
+  set inst [eco_patch_inst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco_spare: $name is [[$inst getMaster] getName], not $master"
+  }
+  if {$inst ni [eco_free_spares]} { error "eco_spare: $name is not free" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { $iterm disconnect }
+  }
+  eco_note spare $name $master
+  return $inst
+}
+
+# Net of a source: net:NAME, or an output pin cell:NAME/PIN (given a net if it has none)
+proc eco_source_net {source} {
+  if {[regexp {^net:(.*)$} $source -> name]} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    return $net
+  }
+  return [eco_patch_net $source]
+}
+
+# An input pin of a spare or of a layout cell onto the net of a source
+proc eco_wire {pin source} {
+  set slash [string last / $pin]
+  set inst [eco_patch_inst [string range $pin 0 $slash-1]]
+  set iterm [$inst findITerm [string range $pin $slash+1 end]]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "eco_wire: $pin is no input pin" }
+  set net [eco_source_net $source]
+  set before [expr {[$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+  $iterm disconnect
+  $iterm connect $net
+  eco_note wire $pin [$net getName] from $before
+}
+
+# A new register joins a scan chain between two cells: it takes the next cell's shift input, and
+# the next cell takes its output. Any hold cells in front of the next cell's input stay there.
+proc eco_scan_insert {flop previous next} {
+  set next_input [[eco_patch_inst $next] findITerm SCD]
+  set net [$next_input getNet]
+  set driver [$net getFirstOutput]
+  set source [string map {\\ {}} [[$driver getInst] getName]]
+  while {$source ne $previous} {
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
+      error "eco_scan_insert: $next does not follow $previous"
+    }
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    set source [string map {\\ {}} [[$driver getInst] getName]]
+  }
+  eco_wire $flop/SCD net:[$net getName]
+  eco_wire $next/SCD cell:$flop/Q
+  eco_note scan_insert $flop after $previous before $next
+}
+
+# The round's cells against the start: any added, removed, moved, turned or resized cell fails a
+# metal-only round. Fill counts too, since it is part of the base layers.
+proc eco_metal_only_check {eco_start_cells} {
+  set now [eco_cells]
+  set differ {}
+  dict for {name cell} $eco_start_cells {
+    if {![dict exists $now $name]} {
+      lappend differ "$name removed"
+    } elseif {[dict get $now $name] ne $cell} {
+      lappend differ "$name changed from $cell to [dict get $now $name]"
+    }
+  }
+  dict for {name cell} $now {
+    if {![dict exists $eco_start_cells $name]} { lappend differ "$name added" }
+  }
+  eco_record metal_only cells_differing [llength $differ]
+  if {[llength $differ]} {
+    error "metal-only ECO: [llength $differ] cells differ from the start, first [lrange $differ 0 4]"
+  }
 }
