@@ -351,6 +351,7 @@ proc eco_patch_end {} {
       set spare [eco_patch_nearest [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] $x $y]
       if {$spare ne ""} {
         dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $spare]
+        $spare setDoNotTouch 0
         foreach iterm [$spare getITerms] {
           if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { $iterm disconnect }
         }
@@ -550,6 +551,7 @@ proc eco_spare {name master} {
     error "eco_spare: $name is [[$inst getMaster] getName], not $master"
   }
   if {$inst ni [eco_free_spares]} { error "eco_spare: $name is not free" }
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { $iterm disconnect }
   }
