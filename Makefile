@@ -365,9 +365,9 @@ $(addprefix eco-patch-,$(LEVELS)): eco-patch-%:
 	    --output build/$*/eco_patch.tcl
 
 # Sign-off of the change in its copy. Its configuration must equal the level's from the modes on,
-# which the first step holds it to.
+# but for the spare cells that it names, which the first step holds it to.
 ECO_SIGNOFF_ARGS :=
-eco_config_body = awk '/^\[files\]/ { skip = 1 } /^\# Modes/ { skip = 0 } !skip' $(1)
+eco_config_body = awk '/^\[files\]/ { skip = 1 } /^\# Modes/ { skip = 0 } !skip' $(1) | sed -E 's/, "spare_[0-9]+_[a-z0-9]+"//g'
 $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
 	diff <($(call eco_config_body,signoff/$*.toml)) <($(call eco_config_body,signoff/$*_eco.toml))
 	cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$*_eco

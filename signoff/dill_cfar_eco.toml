@@ -6,14 +6,26 @@ synth = "build/dill_cfar/synth/dill_cfar.v"
 def = "build/dill_cfar/7_eco.def"
 gds = "build/dill_cfar/7_eco.gds"
 
-# A functional change made as an ECO, in the copy of the repository where make eco-change-dill_cfar
-# applied it: the RTL and synthesis are the change's, the layout is the signed-off one with the
-# change's netlist patch. Cells of the patch take free spares where they can, and the logic that it
-# replaces stays in place, so no start cell moves or goes.
+# A functional change made as a metal-only ECO, in the copy of the repository where make
+# eco-change-dill_cfar applied it: the RTL and synthesis are the change's, and the layout is the
+# signed-off one with spare cells of its clusters rewired. Bit 23 of the held word is spare_6_flop
+# and its ring copy spare_5_flop, named in the status word's crossing below.
 [frozen]
 start = "build/dill_cfar/eco_start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional change: only its own cells and the nets that reach them may differ"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change: the spares and the wires that reach them may differ, every cell and the fill stay"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Modes
 [[mode]]
@@ -54,6 +66,23 @@ lef = "build/cfar_partition/abstract/cfar_partition.lef"
 gds = "build/cfar_partition/6_final.gds"
 lib = { slow = "build/cfar_partition/abstract/cfar_partition_slow.lib", typical = "build/cfar_partition/abstract/cfar_partition_typ.lib", fast = "build/cfar_partition/abstract/cfar_partition_fast.lib" }
 report = "build/signoff/cfar_partition.full/report.json"
+
+# Hand-off views, committed as make views writes them from the routed layouts
+[[rebuilt]]
+committed = "views/dill_cfar/*.lef"
+built = "build/views/dill_cfar/*.lef"
+
+[[rebuilt]]
+committed = "views/dill_cfar/*.lib"
+built = "build/views/dill_cfar/*.lib"
+
+[[rebuilt]]
+committed = "views/dill_cfar/*.sdc"
+built = "build/views/dill_cfar/*.sdc"
+
+[[rebuilt]]
+committed = "views/dill_cfar/*.stil"
+built = "build/views/dill_cfar/*.stil"
 
 # Scan chains are stitched after global placement, through the partitions and the lockup latches
 [[inserted]]
@@ -99,18 +128,40 @@ reason = "the shadow configuration is held while the synchronized update toggle 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_ring.status_held_q"]
-to = ["u_config_ring.status_ring_q"]
+from = ["u_config_ring.status_held_q", "spare_6_flop"]
+to = ["u_config_ring.status_ring_q", "spare_5_flop"]
 reason = "the status word is held by the core until the synchronized acknowledge lets the ring copy it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.tap_fail"]
-to = ["u_jtag_tap.fail_flag_q"]
-reason = "the BIST result is held while done is high, and the TAP takes it on the synchronized done"
+to = ["u_jtag_tap.map_taken_q"]
+reason = "the map of failing SRAMs is held while done is high, and the TAP takes it on the synchronized done and keeps it only if done stays high three more cycles"
 
 [[crossing]]
 scheme = "other"
-from = ["u_config_ring.shadow_q"]
+from = ["u_config_ring.ring_q", "u_reset_ring.sync_q"]
 to = ["scan_out"]
-reason = "a shadow register ends a top scan chain; scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
+reason = "a ring register and the ring reset synchronizer's second stage end top scan chains (the stitch orders chains by place); scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
+
+# A partition's March engine that skips its reads, or ends its descending elements at their first
+# address, passes every fault-free BIST. The planted-fault runs of the bench catch both.
+[[fault]]
+name = "march_skips_reads"
+patch = "tests/faults/march_skips_reads.patch"
+command = "make bist-faults"
+says = "bist-faults: MISS part3_sram0_stuck"
+
+[[fault]]
+name = "march_skips_descending"
+patch = "tests/faults/march_skips_descending.patch"
+command = "make bist-faults"
+says = "bist-faults: MISS part3_sram2_coupling"
+
+# A TAP that keeps the map as soon as it sees done lets a core reset in the next cycles end a
+# failing BIST with done and a clear map. The core-reset sweep of the planted-fault runs catches it.
+[[fault]]
+name = "tap_keeps_unconfirmed_map"
+patch = "tests/faults/tap_keeps_unconfirmed_map.patch"
+command = "make bist-faults"
+says = "bist-faults: MISS core_reset_sweep"
