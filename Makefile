@@ -136,9 +136,10 @@ tm2-spacing-bad:
 	python3 tests/check_tm2_spacing/bad_inputs.py
 
 flat-timing: $(FLAT_RUNS)
+FLAT_PATHS :=
 $(FLAT_RUNS): flat-timing-%:
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	    $(if $(FLAT_PATHS),PATHS=$(FLAT_PATHS)) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 flat-timing-bad:
 	python3 tests/flat_timing/bad_inputs.py
 
@@ -337,7 +338,8 @@ $(addprefix equiv-eco-,$(LEVELS)): equiv-eco-%:
 # signoff/<level>_eco.toml. The equivalence runs without the change's synthesis stages as hints,
 # since the layout is mostly the old synthesis: with them the proof ended undecided.
 ECO_CHANGE :=
-eco_copy = build/eco_$(1)/repo
+ECO_COPY :=
+eco_copy = $(or $(ECO_COPY),build/eco_$(1)/repo)
 eco_base = $(shell sed -n 's|^def = "build/$(1)/\(.*\)\.def"$$|\1|p' signoff/$(1).toml)
 ECO_LOGIC_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_MACRO_LIBS = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -345,15 +347,19 @@ ECO_MACRO_LIBS = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p0
 .PHONY: $(addprefix eco-change-,$(LEVELS)) $(addprefix eco-patch-,$(LEVELS)) $(addprefix eco-signoff-,$(LEVELS))
 $(addprefix eco-change-,$(LEVELS)): eco-change-%:
 	scripts/eco_copy.sh $* $(or $(ECO_CHANGE),eco/$*/change.patch) $(call eco_copy,$*) $(call eco_base,$*)
-	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$* $(if $(call eco_generated,$*),eco-patch-$*)
+	$(MAKE) -C $(call eco_copy,$*) --no-print-directory synth-$*
+	if grep -q 'eco_patch\.tcl' $(call eco_copy,$*)/eco/$*/change.tcl; then \
+	    $(MAKE) -C $(call eco_copy,$*) --no-print-directory eco-patch-$*; fi
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory 7_eco-$* ECO_START=build/$*/eco_start.odb ECO_EDITS=eco/$*/change.tcl
 	python3 scripts/eco_chains.py $(call eco_copy,$*)/build/$*/eco_start_chains.txt \
 	    $(call eco_copy,$*)/build/$*/reports/7_eco_round/figures.txt $(call eco_copy,$*)/build/$*/scan/chains.txt
 	rm -rf $(call eco_copy,$*)/build/$*/synth/stages
 	$(MAKE) -C $(call eco_copy,$*) --no-print-directory equiv-eco-$*
 
-# A change whose edit list sources the generated patch; a hand-written list needs none
-eco_generated = $(shell grep -l 'eco_patch\.tcl' eco/$(1)/change.tcl 2>/dev/null)
+# The start: the top's ECO round on both routed levels, or the partition's routed layout
+eco-change-dill_cfar: route 7_eco-dill_cfar
+eco-change-cfar_partition: 6_finish-cfar_partition
+
 
 # Run in the copy: the edit list of the change, from the synthesized netlist of the start
 $(addprefix eco-patch-,$(LEVELS)): eco-patch-%:
@@ -370,7 +376,21 @@ ECO_SIGNOFF_ARGS :=
 eco_config_body = awk '/^\[files\]/ { skip = 1 } /^\# Modes/ { skip = 0 } !skip' $(1) | sed -E 's/, "spare_[0-9]+_[a-z0-9]+"//g'
 $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
 	diff <($(call eco_config_body,signoff/$*.toml)) <($(call eco_config_body,signoff/$*_eco.toml))
+	$(if $(filter dill_cfar,$*),test -e build/signoff/cfar_partition.full/report.json || \
+	    $(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) $(filter --release,$(ECO_SIGNOFF_ARGS)) \
+	    --out build/signoff/cfar_partition.full)
+	$(if $(filter dill_cfar,$*),$(MAKE) -C $(call eco_copy,$*) --no-print-directory views-build VIEWS_AFTER=)
 	cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$*_eco
+
+# Own checks of the change's layout in its copy, after its sign-off: scan structure and the shift
+# simulation from its STIL file, flat timing with the change's paths (eco/<level>/new_paths.txt),
+# and the flat IR at the power of the change's sign-off run
+.PHONY: eco-own-checks-dill_cfar
+eco-own-checks-dill_cfar:
+	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory scan-check
+	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory -k -j4 flat-timing FLAT_PATHS=eco/dill_cfar/new_paths.txt
+	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory -j2 flat-ir \
+	    TOP_POWER=build/signoff/dill_cfar_eco/power/instances.tsv
 
 # Functional IR peak: the busiest 20-cycle windows of the workload on the final netlists, their power
 # by the timer, the flat IR at the peak window's power, and the results of all three cases with the

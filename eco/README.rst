@@ -107,6 +107,42 @@ the patch. The patch leaves the logic that it replaces in place, unloaded, so th
 moves or goes. ``eco_patch_sweep`` after it removes that logic, but then ``placement`` must leave
 the ``[frozen]`` table of the change's configuration.
 
+Metal-only changes
+------------------
+
+A change whose base layers must stay as they are is built from the spare clusters alone. Its edit
+list begins with ``eco_metal_only``, and the round then:
+
+- maps each cell of a generated patch onto a free spare (``spare_*``, outputs unloaded) of a spare
+  master of the same function at any drive (NAND2, NOR2, inverter, buffer, MUX2, the scan flop,
+  which also takes a plain flop with its scan pins to be wired, and the tie cells), and stops at
+  the first cell for which no such spare is free, or whose loads would need a fanout buffer,
+- legalizes nothing and inserts no antenna diode, so an antenna violation on a new route fails
+  the round,
+- restores the start's fill exactly, and fails if any cell of the start, fill included, was
+  added, removed, moved, turned or resized.
+
+A patch written by hand uses three edits, each logged in ``figures.txt``:
+
+========================================== =============================================================
+Edit                                       Effect
+========================================== =============================================================
+``eco_spare NAME MASTER``                  takes a free spare of that master and frees its inputs from
+                                           the cluster's tie cells
+``eco_wire CELL/PIN SOURCE``               puts an input of a spare or of a layout cell on the net of
+                                           ``net:NAME`` or of an output ``cell:NAME/PIN``
+``eco_scan_insert FLOP PREVIOUS NEXT``     joins a spare flop to a scan chain between two neighbours:
+                                           it takes the next cell's shift input, hold cells included,
+                                           and the next cell takes its output
+========================================== =============================================================
+
+``make eco-change-<level>`` skips the generated patch when ``change.tcl`` does not source it, and
+writes the copy's chain file (``build/<level>/scan/chains.txt``) from the start's with the flops
+that the round joined (``scripts/eco_chains.py``). Views that the change's layout gives are
+committed in ``eco/<level>/views/`` and replace the start's in the copy, so that sign-off's
+rebuilt check judges them there. Release 1.1's status bit 23 is such a change
+(``eco/dill_cfar/change.tcl``, run record ``runs/r46_status_bit23_eco.rst``).
+
 Limits of the mechanism
 -----------------------
 
@@ -115,8 +151,9 @@ Limits of the mechanism
   name that it can't find. The list of ``eco/dill_cfar/edits.tcl`` must then be made again from
   the new layout's worst paths.
 
-- A register that the change adds is a plain flop off the scan chains, clocked from the net that
-  synthesis gave it. The clock tree check then judges its branch.
+- In a generated patch, a register that the change adds is a plain flop off the scan chains,
+  clocked from the net that synthesis gave it. The clock tree check then judges its branch. A
+  hand-written metal-only patch puts it on a spare scan flop, a leaf of the tree and a chain.
 - A register whose kind the change alters, or a changed port list, is refused.
 - Fanout buffers take only the patch's loads, so a net already at its limit before the patch still
   ends one over it. The run record of the result's timing session then fails on its limits check.

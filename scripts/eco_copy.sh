@@ -46,7 +46,8 @@ fi
 if [ "$level" != cfar_partition ]; then
     ln -s "$build/cfar_partition" "$copy/build/cfar_partition"
 fi
-if [ -e "$build/signoff/cfar_partition.full" ]; then
-    ln -s "$(realpath "$build/signoff/cfar_partition.full")" "$copy/build/signoff/cfar_partition.full"
+# The partition's sign-off run, which the top's sign-off reads, may follow the copy
+if [ "$level" != cfar_partition ]; then
+    ln -s "$build/signoff/cfar_partition.full" "$copy/build/signoff/cfar_partition.full"
 fi
 echo "eco_copy: $copy holds HEAD with $2 applied; its layout starts from build/$level/$base.odb"

@@ -275,5 +275,49 @@ dict for {clock entries} $arrivals {
   }
 }
 
+# Named paths: worst setup and hold through a pin (or "-" for any) to an endpoint, from a list of
+# "name through-pin end-pin" lines (PATHS), into a table beside the reports
+set path_list [setting PATHS ""]
+if {$path_list ne ""} {
+  if {![file readable $path_list]} { stop "flat_timing $session paths: $path_list is missing" }
+  set input [open $path_list]
+  set table [open $out_dir/${name}_paths.csv w]
+  puts $table "path,setup_ns,hold_ns,start"
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} { continue }
+    if {[llength $line] != 3} { stop "flat_timing $session paths: line not understood: $line" }
+    lassign $line label through end
+    set pins_through [expr {$through eq "-" ? {} : [get_pins -quiet $through]}]
+    set pins_end [get_pins -quiet $end]
+    if {($through ne "-" && ![llength $pins_through]) || ![llength $pins_end]} {
+      stop "flat_timing $session paths: $label names a pin that the netlist lacks"
+    }
+    set figures {}
+    set start none
+    foreach side {max min} {
+      if {$through eq "-"} {
+        set path [find_timing_paths -path_delay $side -to $pins_end]
+      } else {
+        set path [find_timing_paths -path_delay $side -through $pins_through -to $pins_end]
+      }
+      if {$path eq ""} {
+        lappend figures "untimed"
+        continue
+      }
+      # One path a clock group: keep the worst
+      set worst [lindex $path 0]
+      foreach each $path {
+        if {[get_property $each slack] < [get_property $worst slack]} { set worst $each }
+      }
+      lappend figures [format %.3f [get_property $worst slack]]
+      set start [get_full_name [get_property $worst startpoint]]
+    }
+    puts $table "$label,[join $figures ,],$start"
+    note "flat_timing $session path $label: setup [lindex $figures 0] ns, hold [lindex $figures 1] ns, from $start"
+  }
+  close $input
+  close $table
+}
+
 close $summary
 exit $failed
