@@ -371,14 +371,15 @@ $(addprefix eco-patch-,$(LEVELS)): eco-patch-%:
 	    --output build/$*/eco_patch.tcl
 
 # Sign-off of the change in its copy. Its configuration must equal the level's from the modes on,
-# but for the spare cells that it names, which the first step holds it to.
+# but for the spare cells that it names, which the first step holds it to. Under the top, the
+# partition's sign-off runs again first, since its bench is the changed top's, and the copy's
+# views are built for the rebuilt check.
 ECO_SIGNOFF_ARGS :=
 eco_config_body = awk '/^\[files\]/ { skip = 1 } /^\# Modes/ { skip = 0 } !skip' $(1) | sed -E 's/, "spare_[0-9]+_[a-z0-9]+"//g'
 $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
 	diff <($(call eco_config_body,signoff/$*.toml)) <($(call eco_config_body,signoff/$*_eco.toml))
-	$(if $(filter dill_cfar,$*),test -e build/signoff/cfar_partition.full/report.json || \
-	    $(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) $(filter --release,$(ECO_SIGNOFF_ARGS)) \
-	    --out build/signoff/cfar_partition.full)
+	$(if $(filter dill_cfar,$*),cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) \
+	    $(filter --release,$(ECO_SIGNOFF_ARGS)) --out build/signoff/cfar_partition.full)
 	$(if $(filter dill_cfar,$*),$(MAKE) -C $(call eco_copy,$*) --no-print-directory views-build VIEWS_AFTER=)
 	cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$*_eco
 

@@ -3,7 +3,8 @@
 #   scripts/eco_copy.sh LEVEL PATCH COPY BASE
 # The copy's build folder reaches this one's for what the ECO only reads: the level's signed-off
 # layout BASE (its database, DEF and netlist, as eco_start.*), the synthesized netlist that it was
-# built from, its scan chains and grid taps, and the partition's views, layout and sign-off run.
+# built from, its scan chains and grid taps, and the partition's views and layout. The partition's
+# sign-off runs again in the copy, since its bench is the top's.
 set -euo pipefail
 
 [ $# -eq 4 ] || { echo "usage: scripts/eco_copy.sh LEVEL PATCH COPY BASE" >&2; exit 2; }
@@ -45,9 +46,5 @@ if [ -e "$copy/build/$level/eco_start_2_pdn.taps" ]; then
 fi
 if [ "$level" != cfar_partition ]; then
     ln -s "$build/cfar_partition" "$copy/build/cfar_partition"
-fi
-# The partition's sign-off run, which the top's sign-off reads, may follow the copy
-if [ "$level" != cfar_partition ]; then
-    ln -s "$build/signoff/cfar_partition.full" "$copy/build/signoff/cfar_partition.full"
 fi
 echo "eco_copy: $copy holds HEAD with $2 applied; its layout starts from build/$level/$base.odb"
