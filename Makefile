@@ -380,7 +380,7 @@ $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
 	diff <($(call eco_config_body,signoff/$*.toml)) <($(call eco_config_body,signoff/$*_eco.toml))
 	$(if $(filter dill_cfar,$*),cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/cfar_partition.toml -j $(SIGNOFF_THREADS) \
 	    $(filter --release,$(ECO_SIGNOFF_ARGS)) --out build/signoff/cfar_partition.full)
-	$(if $(filter dill_cfar,$*),$(MAKE) -C $(call eco_copy,$*) --no-print-directory views-build VIEWS_AFTER=)
+	$(if $(filter dill_cfar,$*),$(MAKE) -C $(call eco_copy,$*) --no-print-directory -j3 views-build VIEWS_AFTER=)
 	cd $(call eco_copy,$*) && $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$*_eco
 
 # Own checks of the change's layout in its copy, after its sign-off: scan structure and the shift

@@ -351,3 +351,170 @@ each domain, TAP sequences and planted faults through it.
      - sign-off's crossings check at the top
      - fixed: the crossing entry names ``u_jtag_tap.map_taken_q``; sign-off's
        crossings check passes at the top
+
+
+Review of status bit 23 (release 1.1)
+=====================================
+
+Release 1.1 adds status word bit 23, a sticky flag that the detection queue
+has held 512 records since the core's reset, and builds it as a metal-only
+ECO on the top's spare cells. Before the layout change, the proposed RTL (a
+core-side flag, bit 23 of the held word and of the ring's copy, and the ring
+register's load of it) was read against the specification by a reviewer who
+had not worked on it. The reviewer worked the crossing, core and ring resets
+between request and acknowledge, BIST and scan in unit simulations and in
+the bench, and found the cases below (Q1 to Q11). The RTL change was kept as
+proposed. The specification, the bench and the layout change took the
+fixes, and all of them live in the release's patch
+(``eco/dill_cfar/change.patch``) and its edit list
+(``eco/dill_cfar/change.tcl``).
+
+The bench runs named here are those of the patched bench. Sign-off allows
+twelve runs a bench, so the new scenarios went into the existing runs that
+fit them: ``reset_core`` fills the queue and resets the core against status
+reads, ``bist`` runs a BIST with the queue full and one with it idle, and
+``reset_xfer`` puts ring resets around the fill and around reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Q1
+     - The bench's status check expects bit 23 to be 0 in every read, and
+       no run was meant to fill the queue. The ``random`` run does fill it
+       under Verilator (``det_tready`` low for 15,000 cycles), so the bench
+       fails on the change, and a mutant of the new logic would survive in
+       the other runs.
+     - serious
+     - The bench predicts bit 23 from the port traffic alone: a record
+       cannot exist before its line's cells have been scanned, and every
+       record exists within 12,000 cycles of its line unless a full queue
+       holds it back. A read that the bounds cannot decide is reported. Bit
+       23 is judged in every status read, and it may never fall without a
+       core reset.
+     - every run; ``random`` reads the bit set, ``workload`` clear
+     - fixed in the patch; no read was left undecided
+   * - Q2
+     - The generated ECO patch maps a register only onto a spare of the
+       same master. The spare flop is ``sg13g2_sdfrbp_1``, and the change's
+       synthesis gives plain flops, and-or gates and ORs, so the three
+       registers and their gates would be placed as new cells on the base
+       layers. A forced mapping would leave the spare's scan pins open, and
+       each register needs its own reset (core, none, ring).
+     - serious
+     - The metal-only mode maps a patch onto the spare kinds and stops at
+       the first cell that no spare can take. The generated patch stops at
+       an OR2 (run R49), so the patch is written by hand on seven spares,
+       with each reset, clock leaf and scan neighbour named.
+     - the round's own stop (R49); equivalence of the ECO's netlist with
+       the changed RTL; frozen base layers at sign-off
+     - fixed: R50 routed it with no cell added, removed or moved
+   * - Q3
+     - "Held 512 records" is exact inside (the queue's registered full
+       flag is set in exactly the cycles with 512 records in its SRAMs) but
+       undefined at the ports, where the prefetch buffer and the output
+       stage hold up to six more.
+     - minor
+     - The interface specification states the port-level meaning: with
+       ``det_tready`` low from an empty block the bit sets with the 518th
+       record, 518 records held always set it and 511 or fewer never do.
+     - ``reset_core``: 517 records read clear, the 518th sets the bit
+     - fixed in the patch
+   * - Q4
+     - After a core reset the ring still shows the word from before the
+       reset, bit 23 set, until the first handshake after the release. The
+       specification gave no bound, and a long core reset also breaks the
+       32-cycle age of the word.
+     - minor
+     - The specification, Resets, bounds it: the first handshake completes
+       within 12 ``ring_clk`` cycles of the release, and the age rule
+       excludes the first 32 cycles after a reset of either side.
+     - ``reset_core``: a core reset released 0 to 15 ring cycles before an
+       update gives the whole old or new word, the new one from 12 cycles
+       on (seen from 182 ns)
+     - fixed in the patch
+   * - Q5
+     - A ``ring_clk`` stopped across a core reset leaves the ring with a
+       synchronized request and no acknowledge. The core's reset forgets
+       the handshake, and the ring copies the held word on its first edge
+       after the restart, which can fall while the core loads the word:
+       the copy can be torn. This is older than bit 23 and holds for every
+       bit. The bench's ``reset_core`` run makes this stop, and at zero
+       delay it reads a whole word.
+     - serious
+     - Not fixable in the metal: the handshake would need the core to wait
+       for the acknowledge to fall after its reset. The specification now
+       requires ``ring_clk`` to run through a core reset and 4 cycles
+       after it, or a ring reset after the clock restarts and before the
+       next update; the interface's row on a core reset during a handshake
+       says so.
+     - reasoning and the reviewer's unit simulation (a capture 1.0 ns after
+       the held word changed); no bench run can show the tear at zero delay
+     - open: a rule on the host in 1.1, an RTL fix for the next base-layer
+       release
+   * - Q6
+     - A ring reset clears the ring's copy, so an update reads 0 until the
+       next handshake. The specification gave no bound.
+     - minor
+     - The specification, Resets: the held word reads 0 for at most 8
+       ``ring_clk`` cycles after the release.
+     - ``reset_xfer``: 12 ring resets with an update 0 to 11 ring cycles
+       after the release, and 20 around the fill; 0 or a whole word, the
+       whole word from 8 cycles on, bit 23 never falling
+     - fixed in the patch
+   * - Q7
+     - A BIST with a full queue: the BIST drain waits for the queue, and
+       records that arrive meanwhile (the end record with flag 44 among
+       them) can fill it and set bit 23. The BIST itself neither sets nor
+       clears the flag, which is on the core reset, not the datapath reset.
+     - minor
+     - The interface specification says so in the status word and in its
+       list of colliding requests.
+     - ``bist``: bit clear after a BIST alone; a BIST requested with the
+       queue full and ``det_tready`` low for 5,000 cycles waits, the held
+       records come out whole, and the bit stays set through two BISTs
+     - fixed in the patch
+   * - Q8
+     - After a scan test the new flops hold shift data, and no document
+       asked for resets before functional use. The chains, the STIL file
+       and the shift simulation change with three more flops.
+     - minor
+     - The specification, Scan, requires every domain to be reset after a
+       scan test. The flops join chains 5, 4 and 3 next to flops of their
+       own clock tree, and the release's STIL file is written again.
+     - scan check and shift simulation of the ECO's layout (R51)
+     - fixed
+   * - Q9
+     - The crossing of the held bit to the ring: the held word loads only
+       with request and acknowledge low, and the ring copies only on the
+       synchronized request, so bit 23 crosses with the other bits. The
+       netlist names of the new bit are spare cells.
+     - none
+     - The ECO's sign-off configuration names ``spare_6_flop`` and
+       ``spare_5_flop`` in the status word's crossing entry.
+     - sign-off's crossings check on the ECO's layout (R50)
+     - correct as proposed
+   * - Q10
+     - Latency and age of bit 23: it sets one core cycle after the queue
+       first holds 512 records and is read at most 32 ``ring_clk`` cycles
+       later; bits 39:24 load 0.
+     - none
+     - The interface specification states the latency.
+     - ``reset_xfer`` compares all 40 bits of every read against a window
+       calibrated from the ports
+     - correct as proposed
+   * - Q11
+     - The status word's width and bits are stated in the interface, the
+       specification, the integration notes' spare table and the release
+       notes.
+     - minor
+     - Each is updated: the first three in the patch, the release notes
+       here.
+     - reading
+     - fixed
