@@ -21,7 +21,13 @@ done
 rm -rf "$copy"
 mkdir -p "$copy"
 git archive HEAD | tar -x -C "$copy"
-git -C "$copy" apply --verbose "$patch"
+# A copy inside this repository's work tree (a plain build folder) would make git apply skip every
+# file as outside its index, so git must not look above the copy
+GIT_CEILING_DIRECTORIES=$(dirname "$(realpath "$copy")") git -C "$copy" apply --verbose "$patch" 2>&1 | tee "$copy.apply.log"
+if grep -q '^Skipped patch' "$copy.apply.log" || ! grep -q '^Applied patch' "$copy.apply.log"; then
+    echo "eco_copy: $2 was not applied to $copy" >&2
+    exit 1
+fi
 
 # Views that the change's layout gives, committed beside the change, in place of the start's
 if [ -d "eco/$level/views" ]; then
