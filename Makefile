@@ -385,10 +385,14 @@ $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
 
 # Own checks of the change's layout in its copy, after its sign-off: scan structure and the shift
 # simulation from its STIL file, flat timing with the change's paths (eco/<level>/new_paths.txt),
-# and the flat IR at the power of the change's sign-off run
+# and the flat IR at the power of the change's sign-off run. The scan check's bad inputs are built
+# from the start's stitched netlist, so they run in the repository's own scan-check only.
 .PHONY: eco-own-checks-dill_cfar
 eco-own-checks-dill_cfar:
-	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory scan-check
+	cd $(call eco_copy,dill_cfar) && python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
+	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt --definitions $(SCAN_DEFINITIONS)
+	cd $(call eco_copy,dill_cfar) && python3 scripts/scan_shift_sim.py $(TOP_FINAL) $(SCAN_DEFINITIONS) \
+	    --partition-netlist $(PART_FINAL)
 	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory -k -j4 flat-timing FLAT_PATHS=eco/dill_cfar/new_paths.txt
 	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory -j2 flat-ir \
 	    TOP_POWER=build/signoff/dill_cfar_eco/power/instances.tsv
