@@ -389,10 +389,11 @@ $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%:
 # from the start's stitched netlist, so they run in the repository's own scan-check only.
 .PHONY: eco-own-checks-dill_cfar
 eco-own-checks-dill_cfar:
-	cd $(call eco_copy,dill_cfar) && python3 scripts/scan_check.py $(TOP_FINAL) $(TOP_SCAN)/chains.txt \
-	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt --definitions $(SCAN_DEFINITIONS)
-	cd $(call eco_copy,dill_cfar) && python3 scripts/scan_shift_sim.py $(TOP_FINAL) $(SCAN_DEFINITIONS) \
-	    --partition-netlist $(PART_FINAL)
+	python3 scripts/scan_check.py $(addprefix $(call eco_copy,dill_cfar)/,$(TOP_FINAL) $(TOP_SCAN)/chains.txt) \
+	    --partition-netlist $(PART_FINAL) --partition-chains $(PART_SCAN)/chains.txt \
+	    --definitions $(call eco_copy,dill_cfar)/$(SCAN_DEFINITIONS)
+	python3 scripts/scan_shift_sim.py $(addprefix $(call eco_copy,dill_cfar)/,$(TOP_FINAL) $(SCAN_DEFINITIONS)) \
+	    --partition-netlist $(PART_FINAL) --work $(call eco_copy,dill_cfar)/build/dill_cfar/scan/shift_sim
 	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory -k -j4 flat-timing FLAT_PATHS=eco/dill_cfar/new_paths.txt
 	$(MAKE) -C $(call eco_copy,dill_cfar) --no-print-directory -j2 flat-ir \
 	    TOP_POWER=build/signoff/dill_cfar_eco/power/instances.tsv

@@ -16,6 +16,7 @@ partition with its own bench               4f3b745    27 of 30    18 of 20   4, 
 partition after                            ecbbf56    26 of 30    18 of 20   4, 5, 24, 27, 93, 95
 top       final layout, sign-off R33       5ec94f5    27 of 30    19 of 20   6, 22, 26, 90
 partition final layout, sign-off R29       63ea344    26 of 30    18 of 20   4, 5, 24, 27, 93, 95
+top       release 1.1, ECO sign-off R51    c31ba91    27 of 30    19 of 20   6, 22, 26, 90
 ========= ================================ ========== =========== ========== ===========
 
 The top first stood at 24 of 30 (commit ea219d6). Five of its survivors then
@@ -181,3 +182,26 @@ same result for each of them as for the unchanged design, in all twelve runs.
   read, so the case cannot occur.
 - Partition 93 (``slot`` of a lane never reset): a lane loads it before any
   use, and its ``busy`` flag is reset.
+
+Status bit 23 (release 1.1)
+---------------------------
+
+The ECO's sign-off (R51) runs the mutant check on the RTL and bench of the release's patch
+(``eco/dill_cfar/change.patch``). Its draw places no mutant in the new logic (the queue's
+``full`` output and the sticky flag with its path through the held status word), and its
+survivors are the four known above. So seven changes were planted by hand in R50, each in a
+scratch copy with the patch's RTL and bench, and ``signoff run --only bench -j 4`` was run on
+each. Every one failed the bench:
+
+=========================================================== =========================== =========================================
+change                                                      runs that fail              first check that fails
+=========================================================== =========================== =========================================
+flag never set from ``queue_full``                          random, bist, reset_core,   status 0000000814, expected 0000800814
+                                                            reset_xfer
+``full`` at 511 stored records instead of 512               reset_core                  bit 23 set with 517 records in the block
+``full`` from 256 stored records on                         reset_core                  bit 23 set with 517 records in the block
+flag cleared when BIST is done                              bist                        status bit 23 fell without a core reset
+flag without its core reset                                 reset_core, reset_xfer      bit 23 still set after a core reset
+ring copy of bit 23 reset to 1                              reset_xfer                  0000800000 read after a ring reset
+bench: five cycles a cell read as fifty (bad bench input)   all twelve                  records taken before they can be made
+=========================================================== =========================== =========================================

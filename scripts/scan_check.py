@@ -24,6 +24,7 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_MUX = re.compile(r"^sg13g2_mux2_\d+$")
 FIRST_STAGE = re.compile(r"(^|[./])meta_q(\$|\[|$)")
 SPARE = re.compile(r"^spare_")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 SUPPLY_PIN = re.compile(r"^(VDD|VSS)")
 
 
@@ -563,8 +564,12 @@ def check_level(netlist, chain_path, report, partition_lengths=None):
     report.item(not ends, "chain ends", "; ".join(ends) if ends else
                 "no chain ends on a synchronizer's first stage")
 
-    # Coverage; the spare flops stay out of the chains
-    scan_flops = [name for name, master in netlist.master.items() if SCAN_FLOP.match(master) and not SPARE.match(name)]
+    # Coverage. Free spare flops, held on a tied clock, stay out of the chains; a spare that a
+    # metal-only change has put on a clock must be on one like any other flop.
+    def free_spare(name):
+        source = netlist.source(netlist.net(name, "CLK"))
+        return SPARE.match(name) and (source is None or TIE.match(netlist.master.get(source, "")))
+    scan_flops = [name for name, master in netlist.master.items() if SCAN_FLOP.match(master) and not free_spare(name)]
     missing = [name for name in scan_flops if name not in on_chain]
     doubled = [name for name, ks in on_chain.items() if len(ks) > 1]
     plain = [name for name, master in netlist.master.items()

@@ -130,6 +130,22 @@ def main():
     cases.append((f"top without {latch}, check", check + [missing, args.top_chains] + with_partition, False,
                   ["FAIL chain 2", "FAIL lockup latches"]))
 
+    # Spare flops: one held on its cluster's tie cell stays out of the chains, one that a change has
+    # put on the top's clock but on no chain is a coverage fault
+    clocked = next(name for name, _ in read_chain_file(args.top_chains)[0]["cells"] if "$" in name)
+    clock_net = as_net(pin_net(top, clocked, "CLK"))
+    spare = ("  sg13g2_tielo spare_99_tielo (.L_LO(spare_99_tielo_net));\n"
+             "  sg13g2_sdfrbp_1 spare_99_flop (.CLK(CLOCK), .D(spare_99_tielo_net), .RESET_B(spare_99_tielo_net),\n"
+             "    .SCD(spare_99_tielo_net), .SCE(spare_99_tielo_net), .Q(spare_99_q), .Q_N(spare_99_qn));\n")
+    wires = "  wire spare_99_tielo_net;\n  wire spare_99_q;\n  wire spare_99_qn;\n"
+    tied = write("top_free_spare.v", top.replace("endmodule", wires + spare.replace("CLOCK", "spare_99_tielo_net")
+                                                  + "endmodule", 1))
+    cases.append(("top with a free spare flop, check", check + [tied, args.top_chains] + with_partition, True, []))
+    loose = write("top_clocked_spare.v", top.replace("endmodule", wires + spare.replace("CLOCK", clock_net)
+                                                     + "endmodule", 1))
+    cases.append(("top with a spare flop on the clock but on no chain, check",
+                  check + [loose, args.top_chains] + with_partition, False, ["FAIL coverage"]))
+
     # Chain end on a synchronizer's first stage: the partition's reset synchronizer moved to the end of
     # chain 0
     first_stage = None
