@@ -414,7 +414,7 @@ reads, ``bist`` runs a BIST with the queue full and one with it idle, and
        with each reset, clock leaf and scan neighbour named.
      - the round's own stop (R49); equivalence of the ECO's netlist with
        the changed RTL; frozen base layers at sign-off
-     - fixed: R50 routed it with no cell added, removed or moved
+     - fixed: R51 routed it with no cell added, removed or moved
    * - Q3
      - "Held 512 records" is exact inside (the queue's registered full
        flag is set in exactly the cycles with 512 records in its SRAMs) but
@@ -488,7 +488,7 @@ reads, ``bist`` runs a BIST with the queue full and one with it idle, and
      - The specification, Scan, requires every domain to be reset after a
        scan test. The flops join chains 5, 4 and 3 next to flops of their
        own clock tree, and the release's STIL file is written again.
-     - scan check and shift simulation of the ECO's layout (R51)
+     - scan check and shift simulation of the ECO's layout (R52)
      - fixed
    * - Q9
      - The crossing of the held bit to the ring: the held word loads only
@@ -498,7 +498,7 @@ reads, ``bist`` runs a BIST with the queue full and one with it idle, and
      - none
      - The ECO's sign-off configuration names ``spare_6_flop`` and
        ``spare_5_flop`` in the status word's crossing entry.
-     - sign-off's crossings check on the ECO's layout (R50)
+     - sign-off's crossings check on the ECO's layout (R51)
      - correct as proposed
    * - Q10
      - Latency and age of bit 23: it sets one core cycle after the queue

@@ -2,6 +2,69 @@
 Dill-CFAR release notes
 =======================
 
+Release 1.1
+===========
+
+Release 1.1 is commit 69633f9 with its change applied by ``make eco-change-dill_cfar``. It
+adds status word bit 23: the detection queue has held 512 records in some cycle since the core's
+reset. The flag is sticky, cleared by a core reset like bits 3 to 6 and kept through a BIST, and it
+reaches the ring in the same held word, request and acknowledge as bits 0 to 22. The host can now
+see that the detection stream's consumer held the block back, which before left no trace in the
+status word.
+
+The base layers are release 1.0.1's as taped out. The change is a metal-only ECO of the top on
+seven spare cells of four clusters along the spine (three scan flops and four MUX2), rewired in
+the metal and via layers. No cell is added, removed, moved or resized, and the fill is where it
+was. The partition is unchanged.
+
+What changed from 1.0.1:
+
+* RTL, model, bench and the interface and design specifications, as the patch
+  ``eco/dill_cfar/change.patch``, which ``make eco-change-dill_cfar`` applies to a copy of the
+  repository. The repository's own RTL, scripts and ``make signoff`` still build release 1.0.1.
+* The top's layout: the edit list ``eco/dill_cfar/change.tcl`` on release 1.0.1's routed
+  database, 29 nets routed again (37 differ from the start with the router's neighbours), the
+  longest new wire 293 um. Its netlist is proved equal to the changed RTL.
+* The scan chains: the three flops join chains 5, 4 and 3, so the top's segments hold 190 or 191
+  flops and the full chains 2,450 to 2,455 cells, with four lockup latches each as before.
+* The views: the Liberty views by mode, the stand-alone SDC and the STIL file are written again
+  from the ECO's layout by release 1.0.1's view flow (``eco/dill_cfar/views/``); the LEF is
+  unchanged.
+* The specification now requires ``ring_clk`` to run through a core reset and 4 cycles after it,
+  or a ring reset after it restarts. That rule covers an older hazard that the review of the
+  change found (Dill-CFAR design review, Q5), which holds for every status bit.
+
+On a clean checkout of 69633f9 with an empty HOME, ``make eco-change-dill_cfar`` rebuilt release
+1.0.1's layouts (the same DEFs, sha256 ``09ddcbd5`` for the top's ``7_eco.def``), routed the change
+(DEF sha256 ``033f6092``, as in R51) and proved its netlist equal to the changed RTL, and ``make
+eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release`` gave SIGNOFF PASS under the release bars at
+both levels: the partition's sign-off again (29 checks, its bench being the changed top's) and the
+ECO's (33 checks, run R53, 68 minutes). The figures that changed from 1.0.1, all from R51 to R53
+(``runs/r46_status_bit23_eco.rst``):
+
+=============================== ================ ================
+figure                          1.0.1            1.1
+=============================== ================ ================
+setup / hold slack, sign-off    +0.458 / +0.104  +0.458 / +0.104
+power (mW)                      184.73           184.75
+wire length (um)                729,834          731,576
+timed endpoints                 18,205           18,236
+synthesized cells of the top    6,193            6,215
+scan flops of the top           1,522            1,525
+shift simulation (bits)         40,282           40,285
+flat IR, shift VDD / VSS        1.671% / 1.492%  1.672% / 1.493%
+=============================== ================ ================
+
+The frozen check found the base layers, ports, pins, pin order and outline unchanged, with 0 cells
+added, removed, resized or moved and 37 nets rerouted. The new paths have at least 4.950 ns of
+setup and 0.170 ns of hold in all four modes at the slow and fast corners (flat timing, R52). The
+bench on the ECO's netlist (sign-off's gatesim, 24 of 24), coverage (lines 98.6%, branches 96.3%)
+and mutants (27 of 30, 19 of 20, the known survivors) pass; no mutant of the draw falls in the new
+logic, and seven changes planted there by hand each fail the bench (R50). ``make check`` passed
+its 19 steps on a clean checkout (R54). What is open in 1.0.1 stays open in 1.1, and the review
+added Q5, a rule on the host in 1.1.
+
+
 Release 1.0.1
 =============
 

@@ -1,4 +1,4 @@
-R46 to R52: status bit 23 as a metal-only ECO (release 1.1)
+R46 to R54: status bit 23 as a metal-only ECO (release 1.1)
 ===========================================================
 
 Release 1.1 adds status word bit 23, a sticky flag that the detection queue has held 512 records
@@ -55,7 +55,7 @@ the new mux's shift input. Each flop joins a chain between two neighbours of its
 ``u_bist_control.tap_fail[7]`` on chain 4, and ``spare_5_flop`` after ``u_config_ring.ring_q[3]``
 on chain 3.
 
-The round (R46, R50)
+The round (R46, R51)
 --------------------
 
 The round touched 29 nets and rerouted them; the router also moved the wires of eight neighbour
@@ -63,8 +63,8 @@ nets, so 37 nets differ from the start (``scripts/net_lengths.py --start``). It 
 restored all 35,479 fill cells where they were, and left no router, DRC or antenna violation and
 no unrouted net. The round's own check found no cell of the start added, removed, moved or
 resized. Equivalence of the round's netlist with the changed RTL passed (exit 0). R46 was the
-first round, with the RTL part of the patch only; R50 repeated it from the whole patch with the
-same DEF (sha256 ``033f6092``).
+first round, with the RTL part of the patch only; R51 repeated it from the whole patch with the
+same DEF (sha256 ``033f6092``), and so did the clean checkout of R53.
 
 The new wires, routed lengths from the DEF:
 
@@ -88,8 +88,9 @@ slow corner, so no spare buffer was needed on the spine.
 Timing of the new paths
 -----------------------
 
-Flat timing of both levels' routed netlists with the ECO's parasitics (``make eco-own-checks``,
-``eco/dill_cfar/new_paths.txt``), worst slack in ns:
+Flat timing of both levels' routed netlists with the ECO's parasitics (``make
+eco-own-checks-dill_cfar``, R52, with the paths of ``eco/dill_cfar/new_paths.txt``), worst slack in
+ns:
 
 ======================= ============== ============== ============== ==============
 path                    func slow      func fast      capture slow   capture fast
@@ -101,12 +102,14 @@ held to ring copy       5.186 / --     5.910 / --     8.757 / 0.519  9.370 / 0.1
 ring copy to ring       18.561 / 0.937 19.303 / 0.352 8.561 / 0.937  9.303 / 0.352
 ======================= ============== ============== ============== ==============
 
-Bist equals func, and shift has 33 to 39 ns of setup with the same holds as capture. In func
+Bist equals func, and shift has 38 to 39 ns of setup with the same holds as capture. In func
 and bist the held bit crosses from ``clk`` to ``ring_clk`` under the constraints' 6.4 ns bound
 with no hold check, as bits 0 to 22 do. The scan links into and out of the new flops have at
 least 0.170 ns of hold at the fast corner.
 
-The endpoints of the start that the patch rewired or loaded, before (release 1.0.1) and after:
+The endpoints of the start that the patch rewired or loaded, before (release 1.0.1, the same list
+by ``make flat-timing FLAT_PATHS=eco/dill_cfar/new_paths.txt`` on the repository's own layout) and
+after (R52):
 
 =============================== ========================== ==========================
 endpoint                        func slow setup / hold     func fast setup / hold
@@ -132,3 +135,90 @@ Picture
    The spine between x = 900 and 1780 um: clusters 4 to 7 and the queue's full flag highlighted,
    with the wires of their nets; other wiring hidden. Drawn from the ECO's DEF by
    ``scripts/eco_picture.tcl``.
+
+Sign-off and own checks
+-----------------------
+
+R47 was the first sign-off of the ECO in its copy, with the RTL part of the patch and the old
+bench. It failed where it should: the ``random`` run fills the queue under Verilator, so the old
+bench read bit 23 set where it expected 0 (``ring status 0000800814, expected 0000000814``), which
+also failed coverage, mutants and the netlist runs; the views had not been built; and the
+partition's passing run predated the changed top RTL, which its bench reads. The bench now predicts
+bit 23 (design review Q1), ``make eco-signoff-dill_cfar`` builds the copy's views and runs the
+partition's sign-off again in the copy, and R50 ran the patched bench, coverage and mutants, with
+seven changes planted by hand in the new logic (``runs/mutants.rst``).
+
+R51 is ``make eco-change-dill_cfar`` and ``make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--record``
+in the repository at c31ba91: the partition SIGNOFF PASS (29 checks) and the ECO SIGNOFF PASS (32
+checks, lock and record not applicable, the record's figures written), with these lines::
+
+    PASS  frozen       5 of 5 items passed, 57 s
+    PASS  crossings    12 of 12 items passed, 46 s
+    PASS  rebuilt      20 of 20 items passed, 2 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1390 s
+    figures: ... power_mw=184.75 period_ns=6.4 setup_slack_ns=0.45805 hold_slack_ns=0.10397
+    SIGNOFF PASS dill_cfar_eco: 32 passed; not applicable: lock, record
+
+The frozen check against release 1.0.1's routed DEF found ``base_layers``, ports, pins, pin order
+and outline unchanged, with 0 cells added, removed, resized or moved and 37 nets rerouted; the
+goals of no cell added, removed or moved passed. The status word's qualified crossing now counts 24
+paths. The record's figures equal R47's, which ``runs/signoff.csv`` holds as ``dill_cfar_eco``.
+
+R52 is ``make eco-own-checks-dill_cfar`` on R51's copy. Scan: every chain traced as the chain file
+and the STIL file give it, top segments of 190 and 191 flops, full chains of 2,450 to 2,455 cells
+with four lockup latches each, 1,525 top scan flops each on one chain (the three spares among
+them); the shift simulation from the STIL file compared 40,285 bits with no mismatch. Flat timing
+met every mode at both corners (setup +0.179 ns, hold +0.060 ns, hierarchy skew 0.521 ns, as in
+release 1.0.1). Flat IR at 1.25 times the sign-off power: func VDD 0.890% and VSS 0.860%, shift
+1.672% and 1.493% (release 1.0.1: 0.890%, 0.859%, 1.671%, 1.492%).
+
+=============================== ============== ============== =========================
+figure                          1.0.1          1.1            run
+=============================== ============== ============== =========================
+setup slack, sign-off (ns)      +0.458         +0.458         R33, R51
+hold slack, sign-off (ns)       +0.104         +0.104         R33, R51
+power (mW)                      184.73         184.75         R33, R51
+wire length (um)                729,834        731,576        R33, R51
+cells added / removed / moved   --             0 / 0 / 0      R51
+nets rerouted                   --             37             R51
+full scan chains (cells)        2,450 to 2,455 2,450 to 2,455 R35, R52
+shift simulation (bits)         40,282         40,285         R35, R52
+flat IR, shift VDD              1.671%         1.672%         R35, R52
+=============================== ============== ============== =========================
+
+The views of release 1.1 were written by ``make views`` in the copy (R48), committed in
+``eco/dill_cfar/views/`` and judged equal by R51's rebuilt check. Every port figure of both Liberty
+views asks at least what the flat design needs, within 1 ps, at all three corners.
+
+Clean checkout
+--------------
+
+R53 cloned the repository at 69633f9 into a fresh folder with a plain build folder and ran, with an
+empty HOME, ``make eco-change-dill_cfar`` and ``make eco-signoff-dill_cfar
+ECO_SIGNOFF_ARGS=--release`` (68 minutes, exit 0). Both levels were laid out again to release
+1.0.1's DEFs (the top's ``7_eco.def`` sha256 ``09ddcbd5``), the change was routed to the same DEF as
+R51 (``033f6092``) and proved equal to the changed RTL, and both sign-offs passed under the release
+bars::
+
+    SIGNOFF PASS cfar_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dill_cfar_eco: 33 passed; not applicable: lock
+
+Lock is not applicable in a clean clone, as in R42. The first attempt at this run found that git,
+applying the patch inside a plain build folder, took the clone's own work tree for the copy's and
+skipped every file with exit 0; the copy then held release 1.0.1's RTL and the equivalence failed
+on ``ring_out``. ``scripts/eco_copy.sh`` now keeps git inside the copy and fails on any skipped
+file (69633f9). The own checks of that first try of the recipe still ran the scan check's bad
+inputs, which need the start's stitched netlist; after fast-forwarding the clone to 73f6710 (own
+checks and documents only), ``make eco-own-checks-dill_cfar`` passed on R53's copy with the same
+figures as R52. ``make check`` on another clean clone, at 64a420b, passed its 19 steps in 34
+minutes (R54).
+
+Not checked
+-----------
+
+- The torn copy that a ``ring_clk`` stopped across a core reset can give (design review Q5) has no
+  test that can show it at zero delay. Release 1.1 makes it a rule for the host.
+- The three new flops add one sink each to three clock leaves; sign-off's clocks check and flat
+  timing judge the trees with them, and no tree was built again.

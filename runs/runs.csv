@@ -45,3 +45,12 @@ R44,6ffee62,dill_cfar,views' port check,,,,,,,"probe of the fitted functional vi
 R42,7bb14e0,both,release,0.237,0.000,0.104,0,0,,"make release on a clean clone with an empty HOME, 81 minutes: both layouts rebuilt to the DEFs of release 1.0 (sha256 1dc7b77b, f99aa7cc, 09ddcbd5); cfar_partition SIGNOFF PASS (29 checks), dill_cfar SIGNOFF PASS (33 checks, record 17 of 17, frozen 6 of 6, faults 3 of 3) under --release, with rebuilt 20 of 20 judging the six new Liberty views, the LEF, SDC and STIL; views' port check and its bad inputs passed, and make views afterwards left views/ unchanged; equivalence, scan, floorplan (the listed placed estimate), planted-fault runs on the netlists, own checks and flat IR passed; make exited 0"
 R43,7bb14e0,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 18 passed, 0 failed, 35 minutes; the views built there equal the committed ones and its DEFs equal release 1.0's"
 R45,d872252,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME after the release commit's documents and the views' driver probe: 18 passed, 0 failed, 33 minutes"
+R46,975590a,dill_cfar,metal-only ECO round,,,,0,0,,"status bit 23 in a copy with the RTL part of the patch: the hand-written edit list on seven spares (clusters 4 to 7), 29 nets routed again and 37 differing from the start, nothing placed, fill restored 35,479 of 35,479, no router, DRC or antenna violation; equivalence with the changed RTL passed; DEF sha256 033f6092"
+R47,975590a,dill_cfar,sign-off of the ECO,0.458,0.000,0.104,,,,"first ECO sign-off in the copy, old bench: 26 passed; failed bench (the random run fills the queue and the old bench expected bit 23 clear), coverage, mutants and gatesim for the same cause, rebuilt (no views yet) and levels (the partition's run predated the changed top RTL); frozen, goals, crossings, slack and the rest passed; figures recorded as dill_cfar_eco"
+R48,e33ee94,dill_cfar,views,,,,,,,"make views in the ECO's copy: both Liberty views at three corners within 1 ps of the flat design on every port figure; SDC and STIL written again, LEF unchanged; scan check and shift simulation 40,285 bits, 0 mismatches"
+R49,da62ed0,dill_cfar,metal-only ECO round,,,,,,,"the generated patch (25 cells of 13 masters) under the metal-only mode: two registers took spare flops, then the round stopped at eco_patch_0 (sg13g2_or2_1), which no spare can take, as the mode is meant to"
+R50,c31ba91,dill_cfar,bench,,,,,,,"the patch's bench, coverage and mutants on its RTL (signoff --only, -j 4): bench 17 of 17, lines 98.6%, branches 96.3%, mutants 27 of 30 and 19 of 20 with the known survivors; seven changes planted by hand in the new logic each failed the bench"
+R51,c31ba91,both,sign-off of the ECO,0.458,0.000,0.104,0,0,167037,"make eco-change-dill_cfar and eco-signoff-dill_cfar in the repository: cfar_partition SIGNOFF PASS again in the copy (29 checks) and dill_cfar_eco SIGNOFF PASS (32 checks; frozen base_layers, ports, pins, pin order and outline unchanged, 0 cells added, removed, resized or moved, 37 nets rerouted; rebuilt 20 of 20 on the views of R48; crossings, goals, gatesim 24 of 24, mutants 27 of 30 and 19 of 20); 184.75 mW; record written"
+R52,73f6710,dill_cfar,own checks of the ECO,0.179,0.000,0.060,,,,"make eco-own-checks-dill_cfar on R51's copy: scan check PASS with 1,525 top scan flops on the chains (three spares among them), shift simulation 40,285 bits 0 mismatches; flat timing every mode at both corners, new paths at least 4.950 ns of setup and 0.170 ns of hold; flat IR func 0.890 / 0.860%, shift 1.672 / 1.493%"
+R53,69633f9,both,release,0.458,0.000,0.104,0,0,167037,"release 1.1 from a clean clone with an empty HOME, 68 minutes: make eco-change-dill_cfar rebuilt release 1.0.1's layouts (top 7_eco.def sha256 09ddcbd5), routed the change to the DEF of R51 (033f6092) and proved it equal to the changed RTL; make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release: cfar_partition SIGNOFF PASS (29 checks) and dill_cfar_eco SIGNOFF PASS (33 checks, record 17 of 17, rebuilt 20 of 20, frozen, goals, faults 3 of 3); make eco-own-checks-dill_cfar after a fast-forward to 73f6710 passed with R52's figures"
+R54,64a420b,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 19 passed, 0 failed, 34 minutes, with release 1.1's change applied in a copy as step 13"
