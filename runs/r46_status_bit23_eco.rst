@@ -85,6 +85,17 @@ old and gate output (_03982_)      171 um     was 17 um
 The longest is under 300 um, and every new path has several nanoseconds of setup slack at the
 slow corner, so no spare buffer was needed on the spine.
 
+The 37 nets that differ from the start are the 29 that the round touched: the seven new nets
+(``eco_net_8879`` to ``eco_net_8885``), ``u_det_queue.full_q``, the selects ``net1463``,
+``net1218`` and ``_02535_``, the old and gate's ``_03982_``, the clock leaves
+``clknet_leaf_118__00412_``, ``clknet_leaf_106__00412_`` and ``clknet_leaf_9__00441_``, the resets
+``net2893`` and ``net2895``, the scan enables ``net301``, ``net365`` and ``net2556``, the chain nets
+``u_hit_collector.slot_data_q[130]``, ``u_bist_control.tap_fail[7]`` and
+``u_config_ring.ring_q[3]``, and the tie nets of clusters 4 to 7; and eight neighbours whose wires
+the router moved with the same pins (``_00220_``, ``_00232_``, ``_00265_``, ``net2332``,
+``net2360``, ``net963``, ``u_hit_collector.hits_q[0][9]`` and
+``u_hit_collector.slot_data_q[136]``), each within 2 um of its old length.
+
 Timing of the new paths
 -----------------------
 
