@@ -99,8 +99,13 @@ the partition's views, layout and sign-off run. In the copy it then:
 
 ``eco-signoff`` runs ``signoff/<level>_eco.toml`` in the copy. It includes the same locked limits
 and differs from ``signoff/<level>.toml`` only in ``[files]`` (the copy's synthesis and the round's
-layout) and ``[frozen]`` (the start layout, with ports, pins, outline, placement and clock tree
-kept). The target fails first if the rest of the two configurations has drifted apart.
+layout), ``[frozen]`` (against the start layout) with goals of its own, and the spare cells that
+its crossing entries name. For release 1.1 the frozen table keeps ``base_layers``, ports, pins, pin
+order and outline, and the goals allow no cell added, removed or moved. The target fails first if
+the rest of the two configurations has drifted apart. Under the top it runs the partition's
+sign-off again in the copy, because the partition's bench is the changed top's, and builds the
+copy's views for the rebuilt check. ``ECO_SIGNOFF_ARGS=--release`` applies the release bars, whose
+record check reads the change's row (``dill_cfar_eco``) of ``runs/signoff.csv``.
 
 Edits of the change's own, hold buffers for instance, go into ``eco/<level>/change.tcl`` after
 the patch. The patch leaves the logic that it replaces in place, unloaded, so that no start cell
