@@ -536,14 +536,32 @@ and the shadow to the defaults below, whose word is 37'h0_C606_0A132.
      - sticky flag 45 (beats discarded), as above
    * - 22:7
      - frames closed since the core's reset, wrapping at 16 bits
-   * - 39:23
+   * - 23
+     - the detection queue has held 512 records in some cycle since the
+       core's reset
+   * - 39:24
      - zero
 
-Bits 0 and 1 are cleared when a BIST starts and by a core reset, but not by
-the datapath reset at the end of a BIST. The rules for the host (spacing of
-updates, the first edges after a ring reset) and the age of the captured
-status are in the Dill-CFAR design specification, Register ring and
-crossings and Resets.
+Every bit is cleared by a core reset, and none by the datapath reset at the
+end of a BIST. Bits 0 and 1 are also cleared when a BIST starts, and the other
+bits keep their values through a BIST. The March test itself never sets bit
+23, because it writes the queue's SRAMs through their BIST pins and not
+through the queue.
+
+Bit 23 looks at the queue's SRAMs alone, in which hit and end records count
+and frame tokens do not. The prefetch
+buffer and the output stage hold up to six more records (see Where requests
+meet), so with ``det_tready`` held low from an empty block the bit sets with
+the 518th record in the block and not before. Whatever ``det_tready`` does,
+518 records held between the collector and the port always set it, and 511 or
+fewer never do. The bit sets one core cycle after the queue first holds 512
+records and travels in the same held word as bits 0 to 22, so a word read
+through the ring is never torn and its bit 23 is exactly as old as the rest.
+An update more than 32 ``ring_clk`` cycles after that cycle reads bit 23 set.
+
+The rules for the host (spacing of updates, the first edges after a ring
+reset) and the age of the captured status are in the Dill-CFAR design
+specification, Register ring and crossings and Resets.
 
 
 TAP
@@ -731,8 +749,7 @@ Where requests meet
        ``det_tvalid`` low. Beyond the SRAMs, up to four records are between a
        read and the prefetch buffer's output, and the skid and output
        registers hold two more, so the queue and the output stage together
-       hold 518 records. The bench verifies order and the absence of loss,
-       not this capacity.
+       hold 518 records. Status bit 23 shows that the SRAMs have held 512.
    * - Detection queue written and read in one cycle, same bank
      - The read goes first. The write waits one cycle in the collector's
        output register and is written in the next cycle, when the two
@@ -779,6 +796,18 @@ Where requests meet
    * - Core reset during a status handshake
      - The ring keeps the last status word that completed, not a torn one.
        After the reset the core starts a new handshake with its reset status.
+       This holds while ``ring_clk`` runs. With ``ring_clk`` stopped across
+       the reset, the host must reset the ring after restarting it (see the
+       Dill-CFAR design specification, Register ring and crossings).
+   * - Ring reset during a status handshake
+     - The held word and the ring register clear. The first handshake after
+       the release brings a whole word again, old or new but never torn,
+       with bit 23 as the core had it. An update before that handshake
+       completes reads 0 (see the Dill-CFAR design specification, Resets).
+   * - Queue full while a BIST drains
+     - A BIST waits while ``det_tready`` is low, and records that reach the
+       queue meanwhile, the end record with flag 44 among them, can fill it
+       and set status bit 23. The BIST then neither sets nor clears the bit.
    * - Core reset during an update's staging
      - The staged word is lost, but the core's request after the reset
        fetches the shadow, which already holds the new word.

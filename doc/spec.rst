@@ -107,7 +107,9 @@ records leave the prefetch buffer, so that buffer never overflows. A record
 leaves it whenever the one-record skid register beside the output registers
 is empty, so ``det_tready`` reaches only the output registers and neither the
 credits nor an SRAM pin. A full queue stops the collector. Records are not
-dropped, so backpressure from ``det_tready`` reaches ``mag_tready``.
+dropped, so backpressure from ``det_tready`` reaches ``mag_tready``. The core
+keeps a sticky flag of the queue having held 512 records, which the host reads
+as bit 23 of the status word.
 
 
 Function
@@ -398,12 +400,23 @@ Three crossings join the ring and the core:
   alone produces no answer.
 * Status. The core sends its status word by a four-phase request and
   acknowledge into a held status word in the ring domain, and starts a new
-  handshake whenever the last one has completed. The held word is not torn
-  and is at most 32 ``ring_clk`` cycles old when an update captures it.
+  handshake whenever the last one has completed. All 24 bits of the word,
+  the queue's flag included, cross together. The held word is not torn
+  and is at most 32 ``ring_clk`` cycles old when an update captures it,
+  except in the first 32 ``ring_clk`` cycles after a reset of either side
+  (see Resets).
 
 Two updates must be at least 4 ``ring_clk`` cycles apart, so that the core
 has staged the first word before the shadow changes again. A full reload
 always meets this.
+
+``ring_clk`` must keep running through a core reset and for 4 cycles after
+its release. A handshake that a stopped ``ring_clk`` leaves open is forgotten
+by the core's reset but not by the ring, which then copies the held word on
+its first edge after the restart, whether or not the core is loading it at
+that moment, and the word can be torn. A host that stops ``ring_clk`` across
+a core reset must apply ``ring_rst_n`` after restarting it and before the
+next update.
 
 
 TAP and BIST
@@ -445,7 +458,8 @@ rising ``bist_run`` while ``bist_mode`` is high starts the engine.
 falls, and the fail bits are valid while ``bist_done`` is high. ``bist_done``
 rises within 40,000 core cycles of ``bist_run``.
 
-The configuration, the status counters and the flags are kept across a BIST.
+The configuration, the status counters and the flags, the queue's flag
+included, are kept across a BIST.
 A request still set when a core reset ends is served once the core holds its
 configuration again, with ``mag_tready`` low throughout.
 
@@ -472,14 +486,18 @@ accepts a transfer while the logic behind it is in reset.
        core then asks for the shadow configuration again and holds
        ``mag_tready`` low until the word has arrived and all partitions are
        out of reset, then discards beats until ``mag_tuser``. The ring and
-       the TAP are not affected, and the ring keeps the last status word it
-       received until the core sends a new one.
+       the TAP are not affected. The ring keeps the last status word it
+       received, from before the reset, until the first handshake after the
+       release, which completes within 12 ``ring_clk`` cycles of it. That
+       first word may still show bit 2 clear.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Resets the ring register, the shadow (to the defaults), the held
        status word and the ring side of the crossings, without an
        update toggle, so the core keeps its configuration. A staged word
-       whose commit meets the reset is dropped.
+       whose commit meets the reset is dropped. The held status word reads 0
+       until the first handshake after the release, which completes within 8
+       ``ring_clk`` cycles of it.
    * - ``tap_trst_n``
      - 4 ``tap_tck`` cycles
      - Puts the TAP in Test-Logic-Reset, loads IDCODE and clears the
@@ -548,7 +566,9 @@ When ``scan_mode`` is high the reset synchronizers are bypassed, the ring
 registers are clocked from the top's gated clock through ``clock_mux``, and
 the TAP is held in reset. The TAP registers are not scanned. The tester holds
 ``rst_n`` and ``ring_rst_n`` high through scan shift and capture, so the
-bypassed resets are timed in the functional modes only.
+bypassed resets are timed in the functional modes only. After a scan test the
+flops hold shift data, so every domain must be reset before functional use.
+Until then the status word, bit 23 included, has no meaning.
 
 
 Clocks and modes

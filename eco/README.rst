@@ -169,3 +169,13 @@ Limits of the mechanism
   one reached input.
 - Only exit 0 of the equivalence check is a pass. The changed synthesis's stages are not used as
   hints, because they describe a netlist that the layout mostly is not.
+
+Release 1.1's change in the mainline
+------------------------------------
+
+Release 1.1's change is folded into the mainline's RTL, model, specifications, integration notes
+and bench, so its patch (``eco/dill_cfar/change.patch``), edit list (``eco/dill_cfar/change.tcl``),
+views, flat-timing path list and sign-off configuration (``signoff/dill_cfar_eco.toml``) are no
+longer in the tree: they stand at commit 69633f9, which builds release 1.1 as above. A next
+functional change brings its own patch, edit list and ``signoff/<level>_eco.toml``; the ECO stage,
+its metal-only mode and the make targets that apply, prove and sign off a change are unchanged.

@@ -13,6 +13,8 @@ Input rules and Selection lane). It has three levels:
 
 ``Clutter`` is the dense-clutter workload. ``sort_det_stream`` sorts a
 detection stream by frame the way a consumer must, and checks its order.
+``Status`` is the status word that the ring reads, which ``run_stream`` keeps
+as it goes.
 
 Selection lane
 --------------
@@ -43,6 +45,10 @@ The model settles them as follows, and the testbench should do the same.
   the frame with flag 44 only. The lines processed count only complete lines.
 * The cases give k already clamped to the lane, and give the raw rank fields
   in the frame cases, so the clamps are tested there.
+* The model has no cycles, so it cannot tell when the queue fills. The caller
+  gives the records inside the queue and the output stage while the consumer
+  holds det_tready low (``Status.records_inside``). The prefetch buffer and
+  the output stage hold six of them, so status bit 23 sets at 518.
 
 Configuration
 -------------
@@ -165,6 +171,11 @@ def bist_map_bit(partition=None, sram=None, bank=None):
     if not (0 <= partition < PARTITIONS and 0 <= sram < LINE_BUFFER_SRAMS):
         raise ValueError("partition 0 to 3 and SRAM 0 to 3")
     return partition * LINE_BUFFER_SRAMS + sram
+
+
+# Detection queue: records in its SRAMs, and those between a read and the port
+QUEUE_RECORDS = 512
+OUTPUT_STAGE_RECORDS = 6
 
 
 def bist_status(failing):
@@ -465,6 +476,57 @@ def line_beats(cells):
     return [cells[2 * j] | cells[2 * j + 1] << 16 for j in range(BEATS)]
 
 
+# Status word
+
+@dataclass
+class Status:
+    """Status word of the ring: bits 22:0 as before, bit 23 the queue's sticky full flag."""
+    bist_done: bool = False
+    bist_fail: bool = False
+    configured: bool = False
+    flags: int = 0
+    frames_closed: int = 0
+    queue_held: bool = False
+
+    def word(self):
+        return (int(self.bist_done)
+                | int(self.bist_fail) << 1
+                | int(self.configured) << 2
+                | (self.flags & 0xF) << 3
+                | (self.frames_closed & 0xFFFF) << 7
+                | int(self.queue_held) << 23)
+
+    @classmethod
+    def from_word(cls, word):
+        if word >> 24:
+            raise ValueError(f"status word {word:010x} has bits above 23")
+        return cls(bist_done=bool(word & 1), bist_fail=bool(word >> 1 & 1), configured=bool(word >> 2 & 1),
+                   flags=word >> 3 & 0xF, frames_closed=word >> 7 & 0xFFFF, queue_held=bool(word >> 23 & 1))
+
+    def frame_closed(self, end):
+        self.flags |= end >> 42 & 0xF
+        self.frames_closed = (self.frames_closed + 1) & 0xFFFF
+
+    def queue_stored(self, stored):
+        if stored >= QUEUE_RECORDS:
+            self.queue_held = True
+
+    def records_inside(self, records):
+        self.queue_stored(records - OUTPUT_STAGE_RECORDS)
+
+    # The datapath reset at the end of a BIST keeps the flags, the count and bit 23
+    def bist_start(self):
+        self.bist_done = False
+        self.bist_fail = False
+
+    def bist_end(self, failing=()):
+        self.bist_done = True
+        self.bist_fail = bool(failing)
+
+    def core_reset(self):
+        self.__init__()
+
+
 @dataclass
 class Frame:
     number: int
@@ -485,6 +547,7 @@ class StreamResult:
     hits: dict
     ends: list
     frames: list
+    status: Status
 
     def sorted_hits(self):
         return [(key[0], self.hits[key]) for key in sorted(self.hits)]
@@ -504,6 +567,7 @@ class Top:
         self.current = None
         self.discarded = False
         self.parity = 0
+        self.status = Status(configured=True)
 
     def set_config(self, config):
         self.config = config
@@ -522,6 +586,7 @@ class Top:
         frame.flags |= flags
         frame.end = end_record(frame.parity, frame.flags, frame.lines, frame.hits)
         self.ends.append((frame.number, frame.end))
+        self.status.frame_closed(frame.end)
         self.current = None
 
     def _line_done(self):
@@ -555,15 +620,17 @@ class Top:
             if frame.line == LINES:
                 self._close()
 
-    def bist(self):
+    def bist(self, failing=()):
         # the datapath reset after BIST restarts the frame parity
+        self.status.bist_start()
         if self.current is not None:
             self._close(FLAG_BIST)
         self.discarded = False
         self.parity = 0
+        self.status.bist_end(failing)
 
     def result(self):
-        return StreamResult(self.hits, self.ends, self.frames)
+        return StreamResult(self.hits, self.ends, self.frames, self.status)
 
 
 def run_stream(beats, changes=(), bist=(), config=DEFAULT_CONFIG):

@@ -399,6 +399,67 @@ def test_bist_map():
         raise AssertionError(f"bist_map_bit accepted {bad}")
 
 
+# Status word
+
+def test_status_word():
+    status = model.Status(bist_done=True, bist_fail=True, configured=True, flags=0b1010,
+                          frames_closed=0xBEEF, queue_held=True)
+    assert status.word() == 1 | 1 << 1 | 1 << 2 | 0b1010 << 3 | 0xBEEF << 7 | 1 << 23
+    assert status.word() >> 24 == 0
+    assert model.Status.from_word(status.word()) == status
+    assert model.Status().word() == 0
+    try:
+        model.Status.from_word(1 << 24)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a status word with bit 24 set was read")
+
+    status = model.Status(frames_closed=0xFFFF)
+    status.frame_closed(model.end_record(0, 0, 1, 0))
+    assert status.frames_closed == 0 and not status.queue_held
+
+
+def test_status_queue_flag():
+    # the output stage takes six records before the SRAMs fill
+    status = model.Status(configured=True)
+    status.records_inside(517)
+    assert not status.queue_held
+    status.records_inside(518)
+    assert status.queue_held and status.word() >> 23 == 1
+
+    # sticky as the queue drains, and through a BIST; only a core reset clears it
+    status.records_inside(0)
+    status.bist_start()
+    assert status.queue_held and not status.bist_done
+    status.bist_end()
+    assert status.queue_held and status.bist_done
+    status.core_reset()
+    assert status.word() == 0
+
+    # a BIST alone does not set it
+    status.bist_start()
+    status.bist_end([3])
+    assert status.word() == 0b011
+
+
+def test_stream_status():
+    line = model.line_beats(flat_line())
+    beats = [(0, False, False)] + beats_of([line, line]) + beats_of([line]) + [(0, True, False)]
+    result = model.run_stream(beats, bist=[BEATS + 10])
+    ends = [model.decode_record(record) for _, record in result.ends]
+    assert len(ends) == 2
+    flags = 0
+    for _, record in result.ends:
+        flags |= record >> 42 & 0xF
+    word = result.status.word()
+    assert word & 0b111 == 0b101 and word >> 3 & 0xF == flags == 0b1110
+    assert word >> 7 & 0xFFFF == 2 and word >> 23 == 0
+
+    result.status.records_inside(model.QUEUE_RECORDS + model.OUTPUT_STAGE_RECORDS)
+    assert result.status.word() >> 23 == 1
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

@@ -28,18 +28,3 @@ dill_cfar,setup_slack_ns,0.458042
 dill_cfar,synth_cells,6193
 dill_cfar,timed_endpoints,18205
 dill_cfar,wire_length_um,729834
-dill_cfar_eco,bench_cycles,371956
-dill_cfar_eco,bench_frame_cycles,327680
-dill_cfar_eco,cell_area_um2,167037
-dill_cfar_eco,core_area_um2,759660
-dill_cfar_eco,die_area_um2,6.00973e+06
-dill_cfar_eco,excepted_endpoints,768
-dill_cfar_eco,exceptions,35
-dill_cfar_eco,hold_slack_ns,0.10397
-dill_cfar_eco,max_delays_ns,16.4
-dill_cfar_eco,period_ns,6.4
-dill_cfar_eco,power_mw,184.75
-dill_cfar_eco,setup_slack_ns,0.45805
-dill_cfar_eco,synth_cells,6215
-dill_cfar_eco,timed_endpoints,18236
-dill_cfar_eco,wire_length_um,731576

@@ -16,7 +16,6 @@ steps=(
   "layout     make place route"
   "equiv-last make equiv-final"
   "eco        make 7_eco-dill_cfar equiv-eco-dill_cfar"
-  "eco-change make eco-change-dill_cfar"
   "views      make -j4 views-timing"
   "bist-net   make bist-faults-netlist"
   "equiv-bad  python3 tests/equiv/bad_gate.py"

@@ -6,7 +6,8 @@
 // reset stays inactive for four more core cycles. After its own reset the core
 // asks for the shadow again with a request toggle, which the ring side answers
 // by flipping the update toggle. The status word goes back to the ring by a
-// four-phase request and acknowledge.
+// four-phase request and acknowledge. Its bit 23 is sticky: the detection
+// queue has held 512 records since the core's reset.
 module config_ring (
   // Ring side
   input  logic        ring_clk,
@@ -22,6 +23,7 @@ module config_ring (
   input  logic        bist_fail,
   input  logic        frame_closed,
   input  logic [3:0]  closed_flags,
+  input  logic        queue_full,
   output logic [36:0] config_word,
   output logic        config_ready
 );
@@ -32,7 +34,7 @@ module config_ring (
   // Core-side registers that the ring side reads
   logic        request_toggle_q;
   logic        status_request_q;
-  logic [22:0] status_held_q;
+  logic [23:0] status_held_q;
 
   // Ring side registers that the core reads
   logic [39:0] ring_q;
@@ -40,7 +42,7 @@ module config_ring (
   logic        update_toggle_q;
   logic        ring_alive_q;
   logic        status_ack_q;
-  logic [22:0] status_ring_q;
+  logic [23:0] status_ring_q;
 
   //--------------------------------------------------------------------------
   // Ring side
@@ -82,11 +84,11 @@ module config_ring (
       prime_q         <= 2'd0;
       request_seen_q  <= 1'b0;
       status_ack_q    <= 1'b0;
-      status_ring_q   <= 23'd0;
+      status_ring_q   <= 24'd0;
     end else begin
       // Ring register
       if (ring_update) begin
-        ring_q   <= {17'd0, status_ring_q};
+        ring_q   <= {16'd0, status_ring_q};
         shadow_q <= ring_q[36:0];
       end else begin
         ring_q <= {ring_in, ring_q[39:1]};
@@ -221,11 +223,12 @@ module config_ring (
   // Status word
   logic [3:0]  flags_seen_q;
   logic [15:0] frames_closed_q;
-  logic [22:0] status_now;
+  logic        queue_held_q;
+  logic [23:0] status_now;
   logic [3:0]  status_wait_q;
   logic        status_capture;
 
-  assign status_now = {frames_closed_q, flags_seen_q, config_ready, bist_fail, bist_done};
+  assign status_now = {queue_held_q, frames_closed_q, flags_seen_q, config_ready, bist_fail, bist_done};
 
   // After a core reset the first handshake waits 16 cycles, long enough for
   // the ring side to see the old request fall. The held word has no reset, so
@@ -236,12 +239,16 @@ module config_ring (
     if (!rst_n) begin
       flags_seen_q     <= 4'd0;
       frames_closed_q  <= 16'd0;
+      queue_held_q     <= 1'b0;
       status_request_q <= 1'b0;
       status_wait_q    <= 4'd0;
     end else begin
       if (frame_closed) begin
         flags_seen_q    <= flags_seen_q | closed_flags;
         frames_closed_q <= frames_closed_q + 16'd1;
+      end
+      if (queue_full) begin
+        queue_held_q <= 1'b1;
       end
       if (status_wait_q != 4'd15) begin
         status_wait_q <= status_wait_q + 4'd1;

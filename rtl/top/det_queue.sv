@@ -23,6 +23,7 @@ module det_queue (
   input  logic        prefetch_pop,
 
   output logic        idle,
+  output logic        full,
 
   // Memory BIST
   input  logic        bist_mode,
@@ -219,6 +220,9 @@ module det_queue (
 
   assign prefetch_valid = (prefetch_count_q != 3'd0);
   assign prefetch_data  = prefetch_q[prefetch_read_q];
+
+  // The queue holds 512 records in this cycle
+  assign full = full_q;
 
   // Every credit back means no record is stored, in flight or in the buffer
   assign idle = stored_zero_q && (credit_q == CREDITS);

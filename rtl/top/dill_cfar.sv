@@ -118,6 +118,7 @@ module dill_cfar (
   logic [3:0]  closed_flags;
   logic        result_done;
   logic        result_fail;
+  logic        queue_full;
 
   config_ring u_config_ring (
     .ring_clk     (ring_clock),
@@ -131,6 +132,7 @@ module dill_cfar (
     .bist_fail    (result_fail),
     .frame_closed (frame_closed),
     .closed_flags (closed_flags),
+    .queue_full   (queue_full),
     .config_word  (config_word),
     .config_ready (config_ready)
   );
@@ -522,6 +524,7 @@ module dill_cfar (
     .prefetch_data  (prefetch_data),
     .prefetch_pop   (prefetch_pop),
     .idle           (store_idle),
+    .full           (queue_full),
     .bist_mode      (bist_mode),
     .bist_men       (queue_bist_men),
     .bist_wen       (queue_bist_wen),

@@ -1,167 +1,0 @@
-include = "signoff/dill_cfar.limits.toml"
-design = "designs/dill_cfar.json"
-
-[files]
-synth = "build/dill_cfar/synth/dill_cfar.v"
-def = "build/dill_cfar/7_eco.def"
-gds = "build/dill_cfar/7_eco.gds"
-
-# A functional change made as a metal-only ECO, in the copy of the repository where make
-# eco-change-dill_cfar applied it: the RTL and synthesis are the change's, and the layout is the
-# signed-off one with spare cells of its clusters rewired. Bit 23 of the held word is spare_6_flop
-# and its ring copy spare_5_flop, named in the status word's crossing below.
-[frozen]
-start = "build/dill_cfar/eco_start.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: the spares and the wires that reach them may differ, every cell and the fill stay"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/dill_cfar/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/dill_cfar/bist.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/dill_cfar/capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dill_cfar/shift.sdc"]
-
-# The tester holds the core reset inactive through scan shift and capture; its budget in those
-# modes is the scan controls' share
-[[timing.port]]
-name = ["rst_n"]
-modes = ["capture", "shift"]
-input_pct = [0.0, 40.0]
-
-# Detection queue, and the partitions' line buffers
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# The partition, hardened on its own: the views that the top was built with, written from its
-# routed database, and its own whole sign-off run
-[[macro]]
-name = "cfar_partition"
-lef = "build/cfar_partition/abstract/cfar_partition.lef"
-gds = "build/cfar_partition/6_final.gds"
-lib = { slow = "build/cfar_partition/abstract/cfar_partition_slow.lib", typical = "build/cfar_partition/abstract/cfar_partition_typ.lib", fast = "build/cfar_partition/abstract/cfar_partition_fast.lib" }
-report = "build/signoff/cfar_partition.full/report.json"
-
-# Hand-off views, committed as make views writes them from the routed layouts
-[[rebuilt]]
-committed = "views/dill_cfar/*.lef"
-built = "build/views/dill_cfar/*.lef"
-
-[[rebuilt]]
-committed = "views/dill_cfar/*.lib"
-built = "build/views/dill_cfar/*.lib"
-
-[[rebuilt]]
-committed = "views/dill_cfar/*.sdc"
-built = "build/views/dill_cfar/*.sdc"
-
-[[rebuilt]]
-committed = "views/dill_cfar/*.stil"
-built = "build/views/dill_cfar/*.stil"
-
-# Scan chains are stitched after global placement, through the partitions and the lockup latches
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in at the floorplan and stitched after global placement"
-
-# Five taps a rail on each of the north and south edges, on the outermost TopMetal2 straps, as the
-# grid stage writes them to build/dill_cfar/2_pdn.taps
-[power]
-sources.VDD = [["TopMetal2", 268.56, 2177.79], ["TopMetal2", 805.68, 2177.79], ["TopMetal2", 1342.80, 2177.79], ["TopMetal2", 1879.92, 2177.79], ["TopMetal2", 2417.04, 2177.79], ["TopMetal2", 268.56, 33.90], ["TopMetal2", 805.68, 33.90], ["TopMetal2", 1342.80, 33.90], ["TopMetal2", 1879.92, 33.90], ["TopMetal2", 2417.04, 33.90]]
-sources.VSS = [["TopMetal2", 268.56, 2193.79], ["TopMetal2", 805.68, 2193.79], ["TopMetal2", 1342.80, 2193.79], ["TopMetal2", 1879.92, 2193.79], ["TopMetal2", 2417.04, 2193.79], ["TopMetal2", 268.56, 49.90], ["TopMetal2", 805.68, 49.90], ["TopMetal2", 1342.80, 49.90], ["TopMetal2", 1879.92, 49.90], ["TopMetal2", 2417.04, 49.90]]
-
-# The kit's own technology and cell views, which the layout is built from: their via rules name
-# the generated TopVia1 arrays, and the TopMetal2 spacing table states the wide-line rule
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Lockup latches between the chain segments, where the shift clock changes
-[[allow]]
-what = "latch"
-names = ["g_chain*.u_lockup_part*.u_latch"]
-reason = "lockup latches (sg13g2_dllrq_1, open while the launching clock is low) between scan segments on different shift clocks"
-
-# Crossings between the core, the register ring and the TAP
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n", "tap_trst_n"]
-modes = ["func", "bist"]
-reason = "each domain's reset is asserted asynchronously and released through a two-stage synchronizer in that domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_ring.update_toggle_q", "u_config_ring.request_toggle_q", "u_config_ring.status_request_q", "u_config_ring.status_ack_q", "u_config_ring.ring_alive_q", "u_jtag_tap.bist_request", "u_bist_control.tap_done"]
-reason = "update and request toggles, the status request and acknowledge, the ring-alive flag, and the BIST request and done levels, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_ring.shadow_q"]
-to = ["u_config_ring.staged_q"]
-reason = "the shadow configuration is held while the synchronized update toggle announces it, and staged on that toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_ring.status_held_q", "spare_6_flop"]
-to = ["u_config_ring.status_ring_q", "spare_5_flop"]
-reason = "the status word is held by the core until the synchronized acknowledge lets the ring copy it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist_control.tap_fail"]
-to = ["u_jtag_tap.map_taken_q"]
-reason = "the map of failing SRAMs is held while done is high, and the TAP takes it on the synchronized done and keeps it only if done stays high three more cycles"
-
-[[crossing]]
-scheme = "other"
-from = ["u_config_ring.ring_q", "u_reset_ring.sync_q"]
-to = ["scan_out"]
-reason = "a ring register and the ring reset synchronizer's second stage end top scan chains (the stitch orders chains by place); scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
-
-# A partition's March engine that skips its reads, or ends its descending elements at their first
-# address, passes every fault-free BIST. The planted-fault runs of the bench catch both.
-[[fault]]
-name = "march_skips_reads"
-patch = "tests/faults/march_skips_reads.patch"
-command = "make bist-faults"
-says = "bist-faults: MISS part3_sram0_stuck"
-
-[[fault]]
-name = "march_skips_descending"
-patch = "tests/faults/march_skips_descending.patch"
-command = "make bist-faults"
-says = "bist-faults: MISS part3_sram2_coupling"
-
-# A TAP that keeps the map as soon as it sees done lets a core reset in the next cycles end a
-# failing BIST with done and a clear map. The core-reset sweep of the planted-fault runs catches it.
-[[fault]]
-name = "tap_keeps_unconfirmed_map"
-patch = "tests/faults/tap_keeps_unconfirmed_map.patch"
-command = "make bist-faults"
-says = "bist-faults: MISS core_reset_sweep"

@@ -17,31 +17,35 @@ chip needs to integrate it in `doc/integration.rst`, and its results in `doc/tim
 
 The picture is drawn from the final GDS of the top (run R33) by `scripts/gds_picture.py`.
 
-**Status: release 1.1, at commit 69633f9 with its change applied by `make eco-change-dill_cfar`.**
-Release 1.1 adds status word bit 23, a sticky flag that the detection queue has held 512 records
-since the core's reset, as a metal-only ECO of the top on seven spare cells. Its RTL, model, bench
-and specification changes are the patch `eco/dill_cfar/change.patch`, its layout change the edit
-list `eco/dill_cfar/change.tcl`, and both are applied to a copy of the repository, so the
-repository's own RTL and `make signoff` still build release 1.0.1, whose base layers 1.1 keeps.
-On a clean checkout of 69633f9 with an empty HOME, `make eco-change-dill_cfar` built release
-1.0.1's layouts again (the same DEFs), applied the change and routed it with no cell added,
-removed or moved, proved the ECO's netlist equal to the changed RTL, and `make eco-signoff-dill_cfar
-ECO_SIGNOFF_ARGS=--release` gave SIGNOFF PASS under the release bars for the partition (29 checks)
-and for the ECO (33 checks: frozen base layers, goals, rebuilt views, record and faults among
-them), in 68 minutes (R53). The ECO's scan, flat timing and flat IR passed on that layout (R52,
-R53), and `make check` passed its 19 steps (R54). Later commits add the own checks' changes and
-documents only.
+**Status: the mainline holds release 1.1's function; release 1.2 (clock gating on new base layers)
+is in progress, and the figures below are still release 1.0.1's and 1.1's.** Release 1.1's change
+(status word bit 23, a sticky flag that the detection queue has held 512 records since the core's
+reset) is now part of the mainline's RTL, model, specifications, integration notes and bench, so
+`make signoff` builds new layouts from it. The ECO stage and its metal-only mode stay for the next
+metal change (`eco/README.rst`).
+
+Building the earlier releases:
+
+- Release 1.1 is commit 69633f9 with its change applied to a copy: on a clean checkout of
+  69633f9, `make eco-change-dill_cfar` builds release 1.0.1's layouts, applies the patch
+  `eco/dill_cfar/change.patch` and the edit list `eco/dill_cfar/change.tcl` in
+  `build/eco_dill_cfar/repo`, and proves the ECO's netlist equal to the changed RTL; `make
+  eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release` signs it off (SIGNOFF PASS at both levels
+  in 68 minutes, R53), and `make eco-own-checks-dill_cfar` runs its own checks.
+- Release 1.0.1 is commit 7bb14e0: `make release` on a clean checkout rebuilds its layouts (R42).
+
+Release 1.1's ECO netlist, as R53 built it from 69633f9, is proved equal to the mainline's folded
+RTL (run R55, `runs/runs.csv`).
 
 Release 1.0.1 (commit 7bb14e0): `make release` from a clean checkout with an empty HOME rebuilt both
 levels to release 1.0's layouts (the same DEFs) and gave SIGNOFF PASS under sign-off's release bars
 at both, with the views rebuilt and equal to the committed ones (R42), and `make check` passed its
-18 steps (R43). Release 1.0.1 replaced release 1.0's Liberty views, which were written in capture
-only, with views by mode that ask no less of the chip than the flat design needs on any port
-(R41). The one own-check miss of both releases is the one that `signoff/pending` lists: the
-partition's placed timing estimate misses the flow's gate, while its routed timing is met (below).
-The figures in the table below are release 1.0.1's, from the runs named beside them; release
-1.1's are in `doc/release_notes.rst` and `runs/r46_status_bit23_eco.rst`. `doc/release_notes.rst`
-lists what each release holds.
+18 steps (R43). Release 1.1 (69633f9 with its change): SIGNOFF PASS under the release bars at both
+levels (R53), `make check` 19 of 19 (R54). The one own-check miss of both releases is the one that
+`signoff/pending` lists: the partition's placed timing estimate misses the flow's gate, while its
+routed timing is met (below). The figures in the table below are release 1.0.1's, from the runs
+named beside them; release 1.1's are in `doc/release_notes.rst` and
+`runs/r46_status_bit23_eco.rst`.
 
 ## Targets and results
 
@@ -126,8 +130,7 @@ which CI runs through `.ci/run`. It runs the model's self-check, the bench, cove
 at both levels through sign-off, the lane bench, the partition bench, the planted-fault BIST runs,
 a four-state reset run, synthesis, equivalence of the synthesized netlists, the layout of both
 levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the routed
-netlists, the top's ECO round with its equivalence, release 1.1's change in a copy with its
-metal-only round and equivalence, the views' port check, the early sign-off on
+netlists, the top's ECO round with its equivalence, the views' port check, the early sign-off on
 both placed levels, the floorplan, stage-timing and scan checks, and the own checks of hold area,
 TopMetal2 spacing and flat timing, and prints a tally. It takes about 35 minutes on this machine
 (R54 at 64a420b: 19 passed, 0 failed, in 34 minutes).
@@ -138,7 +141,7 @@ Other targets:
 |---|---|
 | `make signoff` | both levels to GDS and the top's ECO round, the whole sign-off of the partition and then of the top, the own checks, the planted-fault runs on the routed netlists and the flat IR |
 | `make release` | `make signoff` under sign-off's release bars |
-| `make eco-change-dill_cfar`, `make eco-signoff-dill_cfar`, `make eco-own-checks-dill_cfar` | release 1.1: the change applied to a copy in `build/eco_dill_cfar/repo` and its metal-only round with equivalence; the partition's and the ECO's sign-off in the copy (`ECO_SIGNOFF_ARGS=--release` for the release bars) with its views; scan, flat timing and flat IR of the ECO's layout |
+| `make eco-change-dill_cfar`, `make eco-signoff-dill_cfar`, `make eco-own-checks-dill_cfar` | a functional change as a metal-only ECO (`eco/README.rst`): the patch applied to a copy in `build/eco_dill_cfar/repo` and its metal-only round with equivalence; the partition's and the ECO's sign-off in the copy with its views; scan, flat timing and flat IR of the ECO's layout. The mainline holds no pending change; release 1.1's is at commit 69633f9 |
 | `make 7_eco-LEVEL`, `make equiv-eco-LEVEL` | the ECO round of a level on its routed database with the edit list `eco/LEVEL/edits.tcl`, and its equivalence; `eco/README.rst` gives the functional-change flow |
 | `make bist-faults`, `make bist-faults-netlist`, `make partition-bench` | planted-fault BIST runs on the RTL and on the routed netlists, and the partition's own bench |
 | `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, Liberty by mode and corner with their port check against the flat design (`make views-timing`), SPEF by corner, SDC by mode and corner, and the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit, which `make views-build` leaves out |
@@ -171,4 +174,4 @@ runs are listed in `tools/README.rst`; everything that names them lives in `tool
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan, integration notes and the review table |
 | `runs/` | the run table and the records of the runs that decided something |
-| `eco/` | the ECO rounds' edit lists, and release 1.1's change with its views |
+| `eco/` | the ECO rounds' edit lists |
