@@ -1,0 +1,146 @@
+Power
+=====
+
+This document gives release 1.2's clock-gating plan, against which the design review of release 1.2
+(``doc/design_review.rst``) was made, and, once measured, where the power goes before and after it.
+
+Clock-gating plan (release 1.2)
+-------------------------------
+
+Release 1.2 keeps the function of release 1.1 bit for bit at every port and in every mode, and
+recovers power by stopping the clock of register banks that hold their value. The targets are the
+specification's, unchanged, and two of the project's own: sign-off ``power_mw`` on the bench's
+workload at most 34.2 mW for the partition and 147.8 mW for the top with its four partitions (80%
+of release 1.1's 42.72 mW and 184.75 mW).
+
+Rules
+~~~~~
+
+G1. Gate cell. Every gate is the kit's latch-based clock gate with a test enable,
+    ``sg13g2_slgcp_1``, through the wrapper ``clock_gate`` (``rtl/common/clock_gate.sv``):
+    ``gated_clk`` follows ``clk`` in every cycle in which ``enable`` or ``test_enable`` was high
+    when ``clk`` rose; the latch is open while ``clk`` is low, so neither input can cut a pulse.
+    Gates are written in the RTL, one instance per bank, named ``u_cg_<bank>``, with the gated
+    clock named ``clk_<bank>``. Synthesis infers none.
+
+G2. What gets a gate. A bank is a set of flops of the ``clk`` domain that load under one enable.
+    A bank gets a gate when it has at least 8 flops and its enable is not high in every cycle of
+    func. The gate's latch and its own clock pin cost about two flops' clock pins and the enable
+    net one more load, so at 8 flops the gate pays for itself once the bank holds in a quarter of
+    the cycles or more; a bank of 8 also fills one leaf of the tree under IHP's fanout limit of 8.
+    Smaller banks, state machines and counters keep their hold logic and the free clock.
+
+G3. Hold logic. Where a gate takes over, the bank's ``if (enable)`` leaves the always_ff: the
+    bank is written as loading in every cycle of its gated clock, and the hold multiplexers leave
+    the netlist. A bank whose enable has branches (several sources, priorities) keeps the
+    branches that choose *what* it loads; only the branch that holds goes.
+
+G4. Test enable. ``test_enable`` of every gate is the level's ``scan_en`` port. In shift every gate
+    is open and every chain shifts as in release 1.1. In capture ``scan_en`` is low and each gate
+    follows its functional enable, computed from scanned state, so the enable logic is tested by
+    capture as any other logic is; a bank behind a closed gate holds, as its hold multiplexer made
+    it do in release 1.1. What leaves capture coverage is the hold multiplexers themselves (they
+    are gone); what comes in is the gates' ``GATE`` and ``SCE`` pins, which a capture with the
+    enable low (``GATE`` stuck at 1) and the chain test (``SCE`` stuck at 0) reach. Sign-off's
+    ``[[inserted]]`` holds ``scan_en`` at 0, so its gate-level runs and its mutant analysis see
+    the functional enables.
+
+G5. Resets. Every gated bank of the partition has the asynchronous core reset, which acts without
+    a clock edge. A bank that clears synchronously (a clear, a restart, a mode exit) has that
+    condition in its enable, so that the gate opens for the clearing edge. Banks with no reset in
+    release 1.1 (the top's data stores) keep none.
+
+G6. Modes. func and bist: gates follow their enables; a bank that the memory test uses (the SRAM
+    read registers) has the test's reads in its enable. capture: as func, with ``scan_en`` low.
+    shift: every gate open through ``test_enable``. The ring (``ring_clk``) and TAP (``tck``)
+    domains get no gates: their registers are few and their clocks run only while the host uses
+    them. The top's shift-slot gates stay as they are, ahead of the partitions' own gates, so a
+    partition flop in shift sees two gates in series, both open in its slot.
+
+G7. Enable timing. A gate sits at the root of its bank's subtree, so its clock pin is earlier than
+    its flops' by the subtree's insertion delay, and its enable has that much less of the period.
+    Enables are therefore taken from registers through few levels of logic; sign-off times each
+    gate's enable as a clock-gating setup and hold check at the slow and fast corners in all four
+    modes, and the flat timing reports them.
+
+G8. Mode changes and ``scan_en``. ``scan_en`` reaches the ``SCE`` pins as it reaches the scan
+    flops' enables, and is held by case analysis in capture and shift as it is for them. A change
+    of ``scan_en`` while ``clk`` is high takes effect at the next low phase, so no pulse is cut.
+
+G9. IR. The gates lower the average current but not the peak of an edge on which many banks load
+    together: the worst such edge is the shift case, where every gate is open and every flop
+    toggles, which the specification's IR target already covers; the busiest window of the
+    workload is measured again on the new layout.
+
+G10. Tree. The tree is built with the gates in: each gate is placed by its bank, and the skew
+     targets (0.6 ns a domain, 0.8 ns across the hierarchy) hold with the gated branches counted.
+
+Partition banks
+~~~~~~~~~~~~~~~
+
+Enables are given as the RTL names them. *t* is the scheduler's step timer (0 to 4 in a step, 5
+while stalled); *advance* moves the window one cell.
+
+========================== ======================================================== ====== =============================================
+Gate (per instance)        Bank                                                     Flops  Enable
+========================== ======================================================== ====== =============================================
+lane ``u_cg_snapshot``     lead_q, lag_q, cut_q, window_q, rank_q, scale_q, line_q, 466    start
+                           cell_q, parity_q, seed_mask_high, seed_mask_low
+lane ``u_cg_seed``         seed_base_q, seed_below_q, seed_above_q, seed_high_q     64     done
+lane ``u_cg_pivot``        pivot1, pivot2, pivot3                                   48     start, or busy and not done in the step phase
+lane ``u_cg_step``         low, mask_high, mask_low                                 48     busy and not done in the step phase, not start
+lane ``u_cg_count``        lead_count1-3, lag_count1-3                              24     busy and not done in the compare phase, not start
+lane ``u_cg_threshold``    threshold                                                24     busy in slot 18
+window ``u_cg_shift``      cells, valid, first, buffer, centre_cell, cut_cell       546    advance
+window ``u_cg_centre``     centre_vi_limit, centre_mr_limit                         16     advance and first cell at 13
+window ``u_cg_cut``        cut_line, cut_parity, cut_seed_span, cut_scale,          30     advance and first cell at 14
+                           cut_rank_half, cut_rank_full
+vi ``u_cg_leave``          lag_leave                                                16     advance
+vi ``u_cg_cell``           cell_operand                                             16     advance, or t in 0 to 2
+vi ``u_cg_square``         square                                                   32     t in 0 to 3
+vi ``u_cg_sums``           lead_sum, lag_sum, lag_variable                          41     t = 0
+vi ``u_cg_sum_operand``    sum_operand                                              20     t = 0 or 1
+vi ``u_cg_lead_squares``   lead_squares                                             36     t = 0 or 3
+vi ``u_cg_lag_squares``    lag_squares, sum_square, limit_operand                   84     t = 1 or 2
+vi ``u_cg_scaled``         scaled                                                   48     t = 0, 2 or 3
+vi ``u_cg_scaled_operand`` scaled_operand                                           40     t = 1, 2 or 3
+line buffer ``u_cg_meta``  buffer_meta[b], one gate a buffer                        46     a line starts into buffer b
+line buffer ``u_cg_addr``  sram_addr[s], one gate an SRAM                           8      a write or read of SRAM s is issued
+line buffer ``u_cg_din``   sram_din                                                 32     a beat is written
+line buffer ``u_cg_read``  read_data[s], one gate an SRAM                           32     SRAM s read in the previous cycle, by the
+                                                                                           line buffer or by the memory test
+line buffer ``u_cg_word``  word_data, word_first, word_buffer of entry w            34     a word is pushed into entry w
+hit FIFO ``u_cg_store``    store[e], one gate an entry                              48     a record is stored into entry e
+hit FIFO ``u_cg_output``   hit_data                                                 48     the output register takes a record
+========================== ======================================================== ====== =============================================
+
+The read registers beside the line-buffer SRAMs load in every cycle in release 1.1, though only the
+cycle after a read gives them data that anything uses (the word store three cycles after the read
+is issued, and the memory test's compare). Their enable is a one-flop record of a read of that SRAM
+in the previous cycle, by the line buffer or by the memory test.
+
+Not gated in the partition: the lanes' slot state (9 flops, a counter), the scheduler, the line
+buffer's pointers, counters and SRAM strobes, the order queue (2 flops an entry), the memory test
+engine (its registers run only in bist, and its address and data strobes are few), the hit FIFO's
+pointers, and the status flop. Together about 210 of the partition's some 4,560 flops.
+
+Top banks
+~~~~~~~~~
+
+The same rules give the top's banks of the ``clk`` domain: the four hit slots of the collector (48
+flops each, enable: the slot takes a record), its output record (48: the output register takes a
+record or a frame end), the detection queue's prefetch entries (48 each: a read lands in that
+entry) and the read registers beside its two SRAMs (48 each: that SRAM read in the previous cycle,
+by the queue or by its memory test), the input skid entries (32 each: the entry is written), the
+input command and port data registers, the line dealer's data and line copies for each side, the
+output stream's data and skid registers, and the configuration ring's staged and applied words and
+status copies in the ``clk`` domain, each where it has 8 flops or more under one enable. The ring's
+shift register and the TAP's registers are in their own domains and are not gated (G6).
+
+SRAMs and logic
+~~~~~~~~~~~~~~~
+
+Release 1.1's sign-off power run gives the SRAMs 0.11 mW of the partition's 42.72 mW, so their
+clocks are left as they are unless the breakdown (run record of release 1.1's power) shows more.
+The lanes' comparators see new operands only when a pass loads new pivots or a snapshot loads new
+cells, so they do not toggle once a result is known.
