@@ -54,3 +54,5 @@ R51,c31ba91,both,sign-off of the ECO,0.458,0.000,0.104,0,0,167037,"make eco-chan
 R52,73f6710,dill_cfar,own checks of the ECO,0.179,0.000,0.060,,,,"make eco-own-checks-dill_cfar on R51's copy: scan check PASS with 1,525 top scan flops on the chains (three spares among them), shift simulation 40,285 bits 0 mismatches; flat timing every mode at both corners, new paths at least 4.950 ns of setup and 0.170 ns of hold; flat IR func 0.890 / 0.860%, shift 1.672 / 1.493%"
 R53,69633f9,both,release,0.458,0.000,0.104,0,0,167037,"release 1.1 from a clean clone with an empty HOME, 68 minutes: make eco-change-dill_cfar rebuilt release 1.0.1's layouts (top 7_eco.def sha256 09ddcbd5), routed the change to the DEF of R51 (033f6092) and proved it equal to the changed RTL; make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release: cfar_partition SIGNOFF PASS (29 checks) and dill_cfar_eco SIGNOFF PASS (33 checks, record 17 of 17, rebuilt 20 of 20, frozen, goals, faults 3 of 3); make eco-own-checks-dill_cfar after a fast-forward to 73f6710 passed with R52's figures"
 R54,64a420b,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 19 passed, 0 failed, 34 minutes, with release 1.1's change applied in a copy as step 13"
+R55,8fb1e72,dill_cfar,equivalence,,,,,,,"release 1.1's ECO netlist from R53 (7_eco.v of 69633f9 with its change, sha256 4ef714bf) against the mainline's folded RTL: eqcheck exit 0, EQUIVALENT, with scan_en held at 0"
+R56,8fb1e72,both,power breakdown,,,,,,,"release 1.1's sign-off power runs of R53 split by group, unit and bank (runs/r56_power_breakdown.rst): partition 42.72 mW, flops' clock pins 27.05 mW (63%), clock tree 9.73 mW, logic 4.81, SRAMs 0.11; top's own 13.87 mW of 184.75 mW"
