@@ -2,6 +2,7 @@
   "top": "cfar_partition",
   "files": [
     "rtl/common/reset_sync.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/partition/cfar_lane.sv",
     "rtl/partition/cfar_vi.sv",
@@ -29,7 +30,6 @@
     "top": "dill_cfar_tb",
     "files": [
       "rtl/common/sync_2ff.sv",
-      "rtl/common/clock_gate.sv",
       "rtl/common/clock_mux.sv",
       "rtl/common/scan_lockup.sv",
       "rtl/common/sram_256x48.sv",

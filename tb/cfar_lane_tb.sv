@@ -29,6 +29,7 @@ module cfar_lane_tb;
   cfar_lane dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .start         (start),
     .lead_cells    (lead_cells),
     .lag_cells     (lag_cells),

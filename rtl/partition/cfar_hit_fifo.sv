@@ -4,6 +4,7 @@ module cfar_hit_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       write_valid,
   input  logic [47:0]                write_data,
   output logic [$clog2(DEPTH+1)-1:0] occupancy,
@@ -35,31 +36,61 @@ module cfar_hit_fifo #(
   endfunction
 
   // output register
+  logic clk_output;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
-      hit_data  <= 48'd0;
     end else if (output_free) begin
       hit_valid <= load_output | bypass;
-      if (load_output) begin
-        hit_data <= store[head];
-      end else if (bypass) begin
-        hit_data <= write_data;
-      end
+    end
+  end
+
+  clock_gate u_cg_output (
+    .clk         (clk),
+    .enable      (load_output | bypass | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_data <= 48'd0;
+    end else if (load_output) begin
+      hit_data <= store[head];
+    end else begin
+      hit_data <= write_data;
     end
   end
 
   // storage
+  for (genvar e = 0; e < STORE; e++) begin : g_store
+    logic clk_store;
+
+    clock_gate u_cg_store (
+      .clk         (clk),
+      .enable      ((store_write && tail == PW'(e)) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_store)
+    );
+
+    always_ff @(posedge clk_store or negedge rst_n) begin
+      if (!rst_n) begin
+        store[e] <= 48'd0;
+      end else begin
+        store[e] <= write_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store  <= '0;
       head   <= '0;
       tail   <= '0;
       stored <= '0;
     end else begin
       if (store_write) begin
-        store[tail] <= write_data;
-        tail        <= wrap_next(tail);
+        tail <= wrap_next(tail);
       end
       if (load_output) begin
         head <= wrap_next(head);

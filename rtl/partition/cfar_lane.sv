@@ -7,6 +7,7 @@
 module cfar_lane (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // snapshot
   input  logic              start,
@@ -111,13 +112,22 @@ module cfar_lane (
   assign seed_above_sum = {1'b0, seed_base} + seed_step;
   assign seed_above     = seed_above_sum[16] ? 16'hFFFF : seed_above_sum[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_seed;
+
+  clock_gate u_cg_seed (
+    .clk         (clk),
+    .enable      (done | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_seed)
+  );
+
+  always_ff @(posedge clk_seed or negedge rst_n) begin
     if (!rst_n) begin
       seed_base_q  <= 16'd0;
       seed_below_q <= 16'd0;
       seed_above_q <= 16'd1;
       seed_high_q  <= 16'd0;
-    end else if (done) begin
+    end else begin
       seed_base_q  <= seed_base;
       seed_below_q <= seed_below;
       seed_above_q <= seed_above;
@@ -228,7 +238,16 @@ module cfar_lane (
   end
 
   // snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_snapshot;
+
+  clock_gate u_cg_snapshot (
+    .clk         (clk),
+    .enable      (start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot or negedge rst_n) begin
     if (!rst_n) begin
       lead_q         <= '0;
       lag_q          <= '0;
@@ -241,7 +260,7 @@ module cfar_lane (
       parity_q       <= 1'b0;
       seed_mask_high <= 16'd0;
       seed_mask_low  <= 16'd0;
-    end else if (start) begin
+    end else begin
       // Cells outside the chosen half become 0xFFFF, which is never below a pivot.
       for (int i = 0; i < 12; i++) begin
         lead_q[i] <= lead_cells[i] | {16{~use_lead}};
@@ -260,50 +279,97 @@ module cfar_lane (
   end
 
   // pivots and counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_phase;
+  logic count_phase;
+  logic clk_pivot;
+  logic clk_step;
+  logic clk_count;
+
+  assign step_phase  = busy & ~done & ~compare_phase & ~start;
+  assign count_phase = busy & ~done & compare_phase & ~start;
+
+  clock_gate u_cg_pivot (
+    .clk         (clk),
+    .enable      (start | step_phase | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pivot)
+  );
+
+  clock_gate u_cg_step (
+    .clk         (clk),
+    .enable      (step_phase | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_step)
+  );
+
+  clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (count_phase | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
+
+  always_ff @(posedge clk_pivot or negedge rst_n) begin
     if (!rst_n) begin
-      pivot1      <= 16'd0;
-      pivot2      <= 16'd0;
-      pivot3      <= 16'd0;
-      low         <= 16'd0;
-      mask_high   <= 16'd0;
-      mask_low    <= 16'd0;
+      pivot1 <= 16'd0;
+      pivot2 <= 16'd0;
+      pivot3 <= 16'd0;
+    end else if (start) begin
+      pivot1 <= seed_below_q;
+      pivot2 <= seed_base_q;
+      pivot3 <= seed_above_q;
+    end else begin
+      pivot1 <= low_next | mask_low_next;
+      pivot2 <= low_next | mask_high_next;
+      pivot3 <= low_next | mask_high_next | mask_low_next;
+    end
+  end
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      low       <= 16'd0;
+      mask_high <= 16'd0;
+      mask_low  <= 16'd0;
+    end else begin
+      low       <= low_next;
+      mask_high <= mask_high_next;
+      mask_low  <= mask_low_next;
+    end
+  end
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
+    if (!rst_n) begin
       lead_count1 <= 4'd0;
       lead_count2 <= 4'd0;
       lead_count3 <= 4'd0;
       lag_count1  <= 4'd0;
       lag_count2  <= 4'd0;
       lag_count3  <= 4'd0;
-    end else if (start) begin
-      pivot1 <= seed_below_q;
-      pivot2 <= seed_base_q;
-      pivot3 <= seed_above_q;
-    end else if (busy && !done) begin
-      if (compare_phase) begin
-        lead_count1 <= count12(lead_below1);
-        lead_count2 <= count12(lead_below2);
-        lead_count3 <= count12(lead_below3);
-        lag_count1  <= count12(lag_below1);
-        lag_count2  <= count12(lag_below2);
-        lag_count3  <= count12(lag_below3);
-      end else begin
-        low       <= low_next;
-        mask_high <= mask_high_next;
-        mask_low  <= mask_low_next;
-        pivot1    <= low_next | mask_low_next;
-        pivot2    <= low_next | mask_high_next;
-        pivot3    <= low_next | mask_high_next | mask_low_next;
-      end
+    end else begin
+      lead_count1 <= count12(lead_below1);
+      lead_count2 <= count12(lead_below2);
+      lead_count3 <= count12(lead_below3);
+      lag_count1  <= count12(lag_below1);
+      lag_count2  <= count12(lag_below2);
+      lag_count3  <= count12(lag_below3);
     end
   end
 
   // threshold test, product registered in cycle 18 and compared in cycle 19
   logic [23:0] threshold;
+  logic        clk_threshold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_threshold (
+    .clk         (clk),
+    .enable      ((busy && slot == 5'(SLOT - 2)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_threshold)
+  );
+
+  always_ff @(posedge clk_threshold or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 24'd0;
-    end else if (busy && slot == 5'(SLOT - 2)) begin
+    end else begin
       threshold <= low * scale_q;
     end
   end

@@ -8,6 +8,7 @@
 module cfar_line_buffer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             bist_mode,
 
   // line bus
@@ -95,11 +96,22 @@ module cfar_line_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer_meta <= '0;
-    end else if (start_line) begin
-      buffer_meta[free_buffer] <= {line_index, line_frame, line_config};
+  for (genvar b = 0; b < 2; b++) begin : g_meta
+    logic clk_meta;
+
+    clock_gate u_cg_meta (
+      .clk         (clk),
+      .enable      ((start_line && free_buffer == 1'(b)) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_meta)
+    );
+
+    always_ff @(posedge clk_meta or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_meta[b] <= '0;
+      end else begin
+        buffer_meta[b] <= {line_index, line_frame, line_config};
+      end
     end
   end
 
@@ -225,32 +237,66 @@ module cfar_line_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_men  <= 4'd0;
-      sram_wen  <= 4'd0;
-      sram_ren  <= 4'd0;
-      sram_addr <= '0;
-      sram_din  <= 32'd0;
+      sram_men <= 4'd0;
+      sram_wen <= 4'd0;
+      sram_ren <= 4'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (write_now && write_sram == 2'(s)) begin
-          sram_men[s]  <= 1'b1;
-          sram_wen[s]  <= 1'b1;
-          sram_ren[s]  <= 1'b0;
-          sram_addr[s] <= write_addr;
+          sram_men[s] <= 1'b1;
+          sram_wen[s] <= 1'b1;
+          sram_ren[s] <= 1'b0;
         end else if (read_issue && read_sram == 2'(s)) begin
-          sram_men[s]  <= 1'b1;
-          sram_wen[s]  <= 1'b0;
-          sram_ren[s]  <= 1'b1;
-          sram_addr[s] <= read_word[7:0];
+          sram_men[s] <= 1'b1;
+          sram_wen[s] <= 1'b0;
+          sram_ren[s] <= 1'b1;
         end else begin
           sram_men[s] <= 1'b0;
           sram_wen[s] <= 1'b0;
           sram_ren[s] <= 1'b0;
         end
       end
-      if (write_now) begin
-        sram_din <= line_data;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_addr
+    logic write_here;
+    logic clk_addr;
+
+    assign write_here = write_now && write_sram == 2'(s);
+
+    clock_gate u_cg_addr (
+      .clk         (clk),
+      .enable      ((write_here || (read_issue && read_sram == 2'(s))) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_addr)
+    );
+
+    always_ff @(posedge clk_addr or negedge rst_n) begin
+      if (!rst_n) begin
+        sram_addr[s] <= 8'd0;
+      end else if (write_here) begin
+        sram_addr[s] <= write_addr;
+      end else begin
+        sram_addr[s] <= read_word[7:0];
       end
+    end
+  end
+
+  logic clk_din;
+
+  clock_gate u_cg_din (
+    .clk         (clk),
+    .enable      (write_now | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_din)
+  );
+
+  always_ff @(posedge clk_din or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_din <= 32'd0;
+    end else begin
+      sram_din <= line_data;
     end
   end
 
@@ -272,12 +318,37 @@ module cfar_line_buffer (
     );
   end
 
-  // read data registered beside the SRAM pins
+  // Read data registered beside the SRAM pins. An SRAM's register loads only
+  // in the cycle after that SRAM was read, by the line buffer or by the memory
+  // test, since nothing uses it at other times.
+  logic [3:0] sram_read;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= '0;
+      sram_read <= 4'd0;
     end else begin
-      read_data <= sram_dout;
+      for (int s = 0; s < 4; s++) begin
+        sram_read[s] <= bist_mode ? (bist_men & bist_ren) : (sram_men[s] & sram_ren[s]);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_read
+    logic clk_read;
+
+    clock_gate u_cg_read (
+      .clk         (clk),
+      .enable      (sram_read[s] | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_read)
+    );
+
+    always_ff @(posedge clk_read or negedge rst_n) begin
+      if (!rst_n) begin
+        read_data[s] <= 32'd0;
+      end else begin
+        read_data[s] <= sram_dout[s];
+      end
     end
   end
 
@@ -313,21 +384,38 @@ module cfar_line_buffer (
   assign word_push = flight_valid[2];
   assign word_pop  = cell_take & cell_valid & half;
 
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic clk_word;
+
+    clock_gate u_cg_word (
+      .clk         (clk),
+      .enable      ((word_push && word_tail == 1'(w)) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_word)
+    );
+
+    always_ff @(posedge clk_word or negedge rst_n) begin
+      if (!rst_n) begin
+        word_data[w]   <= 32'd0;
+        word_first[w]  <= 1'b0;
+        word_buffer[w] <= 1'b0;
+      end else begin
+        word_data[w]   <= read_data[flight_sram[2]];
+        word_first[w]  <= flight_first[2];
+        word_buffer[w] <= flight_sram[2][1];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_data    <= '0;
-      word_first   <= 2'd0;
-      word_buffer  <= 2'd0;
       word_head    <= 1'b0;
       word_tail    <= 1'b0;
       words_stored <= 2'd0;
       half         <= 1'b0;
     end else begin
       if (word_push) begin
-        word_data[word_tail]   <= read_data[flight_sram[2]];
-        word_first[word_tail]  <= flight_first[2];
-        word_buffer[word_tail] <= flight_sram[2][1];
-        word_tail              <= ~word_tail;
+        word_tail <= ~word_tail;
       end
       if (cell_take && cell_valid) begin
         half <= ~half;
@@ -403,5 +491,9 @@ module cfar_line_buffer (
     else $error("cfar_line_buffer: more than three lines and two markers waiting");
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(word_push && words_stored == 2'd2))
     else $error("cfar_line_buffer: word store overflow");
+
+  // The read register of an SRAM must be open in the cycle its data arrives, or the word store takes the word before.
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !flight_valid[1] || sram_read[flight_sram[1]])
+    else $error("cfar_line_buffer: read data arrives with its register closed");
 
 endmodule

@@ -89,6 +89,7 @@ module cfar_partition #(
   cfar_line_buffer u_line_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bist_mode     (bist_mode),
     .line_valid    (line_valid),
     .line_ready    (line_ready),
@@ -156,6 +157,7 @@ module cfar_partition #(
   cfar_window u_window (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .advance         (advance),
     .cell_valid      (cell_valid),
     .cell_value      (cell_value),
@@ -189,6 +191,7 @@ module cfar_partition #(
   cfar_vi u_vi (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .advance        (advance),
     .timer          (timer),
     .lead_enter     (lead_enter),
@@ -213,6 +216,7 @@ module cfar_partition #(
     cfar_lane u_lane (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .start         (lane_start[i]),
       .lead_cells    (lead_cells),
       .lag_cells     (lag_cells),
@@ -268,6 +272,7 @@ module cfar_partition #(
   ) u_hit_fifo (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_data  (write_data),
     .occupancy   (occupancy),

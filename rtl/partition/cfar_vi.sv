@@ -7,6 +7,7 @@
 module cfar_vi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic [3:0]  timer,
 
@@ -66,69 +67,202 @@ module cfar_vi (
   // (t1), lead leaving (t2), lead entering (t3), each added one cycle later.
   // Sum squares in t1 and t2, limit products in t2, t3 and t0 of the next
   // step, tests in t3, t0 and t1, and the choice in t2 of the next step.
+  // Each register group has its own clock gate, opened in its cycles of the
+  // schedule.
+  logic t0;
+  logic t1;
+  logic t2;
+  logic t3;
+
+  assign t0 = (timer == 4'd0);
+  assign t1 = (timer == 4'd1);
+  assign t2 = (timer == 4'd2);
+  assign t3 = (timer == 4'd3);
+
+  logic clk_leave;
+  logic clk_cell;
+  logic clk_square;
+  logic clk_sums;
+  logic clk_sum_operand;
+  logic clk_lead_squares;
+  logic clk_lag_squares;
+  logic clk_scaled;
+  logic clk_scaled_operand;
+
+  clock_gate u_cg_leave (
+    .clk         (clk),
+    .enable      (advance | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_leave)
+  );
+
+  clock_gate u_cg_cell (
+    .clk         (clk),
+    .enable      (advance | t0 | t1 | t2 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cell)
+  );
+
+  clock_gate u_cg_square (
+    .clk         (clk),
+    .enable      ((timer < 4'd4) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_square)
+  );
+
+  clock_gate u_cg_sums (
+    .clk         (clk),
+    .enable      (t0 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sums)
+  );
+
+  clock_gate u_cg_sum_operand (
+    .clk         (clk),
+    .enable      (t0 | t1 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum_operand)
+  );
+
+  clock_gate u_cg_lead_squares (
+    .clk         (clk),
+    .enable      (t0 | t3 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lead_squares)
+  );
+
+  clock_gate u_cg_lag_squares (
+    .clk         (clk),
+    .enable      (t1 | t2 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lag_squares)
+  );
+
+  clock_gate u_cg_scaled (
+    .clk         (clk),
+    .enable      (t0 | t2 | t3 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_scaled)
+  );
+
+  clock_gate u_cg_scaled_operand (
+    .clk         (clk),
+    .enable      (t1 | t2 | t3 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_scaled_operand)
+  );
+
+  // leaving lag cell
+  always_ff @(posedge clk_leave or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_leave <= 16'd0;
+    end else begin
+      lag_leave <= lag_leave_next;
+    end
+  end
+
+  // cell squares
+  always_ff @(posedge clk_cell or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_operand <= 16'd0;
+    end else if (t0) begin
+      cell_operand <= lag_enter;
+    end else if (t1) begin
+      cell_operand <= lead_leave;
+    end else if (t2) begin
+      cell_operand <= lead_enter;
+    end else begin
+      cell_operand <= lag_leave_next;
+    end
+  end
+
+  always_ff @(posedge clk_square or negedge rst_n) begin
+    if (!rst_n) begin
+      square <= 32'd0;
+    end else begin
+      square <= cell_operand * cell_operand;
+    end
+  end
+
+  // running sums, and the lag test
+  always_ff @(posedge clk_sums or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_sum     <= 20'd0;
+      lag_sum      <= 20'd0;
+      lag_variable <= 1'b0;
+    end else begin
+      lead_sum     <= lead_sum_next;
+      lag_sum      <= lag_sum_next;
+      lag_variable <= ({4'd0, times192(lag_squares)} > scaled);
+    end
+  end
+
+  always_ff @(posedge clk_sum_operand or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_operand <= 20'd0;
+    end else if (t0) begin
+      sum_operand <= lag_sum_next;
+    end else begin
+      sum_operand <= lead_sum;
+    end
+  end
+
+  // running sums of squares
+  always_ff @(posedge clk_lead_squares or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_squares <= 36'd0;
+    end else if (t0) begin
+      lead_squares <= lead_squares + {4'd0, square};
+    end else begin
+      lead_squares <= lead_squares - {4'd0, square};
+    end
+  end
+
+  always_ff @(posedge clk_lag_squares or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_squares   <= 36'd0;
+      sum_square    <= 40'd0;
+      limit_operand <= 8'd0;
+    end else begin
+      lag_squares   <= t1 ? lag_squares - {4'd0, square} : lag_squares + {4'd0, square};
+      sum_square    <= sum_operand * sum_operand;
+      limit_operand <= t1 ? mr_limit : vi_limit;
+    end
+  end
+
+  // limit products
+  always_ff @(posedge clk_scaled or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled <= 48'd0;
+    end else begin
+      scaled <= scaled_operand * limit_operand;
+    end
+  end
+
+  always_ff @(posedge clk_scaled_operand or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_operand <= 40'd0;
+    end else if (t1) begin
+      scaled_operand <= {20'd0, sum_min};
+    end else begin
+      scaled_operand <= sum_square;
+    end
+  end
+
+  // lead and mean tests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lag_leave      <= 16'd0;
-      lead_sum       <= 20'd0;
-      lag_sum        <= 20'd0;
-      lead_squares   <= 36'd0;
-      lag_squares    <= 36'd0;
-      cell_operand   <= 16'd0;
-      sum_operand    <= 20'd0;
-      scaled_operand <= 40'd0;
-      limit_operand  <= 8'd0;
-      square         <= 32'd0;
-      sum_square     <= 40'd0;
-      scaled         <= 48'd0;
-      lead_variable  <= 1'b0;
-      lag_variable   <= 1'b0;
-      means_differ   <= 1'b0;
-      lag_larger     <= 1'b0;
+      lead_variable <= 1'b0;
+      means_differ  <= 1'b0;
+      lag_larger    <= 1'b0;
     end else begin
-      if (advance) begin
-        lag_leave    <= lag_leave_next;
-        cell_operand <= lag_leave_next;
+      if (t1) begin
+        lead_variable <= ({4'd0, times192(lead_squares)} > scaled);
       end
-      if (timer < 4'd4) begin
-        square <= cell_operand * cell_operand;
+      if (t3) begin
+        means_differ <= ({24'd0, sum_max, 4'd0} > scaled);
+        lag_larger   <= (lead_sum < lag_sum);
       end
-      case (timer)
-        4'd0: begin
-          lead_sum     <= lead_sum_next;
-          lag_sum      <= lag_sum_next;
-          sum_operand  <= lag_sum_next;
-          cell_operand <= lag_enter;
-          lead_squares <= lead_squares + {4'd0, square};
-          scaled       <= scaled_operand * limit_operand;
-          lag_variable <= ({4'd0, times192(lag_squares)} > scaled);
-        end
-        4'd1: begin
-          cell_operand   <= lead_leave;
-          lag_squares    <= lag_squares - {4'd0, square};
-          sum_square     <= sum_operand * sum_operand;
-          sum_operand    <= lead_sum;
-          scaled_operand <= {20'd0, sum_min};
-          limit_operand  <= mr_limit;
-          lead_variable  <= ({4'd0, times192(lead_squares)} > scaled);
-        end
-        4'd2: begin
-          cell_operand   <= lead_enter;
-          lag_squares    <= lag_squares + {4'd0, square};
-          sum_square     <= sum_operand * sum_operand;
-          scaled         <= scaled_operand * limit_operand;
-          scaled_operand <= sum_square;
-          limit_operand  <= vi_limit;
-        end
-        4'd3: begin
-          lead_squares   <= lead_squares - {4'd0, square};
-          scaled         <= scaled_operand * limit_operand;
-          scaled_operand <= sum_square;
-          means_differ   <= ({24'd0, sum_max, 4'd0} > scaled);
-          lag_larger     <= (lead_sum < lag_sum);
-        end
-        default: begin
-        end
-      endcase
     end
   end
 

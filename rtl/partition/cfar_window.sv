@@ -6,6 +6,7 @@
 module cfar_window (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              advance,
 
   // next cell of the stream
@@ -51,17 +52,46 @@ module cfar_window (
   logic [9:0]             centre_cell;
 
   // shift
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_shift;
+  logic clk_centre;
+  logic clk_cut;
+
+  clock_gate u_cg_shift (
+    .clk         (clk),
+    .enable      (advance | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_shift)
+  );
+
+  clock_gate u_cg_centre (
+    .clk         (clk),
+    .enable      ((advance & first[CENTRE-1]) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_centre)
+  );
+
+  clock_gate u_cg_cut (
+    .clk         (clk),
+    .enable      ((advance & first[CENTRE]) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cut)
+  );
+
+  always_ff @(posedge clk_shift or negedge rst_n) begin
     if (!rst_n) begin
-      cells  <= '0;
-      valid  <= '0;
-      first  <= '0;
-      buffer <= '0;
-    end else if (advance) begin
-      cells  <= {cells[CELLS-2:0], cell_valid ? cell_value : 16'd0};
-      valid  <= {valid[CUT-1:0], cell_valid};
-      first  <= {first[CUT-1:0], cell_valid & cell_first};
-      buffer <= {buffer[CENTRE-1:0], cell_buffer};
+      cells       <= '0;
+      valid       <= '0;
+      first       <= '0;
+      buffer      <= '0;
+      centre_cell <= 10'd0;
+      cut_cell    <= 10'd0;
+    end else begin
+      cells       <= {cells[CELLS-2:0], cell_valid ? cell_value : 16'd0};
+      valid       <= {valid[CUT-1:0], cell_valid};
+      first       <= {first[CUT-1:0], cell_valid & cell_first};
+      buffer      <= {buffer[CENTRE-1:0], cell_buffer};
+      centre_cell <= first[CENTRE-1] ? 10'd0 : centre_cell + 10'd1;
+      cut_cell    <= centre_cell;
     end
   end
 
@@ -72,40 +102,32 @@ module cfar_window (
   assign centre_limits = buffer[CENTRE-1] ? buffer_meta1[32:17] : buffer_meta0[32:17];
   assign cut_fields    = buffer[CENTRE] ? {buffer_meta1[45:33], buffer_meta1[16:0]} : {buffer_meta0[45:33], buffer_meta0[16:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_centre or negedge rst_n) begin
     if (!rst_n) begin
-      centre_cell     <= 10'd0;
       centre_vi_limit <= 8'd0;
       centre_mr_limit <= 8'd0;
-    end else if (advance) begin
-      centre_cell <= first[CENTRE-1] ? 10'd0 : centre_cell + 10'd1;
-      if (first[CENTRE-1]) begin
-        centre_vi_limit <= centre_limits[7:0];
-        centre_mr_limit <= centre_limits[15:8];
-      end
+    end else begin
+      centre_vi_limit <= centre_limits[7:0];
+      centre_mr_limit <= centre_limits[15:8];
     end
   end
 
   // line of the cell under test
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_cut or negedge rst_n) begin
     if (!rst_n) begin
-      cut_cell      <= 10'd0;
       cut_line      <= 8'd0;
       cut_parity    <= 1'b0;
       cut_rank_full <= 5'd0;
       cut_rank_half <= 4'd0;
       cut_scale     <= 8'd0;
       cut_seed_span <= 4'd0;
-    end else if (advance) begin
-      cut_cell <= centre_cell;
-      if (first[CENTRE]) begin
-        cut_line      <= cut_fields[29:22];
-        cut_parity    <= cut_fields[21];
-        cut_seed_span <= cut_fields[20:17];
-        cut_scale     <= cut_fields[16:9];
-        cut_rank_half <= cut_fields[8:5];
-        cut_rank_full <= cut_fields[4:0];
-      end
+    end else begin
+      cut_line      <= cut_fields[29:22];
+      cut_parity    <= cut_fields[21];
+      cut_seed_span <= cut_fields[20:17];
+      cut_scale     <= cut_fields[16:9];
+      cut_rank_half <= cut_fields[8:5];
+      cut_rank_full <= cut_fields[4:0];
     end
   end
 
