@@ -22,6 +22,8 @@ LOCKUP = re.compile(r"^sg13g2_dllrq_")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)[a-z0-9]*_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_MUX = re.compile(r"^sg13g2_mux2_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
+SHIFT_SLOT_GATE = re.compile(r"^u_scan_clocking\.")
 FIRST_STAGE = re.compile(r"(^|[./])meta_q(\$|\[|$)")
 SPARE = re.compile(r"^spare_")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
@@ -300,7 +302,7 @@ class Netlist:
         return self.pins[name].get(pin)
 
     def source(self, net):
-        """Clock source of a net: a port or the first cell that is not a repeater or clock mux."""
+        """Clock source of a net: a port or the first cell that is not a repeater, clock mux or bank gate."""
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
@@ -316,6 +318,9 @@ class Netlist:
             elif CLOCK_MUX.match(master):
                 # in scan modes a clock mux selects A1
                 net = self.net(name, "A1")
+            elif CLOCK_GATE.match(master) and not SHIFT_SLOT_GATE.match(name):
+                # a bank's gate is open in shift through its test enable
+                net = self.net(name, "CLK")
             else:
                 return name
         return None
@@ -589,6 +594,14 @@ def check_level(netlist, chain_path, report, partition_lengths=None):
     report.item(not unreached, "shift enable",
                 f"{len(unreached)} scan flops without scan_en ({unreached[0]})" if unreached else
                 f"SCE of every scan flop from scan_en")
+
+    # Bank gates open in shift
+    gates = [name for name, master in netlist.master.items()
+             if CLOCK_GATE.match(master) and not SHIFT_SLOT_GATE.match(name)]
+    closed = [name for name in gates if netlist.source(netlist.net(name, "SCE")) != "scan_en"]
+    report.item(not closed, "clock gates",
+                f"{len(closed)} of {len(gates)} bank clock gates without scan_en on SCE ({closed[0]})" if closed else
+                f"SCE of every one of the {len(gates)} bank clock gates from scan_en")
     return lengths
 
 

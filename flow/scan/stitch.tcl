@@ -44,7 +44,7 @@ proc scan_clock_name {source} {
 }
 
 # Clock of a register pin, traced back through repeaters; a clock mux is followed through A1, the
-# input that scan_mode selects
+# input that scan_mode selects, and a bank's clock gate through CLK, since scan_en opens it in shift
 proc scan_clock_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -59,6 +59,8 @@ proc scan_clock_of {iterm} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match sg13g2_mux2_* $master_name]} {
       set net [[$inst findITerm A1] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master_name] && ![dict exists $::scan_clock_names [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
     } else {
       return [scan_clock_name [$inst getName]]
     }

@@ -119,6 +119,21 @@ def main():
                   simulate + [broken, args.partition_chains, "--work", os.path.join(args.work, "sim_broken")],
                   False, ["MISMATCH chain 3"]))
 
+    # Bank clock gates: one gate's test enable tied low, and one flop behind a gate left plain
+    gate = next(name for name in re.findall(r"^ *sg13g2_slgcp_1 (\\\S+ |\S+) *\(", partition, re.MULTILINE)
+                if not name.strip().lstrip("\\").startswith("u_scan_clocking."))
+    gate = gate.strip().lstrip("\\")
+    closed = write("partition_closed_gate.v", set_pin(partition, gate, "SCE", "1'b0"))
+    cases.append((f"partition with {gate} closed in shift, check", check + [closed, args.partition_chains], False,
+                  ["FAIL clock gates"]))
+    gated = next(name for name, _ in partition_chains[1]["cells"] if "u_window.cells" in name)
+    start, end = instance_span(partition, gated)
+    block = re.sub(r"\.(SCD|SCE)\(\s*(\\\S+ |[^)\s]+)\s*\),?\s*", "", partition[start:end])
+    block = block.replace("sg13g2_sdfrbp_1 ", "sg13g2_dfrbp_1 ", 1)
+    plain = write("partition_plain_gated_flop.v", partition[:start] + block + partition[end:])
+    cases.append((f"partition with {gated} left plain behind its gate, check",
+                  check + [plain, args.partition_chains], False, ["FAIL coverage"]))
+
     # Missing lockup: the latch between u_part1 and u_part0 on chain 2 replaced by a wire
     latch = "g_chain[2].u_lockup_part1.u_latch"
     data = pin_net(top, latch, "D")
