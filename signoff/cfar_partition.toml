@@ -66,7 +66,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 # Scan chains are stitched by location after global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in at the floorplan and stitched after global placement"
+reason = "the scan flops are swapped in at the floorplan and stitched after global placement; scan_en also opens every clock gate through its test pin, which only shift raises"
+
+# Power on the bench's workload: release 1.2 takes it to 80% of release 1.1's 42.72 mW
+[[goal]]
+figure = "power_mw"
+max = 34.2

@@ -72,10 +72,10 @@ built = "build/views/dill_cfar/*.stil"
 
 # Scan chains are stitched after global placement, through the partitions and the lockup latches
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in at the floorplan and stitched after global placement"
+reason = "the scan flops are swapped in at the floorplan and stitched after global placement; scan_en also opens every clock gate through its test pin, which only shift raises"
 
 # Five taps a rail on each of the north and south edges, on the outermost TopMetal2 straps, as the
 # grid stage writes them to build/dill_cfar/2_pdn.taps
@@ -151,3 +151,8 @@ name = "tap_keeps_unconfirmed_map"
 patch = "tests/faults/tap_keeps_unconfirmed_map.patch"
 command = "make bist-faults"
 says = "bist-faults: MISS core_reset_sweep"
+
+# Power on the bench's workload: release 1.2 takes it to 80% of release 1.1's 184.75 mW
+[[goal]]
+figure = "power_mw"
+max = 147.8
