@@ -46,26 +46,35 @@ G4. Test enable. ``test_enable`` of every gate is the level's ``scan_en`` port. 
     the functional enables.
 
 G5. Resets. Every gated bank of the partition has the asynchronous core reset, which acts without
-    a clock edge. A bank that clears synchronously (a clear, a restart, a mode exit) has that
-    condition in its enable, so that the gate opens for the clearing edge. Banks with no reset in
-    release 1.1 (the top's data stores) keep none.
+    a clock edge. Every gate is also open while the core reset is asserted, so that each bank sees
+    clock edges during reset as it did in release 1.1. A two-state simulation from a random start
+    applies an asynchronous reset that is already low at time zero only at a clock edge, and the
+    bench's reset run from a random start failed without it (records of an old line after the
+    reset). A bank that clears synchronously (a clear, a restart, a mode exit) has that condition
+    in its enable, so that the gate opens for the clearing edge. Banks with no reset in release
+    1.1 (the top's data stores) keep none.
 
 G6. Modes. func and bist: gates follow their enables; a bank that the memory test uses (the SRAM
     read registers) has the test's reads in its enable. capture: as func, with ``scan_en`` low.
     shift: every gate open through ``test_enable``. The ring (``ring_clk``) and TAP (``tck``)
-    domains get no gates: their registers are few and their clocks run only while the host uses
-    them. The top's shift-slot gates stay as they are, ahead of the partitions' own gates, so a
+    domains get no gates: their registers are few and each has a clock of its own. The top's shift-slot gates stay as they are, ahead of the partitions' own gates, so a
     partition flop in shift sees two gates in series, both open in its slot.
 
 G7. Enable timing. A gate sits at the root of its bank's subtree, so its clock pin is earlier than
     its flops' by the subtree's insertion delay, and its enable has that much less of the period.
-    Enables are therefore taken from registers through few levels of logic; sign-off times each
-    gate's enable as a clock-gating setup and hold check at the slow and fast corners in all four
-    modes, and the flat timing reports them.
+    Sign-off times each gate's enable as a clock-gating setup and hold check at the slow and fast
+    corners in all four modes, and the flat timing reports them. The longest enables feed the two
+    largest banks: ``advance`` (the step timer, the hit FIFO's occupancy plus the busy lanes, and
+    a compare) opens the window's shift bank, and ``start`` adds the lane decode for each lane's
+    snapshot. Some enables start at ports and lose the subtree's insertion against budgets that
+    count from the registers' mean: ``line_valid`` and ``line_first`` (buffer copies, SRAM data
+    and addresses) and ``hit_ready`` (hit FIFO output and store) in the partition, and the top's
+    ready inputs. The partition's timing views carry these gating checks as setup on its inputs.
 
 G8. Mode changes and ``scan_en``. ``scan_en`` reaches the ``SCE`` pins as it reaches the scan
-    flops' enables, and is held by case analysis in capture and shift as it is for them. A change
-    of ``scan_en`` while ``clk`` is high takes effect at the next low phase, so no pulse is cut.
+    flops' enables. Case analysis holds it at 1 in shift and at 0 in func and bist. In capture it
+    is free, so every ``SCE`` pin gets a timed gating check from the port. A change of ``scan_en``
+    while ``clk`` is high takes effect at the next low phase, so no pulse is cut.
 
 G9. IR. The gates lower the average current but not the peak of an edge on which many banks load
     together: the worst such edge is the shift case, where every gate is open and every flop
@@ -74,12 +83,23 @@ G9. IR. The gates lower the average current but not the peak of an edge on which
 
 G10. Tree. The tree is built with the gates in: each gate is placed by its bank, and the skew
      targets (0.6 ns a domain, 0.8 ns across the hierarchy) hold with the gated branches counted.
+     Little is left for them in the partition, whose spread over registers and SRAM clock pins was
+     0.561 ns in release 1.1 (R34), because the SRAMs are clocked 0.35 ns early on purpose. The
+     SRAMs' advance is measured from the registers' mean of the new tree, and gated port
+     registers (``hit_data``, ``buffer_meta``, ``sram_din``, the top's output data) stay under
+     the port-register clock check.
+
+G11. Scan structure. The stitch, the scan check and the scan definitions trace a flop's clock
+     back through a bank gate to its ``CLK``, since the gate is open in shift, so a gated flop is
+     on the level's shift clock and no lockup latch is needed between gated and free flops. The
+     scan check also holds every bank gate's ``SCE`` to ``scan_en``.
 
 Partition banks
 ~~~~~~~~~~~~~~~
 
-Enables are given as the RTL names them. *t* is the scheduler's step timer (0 to 4 in a step, 5
-while stalled); *advance* moves the window one cell.
+Enables are given as the RTL names them. *t* is the scheduler's step timer (0 to 4 in a step at
+four lanes, resting at 5 while stalled); *advance* moves the window one cell. Every gate is also
+open while the core reset is asserted (G5).
 
 ========================== ======================================================== ====== =============================================
 Gate (per instance)        Bank                                                     Flops  Enable
@@ -91,7 +111,7 @@ lane ``u_cg_pivot``        pivot1, pivot2, pivot3                               
 lane ``u_cg_step``         low, mask_high, mask_low                                 48     busy and not done in the step phase, not start
 lane ``u_cg_count``        lead_count1-3, lag_count1-3                              24     busy and not done in the compare phase, not start
 lane ``u_cg_threshold``    threshold                                                24     busy in slot 18
-window ``u_cg_shift``      cells, valid, first, buffer, centre_cell, cut_cell       546    advance
+window ``u_cg_shift``      cells, valid, first, buffer, centre_cell, cut_cell       547    advance
 window ``u_cg_centre``     centre_vi_limit, centre_mr_limit                         16     advance and first cell at 13
 window ``u_cg_cut``        cut_line, cut_parity, cut_seed_span, cut_scale,          30     advance and first cell at 14
                            cut_rank_half, cut_rank_full
@@ -107,8 +127,8 @@ vi ``u_cg_scaled_operand`` scaled_operand                                       
 line buffer ``u_cg_meta``  buffer_meta[b], one gate a buffer                        46     a line starts into buffer b
 line buffer ``u_cg_addr``  sram_addr[s], one gate an SRAM                           8      a write or read of SRAM s is issued
 line buffer ``u_cg_din``   sram_din                                                 32     a beat is written
-line buffer ``u_cg_read``  read_data[s], one gate an SRAM                           32     SRAM s read in the previous cycle, by the
-                                                                                           line buffer or by the memory test
+line buffer ``u_cg_read``  read_data[s], one gate an SRAM                           32     sram_read[s]: SRAM s read on the last edge,
+                                                                                           by the line buffer or by the memory test
 line buffer ``u_cg_word``  word_data, word_first, word_buffer of entry w            34     a word is pushed into entry w
 hit FIFO ``u_cg_store``    store[e], one gate an entry                              48     a record is stored into entry e
 hit FIFO ``u_cg_output``   hit_data                                                 48     the output register takes a record
@@ -116,8 +136,10 @@ hit FIFO ``u_cg_output``   hit_data                                             
 
 The read registers beside the line-buffer SRAMs load in every cycle in release 1.1, though only the
 cycle after a read gives them data that anything uses (the word store three cycles after the read
-is issued, and the memory test's compare). Their enable is a one-flop record of a read of that SRAM
-in the previous cycle, by the line buffer or by the memory test.
+is issued, and the memory test's compare). Their enable ``sram_read[s]`` is a flop of the SRAM's
+registered strobes (``sram_men`` and ``sram_ren``, or the memory test's in bist), taken on the
+edge at which the SRAM reads, so it is high exactly in the cycle before the data is wanted. A
+record of the read being issued would open one edge early and keep the word before.
 
 Not gated in the partition: the lanes' slot state (9 flops, a counter), the scheduler, the line
 buffer's pointers, counters and SRAM strobes, the order queue (2 flops an entry), the memory test

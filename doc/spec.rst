@@ -541,7 +541,15 @@ and the four partitions shift 10 ns apart. This spreads the load on the tester
 supply. The counter is held at slot 0 while ``scan_en`` is low, so the first
 edge of every shift burst clocks ``u_part0`` and the top, the second
 ``u_part1``, and so on. The counter and the gate enables are not scanned. In
-capture and in functional mode all gates are open.
+capture and in functional mode these five gates are open.
+
+From release 1.2 the register banks of both levels sit behind clock gates of
+their own (see Dill-CFAR power, Clock-gating plan). Their test enable is
+``scan_en``, so in shift every one of them is open and the chains shift as
+before. In capture and in functional mode each follows its bank's load enable:
+a bank whose enable is low holds its value at the capture edge, as its hold
+multiplexer made it do in release 1.1. A test-pattern tool must therefore
+model these gates, which are in the netlist.
 
 With this order each segment shifts before the segment that feeds it, 30 ns
 after that segment's previous shift and 10 ns before its next, so no bit is
@@ -553,7 +561,9 @@ the partition boundary must close within the hold-buffer limit (see Sizes and
 margins).
 
 The flops are swapped to scan flops after the floorplan and stitched by
-location after the first global placement of each level. The stitch walks the
+location after the first global placement of each level. A flop behind a
+bank's clock gate counts as a flop of the gate's own clock, since the gate is
+open in shift, so no lockup latch is needed between gated and free flops. The stitch walks the
 placed flops in a serpentine, cuts the walk into eight chains whose lengths
 differ by one flop at most, and connects each from its scan input to its scan
 output. In the top it keeps only the flops on ``shift_clk_top`` in the chains
