@@ -16,6 +16,7 @@ SRAM_COLOUR = "#8c8c8c"
 CHANNEL_COLOUR = "#7fc98f"
 PIN_COLOUR = "#f08c00"
 SPARE_COLOUR = "#d7191c"
+GATE_COLOUR = "#c51b8a"
 OUTLINE_COLOUR = "#000000"
 
 STANDARD_CELL_PREFIX = "sg13g2_"
@@ -43,9 +44,10 @@ class Contents:
         self.blocks = []
         self.pins = []
         self.spares = []
+        self.gates = []
 
 
-def read_contents(layout, cell, spare_prefix, cache):
+def read_contents(layout, cell, spare_prefix, gate_cells, cache):
     """Contents of a cell, with those of the hardened blocks inside it brought into its frame."""
     if cell.cell_index() in cache:
         return cache[cell.cell_index()]
@@ -64,14 +66,16 @@ def read_contents(layout, cell, spare_prefix, cache):
                     continue
                 if spare_prefix and instance_name(layout, instance).startswith(spare_prefix):
                     contents.spares.append(box)
+                elif name in gate_cells:
+                    contents.gates.append(box)
                 else:
                     contents.cells.append(box)
             elif name.startswith(SRAM_PREFIX):
                 contents.srams.append(box)
             elif not child.is_empty() and any(True for _ in child.each_inst()):
-                inner = read_contents(layout, child, spare_prefix, cache)
+                inner = read_contents(layout, child, spare_prefix, gate_cells, cache)
                 contents.blocks.append(box)
-                for kind in ("cells", "srams", "pins", "spares"):
+                for kind in ("cells", "srams", "pins", "spares", "gates"):
                     getattr(contents, kind).extend(item.transformed(trans) for item in getattr(inner, kind))
                 contents.blocks.extend(item.transformed(trans) for item in inner.blocks)
     cache[cell.cell_index()] = contents
@@ -112,6 +116,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--gate-cell", action="append", default=[],
+                        help="clock-gate cell to mark, one flag a cell (none marked by default)")
     parser.add_argument("--tiles", type=int, default=100, help="density tiles along the longer side")
     arguments = parser.parse_args()
 
@@ -119,7 +125,7 @@ def main():
     layout.read(arguments.gds)
     top = layout.top_cell()
     die = top.bbox()
-    contents = read_contents(layout, top, arguments.spare_prefix, {})
+    contents = read_contents(layout, top, arguments.spare_prefix, set(arguments.gate_cell), {})
     height = round(arguments.width * die.height() / die.width())
     pixel = die.width() // arguments.width
     if not contents.cells:
@@ -191,6 +197,9 @@ def main():
     clusters = spare_clusters(contents.spares)
     for box in clusters:
         top.shapes(spare_layer).insert(marker(box, 6 * pixel))
+    gate_layer = new_layer("clock gates", GATE_COLOUR, OUTLINE_COLOUR)
+    for box in contents.gates:
+        top.shapes(gate_layer).insert(marker(box, 4 * pixel))
     outline_layer = new_layer("outline", OUTLINE_COLOUR, OUTLINE_COLOUR, width=2, transparent=True)
     top.shapes(outline_layer).insert(die)
 
@@ -222,7 +231,8 @@ def main():
           f"{die.height() * layout.dbu:.2f} um: {len(contents.cells)} cells in {tile * layout.dbu:.1f} um tiles, "
           f"{len(contents.srams)} SRAMs, {len(contents.blocks)} hardened blocks, "
           f"{len(channels(contents.blocks, widest))} channels, "
-          f"{len(contents.pins)} pins, {len(clusters)} spare clusters ({len(contents.spares)} cells)")
+          f"{len(contents.pins)} pins, {len(clusters)} spare clusters ({len(contents.spares)} cells), "
+          f"{len(contents.gates)} clock gates")
 
 
 if __name__ == "__main__":
