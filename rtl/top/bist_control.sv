@@ -10,6 +10,7 @@
 module bist_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // TAP handshake
   input  logic        tap_request,
@@ -110,6 +111,27 @@ module bist_control (
   assign start = (state_q == STATE_IDLE) && request && !tap_done && config_ready;
   assign hold  = hold_q || start;
 
+  // Map of failing SRAMs, taken with the done level
+  logic map_load;
+  logic clk_tap_fail;
+
+  assign map_load = (state_q == STATE_RUN) && all_done && !abandoned_q && request;
+
+  clock_gate u_cg_tap_fail (
+    .clk         (clk),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_tap_fail)
+  );
+
+  always_ff @(posedge clk_tap_fail or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_fail <= 18'd0;
+    end else begin
+      tap_fail <= fail_map;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       all_idle_q     <= 1'b0;
@@ -123,7 +145,6 @@ module bist_control (
       bist_run       <= 1'b0;
       datapath_rst_n <= 1'b1;
       tap_done       <= 1'b0;
-      tap_fail       <= 18'd0;
       result_done    <= 1'b0;
       result_fail    <= 1'b0;
     end else begin
@@ -175,7 +196,6 @@ module bist_control (
             result_fail <= any_fail;
             if (!abandoned_q && request) begin
               tap_done <= 1'b1;
-              tap_fail <= fail_map;
             end
             state_q <= STATE_FINISH;
           end

@@ -19,6 +19,7 @@ module config_ring (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_done,
   input  logic        bist_fail,
   input  logic        frame_closed,
@@ -160,8 +161,12 @@ module config_ring (
   logic        commit_pending_q;
   logic [1:0]  commit_count_q;
   logic        update_event;
+  logic        stage;
+  logic        commit;
 
   assign update_event = (update_core != update_seen_q);
+  assign stage        = update_event && !guarded;
+  assign commit       = !stage && commit_pending_q && ring_alive && (commit_count_q == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,8 +174,6 @@ module config_ring (
       update_seen_q    <= 1'b0;
       commit_pending_q <= 1'b0;
       commit_count_q   <= 2'd0;
-      config_word      <= CONFIG_DEFAULT;
-      config_ready     <= 1'b0;
     end else begin
       if (!ring_alive) begin
         guard_q <= 3'd4;
@@ -180,7 +183,7 @@ module config_ring (
 
       update_seen_q <= update_core;
 
-      if (update_event && !guarded) begin
+      if (stage) begin
         commit_pending_q <= 1'b1;
         commit_count_q   <= 2'd0;
       end else if (commit_pending_q) begin
@@ -188,8 +191,6 @@ module config_ring (
           commit_pending_q <= 1'b0;
         end else if (commit_count_q == 2'd3) begin
           commit_pending_q <= 1'b0;
-          config_word      <= staged_q;
-          config_ready     <= 1'b1;
         end else begin
           commit_count_q <= commit_count_q + 2'd1;
         end
@@ -197,11 +198,38 @@ module config_ring (
     end
   end
 
-  // The shadow is stable here: it was written with the toggle, two or more cycles ago
-  always_ff @(posedge clk) begin
-    if (update_event && !guarded) begin
-      staged_q <= shadow_q;
+  // Committed word
+  logic clk_config;
+
+  clock_gate u_cg_config (
+    .clk         (clk),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .gated_clk   (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      config_word  <= CONFIG_DEFAULT;
+      config_ready <= 1'b0;
+    end else begin
+      config_word  <= staged_q;
+      config_ready <= 1'b1;
     end
+  end
+
+  // The shadow is stable here: it was written with the toggle, two or more cycles ago
+  logic clk_staged;
+
+  clock_gate u_cg_staged (
+    .clk         (clk),
+    .enable      (stage),
+    .test_enable (scan_en),
+    .gated_clk   (clk_staged)
+  );
+
+  always_ff @(posedge clk_staged) begin
+    staged_q <= shadow_q;
   end
 
   // Configuration request after a core reset, repeated every 256 cycles
@@ -261,10 +289,17 @@ module config_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_capture) begin
-      status_held_q <= status_now;
-    end
+  logic clk_status_held;
+
+  clock_gate u_cg_status_held (
+    .clk         (clk),
+    .enable      (status_capture),
+    .test_enable (scan_en),
+    .gated_clk   (clk_status_held)
+  );
+
+  always_ff @(posedge clk_status_held) begin
+    status_held_q <= status_now;
   end
 
 endmodule

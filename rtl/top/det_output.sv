@@ -8,6 +8,7 @@
 module det_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        prefetch_valid,
   input  logic [47:0] prefetch_data,
@@ -34,10 +35,17 @@ module det_output (
 
   // Skid register
   // It takes every popped record, so its load never waits for det_tready.
-  always_ff @(posedge clk) begin
-    if (prefetch_pop) begin
-      skid_data_q <= prefetch_data;
-    end
+  logic clk_skid;
+
+  clock_gate u_cg_skid (
+    .clk         (clk),
+    .enable      (prefetch_pop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid) begin
+    skid_data_q <= prefetch_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,14 +60,29 @@ module det_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_tvalid <= 1'b0;
-      det_tdata  <= 48'd0;
-      det_tlast  <= 1'b0;
     end else if (take) begin
       det_tvalid <= available;
-      if (available) begin
-        det_tdata <= next_data;
-        det_tlast <= next_data[47];
-      end
+    end
+  end
+
+  // det_tready reaches this gate's enable, which must settle a subtree's
+  // insertion delay before the flops' own clock edge.
+  logic clk_output;
+
+  clock_gate u_cg_output (
+    .clk         (clk),
+    .enable      (take && available),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      det_tdata <= 48'd0;
+      det_tlast <= 1'b0;
+    end else begin
+      det_tdata <= next_data;
+      det_tlast <= next_data[47];
     end
   end
 

@@ -11,6 +11,7 @@
 module det_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Write from the collector
   input  logic        write_valid,
@@ -165,9 +166,42 @@ module det_queue (
   );
 
   // Read registers beside the banks
-  // They take the macro outputs in every cycle, which change only after a read.
-  always_ff @(posedge clk) begin
+  // A bank's register loads only in the cycle after that bank was read, by the
+  // queue or by the memory test. The prefetch buffer and the test's compare
+  // use it only in the cycle after that load, so the held value is never read.
+  logic [1:0] bank_read_last_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read_last_q <= 2'b00;
+    end else begin
+      bank_read_last_q[0] <= bank_read[0] || bist_ren;
+      bank_read_last_q[1] <= bank_read[1] || bist_ren;
+    end
+  end
+
+  logic clk_bank0_read;
+  logic clk_bank1_read;
+
+  clock_gate u_cg_bank0_read (
+    .clk         (clk),
+    .enable      (bank_read_last_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bank0_read)
+  );
+
+  clock_gate u_cg_bank1_read (
+    .clk         (clk),
+    .enable      (bank_read_last_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bank1_read)
+  );
+
+  always_ff @(posedge clk_bank0_read) begin
     bank0_read_q <= bank0_dout;
+  end
+
+  always_ff @(posedge clk_bank1_read) begin
     bank1_read_q <= bank1_dout;
   end
 
@@ -196,9 +230,18 @@ module det_queue (
   logic [1:0]  prefetch_read_q;
   logic [2:0]  prefetch_count_q;
 
-  always_ff @(posedge clk) begin
-    if (read_valid_q) begin
-      prefetch_q[prefetch_write_q] <= read_valid_bank_q ? bank1_read_q : bank0_read_q;
+  for (genvar e = 0; e < 4; e++) begin : g_prefetch
+    logic clk_prefetch;
+
+    clock_gate u_cg_prefetch (
+      .clk         (clk),
+      .enable      (read_valid_q && (prefetch_write_q == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_prefetch)
+    );
+
+    always_ff @(posedge clk_prefetch) begin
+      prefetch_q[e] <= read_valid_bank_q ? bank1_read_q : bank0_read_q;
     end
   end
 

@@ -128,6 +128,7 @@ module dill_cfar (
     .ring_out     (ring_out),
     .clk          (shift_clk_top),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .bist_done    (result_done),
     .bist_fail    (result_fail),
     .frame_closed (frame_closed),
@@ -175,6 +176,7 @@ module dill_cfar (
   bist_control u_bist_control (
     .clk            (shift_clk_top),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .tap_request    (tap_bist_request),
     .tap_done       (tap_bist_done),
     .tap_fail       (tap_bist_fail),
@@ -223,6 +225,7 @@ module dill_cfar (
   mag_input u_mag_input (
     .clk             (shift_clk_top),
     .rst_n           (datapath_rst_n),
+    .scan_en         (scan_en),
     .mag_tdata       (mag_tdata),
     .mag_tvalid      (mag_tvalid),
     .mag_tready      (mag_tready),
@@ -273,6 +276,7 @@ module dill_cfar (
   line_dealer u_line_dealer (
     .clk             (shift_clk_top),
     .rst_n           (datapath_rst_n),
+    .scan_en         (scan_en),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_close       (cmd_close),
@@ -493,6 +497,7 @@ module dill_cfar (
   hit_collector u_hit_collector (
     .clk          (shift_clk_top),
     .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en),
     .hit_valid    (hit_valid),
     .hit_data     (hit_data),
     .hit_ready    (hit_ready),
@@ -517,6 +522,7 @@ module dill_cfar (
   det_queue u_det_queue (
     .clk            (shift_clk_top),
     .rst_n          (datapath_rst_n),
+    .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_data     (write_data),
     .write_ready    (write_ready),
@@ -538,6 +544,7 @@ module dill_cfar (
   det_output u_det_output (
     .clk            (shift_clk_top),
     .rst_n          (datapath_rst_n),
+    .scan_en        (scan_en),
     .prefetch_valid (prefetch_valid),
     .prefetch_data  (prefetch_data),
     .prefetch_pop   (prefetch_pop),

@@ -8,6 +8,7 @@
 module hit_collector (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Hit buses
   input  logic [3:0]       hit_valid,
@@ -52,11 +53,18 @@ module hit_collector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (slot_take[p]) begin
-        slot_data_q[p] <= hit_data[p];
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_slot
+    logic clk_slot;
+
+    clock_gate u_cg_slot (
+      .clk         (clk),
+      .enable      (slot_take[p]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      slot_data_q[p] <= hit_data[p];
     end
   end
 
@@ -74,9 +82,18 @@ module hit_collector (
   assign head_flags  = info_q[info_read_q][12:9];
   assign head_lines  = info_q[info_read_q][8:0];
 
-  always_ff @(posedge clk) begin
-    if (info_valid) begin
-      info_q[info_write_q] <= {info_parity, info_flags, info_lines};
+  for (genvar i = 0; i < 2; i++) begin : g_info
+    logic clk_info;
+
+    clock_gate u_cg_info (
+      .clk         (clk),
+      .enable      (info_valid && (info_write_q == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_info)
+    );
+
+    always_ff @(posedge clk_info) begin
+      info_q[i] <= {info_parity, info_flags, info_lines};
     end
   end
 
@@ -188,10 +205,19 @@ module hit_collector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_write_data;
+
+  clock_gate u_cg_write_data (
+    .clk         (clk),
+    .enable      (info_pop || take_hit),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data) begin
     if (info_pop) begin
       write_data <= {1'b1, head_parity, head_flags, head_lines, 14'd0, hits_q[head_parity]};
-    end else if (take_hit) begin
+    end else begin
       write_data <= slot_data_q[grant];
     end
   end

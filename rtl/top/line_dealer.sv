@@ -9,6 +9,7 @@
 module line_dealer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Commands from the input
   input  logic        cmd_valid,
@@ -203,12 +204,6 @@ module line_dealer (
     if (!rst_n) begin
       west_valid   <= 2'b00;
       west_pass_q  <= 2'b00;
-      west_first   <= 1'b0;
-      west_close   <= 1'b0;
-      west_drop    <= 1'b0;
-      west_index   <= 8'd0;
-      west_frame   <= 1'b0;
-      west_config  <= CONFIG_DEFAULT;
       west_taken_q <= 1'b0;
     end else begin
       west_taken_q <= west_start && ((west_valid & west_ready) != 2'b00);
@@ -217,24 +212,55 @@ module line_dealer (
         west_valid[1]  <= issue && (issue_dest == 2'd1);
         west_pass_q[0] <= issue && (issue_dest == 2'd2);
         west_pass_q[1] <= issue && (issue_dest == 2'd3);
-        if (issue) begin
-          west_first <= issue_first;
-          west_close <= issue_close;
-          west_drop  <= issue_drop;
-          west_index <= cmd_line;
-          west_frame <= issue_frame;
-        end
-      end
-      // A frame's configuration goes out with its first line
-      if (config_load) begin
-        west_config <= config_word;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && !west_hold) begin
-      west_data <= cmd_data;
+  // West line copy and data
+  logic clk_west;
+
+  clock_gate u_cg_west (
+    .clk         (clk),
+    .enable      (issue && !west_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_west)
+  );
+
+  always_ff @(posedge clk_west or negedge rst_n) begin
+    if (!rst_n) begin
+      west_first <= 1'b0;
+      west_close <= 1'b0;
+      west_drop  <= 1'b0;
+      west_index <= 8'd0;
+      west_frame <= 1'b0;
+    end else begin
+      west_first <= issue_first;
+      west_close <= issue_close;
+      west_drop  <= issue_drop;
+      west_index <= cmd_line;
+      west_frame <= issue_frame;
+    end
+  end
+
+  always_ff @(posedge clk_west) begin
+    west_data <= cmd_data;
+  end
+
+  // A frame's configuration goes out with its first line
+  logic clk_west_config;
+
+  clock_gate u_cg_west_config (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_west_config)
+  );
+
+  always_ff @(posedge clk_west_config or negedge rst_n) begin
+    if (!rst_n) begin
+      west_config <= CONFIG_DEFAULT;
+    end else begin
+      west_config <= config_word;
     end
   end
 
@@ -250,11 +276,6 @@ module line_dealer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       east_valid          <= 2'b00;
-      east_first          <= 1'b0;
-      east_close          <= 1'b0;
-      east_drop           <= 1'b0;
-      east_index          <= 8'd0;
-      east_frame          <= 1'b0;
       east_config         <= CONFIG_DEFAULT;
       east_taken_q        <= 1'b0;
       east_taken_return_q <= 1'b0;
@@ -264,21 +285,38 @@ module line_dealer (
       east_config         <= west_config;
       if (!east_hold) begin
         east_valid <= west_pass_q;
-        if (west_pass_q != 2'b00) begin
-          east_first <= west_first;
-          east_close <= west_close;
-          east_drop  <= west_drop;
-          east_index <= west_index;
-          east_frame <= west_frame;
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!east_hold && (west_pass_q != 2'b00)) begin
-      east_data <= west_data;
+  // East line copy and data
+  logic clk_east;
+
+  clock_gate u_cg_east (
+    .clk         (clk),
+    .enable      (!east_hold && (west_pass_q != 2'b00)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_east)
+  );
+
+  always_ff @(posedge clk_east or negedge rst_n) begin
+    if (!rst_n) begin
+      east_first <= 1'b0;
+      east_close <= 1'b0;
+      east_drop  <= 1'b0;
+      east_index <= 8'd0;
+      east_frame <= 1'b0;
+    end else begin
+      east_first <= west_first;
+      east_close <= west_close;
+      east_drop  <= west_drop;
+      east_index <= west_index;
+      east_frame <= west_frame;
     end
+  end
+
+  always_ff @(posedge clk_east) begin
+    east_data <= west_data;
   end
 
   assign start_taken = west_taken_q || east_taken_return_q;

@@ -8,6 +8,7 @@
 module mag_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Magnitude stream
   input  logic [31:0] mag_tdata,
@@ -67,8 +68,8 @@ module mag_input (
 
   // Skid buffer
   logic [31:0] skid_data_q [3];
-  logic [2:0]  skid_user_q;
-  logic [2:0]  skid_last_q;
+  logic        skid_user_q [3];
+  logic        skid_last_q [3];
   logic [1:0]  skid_count_q;
   logic [1:0]  skid_write_q;
   logic [1:0]  skid_read_q;
@@ -97,11 +98,20 @@ module mag_input (
   // The slot under the write pointer is always free when a beat sits in the
   // port registers, so the data are written whether or not the beat is taken
   // at once. Only the pointers wait for that decision.
-  always_ff @(posedge clk) begin
-    if (port_beat) begin
-      skid_data_q[skid_write_q] <= port_data_q;
-      skid_user_q[skid_write_q] <= port_user_q;
-      skid_last_q[skid_write_q] <= port_last_q;
+  for (genvar e = 0; e < 3; e++) begin : g_skid
+    logic clk_skid;
+
+    clock_gate u_cg_skid (
+      .clk         (clk),
+      .enable      (port_beat && (skid_write_q == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_skid)
+    );
+
+    always_ff @(posedge clk_skid) begin
+      skid_data_q[e] <= port_data_q;
+      skid_user_q[e] <= port_user_q;
+      skid_last_q[e] <= port_last_q;
     end
   end
 
@@ -314,7 +324,23 @@ module mag_input (
   // Command register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_valid       <= 1'b0;
+      cmd_valid <= 1'b0;
+    end else if (advance) begin
+      cmd_valid <= emit_beat || emit_close;
+    end
+  end
+
+  logic clk_cmd;
+
+  clock_gate u_cg_cmd (
+    .clk         (clk),
+    .enable      (advance && (emit_beat || emit_close)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cmd)
+  );
+
+  always_ff @(posedge clk_cmd or negedge rst_n) begin
+    if (!rst_n) begin
       cmd_close       <= 1'b0;
       cmd_line_start  <= 1'b0;
       cmd_frame_start <= 1'b0;
@@ -324,26 +350,30 @@ module mag_input (
       cmd_drop        <= 1'b0;
       cmd_flags       <= 4'd0;
       cmd_lines       <= 9'd0;
-    end else if (advance) begin
-      cmd_valid <= emit_beat || emit_close;
-      if (emit_beat || emit_close) begin
-        cmd_close       <= emit_close;
-        cmd_line_start  <= emit_beat && (beat_q == 9'd0);
-        cmd_frame_start <= emit_frame_start;
-        cmd_line        <= emit_frame_start ? 8'd0 : line_q;
-        cmd_parity      <= parity_q;
-        cmd_last        <= emit_beat && last_beat;
-        cmd_drop        <= emit_pad && last_beat;
-        cmd_flags       <= {frame_discarded_q, close_abort_q, close_early_q, tlast_error_q};
-        cmd_lines       <= lines_done_q;
-      end
+    end else begin
+      cmd_close       <= emit_close;
+      cmd_line_start  <= emit_beat && (beat_q == 9'd0);
+      cmd_frame_start <= emit_frame_start;
+      cmd_line        <= emit_frame_start ? 8'd0 : line_q;
+      cmd_parity      <= parity_q;
+      cmd_last        <= emit_beat && last_beat;
+      cmd_drop        <= emit_pad && last_beat;
+      cmd_flags       <= {frame_discarded_q, close_abort_q, close_early_q, tlast_error_q};
+      cmd_lines       <= lines_done_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && emit_beat) begin
-      cmd_data <= emit_pad ? 32'd0 : head_data;
-    end
+  logic clk_cmd_data;
+
+  clock_gate u_cg_cmd_data (
+    .clk         (clk),
+    .enable      (advance && emit_beat),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cmd_data)
+  );
+
+  always_ff @(posedge clk_cmd_data) begin
+    cmd_data <= emit_pad ? 32'd0 : head_data;
   end
 
   assign idle = !frame_open_q && !pad_q && !close_pending_q && !head_valid && !cmd_valid && !mag_tready;
