@@ -311,7 +311,7 @@ check:
 
 # Bench runs of the simulator outside sign-off: planted SRAM faults through BIST, each SRAM once,
 # with a tally, and the partition's own bench
-.PHONY: bist-faults bist-faults-netlist partition-bench
+.PHONY: bist-faults bist-faults-netlist partition-bench gating-lockstep
 bist-faults:
 	$(call bist_faults_recipe)
 bist-faults-netlist:
@@ -319,6 +319,10 @@ bist-faults-netlist:
 partition-bench:
 	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bus +period_ns=6.4,partition_bus)
 	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bist +period_ns=6.4,partition_bist)
+
+# The top's RTL against release 1.1's, port by port, under every run of the top-level testbench
+gating-lockstep:
+	tests/gating/lockstep.sh
 
 # ECO round after routing: the level's edit list (eco/<level>/edits.tcl, or ECO_EDITS) on
 # build/<level>/6_final.odb as it stands, into build/<level>/7_eco.*, and the equivalence of its
