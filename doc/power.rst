@@ -127,15 +127,66 @@ pointers, and the status flop. Together about 210 of the partition's some 4,560 
 Top banks
 ~~~~~~~~~
 
-The same rules give the top's banks of the ``clk`` domain: the four hit slots of the collector (48
-flops each, enable: the slot takes a record), its output record (48: the output register takes a
-record or a frame end), the detection queue's prefetch entries (48 each: a read lands in that
-entry) and the read registers beside its two SRAMs (48 each: that SRAM read in the previous cycle,
-by the queue or by its memory test), the input skid entries (32 each: the entry is written), the
-input command and port data registers, the line dealer's data and line copies for each side, the
-output stream's data and skid registers, and the configuration ring's staged and applied words and
-status copies in the ``clk`` domain, each where it has 8 flops or more under one enable. The ring's
-shift register and the TAP's registers are in their own domains and are not gated (G6).
+The top's own registers run on ``shift_clk_top``, so every top gate takes that clock and sits
+behind the shift-slot gate ``u_scan_clocking.u_gate_top``. A flop of a gated bank sees two gates in
+series, both open in slot 0 of a shift burst. Enables use the RTL's names.
+
+=================================== ========================================================== ====== ===========================================
+Gate                                Bank                                                       Flops  Enable
+=================================== ========================================================== ====== ===========================================
+mag_input ``u_cg_skid`` (3)         skid_data_q, skid_user_q, skid_last_q of entry e           34     port_beat and skid_write_q = e
+mag_input ``u_cg_cmd``              cmd_close, cmd_line_start, cmd_frame_start, cmd_line,      27     advance and (emit_beat or emit_close)
+                                    cmd_parity, cmd_last, cmd_drop, cmd_flags, cmd_lines
+mag_input ``u_cg_cmd_data``         cmd_data                                                   32     advance and emit_beat
+line_dealer ``u_cg_west``           west_first, west_close, west_drop, west_index,             44     issue and not west_hold
+                                    west_frame, west_data
+line_dealer ``u_cg_west_config``    west_config                                                37     config_load
+line_dealer ``u_cg_east``           east_first, east_close, east_drop, east_index,             44     not east_hold and west_pass_q nonzero
+                                    east_frame, east_data
+hit_collector ``u_cg_slot`` (4)     slot_data_q of partition p                                 48     slot_take[p]
+hit_collector ``u_cg_info`` (2)     info_q of entry i                                          14     info_valid and info_write_q = i
+hit_collector ``u_cg_write_data``   write_data                                                 48     info_pop or take_hit
+det_queue ``u_cg_bank0_read``       bank0_read_q                                               48     bank_read_last_q[0]
+det_queue ``u_cg_bank1_read``       bank1_read_q                                               48     bank_read_last_q[1]
+det_queue ``u_cg_prefetch`` (4)     prefetch_q of entry e                                      48     read_valid_q and prefetch_write_q = e
+det_output ``u_cg_skid``            skid_data_q                                                48     prefetch_pop
+det_output ``u_cg_output``          det_tdata, det_tlast                                       49     take and available
+config_ring ``u_cg_config``         config_word, config_ready                                  38     commit
+config_ring ``u_cg_staged``         staged_q                                                   37     stage
+config_ring ``u_cg_status_held``    status_held_q                                              24     status_capture
+bist_control ``u_cg_tap_fail``      tap_fail                                                   18     map_load
+=================================== ========================================================== ====== ===========================================
+
+That is 27 gates over 1,056 flops. A count in brackets is one gate an entry, in a generate block
+(``g_skid``, ``g_slot``, ``g_info``, ``g_prefetch``).
+
+The queue's read registers loaded the SRAM outputs in every cycle. They now load only after a read
+of their own bank, which ``bank_read_last_q`` records (a queue read, or any read of the queue's
+memory test, which reads both banks at once). The prefetch buffer takes a read register only when
+``read_valid_q`` is high, two cycles after the read is issued, and the memory test compares it only
+when ``check_q`` is high, two cycles after its read. Both are the cycle after the gated load.
+
+``u_cg_output`` is the one top enable that starts at a port: ``det_tready`` has 2.9 ns of its
+budget outside the block and must still reach the gate a subtree's insertion delay before the
+output flops are clocked. Sign-off's clock-gating check on this gate is the one to watch.
+
+These ``clk`` registers keep the free clock:
+
+* ``port_data_q``, ``port_user_q`` and ``port_last_q`` load ``mag_t*`` in every cycle with no
+  enable. An enable for them would be ``mag_tvalid`` straight from the port, with 65% of the
+  period already used outside the block.
+* ``east_config`` copies ``west_config`` in every cycle with no enable.
+* Counters (``line_q``, ``beat_q``, ``lines_done_q``, ``hits_q``, ``frames_closed_q``,
+  ``retry_q``, the queue's pointers and counts, the March address), state machines, and banks of
+  under 8 flops (``west_valid``, ``west_pass_q``, ``east_valid``, ``tokens_q``, ``flags_seen_q``).
+
+The ring's shift register, shadow and status copy and the TAP's registers are in their own domains
+and are not gated (G6).
+
+In RTL simulation a gated bank loads its functional input on every shift pulse, because the
+top's scan multiplexers arrive only with stitching. Release 1.1's hold multiplexers kept such a
+bank still in shift, so the two RTL releases differ at the ports between a shift burst and the
+next reset (seen on ``det_tdata``). In the stitched netlist both shift the chains.
 
 SRAMs and logic
 ~~~~~~~~~~~~~~~
