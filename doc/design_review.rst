@@ -518,3 +518,123 @@ reads, ``bist`` runs a BIST with the queue full and one with it idle, and
        here.
      - reading
      - fixed
+
+Review of the clock-gating plan (release 1.2)
+=============================================
+
+Release 1.2 puts the register banks of both levels behind clock gates to
+recover power (Dill-CFAR power, Clock-gating plan). Before the RTL changed,
+the plan was read against the specification by a reviewer who had not worked
+on it. The reviewer checked every bank's proposed enable against release
+1.1's priority chains, the resets, BIST, scan shift and capture, each mode
+change, the ring and TAP domains, the enables' timing and the IR peak, and
+ran a short simulation of the kit's gate cell against ungated flops (no race).
+The partition's table was found exact. The findings below (R1 to R10) were
+fixed in the plan, the RTL, the scripts and the specification before the
+layouts were built. One more case came from the bench, not the review: a
+two-state simulation from a random start, in which the core reset is low from
+time zero, resets a flop only at a clock edge, so a gate closed through the
+reset left an old line's records behind (the ``reset_all`` run with a random
+start). Every gate is therefore open while the core reset is asserted (plan
+rule G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - The scan stitch and the scan check find a flop's clock by tracing
+       back through buffers and clock muxes only, so a flop behind a bank
+       gate would count as on another clock. The stitch would swap some
+       4,350 partition flops back to plain flops, and both checks would
+       still pass with balanced chains.
+     - serious
+     - Both trace through a bank gate to its ``CLK`` (rule G11); the check
+       also holds every bank gate's ``SCE`` to ``scan_en``.
+     - scan check with two new bad inputs (a gate closed in shift, a gated
+       flop left plain); chains of 566 flops a partition chain as before
+     - fixed
+   * - R2
+     - The partition's spread over registers and SRAM clock pins was
+       0.561 ns against 0.6 ns in release 1.1, and the plan gave no budget
+       for gated subtrees.
+     - serious
+     - Rule G10 states the budget, the SRAMs' advance is measured from the
+       new tree's mean, and gated port registers stay under the port check.
+     - clock report of the tree stage, flat timing's skew by domain,
+       sign-off's clocks check
+     - fixed (figures in the release notes)
+   * - R3
+     - ``east_config`` copies ``west_config`` in every cycle; gated on
+       ``config_load`` it would give ``u_part2`` and ``u_part3`` the
+       previous frame's configuration.
+     - serious
+     - Not gated (its enable is high in every cycle, rule G2).
+     - lockstep comparison with release 1.1 under all bench runs
+     - fixed
+   * - R4
+     - The magnitude port's data registers load in every cycle; the only
+       enable would be the ``mag_tvalid`` port, late in the cycle.
+     - serious
+     - Not gated.
+     - lockstep comparison
+     - fixed
+   * - R5
+     - The top's banks had no stated enables; ``config_word`` needs the
+       negation of the staging branch ahead of it, and ``cmd_data`` its own
+       enable apart from the command fields.
+     - minor
+     - The top's table in the plan gives each enable as built, with the
+       whole priority chain.
+     - lockstep comparison with a planted wrong enable (fails with 67
+       mismatches); sequential equivalence of both releases' RTL
+     - fixed
+   * - R6
+     - The read registers' record must be taken on the edge at which the
+       SRAM reads; one taken from the read being issued opens an edge early
+       and keeps the word before.
+     - minor
+     - ``sram_read[s]`` is a flop of the registered strobes; an assertion
+       in the line buffer holds the register open whenever read data
+       arrives.
+     - assertion, partition bench (``bus``, ``bist``), planted-fault BIST
+       runs
+     - fixed
+   * - R7
+     - Rule G8 said ``scan_en`` is held by case analysis in capture; it is
+       free there, so every ``SCE`` pin is timed from the port.
+     - documentation
+     - Rule G8 corrected.
+     - sign-off's slack check in capture
+     - fixed
+   * - R8
+     - The specification and the integration notes said every clock gate is
+       open in capture; bank gates follow their enables there, so a
+       test-pattern tool must model them.
+     - documentation
+     - Both corrected (Scan; Scan chains, capture procedure).
+     - reading
+     - fixed
+   * - R9
+     - The longest enables (``advance``, ``start``) drive the two largest
+       banks, and some enables start at ports (``line_valid``,
+       ``hit_ready``, the top's ``det_tready``).
+     - minor
+     - Rule G7 names them; sign-off and the flat timing report each gate's
+       setup and hold.
+     - sign-off slack (gating), flat timing
+     - fixed
+   * - R10
+     - Counts and reasons: the window's shift bank has 547 flops, the skid
+       entries 34, the timer values hold at four lanes, and the ring's
+       reason for staying ungated contradicted the specification.
+     - documentation
+     - Plan corrected.
+     - reading
+     - fixed
