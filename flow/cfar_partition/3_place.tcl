@@ -43,6 +43,11 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports "scan_mode $scan_enable_port"]
 
+# Setup repair on the placed estimate, so that port buffers left small by the slew repair are sized
+# for timing before the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+
 # Legalization
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,50 @@ set block [ord::get_db_block]
 read_timing_scenes
 estimate_parasitics -placement
 
+# Bank gates sit near the root of the tree, so their test enable and their reset-open term get
+# drivers of their own from the roots of scan_en and the core reset. Left in the trees that repair
+# built for the flops, the gates' checks set the partition's input timing on both pins.
+source $flow_dir/../common/early_loads.tcl
+set gate_pattern {^sg13g2_slgcp_}
+set scan_net [[$block findBTerm $scan_enable_port] getNet]
+set test_loads {}
+foreach load [tree_loads $scan_net] {
+  set iterm [lindex $load 0]
+  if {[regexp $gate_pattern [[[$iterm getInst] getMaster] getName]]} { lappend test_loads $load }
+}
+early_loads $scan_net $test_loads gate_test {*}$early_load_cells
+
+set reset_pin [[$block findInst [lindex [lsort [lmap inst [$block getInsts] {
+  expr {[string match u_window.cells* [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]] findITerm RESET_B]
+set reset_net [$reset_pin getNet]
+while 1 {
+  set driver ""
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate[a-z0-9]*)_[0-9]+$} [[$driver getMaster] getName]]} { break }
+  set reset_net [[$driver findITerm A] getNet]
+}
+set reset_loads {}
+foreach load [tree_loads $reset_net] {
+  set inst [[lindex $load 0] getInst]
+  if {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} { lappend reset_loads $load }
+}
+set connections [dict create]
+foreach iterm [$driver getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { dict set connections [[$iterm getMTerm] getName] [$iterm getNet] }
+}
+set reset_copy_net [odb::dbNet_create $block gate_reset_root]
+foreach iterm [$driver getITerms] {
+  if {[$iterm isOutputSignal]} { dict set connections [[$iterm getMTerm] getName] $reset_copy_net }
+}
+early_cell [[$driver getMaster] getName] gate_reset_root [iterm_centre [$driver getITerms]] $connections
+puts "core reset: [$driver getName] copied for the gates' reset-open term"
+early_loads $reset_copy_net $reset_loads gate_reset {*}$early_load_cells
+detailed_placement
+estimate_parasitics -placement
+
 # Clock tree
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts

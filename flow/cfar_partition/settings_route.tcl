@@ -3,6 +3,10 @@
 # Timing: both corners in one session, each mode from its own constraint file
 set timing_corners {slow fast}
 
+# Clock tree: the bank gates' early drivers of scan_en and the core reset, as head, buffer and
+# inverter
+set early_load_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_inv_4}
+
 # Clock tree: leaves of eight sinks at most, the cells' fanout limit. No buffer distance is given:
 # the tree builder takes 40 rows at least, and that made a tree of 18 levels and 1.9 ns against
 # 6 levels and 1.0 ns without. Skew is bounded so that the builder spends little of it on timing.

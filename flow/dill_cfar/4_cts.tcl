@@ -88,6 +88,28 @@ foreach gate $partition_gates {
   }
 }
 
+# Free registers: the top's flops that hang on its gate's output without a bank gate of their own
+# move behind one buffer by their centre. The bank gates stay on the gate's output, so the builder
+# clocks them and this buffer alike, and a chain ahead of the buffer later brings the free flops
+# level with the gated ones, which come a gate and a subtree later.
+set top_net [[$top_gate findITerm GCLK] getNet]
+set free_pins {}
+set x 0
+set y 0
+foreach iterm [$top_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"
+      || [regexp $clock_path_cells [[$inst getMaster] getName]]} { continue }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  incr x $pin_x
+  incr y $pin_y
+  lappend free_pins [pin_of $iterm]
+}
+set free_centre [list [microns [expr {$x / [llength $free_pins]}]] [microns [expr {$y / [llength $free_pins]}]]]
+set free_head [insert_buffer -buffer_cell $free_clock_buffer -load_pins $free_pins -load_pins_on_diff_nets \
+  -location $free_centre -buffer_name free_clock -net_name free_clock]
+puts "free registers: [llength $free_pins] behind [get_full_name $free_head]"
+
 # Trees on every clock net below the ports but the port net of clk itself
 set roots {}
 foreach clock [all_clocks] {
@@ -111,6 +133,90 @@ foreach {buffer gate} $partition_buffers {
   [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
 }
 
+# Mean arrival at the top's own rising-edge registers, as the port budgets count it: macros and
+# clock gates are left out
+proc register_mean {scene} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} { continue }
+    set arrival [rise_arrival $pin $scene]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  mean $arrivals
+}
+
+# Free registers level with the gated ones: buffers ahead of their head until their mean arrival
+# reaches the mean of the flops behind bank gates
+proc gated_register_mean {scene} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { break }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && [$driver findITerm GCLK] ne "NULL" && ![string match u_scan_clocking.* [$driver getName]]} {
+      set arrival [rise_arrival $pin $scene]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+  }
+  mean $arrivals
+}
+estimate_parasitics -placement
+set aim [gated_register_mean $scene]
+set free_first [lindex $free_pins 0]
+set free_mean [mean [lmap pin $free_pins {rise_arrival $pin $scene}]]
+set chain 0
+while {$free_mean < $aim - $free_chain_step / 2 && $chain < $free_chain_limit} {
+  set free_head [insert_buffer -buffer_cell $free_chain_buffer -load_pins [get_pins [get_full_name $free_head]/A] \
+    -location $free_centre -buffer_name free_clock -net_name free_clock]
+  estimate_parasitics -placement
+  set free_mean [mean [lmap pin $free_pins {rise_arrival $pin $scene}]]
+  incr chain
+}
+puts [format "free registers: %d buffers ahead, mean at %.3f ns against the gated flops' %.3f ns" $chain $free_mean $aim]
+
+# The top's tree behind a chain of its own at the top gate's output, so that the top's registers
+# come a set time ahead of the partitions' registers. The bank gates deepen the partitions' trees
+# by about 0.4 ns, and without the chain the two levels lay 0.96 ns apart, over the 0.8 ns that
+# the specification allows across the hierarchy.
+proc partition_register_mean {scene} {
+  global blocks
+  set corner [lindex [split $scene _] end]
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![dict exists $blocks [$master getName]]} { continue }
+    set iterm [$inst findITerm clk]
+    set pin [get_pins [$inst getName]/clk]
+    set view [file dirname [dict get $blocks [$master getName]]]/[$master getName]_$corner.lib
+    lassign [block_clock_latency $view clk [get_property $pin slew_max_rise]] low high
+    lappend arrivals [expr {[rise_arrival $pin $scene] + $high}]
+  }
+  mean $arrivals
+}
+set top_loads {}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend top_loads [pin_of $iterm] }
+}
+set top_head [insert_buffer -buffer_cell $top_chain_buffer -load_pins $top_loads -load_pins_on_diff_nets \
+  -location [location_of $top_gate] -buffer_name top_clock -net_name top_clock]
+estimate_parasitics -placement
+set aim [expr {[partition_register_mean $scene] - $top_register_advance}]
+set chain 1
+while {[register_mean $scene] < $aim - $top_chain_step / 2 && $chain < $top_chain_limit} {
+  set top_head [insert_buffer -buffer_cell $top_chain_buffer -load_pins [get_pins [get_full_name $top_head]/A] \
+    -location [location_of $top_gate] -buffer_name top_clock -net_name top_clock]
+  estimate_parasitics -placement
+  incr chain
+}
+puts [format "top registers: %d buffers behind the top gate, mean at %.3f ns, aim %.3f ns" $chain \
+  [register_mean $scene] $aim]
+
 # Lockup latch trees: each starts with a small buffer beside its gate. The gate is a weak cell, and
 # a tree whose first buffer the builder placed by the latches, up to 150 um away, slowed its edge
 # and made the partition's clock pin up to 0.1 ns later than the others.
@@ -129,18 +235,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Mean arrival at the top's own rising-edge registers, as the port budgets count it: macros and
-# clock gates are left out
-proc register_mean {scene} {
-  set arrivals {}
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} { continue }
-    set arrival [rise_arrival $pin $scene]
-    if {$arrival ne ""} { lappend arrivals $arrival }
-  }
-  mean $arrivals
-}
 
 # Branches with a head buffer by their sinks and a far buffer at a tap of the top's gated tree.
 # A tap is the driver of a net of that tree within reach of the head and of the right polarity.
@@ -332,8 +426,9 @@ estimate_parasitics -placement
 # Aims at the slow corner: the reset registers at a fixed latency, the SRAMs ahead of the mean
 for {set round 1} {$round <= $branch_rounds} {incr round} {
   set mean [register_mean $scene]
-  lassign $reset_clock_window low high
-  set aims [dict create reset [list $reset_clock_aim $low $high]]
+  set reset_aim [expr {$mean - $reset_clock_advance}]
+  set aims [dict create reset [list $reset_aim [expr {$reset_aim - $reset_clock_tolerance}] \
+    [expr {$reset_aim + $reset_clock_tolerance}]]]
   lassign $sram_clock_window low high
   if {[llength $ring_registers]} {
     set ring_delay [expr {[mean [lmap pin $ring_registers {rise_arrival $pin $scene $ring_clock}]] \

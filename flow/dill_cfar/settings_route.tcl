@@ -27,8 +27,8 @@ set magnitude_group magnitude_ports
 # the slow corner. No earlier, because in capture mode they are scan flops on port paths and must
 # stay within 0.3 ns of the mean. The aim is on placement estimates, from which the extracted
 # routes came out about 0.12 ns earlier, much as the mean did.
-set reset_clock_aim 1.30
-set reset_clock_window {1.28 1.32}
+set reset_clock_advance 0.27
+set reset_clock_tolerance 0.02
 set reset_tap_distance 1400.0
 
 # Clock tree: each queue SRAM's two clock pins get a pair of buffers of their own, fed from the
@@ -65,6 +65,13 @@ set slot_chain_limit 20
 # Clock tree: a clock net that still drives its sinks straight from a port, gate or mux gets one
 # buffer, so that every clock has a built tree
 set small_tree_buffer sg13g2_buf_4
+
+# Clock tree: the free registers' head buffer, and the chain that brings them level with the flops
+# behind bank gates
+set free_clock_buffer sg13g2_buf_8
+set free_chain_buffer sg13g2_buf_4
+set free_chain_step 0.1
+set free_chain_limit 12
 
 # Repair after the tree. The hold margin is the one that IHP's SRAM inputs needed at sign-off, and
 # the delay cells barred before are freed for hold alone.
@@ -361,3 +368,10 @@ proc magnitude_registers {} {
   }
   return $registers
 }
+
+# Clock tree: the chain at the top gate's output that sets the top's registers ahead of the
+# partitions' registers, by the timing views' latency inside them
+set top_register_advance 0.30
+set top_chain_buffer sg13g2_buf_8
+set top_chain_step 0.1
+set top_chain_limit 10
