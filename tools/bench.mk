@@ -26,3 +26,22 @@ define bist_faults_netlist_recipe
 	tools/bist_faults.sh $(BIST_FAULT_NETLIST_DIR)/files.f $(BIST_FAULT_RUNS) $(BIST_FAULT_NETLIST_DIR) \
 	    $(SIM_THREADS) $(BIST_FAULT_NETLIST_RUNS)
 endef
+
+# Bad inputs of the partition bench: $(1) bench files, $(2) plusargs, $(3) run name, $(4) gates, $(5)
+# the word after the gate's name in the error that each run must print. Each gate is held open by
+# +stuck_open in a run of its own, which must end in BENCH FAIL with that error.
+define stuck_open_recipe
+	@mkdir -p build/sim/$(3)
+	@{ echo +define+FUNCTIONAL; echo --timescale 1ns/1ps; printf '%s\n' $(SIM_MODELS); \
+	   grep -v '^ *$$' $(FILE_LIST); printf '%s\n' $(1); } > build/sim/$(3)/files.f
+	@test -n "$(strip $(4))" || { echo "$(3): no gate to hold open"; exit 1; }
+	@set -f; status=0; for gate in $(strip $(4)); do \
+	   log=build/sim/$(3)/$$(echo $$gate | tr -c 'A-Za-z0-9_\n' _).log; \
+	   poppy sim -f build/sim/$(3)/files.f --top cfar_partition_tb --seed 1 $(2) "+stuck_open=$$gate" > $$log 2>&1; \
+	   if tail -n 1 $$log | grep -q '^BENCH FAIL' && grep -qF "clock gate $$gate $(5) " $$log; then \
+	     echo "caught   $$gate: $$(grep -F "clock gate $$gate $(5) " $$log | head -n 1 | sed 's/.*: clock gate [^ ]* //')"; \
+	   else \
+	     echo "MISSED   $$gate ($$log)"; tail -n 3 $$log; status=1; \
+	   fi; \
+	 done; exit $$status
+endef
