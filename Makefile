@@ -310,15 +310,25 @@ check:
 	scripts/check_all.sh
 
 # Bench runs of the simulator outside sign-off: planted SRAM faults through BIST, each SRAM once,
-# with a tally, and the partition's own bench
-.PHONY: bist-faults bist-faults-netlist partition-bench
+# with a tally, and the partition's own bench with its clock-gate checks
+.PHONY: bist-faults bist-faults-netlist partition-bench partition-bench-bad
 bist-faults:
 	$(call bist_faults_recipe)
 bist-faults-netlist:
 	$(call bist_faults_netlist_recipe)
+PARTITION_BENCH := tb/clock_gate_monitor.sv tb/cfar_partition_tb.sv
 partition-bench:
-	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bus +period_ns=6.4,partition_bus)
-	$(call sim_recipe,cfar_partition_tb,tb/cfar_partition_tb.sv,+test=bist +period_ns=6.4,partition_bist)
+	$(call sim_recipe,cfar_partition_tb,$(PARTITION_BENCH),+test=bus +period_ns=6.4,partition_bus)
+	$(call sim_recipe,cfar_partition_tb,$(PARTITION_BENCH),+test=bist +period_ns=6.4,partition_bist)
+	@for run in partition_bus partition_bist; do \
+	   grep -q '^GATE ' build/sim/$$run/sim.log || { echo "$$run: no clock-gate report"; exit 1; }; done
+
+# Bad inputs of the clock-gate checks: a gate whose enable is held high must fail the bus run on
+# its count of loads, and a gate cell that passes every pulse on its monitor as well
+STUCK_OPEN := u_line_buffer.g_read[0].u_cg_read
+partition-bench-bad:
+	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4,partition_bad,$(STUCK_OPEN),pulsed)
+	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4 +stuck_open_at=cell,partition_bad_cell,$(STUCK_OPEN),gave)
 
 # ECO round after routing: the level's edit list (eco/<level>/edits.tcl, or ECO_EDITS) on
 # build/<level>/6_final.odb as it stands, into build/<level>/7_eco.*, and the equivalence of its

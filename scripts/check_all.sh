@@ -8,7 +8,7 @@ steps=(
   "model      make model-check"
   "bench      make bench"
   "lane-bench make lane-bench"
-  "part-bench make partition-bench"
+  "part-bench make partition-bench partition-bench-bad"
   "bist-fault make bist-faults"
   "xcheck     make xcheck"
   "synth      make synth"
