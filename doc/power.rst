@@ -166,3 +166,145 @@ Release 1.1's sign-off power run gives the SRAMs 0.11 mW of the partition's 42.7
 clocks are left as they are unless the breakdown (run record of release 1.1's power) shows more.
 The lanes' comparators see new operands only when a pass loads new pivots or a snapshot loads new
 cells, so they do not toggle once a result is known.
+
+Gate checks in the partition bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate that opens in a cycle where its bank should hold costs power, and often nothing else that a
+bench can see: the read registers beside the line-buffer SRAMs give the word store the same data
+when they load in every cycle, and so does a waiting lane's seed bank. The partition's own bench
+(``make partition-bench``, both runs) therefore checks every bank gate by its pulses.
+
+A monitor is bound into every instance of ``clock_gate``. It counts the rising edges of ``clk``,
+the edges at which ``enable`` or ``test_enable`` was high as the latch closed, and the rising edges
+of ``gated_clk``, and flags every cycle in which a pulse and an enabled edge disagree. It starts
+counting at the first edge with a known enable, since the core reset reaches the gates only at the
+first edge of ``clk``. At the end of each run the bench compares every gate's pulses with a count
+of its bank's loads that does not use the gate's enable, and prints a line a gate with its pulses,
+cycles, enabled edges and that count. It also fails when the partition has other than 57 monitored
+gates, or a gate's enable is unknown after the count has started. Every gate is open while the
+core reset is asserted (G5), so each count includes the edges under core reset.
+
+========================================== ========================================================
+Gate                                       Loads counted from
+========================================== ========================================================
+lane ``u_cg_snapshot``, ``u_cg_threshold`` the lane's results (``lane_valid``), one a snapshot; the
+                                           four lanes together must give 1,024 results a whole line
+lane ``u_cg_pivot``                        the lane's results plus its ``u_cg_step`` pulses
+lane ``u_cg_step``, ``u_cg_count``         each other's pulses, since a pass has one compare and
+                                           one step cycle, and 1 to 9 passes a result
+lane ``u_cg_seed``                         clock edges less the lane's ``u_cg_count`` and
+                                           ``u_cg_step`` pulses, since outside reset a lane either
+                                           waits with ``done`` set or is in one phase of a pass
+window ``u_cg_shift``, vi ``u_cg_leave``   advances, from the scheduler's step timer, which
+                                           restarts at 0 only on an advance
+window ``u_cg_centre``, ``u_cg_cut``       whole lines taken on the line bus
+vi, the other seven gates                  the enables of the table above, evaluated on the step
+                                           timer
+line buffer ``u_cg_meta``                  line starts on the line bus whose first word is written
+                                           at address 0 of the buffer's first SRAM
+line buffer ``u_cg_addr``                  accesses at the SRAM's pins (``A_MEN``), one edge later
+line buffer ``u_cg_din``                   writes at the SRAM pins (``A_MEN`` and ``A_WEN``), one
+                                           edge later
+line buffer ``u_cg_read``                  reads at the SRAM's pins, one edge earlier (``A_MEN``
+                                           and ``A_REN`` with ``A_BIST_EN`` low, ``A_BIST_MEN`` and
+                                           ``A_BIST_REN`` with it high)
+line buffer ``u_cg_word``                  line-buffer reads at the SRAM pins, two edges earlier,
+                                           into entries 0 and 1 in turn
+hit FIFO ``u_cg_output``                   transfers on the hit bus
+hit FIFO ``u_cg_store``                    a model of the FIFO, fed with the scheduler's writes and
+                                           the hit bus, which stores a record into the entries in
+                                           turn unless the output register is free and nothing is
+                                           stored
+========================================== ========================================================
+
+The bad input is ``make partition-bench-bad``. It runs the bus test with
+``+stuck_open=u_line_buffer.g_read[0].u_cg_read``, which forces that gate's ``enable`` to 1 from
+the bench, and again with ``+stuck_open_at=cell`` added, which forces its ``gated_clk`` to follow
+``clk`` as a cell whose latch never closes. Every record of both runs is still right. The first
+must fail on the read count and the second on the monitor too, and at commit 2b093b2 they did::
+
+  clock gate u_line_buffer.g_read[0].u_cg_read pulsed 53054 times against 1545 from SRAM reads at the pins
+  clock gate u_line_buffer.g_read[0].u_cg_read gave 53053 pulses for 1545 enabled edges, 51508 cycles off from 70400
+
+``STUCK_OPEN`` takes any list of gates. With all 57, after ``make partition-bench``::
+
+  make partition-bench-bad STUCK_OPEN="$(awk '/^GATE /{print $2}' build/sim/partition_bus/sim.log)"
+
+both kinds of fault failed every gate's own count at 2b093b2 (114 runs, 8 minutes), and the cell
+fault failed its monitor as well. In 28 of the gates every record stayed right, so only these
+checks catch them: ``u_cg_read``, ``u_cg_addr`` and ``u_cg_din`` of the line buffer, the window's
+``u_cg_centre``, the variability unit's ``u_cg_leave``, ``u_cg_cell``, ``u_cg_square``,
+``u_cg_sum_operand``, ``u_cg_scaled`` and ``u_cg_scaled_operand``, and every lane's ``u_cg_seed``,
+``u_cg_count`` and ``u_cg_threshold``. A run with a gate held open goes on past the bench's usual
+stop at 12 errors, so that the counts are still compared where the records change.
+
+The checks have these limits:
+
+- The step timer's counts share the timer register with the enables they check, so they hold the
+  window's shift, ``u_cg_leave`` and the variability unit to the plan's schedule rather than to an
+  outside event. A fault in the timer itself is left to the record checks.
+- A lane's search passes cannot be seen from outside it, so ``u_cg_step`` and ``u_cg_count`` are
+  held to each other and to 1 to 9 passes a result, and ``u_cg_seed`` and ``u_cg_pivot`` lean on
+  their pulses. A lane that made extra passes, with its gates following, would pass these checks
+  and is left to the record checks.
+- Counts of lane results, whole lines and hit-bus transfers are compared as totals at the end of a
+  run, which needs the partition idle at every reset and at the end (the bench drains before
+  both). A gate that missed one load and added another would pass them.
+- ``scan_en`` is held low, so ``test_enable`` and shift are not exercised, and the top's gates are
+  outside this bench.
+- The check on unknown enables has not been seen to fail. The check on the number of monitored
+  gates has no committed bad input. A trial copy of the bench with ``LANES`` at 5 failed it (64
+  gates monitored), and the fifth lane's gates failed for want of a count.
+- The checks reach inside the partition, so they compile only where the monitor's file comes
+  ahead of the bench. Sign-off's extra bench, which is the same file alone under its own
+  simulator, runs without them.
+
+Load shares on the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus run of ``make partition-bench`` at commit 2b093b2 gives each gate's pulses against the
+53,053 edges of ``clk`` that it counted. The four lanes give equal figures, and so do the two
+entries of the word store. The bus run holds the hit bus stopped for long stretches and leaves the
+line bus idle between its scenarios, so these are not the shares of the sign-off workload.
+
+=========================== ====== ================ ========
+Gate                        Flops  Pulses           Share
+=========================== ====== ================ ========
+lane ``u_cg_snapshot``      466    2,313 a lane     4.36%
+lane ``u_cg_seed``          64     35,551 a lane    67.01%
+lane ``u_cg_pivot``         48     11,064 a lane    20.85%
+lane ``u_cg_step``          48     8,760 a lane     16.51%
+lane ``u_cg_count``         24     8,760 a lane     16.51%
+lane ``u_cg_threshold``     24     2,313 a lane     4.36%
+window ``u_cg_shift``       547    10,113           19.06%
+window ``u_cg_centre``      16     18               0.03%
+window ``u_cg_cut``         30     18               0.03%
+vi ``u_cg_leave``           16     10,113           19.06%
+vi ``u_cg_cell``            16     40,424           76.20%
+vi ``u_cg_square``          32     40,423           76.19%
+vi ``u_cg_sums``            41     10,113           19.06%
+vi ``u_cg_sum_operand``     20     20,217           38.11%
+vi ``u_cg_lead_squares``    36     20,216           38.11%
+vi ``u_cg_lag_squares``     84     20,216           38.11%
+vi ``u_cg_scaled``          48     30,319           57.15%
+vi ``u_cg_scaled_operand``  40     30,319           57.15%
+line buffer ``u_cg_meta``   46     16 and 12        0.03%, 0.02%
+line buffer ``u_cg_addr``   8      3,337 (SRAMs 0   6.29%, 2.91%
+                                   and 1), 1,545
+                                   (SRAMs 2 and 3)
+line buffer ``u_cg_din``    32     5,129            9.67%
+line buffer ``u_cg_read``   32     1,545 (SRAMs 0   2.91%, 1.46%
+                                   and 1), 777
+                                   (SRAMs 2 and 3)
+line buffer ``u_cg_word``   34     2,313 an entry   4.36%
+hit FIFO ``u_cg_store``     48     24 (entry 0),    0.05%, 0.04%
+                                   23 (entries 1
+                                   to 6)
+hit FIFO ``u_cg_output``    48     7,184            13.54%
+=========================== ====== ================ ========
+
+Weighted by their flops, the 4,358 gated flops see 14.2% of the edges of ``clk`` in this run, and
+14.4% in the bist run, where the memory test reads all four SRAMs together (``u_cg_read`` at 14.86%
+and 11.46%). The vi gates that follow the step timer load in the same share of cycles whether or
+not cells arrive, because the scheduler advances the window every five cycles while it has room.

@@ -100,6 +100,11 @@ Closed, each with its run or check:
   the patch with its bench scenarios, the hand-written edit list on seven spares with no cell
   added, removed or moved, its equivalence, and the sign-off, scan, flat timing, flat IR and views
   of the ECO's layout (`runs/r46_status_bit23_eco.rst`).
+- Release 1.2's partition gates in the partition bench: each of the 57 bank gates is held to a
+  count of its bank's loads taken without its enable, so a gate stuck open fails even where no
+  record changes. At commit 2b093b2 both runs pass, `make partition-bench-bad` fails as it must,
+  and each of the 57 gates held open failed its own count (Power, Gate checks in the partition
+  bench, with each gate's share of load cycles on the bus run).
 
 Open:
 
@@ -119,6 +124,9 @@ Open:
   integration notes have the chip time the resets by the stand-alone SDC's bound.
 - The planted-fault runs on the routed netlists run at zero delay, and the STIL file has been read
   only by the project's own reader, not by a test-pattern tool.
+- The partition bench's gate checks hold the window's shift and the variability unit's gates to the
+  step timer, which their enables also use, and a lane's pass gates to each other; they leave
+  shift mode and the top's gates unchecked (Power, Gate checks in the partition bench).
 
 ## Using the repository
 
@@ -126,14 +134,15 @@ The test command is
 
     make check
 
-which CI runs through `.ci/run`. It runs the model's self-check, the bench, coverage and mutants
-at both levels through sign-off, the lane bench, the partition bench, the planted-fault BIST runs,
-a four-state reset run, synthesis, equivalence of the synthesized netlists, the layout of both
-levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the routed
-netlists, the top's ECO round with its equivalence, the views' port check, the early sign-off on
-both placed levels, the floorplan, stage-timing and scan checks, and the own checks of hold area,
-TopMetal2 spacing and flat timing, and prints a tally. It takes about 35 minutes on this machine
-(R54 at 64a420b: 19 passed, 0 failed, in 34 minutes).
+which CI runs through `.ci/run`. It runs the model's self-check, the bench, coverage and mutants at
+both levels through sign-off, the lane bench, the partition bench and the bad inputs of its
+clock-gate checks, the planted-fault BIST runs, a four-state reset run, synthesis, equivalence of
+the synthesized netlists, the layout of both levels to GDS, equivalence of the last layout
+netlists, the planted-fault runs on the routed netlists, the top's ECO round with its equivalence,
+the views' port check, the early sign-off on both placed levels, the floorplan, stage-timing and
+scan checks, and the own checks of hold area, TopMetal2 spacing and flat timing, and prints a
+tally. It takes about 35 minutes on this machine (R54 at 64a420b: 19 passed, 0 failed, in 34
+minutes).
 
 Other targets:
 
@@ -143,7 +152,7 @@ Other targets:
 | `make release` | `make signoff` under sign-off's release bars |
 | `make eco-change-dill_cfar`, `make eco-signoff-dill_cfar`, `make eco-own-checks-dill_cfar` | a functional change as a metal-only ECO (`eco/README.rst`): the patch applied to a copy in `build/eco_dill_cfar/repo` and its metal-only round with equivalence; the partition's and the ECO's sign-off in the copy with its views; scan, flat timing and flat IR of the ECO's layout. The mainline holds no pending change; release 1.1's is at commit 69633f9 |
 | `make 7_eco-LEVEL`, `make equiv-eco-LEVEL` | the ECO round of a level on its routed database with the edit list `eco/LEVEL/edits.tcl`, and its equivalence; `eco/README.rst` gives the functional-change flow |
-| `make bist-faults`, `make bist-faults-netlist`, `make partition-bench` | planted-fault BIST runs on the RTL and on the routed netlists, and the partition's own bench |
+| `make bist-faults`, `make bist-faults-netlist`, `make partition-bench`, `make partition-bench-bad` | planted-fault BIST runs on the RTL and on the routed netlists, the partition's own bench with its clock-gate checks, and their bad inputs (`STUCK_OPEN` names the gates to hold open) |
 | `make views` | hand-off views of the top in `build/views/dill_cfar/`: GDS, netlist, LEF, Liberty by mode and corner with their port check against the flat design (`make views-timing`), SPEF by corner, SDC by mode and corner, and the scan definitions in STIL; the text views are copied to `views/dill_cfar/` for commit, which `make views-build` leaves out |
 | `make route`, `make place` | both levels to GDS; the partition to GDS and the top to placement |
 | `make synth`, `make counts`, `make lanes` | synthesis, cell counts, and synthesis trials over LANES |
@@ -164,7 +173,7 @@ runs are listed in `tools/README.rst`; everything that names them lives in `tool
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `partition/`, `top/`, and the file list |
-| `tb/` | the top-level bench (twelve runs) and the lane bench |
+| `tb/` | the top-level bench (twelve runs), the partition bench with its clock-gate monitor, and the lane bench |
 | `model/` | the bit-exact reference model, its self-check and the case generator |
 | `tests/` | generated cases, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode |
