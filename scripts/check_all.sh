@@ -9,6 +9,7 @@ steps=(
   "bench      make bench"
   "lane-bench make lane-bench"
   "part-bench make partition-bench partition-bench-bad"
+  "lockstep   make gating-lockstep"
   "bist-fault make bist-faults"
   "xcheck     make xcheck"
   "synth      make synth"
