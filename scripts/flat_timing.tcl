@@ -188,6 +188,38 @@ foreach {side check limit} [list max setup $setup_limit_ns min hold $hold_limit_
     (worst endpoint %s), limit %.1f ns" $session $check $worst $total [worst_endpoint $report] $limit]
 }
 
+# Clock gates: setup and hold of every gate's enable and test enable against its clock, across
+# the hierarchy. They are among the paths above; here they are counted on their own.
+set gate_pins {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] {
+  lappend gate_pins {*}[get_pins -quiet "[get_full_name $cell]/GATE [get_full_name $cell]/SCE"]
+}
+if {![llength $gate_pins]} {
+  result FAIL "flat_timing $session gating: no clock-gate enable pin found"
+} else {
+  foreach {side check property} {max setup slack_max min hold slack_min} {
+    set worst 1e30
+    set worst_pin none
+    set timed 0
+    foreach pin $gate_pins {
+      set slack [get_property $pin $property]
+      if {$slack eq "" || abs($slack) > 1e20} { continue }
+      incr timed
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set limit [expr {$side eq "max" ? $setup_limit_ns : $hold_limit_ns}]
+    if {!$timed} {
+      result FAIL "flat_timing $session gating $check: none of [llength $gate_pins] gate enable pins is timed"
+    } else {
+      result [expr {$worst >= $limit ? "PASS" : "FAIL"}] [format "flat_timing %s gating %s: worst %.3f ns at %s,\
+        %d of %d gate enable pins timed, limit %.1f ns" $session $check $worst $worst_pin $timed [llength $gate_pins] $limit]
+    }
+  }
+}
+
 # Skew. A pin's arrival is the clock's arrival at the register's clock pin for its active edge,
 # midway between early and late (derates applied, no pessimism removed), less the time of the
 # clock edge that launched it. A domain is one clock: every edge-triggered register and SRAM

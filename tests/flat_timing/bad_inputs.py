@@ -93,6 +93,8 @@ def main():
              r"^FAIL flat_timing func/slow skew clk u_part0 registers: "),
             (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight")), "clk at 3.2 ns",
              r"^FAIL flat_timing func/slow setup: "),
+            (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight_gates")),
+             "clk at 3.2 ns, clock-gate enables", r"^FAIL flat_timing func/slow gating setup: "),
         ]
         with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
             outcomes = list(pool.map(lambda case: run(*case), cases))
