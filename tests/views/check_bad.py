@@ -3,7 +3,7 @@
 
 The good input is a finished views-timing run (default func_bist at the slow corner). The bad ones:
 the writer's own model before its tables were moved, which is optimistic on some arcs; a view run
-with one port's figure made optimistic by 2 ps and one made untimed; a run with an unparsed figure;
+with one input 2 ps past what the flat design takes and one output made untimed; a run with an unparsed figure;
 one without its header; and a raw model with an unbalanced brace for the calibration.
 """
 
@@ -67,8 +67,15 @@ def main():
     if not late or not untimed:
         print("FAIL views check_bad: no timed input or output in the good run to spoil")
         return 1
+    # 2 ps past what the flat design takes on that input, since the view may ask a little more
     fields = lines[late[0]].split(",")
-    fields[5] = f"{float(fields[5]) + 0.002:.4f}"
+    key = fields[:5]
+    flat_values = [line.split(",")[5] for line in flat[0].read_text().splitlines()
+                   if line.split(",")[:5] == key and line.split(",")[5] != "untimed"]
+    if not flat_values:
+        print(f"FAIL views check_bad: {','.join(key)} is not timed in {flat[0]}")
+        return 1
+    fields[5] = f"{float(flat_values[0]) + 0.002:.4f}"
     spoiled = list(lines)
     spoiled[late[0]] = ",".join(fields)
     path = work / "optimistic.csv"
