@@ -11,7 +11,7 @@ gds = "build/dill_cfar/7_eco.gds"
 [frozen]
 start = "build/dill_cfar/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO round moves one bank gate's clock pin up the top's clock tree and changes nothing else"
+reason = "the ECO round moves the output stream's bank gate one level up the top's clock tree and changes nothing else"
 
 # Modes
 [[mode]]

@@ -1,9 +1,10 @@
 # Top ECO edits
 
-# Round 1 (release 1.2): the first prefetch entry's bank gate came out a level deeper in the top's
-# tree than the other banks, and its flops 0.37 ns after the registers' mean at the slow corner, so
-# the top's clock domain spread 0.697 ns over registers and 0.717 ns with the queue SRAMs, over the
-# 0.6 ns limit (make flat-timing, every mode at the slow corner). The gate's clock pin moves two
-# levels up the tree, onto the net that feeds the leaf buffer it hung from. No cell is added.
+# Round 1 (release 1.2): the output stream's bank gate hangs from a leaf of the top's tree like the
+# registers, so its flops come a gate and a subtree later, 0.28 ns after the registers' mean at the
+# slow corner, while the queue SRAMs are clocked 0.32 ns ahead of it on purpose. The top's clock
+# domain then spread 0.651 ns over its registers and SRAMs, over the 0.6 ns limit (make
+# flat-timing, every mode at the slow corner). The gate's clock pin moves one level up the tree,
+# onto the net that feeds its leaf buffer. No cell is added.
 eco_patch_begin
-eco_wire {u_det_queue.g_prefetch[0].u_cg_prefetch.u_icg/CLK} net:clknet_2_0_0__00418_
+eco_wire {u_det_output.u_cg_output.u_icg/CLK} net:clknet_3_1__f__00418_

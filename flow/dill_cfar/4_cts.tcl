@@ -262,13 +262,21 @@ proc set_branch {branch net location far_master head_master} {
 }
 proc branch_arrival {branch scene} { rise_arrival [dict get $branch pin] $scene }
 proc branch_taps {branch scene} {
-  global tree_nets_top
+  global tree_nets_top branch_tap_fanout
   set head [dict get $branch head]
   lassign [$head getLocation] head_x head_y
   set taps {}
   foreach net $tree_nets_top {
     set driver [driver_of $net]
     if {$driver eq "" || $driver eq [dict get $branch far]} { continue }
+    # A net already at the cells' fanout limit takes no further branch, unless it is this one's
+    set loads 0
+    set here 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm getInst] eq [dict get $branch far]} { set here 1 }
+    }
+    if {$loads >= $branch_tap_fanout && !$here} { continue }
     lassign [$driver getLocation] x y
     if {[microns [expr {abs($x - $head_x) + abs($y - $head_y)}]] > [dict get $branch reach]} { continue }
     set output ""

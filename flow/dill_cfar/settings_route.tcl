@@ -55,6 +55,7 @@ set branch_slew_limit 0.12
 set branch_wire_slew_limit 0.3
 set branch_taps 5
 set branch_tap_spread 0.1
+set branch_tap_fanout 8
 set branch_rounds 5
 
 # Clock tree: the shift slot counter's chain, buffers of about 0.1 ns each at the slow corner

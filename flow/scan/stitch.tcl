@@ -174,6 +174,49 @@ foreach inst $flops {
   lappend keyed [list $index $position $inst]
 }
 set order [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+
+# Banks behind a clock gate of their own stay together: a shift path from one gated branch to another
+# carries the derates of both branches below their common point, and at 566 flops a chain that
+# hopped between banks at random took some 1,400 hold cells. Each bank takes the place of its
+# members' mean rank in the serpentine, and keeps their serpentine order; free flops keep their own.
+proc scan_bank_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} { return "" }
+    set gate [$driver getInst]
+    set master_name [[$gate getMaster] getName]
+    if {[scan_is_repeater $master_name]} {
+      set net [[$gate findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master_name] && ![dict exists $::scan_clock_names [$gate getName]]} {
+      return [$gate getName]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+set rank 0
+set bank_ranks {}
+set members {}
+foreach inst $order {
+  set bank [scan_bank_of $inst]
+  if {$bank eq ""} { set bank "free:[$inst getName]" }
+  dict lappend bank_ranks $bank $rank
+  dict lappend members $bank [list $rank $inst]
+  incr rank
+}
+set banked {}
+dict for {bank ranks} $bank_ranks {
+  lappend banked [list [expr {[tcl::mathop::+ {*}$ranks] / double([llength $ranks])}] $bank]
+}
+set order {}
+foreach item [lsort -real -index 0 $banked] {
+  foreach member [lsort -integer -index 0 [dict get $members [lindex $item 1]]] {
+    lappend order [lindex $member 1]
+  }
+}
+puts "scan: [llength [lsearch -all -inline -not -glob [dict keys $bank_ranks] free:*]] gated banks kept together"
 set dbu_per_micron [$::scan_block getDbUnitsPerMicron]
 puts [format "scan: serpentine over %.0f x %.0f um, stripes %.1f um %s" \
   [expr {$extent_x / $dbu_per_micron}] [expr {$extent_y / $dbu_per_micron}] [expr {$stripe / $dbu_per_micron}] \
