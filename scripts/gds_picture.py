@@ -66,7 +66,7 @@ def read_contents(layout, cell, spare_prefix, gate_cells, cache):
                     continue
                 if spare_prefix and instance_name(layout, instance).startswith(spare_prefix):
                     contents.spares.append(box)
-                elif name in gate_cells:
+                elif name.split("$")[0] in gate_cells:
                     contents.gates.append(box)
                 else:
                     contents.cells.append(box)
