@@ -112,30 +112,22 @@ foreach {bottom top} [list $margin_y $spine_bottom $spine_top [expr {$die_height
   odb::dbBlockage_create $block [dbu $channel_left] [dbu $bottom] [dbu $channel_right] [dbu $top]
 }
 
-# Pins by interface: the clock at the middle of the spine's west end, the streams at the spine's ends,
-# ring, TAP and scan at the mouth of the southern channel
+# Pins exactly where release 1.1 has them, so that the chip takes this block as it took 1.1: the
+# clock at the middle of the spine's west end, the streams at the spine's ends, ring, TAP and scan
+# at the mouth of the southern channel. The plan is written from 1.1's abstract LEF.
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} { return 1 }
   }
   return 0
 }
-place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list 0 $spine_middle] -force_to_die_boundary
-set spine_span [format %.2f-%.2f [expr {$spine_bottom + 10}] [expr {$spine_top - 10}]]
-set channel_span [format %.2f-%.2f [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
-set regions [dict create west left:$spine_span east right:$spine_span south bottom:$channel_span]
-foreach {interface edge patterns} $pin_interfaces {
-  dict lappend edge_patterns $edge {*}$patterns
-}
-dict for {edge patterns} $edge_patterns {
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name ne $clock_port && [matches $name $patterns]} { lappend ports $name }
+source $flow_dir/pins.tcl
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    error "pins: [$bterm getName] is not in the pin plan"
   }
-  set_io_pin_constraint -region [dict get $regions $edge] -pin_names $ports
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # Scan flops, shift enable on the scan_en port and shift data held low until the chains are
 # stitched; the stitch puts the slot counter's and the TAP's flops back to plain ones
