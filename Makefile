@@ -331,6 +331,15 @@ partition-bench-bad:
 	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4,partition_bad,$(STUCK_OPEN),pulsed)
 	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4 +stuck_open_at=cell,partition_bad_cell,$(STUCK_OPEN),gave)
 
+# Release 1.2's netlists against release 1.1's RTL by proof, each level, and the bad input that a
+# wrong enable must fail. Not among the landing checks: the proof fails or ends undecided (Power,
+# Release 1.1 against 1.2).
+.PHONY: release-equiv
+release-equiv:
+	-tools/release_equiv.sh cfar_partition
+	-tools/release_equiv.sh dill_cfar
+	RELEASE_BASE=HEAD tools/release_equiv.sh --bad cfar_partition
+
 # The top's RTL against release 1.1's, port by port, under every run of the top-level testbench
 gating-lockstep:
 	tests/gating/lockstep.sh
