@@ -332,12 +332,13 @@ partition-bench-bad:
 	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4 +stuck_open_at=cell,partition_bad_cell,$(STUCK_OPEN),gave)
 
 # Release 1.2's netlists against release 1.1's RTL by proof, each level, and the bad input that a
-# wrong enable must fail. Not among the landing checks: the proof fails or ends undecided (Power,
-# Release 1.1 against 1.2).
-.PHONY: release-equiv
-release-equiv:
-	-tools/release_equiv.sh cfar_partition
-	-tools/release_equiv.sh dill_cfar
+# wrong enable must fail (make -k release-equiv). Not among the landing checks: the proof fails or
+# ends undecided (Power, Release 1.1 against 1.2).
+.PHONY: release-equiv release-equiv-cfar_partition release-equiv-dill_cfar release-equiv-bad
+release-equiv: release-equiv-cfar_partition release-equiv-dill_cfar release-equiv-bad
+release-equiv-cfar_partition release-equiv-dill_cfar: release-equiv-%:
+	tools/release_equiv.sh $*
+release-equiv-bad:
 	RELEASE_BASE=HEAD tools/release_equiv.sh --bad cfar_partition
 
 # The top's RTL against release 1.1's, port by port, under every run of the top-level testbench
