@@ -122,8 +122,10 @@ scan-check:
 FLAT_TIMING_DIR := build/own_checks/flat_timing
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func bist capture shift,flat-timing-$(mode)-$(corner)))
 
-.PHONY: own-checks hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad $(FLAT_RUNS)
-own-checks: hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad
+.PHONY: own-checks hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad $(FLAT_RUNS) \
+    lef-dropin lef-dropin-bad
+own-checks: hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad \
+    lef-dropin lef-dropin-bad
 
 hold-area-check:
 	python3 scripts/check_hold_area.py
@@ -134,6 +136,13 @@ tm2-spacing-check:
 	python3 scripts/check_tm2_spacing.py
 tm2-spacing-bad:
 	python3 tests/check_tm2_spacing/bad_inputs.py
+
+# The views' LEF against release 1.1's, which the chip holds: size, pins, order and obstructions equal
+lef-dropin:
+	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --release 69633f9 --path views/dill_cfar/dill_cfar.lef \
+	    --macro dill_cfar
+lef-dropin-bad:
+	python3 tests/lef_dropin/bad_inputs.py
 
 flat-timing: $(FLAT_RUNS)
 FLAT_PATHS :=
