@@ -124,12 +124,6 @@ from = ["u_bist_control.tap_fail"]
 to = ["u_jtag_tap.map_taken_q"]
 reason = "the map of failing SRAMs is held while done is high, and the TAP takes it on the synchronized done and keeps it only if done stays high three more cycles"
 
-[[crossing]]
-scheme = "other"
-from = ["u_config_ring.ring_q", "u_reset_ring.sync_q"]
-to = ["scan_out"]
-reason = "a ring register and the ring reset synchronizer's second stage end top scan chains (the stitch orders chains by place); scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
-
 # A partition's March engine that skips its reads, or ends its descending elements at their first
 # address, passes every fault-free BIST. The planted-fault runs of the bench catch both.
 [[fault]]
