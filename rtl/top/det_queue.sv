@@ -225,7 +225,7 @@ module det_queue (
   end
 
   // Prefetch buffer
-  logic [47:0] prefetch_q [4];
+  logic [3:0][47:0] prefetch_q;
   logic [1:0]  prefetch_write_q;
   logic [1:0]  prefetch_read_q;
   logic [2:0]  prefetch_count_q;

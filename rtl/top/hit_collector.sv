@@ -69,7 +69,7 @@ module hit_collector (
   end
 
   // Frame information, at most two frames open
-  logic [13:0] info_q [2];
+  logic [1:0][13:0] info_q;
   logic [1:0]  info_count_q;
   logic        info_write_q;
   logic        info_read_q;

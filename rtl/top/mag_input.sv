@@ -67,9 +67,9 @@ module mag_input (
   assign port_beat = port_valid_q && port_ready_q;
 
   // Skid buffer
-  logic [31:0] skid_data_q [3];
-  logic        skid_user_q [3];
-  logic        skid_last_q [3];
+  logic [2:0][31:0] skid_data_q;
+  logic [2:0]  skid_user_q;
+  logic [2:0]  skid_last_q;
   logic [1:0]  skid_count_q;
   logic [1:0]  skid_write_q;
   logic [1:0]  skid_read_q;
