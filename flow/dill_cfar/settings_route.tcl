@@ -139,11 +139,17 @@ proc read_timing_scenes {} {
   set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
-# Each mode's constraints, read again once the tree is built so that port budgets follow it
+# Each mode's constraints, read again once the tree is built so that port budgets follow it. Each file is
+# read in its own mode, since its port budgets take their reference register from the clock's sinks
+# as the current mode times them: read in the shift mode, the functional budgets once took a ring
+# register that only the scan modes clock from clk, and the magnitude port missed hold by 1.3 ns.
 proc read_constraints {} {
   foreach file $::env(SDC) {
-    read_sdc -mode [file rootname [file tail $file]] $file
+    set mode [file rootname [file tail $file]]
+    if {[sta::find_mode $mode] ne "NULL"} { set_mode $mode }
+    read_sdc -mode $mode $file
   }
+  set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
 # Hold cells, by the name that hold repair gives them, against the area of all cells but fill
