@@ -441,7 +441,7 @@ for {set round 1} {$round <= $branch_rounds} {incr round} {
   if {[llength $ring_registers]} {
     set ring_delay [expr {[mean [lmap pin $ring_registers {rise_arrival $pin $scene $ring_clock}]] \
       - [rise_arrival $ring_input $scene $ring_clock]}]
-    set aim [expr {$mean - $ring_delay}]
+    set aim [expr {$mean - $ring_delay + $ring_clock_offset}]
     dict set aims ring [list $aim [expr {$aim - $ring_clock_tolerance}] [expr {$aim + $ring_clock_tolerance}]]
   }
   dict for {name branch} $branches {

@@ -42,8 +42,13 @@ set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_tap_distance 2400.0
 
 # Clock tree: the register ring's registers in the scan modes, which take the gated clock through
-# the clock mux, within this of the top registers' mean
-set ring_clock_tolerance 0.05
+# the clock mux, aimed a little after the top registers' mean and held within the tolerance of
+# that aim. The port budgets take as reference the register nearest the mean over the scenes of
+# every mode, and a ring register on the mean itself was once chosen although clk reaches it only
+# in the scan modes: the functional budgets then had no clock latency, and the magnitude port
+# missed hold by 1.3 ns at the tree stage.
+set ring_clock_offset 0.08
+set ring_clock_tolerance 0.03
 set ring_tap_distance 1400.0
 
 # Clock tree: buffers tried on a branch, far one at the tap and near one by the sinks, and the
@@ -139,17 +144,11 @@ proc read_timing_scenes {} {
   set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
-# Each mode's constraints, read again once the tree is built so that port budgets follow it. Each file is
-# read in its own mode, since its port budgets take their reference register from the clock's sinks
-# as the current mode times them: read in the shift mode, the functional budgets once took a ring
-# register that only the scan modes clock from clk, and the magnitude port missed hold by 1.3 ns.
+# Each mode's constraints, read again once the tree is built so that port budgets follow it
 proc read_constraints {} {
   foreach file $::env(SDC) {
-    set mode [file rootname [file tail $file]]
-    if {[sta::find_mode $mode] ne "NULL"} { set_mode $mode }
-    read_sdc -mode $mode $file
+    read_sdc -mode [file rootname [file tail $file]] $file
   }
-  set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
 # Hold cells, by the name that hold repair gives them, against the area of all cells but fill
