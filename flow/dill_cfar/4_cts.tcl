@@ -441,7 +441,7 @@ for {set round 1} {$round <= $branch_rounds} {incr round} {
   if {[llength $ring_registers]} {
     set ring_delay [expr {[mean [lmap pin $ring_registers {rise_arrival $pin $scene $ring_clock}]] \
       - [rise_arrival $ring_input $scene $ring_clock]}]
-    set aim [expr {$mean - $ring_delay + $ring_clock_offset}]
+    set aim [expr {$mean - $ring_delay}]
     dict set aims ring [list $aim [expr {$aim - $ring_clock_tolerance}] [expr {$aim + $ring_clock_tolerance}]]
   }
   dict for {name branch} $branches {
@@ -550,6 +550,13 @@ set mean [register_mean $scene]
 dict for {name branch} $branches {
   puts [format "%s: clock at %.3f ns once placed, registers' mean %.3f ns" $name [branch_arrival $branch $scene] $mean]
 }
+
+# Port budgets again, on the tree as the branches and chains left it. Their reference register is
+# the one nearest the mean, and read before the branches it once was a ring register, which clk
+# reaches only in the scan modes: the functional budgets then lost the tree's latency, and the
+# magnitude port missed hold by 1.3 ns.
+read_constraints
+estimate_parasitics -placement
 
 # Setup repair at both corners
 repair_timing -setup -setup_margin $setup_margin

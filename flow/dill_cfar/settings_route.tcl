@@ -42,13 +42,8 @@ set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_tap_distance 2400.0
 
 # Clock tree: the register ring's registers in the scan modes, which take the gated clock through
-# the clock mux, aimed a little after the top registers' mean and held within the tolerance of
-# that aim. The port budgets take as reference the register nearest the mean over the scenes of
-# every mode, and a ring register on the mean itself was once chosen although clk reaches it only
-# in the scan modes: the functional budgets then had no clock latency, and the magnitude port
-# missed hold by 1.3 ns at the tree stage.
-set ring_clock_offset 0.08
-set ring_clock_tolerance 0.03
+# the clock mux, within this of the top registers' mean
+set ring_clock_tolerance 0.05
 set ring_tap_distance 1400.0
 
 # Clock tree: buffers tried on a branch, far one at the tap and near one by the sinks, and the
