@@ -106,20 +106,45 @@ record placement edge_split_nets $split
 # Global route on Metal1 to Metal5, with the first set of kept room that leaves no overflow,
 # starting from the set last used. TopMetal1 and TopMetal2 carry the supply grid alone.
 proc route_globally {step} {
-  global layer_adjustment_sets adjustment_set reports
+  global layer_adjustment_sets adjustment_set reports global_route_iterations
   while 1 {
     set adjustments [lindex $layer_adjustment_sets $adjustment_set]
     foreach {layer adjustment} $adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
     }
     clear_route_markers
-    global_route -congestion_report_file $reports/congestion_$step.rpt -allow_congestion -verbose
+    global_route -congestion_report_file $reports/congestion_$step.rpt -allow_congestion -verbose \
+      -congestion_iterations $global_route_iterations
     set overflow [overflow $reports/congestion_$step.rpt]
     record $step overflow "$overflow with [join $adjustments]"
     if {$overflow == 0 || $adjustment_set == [llength $layer_adjustment_sets] - 1} { return $overflow }
     incr adjustment_set
   }
 }
+# Repair buffers that drive a net of an overflowed edge, by the congestion report
+proc overflow_repair_buffers {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {srcs: (.*)$} $line -> sources]} { continue }
+    foreach source [split $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} { continue }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { continue }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^rebuffer[0-9]+$} [$inst getName]]
+            && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ni $names} {
+          lappend names [$inst getName]
+        }
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set adjustment_set 0
 set overflow [route_globally global_route]
@@ -139,6 +164,20 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   detailed_placement
   check_placement
   set overflow [route_globally repair_$round]
+  # A buffer that this repair put on a net that the global route can't then carry goes again, and
+  # the net is repaired for slew alone. One such buffer fed both queue SRAMs' data pins from the
+  # west, and left a track short at the north SRAM's pin edge.
+  if {$overflow > 0} {
+    set names [overflow_repair_buffers $reports/congestion_repair_$round.rpt]
+    puts "repair round $round: overflow $overflow on nets of the repair buffers [join $names {, }]"
+    if {[llength $names]} {
+      remove_buffers {*}$names
+      repair_design
+      detailed_placement
+      check_placement
+      set overflow [route_globally repair_${round}_unbuffered]
+    }
+  }
   estimate_parasitics -global_routing
   record_timing repair_$round
 }

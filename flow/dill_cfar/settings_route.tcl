@@ -82,6 +82,10 @@ set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 set hold_area_limit_pct 2.0
 set hold_cell_pattern {^hold[0-9]+$}
 
+# Global route: rounds of rerouting against overflow. The stock 50 ends early once two rounds gain
+# little, and a repair round once left one track short at a queue SRAM's pin edge that way.
+set global_route_iterations 100
+
 # Global route: room kept free on each layer, most on the crowded lower ones, which shortens
 # detailed routing. The sets are tried in turn until one leaves no overflow.
 set layer_adjustment_sets {
