@@ -33,49 +33,50 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.8153 ns late and 0.7094 ns early at the fast corner, at
-# u_config_ring.staged_q[14]$_DFF_P_/CLK
+# below include: 0.8221 ns late and 0.7165 ns early at the fast corner, at
+# u_hit_collector.slot_data_q[190]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 0.3816 ns late and 0.3246 ns early at the fast corner, at
-# u_config_ring.shadow_q[7]$_DFFE_PP0P_/CLK
+# below include: 0.4108 ns late and 0.3536 ns early at the fast corner, at
+# u_config_ring.ring_q[32]$_DFF_PP0_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3102 ns late and 0.2723 ns early at the fast corner, at
-# u_jtag_tap.ir_shift_q[3]$_DFFE_PP0P_/CLK
+# below include: 0.3010 ns late and 0.2640 ns early at the fast corner, at
+# u_jtag_tap.fail_map_q[11]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 4.9753 $magnitude_in
-set_input_delay -clock clk -min 0.7094 $magnitude_in
-set_output_delay -clock clk -max 3.3447 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.7094 [get_ports mag_tready]
+set_input_delay -clock clk -max 4.9821 $magnitude_in
+set_input_delay -clock clk -min 0.7165 $magnitude_in
+set_output_delay -clock clk -max 3.3379 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.7165 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 3.7153 [get_ports det_tready]
-set_input_delay -clock clk -min 0.7094 [get_ports det_tready]
-set_output_delay -clock clk -max 2.0847 $detection_out
-set_output_delay -clock clk -min -0.7094 $detection_out
+set_input_delay -clock clk -max 3.7221 [get_ports det_tready]
+set_input_delay -clock clk -min 0.7165 [get_ports det_tready]
+set_output_delay -clock clk -max 2.0779 $detection_out
+set_output_delay -clock clk -min -0.7165 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.3753 $test_in
-set_input_delay -clock clk -min 0.7094 $test_in
-set_output_delay -clock clk -max 1.7447 [get_ports scan_out*]
-set_output_delay -clock clk -min -0.7094 [get_ports scan_out*]
+set_input_delay -clock clk -max 3.3821 $test_in
+set_input_delay -clock clk -min 0.7165 $test_in
+set_output_delay -clock clk -max 2.5600 [get_ports {scan_out[0]}]
+set_output_delay -clock clk -max 1.7379 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk -min -0.7165 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 8.3816 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.3246 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 7.6184 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.3246 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 8.4108 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 0.3536 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 7.5892 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.3536 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3102 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.2723 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.6898 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2723 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.3010 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.2640 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.6990 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2640 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.

@@ -33,49 +33,50 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 2.0018 ns late and 1.7617 ns early at the slow corner, at
-# u_config_ring.config_word[8]$_DFF_PP1_/CLK
+# below include: 2.0513 ns late and 1.8156 ns early at the slow corner, at
+# u_config_ring.config_word[7]$_DFF_PP0_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 0.9718 ns late and 0.8393 ns early at the slow corner, at
-# u_config_ring.ring_q[21]$_DFF_PP0_/CLK
+# below include: 1.0421 ns late and 0.9112 ns early at the slow corner, at
+# u_config_ring.ring_q[1]$_DFF_PP0_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.7966 ns late and 0.7063 ns early at the slow corner, at
-# u_jtag_tap.ir_shift_q[3]$_DFFE_PP0P_/CLK
+# below include: 0.7668 ns late and 0.6792 ns early at the slow corner, at
+# u_jtag_tap.instruction_q[3]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 6.1618 $magnitude_in
-set_input_delay -clock clk -min 1.7617 $magnitude_in
-set_output_delay -clock clk -max 2.1582 [get_ports mag_tready]
-set_output_delay -clock clk -min -1.7617 [get_ports mag_tready]
+set_input_delay -clock clk -max 6.2113 $magnitude_in
+set_input_delay -clock clk -min 1.8156 $magnitude_in
+set_output_delay -clock clk -max 2.1087 [get_ports mag_tready]
+set_output_delay -clock clk -min -1.8156 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 4.9018 [get_ports det_tready]
-set_input_delay -clock clk -min 1.7617 [get_ports det_tready]
-set_output_delay -clock clk -max 0.8982 $detection_out
-set_output_delay -clock clk -min -1.7617 $detection_out
+set_input_delay -clock clk -max 4.9513 [get_ports det_tready]
+set_input_delay -clock clk -min 1.8156 [get_ports det_tready]
+set_output_delay -clock clk -max 0.8487 $detection_out
+set_output_delay -clock clk -min -1.8156 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 4.5618 $test_in
-set_input_delay -clock clk -min 1.7617 $test_in
-set_output_delay -clock clk -max 0.5582 [get_ports scan_out*]
-set_output_delay -clock clk -min -1.7617 [get_ports scan_out*]
+set_input_delay -clock clk -max 4.6113 $test_in
+set_input_delay -clock clk -min 1.8156 $test_in
+set_output_delay -clock clk -max 2.5600 [get_ports {scan_out[0]}]
+set_output_delay -clock clk -max 0.5087 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk -min -1.8156 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 8.9718 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.8393 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 7.0282 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.8393 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 9.0421 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 0.9112 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 6.9579 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.9112 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.7966 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.7063 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.2034 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.7063 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.7668 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.6792 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.2332 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.6792 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.

@@ -55,63 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.8785 ns late and 0.7770 ns early at the fast corner, at
+# below include: 0.9191 ns late and 0.8132 ns early at the fast corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 0.8201 ns late and 0.7185 ns early at the fast corner, at
-# u_line_dealer.east_data[26]$_DFF_P_/CLK
+# below include: 0.8272 ns late and 0.7217 ns early at the fast corner, at
+# u_hit_collector.slot_data_q[156]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 0.4274 ns late and 0.3663 ns early at the fast corner, at
+# below include: 0.4694 ns late and 0.4046 ns early at the fast corner, at
 # g_chain[3].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3102 ns late and 0.2723 ns early at the fast corner, at
-# u_jtag_tap.ir_shift_q[3]$_DFFE_PP0P_/CLK
+# below include: 0.3010 ns late and 0.2640 ns early at the fast corner, at
+# u_jtag_tap.fail_map_q[11]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 26.7203 [get_ports {mag_tdata[30] mag_tdata[29] mag_tdata[24] mag_tdata[23] mag_tdata[22] mag_tdata[21] mag_tdata[18] mag_tdata[17] mag_tdata[15] mag_tdata[14] mag_tdata[13] mag_tdata[12] mag_tdata[10] mag_tdata[9] mag_tdata[8] mag_tdata[7] mag_tdata[6] mag_tdata[5] mag_tdata[3] mag_tdata[2] mag_tdata[1] mag_tdata[0] mag_tvalid mag_tuser}]
-set_input_delay -clock shift_clk_top -max 26.7204 [get_ports {mag_tdata[31] mag_tdata[28] mag_tdata[27] mag_tdata[26] mag_tdata[25] mag_tdata[20] mag_tdata[19] mag_tdata[16] mag_tdata[11] mag_tdata[4] mag_tlast}]
-set_input_delay -clock shift_clk_top -min 0.6346 $magnitude_in
-set_output_delay -clock shift_clk_top -max 25.2796 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -0.6346 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 26.7232 $magnitude_in
+set_input_delay -clock shift_clk_top -min 0.6339 $magnitude_in
+set_output_delay -clock shift_clk_top -max 25.2768 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -0.6339 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 18.7204 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 0.6346 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 17.2797 [get_ports {det_tdata[42] det_tdata[33] det_tdata[24] det_tdata[19] det_tdata[17] det_tdata[15] det_tdata[10] det_tdata[7] det_tdata[2] det_tlast}]
-set_output_delay -clock shift_clk_top -max 17.2796 [get_ports {det_tdata[47] det_tdata[46] det_tdata[45] det_tdata[44] det_tdata[43] det_tdata[41] det_tdata[40] det_tdata[39] det_tdata[38] det_tdata[37] det_tdata[36] det_tdata[35] det_tdata[34] det_tdata[32] det_tdata[31] det_tdata[30] det_tdata[29] det_tdata[28] det_tdata[27] det_tdata[26] det_tdata[25] det_tdata[23] det_tdata[22] det_tdata[21] det_tdata[20] det_tdata[18] det_tdata[16] det_tdata[14] det_tdata[13] det_tdata[12] det_tdata[11] det_tdata[9] det_tdata[8] det_tdata[6] det_tdata[5] det_tdata[4] det_tdata[3] det_tdata[1] det_tdata[0] det_tvalid}]
-set_output_delay -clock shift_clk_top -min -0.6346 $detection_out
+set_input_delay -clock shift_clk_top -max 18.7232 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 0.6339 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 17.2768 $detection_out
+set_output_delay -clock shift_clk_top -min -0.6339 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 4.8785 $test_in
-set_input_delay -clock clk -min 0.7770 $test_in
+set_input_delay -clock clk -max 4.9191 $test_in
+set_input_delay -clock clk -min 0.8132 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.1551 [get_ports scan_in*]
-set_input_delay -clock shift_clk3 -min 0.1339 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 15.2797 [get_ports {scan_out[4]}]
-set_output_delay -clock shift_clk_top -max 15.2796 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
-set_output_delay -clock shift_clk_top -min -0.6346 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.1989 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.1738 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 15.2768 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -0.6339 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 16.7203 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 0.6346 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 15.2796 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -0.6346 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 16.7232 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 0.6339 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 15.2768 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -0.6339 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3102 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.2723 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.6898 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2723 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.3010 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.2640 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.6990 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2640 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.

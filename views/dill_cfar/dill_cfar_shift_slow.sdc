@@ -55,60 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 2.0544 ns late and 1.8267 ns early at the slow corner, at
+# below include: 2.1594 ns late and 1.9204 ns early at the slow corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 2.0159 ns late and 1.7826 ns early at the slow corner, at
-# u_line_dealer.east_data[26]$_DFF_P_/CLK
+# below include: 2.0797 ns late and 1.8220 ns early at the slow corner, at
+# u_det_queue.prefetch_q[99]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 1.0139 ns late and 0.8811 ns early at the slow corner, at
+# below include: 1.1161 ns late and 0.9735 ns early at the slow corner, at
 # g_chain[3].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.7966 ns late and 0.7063 ns early at the slow corner, at
-# u_jtag_tap.ir_shift_q[3]$_DFFE_PP0P_/CLK
+# below include: 0.7668 ns late and 0.6792 ns early at the slow corner, at
+# u_jtag_tap.instruction_q[3]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 27.7850 $magnitude_in
-set_input_delay -clock shift_clk_top -min 1.5848 $magnitude_in
-set_output_delay -clock shift_clk_top -max 24.2150 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -1.5848 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 27.8336 $magnitude_in
+set_input_delay -clock shift_clk_top -min 1.6104 $magnitude_in
+set_output_delay -clock shift_clk_top -max 24.1664 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -1.6104 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 19.7850 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 1.5848 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 16.2150 $detection_out
-set_output_delay -clock shift_clk_top -min -1.5848 $detection_out
+set_input_delay -clock shift_clk_top -max 19.8336 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 1.6104 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 16.1664 $detection_out
+set_output_delay -clock shift_clk_top -min -1.6104 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 6.0544 $test_in
-set_input_delay -clock clk -min 1.8267 $test_in
+set_input_delay -clock clk -max 6.1594 $test_in
+set_input_delay -clock clk -min 1.9204 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.4035 [get_ports scan_in*]
-set_input_delay -clock shift_clk3 -min 0.3525 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 14.2150 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -1.5848 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.5005 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.4403 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 14.1664 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -1.6104 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 17.7850 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 1.5848 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 14.2150 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -1.5848 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 17.8336 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 1.6104 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 14.1664 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -1.6104 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.7966 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.7063 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.2034 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.7063 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.7668 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.6792 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.2332 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.6792 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.
