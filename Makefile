@@ -139,8 +139,7 @@ tm2-spacing-bad:
 
 # The views' LEF against release 1.1's, which the chip holds: size, pins, order and obstructions equal
 lef-dropin:
-	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --release 69633f9 --path views/dill_cfar/dill_cfar.lef \
-	    --macro dill_cfar
+	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_1_1.lef --macro dill_cfar
 lef-dropin-bad:
 	python3 tests/lef_dropin/bad_inputs.py
 

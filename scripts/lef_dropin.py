@@ -3,7 +3,6 @@
 layers, and obstructions must be equal; antenna figures are compared pin by pin and reported."""
 import argparse
 import re
-import subprocess
 import sys
 
 
@@ -26,8 +25,7 @@ def read_lef(text, macro, origin):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="the LEF just built")
-    parser.add_argument("--release", required=True, help="commit of the earlier release")
-    parser.add_argument("--path", required=True, help="the earlier LEF's path in that commit")
+    parser.add_argument("--reference", required=True, help="the earlier release's LEF")
     parser.add_argument("--macro", required=True)
     parser.add_argument("--pending", default="signoff/pending", help="the list of known misses")
     args = parser.parse_args()
@@ -35,10 +33,7 @@ def main():
     with open(args.pending) as handle:
         listed = any(line.split()[:1] == [key] for line in handle)
 
-    earlier = subprocess.run(["git", "show", f"{args.release}:{args.path}"], capture_output=True, text=True)
-    if earlier.returncode != 0:
-        raise SystemExit(f"lef_dropin: {args.release}:{args.path} can't be read: {earlier.stderr.strip()}")
-    old_pins, old_rest = read_lef(earlier.stdout, args.macro, f"{args.release}:{args.path}")
+    old_pins, old_rest = read_lef(open(args.reference).read(), args.macro, args.reference)
     new_pins, new_rest = read_lef(open(args.lef).read(), args.macro, args.lef)
 
     failed = 0
@@ -67,7 +62,7 @@ def main():
         item(False, "antenna figures", f"{text}, but {args.pending} still lists {key}, which must now be removed")
     else:
         item(not differ, "antenna figures", text)
-    print(f"lef_dropin: {'PASS' if not failed else 'FAIL'} against {args.release}:{args.path}")
+    print(f"lef_dropin: {'PASS' if not failed else 'FAIL'} against {args.reference}")
     return 1 if failed else 0
 
 

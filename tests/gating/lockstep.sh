@@ -4,7 +4,6 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-REFERENCE=${REFERENCE:-8fb1e72}
 OUT=${OUT:-build/gating_lockstep}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TESTS=("$@")
@@ -20,7 +19,7 @@ mkdir -p "$OUT/reference" "$OUT/gated"
 
 # Reference modules take a prefix, and the working tree's top is renamed
 for module in $TOP_MODULES; do
-  git show "$REFERENCE:rtl/top/$module.sv" |
+  tail -n +2 "tests/gating/release_1_1/$module.sv" |
     sed -E "s/\b($rename_pattern)\b( +(u_|#))/reference_\1\2/; s/^module ($rename_pattern)\b/module reference_\1/" \
     > "$OUT/reference/$module.sv"
 done

@@ -7,19 +7,18 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-RELEASE = "69633f9"
-PATH = "views/dill_cfar/dill_cfar.lef"
+REFERENCE = os.path.join(ROOT, "tests", "lef_dropin", "release_1_1.lef")
 
 
 def check(lef, pending):
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "lef_dropin.py"), lef, "--release", RELEASE,
-                             "--path", PATH, "--macro", "dill_cfar", "--pending", pending],
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "lef_dropin.py"), lef, "--reference", REFERENCE,
+                             "--macro", "dill_cfar", "--pending", pending],
                             cwd=ROOT, capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
 def main():
-    text = subprocess.run(["git", "show", f"{RELEASE}:{PATH}"], cwd=ROOT, capture_output=True, text=True, check=True).stdout
+    text = open(REFERENCE).read()
     pins = list(re.finditer(r"^  PIN (\S+)\n.*?^  END \1\n", text, re.S | re.M))
     cases = []
     moved = re.sub(r"(RECT\s+)(\S+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.48:g}", pins[5].group(0), count=1)
