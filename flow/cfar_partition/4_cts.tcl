@@ -44,7 +44,7 @@ set connections [dict create]
 foreach iterm [$driver getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { dict set connections [[$iterm getMTerm] getName] [$iterm getNet] }
 }
-set reset_copy_net [odb::dbNet_create $block gate_reset_root]
+set reset_copy_net [odb::dbNet_create $block gate_reset_root_net]
 foreach iterm [$driver getITerms] {
   if {[$iterm isOutputSignal]} { dict set connections [[$iterm getMTerm] getName] $reset_copy_net }
 }

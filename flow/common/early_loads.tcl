@@ -77,12 +77,12 @@ proc early_loads {source loads name head_master buffer_master inverter_master} {
     error "$name: [llength $groups] groups of early loads, more than one head buffer can drive"
   }
   set all [concat {*}[lmap group $groups {lindex $group 1}]]
-  set head_net [odb::dbNet_create $block ${name}_head]
+  set head_net [odb::dbNet_create $block ${name}_head_net]
   early_cell $head_master ${name}_head [iterm_centre $all] [dict create A $source X $head_net]
   set index 0
   foreach group $groups {
     lassign $group parity iterms
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
