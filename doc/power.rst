@@ -359,3 +359,85 @@ Weighted by their flops, the 4,358 gated flops see 14.2% of the edges of ``clk``
 14.4% in the bist run, where the memory test reads all four SRAMs together (``u_cg_read`` at 14.86%
 and 11.46%). The vi gates that follow the step timer load in the same share of cycles whether or
 not cells arrive, because the scheduler advances the window every five cycles while it has room.
+
+Results of release 1.2
+----------------------
+
+The sign-off power runs of release 1.2 (R61 for the partition, R67 for the top) measure
+power as release 1.1's did: the locked bench's workload run, sign-off's default power run,
+mode, corner and window, the constraints' drivers and loads and the 6.4 ns clock.
+``scripts/power_breakdown.py`` splits them by group as it split release 1.1's (R56).
+
+========================================= ============ ============
+partition, by group (mW)                  1.1 (R53)    1.2 (R61)
+========================================= ============ ============
+clock tree, cells                          1.99         1.76
+clock tree, wire and clock pins            7.75         1.85
+flops, clock pins                         27.05         5.42
+flops, data                                0.73         2.32
+hold feedback logic                        0.29         0.08
+logic                                      4.81         3.05
+SRAMs                                      0.11         0.11
+leakage                                    0.01         0.01
+total (``power_mw``)                      42.72        14.59
+========================================= ============ ============
+
+The flops' clock pins and the wire and pins of the tree below the gates were 81% of release
+1.1's partition, and are 50% of release 1.2's. The split between a flop's clock-pin and data
+power is the script's estimate from flops that never toggle, so its two rows move together;
+their sum fell from 27.78 to 7.74 mW. The SRAMs were left as they were, since they draw 0.11 mW
+(their enables are high in 5% of cycles), and so were the lanes' comparators, whose operands
+change only with a pass or a snapshot.
+
+On the workload, the gated banks of a partition load in the share of cycles below (the toggle
+rate of each gate's output in the power run's activity), 14.5% weighted by their 4,358 flops:
+
+=============================== ======== ===============================
+gate                            share    enable
+=============================== ======== ===============================
+lane snapshot, threshold        4.96%    a cell is started in the lane
+lane seed                       38.17%   the lane is done
+lane pivot, step, count         35.88%,  passes of the search
+                                30.92%
+window shift                    20.01%   the window advances
+window centre, cut              0.03%    a new line reaches 13 and 14
+vi gates                        20% to   the step timer's schedule
+                                80%
+line buffer SRAM data, address  9.92%,   a beat is written, an SRAM is
+                                4.96%    read or written
+line buffer read registers      2.49%    the SRAM was read
+line buffer word store          4.96%    a word arrives
+hit FIFO output, store          1.29%,   a record leaves, a record is
+                                0.01%    stored
+=============================== ======== ===============================
+
+========================================= ============ ============
+top, by group (mW)                        1.1 (R53)    1.2 (R67)
+========================================= ============ ============
+four partitions                           170.88       58.36
+clock tree, cells                          1.83         0.95
+clock tree, wire and clock pins            2.48         1.36
+flops, clock pins and data                 9.14         3.73
+logic                                      0.33         0.24
+SRAMs                                      0.08         0.08
+total (``power_mw``)                      184.75       64.72
+========================================= ============ ============
+
+The top's own part fell from 13.87 to 6.36 mW: its 27 gates take 1,056 of its flops off the free
+clock, and the hold multiplexers of those banks are gone. The top's tree now also carries a head
+buffer for the free registers and a short chain behind its gate (``runs/r57_release_1_2_layout.rst``).
+
+Gains
+~~~~~
+
+=============================================== ==================== ===================
+change                                          measured at          gain
+=============================================== ==================== ===================
+partition bank gates (57)                       sign-off power, the  42.72 to 14.60 mW a
+                                                first layout (R57)   partition
+partition early gate drivers, setup repair at   sign-off power (R61) 14.60 to 14.59 mW
+placement, bank-ordered chains
+top bank gates (27)                             sign-off power (R67) top's own part 13.87
+                                                                     to 6.36 mW
+whole top, four partitions included             sign-off power (R67) 184.75 to 64.72 mW
+=============================================== ==================== ===================

@@ -205,3 +205,57 @@ flag without its core reset                                 reset_core, reset_xf
 ring copy of bit 23 reset to 1                              reset_xfer                  0000800000 read after a ring reset
 bench: five cycles a cell read as fifty (bad bench input)   all twelve                  records taken before they can be made
 =========================================================== =========================== =========================================
+
+Clock gating (release 1.2)
+--------------------------
+
+The partition's sign-off run on release 1.2's layout (R61, whole run with ``--record``) caught 26
+of 30 mutants over all modules and 18 of 20 in control logic, so the check passes as it did in
+release 1.1. Its survivors are these:
+
+====== ====================================================== ==================================================
+mutant change                                                 why it survives, and what catches it
+====== ====================================================== ==================================================
+5      ``store_write`` stuck at 1 in the enable of the hit    the entry at the tail takes the incoming record in
+       FIFO's store entry 3 (``u_cg_store``)                  every cycle until the real write, which then takes
+                                                              it again, so no record changes; only the power
+                                                              does. The partition bench's gate checks catch it:
+                                                              with the change in every entry, each store gate
+                                                              pulsed 1,821 to 31,510 times against 23 or 24
+                                                              writes of the FIFO model (``make partition-bench``
+                                                              in a scratch copy, exit 2)
+7      bit 19 of the window's cut fields inverted (the seed   the seed span only sets where a lane starts its
+       span's bit 2)                                          search, never its result (as partition 4 in
+                                                              release 1.1), and the nine-pass assertion holds
+20     a lane's ``seed_high_q`` without reset                 the bank's gate is open in reset, so the flop
+                                                              takes the seed of the reset state, which equals
+                                                              its reset value; the seed only steers the search
+28, 95 the line buffer's ``complete_count == 1`` test         the wrong branch when a line completes as a waiting
+                                                              line is read out, a case that cannot occur (as
+                                                              partition 24 and 95 in release 1.1)
+93     a lane's ``slot`` never reset                          as in release 1.1
+====== ====================================================== ==================================================
+
+Mutant 5 is the one in the new gating logic that changes power and nothing else, which is what the
+partition bench's gate checks are for. Sign-off runs that bench without its gate monitor, so it
+cannot see the extra pulses there.
+
+The top's sign-off run on release 1.2's layout (R67) caught 27 of 30 and 19 of 20, as in release
+1.1. Its survivors:
+
+====== ====================================================== ==================================================
+mutant change                                                 why it survives, and what catches it
+====== ====================================================== ==================================================
+6      ``!rst_n`` inverted in the enable of a partition's     the gate then stays open out of reset, so the
+       hit FIFO store entry 5                                 entry loads in every cycle, which changes power
+                                                              and no record; the partition bench's gate checks
+                                                              fail on every gate held open (Power, Gate checks
+                                                              in the partition bench)
+8, 90  the partition's March engine (second access flag,      as top 90 in release 1.1: the bench runs fault-free
+       last address)                                          SRAMs, and the planted-fault runs catch a March
+                                                              engine that skips reads or ends early
+23     a lockup latch's enable stuck at 0                     it passes the chain data only in shift, which the
+                                                              bench never runs with stitched chains (as top 22 in
+                                                              release 1.1); the scan shift simulation of the
+                                                              stitched netlists covers the latches
+====== ====================================================== ==================================================

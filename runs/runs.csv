@@ -56,3 +56,13 @@ R53,69633f9,both,release,0.458,0.000,0.104,0,0,167037,"release 1.1 from a clean 
 R54,64a420b,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME: 19 passed, 0 failed, 34 minutes, with release 1.1's change applied in a copy as step 13"
 R55,8fb1e72,dill_cfar,equivalence,,,,,,,"release 1.1's ECO netlist from R53 (7_eco.v of 69633f9 with its change, sha256 4ef714bf) against the mainline's folded RTL: eqcheck exit 0, EQUIVALENT, with scan_en held at 0"
 R56,8fb1e72,both,power breakdown,,,,,,,"release 1.1's sign-off power runs of R53 split by group, unit and bank (runs/r56_power_breakdown.rst): partition 42.72 mW, flops' clock pins 27.05 mW (63%), clock tree 9.73 mW, logic 4.81, SRAMs 0.11; top's own 13.87 mW of 184.75 mW"
+R57,ad34e64,both,global route to GDS,0.300,0.000,0.223,0,0,,"first layouts with the bank gates: the partition routed clean (tree stage setup +0.299 ns, register spread 0.098 ns, power 14.60 mW by sign-off's power check alone); the top's tree stage failed on its clock (register skew 0.928 ns, across the hierarchy 0.966 ns): the bank gates hung from leaves like registers (runs/r57_release_1_2_layout.rst)"
+R58,71952f2,both,sign-off probes,0.144,0.000,0.107,0,0,,"top with the free-register head buffer and the chain behind its gate: tree stage skew 0.448 / 0.591 ns; setup into the partitions' scan_en (-0.28) and rst_n (-0.20) fixed by early drivers of the gates' test enable and reset-open term in the partition (view setup 3.99 to 3.17 ns, 4.61 to 3.72 ns); top timing checks PASS (--only slack,clocks,...); the partition's first whole sign-off stopped on a cell and a net of one name (gate_reset_0)"
+R59,98c5706,both,own checks,0.170,0.000,0.037,0,0,,"flat timing: top domain 0.697 / 0.717 ns with the SRAMs over 0.6 ns, fixed by an ECO round that moved the first prefetch entry's gate up the tree (0.552 / 0.572 ns); hold cells 2.36% of the partition's cell area and 2.43% of the top's, over 2%: shift paths between gated branches"
+R60,c7347ef,both,GDS,0.170,0.000,0.096,0,0,533092,"scan chains keep each gated bank together: hold cells 0.70% and 1.60%; a clock branch that tapped a tree net at the fanout limit fixed; partition final (sha256 ac088a46), utilization 58.3% placed and 59.8% final"
+R61,c7347ef,cfar_partition,sign-off,0.416,0.000,0.100,0,0,533090,"whole sign-off with --record: SIGNOFF PASS, 29 checks; power 14.59 mW (1.1: 42.72), goal 34.2 PASS; mutants 26 of 30 and 18 of 20 (survivors 5, 7, 20, 28, 93, 95); coverage, gatesim 24 of 24"
+R62,c7347ef,dill_cfar,ECO round and flat timing,0.369,0.000,0.101,0,0,,"the ECO round moved the output stream's bank gate one level up the top's tree: top domain 0.651 to 0.504 ns with the queue SRAMs; every flat timing check PASS"
+R63,1f9c3e8,dill_cfar,GDS,0.415,0.000,0.064,0,0,,"top pins from release 1.1's LEF (97 had moved) and the input ports' first cells as in 1.1: the views' LEF equals 1.1's in size, pins, order and obstructions; antenna figures of 57 of 119 pins differ (92 with free pins, 65 with the pins alone)"
+R64,2753e38,dill_cfar,views,,,,,,,"make views: Liberty, SDC, STIL and LEF of release 1.2; port check PASS on every view; STIL shift simulation 40,303 bits, 0 mismatches"
+R65,260d232,dill_cfar,sign-off,,,,,,,"top sign-off stopped twice: a crossing entry for chains that ended on ring registers matched nothing after the bank-ordered stitch (entry removed), and the rtl check read the top's entry-gated unpacked arrays as a memory (made packed arrays)"
+R66,e784d7e,dill_cfar,GDS,0.442,0.000,0.079,0,0,151551,"top again with the packed arrays: the tree stage's port budgets took a ring register as reference (magnitude port hold -1.33 ns) until read again after the branches; a repair buffer on both queue SRAMs' data pins left a global-route overflow of 1, taken out and its net repaired for slew; flat timing PASS in every mode (setup +0.369, hold +0.041 ns; top domain 0.484 / 0.506 ns, hierarchy 0.484 ns); hold cells 0.70% and 1.97%"
