@@ -144,6 +144,13 @@ Pins
 Partition pins are on the north edge in the partition's R0 frame, so after
 mirroring all four pin fields face the spine.
 
+From release 1.2 the top's signal pins are not placed by the flow's pin placer
+but from a plan (``flow/dill_cfar/pins.tcl``) written by
+``scripts/pin_plan.py`` from release 1.1's abstract LEF, so every pin keeps
+release 1.1's layer, place and order. Each input port's first cell also takes
+release 1.1's master, place and orientation (``flow/dill_cfar/port_buffers.tcl``,
+written by ``scripts/port_plan.py`` from release 1.1's top DEF).
+
 
 Power grid
 ==========
