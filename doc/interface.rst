@@ -167,7 +167,7 @@ its chain.
      - 1
      - ``clk``
      -
-     - shift enable
+     - shift enable, and test enable of every bank clock gate (open in shift)
    * - ``scan_in``
      - in
      - 8
@@ -341,7 +341,7 @@ protocols are in the Dill-CFAR design specification, Line bus.
      - in
      - 1
      -
-     - shift enable
+     - shift enable, and test enable of every bank clock gate (open in shift)
    * - ``scan_in``
      - in
      - 8
