@@ -93,22 +93,21 @@ What the results show
 =====================
 
 No rail is over the limit in the run above. Shift comes closest, because every flop of both levels
-toggles in it. The peak window stays below 1.25 times the workload's power, so the func case
-already covers it with margin.
+toggles in it and every bank clock gate is open there through ``scan_en``.
 
-The power of a window hardly depends on where the window starts. Each 20 cycles hold exactly one
-slot of every lane, so every window has the same sixteen snapshots (four lanes in each of the four
-partitions), which the lane schedule spreads five cycles apart. What sets one window above another
-is the data, and which partition is taking a line. The dealer sends one line at a time, and in
-each timed window the partition with ``line_valid`` high (the line bus, its line registers and its
-SRAM writes) draws about 6 to 7 mW more than the other three. Most of the busiest windows lie in
-the last 45,000 cycles of the run, where the partitions work on the first lines of the second
-frame, which the bench runs on another configuration.
+From release 1.2 the busiest window of the workload is not in the traffic but in the core reset at
+its start, cycles 9 to 28: every bank clock gate is open while the core reset is asserted
+(Dill-CFAR power, Clock-gating plan, rule G5), so every flop of both levels takes every edge there,
+as all of them did in release 1.1. That window draws 2.75 times the workload's average, because the
+gates keep the rest of the run far below it, and more than 1.25 times the average, so the func
+case does not cover it; it is timed and its drop checked on its own, which is what the peak case is
+for, and it stays at about a quarter of the limit. The shift case, with every flop toggling, is
+still the highest current the grid carries.
 
-The snapshots do show within a window. In each partition every fifth cycle carries about 40% more
-weighted toggles than the three quietest cycles of the five, which fits a lane loading its snapshot
-register, and all four partitions have that cycle at the same time. That swing from cycle to cycle
-is dynamic drop, which a static analysis averages out.
+The traffic itself no longer shows each lane's snapshot as every fifth cycle of release 1.1: with
+the gates, a bank loads only in its own cycles, so the swing from cycle to cycle is set by which
+banks open together (the window's shift and the variability unit's schedule every five cycles, a
+lane's snapshot every twenty). That swing is dynamic drop, which a static analysis averages out.
 
 In every case the worst node lies in the top's spine, which is the farthest part of the die from
 the taps on the north and south edges. The spine's current comes in along the partitions'

@@ -68,3 +68,4 @@ R65,260d232,dill_cfar,sign-off,,,,,,,"top sign-off stopped twice: a crossing ent
 R66,e784d7e,dill_cfar,GDS,0.442,0.000,0.079,0,0,151551,"top again with the packed arrays: the tree stage's port budgets took a ring register as reference (magnitude port hold -1.33 ns) until read again after the branches; a repair buffer on both queue SRAMs' data pins left a global-route overflow of 1, taken out and its net repaired for slew; flat timing PASS in every mode (setup +0.369, hold +0.041 ns; top domain 0.484 / 0.506 ns, hierarchy 0.484 ns); hold cells 0.70% and 1.97%"
 R67,260d232,dill_cfar,sign-off,0.410,0.000,0.077,0,0,151550,"whole sign-off with --record on the final top: 31 checks PASS, power 64.72 mW (1.1: 184.75), goal 147.8 PASS, mutants 27 of 30 and 19 of 20 (survivors 6, 8, 23, 90); failed crossings (the ring's update toggle now ends chain 0; entry added in 3945084 and seen to pass with --only crossings) and levels (the partition's run R61 predates the top's packed arrays, which its bench reads); both rerun in R69"
 R71,6112dda,both,release 1.1 against 1.2,,,,,,,"tools/release_equiv.sh with SRAM wrappers that hold read data between reads: partition NOT-EQUIVALENT (a core reset released on a clock edge, where the gates are open in reset; bist_mode raised during a read before that SRAM's first read after a reset), top INCONCLUSIVE after 336 s; controls (each release against its own netlist) EQUIVALENT; a wrong enable fails against release 1.2's own RTL (hit_data at frame 1970)"
+R68,98fc5eb,both,IR and own checks,0.369,0.000,0.041,,,,"make ir on the final layouts (27 minutes): func 1.25 x 64.72 mW: VDD 0.373%, VSS 0.361%; shift with every flop toggling and every gate open, 249.5 mW: 1.584%, 1.465%; busiest 20-cycle window (cycles 9 to 28, in the core reset where every gate is open) 178.1 mW: 0.544%, 0.551%; own checks on the same layouts: hold area 0.695% and 1.965%, equivalence of the routed and ECO netlists, planted-fault BIST runs on the RTL (27) and netlists (5), floorplan and stage-timing checks PASS"
