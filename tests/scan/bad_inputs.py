@@ -126,7 +126,7 @@ def main():
     closed = write("partition_closed_gate.v", set_pin(partition, gate, "SCE", "1'b0"))
     cases.append((f"partition with {gate} closed in shift, check", check + [closed, args.partition_chains], False,
                   ["FAIL clock gates"]))
-    gated = next(name for name, _ in partition_chains[1]["cells"] if "u_window.cells" in name)
+    gated = next(name for chain in partition_chains.values() for name, _ in chain["cells"] if "u_window.cells" in name)
     start, end = instance_span(partition, gated)
     block = re.sub(r"\.(SCD|SCE)\(\s*(\\\S+ |[^)\s]+)\s*\),?\s*", "", partition[start:end])
     block = block.replace("sg13g2_sdfrbp_1 ", "sg13g2_dfrbp_1 ", 1)
