@@ -208,6 +208,8 @@ FLAT_LINE = re.compile(r"^(PASS|FAIL) flat_timing (\w+)/(\w+) (.*)$")
 FLAT_SLACK = re.compile(r"^(setup|hold): WNS (-?[0-9.]+) ns, TNS (-?[0-9.]+) ns \(worst endpoint (\S+)\)")
 FLAT_SKEW = re.compile(r"^skew (\S+) (\S+) (registers and SRAMs|registers): spread ([0-9.]+) ns over (\d+) pins "
                        r"\((-?[0-9.]+) to (-?[0-9.]+) ns, mean (-?[0-9.]+) ns\), limit ([0-9.]+) ns$")
+FLAT_GATING = re.compile(r"^gating (setup|hold): worst (-?[0-9.]+) ns at (\S+), (\d+) of (\d+) gate enable pins timed, "
+                         r"limit (-?[0-9.]+) ns$")
 FLAT_ADVANCE = re.compile(r"^NOTE flat_timing (\w+)/(\w+) skew (\S+) (\S+): (\d+) SRAM clock pins "
                           r"(-?[0-9.]+) to (-?[0-9.]+) ns ahead of the registers' mean$")
 
@@ -224,7 +226,7 @@ class FlatRun:
 
     def session(self, mode, corner):
         path = self.folder / f"{mode}_{corner}.txt"
-        result = {"slack": {}, "skew": [], "advance": [], "failed": []}
+        result = {"slack": {}, "skew": [], "advance": [], "failed": [], "gating": {}}
         for line in read_text(path).splitlines():
             note = FLAT_ADVANCE.match(line)
             if note:
@@ -240,7 +242,11 @@ class FlatRun:
                 result["failed"].append(text)
             slack = FLAT_SLACK.match(text)
             skew = FLAT_SKEW.match(text)
-            if slack:
+            gating = FLAT_GATING.match(text)
+            if gating:
+                result["gating"][gating.group(1)] = {"worst": float(gating.group(2)), "pin": gating.group(3),
+                                                     "timed": int(gating.group(4)), "pins": int(gating.group(5))}
+            elif slack:
                 result["slack"][slack.group(1)] = {"wns": float(slack.group(2)), "tns": float(slack.group(3)),
                                                    "endpoint": slack.group(4)}
             elif skew:
