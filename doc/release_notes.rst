@@ -2,6 +2,71 @@
 Dill-CFAR release notes
 =======================
 
+Release 1.2
+===========
+
+Release 1.2 is commit e0b0997. It has release 1.1's function at every port in every mode and
+recovers power by clock gating on new base layers, and the chip takes it as it took 1.1: the same
+outline, pins and pin order, and the same targets of the specification.
+
+Every register bank of the ``clk`` domain with 8 flops or more under one load enable now sits
+behind the kit's latch-based clock gate with test enable (``sg13g2_slgcp_1``, through
+``clock_gate``), and its hold multiplexers are gone: 57 gates over 4,358 of the 4,528 flops in
+each partition, and 27 gates over 1,056 of the top's flops (Dill-CFAR power, Clock-gating plan).
+The test enable is ``scan_en``, so every gate is open in shift, and every gate is also open while
+the core reset is asserted. On the bench's workload the gated flops of a partition load in 14.5%
+of the cycles.
+
+=========================================== ============ ============
+sign-off power on the workload (mW)          1.1 (R53)    1.2 (R61, R65)
+=========================================== ============ ============
+partition                                   42.72        14.59
+top with its four partitions                184.75       64.72
+target                                      --           34.2 and 147.8
+=========================================== ============ ============
+
+What changed from 1.1:
+
+* RTL: the bank gates at both levels, the line-buffer and queue read registers loaded only after a
+  read of their SRAM, and no other function. Release 1.1's change (status bit 23) is part of the
+  mainline's RTL, model, specifications and bench.
+* Layout, both levels anew: setup repair on the partition's placed estimate (+0.408 ns, so its
+  placed-estimate miss is cleared); drivers of their own for the gates' test enable and
+  reset-open term; scan chains that keep each gated bank together; at the top, the free registers
+  levelled with the gated ones and the top's tree set 0.30 ns ahead of the partitions' registers;
+  the top's pins from a plan written from 1.1's LEF, and its input ports' first cells as in 1.1;
+  one ECO round on the routed top (``runs/r57_release_1_2_layout.rst``).
+* Views: Liberty, stand-alone SDC and STIL written again; the LEF equals 1.1's in size, pins, pin
+  order and obstructions, and 59 of its 119 pins differ from 1.1's in their antenna figures (open,
+  below).
+* Utilization at the fixed outlines: the partition's cells and SRAMs take 58.3% of its core at
+  placement and 59.8% final, against 61.8% and 65.4% in 1.1, since the hold multiplexers left; the
+  top outside the partitions 34.2% final, against 35.2%.
+
+The figures that changed from 1.1, from the runs named in ``runs/runs.csv``:
+
+============================================ ================= =================
+figure                                       1.1               1.2
+============================================ ================= =================
+power, partition / top (mW)                  42.72 / 184.75    14.59 / 64.72
+sign-off setup / hold, partition (ns)        +0.237 / +0.111   +0.416 / +0.100
+sign-off setup / hold, top (ns)              +0.458 / +0.104   +0.410 / +0.077
+flat setup / hold (ns)                       +0.179 / +0.060   +0.369 / +0.041
+skew, top with SRAMs / hierarchy (ns)        0.535 / 0.521     0.506 / 0.484
+hold cells, partition / top                  0.42% / 1.53%     0.70% / 1.97%
+synthesized cells, partition / top           33,798 / 6,215    24,829 / 4,194
+full scan chains (cells)                     2,450 to 2,455    2,454 to 2,455
+shift simulation (bits)                      40,285            40,303
+utilization of the partition, final          65.4%             59.8%
+============================================ ================= =================
+
+Open in 1.2: the LEF's antenna figures (above, in ``signoff/pending``); the proof of 1.2 against
+1.1 (``make -k release-equiv``) fails in the partition at a reset released on a clock edge and at
+``bist_mode`` raised during a read, and ends undecided at the top, so function rests on the
+bench, the partition bench, the lockstep comparison of the top and sign-off's checks; design
+review Q5 stays open as 1.1's rule for the host; and the items of 1.1 and 1.0.1 below that the
+README still lists.
+
 Release 1.1
 ===========
 

@@ -69,3 +69,4 @@ R66,e784d7e,dill_cfar,GDS,0.442,0.000,0.079,0,0,151551,"top again with the packe
 R67,260d232,dill_cfar,sign-off,0.410,0.000,0.077,0,0,151550,"whole sign-off with --record on the final top: 31 checks PASS, power 64.72 mW (1.1: 184.75), goal 147.8 PASS, mutants 27 of 30 and 19 of 20 (survivors 6, 8, 23, 90); failed crossings (the ring's update toggle now ends chain 0; entry added in 3945084 and seen to pass with --only crossings) and levels (the partition's run R61 predates the top's packed arrays, which its bench reads); both rerun in R69"
 R71,6112dda,both,release 1.1 against 1.2,,,,,,,"tools/release_equiv.sh with SRAM wrappers that hold read data between reads: partition NOT-EQUIVALENT (a core reset released on a clock edge, where the gates are open in reset; bist_mode raised during a read before that SRAM's first read after a reset), top INCONCLUSIVE after 336 s; controls (each release against its own netlist) EQUIVALENT; a wrong enable fails against release 1.2's own RTL (hit_data at frame 1970)"
 R68,98fc5eb,both,IR and own checks,0.369,0.000,0.041,,,,"make ir on the final layouts (27 minutes): func 1.25 x 64.72 mW: VDD 0.373%, VSS 0.361%; shift with every flop toggling and every gate open, 249.5 mW: 1.584%, 1.465%; busiest 20-cycle window (cycles 9 to 28, in the core reset where every gate is open) 178.1 mW: 0.544%, 0.551%; own checks on the same layouts: hold area 0.695% and 1.965%, equivalence of the routed and ECO netlists, planted-fault BIST runs on the RTL (27) and netlists (5), floorplan and stage-timing checks PASS"
+R70,21757dd,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME, beside the release run, 53 minutes: 18 passed, 1 failed (scan: its bad-input script looked for the window's flops on chain 1 only, which the bank-ordered chains no longer hold); with the script fixed at 6f17305 the scan step passes in the same clone"
