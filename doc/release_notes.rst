@@ -43,6 +43,13 @@ What changed from 1.1:
   placement and 59.8% final, against 61.8% and 65.4% in 1.1, since the hold multiplexers left; the
   top outside the partitions 34.2% final, against 35.2%.
 
+On a clean checkout of e0b0997 with an empty HOME, ``make release`` rebuilt both levels to the
+layouts of R60 and R66 (the same DEFs) and gave SIGNOFF PASS under the release bars at both: the
+partition with 29 checks and the top with 33, the views rebuilt equal to the committed ones, the
+record of figures 16 of 16 and 17 of 17, and the power goals met (R69). The landing checks passed
+18 of 19 steps on a clean clone of 21757dd; the scan step's own bad-input script, which looked for
+the window's flops on chain 1 only, was fixed at 6f17305 and then passed (R70).
+
 The figures that changed from 1.1, from the runs named in ``runs/runs.csv``:
 
 ============================================ ================= =================
