@@ -8,7 +8,7 @@ whole lines round-robin to four copies of the hardened partition `cfar_partition
 reference window along its lines, chooses the full window or one half by a variability-index
 test, finds the k-th ranked cell with four selection lanes, and compares the cell under test
 with the scaled statistic. Every one of the 18 SRAMs is tested by a March C- BIST from the TAP,
-which names each failing memory. From release 1.2 every register bank that holds its value sits
+which names each failing memory. From release 1.2 every register bank of 8 flops or more that holds its value sits
 behind a clock gate. The design is specified in `doc/spec.rst`, its ports and registers in
 `doc/interface.rst`, its floorplan and clocks in `doc/floorplan.rst`, its clock gating and power
 in `doc/power.rst`, what the chip needs to integrate it in `doc/integration.rst`, and its results
