@@ -91,7 +91,7 @@ lane-bench:
 
 # Four-state run of the reset test: no control output may be unknown after reset
 xcheck:
-	$(call sim_recipe,dill_cfar_tb,tb/dill_cfar_tb.sv,+test=reset_all +period_ns=6.4,reset_all)
+	$(call sim_recipe,dill_cfar_tb,tb/dill_cfar_tb.sv,+test=reset_all +period_ns=5.714,reset_all)
 
 floorplan-check:
 	python3 scripts/check_floorplan.py build/cfar_partition/3_place.def --settings flow/cfar_partition/settings.tcl
@@ -160,7 +160,7 @@ $(FLAT_PORT_RUNS): flat-ports-%:
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) \
 	    sta -no_init -no_splash -exit scripts/flat_ports.tcl
 bist-timing:
-	$(call sim_recipe,dill_cfar_tb,tb/dill_cfar_tb.sv scripts/bist_probe.sv,+test=bist +period_ns=6.4,bist_timing)
+	$(call sim_recipe,dill_cfar_tb,tb/dill_cfar_tb.sv scripts/bist_probe.sv,+test=bist +period_ns=5.714,bist_timing)
 
 # Result tables of doc/results from the final runs, named in runs/runs.csv, for example
 #   make result-tables RUNS="--commit C --partition-run R30 --top-run R31 --flat-run R32 --views-run R33 \
@@ -327,8 +327,8 @@ bist-faults-netlist:
 	$(call bist_faults_netlist_recipe)
 PARTITION_BENCH := tb/clock_gate_monitor.sv tb/cfar_partition_tb.sv
 partition-bench:
-	$(call sim_recipe,cfar_partition_tb,$(PARTITION_BENCH),+test=bus +period_ns=6.4,partition_bus)
-	$(call sim_recipe,cfar_partition_tb,$(PARTITION_BENCH),+test=bist +period_ns=6.4,partition_bist)
+	$(call sim_recipe,cfar_partition_tb,$(PARTITION_BENCH),+test=bus +period_ns=5.714,partition_bus)
+	$(call sim_recipe,cfar_partition_tb,$(PARTITION_BENCH),+test=bist +period_ns=5.714,partition_bist)
 	@for run in partition_bus partition_bist; do \
 	   grep -q '^GATE ' build/sim/$$run/sim.log || { echo "$$run: no clock-gate report"; exit 1; }; done
 
@@ -336,8 +336,8 @@ partition-bench:
 # its count of loads, and a gate cell that passes every pulse on its monitor as well
 STUCK_OPEN := u_line_buffer.g_read[0].u_cg_read
 partition-bench-bad:
-	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4,partition_bad,$(STUCK_OPEN),pulsed)
-	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=6.4 +stuck_open_at=cell,partition_bad_cell,$(STUCK_OPEN),gave)
+	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=5.714,partition_bad,$(STUCK_OPEN),pulsed)
+	$(call stuck_open_recipe,$(PARTITION_BENCH),+test=bus +period_ns=5.714 +stuck_open_at=cell,partition_bad_cell,$(STUCK_OPEN),gave)
 
 # Release 1.2's netlists against release 1.1's RTL by proof, each level, and the bad input that a
 # wrong enable must fail (make -k release-equiv). Not among the landing checks: the proof fails or

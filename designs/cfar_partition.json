@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.4,
-      "target_ns": 6.4
+      "period_ns": 5.714,
+      "target_ns": 5.714
     }
   ],
   "reset": {

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.4,
-      "target_ns": 6.4
+      "period_ns": 5.714,
+      "target_ns": 5.714
     },
     {
       "port": "ring_clk",

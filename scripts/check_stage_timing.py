@@ -10,7 +10,7 @@ import argparse
 import os
 import sys
 
-PERIOD_NS = 6.4
+PERIOD_NS = 5.714
 TARGETS = {
     "placed": {"setup_wns_ns": -0.05 * PERIOD_NS},
     "routed": {"setup_wns_ns": 0.0, "hold_wns_ns": 0.0},

@@ -121,7 +121,7 @@ if {![llength $cell_pins]} { stop "no cell pin in $netlist" }
 # Every window's VCD comes from one run and has the same header, so each reading sets every pin again
 foreach vcd $vcds {
   set window [file rootname [file tail $vcd]]
-  create_clock -name window -period [setting PERIOD_NS 6.4] [get_ports clk]
+  create_clock -name window -period [setting PERIOD_NS 5.714] [get_ports clk]
   if {[catch { read_vcd -scope $scope $vcd } message]} { stop "read_vcd of $window failed: $message" }
   delete_clock [get_clocks window]
   set missing [lmap pin $cell_pins {

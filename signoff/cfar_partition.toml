@@ -39,7 +39,7 @@ output_ns = [0.0, 16.0]
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 2.0]
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 3.714]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
@@ -75,3 +75,8 @@ reason = "the scan flops are swapped in at the floorplan and stitched after glob
 [[goal]]
 figure = "power_mw"
 max = 34.2
+
+# Speed grade of release 2.0: the core clock at 175 MHz in the functional and BIST modes
+[[goal]]
+figure = "period_ns"
+max = 5.714

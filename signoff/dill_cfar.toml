@@ -156,3 +156,8 @@ says = "bist-faults: MISS core_reset_sweep"
 [[goal]]
 figure = "power_mw"
 max = 147.8
+
+# Speed grade of release 2.0: the core clock at 175 MHz in the functional and BIST modes
+[[goal]]
+figure = "period_ns"
+max = 5.714

@@ -49,7 +49,7 @@ module cfar_lane_tb;
     .result_record (result_record)
   );
 
-  real clk_period = 6.4;
+  real clk_period = 5.714;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));

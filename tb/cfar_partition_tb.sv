@@ -17,7 +17,7 @@ module cfar_partition_tb;
   localparam int BIST_LIMIT = 40000;
 
   // Clock, reset and ports
-  real clk_period = 6.4;
+  real clk_period = 5.714;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 

@@ -1,7 +1,7 @@
 # cfar_partition, memory BIST mode
 
 # Core clock
-create_clock -name clk -period 6.4 [get_ports clk]
+create_clock -name clk -period 5.714 [get_ports clk]
 set_clock_uncertainty -setup 0.19 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -35,11 +35,11 @@ set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_in*]]
 set outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_input_delay {*}$core -max 2.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set_output_delay {*}$core -max 4.4 $outputs
+set_output_delay {*}$core -max 3.714 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # Scan ports, at the same budgets while scan_en holds the chains still
 set_input_delay {*}$core -max 2.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 4.4 [get_ports scan_out*]
+set_output_delay {*}$core -max 3.714 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

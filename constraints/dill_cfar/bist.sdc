@@ -1,7 +1,7 @@
 # dill_cfar, memory BIST mode
 
 # Core clock
-create_clock -name clk -period 6.4 [get_ports clk]
+create_clock -name clk -period 5.714 [get_ports clk]
 
 # Register ring and TAP clocks, both asynchronous to the core
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
@@ -49,9 +49,9 @@ set_output_delay {*}$core -min 0.0 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay {*}$core -max 2.56 $test_in
+set_input_delay {*}$core -max 2.286 $test_in
 set_input_delay {*}$core -min 0.0 $test_in
-set_output_delay {*}$core -max 2.56 [get_ports scan_out*]
+set_output_delay {*}$core -max 2.286 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
@@ -70,7 +70,7 @@ set_output_delay {*}$tap -min 0.0 [get_ports tap_tdo]
 # its paths get one core period as a bound and no hold check.
 set resets [get_ports {rst_n ring_rst_n tap_trst_n}]
 # Bound on the asynchronous reset inputs, to every synchronizer they reach
-set_max_delay -ignore_clock_latency -from $resets 6.4
+set_max_delay -ignore_clock_latency -from $resets 5.714
 # No hold check on the asynchronous reset inputs
 set_false_path -hold -from $resets
 
@@ -78,21 +78,21 @@ set_false_path -hold -from $resets
 # synchronizer, and the status word while its request and acknowledge do, so each path only needs
 # to settle within one core period.
 # Bound from the ring to the core
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 5.714
 # No hold check from the ring to the core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound from the core to the ring
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 5.714
 # No hold check from the core to the ring
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # TAP and core crossings. The BIST request and done pass two-flop synchronizers, and the map of
 # failing SRAMs is held while done passes, so each path only needs to settle within one core period.
 # Bound from the TAP to the core
-set_max_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk] 5.714
 # No hold check from the TAP to the core
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 # Bound from the core to the TAP
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck] 5.714
 # No hold check from the core to the TAP
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
