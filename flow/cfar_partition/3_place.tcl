@@ -12,6 +12,14 @@ if {$functional eq ""} {
 }
 read_sdc $functional
 
+# The tree stage clocks the SRAMs ahead of the registers, so their reads are timed with that advance
+# here too. Without it a read, whose clock to output alone is 5.4 ns at the slow corner, is the
+# worst end, and setup repair stops on it before reaching the lanes.
+source $flow_dir/settings_route.tcl
+foreach name $sram_clock_pins {
+  set_clock_latency -[format %.3f $sram_clock_advance] [get_pins -hierarchical */$name]
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
 source $flow_dir/../scan/stitch.tcl

@@ -65,8 +65,9 @@ set tm1_strap_offset 20.0
 # Placement
 set place_density 0.70
 
-# Placement: setup repair on the estimate with ideal clocks, aimed a little past zero
-set place_setup_margin 0.05
+# Placement: setup repair on the estimate with ideal clocks, aimed past zero by about what the
+# clock tree's derates and the extracted routes take from the lanes' paths at 5.714 ns
+set place_setup_margin 0.2
 
 # Placement: spare cells for metal-only changes, about 1% of the cell area in clusters on a grid.
 # Each kind's inputs go to the tie cell named beside it, so that neither tie drives more than the
