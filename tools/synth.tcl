@@ -77,6 +77,8 @@ if {[llength $placed]} {
     set_dont_touch $placed
 }
 
+# The constraints derate late paths by 5%, which the layout estimate leaves out unless told
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $output/stages
 
 # Reports
