@@ -112,9 +112,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Setup repair at both corners
-repair_timing -setup -setup_margin $setup_margin
-
 # SRAM clocks ahead of the registers. Each SRAM's clock pins get a pair of buffers of their own:
 # one beside the pins, and one by the driver of a net of the tree above them (or by the clock
 # port), which drives the long wire between, so that the upper tree sees only a short stub and the
@@ -216,6 +213,10 @@ dict for {sram clock} $sram_clocks {
   }
 }
 estimate_parasitics -placement
+
+# Setup repair at both corners, once the SRAMs are clocked early. Before that their reads miss by
+# more than the repair will close, and it stops on them.
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair at both corners, with delay cells allowed
 unset_dont_use $hold_delay_cells
