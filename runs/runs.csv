@@ -71,4 +71,5 @@ R71,6112dda,both,release 1.1 against 1.2,,,,,,,"tools/release_equiv.sh with SRAM
 R68,98fc5eb,both,IR and own checks,0.369,0.000,0.041,,,,"make ir on the final layouts (27 minutes): func 1.25 x 64.72 mW: VDD 0.373%, VSS 0.361%; shift with every flop toggling and every gate open, 249.5 mW: 1.584%, 1.465%; busiest 20-cycle window (cycles 9 to 28, in the core reset where every gate is open) 178.1 mW: 0.544%, 0.551%; own checks on the same layouts: hold area 0.695% and 1.965%, equivalence of the routed and ECO netlists, planted-fault BIST runs on the RTL (27) and netlists (5), floorplan and stage-timing checks PASS"
 R70,21757dd,both,landing checks,,,,,,,"make check on a clean clone with an empty HOME, beside the release run, 53 minutes: 18 passed, 1 failed (scan: its bad-input script looked for the window's flops on chain 1 only, which the bank-ordered chains no longer hold); with the script fixed at 6f17305 the scan step passes in the same clone"
 R69,e0b0997,both,release,0.410,0.000,0.077,0,0,151550,"make release on a clean clone with an empty HOME: both layouts rebuilt to the DEFs of R60 and R66 (sha256 ac088a46 and c94d8610); cfar_partition SIGNOFF PASS (29 checks, record 16 of 16) and dill_cfar SIGNOFF PASS (33 checks, rebuilt 20 of 20, record 17 of 17, frozen 6 of 6, goals, faults 3 of 3) under the release bars; power 14.59 and 64.72 mW; the own checks that follow in the same run use the scan bad-input script that 6f17305 fixed"
+R72,b6c6e2d,both,timing at 5.714 ns on release 1.2,-0.317,-62.124,0.041,,,,"release 1.2's final layouts (R60, R66) against the 5.714 ns constraints of b6c6e2d; sign-off timing group: partition setup -0.270 ns (52 of 9446 endpoints), top -0.226 ns (42 of 3812, the core reset into the partitions' rst_n against their release 1.2 views), min_period 6.032 ns on the partitions' clk, hold +0.127 and +0.077 ns; flat: 514 failing endpoints (lanes 336, variability index 128, queue reads 47, magnitude inputs 3), hold +0.041 ns; placed estimate partition -0.296 ns, top -0.405 ns; scripts/timing_record.tcl, timing_record.py, placed_estimate.tcl"
 R73,d58302c,dill_cfar,top hold cells of release 1.2,,,0.111,,,151551,"scripts/hold_cells.py on R66's final top, flat with both levels' parasitics, e0b0997's 6.4 ns constraints, four modes at both corners: 282 hold cells (2977.4 um2, 1.965%) in 187 chains; queue SRAM inputs 181 cells (1.198%), magnitude ports 35 (0.377%, 32 of them the ports' first cells from release 1.1), scan_in into u_part3 18 (0.145%), gated branches and other top paths 48 (0.244%); 95 cells (0.86%) needed by the final timing; 185 added or resized at the route stage, where the SRAM clock pins were estimated 0.08 ns late; without hold repair at global route about 1.13%"
