@@ -87,8 +87,8 @@ record_timing global_route
 # routes leave ends short of the margins
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if {$overflow > 0} { break }
-  if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $route_hold_margin} { break }
-  repair_timing -setup -setup_margin $setup_margin
+  if {[sta::worst_slack -max] >= $route_setup_margin && [sta::worst_slack -min] >= $route_hold_margin} { break }
+  repair_timing -setup -setup_margin $route_setup_margin
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $route_hold_margin
   set_dont_use $hold_delay_cells

@@ -46,8 +46,10 @@ set layer_adjustment_sets {
   {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 }
 
-# Repair at global route: hold is kept with more margin than after the tree, because SRAM inputs
-# lost up to 0.085 ns from the global routes to the extracted detailed routes
+# Repair at global route: setup and hold are kept with more margin than after the tree, because
+# the lanes' paths lost about 0.1 ns and SRAM inputs up to 0.085 ns from the global routes to the
+# extracted detailed routes
+set route_setup_margin 0.1
 set route_hold_margin 0.15
 set route_repair_rounds 2
 set antenna_diode sg13g2_antennanp
