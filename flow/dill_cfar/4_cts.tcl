@@ -12,6 +12,47 @@ read_timing_scenes
 estimate_parasitics -placement
 set scene [[lindex [sta::scenes] 0] name]
 
+# Partition resets. The partitions' timing views time rst_n through their scan-mode reset bypass,
+# which asks it early in the cycle, so each rst_n pin gets a driver of its own beside it, fed by a
+# head at their centre from the root of the core reset, ahead of the tree that repair built for the
+# top's own flops.
+source $flow_dir/../common/early_loads.tcl
+set partition_resets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} { lappend partition_resets [$inst findITerm rst_n] }
+}
+set reset_net [[lindex $partition_resets 0] getNet]
+while 1 {
+  set driver ""
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} { break }
+  set reset_net [[$driver findITerm A] getNet]
+}
+set reset_loads {}
+foreach load [tree_loads $reset_net] {
+  if {[lindex $load 0] in $partition_resets} { lappend reset_loads $load }
+}
+if {[llength $reset_loads] != [llength $partition_resets] || [llength [lsort -unique [lmap load $reset_loads {lindex $load 1}]]] != 1} {
+  error "partition resets: [llength $reset_loads] of [llength $partition_resets] rst_n pins found behind [$reset_net getName], or of both polarities"
+}
+set head_net [odb::dbNet_create $block partition_reset_head_net]
+set parity [lindex $reset_loads 0 1]
+early_cell [lindex $partition_reset_head $parity] partition_reset_head [iterm_centre $partition_resets] \
+  [dict create A $reset_net [expr {$parity ? "Y" : "X"}] $head_net]
+set index 0
+foreach iterm $partition_resets {
+  set net [odb::dbNet_create $block partition_reset_${index}_net]
+  $iterm disconnect
+  $iterm connect $net
+  early_cell $partition_reset_buffer partition_reset_$index [iterm_centre [list $iterm]] [dict create A $head_net X $net]
+  incr index
+}
+puts "partition resets: [llength $partition_resets] rst_n pins behind their own drivers from [$reset_net getName]"
+detailed_placement
+estimate_parasitics -placement
+
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 proc pin_of {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 proc location_of {inst} {
@@ -561,10 +602,24 @@ estimate_parasitics -placement
 # Setup repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold repair at both corners, with delay cells allowed
+# Hold repair at both corners, with delay cells allowed. The margin is kept at the queue SRAMs'
+# clock pins alone, as more hold uncertainty there, since elsewhere the extracted routes are
+# repaired once more and a margin on every path only added cells.
+set sram_clock_sinks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] \
+  -filter "name == A_CLK || name == A_BIST_CLK"]
+set modes [lmap file $::env(SDC) { file rootname [file tail $file] }]
+foreach mode $modes {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $hold_margin}] $sram_clock_sinks
+}
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0.0
 set_dont_use $hold_delay_cells
+foreach mode $modes {
+  set_mode $mode
+  set_clock_uncertainty -hold $clock_hold_uncertainty $sram_clock_sinks
+}
+set_mode [lindex $modes 0]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -152,15 +152,14 @@ estimate_parasitics -global_routing
 read_constraints
 record_timing global_route
 
-# Repair of what the routes cost, then the routes again, in a second round too where the new
-# routes leave ends short of the margins
+# Repair of what the routes cost in setup, then the routes again, in a second round too where the
+# new routes leave ends short of the margin. Hold waits for the extracted routes: the global routes
+# put the queue SRAMs' clock pins about 0.08 ns late, and hold repair here added some 145 cells that
+# the final timing did not need.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if {$overflow > 0} { break }
-  if {[sta::worst_slack -max] >= $route_setup_margin && [sta::worst_slack -min] >= $route_hold_margin} { break }
+  if {[sta::worst_slack -max] >= $route_setup_margin} { break }
   repair_timing -setup -setup_margin $route_setup_margin
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $route_hold_margin
-  set_dont_use $hold_delay_cells
   detailed_placement
   check_placement
   set overflow [route_globally repair_$round]

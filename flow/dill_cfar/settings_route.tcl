@@ -31,13 +31,18 @@ set reset_clock_advance 0.27
 set reset_clock_tolerance 0.02
 set reset_tap_distance 1400.0
 
+# Partition resets: a head at the centre of the partitions' rst_n pins, a buffer or, where the core
+# reset reaches them inverted, an inverter, and a buffer beside each pin
+set partition_reset_head {sg13g2_buf_16 sg13g2_inv_16}
+set partition_reset_buffer sg13g2_buf_8
+
 # Clock tree: each queue SRAM's two clock pins get a pair of buffers of their own, fed from the
-# tree net that clocks them about 0.32 ns ahead of the top's registers at the slow corner. The
+# tree net that clocks them about 0.36 ns ahead of the top's registers at the slow corner. The
 # advance is held to 0.4 ns so that skew stays inside 0.6 ns, and the rest of the SRAMs' input
 # hold is left to hold repair. The window is narrower than that on placement estimates, since
 # the extracted routes moved the advance by up to 0.04 ns either way.
-set sram_clock_advance 0.32
-set sram_clock_window {0.29 0.35}
+set sram_clock_advance 0.36
+set sram_clock_window {0.33 0.39}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_tap_distance 2400.0
 
@@ -78,6 +83,7 @@ set free_chain_limit 12
 # the delay cells barred before are freed for hold alone.
 set setup_margin 0.0
 set hold_margin 0.1
+set clock_hold_uncertainty 0.05
 set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_area_limit_pct 2.0
 set hold_cell_pattern {^hold[0-9]+$}
@@ -95,10 +101,8 @@ set layer_adjustment_sets {
 }
 
 # Repair at global route: setup is kept with some margin, since some paths came out about 0.1 ns
-# slower on the extracted routes. Hold gets a small margin only, because the SRAM inputs already
-# took theirs after the tree and the extracted routes are repaired once more.
+# slower on the extracted routes
 set route_setup_margin 0.1
-set route_hold_margin 0.05
 set route_repair_rounds 2
 
 # Diodes: one beside each partition pin and each gate that a partition drives, and more where the
