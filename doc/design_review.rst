@@ -638,3 +638,257 @@ rule G5).
      - Plan corrected.
      - reading
      - fixed
+
+Review of the 175 MHz timing plan (release 2.0)
+===============================================
+
+Release 2.0 runs ``clk`` at 5.714 ns in func and bist with release 1.2's
+function, outline and pins (Dill-CFAR timing results, Timing plan for
+175 MHz). Before any RTL change, the plan was reviewed apart from the work
+that made it. The review read the plan against the Dill-CFAR design
+specification, the interface specification, the floorplan and clocking, the
+power and IR notes and the integration notes, together with the timing record
+of release 1.2's layouts at the new period (R72), the record of the top's hold
+cells (R73), and the constraint and layout changes since release 1.2. It
+worked through the SRAMs' advanced clocks against their input checks, hold and
+the hold-cell budget, each mode change, the clock gates' enables, the crossing
+and reset bounds, the partition's budgets and views, IR drop, throughput and
+power. Figures were taken from R72's flat timing and the top's sign-off
+timing report of R72, from R73, and from the kit's SRAM datasheets and
+Liberty files. One short timer session on a two-cell netlist (a flop and a
+256x32 SRAM with the kit's fast libraries) checked how a clock uncertainty on
+an SRAM clock pin reaches that SRAM's hold checks. Every row is open or
+checked, because no fix has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - The queue reads and the domain skew leave the SRAM clock advance a band
+       of about 0.09 ns, narrower than the flow's tolerances. In R72 the top's
+       registers span 1.620 to 2.104 ns at the slow corner with their mean at
+       1.890 ns, so the latest is 0.214 ns above the mean, and the queue SRAM
+       clock pins, set to 0.32 ns, came out 0.280 to 0.292 ns ahead and the
+       reads missed by 0.010 ns. The reads therefore need about 0.30 ns of
+       advance on the extracted routes, and the 0.6 ns limit allows at most
+       0.386 ns. The flow aims at 0.36 ns within a window of 0.33 to 0.39 ns
+       on estimates, and the extracted routes have moved the advance by up to
+       0.04 ns either way. With release 1.2's register spread, the domain
+       spans 0.644 ns at 0.43 ns, and at 0.29 ns the reads miss again. The
+       specification (Sizes and margins, Clock advance and hold) leaves
+       0.2 ns for the sinks above the mean, which release 1.2 already
+       exceeds, and R72 itself puts the usable advance at about 0.35 ns.
+     - serious
+     - Hold the advance to 0.30 to 0.38 ns as measured on the extracted
+       routes, with the route stage failing outside that band, and keep the
+       top's registers within 0.2 ns above their mean as the specification
+       allots. If the band cannot be held, change the read path (a read
+       register on a later leaf counted in the skew, or a two-cycle read with
+       its proof). The plan should give the band and the read's margin.
+     - queue read class of the timing record on the new layout, flat timing's
+       skew per domain with the SRAM clock pins, sign-off slack in func and
+       bist at the slow corner
+     - open
+   * - T2
+     - The partitions' own ``rst_n`` drivers cannot close the top's
+       ``rst_n`` misses. In R72's top sign-off (func, slow) the path is
+       already short: the reset register is clocked at 1.781 ns, its output
+       is at 2.115 ns, the bypass mux at 2.342 ns and one ``sg13g2_buf_8``
+       reaches ``u_part3/rst_n`` at 2.535 ns. The required time is 2.309 ns,
+       because the partition's view asks 3.930 ns of setup on ``rst_n``
+       (3.89 to 4.50 ns over its slew table). Even the mux alone arrives
+       0.033 ns late, and the new head and pin buffers put two stages where
+       release 1.2 had one. The reset registers cannot be clocked earlier,
+       because in capture they must stay within 0.3 ns of the mean. The arc
+       comes from the view's capture session, where ``rst_n`` reaches every
+       flop through the scan-mode reset bypass. The top holds ``rst_n`` high
+       by case analysis in capture and shift, so the arc is used only in func
+       and bist, where ``rst_n`` ends at the partition's reset synchronizer
+       and meets recovery by +3.774 ns flat (R72). The "20 buffers, 3.5 ns"
+       and the gain of about 2 ns in the plan are not those of R72.
+     - serious
+     - Write the partition's ``rst_n`` arcs from a session under the func
+       constraints, keeping every other arc from the capture session, and
+       hold them to the flat design as the top's views are held. Then take
+       the extra drivers out unless a run shows a gain. The reset-branch
+       comments in the top's flow, which give the top about 2.5 ns, follow
+       the period.
+     - top sign-off slack at the ``rst_n`` pins in func and bist, flat
+       recovery at each partition's reset synchronizer, a check that the
+       partition view's ``rst_n`` arcs ask at least what the flat design
+       needs
+     - open
+   * - T3
+     - The magnitude inputs miss with no fix in the plan ("read again",
+       gain open). At 5.714 ns the 4.16 ns budget leaves 5.714 - 4.16 - 0.19
+       = 1.364 ns inside the block, not the 2.05 ns that the specification
+       derives. R72 has three inputs at -0.068 ns flat and ``mag_tdata[17]``
+       at -0.009 ns in sign-off. The path holds the port's first cell, a
+       ``sg13g2_dlygate4sd3_1`` of 0.651 ns at the slow corner, and its
+       capture register is clocked 0.31 ns ahead of the flat mean. Without
+       the first cells the ports miss hold by only 0.052 ns at the fast
+       corner (R73), so hold needs only a small part of that delay.
+     - serious
+     - Give the first cells only the delay that hold at the fast corner
+       needs, with its margin, and check the LEF's pins and antenna figures
+       against release 1.1's again, or bring the port registers nearer the
+       mean and repair the hold that this costs. The plan should carry the
+       1.364 ns derivation and the chosen fix.
+     - flat timing's port budgets (setup at the slow corner, hold at the
+       fast corner), sign-off's port check, ``make lef-dropin``
+     - open
+   * - T4
+     - A bank gate early in the partition's tree checks its enable up to
+       0.839 ns before the launching register's clock (R72, the hit FIFO's
+       store gate at +0.079 ns flat). Placement times with ideal clocks, so
+       there the enable shows about 0.9 ns of slack and the placement margin
+       of 0.2 ns never reaches it. Only the tree stage repairs it, to a
+       margin of zero, and R72 expects these paths to fail if the lanes' fix
+       lengthens the fan-out of ``cut_q``.
+     - minor
+     - Time the gate enables at placement with their gates' expected early
+       clock (about 0.8 ns for a gate at the first level), as the SRAM reads
+       are now timed with their advance, so that they get the placement
+       margin too.
+     - the partition's placed estimate with the gating checks listed, flat
+       timing's gating setup at the slow corner, sign-off slack (gating)
+     - open
+   * - T5
+     - The top's hold is now repaired in one round on the extracted routes
+       with a margin of 0.03 ns, with no margin after the tree except at the
+       queue SRAM clock pins. The route stage's own comment records that
+       hold at the scan ports and partition pins came out up to 0.2 ns worse
+       on the extracted routes than at global route, so those paths now all
+       wait for that one round, whose result is extracted but not repaired
+       again. The flow's extraction and sign-off's also differ, by 0.047 ns
+       at the partition's worst setup path in R72, which is more than the
+       0.03 ns margin. The hold-cell budget itself is not at risk (1.13% of
+       cell area estimated in R73, against 2%).
+     - minor
+     - Repeat the extracted round while hold is under zero (two rounds at
+       most) and let the stage fail after that. Measure the flow-to-sign-off
+       difference in hold on release 1.2's top and set the extracted margin
+       to at least that.
+     - the top's route-stage record after repair, sign-off hold at both
+       corners in all four modes, the hold-area check
+     - open
+   * - T6
+     - SRAM inputs with the advanced clocks. At 5.714 ns no path to an SRAM
+       address, data, enable or BIST pin is within 0.286 ns of failing at
+       either level (R72), and the worst through a BIST pin has +0.92 ns,
+       so the queue's 0.04 ns more advance leaves them met. Hold at these
+       pins does not depend on the period, and a larger advance adds to it.
+       The timer session showed that a hold uncertainty of 0.15 ns set on an
+       SRAM's clock pin replaces the clock's 0.05 ns in that SRAM's data-pin
+       check (slack 0.38 to 0.28 ns), so the tree stage's margin is applied
+       where intended. The other deliberate skews (the reset registers
+       0.27 ns early, the ring's scan-mode branch) keep at least a mux and
+       two buffers before the partitions' ``rst_n``, whose view asks 0.19 ns
+       of hold at the fast corner.
+     - minor
+     - No change needed.
+     - sign-off slack and hold in all four modes at both corners
+     - checked
+   * - T7
+     - The SRAMs' cycle time is not checked by anything. The kit's datasheets
+       give clock to data out at the slow corner (5.19 ns for the 256x32 and
+       5.32 ns for the 256x48 SRAM) and a clock pulse width, but no minimum
+       cycle, and the Liberty files carry only a 0.4 ns pulse width on
+       ``A_CLK``. At 5.714 ns the cycle exceeds the 256x48 access by 0.39 ns,
+       against 1.08 ns at 6.4 ns.
+     - minor
+     - State in the specification (Sizes and margins, SRAM read) and in the
+       README's open list that the SRAMs' minimum cycle is not given by the
+       kit and is unchecked at 5.714 ns.
+     - reading
+     - open
+   * - T8
+     - Mode changes at the new period. Capture and shift keep the tester's
+       10 ns period and 40 ns slots, ``scan_mode`` and ``scan_en`` are held
+       by case analysis, and the top holds both resets high in the scan
+       modes. Func leaves ``bist_mode`` free, so its edges into every SRAM's
+       ``A_BIST_EN`` and into the March engines are timed at 5.714 ns, and
+       they meet (R72). The lockup latch into the top's segment has +0.230 ns
+       in func with up to 2.836 ns to borrow.
+     - minor
+     - No change needed.
+     - sign-off slack in all four modes
+     - checked
+   * - T9
+     - Crossing and reset bounds. A held word (the shadow, the status word,
+       the BIST map) is taken at least two cycles of the receiving clock
+       after its toggle or level is first sampled, so it has at least
+       11.4 ns on ``clk`` and 40 ns on ``ring_clk``, against a bound of
+       5.714 ns with the clock latencies left out. R72 meets the bounds by
+       +2.11 ns (ring and TAP) and +4.84 ns (reset ports). These exceptions
+       join asynchronous clocks or start at asynchronous reset ports, so none
+       is a multicycle or false path inside one clock, and each has its
+       written reason and its crossing entry in the top's sign-off
+       configuration.
+     - minor
+     - No change needed.
+     - sign-off slack and crossing checks
+     - checked
+   * - T10
+     - Partition budgets and views. The partition keeps 2.0 ns for its
+       outputs and the top keeps 2.0 ns for the partition's inputs, so each
+       level loses 0.686 ns on its own side of the boundary. R72 shows the
+       partition's ports at +0.255 ns or more and the top's paths from
+       partition outputs at +0.166 ns (hit FIFO) and +0.230 ns (lockup latch)
+       or more. The views' arcs do not depend on the capture session's
+       period, but for ``rst_n`` (T2), and their minimum period (6.032 ns)
+       follows the partition's own fix.
+     - minor
+     - No change needed beyond T2.
+     - the partition's sign-off, the top's sign-off with the new views,
+       flat timing
+     - checked
+   * - T11
+     - IR drop at 175 MHz. Power scales with frequency by at most 1.12, so
+       release 1.2's flat figures (R68) become about 0.42% and 0.40% at 1.25
+       times the workload and 0.61% and 0.62% in the busiest window, against
+       2%. Shift runs on the tester's clock and stays at 1.584% and 1.465%,
+       still the largest figure.
+     - minor
+     - No change needed. The IR run is repeated at the new period.
+     - ``make ir`` on the new layouts
+     - checked
+   * - T12
+     - Throughput, energy and goals. The frame limit of 328,000 cycles is in
+       cycles and the plan keeps the two-cycle passes, so 327,680 holds. A
+       frame takes 1.872 ms instead of 2.097 ms, and energy per frame stays
+       about the same. The frequency alone raises power by at most 1.12
+       times, to about 16.3 and 72.5 mW against goals of 34.2 and 147.8 mW.
+       Sign-off's period goal of 5.714 ns is held at both levels.
+     - minor
+     - No change needed.
+     - bench ``workload``, sign-off's goals
+     - checked
+   * - T13
+     - Documents still give release 1.2's period. The specification has
+       156.25 MHz and 6.4 ns (introduction, Clocks and modes), the SRAM read
+       budget against 6.4 - 0.19 = 6.21 ns (at 5.714 ns it is 5.524 ns
+       against the 5.88 ns needed, so the read relies on the advance) and
+       the magnitude port's 2.05 ns (T3). The interface still lists 2.56 ns
+       for the scan ports and 4.4 ns for the partition's outputs in func and
+       bist (now 2.286 and 3.714 ns). It and the integration notes call the
+       stream budgets 65% and 45% of the period, which at 5.714 ns they are
+       not (72.8% and 50.8%). The BIST notes give 16.384 us at 156.25 MHz
+       (now 14.63 us) and the IR notes a 128 ns lane slot (now 114.3 ns).
+       The plan quotes 5.40 ns of clock to output for the queue SRAM, where
+       R72 shows 5.58 ns, and 0.32 ns of queue advance, where the release
+       1.2 layout has 0.28 to 0.29 ns. Scan capture stays at 10 ns, so the
+       new speed grade is shown by static timing alone, which the plan does
+       not say.
+     - documentation
+     - Each is corrected with the release, keeping the stream budgets in
+       nanoseconds as the requirements give them.
+     - reading
+     - open
