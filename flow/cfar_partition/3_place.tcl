@@ -51,6 +51,27 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports "scan_mode $scan_enable_port"]
 
+# Core reset tree. The partition's timing view times rst_n through the scan-mode reset bypass and
+# this tree to every flop, so the top must deliver rst_n that much ahead of the clock. Repair built
+# the tree as a chain of small buffers 4 ns deep, which at 5.714 ns left the top no time, so it is
+# built here in clusters of eight from the bypass mux.
+source $flow_dir/../common/load_tree.tcl
+set window_cell [lindex [lsort [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match u_window.cells* [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+set reset_net [[[[ord::get_db_block] findInst $window_cell] findITerm RESET_B] getNet]
+while 1 {
+  set driver ""
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate[a-z0-9]*)_[0-9]+$} [[$driver getMaster] getName]]} { break }
+  set reset_net [[$driver findITerm A] getNet]
+}
+build_load_tree $reset_net core_reset $reset_tree_cells $reset_tree_inverter
+estimate_parasitics -placement
+repair_design
+
 # Setup repair on the placed estimate, so that port buffers left small by the slew repair are sized
 # for timing before the tree
 estimate_parasitics -placement

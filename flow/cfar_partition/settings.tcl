@@ -65,6 +65,11 @@ set tm1_strap_offset 20.0
 # Placement
 set place_density 0.70
 
+# Placement: the core reset's tree, leaf buffers first, built in clusters of eight from the bypass
+# mux, and the inverter at its head where the flops' RESET_B see the mux's output inverted
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_inverter sg13g2_inv_16
+
 # Placement: setup repair on the estimate with ideal clocks, aimed past zero by about what the
 # clock tree's derates and the extracted routes take from the lanes' paths at 5.714 ns
 set place_setup_margin 0.2
