@@ -147,9 +147,12 @@ mirroring all four pin fields face the spine.
 From release 1.2 the top's signal pins are not placed by the flow's pin placer
 but from a plan (``flow/dill_cfar/pins.tcl``) written by
 ``scripts/pin_plan.py`` from release 1.1's abstract LEF, so every pin keeps
-release 1.1's layer, place and order. Each input port's first cell also takes
-release 1.1's master, place and orientation (``flow/dill_cfar/port_buffers.tcl``,
-written by ``scripts/port_plan.py`` from release 1.1's top DEF).
+release 1.1's layer, place and order. In release 1.2 each input port's first
+cell also took release 1.1's master and place, so that the LEF's antenna
+figures stayed 1.1's, and that put delay cells of 0.65 ns on the magnitude
+inputs. Release 2.0 leaves the first cells to port buffering and repair,
+because at 5.714 ns the magnitude inputs need that time, and the chip runs its
+antenna check with the new LEF (Dill-CFAR integration notes).
 
 
 Power grid

@@ -43,24 +43,6 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports "scan_mode $scan_enable_port"]
 
-# Each input port's first cell takes the master, place and orientation that release 1.1 has, and
-# keeps them, with its port net, through every later repair. The abstract LEF's antenna figures of
-# an input pin come from that cell and the wire to it, so the chip's LEF stays release 1.1's.
-proc port_buffer {port master x y orientation} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
-  if {[llength $loads] != 1} { error "port plan: $port drives [llength $loads] cells, one expected" }
-  set inst [lindex $loads 0]
-  if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
-  $inst setOrient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90} $orientation]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
-  $net setDoNotTouch 1
-}
-source $flow_dir/port_buffers.tcl
-
 # Legalization
 detailed_placement
 check_placement -verbose
