@@ -123,9 +123,9 @@ FLAT_TIMING_DIR := build/own_checks/flat_timing
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func bist capture shift,flat-timing-$(mode)-$(corner)))
 
 .PHONY: own-checks hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad $(FLAT_RUNS) \
-    lef-dropin lef-dropin-bad
+    lef-dropin lef-dropin-bad timing-record-bad hold-cells-bad
 own-checks: hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad \
-    lef-dropin lef-dropin-bad
+    lef-dropin lef-dropin-bad timing-record-bad hold-cells-bad
 
 hold-area-check:
 	python3 scripts/check_hold_area.py
@@ -137,11 +137,41 @@ tm2-spacing-check:
 tm2-spacing-bad:
 	python3 tests/check_tm2_spacing/bad_inputs.py
 
-# The views' LEF against release 1.1's, which the chip holds: size, pins, order and obstructions equal
+# The views' LEF against release 1.2's, which the chip holds: size, pins, order and obstructions
+# equal, and the pins whose antenna figures moved listed with their differences
 lef-dropin:
-	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_1_1.lef --macro dill_cfar
+	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_1_2.lef --macro dill_cfar \
+	    --report $(VIEWS_DIR)/lef_dropin.rst
 lef-dropin-bad:
 	python3 tests/lef_dropin/bad_inputs.py
+
+# The timing record: each level's failing and near-failing endpoints in every mode, setup at the
+# slow corner and hold at the fast one, with depth and the cell, wire and clock split, by class
+TIMING_RECORD_DIR := build/own_checks/timing_record
+RECORD_RUNS := $(foreach level,dill_cfar cfar_partition,$(foreach mode,func bist capture shift,\
+    $(foreach corner,slow fast,record-$(level)-$(mode)-$(corner))))
+.PHONY: timing-record timing-record-bad $(RECORD_RUNS)
+$(RECORD_RUNS): record-%:
+	@mkdir -p $(TIMING_RECORD_DIR)
+	LEVEL=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) CORNER=$(word 3,$(subst -, ,$*)) \
+	    RECORD_DIR=$(TIMING_RECORD_DIR) sta -no_init -no_splash -exit scripts/timing_record.tcl \
+	    > $(TIMING_RECORD_DIR)/$*.log 2>&1 || { tail -n 20 $(TIMING_RECORD_DIR)/$*.log; exit 1; }
+timing-record: $(RECORD_RUNS)
+	@for level in dill_cfar cfar_partition; do for mode in func bist capture shift; do \
+	    python3 scripts/timing_record.py $(TIMING_RECORD_DIR)/$${level}_$${mode}_slow_setup.tsv \
+	        > $(TIMING_RECORD_DIR)/classes_$${level}_$${mode}.rst || exit 1; done; \
+	    python3 scripts/timing_record.py $(TIMING_RECORD_DIR)/$${level}_*_fast_hold.tsv \
+	        > $(TIMING_RECORD_DIR)/classes_$${level}_hold.rst || exit 1; done
+	@ls $(TIMING_RECORD_DIR)/classes_*.rst
+timing-record-bad:
+	python3 tests/timing_record/bad_inputs.py
+
+# The top's hold cells by the paths they sit on, timed flat in every mode at both corners
+.PHONY: hold-cells hold-cells-bad
+hold-cells:
+	python3 scripts/hold_cells.py --partition-netlist $(PART_FINAL) --partition-spef build/cfar_partition/5_route.spef
+hold-cells-bad:
+	python3 tests/hold_cells/bad_inputs.py
 
 flat-timing: $(FLAT_RUNS)
 FLAT_PATHS :=
