@@ -56,7 +56,7 @@ It finds stuck-at and transition faults, coupling faults between any two
 words, and address decoder faults.
 
 Each operation takes one cycle, so an SRAM takes 10 x 256 = 2,560 core cycles,
-or 16.384 us at 156.25 MHz. A read is checked against the expected word in
+or 14.63 us at 175 MHz. A read is checked against the expected word in
 the register beside the SRAM pins. In a partition the engine compares the four
 SRAMs' read data three cycles after the read, and a mismatch sets that SRAM's
 bit of ``bist_fail``. In the queue each bank compares its own read register
@@ -76,7 +76,7 @@ The cycle counts follow from the RTL of the engines and the controller.
 * The queue's engine starts the same way and waits four cycles after its last
   operation for the last compare to reach the fail bits: 2,565 cycles.
 * The controller sees every engine done on the next edge and returns the map
-  to the TAP: 2,566 core cycles, or 16.42 us, from ``bist_run`` for all 18
+  to the TAP: 2,566 core cycles, or 14.66 us, from ``bist_run`` for all 18
   SRAMs.
 
 Around the March, the request crosses into the core through a two-flop
@@ -90,12 +90,16 @@ done into ``tap_tck``, waits three more ``tap_tck`` cycles to be sure that no
 core reset has dropped it, and then sets done in MBIST_STAT. The shortest
 BIST, with an empty datapath, therefore takes about 2,580 core cycles and
 seven ``tap_tck`` cycles from the Update-DR of MBIST_CTRL to done, about
-16.8 us.
+15.0 us.
 
 The table below is measured in the bench's ``bist`` run with
 ``scripts/bist_probe.sv`` bound into the controller and the TAP
 (``make bist-timing``). Both BISTs of that run are started in mid-frame, so
-their drain includes the lines in flight.
+their drain includes the lines in flight. The table names its run and core
+clock. Until ``make bist-timing`` is run again at 5.714 ns it is release 1.2's
+run R68 at 6.4 ns, and its times in microseconds are release 1.2's. The
+engines' cycle counts do not depend on the period, but the steps that cross
+to or from ``tap_tck`` take more core cycles at the faster clock.
 
 .. include:: results/bist_timing.rst
 

@@ -373,11 +373,11 @@ on a shift clock in shift mode is timed against that clock.
      - capture
      - shift
    * - ``mag_*``
-     - 4.16 ns on ``clk`` (65%)
+     - 4.16 ns on ``clk``
      - 6.5 ns on ``clk``
      - 26 ns on ``shift_clk_top``
    * - ``det_*``
-     - 2.9 ns on ``clk`` (45%)
+     - 2.9 ns on ``clk``
      - 4.5 ns on ``clk``
      - 18 ns on ``shift_clk_top``
    * - ``ring_in``, ``ring_out``, ``ring_update``
@@ -389,15 +389,15 @@ on a shift clock in shift mode is timed against that clock.
      - 16 ns on ``tap_tck``
      - 16 ns on ``tap_tck``
    * - ``scan_mode``, ``scan_en``
-     - 2.56 ns on ``clk``
+     - 2.286 ns on ``clk``
      - 4 ns on ``clk``
      - 4 ns on ``clk``
    * - ``scan_in``
-     - 2.56 ns on ``clk``
+     - 2.286 ns on ``clk``
      - 4 ns on ``clk``
      - 16 ns on ``shift_clk3``
    * - ``scan_out``
-     - 2.56 ns on ``clk``
+     - 2.286 ns on ``clk``
      - 4 ns on ``clk``
      - 16 ns on ``shift_clk_top``
    * - ``rst_n``, ``ring_rst_n``
@@ -409,9 +409,13 @@ on a shift clock in shift mode is timed against that clock.
      - 16 ns on ``tap_tck``
      - 16 ns on ``tap_tck``
 
-Every share is that of the requirements (65%, 45% and 40% of the period of
-the clock named). ``tap_tdo`` is launched on the falling edge of ``tap_tck``
-and captured outside on the next rising edge. In shift, ``scan_in`` feeds
+In func and bist the two streams have fixed budgets of 4.16 ns and 2.9 ns,
+because the delays of the block on the other side do not shrink with our
+clock. At 5.714 ns they are 72.8% and 50.8% of the period. In the test modes
+the streams take 65% and 45% of the tester's period (10 ns in capture, 40 ns
+for a shift clock). Every other budget is 40% of the period of the clock
+named. ``tap_tdo`` is launched on the falling edge of ``tap_tck`` and
+captured outside on the next rising edge. In shift, ``scan_in`` feeds
 ``u_part3``, the first segment of each chain, and ``scan_out`` leaves the
 top's segment. In the functional modes the resets are asynchronous and enter
 synchronizers, so only their minimum low time is specified. In scan modes the
@@ -437,7 +441,7 @@ the same time at the partition's side.
      - 2.0 ns
      - 2.0 ns
    * - outputs except ``scan_out``, output delay
-     - 4.4 ns
+     - 3.714 ns
      - 8.0 ns
      - 38 ns
    * - ``scan_in``, input delay
@@ -445,7 +449,7 @@ the same time at the partition's side.
      - 6.5 ns
      - 16 ns
    * - ``scan_out``, output delay
-     - 4.4 ns
+     - 3.714 ns
      - 5.0 ns
      - 16 ns
 

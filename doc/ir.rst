@@ -42,7 +42,7 @@ The three cases differ only in the power given to each instance.
        activity, unscaled
 
 The specification names the window snapshots as the functional IR peak, because a lane loads its
-whole snapshot register in one cycle. A lane's slot is 20 cycles at 156.25 MHz (128 ns), so the
+whole snapshot register in one cycle. A lane's slot is 20 cycles (114.3 ns at 175 MHz), so the
 peak case takes the window of 20 cycles with the most switching.
 
 
@@ -86,14 +86,20 @@ netlist is missing from its level's sign-off power table, which then belongs to 
 Results
 =======
 
+The tables below name the commit and layouts of the run that made them. Until ``make ir`` has run
+on release 2.0's layouts, which takes the window power at 5.714 ns, they are release 1.2's run R68
+at 156.25 MHz. Its windows last 128 ns and their start times count release 1.2's cycles, and the
+drop of release 2.0 stays unchecked until then. Shift runs on the tester's clock, so the core clock
+changes only the func and peak cases, while the new layouts can move all three.
+
 .. include:: ir_results.inc
 
 
 What the results show
 =====================
 
-No rail is over the limit in the run above. Shift comes closest, because every flop of both levels
-toggles in it and every bank clock gate is open there through ``scan_en``.
+In release 1.2's run (R68) no rail is over the limit. Shift comes closest, because every flop of
+both levels toggles in it and every bank clock gate is open there through ``scan_en``.
 
 From release 1.2 the busiest window of the workload is not in the traffic but in the core reset at
 its start, cycles 9 to 28: every bank clock gate is open while the core reset is asserted
@@ -143,7 +149,7 @@ summary without a rail's drop. It needs the results of ``make ir`` and takes abo
 Limits of the analysis
 ======================
 
-The analysis is static. The peak case takes the mean power of its 128 ns, while the current of
+The analysis is static. The peak case takes the mean power of its 20 cycles, while the current of
 single cycles inside the window, in the snapshot cycles in particular, is left to the decoupling
 capacitance and was not analysed. Giving each partition's lane schedule its own phase would spread
 those cycles, but no target asks for it and it was not tried. The simulation has no cell delays, so

@@ -6,7 +6,9 @@ Dill-CFAR is the order-statistic CFAR detector of our imaging radar
 processor. It takes range-Doppler magnitude frames of 256 lines of 1,024
 cells, finds for each cell the k-th smallest value of a window of reference
 cells around it, and reports a hit when the cell exceeds that statistic times
-a scale factor. It runs at 156.25 MHz in IHP SG13G2.
+a scale factor. It runs at 175 MHz in IHP SG13G2. Releases up to 1.2 ran
+at 156.25 MHz, and release 2.0 keeps their function, interfaces, outline and
+pins at the faster clock.
 
 The design has two hardened levels. The top ``dill_cfar`` receives the lines,
 deals whole lines round-robin to four copies of the partition
@@ -594,7 +596,7 @@ Clocks and modes
      - Modes
    * - ``clk``
      - port
-     - 6.4
+     - 5.714
      - func, bist
    * - ``clk``
      - port (tester)
@@ -615,12 +617,16 @@ Clocks and modes
 
 In shift, ``shift_clkp`` rises on the tester edges 4m + p (at 10p ns within
 each 40 ns) and ``shift_clk_top`` with ``shift_clk0``. A partition sees only
-``clk``, at 6.4 ns in func and bist, 10 ns in capture, and 40 ns with a 5 ns
+``clk``, at 5.714 ns in func and bist, 10 ns in capture, and 40 ns with a 5 ns
 pulse in shift. Uncertainty is 190 ps for setup and 50 ps for hold on all
 clocks, derates are 5% early and late on cells and nets, and timing is signed
 off at slow_1p08V_125C for setup and at that corner and fast_1p32V_m40C for
 hold, in all four modes. The SRAMs' fast model is characterized at -55 C and
 stands in at the fast corner.
+
+Scan capture runs at the tester's 10 ns, so no test clocks the core at
+5.714 ns. The 175 MHz speed grade therefore rests on static timing alone,
+that is on sign-off at each level and the flat timing check across both.
 
 
 Throughput and frame_cycles
@@ -629,7 +635,8 @@ Throughput and frame_cycles
 At ``LANES`` = 4 a lane finishes a cell every 20 cycles, so a partition
 finishes one every 5 cycles and a line of 1,024 cells every 5,120 cycles. The
 four partitions work on consecutive lines at once, so the block finishes a line
-every 1,280 cycles, 0.8 cells a cycle, and a 256-line frame in 327,680 cycles.
+every 1,280 cycles, 0.8 cells a cycle, and a 256-line frame in 327,680 cycles
+(1.87 ms at 175 MHz).
 The limit is 328,000 cycles (the Dill-CFAR requirements, Function). The
 margin of 320 cycles a frame is 1.25 cycles per line at the input, or 5 cycles
 (one window step) per line in each partition. No per-line overhead is
@@ -661,12 +668,17 @@ SRAM read
 The SRAMs give read data 5.3 ns after their clock at the slow corner (the
 kit's Liberty, at the small load of a register beside the pins). With the 5%
 late derate and a register's setup of about 0.31 ns, the path needs
-5.3 x 1.05 + 0.31 = 5.88 ns against 6.4 - 0.19 = 6.21 ns. That leaves 0.33 ns
-for the wire to the register beside the pins and for clock skew. Advancing the
-SRAM clock adds to the margin. No logic may sit between the SRAM and its first
-register, so in the queue the bank select comes after those registers, and
-the top's layout fixes each queue read register in the two rows beside the
-pin it takes.
+5.3 x 1.05 + 0.31 = 5.88 ns against 5.714 - 0.19 = 5.524 ns. The read is
+therefore 0.36 ns short before any wire or skew, and it closes only because
+the SRAM clocks are advanced (see Clock advance and hold). The queue SRAMs are
+clocked about 0.36 ns ahead of the top's registers. No logic may sit between
+the SRAM and its first register, so in the queue the bank select comes after
+those registers, and the top's layout fixes each queue read register in the
+two rows beside the pin it takes.
+
+The kit gives the SRAMs' clock to output and a minimum clock pulse width, but
+no minimum cycle time. Nothing checks the SRAMs' cycle at 5.714 ns, and this
+stays open.
 
 Skew
 ----
@@ -703,13 +715,16 @@ Magnitude port
 --------------
 
 The magnitude stream has 4.16 ns of input and output delay (see the Dill-CFAR
-interface specification, Timing budgets), so 6.4 - 4.16 - 0.19 = 2.05 ns is
-left inside for each port path. The budget counts from the mean clock arrival
-of the registers, so the path inside covers the port register's offset from
-that mean, its clock-to-output delay and the wire to the pin. The magnitude
-port registers are therefore kept few, at the west end and on the top's
-ordinary tree near its mean arrival, and the top's clock gate sits beside the
-``clk`` pin so that the tree does not run to the centre and back.
+interface specification, Timing budgets), so 5.714 - 4.16 - 0.19 = 1.364 ns
+is left inside for each port path. The budget is fixed in nanoseconds and
+did not shrink with the period of release 2.0, because the delays of the
+block that drives this stream do not depend on our clock. The budget counts
+from the mean clock arrival of the registers, so the path inside covers the
+port register's offset from that mean, its clock-to-output delay and the wire
+to the pin. The magnitude port registers are therefore kept few, at the west
+end and on the top's ordinary tree near its mean arrival, and the top's clock
+gate sits beside the ``clk`` pin so that the tree does not run to the centre
+and back.
 
 The next value of ``mag_tready`` depends on six registers of the input stage
 only: the skid buffer's count, the port's valid and ready registers,
