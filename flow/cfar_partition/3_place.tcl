@@ -11,6 +11,7 @@ if {$functional eq ""} {
   error "no func.sdc in SDC ($::env(SDC))"
 }
 read_sdc $functional
+bound_reset_tree
 
 # The tree stage clocks the SRAMs ahead of the registers, so their reads are timed with that advance
 # here too. Without it a read, whose clock to output alone is 5.4 ns at the slow corner, is the

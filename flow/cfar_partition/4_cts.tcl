@@ -55,7 +55,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Clock tree
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
+  -root_buf [lindex $cts_buffers end]
 report_cts
 estimate_parasitics -placement
 
@@ -119,6 +120,13 @@ estimate_parasitics -placement
 # In each round an SRAM outside its window tries the taps nearest the aim, by the delay last
 # measured, with every pair of sizes, and keeps the best whose edge at the SRAM is sharp enough.
 # Taps near the root move the registers' mean a little, so rounds go on until no SRAM changes.
+proc tap_fanout {net far} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $far} { incr count }
+  }
+  return $count
+}
 proc advance_of {clock mean scene} {
   expr {$mean - [rise_arrival [dict get $clock pin] $scene]}
 }
@@ -175,6 +183,7 @@ for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
     set setting [sram_clock_setting $clock]
     set ranked {}
     foreach tap [dict get $clock taps] {
+      if {[tap_fanout [lindex $tap 0] [dict get $clock far]] >= $sram_clock_tap_fanout} { continue }
       set arrival [rise_arrival [lindex $tap 1] $scene]
       if {$arrival eq ""} { continue }
       lappend ranked [list [expr {abs($arrival + [dict get $clock delay] - $aim)}] {*}$tap]

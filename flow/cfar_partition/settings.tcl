@@ -70,6 +70,17 @@ set place_density 0.70
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_inverter sg13g2_inv_16
 
+# Layout: the core reset's tree, from the synchronizer's clock pin to every reset pin, is held to a
+# bound of the layout's own through every repair. The sign-off constraints time it against the whole
+# period, and with that slack repair folded the tree back into a chain 4 ns deep.
+set reset_tree_bound 2.2
+proc bound_reset_tree {} {
+  global reset_tree_bound
+  set synchronizer [get_cells -quiet u_reset_sync.sync_q*]
+  if {![llength $synchronizer]} { error "bound_reset_tree: no u_reset_sync.sync_q register" }
+  set_max_delay -ignore_clock_latency $reset_tree_bound -from $synchronizer
+}
+
 # Placement: setup repair on the estimate with ideal clocks, aimed past zero by about what the
 # clock tree's derates and the extracted routes take from the lanes' paths at 5.714 ns
 set place_setup_margin 0.2

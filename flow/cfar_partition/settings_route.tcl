@@ -13,6 +13,11 @@ set early_load_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_inv_4}
 set cts_cluster_size 8
 set cts_max_skew 0.2
 
+# Clock tree: built of the two strongest buffers. With the kit's whole range the builder spread
+# the registers over 0.22 ns and, with the SRAMs' advance, left 0.07 ns of the 0.6 ns domain skew
+# at placement; with these, 0.09 ns and 0.42 ns, and 0.04 ns less latency.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+
 # Clock tree: each SRAM's two clock pins get a pair of buffers of their own, fed from the tree
 # level that clocks them about 0.35 ns ahead of the registers' mean at the slow corner. The rest
 # of their input hold is left to hold repair. The far buffer drives the long wire from the tap to
@@ -27,6 +32,7 @@ set sram_clock_near_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set sram_clock_buffer_delay 0.35
 set sram_clock_slew_limit 0.12
 set sram_clock_taps 3
+set sram_clock_tap_fanout 8
 set sram_clock_rounds 5
 
 # Repair after the tree. The margin is the one that IHP's SRAM inputs needed at sign-off, and the
@@ -85,11 +91,18 @@ proc read_timing_scenes {} {
   set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
-# Each mode's constraints, read again once the tree is built so that port budgets follow it
+# Each mode's constraints, read again once the tree is built so that port budgets follow it, with
+# the core reset's tree bounded in the modes that clock the synchronizer
 proc read_constraints {} {
   foreach file $::env(SDC) {
-    read_sdc -mode [file rootname [file tail $file]] $file
+    set mode [file rootname [file tail $file]]
+    read_sdc -mode $mode $file
+    if {$mode in {func bist}} {
+      set_mode $mode
+      bound_reset_tree
+    }
   }
+  set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
 # Hold cells, by the name that hold repair gives them, against the area of all cells but fill
