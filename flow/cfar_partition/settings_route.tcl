@@ -19,13 +19,13 @@ set cts_max_skew 0.2
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock tree: each SRAM's two clock pins get a pair of buffers of their own, fed from the tree
-# level that clocks them about 0.35 ns ahead of the registers' mean at the slow corner. The rest
+# level that clocks them about 0.38 ns ahead of the registers' mean at the slow corner. The rest
 # of their input hold is left to hold repair. The far buffer drives the long wire from the tap to
 # the near one, whose edge at the SRAM is kept under 0.12 ns at the slow corner, well inside the
 # 150 ps that sign-off allows at clock pins at the typical one. Their delay is first guessed, then
 # measured.
-set sram_clock_advance 0.35
-set sram_clock_window {0.30 0.40}
+set sram_clock_advance 0.38
+set sram_clock_window {0.35 0.41}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_far_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_near_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
