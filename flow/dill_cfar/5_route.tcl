@@ -210,11 +210,12 @@ proc extract {parasitics} {
 }
 
 # Repair on extracted wires. Hold at the scan ports and partition pins came out up to 0.2 ns
-# worse than at global route, so what the extraction shows is repaired once more and the touched
-# nets are routed again.
+# worse than at global route, so what the extraction shows is repaired, in two rounds at most,
+# and the touched nets are routed again.
 extract $parasitics
 record_timing extracted
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $extracted_hold_margin} {
+for {set round 1} {$round <= $extracted_repair_rounds} {incr round} {
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin} { break }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
   unset_dont_use $hold_delay_cells
@@ -224,9 +225,9 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $extracted_hold_mar
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/drc.rpt
-  record repaired router_violations [violation_count $reports/drc.rpt]
+  record repaired_$round router_violations [violation_count $reports/drc.rpt]
   extract $parasitics
-  record_timing repaired
+  record_timing repaired_$round
 }
 
 # Fill, supply pins, and the checks of the finished routing

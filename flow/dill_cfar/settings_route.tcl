@@ -112,9 +112,11 @@ set max_fanout 8
 set edge_split_buffer sg13g2_buf_8
 set antenna_ratio_margin 10
 
-# Repair on the extracted detailed routes, where these still miss. Hold is repaired only here, so
-# its margin covers the 0.05 ns by which sign-off's own extraction has read hold worse than ours.
+# Repair on the extracted detailed routes, where these still miss, in a second round too. Hold is
+# repaired only here, so its margin covers the 0.05 ns by which sign-off's own extraction has read
+# hold worse than ours.
 set extracted_hold_margin 0.06
+set extracted_repair_rounds 2
 
 # Detailed route: started only from a global route without overflow and with setup missed by no
 # more than this
