@@ -73,7 +73,7 @@ set reset_tree_inverter sg13g2_inv_16
 # Layout: the core reset's tree, from the synchronizer's clock pin to every reset pin, is held to a
 # bound of the layout's own through every repair. The sign-off constraints time it against the whole
 # period, and with that slack repair folded the tree back into a chain 4 ns deep.
-set reset_tree_bound 2.2
+set reset_tree_bound 3.0
 proc bound_reset_tree {} {
   global reset_tree_bound
   set synchronizer [get_cells -quiet u_reset_sync.sync_q*]
