@@ -23,7 +23,8 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 # of their input hold is left to hold repair. The far buffer drives the long wire from the tap to
 # the near one, whose edge at the SRAM is kept under 0.12 ns at the slow corner, well inside the
 # 150 ps that sign-off allows at clock pins at the typical one. Their delay is first guessed, then
-# measured.
+# measured. Every level of the tree is tried as a tap, because a tree of strong buffers fills most
+# of its nets to the fanout limit, and a full net takes no tap.
 set sram_clock_advance 0.38
 set sram_clock_window {0.35 0.41}
 set sram_clock_pins {A_CLK A_BIST_CLK}
@@ -31,7 +32,7 @@ set sram_clock_far_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 set sram_clock_near_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set sram_clock_buffer_delay 0.35
 set sram_clock_slew_limit 0.12
-set sram_clock_taps 3
+set sram_clock_taps 8
 set sram_clock_tap_fanout 8
 set sram_clock_rounds 5
 
