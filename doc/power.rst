@@ -195,7 +195,7 @@ output flops are clocked. Sign-off's clock-gating check on this gate is the one 
 These ``clk`` registers keep the free clock:
 
 * ``port_data_q``, ``port_user_q`` and ``port_last_q`` load ``mag_t*`` in every cycle with no
-  enable. An enable for them would be ``mag_tvalid`` straight from the port, with 65% of the
+  enable. An enable for them would be ``mag_tvalid`` straight from the port, with 4.16 ns of the
   period already used outside the block.
 * ``east_config`` copies ``west_config`` in every cycle with no enable.
 * Counters (``line_q``, ``beat_q``, ``lines_done_q``, ``hits_q``, ``frames_closed_q``,
