@@ -70,6 +70,11 @@ while 1 {
   set reset_net [[$driver findITerm A] getNet]
 }
 build_load_tree $reset_net core_reset $reset_tree_cells $reset_tree_inverter
+
+# Scan enable tree, built the same way from the port, for the same reason: the view times scan_en
+# to every flop, and repair's chain took 5.5 ns where the top has about 4
+build_load_tree [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] scan_enable $reset_tree_cells \
+  $reset_tree_inverter
 estimate_parasitics -placement
 repair_design
 

@@ -81,6 +81,14 @@ proc bound_reset_tree {} {
   set_max_delay -ignore_clock_latency $reset_tree_bound -from $synchronizer
 }
 
+# Layout: the scan enable's tree likewise, from the port with its 2.0 ns input delay, in the modes
+# where scan_en is free
+set scan_tree_bound 4.0
+proc bound_scan_tree {} {
+  global scan_tree_bound scan_enable_port
+  set_max_delay $scan_tree_bound -from [get_ports $scan_enable_port]
+}
+
 # Placement: setup repair on the estimate with ideal clocks, aimed past zero by about what the
 # clock tree's derates and the extracted routes take from the lanes' paths at 5.714 ns
 set place_setup_margin 0.2

@@ -93,15 +93,14 @@ proc read_timing_scenes {} {
 }
 
 # Each mode's constraints, read again once the tree is built so that port budgets follow it, with
-# the core reset's tree bounded in the modes that clock the synchronizer
+# the core reset's tree bounded in the modes that clock the synchronizer and the scan enable's in
+# the others
 proc read_constraints {} {
   foreach file $::env(SDC) {
     set mode [file rootname [file tail $file]]
     read_sdc -mode $mode $file
-    if {$mode in {func bist}} {
-      set_mode $mode
-      bound_reset_tree
-    }
+    set_mode $mode
+    if {$mode in {func bist}} { bound_reset_tree } else { bound_scan_tree }
   }
   set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
