@@ -599,6 +599,29 @@ dict for {name branch} $branches {
 read_constraints
 estimate_parasitics -placement
 
+# Queue read registers clocked a little after the registers' mean. They capture the SRAMs' reads,
+# which take 5.6 ns, and sat below the mean, while the domain's latest registers lie higher, so a
+# chain ahead of their gate gives the reads time without widening the domain's skew.
+foreach name $read_register_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "read registers: no gate $name" }
+  set pins {}
+  foreach load [tree_loads [[$gate findITerm GCLK] getNet]] {
+    set iterm [lindex $load 0]
+    if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins [pin_of $iterm] }
+  }
+  set aim [expr {[register_mean $scene] + $read_register_delay}]
+  set chain 0
+  while {[mean [lmap pin $pins { rise_arrival $pin $scene }]] < $aim - $read_chain_step / 2 && $chain < $read_chain_limit} {
+    insert_buffer -buffer_cell $read_chain_buffer -load_pins [get_pins $name/CLK] -location [location_of $gate] \
+      -buffer_name read_clock -net_name read_clock
+    estimate_parasitics -placement
+    incr chain
+  }
+  puts [format "read registers of %s: %d buffers ahead, mean at %.3f ns, aim %.3f ns" $name $chain \
+    [mean [lmap pin $pins { rise_arrival $pin $scene }]] $aim]
+}
+
 # Setup repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 

@@ -46,6 +46,14 @@ set sram_clock_window {0.33 0.39}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_tap_distance 2400.0
 
+# Clock tree: the queue read registers' gates, behind a chain that brings their registers this far
+# past the top registers' mean
+set read_register_gates {u_det_queue.u_cg_bank0_read.u_icg u_det_queue.u_cg_bank1_read.u_icg}
+set read_register_delay 0.05
+set read_chain_buffer sg13g2_buf_2
+set read_chain_step 0.1
+set read_chain_limit 4
+
 # Clock tree: the register ring's registers in the scan modes, which take the gated clock through
 # the clock mux, within this of the top registers' mean
 set ring_clock_tolerance 0.05
