@@ -6,12 +6,12 @@ synth = "build/dill_cfar/synth/dill_cfar.v"
 def = "build/dill_cfar/7_eco.def"
 gds = "build/dill_cfar/7_eco.gds"
 
-# The ECO round after routing, against the routed layout that it started from. Its buffers in front
-# of the queue SRAMs' clock pins are new cells of the clock tree, which is therefore not kept.
+# The ECO round after routing, against the routed layout that it started from. Its buffer is a new
+# cell of the clock tree, which is therefore not kept.
 [frozen]
 start = "build/dill_cfar/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO round moves the output stream's bank gate one level up the top's clock tree and changes nothing else"
+reason = "the ECO round puts a small buffer in front of the clock pin of the queue bank 0 read registers' gate and changes nothing else"
 
 # Modes
 [[mode]]
