@@ -6,12 +6,11 @@ synth = "build/dill_cfar/synth/dill_cfar.v"
 def = "build/dill_cfar/7_eco.def"
 gds = "build/dill_cfar/7_eco.gds"
 
-# The ECO round after routing, against the routed layout that it started from. Its buffer is a new
-# cell of the clock tree, which is therefore not kept.
+# The ECO round after routing, against the routed layout that it started from
 [frozen]
 start = "build/dill_cfar/6_final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO round puts a small buffer in front of the clock pin of the queue bank 0 read registers' gate and changes nothing else"
+keep = ["netlist", "clock_tree", "logic", "ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO round of release 2.0 has no edit: it routes and fills the start again"
 
 # Modes
 [[mode]]
