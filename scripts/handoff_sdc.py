@@ -113,6 +113,11 @@ def number(text):
     return float(text)
 
 
+# The timer's note that two asynchronous clocks share no period (5.714 ns against the ring's 20 ns),
+# which their exceptions make harmless
+NO_COMMON_PERIOD = re.compile(r"^\[WARNING STA-1010\] No common period was found between clocks \S+ and \S+\.$")
+
+
 def read_endpoints(path):
     slacks = {}
     group = None
@@ -127,7 +132,7 @@ def read_endpoints(path):
                 if group is None:
                     raise HandoffError(f"{path}: an endpoint before any group")
                 slacks[(group, match.group(1))] = float(match.group(5))
-            elif line.strip() and not line.startswith(("-", " ", "Endpoint")):
+            elif line.strip() and not line.startswith(("-", " ", "Endpoint")) and not NO_COMMON_PERIOD.match(line):
                 raise HandoffError(f"{path}: line {line.strip()!r} not understood")
     if not slacks:
         raise HandoffError(f"{path} holds no endpoint")

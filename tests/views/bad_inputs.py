@@ -81,6 +81,14 @@ def main():
     cases.append(("hand-off constraints that source the helper", compare + [folder, "--sdc-dir", sdc_dir], False,
                   ["  " + sdc_dir]))
 
+    # A timer message that the reader does not know, among the endpoints; only STA-1010 (two clocks
+    # without a common period) is passed over
+    folder, sdc_dir = copy_run("unknown_message", good, False)
+    with open(os.path.join(folder, "committed", "setup.end"), "a") as handle:
+        handle.write("[WARNING STA-1554] an unexpected message.\n")
+    cases.append(("an unknown timer message among the endpoints", compare + [folder, "--sdc-dir", sdc_dir], False,
+                  ["  could not compare"]))
+
     missed = 0
     for label, command, should_pass, expected in cases:
         status, output = run(command)
