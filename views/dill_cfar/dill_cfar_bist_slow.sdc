@@ -2,7 +2,7 @@
 # dill_cfar, memory BIST mode
 
 # Core clock
-create_clock -name clk -period 6.4 [get_ports clk]
+create_clock -name clk -period 5.714 [get_ports clk]
 
 # Register ring and TAP clocks, both asynchronous to the core
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
@@ -33,56 +33,55 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 2.0513 ns late and 1.8156 ns early at the slow corner, at
-# u_config_ring.config_word[7]$_DFF_PP0_/CLK
+# below include: 1.9482 ns late and 1.7197 ns early at the slow corner, at
+# u_line_dealer.east_data[21]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 1.0421 ns late and 0.9112 ns early at the slow corner, at
-# u_config_ring.ring_q[1]$_DFF_PP0_/CLK
+# below include: 1.2071 ns late and 1.0718 ns early at the slow corner, at
+# u_config_ring.shadow_q[32]$_DFFE_PP0P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.7668 ns late and 0.6792 ns early at the slow corner, at
-# u_jtag_tap.instruction_q[3]$_DFFE_PP0P_/CLK
+# below include: 0.7881 ns late and 0.6985 ns early at the slow corner, at
+# u_jtag_tap.instruction_q[0]$_DFFE_PP1P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 6.2113 $magnitude_in
-set_input_delay -clock clk -min 1.8156 $magnitude_in
-set_output_delay -clock clk -max 2.1087 [get_ports mag_tready]
-set_output_delay -clock clk -min -1.8156 [get_ports mag_tready]
+set_input_delay -clock clk -max 6.1082 $magnitude_in
+set_input_delay -clock clk -min 1.7197 $magnitude_in
+set_output_delay -clock clk -max 2.2118 [get_ports mag_tready]
+set_output_delay -clock clk -min -1.7197 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 4.9513 [get_ports det_tready]
-set_input_delay -clock clk -min 1.8156 [get_ports det_tready]
-set_output_delay -clock clk -max 0.8487 $detection_out
-set_output_delay -clock clk -min -1.8156 $detection_out
+set_input_delay -clock clk -max 4.8482 [get_ports det_tready]
+set_input_delay -clock clk -min 1.7197 [get_ports det_tready]
+set_output_delay -clock clk -max 0.9518 $detection_out
+set_output_delay -clock clk -min -1.7197 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 4.6113 $test_in
-set_input_delay -clock clk -min 1.8156 $test_in
-set_output_delay -clock clk -max 2.5600 [get_ports {scan_out[0]}]
-set_output_delay -clock clk -max 0.5087 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk -min -1.8156 [get_ports scan_out*]
+set_input_delay -clock clk -max 4.2342 $test_in
+set_input_delay -clock clk -min 1.7197 $test_in
+set_output_delay -clock clk -max 0.3378 [get_ports scan_out*]
+set_output_delay -clock clk -min -1.7197 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 9.0421 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.9112 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 6.9579 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.9112 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 9.2071 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 1.0718 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 6.7929 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -1.0718 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.7668 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.6792 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.2332 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.6792 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.7881 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.6985 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.2119 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.6985 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.
 set resets [get_ports {rst_n ring_rst_n tap_trst_n}]
 # Bound on the asynchronous reset inputs, to every synchronizer they reach
-set_max_delay -ignore_clock_latency -from $resets 6.4
+set_max_delay -ignore_clock_latency -from $resets 5.714
 # No hold check on the asynchronous reset inputs
 set_false_path -hold -from $resets
 
@@ -90,21 +89,21 @@ set_false_path -hold -from $resets
 # synchronizer, and the status word while its request and acknowledge do, so each path only needs
 # to settle within one core period.
 # Bound from the ring to the core
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 5.714
 # No hold check from the ring to the core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound from the core to the ring
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 5.714
 # No hold check from the core to the ring
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # TAP and core crossings. The BIST request and done pass two-flop synchronizers, and the map of
 # failing SRAMs is held while done passes, so each path only needs to settle within one core period.
 # Bound from the TAP to the core
-set_max_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk] 5.714
 # No hold check from the TAP to the core
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 # Bound from the core to the TAP
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck] 6.4
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck] 5.714
 # No hold check from the core to the TAP
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
