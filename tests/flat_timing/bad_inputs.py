@@ -75,11 +75,13 @@ def main():
 
         with open(arguments.sdc) as file:
             constraints = file.read()
-        tight, count = re.subn(r"(create_clock -name clk -period )6\.4\b", r"\g<1>3.2", constraints)
-        if count != 1:
-            print(f"bad_inputs: no 6.4 ns clk in {arguments.sdc}")
+        # Half the core period, which no layout meets
+        match = re.search(r"create_clock -name clk -period ([0-9.]+)\b", constraints)
+        if not match:
+            print(f"bad_inputs: no clk period in {arguments.sdc}")
             return 1
-        tight_path = os.path.join(folder, "func_3p2.sdc")
+        tight = constraints[:match.start(1)] + f"{float(match.group(1)) / 2:g}" + constraints[match.end(1):]
+        tight_path = os.path.join(folder, "func_half_period.sdc")
         with open(tight_path, "w") as file:
             file.write(tight)
 
@@ -91,10 +93,10 @@ def main():
             (dict(base, PARTITION_NETLIST=skewed_path, FLAT_TIMING_DIR=os.path.join(folder, "skewed")),
              f"{flop} clocked through {DELAY_STAGES} {DELAY_CELL} in every partition copy",
              r"^FAIL flat_timing func/slow skew clk u_part0 registers: "),
-            (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight")), "clk at 3.2 ns",
+            (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight")), "clk at half the period",
              r"^FAIL flat_timing func/slow setup: "),
             (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight_gates")),
-             "clk at 3.2 ns, clock-gate enables", r"^FAIL flat_timing func/slow gating setup: "),
+             "clk at half the period, clock-gate enables", r"^FAIL flat_timing func/slow gating setup: "),
         ]
         with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
             outcomes = list(pool.map(lambda case: run(*case), cases))
