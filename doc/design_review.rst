@@ -657,8 +657,8 @@ power. Figures were taken from R72's flat timing and the top's sign-off
 timing report of R72, from R73, and from the kit's SRAM datasheets and
 Liberty files. One short timer session on a two-cell netlist (a flop and a
 256x32 SRAM with the kit's fast libraries) checked how a clock uncertainty on
-an SRAM clock pin reaches that SRAM's hold checks. Every row is open or
-checked, because no fix has been made yet.
+an SRAM clock pin reaches that SRAM's hold checks. The states give what was
+done on the layouts of release 2.0 (R75) and the runs that show it.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +695,10 @@ checked, because no fix has been made yet.
      - queue read class of the timing record on the new layout, flat timing's
        skew per domain with the SRAM clock pins, sign-off slack in func and
        bist at the slow corner
-     - open
+     - fixed: queue SRAMs 0.33 ns ahead on the extracted routes and a chain for read registers below
+       the mean (none was needed); flat timing meets with the queue reads at +0.015 ns and the top's
+       registers and SRAMs within 0.540 ns (R77, R78); two ECO edits for more read time widened the
+       domain past 0.6 ns and were left out (R75)
    * - T2
      - The partitions' own ``rst_n`` drivers cannot close the top's
        ``rst_n`` misses. In R72's top sign-off (func, slow) the path is
@@ -724,7 +727,9 @@ checked, because no fix has been made yet.
        recovery at each partition's reset synchronizer, a check that the
        partition view's ``rst_n`` arcs ask at least what the flat design
        needs
-     - open
+     - fixed otherwise: the partition's reset and scan-enable trees are built in clusters and
+       bounded, so the view asks ``rst_n`` 2.47 ns and ``scan_en`` 0.13 ns ahead of the clock (R75);
+       the top's sign-off meets both in every mode
    * - T3
      - The magnitude inputs miss with no fix in the plan ("read again",
        gain open). At 5.714 ns the 4.16 ns budget leaves 5.714 - 4.16 - 0.19
@@ -743,7 +748,8 @@ checked, because no fix has been made yet.
        1.364 ns derivation and the chosen fix.
      - flat timing's port budgets (setup at the slow corner, hold at the
        fast corner), sign-off's port check, ``make lef-dropin``
-     - open
+     - fixed: the first cells are left to port buffering; the magnitude inputs meet by +0.618 ns
+       flat (R78), and hold by repair on the extracted routes
    * - T4
      - A bank gate early in the partition's tree checks its enable up to
        0.839 ns before the launching register's clock (R72, the hit FIFO's
@@ -759,7 +765,9 @@ checked, because no fix has been made yet.
        margin too.
      - the partition's placed estimate with the gating checks listed, flat
        timing's gating setup at the slow corner, sign-off slack (gating)
-     - open
+     - checked: placement still times the enables with ideal clocks; the tree stage repairs them
+       with the gates' real clocks, and flat timing gives +0.503 ns setup and +0.377 ns hold on the
+       enables (R78)
    * - T5
      - The top's hold is now repaired in one round on the extracted routes
        with a margin of 0.03 ns, with no margin after the tree except at the
@@ -778,7 +786,8 @@ checked, because no fix has been made yet.
        to at least that.
      - the top's route-stage record after repair, sign-off hold at both
        corners in all four modes, the hold-area check
-     - open
+     - fixed: up to two rounds on the extracted routes, margin 0.06 ns; the top's hold is +0.076 ns
+       flat (R78)
    * - T6
      - SRAM inputs with the advanced clocks. At 5.714 ns no path to an SRAM
        address, data, enable or BIST pin is within 0.286 ns of failing at
@@ -808,7 +817,8 @@ checked, because no fix has been made yet.
        README's open list that the SRAMs' minimum cycle is not given by the
        kit and is unchecked at 5.714 ns.
      - reading
-     - open
+     - open, written down: the specification (SRAM read) and the README list the SRAMs' minimum
+       cycle as unchecked
    * - T8
      - Mode changes at the new period. Capture and shift keep the tester's
        10 ns period and 40 ns slots, ``scan_mode`` and ``scan_en`` are held
@@ -891,4 +901,5 @@ checked, because no fix has been made yet.
      - Each is corrected with the release, keeping the stream budgets in
        nanoseconds as the requirements give them.
      - reading
-     - open
+     - fixed: the documents give release 2.0's figures (specification, interface, integration, BIST
+       and IR notes) and the plan quotes R72's clock to output

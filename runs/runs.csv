@@ -73,3 +73,8 @@ R70,21757dd,both,landing checks,,,,,,,"make check on a clean clone with an empty
 R69,e0b0997,both,release,0.410,0.000,0.077,0,0,151550,"make release on a clean clone with an empty HOME: both layouts rebuilt to the DEFs of R60 and R66 (sha256 ac088a46 and c94d8610); cfar_partition SIGNOFF PASS (29 checks, record 16 of 16) and dill_cfar SIGNOFF PASS (33 checks, rebuilt 20 of 20, record 17 of 17, frozen 6 of 6, goals, faults 3 of 3) under the release bars; power 14.59 and 64.72 mW; the own checks that follow in the same run use the scan bad-input script that 6f17305 fixed"
 R72,b6c6e2d,both,timing at 5.714 ns on release 1.2,-0.317,-62.124,0.041,,,,"release 1.2's final layouts (R60, R66) against the 5.714 ns constraints of b6c6e2d; sign-off timing group: partition setup -0.270 ns (52 of 9446 endpoints), top -0.226 ns (42 of 3812, the core reset into the partitions' rst_n against their release 1.2 views), min_period 6.032 ns on the partitions' clk, hold +0.127 and +0.077 ns; flat: 514 failing endpoints (lanes 336, variability index 128, queue reads 47, magnitude inputs 3), hold +0.041 ns; placed estimate partition -0.296 ns, top -0.405 ns; scripts/timing_record.tcl, timing_record.py, placed_estimate.tcl"
 R73,d58302c,dill_cfar,top hold cells of release 1.2,,,0.111,,,151551,"scripts/hold_cells.py on R66's final top, flat with both levels' parasitics, e0b0997's 6.4 ns constraints, four modes at both corners: 282 hold cells (2977.4 um2, 1.965%) in 187 chains; queue SRAM inputs 181 cells (1.198%), magnitude ports 35 (0.377%, 32 of them the ports' first cells from release 1.1), scan_in into u_part3 18 (0.145%), gated branches and other top paths 48 (0.244%); 95 cells (0.86%) needed by the final timing; 185 added or resized at the route stage, where the SRAM clock pins were estimated 0.08 ns late; without hold repair at global route about 1.13%"
+R74,f53c27d,both,planted-fault BIST runs on the RTL,,,,,,,"make bist-faults: 27 of 27 runs as expected (the RTL is release 1.2's)"
+R75,8b12810,both,GDS and ECO round,0.058,0.000,0.087,0,0,563291,"layouts of release 2.0 at 5.714 ns (runs/r75_release_2_0_layout.rst): partition placed +0.159, tree +0.037, extracted setup +0.058 / hold +0.087 ns, utilization 59.0% placed and 62.3% final, hold cells 0.34%; views' rst_n and scan_en setup 2.47 and 0.13 ns (1.2: 3.83 and 3.47); top extracted +0.015 / +0.066 ns, hold +0.076 after one repair round, hold cells 0.83% by the flow's count, utilization outside the partitions 34.2%; ECO round without an edit (two edits for the queue reads widened the top domain to 0.607 and 0.631 ns); no router violation or antenna at either level"
+R76,d21ab2d,cfar_partition,sign-off,0.082,0.000,0.123,0,0,563291,"whole sign-off with --record: SIGNOFF PASS, 29 checks; period 5.714 ns (goal PASS), power 17.62 mW on the workload at 5.714 ns (1.2: 14.59 at 6.4), goal 34.2 PASS; mutants 26 of 30 and 18 of 20; drc, lvs, antenna, IR (VSS 0.057%) PASS"
+R77,204e085,both,timing record repeated,0.015,0.000,,,,,"make timing-record on R75's layouts (runs/r77_timing_record_release_2_0.rst): no failing endpoint; flat func worst classes lanes +0.105, variability index +0.077, line buffer +0.058, queue +0.015, top ports +0.192, partition interface +0.139 ns; no hold path under 0.05 ns"
+R78,d8792b7,both,own checks and views,0.016,0.000,0.076,,,,"make views (port check PASS on every view, hand-off SDC PASS, STIL shift simulation 40,303 bits 0 mismatches); make own-checks: flat setup +0.016 (queue bank 0 read), hold +0.076, clock-gate enables +0.503 / +0.377 ns, skew top 0.484 (0.540 with SRAMs), partition 0.093 (0.449), hierarchy 0.590 ns, hold cells partition 0.677% and top 1.321% (1.2: 0.695% and 1.965%), magnitude inputs +0.618 ns, TopMetal2 spacing PASS, LEF equal to 1.2's but for the antenna figures of 91 of 119 pins; make equiv, equiv-final, equiv-eco-dill_cfar exit 0; make bist-faults-netlist 5 of 5"

@@ -101,12 +101,6 @@ modes = ["func", "bist"]
 reason = "each domain's reset is asserted asynchronously and released through a two-stage synchronizer in that domain"
 
 [[crossing]]
-scheme = "other"
-from = ["u_config_ring.update_toggle_q"]
-to = ["scan_out"]
-reason = "the register ring's update toggle ends top scan chain 0 (the stitch orders chains by bank and place); scan_out is read only in scan modes, where the ring registers run on the top's shift clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.update_toggle_q", "u_config_ring.request_toggle_q", "u_config_ring.status_request_q", "u_config_ring.status_ack_q", "u_config_ring.ring_alive_q", "u_jtag_tap.bist_request", "u_bist_control.tap_done"]
 reason = "update and request toggles, the status request and acknowledge, the ring-alive flag, and the BIST request and done levels, each into a two-flop synchronizer"
