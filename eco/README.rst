@@ -63,6 +63,8 @@ File                                      Contents
 ``6_final.v``. Where sign-off reads the round's layout, ``signoff/<level>.toml`` names ``7_eco.def``
 and ``7_eco.gds`` under ``[files]`` and compares them with ``6_final.def`` in a ``[frozen]`` table.
 The top's configuration reads its round this way from R24 on, and ``make signoff`` runs that round.
+Release 2.0's round has no edit, so its layout equals the start and the configuration has no
+``[frozen]`` table, which would refuse a start that is the final layout itself.
 The partition's does not, so a round there is a trial until its abstract views are written again
 from ``7_eco.odb`` (``make abstract`` reads ``6_final.odb``) and the top merges its GDS.
 

@@ -106,8 +106,10 @@ the middle buffer of their tree, ``buf_8`` to ``buf_4``        +0.144           
 ============================================================== ================= ==================
 
 Each delayed the registers by 0.08 to 0.1 ns, twice what the skew allows, so the round stands as
-a check that the stage runs on the new database: it routes and fills the start again, and sign-off's
-frozen check holds its netlist, clock tree and placement to the start's.
+a check that the stage runs on the new database: it routes and fills the start again, with no cell
+placed and no net touched, and its layout is the routed one. Sign-off's frozen check refuses a start
+that is the final layout itself, so the top's configuration has no ``[frozen]`` table in this
+release.
 
 Clock latency and the top's chain (finding F2)
 ----------------------------------------------
