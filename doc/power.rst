@@ -441,3 +441,45 @@ top bank gates (27)                             sign-off power (R67) top's own p
                                                                      to 6.36 mW
 whole top, four partitions included             sign-off power (R67) 184.75 to 64.72 mW
 =============================================== ==================== ===================
+
+
+Power at 175 MHz (release 2.0)
+==============================
+
+Release 2.0 runs ``clk`` at 5.714 ns, 1.12 times release 1.2's rate, on layouts built again for
+that period (``runs/r75_release_2_0_layout.rst``). Sign-off measures power as before, on the locked
+bench's workload at the signed-off period, so the figures below are power at 175 MHz. A frame takes
+327,680 cycles in both releases, 2.097 ms in 1.2 and 1.872 ms in 2.0, and the energy a frame is the
+power times that time. ``scripts/power_breakdown.py`` split the partition's run as it split 1.2's.
+
+========================================= ============ ============
+partition, by group (mW)                  1.2 (R61)    2.0 (R76)
+========================================= ============ ============
+clock tree, cells                          1.76         3.03
+clock tree, wire and clock pins            1.85         2.12
+flops, clock pins                          5.42         6.09
+flops, data                                2.32         2.57
+hold feedback logic                        0.08         0.09
+logic                                      3.05         3.58
+SRAMs                                      0.11         0.12
+leakage                                    0.01         0.01
+total (``power_mw``)                      14.59        17.62
+========================================= ============ ============
+
+=============================== ============== ============== ============
+figure                          1.2            2.0            change
+=============================== ============== ============== ============
+partition power (mW)            14.59 (R61)    17.62 (R76)    +20.7%
+partition energy a frame (uJ)   30.60          32.98          +7.8%
+top power, four partitions (mW)  64.72 (R67)    77.64 (R79)    +20.0%
+top energy a frame (uJ)         135.73         145.37         +7.1%
+top's own part (mW)             6.36           7.18           +12.9%
+=============================== ============== ============== ============
+
+The frequency alone would give 16.34 mW in the partition. Most of the rest is the clock tree's
+own cells: release 2.0 builds the tree of ``buf_8`` and ``buf_16`` alone, which keeps the
+registers within 0.09 ns of each other and leaves room in the domain skew for the SRAMs' advance,
+and those cells take 3.03 mW where release 1.2's mixed sizes took 1.76 mW (1.97 mW at the new
+rate). The logic grows by 0.16 mW over the frequency's share, from the clustered reset and
+scan-enable trees and the repair for the shorter period. The energy a frame rises by less than
+10%.
