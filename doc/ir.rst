@@ -86,10 +86,8 @@ netlist is missing from its level's sign-off power table, which then belongs to 
 Results
 =======
 
-The tables below name the commit and layouts of the run that made them. Until ``make ir`` has run
-on release 2.0's layouts, which takes the window power at 5.714 ns, they are release 1.2's run R68
-at 156.25 MHz. Its windows last 128 ns and their start times count release 1.2's cycles, and the
-drop of release 2.0 stays unchecked until then. Shift runs on the tester's clock, so the core clock
+The tables below name the commit and layouts of the run that made them: run R81 on release 2.0's
+layouts, with the window power at 5.714 ns. Shift runs on the tester's clock, so the core clock
 changes only the func and peak cases, while the new layouts can move all three.
 
 .. include:: ir_results.inc
@@ -98,13 +96,15 @@ changes only the func and peak cases, while the new layouts can move all three.
 What the results show
 =====================
 
-In release 1.2's run (R68) no rail is over the limit. Shift comes closest, because every flop of
-both levels toggles in it and every bank clock gate is open there through ``scan_en``.
+In release 2.0's run (R81) no rail is over the limit: 0.44% at 1.25 times the workload, 0.68% in
+the busiest window and 1.57% in shift (release 1.2, R68: 0.37%, 0.55% and 1.58%). Shift comes
+closest, because every flop of both levels toggles in it and every bank clock gate is open there
+through ``scan_en``.
 
 From release 1.2 the busiest window of the workload is not in the traffic but in the core reset at
 its start, cycles 9 to 28: every bank clock gate is open while the core reset is asserted
 (Dill-CFAR power, Clock-gating plan, rule G5), so every flop of both levels takes every edge there,
-as all of them did in release 1.1. That window draws 2.75 times the workload's average, because the
+as all of them did in release 1.1. That window draws 2.89 times the workload's average (R81; 2.75 in R68), because the
 gates keep the rest of the run far below it, and more than 1.25 times the average, so the func
 case does not cover it; it is timed and its drop checked on its own, which is what the peak case is
 for, and it stays at about a quarter of the limit. The shift case, with every flop toggling, is
