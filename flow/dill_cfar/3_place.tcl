@@ -51,7 +51,12 @@ foreach net $supply_nets {
   check_power_grid -net $net -dont_require_terminals
 }
 
-# Placed timing
+# Placed timing. The tree stage clocks the queue SRAMs ahead of the registers, so their reads are
+# timed with that advance here, as in the partition's placement; this stage repairs no setup.
+source $flow_dir/settings_route.tcl
+foreach name $sram_clock_pins {
+  set_clock_latency -[format %.3f $sram_clock_advance] [get_pins -hierarchical */$name]
+}
 estimate_parasitics -placement
 report_stage_timing 3_place
 
