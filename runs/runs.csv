@@ -81,3 +81,4 @@ R78,d8792b7,both,own checks and views,0.016,0.000,0.076,,,,"make views (port che
 R79,d8792b7,dill_cfar,sign-off,0.051,0.000,0.077,0,0,150964,"whole sign-off with --record on R75's top: 31 checks PASS, period 5.714 ns (goal PASS), power 77.64 mW on the workload (1.2: 64.72 at 6.4), goal 147.8 PASS, mutants 28 of 30 and 19 of 20, drc, lvs, antenna, IR PASS; crossings failed on an entry that the new stitch left matching nothing (chain 0 no longer ends on the ring's update toggle), and frozen refused the round without an edit as its own start; the entry and the frozen table were taken out at eee1f4c, where signoff --only crossings,frozen gives crossings PASS and frozen N/A"
 R80,6e160ef,dill_cfar,BIST handshake timing,,,,,,,"make bist-timing: the bench's bist run at 5.714 ns with the BIST probe, 68,547 cycles, BENCH PASS"
 R81,622a98e,both,IR,,,,,,,"make ir on R75's layouts at 5.714 ns (28 minutes; uncommitted changes were documents only): func 1.25 x 77.64 mW = 97.0 mW: VDD 0.441%, VSS 0.430%; shift with every flop toggling and every gate open, 256.0 mW: 1.502%, 1.572%; busiest 20-cycle window (the core reset at the start, cycles 9 to 28, 224.1 mW): 0.669%, 0.682%; limit 2%"
+R83,eee1f4c,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of eee1f4c with an empty HOME, beside the release run: 18 of 19 steps passed; the floorplan step failed its stage check on the top's placed estimate (-0.344 ns against -0.29 ns, the queue reads at ideal clocks); 7d8dccd times them with the planned advance, and make 3_place-dill_cfar floorplan-check in the same clone gave the same placement (MD5 700a3683) and PASS (+0.016 ns)"
