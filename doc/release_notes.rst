@@ -2,6 +2,70 @@
 Dill-CFAR release notes
 =======================
 
+Release 2.0
+===========
+
+Release 2.0 is the 175 MHz speed grade: the core clock ``clk`` at 5.714 ns in func and bist, with
+release 1.2's function at every port in every mode, its outline, pins and pin order, and every
+other target of the specification. A frame of 327,680 cycles takes 1.87 ms instead of 2.10 ms.
+Capture stays at 10 ns and the shift slots at 40 ns from the tester's clock, and ``ring_clk`` and
+``tap_tck`` keep their periods. The RTL is release 1.2's.
+
+What changed from 1.2:
+
+* Constraints: the core period in func and bist, the partition's output budgets (the period less
+  2.0 ns, 3.714 ns), the top's scan and core-reset ports at 40% of the period (2.286 ns), and the
+  reset and crossing bounds of one core period (5.714 ns). The magnitude and detection streams
+  keep 4.16 and 2.9 ns. The sign-off configurations of both levels hold a goal of 5.714 ns on the
+  period.
+* Synthesis counts the constraints' 5% late derate in its estimate.
+* Layout, both levels anew (``runs/r75_release_2_0_layout.rst``): the partition's SRAM reads
+  timed with their planned clock advance at placement and repaired after it at the tree stage,
+  setup repaired 0.2 ns past zero at placement and to 0.1 ns at global route, the core reset's and
+  scan enable's trees built in clusters of eight and bounded so that the partition's views ask
+  ``rst_n`` 2.47 ns and ``scan_en`` 0.13 ns ahead of the clock (3.83 and 3.47 ns in 1.2), a clock
+  tree of the two strongest buffers, and the SRAM clocks 0.38 ns ahead; at the top, a driver of its
+  own for each partition's ``rst_n``, the queue SRAMs 0.36 ns ahead, the input ports' first cells
+  left to port buffering, and hold repaired on the extracted routes alone (finding F1).
+* The top's ECO round has no edit: both edits tried for the queue reads widened the top's clock
+  domain past 0.6 ns.
+* Views: LEF, Liberty, stand-alone SDC and STIL written again at the new period. The LEF equals
+  1.2's in size, pins, pin order and obstructions; the antenna figures of 91 of its 119 pins
+  describe the new routing (``make lef-dropin`` lists them), so the chip runs its antenna check with
+  release 2.0's LEF (Dill-CFAR integration notes, Moving from release 1.2).
+
+Release 2.0 is commit 7d8dccd. On a clean clone with an empty HOME, ``make release`` rebuilt both
+levels to the layouts of R75 (the same DEFs) and gave SIGNOFF PASS under the release bars at both:
+the partition with 29 checks and the top with 32, the views rebuilt equal to the committed ones, the
+record of figures and the goals met, the period of 5.714 ns among them (R82). The layouts were first
+built in that clone at eee1f4c, whose landing checks failed the floorplan step on the top's placed
+estimate (R83); 7d8dccd times the queue reads there with their planned advance, and its top
+placement stage wrote the same database.
+
+The figures that changed from 1.2, from the runs named in ``runs/runs.csv``:
+
+============================================ ================= =================
+figure                                       1.2               2.0
+============================================ ================= =================
+core clock in func and bist (ns)             6.4               5.714
+power, partition / top (mW)                  14.59 / 64.72     17.62 / 77.64
+energy a frame, partition / top (uJ)         30.60 / 135.73    32.98 / 145.37
+sign-off setup / hold, partition (ns)        +0.416 / +0.100   +0.082 / +0.123
+sign-off setup / hold, top (ns)              +0.410 / +0.077   +0.051 / +0.077
+flat setup / hold (ns)                       +0.369 / +0.041   +0.016 / +0.076
+skew, top with SRAMs / hierarchy (ns)        0.506 / 0.484     0.540 / 0.590
+hold cells, partition / top                  0.70% / 1.97%     0.68% / 1.32%
+synthesized cells, partition / top           24,829 / 4,194    25,816 / 4,199
+utilization of the partition, placed / final 58.3% / 59.8%     59.0% / 62.3%
+views' setup on ``rst_n`` / ``scan_en`` (ns) 3.83 / 3.47       2.47 / 0.13
+LEF pins with new antenna figures            59 of 119 (1.1)   91 of 119 (1.2)
+============================================ ================= =================
+
+Open in 2.0: the partition's clock tree, which is not shorter than 1.2's (finding F2); the queue
+reads, which the top's domain skew leaves about 0.05 ns to grow; the SRAMs' minimum cycle, which
+the kit does not give; the speed grade resting on static timing; and the items of earlier releases
+that the README still lists.
+
 Release 1.2
 ===========
 
@@ -67,7 +131,8 @@ shift simulation (bits)                      40,285            40,303
 utilization of the partition, final          65.4%             59.8%
 ============================================ ================= =================
 
-Open in 1.2: the LEF's antenna figures (above, in ``signoff/pending``); the proof of 1.2 against
+Open in 1.2: the LEF's antenna figures (above, listed in ``signoff/pending`` until release 2.0,
+which no longer holds them to 1.1's); the proof of 1.2 against
 1.1 (``make -k release-equiv``) fails in the partition at a reset released on a clock edge and at
 ``bist_mode`` raised during a read, and ends undecided at the top, so function rests on the
 bench, the partition bench, the lockstep comparison of the top and sign-off's checks; design

@@ -82,3 +82,4 @@ R79,d8792b7,dill_cfar,sign-off,0.051,0.000,0.077,0,0,150964,"whole sign-off with
 R80,6e160ef,dill_cfar,BIST handshake timing,,,,,,,"make bist-timing: the bench's bist run at 5.714 ns with the BIST probe, 68,547 cycles, BENCH PASS"
 R81,622a98e,both,IR,,,,,,,"make ir on R75's layouts at 5.714 ns (28 minutes; uncommitted changes were documents only): func 1.25 x 77.64 mW = 97.0 mW: VDD 0.441%, VSS 0.430%; shift with every flop toggling and every gate open, 256.0 mW: 1.502%, 1.572%; busiest 20-cycle window (the core reset at the start, cycles 9 to 28, 224.1 mW): 0.669%, 0.682%; limit 2%"
 R83,eee1f4c,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of eee1f4c with an empty HOME, beside the release run: 18 of 19 steps passed; the floorplan step failed its stage check on the top's placed estimate (-0.344 ns against -0.29 ns, the queue reads at ideal clocks); 7d8dccd times them with the planned advance, and make 3_place-dill_cfar floorplan-check in the same clone gave the same placement (MD5 700a3683) and PASS (+0.016 ns)"
+R82,7d8dccd,both,release,0.051,0.000,0.077,0,0,150964,"make release on a clean clone with an empty HOME: layouts built at eee1f4c, then make release at 7d8dccd (the top's placement stage again, the same database); both layouts equal to R75's DEFs (MD5 260a5ae3 partition, d9ebd544 top 7_eco); cfar_partition SIGNOFF PASS (29 checks) and dill_cfar SIGNOFF PASS (32 checks, views rebuilt equal to the committed ones, record of figures, goals incl. period 5.714 ns and power) under the release bars; signoff lock PASS in the project's checkout; the own checks, scan checks, equivalence of the final and ECO netlists, planted-fault runs on the routed netlists and flat IR of make signoff's last step pass (make exit 0)"
