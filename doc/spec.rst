@@ -408,17 +408,25 @@ Three crossings join the ring and the core:
   except in the first 32 ``ring_clk`` cycles after a reset of either side
   (see Resets).
 
+The status handshake holds its rule whatever the host does with its clocks
+and resets: the core loads its status word only while the ring side cannot
+copy it, and the ring side copies only a word that the core holds for a
+request raised after the core's latest reset. The ring half of the handshake
+(the synchronizer of the core's request and the acknowledge) is reset by a
+reset of either side: ``rst_n`` and ``ring_rst_n`` clear it at once, whether
+``ring_clk`` runs or not, and it is released through a two-stage
+synchronizer on ``ring_clk``. A core reset therefore clears a request that
+the ring side had already synchronized, and the held status word in the
+ring domain keeps the last word that a completed copy brought. After a core
+reset the core waits 16 cycles, loads its word and raises a new request;
+the ring side answers it on its own clock once its half is out of reset.
+``ring_clk`` may be stopped and restarted at any phase and for any time,
+across any order of core, ring and TAP resets, and a BIST run or scan may be
+entered meanwhile; a stopped ``ring_clk`` only delays the handshake.
+
 Two updates must be at least 4 ``ring_clk`` cycles apart, so that the core
 has staged the first word before the shadow changes again. A full reload
 always meets this.
-
-``ring_clk`` must keep running through a core reset and for 4 cycles after
-its release. A handshake that a stopped ``ring_clk`` leaves open is forgotten
-by the core's reset but not by the ring, which then copies the held word on
-its first edge after the restart, whether or not the core is loading it at
-that moment, and the word can be torn. A host that stops ``ring_clk`` across
-a core reset must apply ``ring_rst_n`` after restarting it and before the
-next update.
 
 
 TAP and BIST
@@ -488,10 +496,13 @@ accepts a transfer while the logic behind it is in reset.
        core then asks for the shadow configuration again and holds
        ``mag_tready`` low until the word has arrived and all partitions are
        out of reset, then discards beats until ``mag_tuser``. The ring and
-       the TAP are not affected. The ring keeps the last status word it
-       received, from before the reset, until the first handshake after the
-       release, which completes within 12 ``ring_clk`` cycles of it. That
-       first word may still show bit 2 clear.
+       the TAP are not affected, except the ring half of the status
+       handshake, which the reset clears (see Register ring and crossings).
+       The ring keeps the last status word it received, from before the
+       reset, until the first handshake after the release, which completes
+       within 12 ``ring_clk`` cycles of it, or within 8 ``ring_clk`` cycles
+       of the clock's restart where ``ring_clk`` was stopped, whichever is
+       later. That first word may still show bit 2 clear.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Resets the ring register, the shadow (to the defaults), the held
