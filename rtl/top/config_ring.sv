@@ -6,12 +6,15 @@
 // reset stays inactive for four more core cycles. After its own reset the core
 // asks for the shadow again with a request toggle, which the ring side answers
 // by flipping the update toggle. The status word goes back to the ring by a
-// four-phase request and acknowledge. Its bit 23 is sticky: the detection
-// queue has held 512 records since the core's reset.
+// four-phase request and acknowledge, whose ring half is reset by a reset of
+// either side, so that a core reset also clears a request that the ring has
+// synchronized, even with ring_clk stopped. Its bit 23 is sticky: the
+// detection queue has held 512 records since the core's reset.
 module config_ring (
   // Ring side
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_status_rst_n,
   input  logic        ring_in,
   input  logic        ring_update,
   output logic        ring_out,
@@ -51,6 +54,7 @@ module config_ring (
 
   logic request_ring;
   logic status_request_ring;
+  logic status_copy;
 
   sync_2ff u_sync_config_request (
     .clk   (ring_clk),
@@ -59,9 +63,13 @@ module config_ring (
     .q     (request_ring)
   );
 
+  // The ring half of the status handshake is reset by the core's reset as
+  // well as the ring's: asserted at once, even with ring_clk stopped, and
+  // released through a synchronizer on ring_clk. A request from before a core
+  // reset is therefore never answered.
   sync_2ff u_sync_status_request (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (ring_status_rst_n),
     .d     (status_request_q),
     .q     (status_request_ring)
   );
@@ -84,7 +92,6 @@ module config_ring (
       ring_alive_q    <= 1'b0;
       prime_q         <= 2'd0;
       request_seen_q  <= 1'b0;
-      status_ack_q    <= 1'b0;
       status_ring_q   <= 24'd0;
     end else begin
       // Ring register
@@ -108,12 +115,22 @@ module config_ring (
       request_seen_q <= request_ring;
 
       // Status capture
-      if (status_request_ring && !status_ack_q) begin
+      if (status_copy) begin
         status_ring_q <= status_held_q;
-        status_ack_q  <= 1'b1;
-      end else if (!status_request_ring && status_ack_q) begin
-        status_ack_q <= 1'b0;
       end
+    end
+  end
+
+  // Status acknowledge
+  assign status_copy = status_request_ring && !status_ack_q;
+
+  always_ff @(posedge ring_clk or negedge ring_status_rst_n) begin
+    if (!ring_status_rst_n) begin
+      status_ack_q <= 1'b0;
+    end else if (status_copy) begin
+      status_ack_q <= 1'b1;
+    end else if (!status_request_ring && status_ack_q) begin
+      status_ack_q <= 1'b0;
     end
   end
 
@@ -258,9 +275,10 @@ module config_ring (
 
   assign status_now = {queue_held_q, frames_closed_q, flags_seen_q, config_ready, bist_fail, bist_done};
 
-  // After a core reset the first handshake waits 16 cycles, long enough for
-  // the ring side to see the old request fall. The held word has no reset, so
-  // a core reset never changes it under a capture on the ring side.
+  // After a core reset the first handshake waits 16 cycles. The core's reset
+  // has cleared the ring half of the handshake, so no copy on the ring side
+  // answers a request from before it. The held word has no reset: a core
+  // reset never changes it under a capture on the ring side.
   assign status_capture = !status_request_q && !status_ack_core && (status_wait_q == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin

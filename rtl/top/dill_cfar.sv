@@ -71,6 +71,8 @@ module dill_cfar (
   logic datapath_rst_request_n;
   logic bist_datapath_rst_n;
   logic ring_rst_sync_n;
+  logic status_rst_request_n;
+  logic ring_status_rst_n;
   logic tap_rst_request_n;
   logic tap_rst_sync_n;
 
@@ -98,6 +100,16 @@ module dill_cfar (
     .rst_n_out (ring_rst_sync_n)
   );
 
+  // The ring half of the status handshake is reset by either side's reset
+  assign status_rst_request_n = ring_rst_n && rst_n;
+
+  reset_sync u_reset_status (
+    .clk       (ring_clock),
+    .rst_n_in  (status_rst_request_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ring_status_rst_n)
+  );
+
   // The TAP stays in reset in scan modes
   assign tap_rst_request_n = tap_trst_n && !scan_mode;
 
@@ -121,21 +133,22 @@ module dill_cfar (
   logic        queue_full;
 
   config_ring u_config_ring (
-    .ring_clk     (ring_clock),
-    .ring_rst_n   (ring_rst_sync_n),
-    .ring_in      (ring_in),
-    .ring_update  (ring_update),
-    .ring_out     (ring_out),
-    .clk          (shift_clk_top),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .bist_done    (result_done),
-    .bist_fail    (result_fail),
-    .frame_closed (frame_closed),
-    .closed_flags (closed_flags),
-    .queue_full   (queue_full),
-    .config_word  (config_word),
-    .config_ready (config_ready)
+    .ring_clk          (ring_clock),
+    .ring_rst_n        (ring_rst_sync_n),
+    .ring_status_rst_n (ring_status_rst_n),
+    .ring_in           (ring_in),
+    .ring_update       (ring_update),
+    .ring_out          (ring_out),
+    .clk               (shift_clk_top),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .bist_done         (result_done),
+    .bist_fail         (result_fail),
+    .frame_closed      (frame_closed),
+    .closed_flags      (closed_flags),
+    .queue_full        (queue_full),
+    .config_word       (config_word),
+    .config_ready      (config_ready)
   );
 
   logic        tap_bist_request;
