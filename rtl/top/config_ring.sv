@@ -6,15 +6,18 @@
 // reset stays inactive for four more core cycles. After its own reset the core
 // asks for the shadow again with a request toggle, which the ring side answers
 // by flipping the update toggle. The status word goes back to the ring by a
-// four-phase request and acknowledge, whose ring half is reset by a reset of
-// either side, so that a core reset also clears a request that the ring has
-// synchronized, even with ring_clk stopped. Its bit 23 is sticky: the
-// detection queue has held 512 records since the core's reset.
+// four-phase request and acknowledge. The ring side captures the held word
+// when it acknowledges and shows it two ring_clk edges later, only if no core
+// reset was seen meanwhile; the core's reset reaches the ring side through a
+// reset synchronizer and a two-flop synchronizer, so it is seen even where
+// ring_clk was stopped across it, and no ring register that decides a capture
+// changes between ring_clk edges. Its bit 23 is sticky: the detection queue
+// has held 512 records since the core's reset.
 module config_ring (
   // Ring side
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        ring_status_rst_n,
+  input  logic        ring_core_rst_n,
   input  logic        ring_in,
   input  logic        ring_update,
   output logic        ring_out,
@@ -46,6 +49,8 @@ module config_ring (
   logic        update_toggle_q;
   logic        ring_alive_q;
   logic        status_ack_q;
+  logic [23:0] status_capture_q;
+  logic [1:0]  status_pending_q;
   logic [23:0] status_ring_q;
 
   //--------------------------------------------------------------------------
@@ -54,7 +59,8 @@ module config_ring (
 
   logic request_ring;
   logic status_request_ring;
-  logic status_copy;
+  logic core_reset_ring;
+  logic status_capture_ring;
 
   sync_2ff u_sync_config_request (
     .clk   (ring_clk),
@@ -63,13 +69,9 @@ module config_ring (
     .q     (request_ring)
   );
 
-  // The ring half of the status handshake is reset by the core's reset as
-  // well as the ring's: asserted at once, even with ring_clk stopped, and
-  // released through a synchronizer on ring_clk. A request from before a core
-  // reset is therefore never answered.
   sync_2ff u_sync_status_request (
     .clk   (ring_clk),
-    .rst_n (ring_status_rst_n),
+    .rst_n (ring_rst_n),
     .d     (status_request_q),
     .q     (status_request_ring)
   );
@@ -92,7 +94,10 @@ module config_ring (
       ring_alive_q    <= 1'b0;
       prime_q         <= 2'd0;
       request_seen_q  <= 1'b0;
-      status_ring_q   <= 24'd0;
+      status_ack_q     <= 1'b0;
+      status_capture_q <= 24'd0;
+      status_pending_q <= 2'b00;
+      status_ring_q    <= 24'd0;
     end else begin
       // Ring register
       if (ring_update) begin
@@ -114,25 +119,41 @@ module config_ring (
       end
       request_seen_q <= request_ring;
 
-      // Status capture
-      if (status_copy) begin
-        status_ring_q <= status_held_q;
+      // Status capture and acknowledge. A core reset seen on the ring side
+      // ends the handshake and drops a capture not yet shown.
+      if (core_reset_ring) begin
+        status_ack_q <= 1'b0;
+      end else if (status_capture_ring) begin
+        status_ack_q <= 1'b1;
+      end else if (!status_request_ring && status_ack_q) begin
+        status_ack_q <= 1'b0;
+      end
+      if (status_capture_ring) begin
+        status_capture_q <= status_held_q;
+      end
+      status_pending_q <= {status_pending_q[0] && !core_reset_ring, status_capture_ring};
+
+      // The capture is shown two edges later. A capture that answered a
+      // request from before a core reset, made on the first edges after
+      // ring_clk restarts, is dropped here: by then the reset is seen.
+      if (status_pending_q[1] && !core_reset_ring) begin
+        status_ring_q <= status_capture_q;
       end
     end
   end
 
-  // Status acknowledge
-  assign status_copy = status_request_ring && !status_ack_q;
+  // The core's reset on the ring side. Its synchronizer's output falls at
+  // once and stays low until two ring_clk edges after the release, so a reset
+  // made while ring_clk was stopped is still seen after the restart. Only the
+  // synchronized copy below decides anything, on ring_clk edges.
+  sync_2ff u_sync_core_reset (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (!ring_core_rst_n),
+    .q     (core_reset_ring)
+  );
 
-  always_ff @(posedge ring_clk or negedge ring_status_rst_n) begin
-    if (!ring_status_rst_n) begin
-      status_ack_q <= 1'b0;
-    end else if (status_copy) begin
-      status_ack_q <= 1'b1;
-    end else if (!status_request_ring && status_ack_q) begin
-      status_ack_q <= 1'b0;
-    end
-  end
+  assign status_capture_ring = status_request_ring && !status_ack_q && !core_reset_ring;
 
   assign ring_out = ring_q[0];
 

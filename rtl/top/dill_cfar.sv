@@ -71,8 +71,7 @@ module dill_cfar (
   logic datapath_rst_request_n;
   logic bist_datapath_rst_n;
   logic ring_rst_sync_n;
-  logic status_rst_request_n;
-  logic ring_status_rst_n;
+  logic ring_core_rst_n;
   logic tap_rst_request_n;
   logic tap_rst_sync_n;
 
@@ -100,14 +99,12 @@ module dill_cfar (
     .rst_n_out (ring_rst_sync_n)
   );
 
-  // The ring half of the status handshake is reset by either side's reset
-  assign status_rst_request_n = ring_rst_n && rst_n;
-
+  // The core's reset as the ring side sees it, for the status handshake
   reset_sync u_reset_status (
     .clk       (ring_clock),
-    .rst_n_in  (status_rst_request_n),
+    .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (ring_status_rst_n)
+    .rst_n_out (ring_core_rst_n)
   );
 
   // The TAP stays in reset in scan modes
@@ -135,7 +132,7 @@ module dill_cfar (
   config_ring u_config_ring (
     .ring_clk          (ring_clock),
     .ring_rst_n        (ring_rst_sync_n),
-    .ring_status_rst_n (ring_status_rst_n),
+    .ring_core_rst_n   (ring_core_rst_n),
     .ring_in           (ring_in),
     .ring_update       (ring_update),
     .ring_out          (ring_out),
