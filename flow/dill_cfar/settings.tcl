@@ -58,6 +58,11 @@ set scan_twins {
 }
 set scan_enable_port scan_en
 
+# Placement: the queue's read registers, on the scan flop whose setup from D is shortest, after the stitch
+set read_capture_registers {u_det_queue.bank0_read_q* u_det_queue.bank1_read_q*}
+set read_capture_master sg13g2_sdfbbp_1
+set read_capture_count 96
+
 # Power grid: ring in the margins, TopMetal1 trunks, TopMetal2 straps, Metal5 over the queue SRAMs.
 # The ring keeps out of the partitions' 5 um halo, which would cut its TopMetal1, and fits in the
 # 18.9 um margin.
