@@ -165,7 +165,7 @@ foreach net [clock_nets_below $roots] {
 }
 puts "clock tree nets: [join [lmap net $tree_nets {$net getName}]]"
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -clk_nets [lmap net $tree_nets {$net getName}]
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -clk_nets [lmap net $tree_nets {$net getName}]
 report_cts
 estimate_parasitics -placement
 
@@ -599,10 +599,10 @@ dict for {name branch} $branches {
 read_constraints
 estimate_parasitics -placement
 
-# Queue read registers clocked a little after the registers' mean. They capture the SRAMs' reads,
-# which take 5.6 ns, and sat below the mean, while the domain's latest registers lie higher, so a
-# chain ahead of their gate gives the reads time without widening the domain's skew.
-foreach name $read_register_gates {
+# Queue read registers clocked a fixed time after their bank's SRAM. They capture the SRAMs' reads,
+# which take 5.6 ns, so a chain ahead of their gate gives the reads time; aimed at the SRAM's own
+# clock, the read's skew does not follow the drift of the registers' mean.
+foreach name $read_register_gates sram $read_register_srams {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} { error "read registers: no gate $name" }
   set pins {}
@@ -610,16 +610,41 @@ foreach name $read_register_gates {
     set iterm [lindex $load 0]
     if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins [pin_of $iterm] }
   }
-  set aim [expr {[register_mean $scene] + $read_register_delay}]
-  set chain 0
-  while {[mean [lmap pin $pins { rise_arrival $pin $scene }]] < $aim - $read_chain_step / 2 && $chain < $read_chain_limit} {
-    insert_buffer -buffer_cell $read_chain_buffer -load_pins [get_pins $name/CLK] -location [location_of $gate] \
-      -buffer_name read_clock -net_name read_clock
+  set sram_clock [get_pins $sram/A_CLK]
+  if {![llength $sram_clock]} { error "read registers: no SRAM clock pin $sram/A_CLK" }
+  set aim [expr {[rise_arrival $sram_clock $scene] + $read_sram_skew}]
+  set chain {}
+  while {[mean [lmap pin $pins { rise_arrival $pin $scene }]] < $aim && [llength $chain] < $read_chain_limit} {
+    set buffer [insert_buffer -buffer_cell $read_chain_buffer -load_pins [get_pins $name/CLK] \
+      -location [location_of $gate] -buffer_name read_clock -net_name read_clock]
     estimate_parasitics -placement
-    incr chain
+    lappend chain [get_full_name $buffer]
   }
-  puts [format "read registers of %s: %d buffers ahead, mean at %.3f ns, aim %.3f ns" $name $chain \
-    [mean [lmap pin $pins { rise_arrival $pin $scene }]] $aim]
+  # The smallest buffer steps by about 0.07 ns, and the stronger ones are a little faster: of every
+  # choice of sizes for the chain's buffers, the one that lands nearest the aim is kept
+  set choices [list {}]
+  foreach buffer $chain {
+    set longer {}
+    foreach choice $choices {
+      foreach master $read_chain_sizes { lappend longer [concat $choice [list $master]] }
+    }
+    set choices $longer
+  }
+  set best ""
+  foreach choice $choices {
+    if {![llength $choice]} { continue }
+    foreach buffer $chain master $choice { replace_cell $buffer $master }
+    estimate_parasitics -placement
+    set miss [expr {abs([mean [lmap pin $pins { rise_arrival $pin $scene }]] - $aim)}]
+    if {$best eq "" || $miss < [lindex $best 1]} { set best [list $choice $miss] }
+  }
+  if {$best ne ""} {
+    foreach buffer $chain master [lindex $best 0] { replace_cell $buffer $master }
+    estimate_parasitics -placement
+  }
+  puts [format "read registers of %s: %d buffers ahead (%s), mean at %.3f ns, aim %.3f ns, %.3f ns after the SRAM" \
+    $name [llength $chain] [join [lindex $best 0] {, }] [mean [lmap pin $pins { rise_arrival $pin $scene }]] $aim \
+    [expr {[mean [lmap pin $pins { rise_arrival $pin $scene }]] - [rise_arrival $sram_clock $scene]}]]
 }
 
 # Setup repair at both corners

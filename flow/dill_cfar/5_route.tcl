@@ -209,11 +209,161 @@ proc extract {parasitics} {
   read_spef $parasitics
 }
 
+# Queue reads on the extracted wires (doc/timing.rst, Timing plan for release 2.1). Each bank's
+# read registers are clocked behind a chain of buffers that the tree stage sized on placement
+# estimates, which the extracted wires move by up to 0.03 ns either way. On the extracted wires,
+# at the slow corner in func, each bank's registers must lie far enough after their SRAM for the
+# reads (the band's low end, midway arrivals) and their latest no further after the earlier SRAM
+# than the domain's spread allows (the band's high end). Each chain's buffers take the sizes that
+# leave the most margin to both ends, about 0.01 to 0.03 ns apart; where no choice of sizes meets
+# the band, one buffer goes in or out at the gate first (about 0.07 ns). The touched nets are
+# routed again and the figures read once more.
+proc read_register_pins {pattern} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {![llength $pins]} { error "read registers: none match $pattern" }
+  return $pins
+}
+proc read_band_margin {pins sram earliest scene} {
+  global read_skew_band
+  set arrivals [lmap pin $pins { rise_arrival $pin $scene }]
+  set skew [expr {[mean $arrivals] - [rise_arrival [get_pins $sram/A_CLK] $scene]}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - $earliest}]
+  list [expr {min($skew - [lindex $read_skew_band 0], [lindex $read_skew_band 1] - $spread)}] $skew $spread
+}
+proc read_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match read_clock* [$driver getName]]} { break }
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+proc read_chain_sizing {chain pins sram earliest scene} {
+  global read_chain_sizes
+  set choices [list {}]
+  foreach buffer $chain {
+    set longer {}
+    foreach choice $choices {
+      foreach master $read_chain_sizes { lappend longer [concat $choice [list $master]] }
+    }
+    set choices $longer
+  }
+  set best ""
+  foreach choice $choices {
+    foreach buffer $chain master $choice { replace_cell $buffer $master }
+    set margin [lindex [read_band_margin $pins $sram $earliest $scene] 0]
+    if {$best eq "" || $margin > [lindex $best 1]} { set best [list $choice $margin] }
+  }
+  foreach buffer $chain master [lindex $best 0] { replace_cell $buffer $master }
+  return $best
+}
+extract $parasitics
+record_timing extracted
+set earliest [tcl::mathfunc::min {*}[lmap sram $read_register_srams { rise_arrival [get_pins $sram/A_CLK] $read_scene }]]
+set touched {}
+foreach gate_name $read_register_gates sram $read_register_srams pattern $read_capture_registers {
+  set gate [$block findInst $gate_name]
+  set pins [read_register_pins $pattern]
+  lassign [read_band_margin $pins $sram $earliest $read_scene] margin skew spread
+  set before [format "%.3f ns after the SRAM, latest %.3f ns after the earlier SRAM" $skew $spread]
+  set chain [read_chain $gate]
+  set sizes [lmap buffer $chain { [[$block findInst $buffer] getMaster] getName }]
+  set action none
+  if {$margin < 0} {
+    lassign [read_chain_sizing $chain $pins $sram $earliest $read_scene] sized sized_margin
+    set action [format "sizes %s (margin %.3f ns)" [join $sized {, }] $sized_margin]
+    if {$sized_margin < 0} {
+      # Sizes alone leave the band: one buffer in or out as well, whichever way the band was
+      # missed, and the better of the two kept
+      foreach buffer $chain master $sizes { replace_cell $buffer $master }
+      if {$skew < [lindex $read_skew_band 0] || ![llength $chain]} {
+        lassign [$gate getLocation] x y
+        set added [insert_buffer -buffer_cell $read_chain_buffer -load_pins [get_pins $gate_name/CLK] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name read_clock \
+          -net_name read_clock]
+        set change "one buffer in"
+      } else {
+        set buffer [$block findInst [lindex $chain 0]]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        set removed [list [$buffer getName] [[$buffer getMaster] getName] $input [$output getName]]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set change "one buffer out"
+      }
+      lassign [read_chain_sizing [read_chain $gate] $pins $sram $earliest $read_scene] choice changed_margin
+      if {$changed_margin > $sized_margin} {
+        set action [format "%s, sizes %s (margin %.3f ns)" $change [join $choice {, }] $changed_margin]
+      } else {
+        # The sizes alone came nearer: the chain goes back as it was, with those sizes
+        if {$change eq "one buffer in"} {
+          set buffer [$block findInst [get_full_name $added]]
+          set input [[$buffer findITerm A] getNet]
+          set output [[$buffer findITerm X] getNet]
+          [$gate findITerm CLK] disconnect
+          [$gate findITerm CLK] connect $input
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        } else {
+          lassign $removed name master input output_name
+          insert_buffer -buffer_cell $master -load_pins [get_pins $gate_name/CLK] \
+            -location [list [ord::dbu_to_microns [lindex [$gate getLocation] 0]] \
+            [ord::dbu_to_microns [lindex [$gate getLocation] 1]]] -buffer_name read_clock -net_name read_clock
+        }
+        foreach buffer [read_chain $gate] master $sized { replace_cell $buffer $master }
+        append action ", kept: $change left the band further"
+      }
+    }
+    lappend touched $gate_name
+  }
+  lassign [read_band_margin $pins $sram $earliest $read_scene] margin skew spread
+  puts [format "read registers of %s: %s; %s: %.3f and %.3f ns (band %.3f to %.3f ns)" $gate_name $before \
+    $action $skew $spread {*}$read_skew_band]
+  record extracted [format "read_band %s %.3f %.3f %s" $gate_name $skew $spread [string map {" " _ , ""} $action]]
+}
+if {[llength $touched]} {
+  global_route -start_incremental
+  foreach gate_name $touched {
+    set nets [list [[[$block findInst $gate_name] findITerm CLK] getNet]]
+    foreach buffer [read_chain [$block findInst $gate_name]] {
+      lappend nets [[[$block findInst $buffer] findITerm A] getNet]
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc.rpt
+  record read_chain router_violations [violation_count $reports/drc.rpt]
+  extract $parasitics
+  record_timing read_chain
+  set earliest [tcl::mathfunc::min {*}[lmap sram $read_register_srams { rise_arrival [get_pins $sram/A_CLK] $read_scene }]]
+  foreach gate_name $read_register_gates sram $read_register_srams pattern $read_capture_registers {
+    lassign [read_band_margin [read_register_pins $pattern] $sram $earliest $read_scene] margin skew spread
+    puts [format "read registers of %s once routed again: %.3f ns after the SRAM, latest %.3f ns after the earlier SRAM" \
+      $gate_name $skew $spread]
+    record read_chain [format "read_band %s %.3f %.3f" $gate_name $skew $spread]
+  }
+}
+
 # Repair on extracted wires. Hold at the scan ports and partition pins came out up to 0.2 ns
 # worse than at global route, so what the extraction shows is repaired, in two rounds at most,
 # and the touched nets are routed again.
-extract $parasitics
-record_timing extracted
 for {set round 1} {$round <= $extracted_repair_rounds} {incr round} {
   if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin} { break }
   global_route -start_incremental

@@ -8,6 +8,12 @@ set timing_corners {slow fast}
 set cts_cluster_size 8
 set cts_max_skew 0.3
 
+# Clock tree: built of the two strongest buffers, as in the partition. With the kit's whole range
+# the builder gave the output stage's gated bank a level of sg13g2_buf_2, which clocked its 49
+# registers 0.19 ns past the top registers' mean and set the domain's spread with the queue SRAMs
+# at 0.607 ns (flat timing, release 2.1's first layout).
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+
 # Clock tree: the clock port feeds the top's gate beside it and a trunk buffer, which carries the
 # clock along the spine to the partitions' gates and the shift slot counter by the centre. Each
 # partition's gate drives a strong buffer to the partition's clock pin and a small one to its
@@ -41,18 +47,36 @@ set partition_reset_buffer sg13g2_buf_8
 # advance is held to 0.4 ns so that skew stays inside 0.6 ns, and the rest of the SRAMs' input
 # hold is left to hold repair. The window is narrower than that on placement estimates, since
 # the extracted routes moved the advance by up to 0.04 ns either way.
-set sram_clock_advance 0.36
-set sram_clock_window {0.33 0.39}
+set sram_clock_advance 0.33
+set sram_clock_window {0.30 0.36}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_tap_distance 2400.0
 
-# Clock tree: the queue read registers' gates, behind a chain that brings their registers this far
-# past the top registers' mean
+# Clock tree: the queue read registers' gates, each behind a chain that clocks its registers this
+# far after its bank's SRAM on placement estimates. The read is the SRAM's clock to output into
+# these registers, and the two clocks move nearly together from the tree's estimates to the
+# extracted routes (the skew between them within 0.03 ns either way flat in release 2.1's layouts)
+# while the registers' mean moves by 0.13 ns, so the registers are aimed at their SRAM. Flat, each
+# 0.01 ns of this skew is 0.01 ns of read slack (+0.094 ns at 0.474 ns, +0.131 ns at 0.514 ns,
+# +0.166 ns at 0.555 ns), and the latest read registers set the domain's spread with the SRAMs,
+# 0.55 ns at most, so the aim is the middle of that band. The chain is of the smallest buffer,
+# about 0.07 ns a step, until the aim is reached, and then each of its buffers takes the size
+# that brings the registers nearest the aim. A trial that made up the rest by moving the last
+# buffer away from the gate read 0.05 ns off once routed.
 set read_register_gates {u_det_queue.u_cg_bank0_read.u_icg u_det_queue.u_cg_bank1_read.u_icg}
-set read_register_delay 0.05
-set read_chain_buffer sg13g2_buf_2
-set read_chain_step 0.1
-set read_chain_limit 4
+set read_register_srams {u_det_queue.u_bank0.u_macro u_det_queue.u_bank1.u_macro}
+set read_sram_skew 0.515
+set read_chain_buffer sg13g2_buf_1
+set read_chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set read_chain_limit 3
+
+# Routing: the band of the read registers' clock on the extracted wires, at the slow corner in func
+# (midway between early and late arrivals): their mean at least this far after their SRAM, or the
+# reads have less than 0.10 ns, and their latest at most this far after the earlier queue SRAM, or
+# the domain spreads over more than 0.55 ns with the SRAMs (flat timing read 0.551 ns where this
+# figure was 0.550 ns)
+set read_scene func_slow
+set read_skew_band {0.48 0.545}
 
 # Clock tree: the register ring's registers in the scan modes, which take the gated clock through
 # the clock mux, within this of the top registers' mean
