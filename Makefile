@@ -2,6 +2,8 @@
 include tools/tools.mk
 include tools/views.mk
 include tools/eco.mk
+include tests/handshake/handshake.mk
+include tests/release_2_0/lockstep.mk
 
 LEVELS := cfar_partition dill_cfar
 LANES_TRIAL := 2 3 4 5
@@ -137,10 +139,10 @@ tm2-spacing-check:
 tm2-spacing-bad:
 	python3 tests/check_tm2_spacing/bad_inputs.py
 
-# The views' LEF against release 1.2's, which the chip holds: size, pins, order and obstructions
+# The views' LEF against release 2.0's, which the chip holds: size, pins, order and obstructions
 # equal, and the pins whose antenna figures moved listed with their differences
 lef-dropin:
-	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_1_2.lef --macro dill_cfar \
+	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_2_0.lef --macro dill_cfar \
 	    --report $(VIEWS_DIR)/lef_dropin.rst
 lef-dropin-bad:
 	python3 tests/lef_dropin/bad_inputs.py

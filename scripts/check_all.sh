@@ -10,6 +10,8 @@ steps=(
   "lane-bench make lane-bench"
   "part-bench make partition-bench partition-bench-bad"
   "lockstep   make gating-lockstep"
+  "lockstep-2 make lockstep-2-0 lockstep-2-0-bad"
+  "handshake  make handshake-bench handshake-bench-bad handshake-bench-plants"
   "bist-fault make bist-faults"
   "xcheck     make xcheck"
   "synth      make synth"
