@@ -30,49 +30,49 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.8005 ns late and 0.6986 ns early at the fast corner, at
-# u_config_ring.config_word[8]$_DFF_PP1_/CLK
+# below include: 0.8455 ns late and 0.7341 ns early at the fast corner, at
+# u_det_queue.prefetch_q[89]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 0.4624 ns late and 0.4066 ns early at the fast corner, at
-# u_config_ring.u_sync_status_request.meta_q$_DFF_PP0_/CLK
+# below include: 0.4239 ns late and 0.3705 ns early at the fast corner, at
+# u_config_ring.shadow_q[5]$_DFFE_PP1P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3073 ns late and 0.2699 ns early at the fast corner, at
-# u_jtag_tap.dr_shift_q[0]$_DFFE_PP0P_/CLK
+# below include: 0.2669 ns late and 0.2341 ns early at the fast corner, at
+# u_jtag_tap.dr_shift_q[8]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 4.9605 $magnitude_in
-set_input_delay -clock clk -min 0.6986 $magnitude_in
-set_output_delay -clock clk -max 3.3595 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.6986 [get_ports mag_tready]
+set_input_delay -clock clk -max 5.0055 $magnitude_in
+set_input_delay -clock clk -min 0.7341 $magnitude_in
+set_output_delay -clock clk -max 3.3145 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.7341 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 3.7005 [get_ports det_tready]
-set_input_delay -clock clk -min 0.6986 [get_ports det_tready]
-set_output_delay -clock clk -max 2.0995 $detection_out
-set_output_delay -clock clk -min -0.6986 $detection_out
+set_input_delay -clock clk -max 3.7455 [get_ports det_tready]
+set_input_delay -clock clk -min 0.7341 [get_ports det_tready]
+set_output_delay -clock clk -max 2.0545 $detection_out
+set_output_delay -clock clk -min -0.7341 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.0865 $test_in
-set_input_delay -clock clk -min 0.6986 $test_in
-set_output_delay -clock clk -max 1.4855 [get_ports scan_out*]
-set_output_delay -clock clk -min -0.6986 [get_ports scan_out*]
+set_input_delay -clock clk -max 3.1315 $test_in
+set_input_delay -clock clk -min 0.7341 $test_in
+set_output_delay -clock clk -max 1.4405 [get_ports scan_out*]
+set_output_delay -clock clk -min -0.7341 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 8.4624 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.4066 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 7.5376 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.4066 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 8.4239 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 0.3705 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 7.5761 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.3705 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3073 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.2699 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.6927 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2699 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.2669 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.2341 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.7331 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2341 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.
