@@ -382,8 +382,11 @@ release-equiv-bad:
 	RELEASE_BASE=HEAD tools/release_equiv.sh --bad cfar_partition
 
 # The top's RTL against release 1.1's, port by port, under every run of the top-level testbench
+# Release 1.2's gated top (release 2.0's copy, the same RTL) against release 1.1's. The working
+# tree's top differs from 2.0's by the status handshake of release 2.1, which make lockstep-2-0
+# compares with each difference named.
 gating-lockstep:
-	tests/gating/lockstep.sh
+	GATED_TOP=tests/release_2_0 tests/gating/lockstep.sh
 
 # ECO round after routing: the level's edit list (eco/<level>/edits.tcl, or ECO_EDITS) on
 # build/<level>/6_final.odb as it stands, into build/<level>/7_eco.*, and the equivalence of its

@@ -1,10 +1,14 @@
 #!/bin/bash
-# Release 1.1's top RTL and the working tree's, side by side under the top-level testbench, with
-# every output port compared after each clock edge. Usage: tests/gating/lockstep.sh [TEST ...]
+# Release 1.1's top RTL and the gated top's, side by side under the top-level testbench, with
+# every output port compared after each clock edge. The gated top is the working tree's
+# (rtl/top) unless GATED_TOP names another folder of the same modules, such as
+# tests/release_2_0. Usage: [GATED_TOP=folder] tests/gating/lockstep.sh [TEST ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 OUT=${OUT:-build/gating_lockstep}
+GATED_TOP=${GATED_TOP:-rtl/top}
+test -s "$GATED_TOP/dill_cfar.sv" || { echo "lockstep: no $GATED_TOP/dill_cfar.sv"; exit 1; }
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
@@ -23,9 +27,9 @@ for module in $TOP_MODULES; do
     sed -E "s/\b($rename_pattern)\b( +(u_|#))/reference_\1\2/; s/^module ($rename_pattern)\b/module reference_\1/" \
     > "$OUT/reference/$module.sv"
 done
-sed -E 's/^module dill_cfar\b/module gated_dill_cfar/' rtl/top/dill_cfar.sv > "$OUT/gated/dill_cfar.sv"
+sed -E 's/^module dill_cfar\b/module gated_dill_cfar/' "$GATED_TOP/dill_cfar.sv" > "$OUT/gated/dill_cfar.sv"
 
-ports=$(sed -n '/^module dill_cfar (/,/^);/p' rtl/top/dill_cfar.sv)
+ports=$(sed -n '/^module dill_cfar (/,/^);/p' "$GATED_TOP/dill_cfar.sv")
 outputs=$(echo "$ports" | sed -nE 's/^ *output logic( \[[^]]*\])? +([a-z_0-9]+),?$/\2/p')
 inputs=$(echo "$ports" | sed -nE 's/^ *input +logic( \[[^]]*\])? +([a-z_0-9]+),?$/\2/p')
 
@@ -90,7 +94,7 @@ module sg13g2_mux2_2 (output logic X, input logic A0, input logic A1, input logi
 endmodule
 CELLS
 
-files=$(python3 -c "import json; print(' '.join(f for f in json.load(open('designs/dill_cfar.json'))['files'] if f != 'rtl/top/dill_cfar.sv'))")
+files=$(GATED_TOP="$GATED_TOP" python3 -c "import json, os; top = os.environ['GATED_TOP']; print(' '.join(f.replace('rtl/top/', top + '/', 1) for f in json.load(open('designs/dill_cfar.json'))['files'] if f != 'rtl/top/dill_cfar.sv'))")
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
   --x-initial unique --x-assign unique -j 4 --Mdir "$OUT/obj" --top-module dill_cfar_tb -o bench \
   "$OUT/cells.sv" "$KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$KIT/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
