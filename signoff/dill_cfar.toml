@@ -95,7 +95,7 @@ reason = "lockup latches (sg13g2_dllrq_1, open while the launching clock is low)
 scheme = "reset"
 from = ["rst_n", "ring_rst_n", "tap_trst_n"]
 modes = ["func", "bist"]
-reason = "each domain's reset is asserted asynchronously and released through a two-stage synchronizer in that domain"
+reason = "each domain's reset is asserted asynchronously and released through a two-stage synchronizer in that domain; rst_n is also synchronized into ring_clk, where only a second synchronizer reads it, for the status handshake"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,8 +111,8 @@ reason = "the shadow configuration is held while the synchronized update toggle 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.status_held_q"]
-to = ["u_config_ring.status_ring_q"]
-reason = "the status word is held by the core until the synchronized acknowledge lets the ring copy it"
+to = ["u_config_ring.status_capture_q"]
+reason = "the status word is held by the core from its synchronized request until the synchronized acknowledge, and the ring captures it on the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
