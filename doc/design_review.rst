@@ -456,8 +456,9 @@ reads, ``bist`` runs a BIST with the queue full and one with it idle, and
        says so.
      - reasoning and the reviewer's unit simulation (a capture 1.0 ns after
        the held word changed); no bench run can show the tear at zero delay
-     - open: a rule on the host in 1.1, an RTL fix for the next base-layer
-       release
+     - closed in release 2.1: fixed in the top's RTL (Review of the status
+       handshake and queue read plan, U1); the handshake bench fails on
+       release 2.0's RTL and passes on 2.1's, and the host rule is gone
    * - Q6
      - A ring reset clears the ring's copy, so an update reads 0 until the
        next handshake. The specification gave no bound.
@@ -903,3 +904,209 @@ done on the layouts of release 2.0 (R75) and the runs that show it.
      - reading
      - fixed: the documents give release 2.0's figures (specification, interface, integration, BIST
        and IR notes) and the plan quotes R72's clock to output
+
+
+Review of the status handshake and queue read plan (release 2.1)
+================================================================
+
+Release 2.1 removes the host rule of design review Q5 in the top's RTL and
+gives the queue's bank reads more time, with the partition of release 2.0
+reused (Dill-CFAR design specification, Register ring and crossings;
+Dill-CFAR timing results, Timing plan for release 2.1). Before the layouts,
+the plan and the first form of the fix were reviewed apart from the work that
+made them. The review read them against the specification for failing cases:
+each order and phase of the three resets and of ``ring_clk``'s stop and
+restart, the status bits while a frame, a BIST run or a queue drain is in
+flight, scan entered with the handshake midway, the crossing bounds of the
+new registers, the read registers' new cell, hold and the hold-cell budget at
+the queue SRAMs, and the two-cycle reads that the plan weighed. It ran a unit
+bench of ``config_ring`` with the top's reset wiring, in the simulator with
+zero delay, on release 2.0's RTL, on the first form of the fix and on a
+sketch of another, and took figures from the kit's Liberty and the timing
+record of release 2.0 (R77, R78).
+
+The first form of the fix reset the ring half of the handshake (the
+request's synchronizer and the acknowledge) with ``rst_n`` directly. U1 found
+that this lets a core reset asserted while ``ring_clk`` runs change the load
+enable of the ring's 24-bit status word between ``ring_clk`` edges, so that a
+word could be torn in the normal case, which release 2.0 did not allow. The
+RTL was changed before any layout: the core's reset now reaches the ring side
+only through a reset synchronizer and a two-stage synchronizer, the ring
+captures the held word on its acknowledge and shows it two edges later only
+if no core reset was seen meanwhile, and no ring register that decides a
+capture or a showing changes between ``ring_clk`` edges. The states below
+are those of the final RTL and layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - U1
+     - With the ring half of the handshake reset by ``rst_n`` directly, a
+       core reset asserted while ``ring_clk`` runs clears the request's
+       synchronizer and the acknowledge between edges, so the load enable
+       of ``status_ring_q`` (a mux a bit, on two buffered copies of the
+       enable in release 2.0's netlist) can fall at any time; near an edge
+       some bits take the new word, some the old and some 0. The review's
+       bench saw the enable move 1.5 to 17.5 ns after an edge in 5 of 5
+       cases. Any ring-side state that decides a copy and survives a core
+       reset gives Q5 with ``ring_clk`` stopped, and any such state that the
+       reset clears asynchronously gives this tear with it running.
+     - serious
+     - Keep ``rst_n`` out of every register that decides a copy: synchronize
+       it into ``ring_clk`` first. The review proposed a core-side fix that
+       lets the ring copy the unchanged word of a request from before the
+       reset; the final RTL instead captures on the acknowledge and shows
+       the capture two edges later unless the synchronized core reset was
+       seen, so a capture made on the first edges after a restart, which
+       may answer an old request or meet a load, is dropped.
+     - the handshake bench (``make handshake-bench``) and its planted
+       faults, among them the showing without the core-reset check and the
+       ring never seeing a core reset
+     - fixed in the RTL before layout: the load enables of the capture and
+       of the shown word come from registers on ``ring_clk`` reset only by
+       ``ring_rst_n``; the tear itself is not visible at zero delay
+   * - U2
+     - Nothing in the plan could fail on the fix: the locked bench's twelve
+       runs pass release 2.0 as well, so mutants of the new lines would
+       survive them.
+     - serious
+     - A bench of the handshake that fails on release 2.0's RTL and on
+       planted faults of the new lines, in ``make check``.
+     - ``make handshake-bench``, ``handshake-bench-bad`` (release 2.0 must
+       fail), ``handshake-bench-plants``
+     - fixed: on release 2.1's RTL 611 scenarios, 33,307 captures, 33,055
+       shown, 203 dropped at a core reset (103 of which would have broken
+       rule (a)) and 44 at a ring reset, no error; on release 2.0's RTL 104
+       shown words break rule (a), so ``handshake-bench-bad`` passes; each of
+       the eight planted faults fails the bench (R98)
+   * - U3
+     - The specification's new paragraph allowed scan to be entered
+       midway, against the Scan section's reset after a scan test; it hid
+       that a stopped ``ring_clk`` also holds back the configuration and
+       ``mag_tready`` after a core reset, and did not ask for full-width
+       pulses at the restart.
+     - minor
+     - Say each.
+     - reading
+     - fixed in the specification, Register ring and crossings
+   * - U4
+     - The completion bounds after a core reset were undefined ("completes")
+       and the clause for a stopped clock could never be the later one.
+     - minor
+     - Give each bound as the rising ``ring_clk`` edge by which an update
+       reads the new word, counted from the release or the restart.
+     - the handshake bench's sweeps, which measure the first new word in
+       ring edges
+     - fixed in the specification, Resets: the first new word by the 11th
+       rising edge after the later of the release and the restart at worst
+       over the sweep (release 2.0: the 9th), inside the bound of 12 (R98)
+   * - U5
+     - The interface's row on a core reset during a handshake, the README's
+       open item, the Resets introduction, the reason of the reset crossing
+       in the sign-off configuration and Q5's state still described release
+       2.0.
+     - minor
+     - Update each with the release.
+     - reading
+     - fixed
+   * - U6
+     - ``rst_n`` now reaches a synchronizer on ``ring_clk``, so the hand-off
+       views need its arcs against ``ring_clk``; the STIL file gains the new
+       flops.
+     - minor
+     - Views rebuilt by ``make views`` with the port check, which asks for
+       every relation that the flat design has.
+     - ``make views`` (port check, hand-off SDC, STIL shift simulation)
+     - see the release notes for the run
+   * - U7
+     - The plan gave ``sg13g2_sdfbbp_1`` 5.4 um2 more than the old cell
+       (it has the same footprint), did not say that the kit's Liberty marks
+       it as a cell for synthesis and repair not to choose, and left out its
+       slower clock to output (0.08 to 0.18 ns) on the read registers' own
+       paths and its longer hold at D and SCD.
+     - minor
+     - Correct the plan; read the paths from the read registers and hold
+       at their scan inputs on the new layout.
+     - flat timing in all modes at both corners, sign-off's drc, lvs and
+       gate-level checks, the hold-cell figure
+     - fixed in the plan; layout figures in the release notes
+   * - U8
+     - The plan's figures did not show the +0.10 ns read target: the cell
+       gains 0.107 ns for rising data and 0.082 ns for falling data, and
+       bank 0 sat at +0.016 ns.
+     - minor
+     - Set the read registers' clock against their SRAM's on the layout
+       and judge the reads flat.
+     - flat timing of the queue reads in func and bist at the slow corner,
+       and the skew with the SRAM pins
+     - fixed: the tree aims each bank's read registers at a fixed time
+       after its SRAM (Dill-CFAR timing results, Timing plan for release
+       2.1); figures in the release notes
+   * - U9
+     - The swap script refused only an empty match, tied the set to any net
+       that held the reset, and the stitch's own netlist predates the swap.
+     - minor
+     - Refuse any count but 96 and a reset net that no tie cell holds high;
+       say that the stitch's netlist names the old cell.
+     - the placement stage's own errors (seen to stop on a buffered tie
+       net before the trace followed repair's buffers)
+     - fixed
+   * - U10
+     - Set and reset of the new cell on one buffered tie net must be shown
+       equal to the RTL register, which has no reset.
+     - minor
+     - Prove it.
+     - ``make equiv-final`` and ``equiv-eco-dill_cfar``, sign-off's equiv
+       and rtl, the netlist fault runs
+     - see the release notes for the runs
+   * - U11
+     - The reasons against two-cycle reads hold; two interface figures and
+       the SRAM's output during a write were missing from them.
+     - none
+     - Add them.
+     - reading
+     - added to the plan
+   * - U12
+     - The scan bypass, the chains and the constraints of the new reset
+       synchronizer are sound.
+     - none
+     - None.
+     - reading; sign-off's crossings and scan checks
+     - checked
+   * - U13
+     - The router warns of crosstalk on ``ring_rst_n`` ahead of reset pins
+       (0.69 of the supply), which now also feeds the handshake.
+     - minor
+     - Compare with release 2.0.
+     - the route stage's log
+     - unchanged: release 2.0's layout has the same warning on
+       ``ring_rst_n`` (0.70 to 0.76) and on ``scan_mode``; in release 2.1
+       ``ring_rst_n`` feeds no new register, since the handshake takes only
+       ``rst_n``; sign-off's electrical check passes; listed as open
+   * - U14
+     - Every status bit keeps its meaning across the resets, and no order of
+       resets or clock stops deadlocks the handshake.
+     - none
+     - None.
+     - the handshake bench
+     - checked
+   * - U15
+     - Found by the bench's planted faults after the review: without
+       ``!core_reset_ring`` in the capture, no shown word breaks a rule or
+       a read, because a capture is shown only if the core reset stayed
+       unseen for two more edges; the term only keeps the capture and the
+       acknowledge on one edge, so the first word after a restart may come
+       one edge earlier without it.
+     - none
+     - Keep the term; the bench checks that the acknowledge rises on every
+       capture edge and on no other.
+     - ``handshake-bench-plants`` (the plant without the term fails only
+       that acknowledge check)
+     - listed

@@ -798,11 +798,13 @@ Where requests meet
      - The core repeats its request. The ring side answers after its reset,
        and the core commits the default word.
    * - Core reset during a status handshake
-     - The ring keeps the last status word that completed, not a torn one.
-       After the reset the core starts a new handshake with its reset status.
-       This holds while ``ring_clk`` runs. With ``ring_clk`` stopped across
-       the reset, the host must reset the ring after restarting it (see the
-       Dill-CFAR design specification, Register ring and crossings).
+     - The ring keeps the last status word that it showed, not a torn one,
+       whether ``ring_clk`` runs or is stopped across the reset at any
+       phase. The ring side sees the reset and drops a capture not yet
+       shown, so no word that answers a request from before the reset is
+       shown after it. After the reset the core starts a new handshake with
+       its reset status (see the Dill-CFAR design specification, Register
+       ring and crossings).
    * - Ring reset during a status handshake
      - The held word and the ring register clear. The first handshake after
        the release brings a whole word again, old or new but never torn,

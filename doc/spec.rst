@@ -410,19 +410,27 @@ Three crossings join the ring and the core:
 
 The status handshake holds its rule whatever the host does with its clocks
 and resets: the core loads its status word only while the ring side cannot
-copy it, and the ring side copies only a word that the core holds for a
-request raised after the core's latest reset. The ring half of the handshake
-(the synchronizer of the core's request and the acknowledge) is reset by a
-reset of either side: ``rst_n`` and ``ring_rst_n`` clear it at once, whether
-``ring_clk`` runs or not, and it is released through a two-stage
-synchronizer on ``ring_clk``. A core reset therefore clears a request that
-the ring side had already synchronized, and the held status word in the
-ring domain keeps the last word that a completed copy brought. After a core
-reset the core waits 16 cycles, loads its word and raises a new request;
-the ring side answers it on its own clock once its half is out of reset.
-``ring_clk`` may be stopped and restarted at any phase and for any time,
-across any order of core, ring and TAP resets, and a BIST run or scan may be
-entered meanwhile; a stopped ``ring_clk`` only delays the handshake.
+copy it, and the ring side shows only a word that the core held whole for the
+request it answered, never one captured for a request from before a core
+reset. A capture made before a core reset may still be shown on the two
+``ring_clk`` edges after the reset, as the last word from before it. The ring
+side captures the held
+word on the edge on which it acknowledges, and shows it (the word that an
+update loads) two ``ring_clk`` edges later, unless it has seen a core reset
+meanwhile. The core's reset reaches the ring side through a reset
+synchronizer on ``ring_clk``, asserted at once and released two edges after
+``rst_n``, and then through a two-stage synchronizer, so that a core reset is
+seen within three ``ring_clk`` edges even where ``ring_clk`` was stopped
+across it, and no ring register that decides a capture changes between
+``ring_clk`` edges. A core reset seen on the ring side ends the handshake
+there and drops a capture not yet shown: a capture made on the first edges
+after ``ring_clk`` restarts, which may answer a request from before the
+reset and may meet the core loading its word, is never shown. ``ring_clk``
+may be stopped and restarted, with pulses of full width, at any phase and
+for any time, across any order of core, ring and TAP resets, and a BIST run
+may be entered meanwhile; a stopped ``ring_clk`` delays the handshake and,
+after a core reset, the configuration too (see Resets). After a scan test
+every domain is reset (see Scan).
 
 Two updates must be at least 4 ``ring_clk`` cycles apart, so that the core
 has staged the first word before the shadow changes again. A full reload
@@ -479,7 +487,8 @@ Resets
 
 Each domain has a reset of its own, asserted asynchronously and released
 through a two-stage ``reset_sync`` in that domain. ``rst_n`` is synchronized
-again inside each partition. No port
+again inside each partition, and into ``ring_clk`` for the ring side of the
+status handshake (see Register ring and crossings). No port
 accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -496,13 +505,13 @@ accepts a transfer while the logic behind it is in reset.
        core then asks for the shadow configuration again and holds
        ``mag_tready`` low until the word has arrived and all partitions are
        out of reset, then discards beats until ``mag_tuser``. The ring and
-       the TAP are not affected, except the ring half of the status
-       handshake, which the reset clears (see Register ring and crossings).
-       The ring keeps the last status word it received, from before the
-       reset, until the first handshake after the release, which completes
-       within 12 ``ring_clk`` cycles of it, or within 8 ``ring_clk`` cycles
-       of the clock's restart where ``ring_clk`` was stopped, whichever is
-       later. That first word may still show bit 2 clear.
+       the TAP are not affected, but the ring side of the status handshake
+       sees the reset and drops a capture not yet shown (see Register ring
+       and crossings). The ring keeps the last status word it showed, from
+       before the reset, until the first handshake after the release, which
+       shows the new word by the 12th rising ``ring_clk`` edge after the
+       release, or after the restart where ``ring_clk`` was stopped across
+       it, whichever is later. That first word may still show bit 2 clear.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Resets the ring register, the shadow (to the defaults), the held
