@@ -483,3 +483,25 @@ and those cells take 3.03 mW where release 1.2's mixed sizes took 1.76 mW (1.97 
 rate). The logic grows by 0.16 mW over the frequency's share, from the clustered reset and
 scan-enable trees and the repair for the shorter period. The energy a frame rises by less than
 10%.
+
+
+Power of release 2.1
+====================
+
+Release 2.1 reuses release 2.0's partition and lays the top out again with the handshake's 30
+more flops on ``ring_clk``, the read registers' new cell and a tree of ``buf_8`` and ``buf_16``
+(``runs/r96_release_2_1_layout.rst``). Sign-off measures the top on the same workload and period
+(R100).
+
+=============================== ============== ============== ============
+figure                          2.0            2.1            change
+=============================== ============== ============== ============
+partition power (mW)            17.62 (R76)    17.62 (R100)   none
+top power, four partitions (mW)  77.64 (R79)    78.39 (R100)   +1.0%
+top energy a frame (uJ)         145.37         146.78         +1.0%
+top's own part (mW)             7.18           7.91           +10.2%
+=============================== ============== ============== ============
+
+The top's own part is the top's figure less four partitions. It grows by 0.73 mW: the top's tree is
+now of the two strongest buffers, as the partition's is, and the read registers' chains and the
+ring side's new flops add a little. The project's power goals (34.2 and 147.8 mW) hold.

@@ -259,3 +259,11 @@ mutant change                                                 why it survives, a
                                                               release 1.1); the scan shift simulation of the
                                                               stitched netlists covers the latches
 ====== ====================================================== ==================================================
+
+Release 2.1's top (R100, on the layout of R96) caught 28 of 30 and 19 of 20, as release 2.0's top
+did. Its survivors are 8 and 23 among all mutants and 90 among the control mutants, each as in the
+table above. Sign-off's mutants run the locked bench, whose twelve runs pass release 2.0's
+handshake as well (design review U2), so a mutant of the new handshake lines would survive them;
+the handshake bench carries planted faults of those lines instead, and each fails it
+(``make handshake-bench-plants``, R98): the showing without the core-reset check, the capture
+without it, and the ring never seeing a core reset, beside five faults forced in the bench.

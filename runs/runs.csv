@@ -83,3 +83,20 @@ R80,6e160ef,dill_cfar,BIST handshake timing,,,,,,,"make bist-timing: the bench's
 R81,622a98e,both,IR,,,,,,,"make ir on R75's layouts at 5.714 ns (28 minutes; uncommitted changes were documents only): func 1.25 x 77.64 mW = 97.0 mW: VDD 0.441%, VSS 0.430%; shift with every flop toggling and every gate open, 256.0 mW: 1.502%, 1.572%; busiest 20-cycle window (the core reset at the start, cycles 9 to 28, 224.1 mW): 0.669%, 0.682%; limit 2%"
 R83,eee1f4c,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of eee1f4c with an empty HOME, beside the release run: 18 of 19 steps passed; the floorplan step failed its stage check on the top's placed estimate (-0.344 ns against -0.29 ns, the queue reads at ideal clocks); 7d8dccd times them with the planned advance, and make 3_place-dill_cfar floorplan-check in the same clone gave the same placement (MD5 700a3683) and PASS (+0.016 ns)"
 R82,7d8dccd,both,release,0.051,0.000,0.077,0,0,150964,"make release on a clean clone with an empty HOME: layouts built at eee1f4c, then make release at 7d8dccd (the top's placement stage again, the same database); both layouts equal to R75's DEFs (MD5 260a5ae3 partition, d9ebd544 top 7_eco); cfar_partition SIGNOFF PASS (29 checks) and dill_cfar SIGNOFF PASS (32 checks, views rebuilt equal to the committed ones, record of figures, goals incl. period 5.714 ns and power) under the release bars; signoff lock PASS in the project's checkout; the own checks, scan checks, equivalence of the final and ECO netlists, planted-fault runs on the routed netlists and flat IR of make signoff's last step pass (make exit 0)"
+R84,6234d37,dill_cfar,ECO round,0.067,0.000,0.077,0,0,,"top layout with 6234d37's RTL and the read registers on sg13g2_sdfbbp_1 (flow uncommitted, as db52b0e): placed estimate of the queue reads +0.121 ns (2.0: +0.016); flat func slow (R85) queue reads +0.215 / +0.089 ns, top domain with SRAMs 0.607 ns (FAIL 0.6): the output stage's gated bank behind a sg13g2_buf_2 level 0.19 ns past the mean; 6,921 cells"
+R85,6234d37,both,flat timing,0.058,0.000,,,,,"flat timing func and bist at the slow and fast corners on R84: setup +0.058 ns (partition line buffer), skew top with SRAMs 0.607 ns FAIL"
+R86,6234d37,dill_cfar,ECO round,0.038,0.000,0.074,0,0,,"top tree of sg13g2_buf_8 and sg13g2_buf_16, queue SRAMs 0.33 ns ahead, read chain of sg13g2_buf_1 aimed 0.12 ns past the mean (flow uncommitted): flat queue reads +0.185 / +0.128 ns, top with SRAMs 0.567 ns (bank 0's chain overshot); 6,888 cells"
+R87,903117a,dill_cfar,ECO round,0.046,0.000,0.074,0,0,,"final handshake RTL (30 more flops on ring_clk): flat queue reads +0.052 / +0.056 ns, top with SRAMs 0.485 ns; the read registers only 0.43 ns after their SRAMs, since the registers' mean moved 0.13 ns from estimates to extracted wires; placed setup -0.275 ns at u_part3/rst_n, inside the stage's 5%"
+R88,903117a,dill_cfar,ECO round,0.081,0.000,0.074,0,0,,"read registers aimed 0.51 ns after their own SRAM on estimates: flat queue reads +0.133 / +0.166 ns, top with SRAMs 0.554 ns; 6,937 cells"
+R89,903117a,dill_cfar,ECO round,,,,0,0,,"aim 0.50 ns with the last chain buffer's size chosen: flat queue reads +0.144 / +0.149 ns, top with SRAMs 0.551 ns"
+R90,903117a,dill_cfar,ECO round,,,,0,0,,"aim 0.50 ns, an overshooting chain buffer taken out and the last one moved away from the gate: flat queue reads +0.131 / +0.094 ns (bank 1 0.474 ns after its SRAM flat against 0.495 ns estimated), top with SRAMs 0.524 ns"
+R91,903117a,dill_cfar,ECO round,0.081,0.000,0.074,0,0,,"aim 0.53 ns: flat queue reads +0.133 / +0.166 ns, top with SRAMs 0.554 ns"
+R92,903117a,dill_cfar,ECO round,0.082,0.000,0.074,0,0,,"aim 0.515 ns with the moved buffer: flat queue reads +0.187 / +0.097 ns, top with SRAMs 0.574 ns; the moved buffers read 0.05 ns off once routed, so moving was dropped"
+R93,903117a,dill_cfar,ECO round,,,,0,0,,"aim 0.515 ns, every chain buffer's size chosen on estimates (two buffers each, 0.528 / 0.546 ns); the same layout as R94"
+R94,903117a,dill_cfar,ECO round,0.081,0.000,0.074,0,0,,"route stage checks each bank's read registers on the extracted wires (0.525 / 0.533 ns after their SRAMs, inside 0.48-0.545, no change): flat queue reads +0.144 / +0.149 ns, top with SRAMs 0.551 ns (bank 1's latest register 0.551 ns after bank 0's SRAM)"
+R95,903117a,dill_cfar,route,,,,0,0,,"band's high end on the latest read register against the earlier SRAM, 0.54 ns: bank 1's sizes alone missed it and one buffer out left it at 0.461 ns on the extracted wires; not timed flat"
+R96,31f3a18,dill_cfar,ECO round,0.081,0.000,0.074,0,0,156233,"final top of release 2.1 (flow of 31f3a18, RTL 903117a): route stage sized bank 1's read chain to two sg13g2_buf_8 (0.527 / 0.544 ns), bank 0 unchanged (0.531 / 0.534 ns); flat func slow queue reads +0.150 / +0.145 ns, top with SRAMs 0.544 ns, top registers 0.513 ns; route setup +0.145, hold +0.075; 0 router violations, 0 antennas; cells synthesized 4,273, placed 5,762, final 6,937; utilization outside the partitions 34.35%; partition unchanged (R75's DEF, MD5 260a5ae3)"
+R97,31f3a18,both,own checks,0.058,0.000,0.075,,,,"on R96: flat timing all four modes slow/fast PASS (setup +0.058 ns line buffer, hold +0.075 ns, gating +0.503 / +0.339 ns, skew top 0.513 / 0.544 with SRAMs, hierarchy 0.513, partitions 0.093 / 0.449); hold cells partition 0.677%, top 1.402%; TopMetal2 spacing PASS; timing record: queue +0.145, lanes +0.105, VI +0.077, line buffer +0.058, top ports +0.191, partition interface +0.186 ns, no failing endpoint; equivalence of synthesized, routed and ECO netlists, both levels, eqcheck exit 0; make views: port check PASS on every Liberty view (rst_n also against ring_clk), hand-off SDC PASS, STIL shift simulation PASS; LEF against 2.0's: size, pins, order, shapes, vias, obstructions equal, antenna figures of 91 of 119 pins moved; scan check with the new STIL PASS (after bd1218d)"
+R98,c12c60d,dill_cfar,bench,,,,,,,"make handshake-bench handshake-bench-bad handshake-bench-plants: on 903117a's RTL 611 scenarios, 33,307 captures, 33,055 shown, 203 dropped at a core reset (103 would break rule (a)), 44 at a ring reset, 0 errors, BENCH PASS; first new word by the 11th ring_clk edge after the later of release and restart (2.0: 9th); release 2.0's RTL: 104 rule (a) violations, BENCH FAIL as it must; 8 planted faults each fail"
+R99,2c862ac,dill_cfar,bench,,,,,,,"planted-fault BIST runs 27 of 27 on the RTL and 5 of 5 on the routed netlists of R96; make gating-lockstep (release 2.0's copy against 1.1) 12 of 12 equal; the working tree's top against 1.1: 10 of 12, ring_out differs in reset_core (15) and reset_xfer (79) by the deferred showing; make lockstep-2-0: 24 of 24 runs PASS, 150 differing checks in 11 named differences (status word shown two ring edges later), 0 unexplained; the bad input fails as it must"
+R101,2c862ac,dill_cfar,bench,,,,,,,"make bist-timing (bench bist with the BIST probe) on the RTL: BENCH PASS, 68,547 cycles"

@@ -15,16 +15,16 @@ cfar_partition,timed_endpoints,60735
 cfar_partition,wire_length_um,1.80958e+06
 dill_cfar,bench_cycles,371998
 dill_cfar,bench_frame_cycles,327680
-dill_cfar,cell_area_um2,150964
+dill_cfar,cell_area_um2,156233
 dill_cfar,core_area_um2,759660
 dill_cfar,die_area_um2,6.00973e+06
-dill_cfar,excepted_endpoints,624
+dill_cfar,excepted_endpoints,564
 dill_cfar,exceptions,35
-dill_cfar,hold_slack_ns,0.07661
+dill_cfar,hold_slack_ns,0.074639
 dill_cfar,max_delays_ns,15.714
 dill_cfar,period_ns,5.714
-dill_cfar,power_mw,77.6383
-dill_cfar,setup_slack_ns,0.050695
-dill_cfar,synth_cells,4193
-dill_cfar,timed_endpoints,18389
-dill_cfar,wire_length_um,703918
+dill_cfar,power_mw,78.3933
+dill_cfar,setup_slack_ns,0.174245
+dill_cfar,synth_cells,4267
+dill_cfar,timed_endpoints,18715
+dill_cfar,wire_length_um,721557
