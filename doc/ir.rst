@@ -86,9 +86,9 @@ netlist is missing from its level's sign-off power table, which then belongs to 
 Results
 =======
 
-The tables below name the commit and layouts of the run that made them: run R81 on release 2.0's
-layouts, with the window power at 5.714 ns. Shift runs on the tester's clock, so the core clock
-changes only the func and peak cases, while the new layouts can move all three.
+The tables below name the commit and layouts of the run that made them: run R104 on release 2.1's
+layouts (release 2.0's partition and the top of R96), with the window power at 5.714 ns. Release
+2.0's run was R81.
 
 .. include:: ir_results.inc
 
@@ -96,15 +96,17 @@ changes only the func and peak cases, while the new layouts can move all three.
 What the results show
 =====================
 
-In release 2.0's run (R81) no rail is over the limit: 0.44% at 1.25 times the workload, 0.68% in
-the busiest window and 1.57% in shift (release 1.2, R68: 0.37%, 0.55% and 1.58%). Shift comes
+In release 2.1's run (R104) no rail is over the limit: 0.49% at 1.25 times the workload, 0.72% in
+the busiest window and 1.53% in shift (release 2.0, R81: 0.44%, 0.68% and 1.57%; release 1.2, R68:
+0.37%, 0.55% and 1.58%). The top's tree of the two strongest buffers draws a little more in the
+spine, where the worst node lies. Shift comes
 closest, because every flop of both levels toggles in it and every bank clock gate is open there
 through ``scan_en``.
 
 From release 1.2 the busiest window of the workload is not in the traffic but in the core reset at
 its start, cycles 9 to 28: every bank clock gate is open while the core reset is asserted
 (Dill-CFAR power, Clock-gating plan, rule G5), so every flop of both levels takes every edge there,
-as all of them did in release 1.1. That window draws 2.89 times the workload's average (R81; 2.75 in R68), because the
+as all of them did in release 1.1. That window draws 2.87 times the workload's average (R104; 2.89 in R81, 2.75 in R68), because the
 gates keep the rest of the run far below it, and more than 1.25 times the average, so the func
 case does not cover it; it is timed and its drop checked on its own, which is what the peak case is
 for, and it stays at about a quarter of the limit. The shift case, with every flop toggling, is

@@ -17,7 +17,7 @@ Release 2.0's final layout (R78) is the start: the queue's bank 0 reads at +0.01
 =====  ============================================================  ===============  ============
 run    change                                                        reads, bank 0 /  top domain
                                                                      bank 1 (ns)      with SRAMs
-                                                                                     (ns)
+                                                                                      (ns)
 =====  ============================================================  ===============  ============
 R78    release 2.0                                                   +0.016 / +0.064  0.540
 R84    the 96 read registers on ``sg13g2_sdfbbp_1`` (setup from D    +0.215 / +0.089  0.607
@@ -48,9 +48,9 @@ R94    on the extracted wires at the route stage, each bank's        +0.144 / +0
        read registers checked against a band; both were inside
        0.48 to 0.545 ns of their own SRAM, but bank 1's latest
        register lay 0.551 ns after the earlier SRAM (bank 0's)
-R95    the band's high end on the latest register against the        (bank 1 at 0.461
-       earlier SRAM (0.54 ns); bank 1's sizes alone did not reach    ns, not timed
-       it and one buffer out left it at 0.461 ns                     flat)
+R95    the band's high end on the latest register against the        not timed flat
+       earlier SRAM (0.54 ns); bank 1's sizes alone did not reach
+       it and one buffer out left it at 0.461 ns
 R96    band high end 0.545 ns, and the better of sizes alone and     +0.150 / +0.145  0.544
        one buffer in or out kept: bank 1's chain on two
        ``sg13g2_buf_8``, 0.527 / 0.544 ns on the extracted wires
