@@ -2,6 +2,87 @@
 Dill-CFAR release notes
 =======================
 
+Each release is built from its commit on a clean clone with an empty HOME: release 2.1 is
+c2851bc and release 2.0 is 7d8dccd, each with ``make release`` (R103, R82); release 1.2 is e0b0997,
+with ``make release`` (R69); release 1.1 is 69633f9 with its change applied to a copy (``make
+eco-change-dill_cfar``, then ``make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release``, R53);
+release 1.0.1 is 7bb14e0, with ``make release`` (R42). What is closed and open in each release is
+in its section below; items that a later release closed say so there.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with the status handshake made safe across a core reset and more time
+for the queue's reads, on new base layers of the top, as a drop-in replacement for release 2.0:
+the same function otherwise, outline, pins and pin order, and every target of the specification
+at 5.714 ns. The partition is release 2.0's, rebuilt by the release run to the same layout.
+
+What changed from 2.0:
+
+* RTL of the top (design review Q5, closed; review U1): the core's reset reaches the ring side of
+  the status handshake through a reset synchronizer and a two-stage synchronizer on ``ring_clk``;
+  the ring captures the held status word on its acknowledge and shows it two ``ring_clk`` edges
+  later unless a core reset was seen meanwhile. The host rule of releases 1.1 to 2.0 (keep
+  ``ring_clk`` running through a core reset, or reset the ring after restarting it) is gone. 30
+  more flops on ``ring_clk``; every status bit keeps its meaning. After a core or ring reset the
+  first new status word comes up to two ``ring_clk`` edges later than in 2.0, inside the bounds of
+  the specification.
+* Tests: the handshake bench (``make handshake-bench``), which fails on release 2.0's RTL
+  (``make handshake-bench-bad``) and on eight planted faults, and the lockstep of the top's RTL with
+  release 2.0's under the locked bench (``make lockstep-2-0``), which names each difference; both in
+  ``make check``. ``make gating-lockstep`` compares release 2.0's copy of the top with 1.1's.
+* Layout of the top (``runs/r96_release_2_1_layout.rst``): the queue's 96 read registers on the
+  scan flop with the shorter setup (``sg13g2_sdfbbp_1``), the top's tree of the two strongest
+  buffers, the queue SRAMs 0.33 ns ahead, and each bank's read registers clocked a fixed time after
+  their SRAM, checked and sized on the extracted wires at the route stage. The ECO round has no
+  edit.
+* Views written again: ``rst_n`` now also times against ``ring_clk``; the LEF equals 2.0's in
+  size, pins, pin order, shapes, vias and obstructions, with the antenna figures of 91 of 119 pins
+  moved (``make lef-dropin`` against release 2.0's LEF). The chip runs its antenna check with release
+  2.1's LEF (Dill-CFAR integration notes, Moving from release 2.0).
+
+Release 2.1 is commit c2851bc. On a clean clone of it with an empty build folder and an empty HOME,
+``make release`` rebuilt the partition to R75's layout (DEF MD5 260a5ae3) and the top to R96's
+(3c356dd8) and gave SIGNOFF PASS under the release bars at both levels: the partition with 29
+checks and the top with 32, the views rebuilt equal to the committed ones, the record of figures
+and the goals met, the period of 5.714 ns and power among them (R103,
+``runs/r103_release_2_1_signoff.rst``). ``make check`` passed all 21 of its steps on a clean clone
+of c4f7a64 (R105); the later commits change the sign-off record, run records and documents
+only.
+
+The figures that changed from 2.0, from the runs named in ``runs/runs.csv``:
+
+============================================ ================= =================
+figure                                       2.0               2.1
+============================================ ================= =================
+status handshake across a core reset         host rule         no rule
+queue reads flat, bank 0 / bank 1 (ns)       +0.016 / +0.064   +0.150 / +0.145
+skew, top registers / with SRAMs (ns)        0.484 / 0.540     0.513 / 0.544
+skew across the hierarchy (ns)               0.590             0.513
+flat setup / hold (ns)                       +0.016 / +0.076   +0.058 / +0.075
+sign-off setup / hold, top (ns)              +0.051 / +0.077   +0.174 / +0.075
+hold cells, top                              1.32%             1.40%
+synthesized / final cells, top               4,199 / 6,795     4,273 / 6,937
+utilization outside the partitions           34.2%             34.35%
+power, top (mW)                              77.64             78.39
+energy a frame, top (uJ)                     145.37            146.78
+IR drop, func / shift / busiest window (%)   0.44/1.57/0.68    0.49/1.53/0.72
+============================================ ================= =================
+
+Closed by release 2.1: design review Q5 (the host rule of releases 1.1 to 2.0) and finding G1 of
+release 2.0 (the queue's reads at +0.015 ns flat, now +0.150 and +0.145 ns with the top domain at
+0.544 ns with its SRAMs).
+
+Open in release 2.1, as listed in the README: the partition's tree latency (finding F2, the
+partition was not laid out again); the partition's line-buffer reads as the tightest paths
+(+0.058 ns flat); the SRAMs' minimum cycle time, which the kit does not give (review T7); the proof
+of release 1.2 against 1.1; the handshake bench at zero delay, so the tear itself is not shown and
+the ring's capture logic rests on the RTL's structure (review U1), and the capture's core-reset
+term that no shown word depends on (U15); the crosstalk warning on ``ring_rst_n`` and
+``scan_mode`` carried from 2.0 (U13); sign-off's mutant survivors; the views fitted at the
+interface's drivers; the netlist fault runs at zero delay and the STIL file read only by the
+project's reader; the partition bench's gate-check limits.
+
 Release 2.0
 ===========
 

@@ -100,3 +100,9 @@ R97,31f3a18,both,own checks,0.058,0.000,0.075,,,,"on R96: flat timing all four m
 R98,c12c60d,dill_cfar,bench,,,,,,,"make handshake-bench handshake-bench-bad handshake-bench-plants: on 903117a's RTL 611 scenarios, 33,307 captures, 33,055 shown, 203 dropped at a core reset (103 would break rule (a)), 44 at a ring reset, 0 errors, BENCH PASS; first new word by the 11th ring_clk edge after the later of release and restart (2.0: 9th); release 2.0's RTL: 104 rule (a) violations, BENCH FAIL as it must; 8 planted faults each fail"
 R99,2c862ac,dill_cfar,bench,,,,,,,"planted-fault BIST runs 27 of 27 on the RTL and 5 of 5 on the routed netlists of R96; make gating-lockstep (release 2.0's copy against 1.1) 12 of 12 equal; the working tree's top against 1.1: 10 of 12, ring_out differs in reset_core (15) and reset_xfer (79) by the deferred showing; make lockstep-2-0: 24 of 24 runs PASS, 150 differing checks in 11 named differences (status word shown two ring edges later), 0 unexplained; the bad input fails as it must"
 R101,2c862ac,dill_cfar,bench,,,,,,,"make bist-timing (bench bist with the BIST probe) on the RTL: BENCH PASS, 68,547 cycles"
+R102,c2851bc,both,IR,,,,,,,"make ir in the project's checkout stopped in its first step: the peak-window search reads make signoff's own power output of the same layout (build/signoff/dill_cfar.full), which held release 2.0's; rerun as R104"
+R100,3800a27,both,sign-off,0.174,0.000,0.075,0,0,156233,"signoff run of both levels on the layouts of R96 (partition R75's), not under the release bars: cfar_partition SIGNOFF PASS (30 checks; setup +0.082, hold +0.123 ns, power 17.62 mW, mutants 26 of 30 and 18 of 20); dill_cfar failed crossings (the status crossing's entry still named status_ring_q, fixed at 3800a27, --only crossings 11 of 11), levels (its partition report was another run's) and record (figures of release 2.0; renewed by --only placement,routing,slack,exceptions,constrained,size,power --record at c2851bc); all other checks PASS: setup +0.174 ns, hold +0.075 ns, power 78.39 mW, mutants 28 of 30 and 19 of 20, period and power goals"
+R104,c2851bc,both,IR,,,,,,,"make ir on the layouts of R96 and R75 (DEF MD5 3c356dd8, 260a5ae3), with R100's sign-off power output as make signoff's (23 minutes; uncommitted changes were documents only): func 1.25 x 78.39 mW = 98.0 mW: VDD 0.492%, VSS 0.478%; shift 257.2 mW: 1.528%, 1.457%; busiest 20-cycle window (core reset, cycles 9 to 28, 224.8 mW): 0.706%, 0.723%; limit 2%"
+R105,c4f7a64,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of c4f7a64 with an empty HOME, beside the release run: 21 of 21 steps passed in 60 minutes (bench 1708 s, lockstep-2 359 s, handshake 291 s, layout 291 s, views 255 s, own checks 290 s)"
+R103,c2851bc,both,release,0.174,0.000,0.075,0,0,156233,"make release on a clean clone of c2851bc with an empty build folder and an empty HOME: partition rebuilt to R75's DEF (MD5 260a5ae3), top to R96's (7_eco MD5 3c356dd8); cfar_partition SIGNOFF PASS (29 checks; setup +0.082, hold +0.123 ns, 17.62 mW) and dill_cfar SIGNOFF PASS (32 checks: views rebuilt equal to the committed ones, record 17 of 17, goals incl. period 5.714 ns and power, setup +0.174, hold +0.075 ns, 78.39 mW) under the release bars; the own checks, scan checks, equivalence of the final and ECO netlists, planted-fault runs on the routed netlists and flat IR of make signoff's last step pass (make exit 0); excerpt runs/r103_release_2_1_signoff.rst"
+R106,c2851bc,both,result tables,,,,,,,"in R103's clone, on its layouts and own checks: make bist-timing (BENCH PASS), make bist-faults (27 of 27 planted-fault runs on the RTL as expected) and make flat-ports (port slacks of the flat design, every mode and corner), for the result tables of doc/results"
