@@ -8,7 +8,9 @@ cells, finds for each cell the k-th smallest value of a window of reference
 cells around it, and reports a hit when the cell exceeds that statistic times
 a scale factor. It runs at 175 MHz in IHP SG13G2. Releases up to 1.2 ran
 at 156.25 MHz, and release 2.0 keeps their function, interfaces, outline and
-pins at the faster clock.
+pins at the faster clock. Release 2.1 keeps release 2.0's and drops a rule on
+how the host may stop ``ring_clk`` across a core reset (see Register ring and
+crossings).
 
 The design has two hardened levels. The top ``dill_cfar`` receives the lines,
 deals whole lines round-robin to four copies of the partition
