@@ -72,7 +72,8 @@ What R96 built, from the stages' figures:
   ns with its latest 0.551 ns after bank 0's SRAM; bank 1's chain took two ``sg13g2_buf_8`` (margin
   0.003 ns), and once routed again 0.531 / 0.534 ns and 0.527 / 0.544 ns. Setup +0.145 ns, hold
   +0.075 ns; 0 router violations, 0 antennas; hold cells 0.92% of the cell area by the flow's count.
-- ECO round: no edit (``eco/dill_cfar/edits.tcl``); setup +0.081 ns, hold +0.074 ns on its
-  extraction; 6,937 cells; utilization outside the partitions 34.35%.
+- ECO round: no edit, since the routed top meets every check and the queue reads their target
+  (``eco/dill_cfar/edits.tcl`` keeps its comment on release 2.0's round, whose two edits for the
+  reads were left out); setup +0.081 ns, hold +0.074 ns on its extraction; 6,937 cells; utilization outside the partitions 34.35%.
 - Cells: synthesized 4,273 (2.0: 4,199; 30 more flops on ``ring_clk`` and their logic), placed
   5,762, final 6,937 (2.0: 6,795); spare clusters 9 (72 cells), as in 2.0.
