@@ -224,6 +224,15 @@ pins arrive near 1.3 ns. In the routed top (R13) the top's registers arrive at
 ``clk`` pins at 0.75 to 0.76 ns, and every port register lies within 0.05 ns of
 its clock's mean in the functional mode (0.25 ns in capture).
 
+From release 2.1 the top's tree is built of ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` alone, the queue SRAMs are aimed 0.33 ns ahead of the top
+registers' mean, and each queue bank's read registers sit behind a short
+chain ahead of their clock gate that clocks them a fixed time after their own
+SRAM: 0.515 ns on the tree's estimates, checked and resized on the extracted
+wires at the route stage (Dill-CFAR timing results, Timing plan for release
+2.1). In release 2.1's routed top (R96) the top's registers span 1.61 to
+2.12 ns at the slow corner, 0.544 ns with the queue SRAMs' clock pins.
+
 Inside a partition the tree starts at the ``clk`` pin at the east end and
 reaches the SRAMs at the west end. It is built with leaves of at most eight
 sinks and its skew bounded, so that the tree builder spends little of it on
