@@ -153,9 +153,14 @@ Open:
   rule; the term only keeps capture and acknowledge on one edge, which the bench checks (U15).
 - The router warns of crosstalk on `ring_rst_n` and `scan_mode` ahead of reset pins (0.70 to 0.76
   of the supply), as in release 2.0 (review U13); sign-off's electrical check passes.
-- Sign-off's own mutant check still counts top mutants 6 and 90 as survivors, because its bench
-  may not plant a fault inside the design; the project's planted-fault runs catch both. Other
-  survivors are explained in `runs/mutants.rst`.
+- Sign-off's own mutant check still counts top mutants 8 and 90 (the partition's March engine) as
+  survivors, because its bench runs fault-free SRAMs and may not plant a fault inside the design;
+  the project's planted-fault runs catch both. Top mutant 23 (a lockup latch's enable) survives
+  because the bench never shifts the stitched chains, which the scan shift simulation covers (R100).
+  Other survivors are explained in `runs/mutants.rst`.
+- The top's placed estimate is -0.275 ns at the partitions' `rst_n` pins, inside the placement
+  stage's 5% gate; their reset drivers are built at the tree stage, after which the top meets
+  (R96). Before the handshake's RTL the placed estimate was +0.121 ns.
 - The Liberty views are fitted to the flat design with the interface's drivers (`sg13g2_buf_4`,
   20 fF); with other drivers some arcs ask less than the flat design needs (R44, for release
   1.0.1); the integration notes have the chip time the resets by the stand-alone SDC's bound.
