@@ -47,8 +47,8 @@ Release 2.1 is commit c2851bc. On a clean clone of it with an empty build folder
 checks and the top with 32, the views rebuilt equal to the committed ones, the record of figures
 and the goals met, the period of 5.714 ns and power among them (R103,
 ``runs/r103_release_2_1_signoff.rst``). ``make check`` passed all 21 of its steps on a clean clone
-of c4f7a64 (R105); the later commits change the sign-off record, run records and documents
-only.
+of 6ad96de, with the layouts rebuilt to the same DEFs (R107); the later commits change the run
+table and documents only.
 
 The figures that changed from 2.0, from the runs named in ``runs/runs.csv``:
 

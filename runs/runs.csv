@@ -106,3 +106,4 @@ R104,c2851bc,both,IR,,,,,,,"make ir on the layouts of R96 and R75 (DEF MD5 3c356
 R105,c4f7a64,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of c4f7a64 with an empty HOME, beside the release run: 21 of 21 steps passed in 60 minutes (bench 1708 s, lockstep-2 359 s, handshake 291 s, layout 291 s, views 255 s, own checks 290 s)"
 R103,c2851bc,both,release,0.174,0.000,0.075,0,0,156233,"make release on a clean clone of c2851bc with an empty build folder and an empty HOME: partition rebuilt to R75's DEF (MD5 260a5ae3), top to R96's (7_eco MD5 3c356dd8); cfar_partition SIGNOFF PASS (29 checks; setup +0.082, hold +0.123 ns, 17.62 mW) and dill_cfar SIGNOFF PASS (32 checks: views rebuilt equal to the committed ones, record 17 of 17, goals incl. period 5.714 ns and power, setup +0.174, hold +0.075 ns, 78.39 mW) under the release bars; the own checks, scan checks, equivalence of the final and ECO netlists, planted-fault runs on the routed netlists and flat IR of make signoff's last step pass (make exit 0); excerpt runs/r103_release_2_1_signoff.rst"
 R106,c2851bc,both,result tables,,,,,,,"in R103's clone, on its layouts and own checks: make bist-timing (BENCH PASS), make bist-faults (27 of 27 planted-fault runs on the RTL as expected) and make flat-ports (port slacks of the flat design, every mode and corner), for the result tables of doc/results"
+R107,6ad96de,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of 6ad96de with an empty build folder and an empty HOME, on a new machine: 21 of 21 steps passed in 96 minutes (bench 2704 s, lockstep-2 602 s, handshake 422 s, layout 500 s, views 401 s, own checks 474 s); layouts rebuilt to the DEFs of R75 (260a5ae3) and R96 (7_eco 3c356dd8)"

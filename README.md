@@ -187,9 +187,9 @@ of both levels to GDS, equivalence of the last layout netlists, the planted-faul
 routed netlists, the top's ECO round with its equivalence, the views' port check, the early
 sign-off on both placed levels, the floorplan, stage-timing and scan checks, and the own checks of
 hold area, TopMetal2 spacing, flat timing with the clock gates' checks and the LEF against release
-2.0's, and prints a tally. On a clean clone of c4f7a64 with an empty HOME it took 60 minutes
-beside the release run, with all 21 of its steps passed (R105); the later commits change the
-sign-off record, run records and documents only.
+2.0's, and prints a tally. On a clean clone of 6ad96de with an empty HOME it passed all 21 of
+its steps in 96 minutes, and its layouts came out with the DEFs of R75 and R96 (R107); the later
+commits change the run table and documents only.
 
 Other targets:
 
