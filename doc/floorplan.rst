@@ -8,10 +8,9 @@ four partitions, and the records leave from the queue at the east end. The
 partitions sit two by two above and below the spine, mirrored so that each
 partition's pin field faces the spine at its inner end, by the centre of the
 die. The sizes follow from the outline derived in the Dill-CFAR design
-specification, Outline, which is frozen with the RTL. Each level's floorplan
-stage takes the frozen die and core margins from its settings. The
-coordinates below are those of the routed layouts (R09 for the partition,
-R13 for the top).
+specification, Outline. Each level's floorplan stage takes the die and core
+margins from its settings. The figures below are those of release 3.0's
+plan (outline B). Release 2.1's are in the Dill-CFAR release notes.
 
 
 Placement
@@ -33,46 +32,50 @@ lower-left corner of each object.
      - R0
      - south-west
    * - ``u_part2``
-     - (1357.44, 18.90)
+     - (1270.56, 18.90)
      - MY
      - south-east
    * - ``u_part1``
-     - (20.64, 1270.08)
+     - (20.64, 1141.56)
      - MX
      - north-west
    * - ``u_part3``
-     - (1357.44, 1270.08)
+     - (1270.56, 1141.56)
      - R180
      - north-east
    * - spine
-     - (20.64, 967.68)
+     - (20.64, 952.56)
      -
-     - full width of the core, between the partition rows
+     - full width of the core, 189.00 um deep, between the partition rows
    * - channels
-     - (1328.16, 18.90) and (1328.16, 1270.08)
+     - (1242.24, 18.90) and (1242.24, 1141.56)
      -
-     - between the west and east partitions, routing only
+     - 28.32 um, between the west and east partitions, routing only
    * - magnitude port strip
-     - (20.64, 972.68)
+     - (20.64, 957.56)
      -
      - 40 um wide, west end of the spine
-   * - lower queue SRAM
-     - (2028.90, 1000.10)
-     - R0
-     - pins facing south
-   * - upper queue SRAM
-     - (2028.90, 1118.88)
+   * - west queue SRAM (bank 0)
+     - (1275.56, 982.17)
      - MX
      - pins facing north
+   * - east queue SRAM (bank 1)
+     - (1882.04, 982.17)
+     - R0
+     - pins facing south
 
 The margins hold the power ring. They and the channels carry no standard
 cells, only wires and the TopMetal1 power trunks, and every macro has a 5 um
-halo. The queue SRAMs stand back to back on the spine's centre line, with a
-routing channel between each and the partition edge it faces. Their east
-sides stop about 40 um short of the core edge, which leaves room for the
-queue's output registers and the detection port. Each of the 96 queue read
-registers is fixed in one of the two rows next to its SRAM's pin edge, under
-the pin that it takes.
+halo. The queue SRAMs stand side by side on the spine's centre line, in the
+east half of the spine between the east partitions' inner edge and the core
+edge, 10 um apart. That leaves a channel of 30.1 um of rows between each SRAM
+halo and the partition edge it faces, and 13.64 um between the eastern SRAM
+and the core edge. The western SRAM faces north and the eastern one south, so
+that each channel holds one SRAM's pins and read registers. The east
+partitions' pin fields lie beside the western SRAM, so their wires from the
+centre run along the channels, and on Metal5 over the SRAMs, whose
+obstructions end at Metal4. Each of the 96 queue read registers is fixed in
+one of the two rows next to its SRAM's pin edge, under the pin that it takes.
 
 Inside a partition
 ------------------
@@ -93,11 +96,12 @@ and 15 um on the pin edge.
      - (4.80, 3.78) and (426.24, 3.78)
      - MX, pins facing north
    * - two along the spine edge
-     - (4.80, 826.22) and (426.24, 826.22)
+     - (4.80, 811.10) and (426.24, 811.10)
      - R0, pins facing south
 
-The pin field runs along the north edge from x = 897.5 um to 1297.5 um and
-holds the 161 signal pins on Metal4. The pins are grouped by interface in the
+The pin field runs along the north edge from x = 871.6 um to 1211.6 um and
+holds the 161 signal pins on Metal4, 2.11 um apart (release 2.1: 400 um at
+2.48 um). The pins are grouped by interface in the
 order in which the top's spine meets them, from west to east: line bus, hit
 bus, configuration, BIST and status, scan, then clock and reset nearest the
 die centre. The placer puts the window register between the SRAM rows, with
@@ -113,8 +117,12 @@ framing logic and the dealer are left to the placer further east. The dealer
 drives ``u_part0`` and ``u_part1`` from a line-bus register stage and feeds a
 second stage, which drives ``u_part2`` and ``u_part3``. The collector, the
 slot counter with the four partition clock gates, the TAP, the ring and the
-lockup latches are placed near the centre, where the four pin fields meet. The
-queue and the detection port are at the east end.
+lockup latches are placed near the centre, where the four pin fields meet.
+The west half of the spine holds most of the top's cells (about 156,000 um2
+final in release 2.1, half of the spine's rows). The queue's write side and
+read registers sit in the channels beside the SRAMs, and the detection port
+at the east end of those channels and in the 13.64 um beside the eastern
+SRAM.
 
 
 Pins
@@ -153,6 +161,14 @@ figures stayed 1.1's, and that put delay cells of 0.65 ns on the magnitude
 inputs. Release 2.0 leaves the first cells to port buffering and repair,
 because at 5.714 ns the magnitude inputs need that time, and the chip runs its
 antenna check with the new LEF (Dill-CFAR integration notes).
+
+Release 3.0 keeps every pin on its edge, on its layer and in release 2.1's
+order along that edge, and moves the pins with the outline. The plan is
+written from release 2.1's LEF by the same script with the old and new
+outlines. West and east pins keep their order and are spread over the new
+spine between 10 um inside its edges, each at least two tracks from the
+next, and the south pins move with the southern channel's centre, keeping
+their spacing.
 
 
 Power grid
@@ -195,8 +211,9 @@ would turn every join into a wall of vias that Metal2 and Metal4 cannot cross.
        joined up to the TopMetal1 trunks
    * - taps
      - five per rail on the northernmost and five on the southernmost
-       TopMetal2 strap, at x = 268.56, 805.68, 1342.80, 1879.92 and
-       2417.04 um
+       TopMetal2 strap, at x = 251.28, 753.84, 1256.40, 1758.96 and
+       2261.52 um, a tenth, three tenths and so on of the die's width
+       (release 2.1: 537.12 um apart, now 502.56 um)
 
 Current from the taps reaches the spine north to south on TopMetal1, the
 partitions' straps included. The power-grid stage writes the taps as the
@@ -276,6 +293,56 @@ latches sit by the centre, where the chains cross between partitions and into
 the top.
 
 
+Release 3.0 layout plan
+=======================
+
+Release 3.0 lays both levels out again in the outline above with release
+2.1's RTL. The points below are what the smaller die changes, with the figure
+of release 2.1 that each must keep.
+
+* Magnitude stream. The die is 172.80 um narrower, so the dealer's wires
+  from the port strip to the centre and on to the east partitions are
+  shorter by about as much. The port strip and its region stay as they are,
+  at the full depth of the new spine, so the 2 ns that the stream leaves
+  inside the block is not spent on new wire.
+* Partition interface. Each pin field is 340 um long, 60 um shorter, and
+  ends, as before, about 24 um from the die's centre line. The east partitions' pin fields
+  now lie beside the western queue SRAM, so the top reaches them along the
+  30.1 um channels and on Metal5 above the SRAM. The shift-phase hold at the
+  partition boundary keeps its lockup latches by the centre and its hold
+  repair on extracted wires, and the top's hold cells stay at 1.6% or less.
+* Queue reads. The read registers stay fixed under their SRAM's pins, as in
+  release 2.1, and each SRAM now has a channel of its own for them. The two
+  SRAMs' clock pins are 606 um apart instead of on one column, so the queue's
+  branches of the tree must reach both with the read registers of each
+  aimed after their own SRAM, as in release 2.1 (margin +0.10 ns flat, top
+  domain spread with the SRAM clock pins 0.55 ns or less).
+* Spine. Release 2.1's top cells (about 156,000 um2 final) take about half of
+  the 189 um spine's rows outside the SRAMs, against a quarter before, and
+  the placement density stays at 0.55. Global route must show no overflow
+  and the congestion map no hot spot at the mouths of the SRAM channels.
+* Grid and IR. The same power (78.4 mW at the top, R103) flows on a die 12%
+  smaller, with taps 502.56 um apart instead of 537.12 um and 72 um less
+  from the taps to the spine. The TopMetal2 straps keep their pitch,
+  so the drop per um of strap is unchanged and the paths are shorter. The
+  partition has the same cells on 8% less area, so its own drop is checked
+  again at 0.5% of the supply.
+* Clock trees. The top's tree spans a smaller die and the partition's a
+  smaller block. Its buffers, the SRAM clock advance and the read register
+  aims are built by the same stages, by query, and the skew limits stay at
+  0.6 ns per domain and 0.8 ns across the hierarchy.
+* Scan. The chains hold the same flops and are stitched by location after
+  global placement, eight a level within 5%, with the top's four lockup
+  latches.
+* Spare cells. The spare clusters stay at about 1% of the cell area on a
+  grid over the spine's rows, clear of the SRAM halos and the pins.
+* Crosstalk. The router warned of crosstalk on ``ring_rst_n`` and
+  ``scan_mode`` in release 2.1 (Dill-CFAR design review, U13). Both are
+  quiet nets that reach reset and test pins across the spine beside busy
+  buses. They are to be routed with double spacing by a non-default rule,
+  with their drivers sized for their load, so that no such warning remains.
+
+
 Checks
 ======
 
@@ -284,8 +351,8 @@ flow settings to this plan: the frozen outline and the ratio, SRAM and
 partition positions and orientations, pin sides, keep-outs, channel width,
 spare cells, routing layers and the scan chains. It passes on both placed
 levels, and each of its bad inputs makes it fail. It reports utilization
-without judging it. The 62% target was met by the way the outline was
-derived, which gave the partition 61.8% at the floorplan (the Dill-CFAR
+without judging it. The 62% target is met by the way the outline is
+derived, which gives the partition 61.98% at the floorplan (the Dill-CFAR
 design specification, Outline). The same make target also
 holds the placed setup slack of each level within 5% of the period, and the
 routed partition's setup and hold slack at zero or above. The skew of both

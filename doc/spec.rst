@@ -762,12 +762,14 @@ Outline
 The outline is a 1.2:1 rectangle (the Dill-CFAR requirements, Physical). The
 partitions sit two by two around a horizontal spine that holds the top's
 logic, with a plain channel of at most 30 um between the west and east
-partitions. The RTL was frozen with ``LANES`` = 4 at commit 8094e0d, its last
-change, and the outline below is the frozen one. A later RTL change needs a
-reason from a report, a review or a failing test. The outline was derived as
-below. Each level's floorplan stage now takes the die and core margins as
-fixed figures from its settings, so that a later netlist cannot move them,
-and the floorplan check holds the layouts to them.
+partitions. Release 3.0 keeps release 2.1's RTL, ports and pin edges and
+lays both levels out again in a smaller die, at most 5,700,000 um2 against
+release 2.1's 6,009,700 um2. That ceiling is the project's own goal for
+release 3.0, held by sign-off on the top's die area, beside the specification's
+limits, which stay at release 2.1's outline. Each level's floorplan stage
+takes the die and core margins as fixed figures from its settings, so that
+a later netlist cannot move them, and the floorplan check holds the layouts
+to them.
 
 .. list-table::
    :header-rows: 1
@@ -778,41 +780,92 @@ and the floorplan check holds the layouts to them.
      - Core (um)
      - Core area (um2)
    * - ``cfar_partition``
-     - 1307.52 x 948.78
-     - 1297.92 x 941.22
-     - 1,221,628
+     - 1221.60 x 933.66
+     - 1212.00 x 926.10
+     - 1,122,433
    * - ``dill_cfar``
-     - 2685.60 x 2237.76
-     - 2644.32 x 2199.96
-     - 5,817,398
+     - 2512.80 x 2094.12
+     - 2471.52 x 2056.32
+     - 5,082,236
 
-* Partition aspect. With a channel of 29.5 um, a spine of 300 um and margins
-  of 20 um, a die of 1.2:1 needs 2w + 69.5 = 1.2 (2h + 340) for a partition
-  of width w and height h, so w = 1.2h + 169.25.
+The figures of the table are those of candidate B below, the outline
+proposed in the plan, and the placement comparison decides between it and
+two others (see Candidates). They were derived as follows.
+
 * Partition area. Utilization is the area of the cells after the scan swap
-  plus that of the SRAMs, over the core area, and its target is 62% (the
-  Dill-CFAR requirements, Physical). The synthesized partition has
-  689,401 um2 of cells and SRAMs, and the scan flops add 65,623 um2, so the
-  core needs 1,217,780 um2.
-* Partition outline. The floorplan took the fewest whole rows whose core,
-  with the width that the aspect gives, holds that area. That is 249 rows of
-  2,704 sites, a core of 1297.92 x 941.22 um inside margins of 4.8 and
-  3.78 um, so the partition is 1307.52 x 948.78 um at 61.8% (56.4% without
-  the scan flops), as first placed in R02. Its width leaves room for the two
-  SRAMs side by side at the outer end of the spine edge and the pin field of
-  400 um at the inner end.
-* Die. The core is two partitions and the channel wide, rounded down to
-  whole sites, which leaves a channel of 29.28 um. It is two partitions and
-  the spine high, rounded up to whole rows, which gives a spine of 302.40 um.
-  The north and south margins are the five rows nearest 20 um, 18.90 um, and
-  the west and east margins, 20.64 um, follow from the aspect on the site
-  grid. The die is 2685.60 x 2237.76 um (6.0 mm2), a ratio of 1.2001, as
-  placed in R04.
+  plus that of the SRAMs, over the core area, and its target is 62% at
+  freeze (the Dill-CFAR requirements, Physical). Release 2.1's partition
+  netlist, which is release 2.0's, has 497,750 um2 of cells after the scan
+  swap and 197,954 um2 of SRAMs at its floorplan (R108), 695,704 um2 in all,
+  so the core needs 1,122,103 um2. Release 2.1's core of 1,221,628 um2 was
+  sized in release 1.0 for a netlist before the clock gating and holds this
+  at 56.95%, so the partition of release 3.0 is about 8% smaller. It stays
+  under the specification's partition ceiling of 1,240,600 um2.
+* Partition shape. The width must hold the two line-buffer SRAMs side by
+  side at the outer end of the spine edge (847.92 um with their gap and
+  halo), the pin field and a 10 um corner. The pin field is 340 um long
+  (release 2.1: 400 um), which still leaves the 161 pins 2.11 um apart, more
+  than four Metal4 tracks. The height then follows from the area and the
+  die's aspect, in whole rows of whole sites inside margins of 4.8 and
+  3.78 um.
+* Spine. The spine holds the top's cells, the two 596.48 x 118.78 um queue
+  SRAMs and the buses to the partitions. Release 2.1 stacked the SRAMs back
+  to back, which set its depth at 302.40 um while its cells (about
+  156,000 um2 final, R96) took a quarter of it. Release 3.0 places them side
+  by side along the spine's east half, 10 um apart, so the spine only needs
+  one SRAM with its 5 um halos (128.78 um) and a channel on each side for the
+  read registers by the pin edge and the wires to the east partitions' pin
+  fields, which now lie beside the western SRAM.
+* Aspect. With a channel c between the partitions, margins mx and my and a
+  spine S, a partition of width w and height h gives a die of
+  (2w + c + 2mx) x (2h + S + 2my), which must be 1.2:1. The margins hold the
+  power ring, so my stays at the five rows of release 2.1 (18.90 um) and mx
+  is the nearest figure on the site grid that gives the aspect. The channel
+  is 28.32 um at most 30 um, wide enough for the 28 south-edge pins
+  (26.9 um) and the TopMetal1 trunk pair.
 
-The spine's height is fixed by the two 596.48 x 118.78 um queue SRAMs back to
-back, with a routing channel of about 32 um between each and the partition
-edge it faces. The top's placed cells take about a quarter of the spine
-beside them (R04).
+Candidates
+~~~~~~~~~~
+
+Three outlines were compared at placement and global route with the same
+partition area (run record R109 to R112 has the table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 12 24 16 16
+
+   * - Outline
+     - Queue SRAMs
+     - Spine (um)
+     - Partition (um)
+     - Die (um)
+     - Area (um2)
+   * - A
+     - back to back, as release 2.1
+     - 302.40
+     - 1257.12 x 907.20
+     - 2585.28 x 2154.60
+     - 5,570,244
+   * - B
+     - side by side, channels of 30.1 um
+     - 189.00
+     - 1221.60 x 933.66
+     - 2512.80 x 2094.12
+     - 5,262,105
+   * - C
+     - side by side, channels of 20.7 um
+     - 170.10
+     - 1216.32 x 937.44
+     - 2499.36 x 2082.78
+     - 5,205,617
+
+Each is within 0.06% of 1.2:1. A keeps release 2.1's spine and gains only
+the partitions' area. B gives each SRAM channel about the depth of release
+2.1's (32.4 um), and C the least that holds the two rows of read registers
+and some 40 horizontal tracks a layer.
+
+Releases 1.0 to 2.1 used a die of 2685.60 x 2237.76 um with partitions of
+1307.52 x 948.78 um around a 302.40 um spine (Dill-CFAR release notes).
 
 Power and IR drop
 -----------------
