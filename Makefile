@@ -139,11 +139,11 @@ tm2-spacing-check:
 tm2-spacing-bad:
 	python3 tests/check_tm2_spacing/bad_inputs.py
 
-# The views' LEF against release 2.0's, which the chip holds: size, pins, order and obstructions
-# equal, and the pins whose antenna figures moved listed with their differences
+# The views' LEF against release 2.1's on a moved outline: pins, their edges, order along each edge,
+# layers and shape sizes equal, and the size, pin positions and moved antenna figures reported
 lef-dropin:
-	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_2_0.lef --macro dill_cfar \
-	    --report $(VIEWS_DIR)/lef_dropin.rst
+	python3 scripts/lef_dropin.py $(VIEWS_DIR)/dill_cfar.lef --reference tests/lef_dropin/release_2_1.lef --macro dill_cfar \
+	    --outline-moved --report $(VIEWS_DIR)/lef_dropin.rst
 lef-dropin-bad:
 	python3 tests/lef_dropin/bad_inputs.py
 
