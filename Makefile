@@ -125,9 +125,9 @@ FLAT_TIMING_DIR := build/own_checks/flat_timing
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func bist capture shift,flat-timing-$(mode)-$(corner)))
 
 .PHONY: own-checks hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad $(FLAT_RUNS) \
-    lef-dropin lef-dropin-bad timing-record-bad hold-cells-bad
+    lef-dropin lef-dropin-bad timing-record-bad hold-cells-bad crosstalk-check crosstalk-bad
 own-checks: hold-area-check hold-area-bad tm2-spacing-check tm2-spacing-bad flat-timing flat-timing-bad \
-    lef-dropin lef-dropin-bad timing-record-bad hold-cells-bad
+    lef-dropin lef-dropin-bad timing-record-bad hold-cells-bad crosstalk-bad
 
 hold-area-check:
 	python3 scripts/check_hold_area.py
@@ -138,6 +138,16 @@ tm2-spacing-check:
 	python3 scripts/check_tm2_spacing.py
 tm2-spacing-bad:
 	python3 tests/check_tm2_spacing/bad_inputs.py
+
+# Crosstalk warnings of the layout's repairs: none may stand after routing at either level. The top
+# still has them (signoff/pending), so the check stays outside the landing checks and its bad
+# inputs run among them.
+crosstalk-check:
+	python3 tools/crosstalk_check.py \
+	    --placed $(foreach level,$(LEVELS),build/$(level)/logs/3_place.log build/$(level)/logs/4_cts.log) \
+	    --routed build/cfar_partition/logs/5_route.log build/dill_cfar/logs/5_route.log build/dill_cfar/logs/7_eco_round.log
+crosstalk-bad:
+	bash tools/crosstalk/bad_inputs.sh
 
 # The views' LEF against release 2.1's on a moved outline: pins, their edges, order along each edge,
 # layers and shape sizes equal, and the size, pin positions and moved antenna figures reported

@@ -19,9 +19,9 @@ SCAN_CHAINS = 8
 SCAN_BALANCE_PCT = 5.0
 LOCKUP_CELLS = ("sg13g2_dllrq_1",)
 PARTITION_ORDER = ("u_part3", "u_part2", "u_part1", "u_part0")
-PARTITION_PIN_FIELD_UM = 420.0
+PARTITION_PIN_FIELD_UM = 360.0
 UTILIZATION_TARGET_PCT = 62.0
-FROZEN_DIE_UM = {"cfar_partition": (1307.52, 948.78), "dill_cfar": (2685.60, 2237.76)}
+FROZEN_DIE_UM = {"cfar_partition": (1257.12, 907.20), "dill_cfar": (2585.28, 2154.60)}
 OUTLINE_TOLERANCE_UM = 0.005
 SPARE_SHARE_PCT = (0.5, 2.0)
 FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
@@ -348,14 +348,17 @@ def main():
             if (actual, side_row, side_column) != (orientation, row, column):
                 faults.append(f"{name} is {actual} {side_row}-{side_column}, planned {orientation} {row}-{column}")
         sram_master = settings.get("queue_sram_master", "")
+        side_by_side = settings.get("queue_sram_arrangement", "stacked") == "side_by_side"
         srams = sorted((n for n, c in components.items() if c["master"] == sram_master),
-                       key=lambda n: boxes[n][1] if n in boxes else 0.0)
+                       key=lambda n: boxes[n][0 if side_by_side else 1] if n in boxes else 0.0)
         if len(srams) != 2:
             faults.append(f"{len(srams)} queue SRAMs, planned 2")
         else:
             edge = pin_edge(macros[sram_master])
-            for name, want_orient, want_face in zip(srams, tcl_list(settings["queue_sram_orientations"]),
-                                                    ("south", "north")):
+            orientations = tcl_list(settings["queue_sram_orientations"])
+            faces = [{"R0": "south", "MX": "north"}.get(o, "?") for o in orientations] if side_by_side \
+                else ["south", "north"]
+            for name, want_orient, want_face in zip(srams, orientations, faces):
                 actual = DEF_ORIENT.get(components[name]["orient"], components[name]["orient"])
                 face = facing(edge, components[name]["orient"])
                 notes.append(f"{name} {actual} pins {face}")

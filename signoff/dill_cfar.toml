@@ -76,8 +76,8 @@ reason = "the scan flops are swapped in at the floorplan and stitched after glob
 # Five taps a rail on each of the north and south edges, on the outermost TopMetal2 straps, as the
 # grid stage writes them to build/dill_cfar/2_pdn.taps
 [power]
-sources.VDD = [["TopMetal2", 268.56, 2177.79], ["TopMetal2", 805.68, 2177.79], ["TopMetal2", 1342.80, 2177.79], ["TopMetal2", 1879.92, 2177.79], ["TopMetal2", 2417.04, 2177.79], ["TopMetal2", 268.56, 33.90], ["TopMetal2", 805.68, 33.90], ["TopMetal2", 1342.80, 33.90], ["TopMetal2", 1879.92, 33.90], ["TopMetal2", 2417.04, 33.90]]
-sources.VSS = [["TopMetal2", 268.56, 2193.79], ["TopMetal2", 805.68, 2193.79], ["TopMetal2", 1342.80, 2193.79], ["TopMetal2", 1879.92, 2193.79], ["TopMetal2", 2417.04, 2193.79], ["TopMetal2", 268.56, 49.90], ["TopMetal2", 805.68, 49.90], ["TopMetal2", 1342.80, 49.90], ["TopMetal2", 1879.92, 49.90], ["TopMetal2", 2417.04, 49.90]]
+sources.VDD = [["TopMetal2", 258.53, 2094.70], ["TopMetal2", 775.58, 2094.70], ["TopMetal2", 1292.64, 2094.70], ["TopMetal2", 1809.70, 2094.70], ["TopMetal2", 2326.75, 2094.70], ["TopMetal2", 258.53, 33.90], ["TopMetal2", 775.58, 33.90], ["TopMetal2", 1292.64, 33.90], ["TopMetal2", 1809.70, 33.90], ["TopMetal2", 2326.75, 33.90]]
+sources.VSS = [["TopMetal2", 258.53, 2110.70], ["TopMetal2", 775.58, 2110.70], ["TopMetal2", 1292.64, 2110.70], ["TopMetal2", 1809.70, 2110.70], ["TopMetal2", 2326.75, 2110.70], ["TopMetal2", 258.53, 49.90], ["TopMetal2", 775.58, 49.90], ["TopMetal2", 1292.64, 49.90], ["TopMetal2", 1809.70, 49.90], ["TopMetal2", 2326.75, 49.90]]
 
 # The kit's own technology and cell views, which the layout is built from: their via rules name
 # the generated TopVia1 arrays, and the TopMetal2 spacing table states the wide-line rule
@@ -151,3 +151,8 @@ max = 147.8
 [[goal]]
 figure = "period_ns"
 max = 5.714
+
+# Area derivative of release 3.0: at least 5% under release 2.1's die of 6,009,700 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5700000

@@ -58,7 +58,7 @@ fi
 echo "check_floorplan_bad: the unstitched chains failed as expected (exit $status)"
 
 # Bad input: the partition's die one row (3.78 um) taller than the frozen outline
-sed -E 's/^DIEAREA \( 0 0 \) \( 1307520 948780 \) ;/DIEAREA ( 0 0 ) ( 1307520 952560 ) ;/' "$partition" > "$work/taller.def"
+sed -E 's/^DIEAREA \( 0 0 \) \( 1257120 907200 \) ;/DIEAREA ( 0 0 ) ( 1257120 910980 ) ;/' "$partition" > "$work/taller.def"
 if cmp -s "$partition" "$work/taller.def"; then
     echo "check_floorplan_bad: $partition does not have the frozen die, so no bad input was made" >&2
     exit 1
@@ -67,14 +67,14 @@ status=0
 python3 "$root/scripts/check_floorplan.py" "$work/taller.def" --settings "$root/flow/cfar_partition/settings.tcl" \
     > "$work/taller.txt" || status=$?
 grep '^FAIL   outline:' "$work/taller.txt" || true
-if [ "$status" -eq 0 ] || ! grep -q '^FAIL   outline: die 1307.52 x 952.56 um' "$work/taller.txt"; then
+if [ "$status" -eq 0 ] || ! grep -q '^FAIL   outline: die 1257.12 x 910.98 um' "$work/taller.txt"; then
     echo "check_floorplan_bad: the check did not fail the taller die (exit $status)" >&2
     exit 1
 fi
 echo "check_floorplan_bad: the taller die failed as expected (exit $status)"
 
 # Bad input: spare_0_nand2 moved into the channel between u_part0 and u_part2
-sed -E 's/^( *- spare_0_nand2 \S+ \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\11335360 498960 /' "$good" > "$work/channel.def"
+sed -E 's/^( *- spare_0_nand2 \S+ \+ (FIXED|PLACED) \( )-?[0-9]+ -?[0-9]+ /\11290240 498960 /' "$good" > "$work/channel.def"
 if cmp -s "$good" "$work/channel.def"; then
     echo "check_floorplan_bad: no spare_0_nand2 in $good, so no bad input was made" >&2
     exit 1

@@ -25,6 +25,10 @@ foreach name $sram_clock_pins {
 global_placement -timing_driven -density $place_density
 source $flow_dir/../scan/stitch.tcl
 
+# Line-buffer read registers on the scan flop with the shorter setup, once they are stitched
+source $flow_dir/../common/read_capture.tcl
+puts "read capture: [read_capture_swap $read_capture_registers $read_capture_master $read_capture_count] line-buffer read registers on $read_capture_master"
+
 # Spare cells, after the stitch so that no chain takes their flops: clusters of about 1% of the cell
 # area on a grid over the rows, clear of macros, halos, pin fields and blockages. The logic cells
 # are kept from repair by dont_touch. The flop is left free, because the tree builder stops at a

@@ -1,10 +1,10 @@
 # Layout settings of the partition cfar_partition, by stage
 
-# Floorplan: outline, frozen with the RTL. It was sized for 62% utilization and for a top of 1.2:1
-# with two partitions side by side around a 300 um spine (the Dill-CFAR design specification,
-# Outline), and no later netlist moves it.
-set die_width 1307.52
-set die_height 948.78
+# Floorplan: outline of release 3.0, sized for 62% utilization of release 2.1's netlist and for a
+# top of 1.2:1 with two partitions side by side around a 302.40 um spine (the Dill-CFAR design
+# specification, Outline)
+set die_width 1257.12
+set die_height 907.20
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -23,7 +23,7 @@ set macro_pin_halo 15.0
 
 # Floorplan: pin field on the north edge at the east end, interfaces from west to east in the order
 # that the top's spine meets them, so that the clock and reset sit nearest the die centre
-set pin_field_length 400.0
+set pin_field_length 340.0
 set pin_field_corner 10.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
@@ -64,6 +64,12 @@ set tm1_strap_offset 20.0
 
 # Placement
 set place_density 0.70
+
+# Placement: the line buffer's read registers, on the scan flop whose setup from D is shortest, after
+# the stitch
+set read_capture_registers {u_line_buffer.read_data*}
+set read_capture_master sg13g2_sdfbbp_1
+set read_capture_count 128
 
 # Placement: the core reset's tree, leaf buffers first, built in clusters of eight from the bypass
 # mux, and the inverter at its head where the flops' RESET_B see the mux's output inverted

@@ -1,12 +1,14 @@
-# Queue read registers on a scan flop with the shortest setup from D (doc/timing.rst, Timing plan for
-# release 2.1). A queue bank's read is the SRAM's clock to output, nearly the whole period at the
-# slow corner, into the bank's read register. The scan twin with reset only (sg13g2_sdfrbpq_1)
-# takes about 0.32 ns of setup there, the one with set and reset (sg13g2_sdfbbp_1) about 0.21 ns,
-# in the same footprint. Each read register, already stitched, is made anew on that cell in its
-# place with the same connections; its set is held high by the net that holds its reset, which
-# must be the tie-high net (the RTL gives these registers no reset), and its inverted output is
-# left open. The number of registers changed must be the count given. The scan stitch's own
-# netlist (build/<level>/scan) is written before this change and still names the old cell.
+# SRAM read registers on a scan flop with the shortest setup from D (doc/timing.rst, Timing plan
+# for release 2.1). An SRAM read is the SRAM's clock to output, nearly the whole period at the slow
+# corner, into its read register. The scan twin with reset only (sg13g2_sdfrbpq_1) takes about
+# 0.32 ns of setup there, the one with set and reset (sg13g2_sdfbbp_1) about 0.21 ns, in the same
+# footprint. Each read register, already stitched, is made anew on that cell in its place with the
+# same connections, and its inverted output is left open. A register without a reset in the RTL has
+# its reset held by the tie-high net, which then holds its set as well. One with a reset has its set
+# held by a tie-high cell of its own group of eight, the cells' fanout limit, placed beside the
+# group's first register. The number of registers changed must be the count given. The scan
+# stitch's own netlist (build/<level>/scan) is written before this change and still names the old
+# cell.
 
 # Whether a net is held high by a tie cell, directly or through the buffers that repair put on it
 proc read_capture_tied_high {net} {
@@ -27,11 +29,16 @@ proc read_capture_tied_high {net} {
 
 proc read_capture_swap {patterns master_name count} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
+  set db [ord::get_db]
+  set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "read_capture_swap: no master $master_name"
   }
   set changed 0
+  set tie_loads 8
+  set tie_net ""
+  set tie_nets {}
+  set ties 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set hit 0
@@ -44,10 +51,26 @@ proc read_capture_swap {patterns master_name count} {
       error "read_capture_swap: $name is $old_master, not the stitched sg13g2_sdfrbpq_1"
     }
     set reset_net [[$inst findITerm RESET_B] getNet]
-    if {$reset_net eq "NULL" || ![read_capture_tied_high $reset_net]} {
-      error "read_capture_swap: $name's reset is not held high by a tie cell"
+    if {$reset_net eq "NULL"} {
+      error "read_capture_swap: $name has no reset net"
     }
     lassign [$inst getLocation] x y
+    if {[read_capture_tied_high $reset_net]} {
+      set set_net $reset_net
+    } else {
+      if {$tie_net eq "" || $tie_loads == 8} {
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] read_capture_tie_$ties]
+        set tie_net [odb::dbNet_create $block read_capture_tie_$ties]
+        [$tie findITerm L_HI] connect $tie_net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend tie_nets $tie_net
+        set tie_loads 0
+        incr ties
+      }
+      set set_net $tie_net
+      incr tie_loads
+    }
     set orient [$inst getOrient]
     set fast [odb::dbInst_create $block $master "${name}.read_capture"]
     foreach iterm [$inst getITerms] {
@@ -56,7 +79,7 @@ proc read_capture_swap {patterns master_name count} {
         [$fast findITerm [[$iterm getMTerm] getName]] connect $net
       }
     }
-    [$fast findITerm SET_B] connect $reset_net
+    [$fast findITerm SET_B] connect $set_net
     odb::dbInst_destroy $inst
     $fast rename $name
     $fast setOrient $orient
@@ -67,5 +90,6 @@ proc read_capture_swap {patterns master_name count} {
   if {$changed != $count} {
     error "read_capture_swap: $changed registers match $patterns, not $count"
   }
+  foreach net $tie_nets { $net setDoNotTouch 1 }
   return $changed
 }

@@ -74,7 +74,9 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set channel_left [microns [$south_west xMax]]
 set channel_right [microns [$south_east xMin]]
 
-# Queue SRAMs back to back at the east end of the spine, pins facing the partitions
+# Queue SRAMs on the spine's centre line. Side by side they sit in the east half, from the east
+# partitions' inner edge, so the spine is only one SRAM deep; stacked they stand back to back at
+# the east end.
 set queue_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $queue_sram_master} {
@@ -88,11 +90,34 @@ if {[llength $queue_srams] != 2} {
 set sram [$db findMaster $queue_sram_master]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
-set sram_x [expr {$die_width - $margin_x - $queue_sram_east_gap - $sram_width}]
-place_macro -macro_name [lindex $queue_srams 0] -orientation [lindex $queue_sram_orientations 0] \
-  -location [list $sram_x [expr {$spine_middle - $sram_height}]]
-place_macro -macro_name [lindex $queue_srams 1] -orientation [lindex $queue_sram_orientations 1] \
-  -location [list $sram_x $spine_middle]
+set core_right [expr {$die_width - $margin_x}]
+switch $queue_sram_arrangement {
+  side_by_side {
+    set sram_x [expr {$channel_right + $macro_halo}]
+    set sram_y [expr {$spine_middle - $sram_height / 2}]
+    set sram_y [expr {$margin_y + round(($sram_y - $margin_y) / 0.01) * 0.01}]
+    foreach name $queue_srams orientation $queue_sram_orientations {
+      place_macro -macro_name $name -orientation $orientation -location [list $sram_x $sram_y]
+      set sram_x [expr {$sram_x + $sram_width + $queue_sram_gap}]
+    }
+    set east_gap [expr {$core_right - ($sram_x - $queue_sram_gap)}]
+    if {$east_gap < $macro_halo} {
+      error [format "queue SRAMs side by side end %.2f um from the core edge, inside their halo" $east_gap]
+    }
+  }
+  stacked {
+    set sram_x [expr {$core_right - $queue_sram_east_gap - $sram_width}]
+    place_macro -macro_name [lindex $queue_srams 0] -orientation [lindex $queue_sram_orientations 0] \
+      -location [list $sram_x [expr {$spine_middle - $sram_height}]]
+    place_macro -macro_name [lindex $queue_srams 1] -orientation [lindex $queue_sram_orientations 1] \
+      -location [list $sram_x $spine_middle]
+    set east_gap $queue_sram_east_gap
+  }
+  default {
+    error "queue_sram_arrangement $queue_sram_arrangement: side_by_side or stacked"
+  }
+}
+puts [format "queue SRAMs %s, %.2f um from the core's east edge" $queue_sram_arrangement $east_gap]
 
 # Halos, and rows cut around every macro
 foreach inst [$block getInsts] {
@@ -127,6 +152,13 @@ foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
     error "pins: [$bterm getName] is not in the pin plan"
   }
+}
+
+# Quiet nets
+create_ndr -name quiet -spacing $quiet_net_spacing
+foreach name $quiet_nets {
+  if {[$block findNet $name] eq "NULL"} { error "quiet net $name is not in the design" }
+  assign_ndr -ndr quiet -net $name
 }
 
 # Scan flops, shift enable on the scan_en port and shift data held low until the chains are

@@ -16,7 +16,7 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/../scan/stitch.tcl
 
 # Queue read registers on the scan flop with the shorter setup, once they are stitched
-source $flow_dir/read_capture.tcl
+source $flow_dir/../common/read_capture.tcl
 puts "read capture: [read_capture_swap $read_capture_registers $read_capture_master $read_capture_count] queue read registers on $read_capture_master"
 
 # Spare cells, after the stitch so that no chain takes their flops: clusters of about 1% of the cell

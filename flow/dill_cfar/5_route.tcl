@@ -145,9 +145,25 @@ proc overflow_repair_buffers {report} {
   return $names
 }
 
+# A repair buffer on a net that the global route can't carry goes again, and the net is repaired for
+# slew alone. One such buffer fed both queue SRAMs' data pins from the west, and left a track short at
+# the north SRAM's pin edge.
+proc unbuffer_overflow {step overflow} {
+  global reports
+  if {$overflow == 0} { return 0 }
+  set names [overflow_repair_buffers $reports/congestion_$step.rpt]
+  puts "$step: overflow $overflow on nets of the repair buffers [join $names {, }]"
+  if {![llength $names]} { return $overflow }
+  remove_buffers {*}$names
+  repair_design
+  detailed_placement
+  check_placement
+  return [route_globally ${step}_unbuffered]
+}
+
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set adjustment_set 0
-set overflow [route_globally global_route]
+set overflow [unbuffer_overflow global_route [route_globally global_route]]
 estimate_parasitics -global_routing
 read_constraints
 record_timing global_route
@@ -162,21 +178,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_timing -setup -setup_margin $route_setup_margin
   detailed_placement
   check_placement
-  set overflow [route_globally repair_$round]
-  # A buffer that this repair put on a net that the global route can't then carry goes again, and
-  # the net is repaired for slew alone. One such buffer fed both queue SRAMs' data pins from the
-  # west, and left a track short at the north SRAM's pin edge.
-  if {$overflow > 0} {
-    set names [overflow_repair_buffers $reports/congestion_repair_$round.rpt]
-    puts "repair round $round: overflow $overflow on nets of the repair buffers [join $names {, }]"
-    if {[llength $names]} {
-      remove_buffers {*}$names
-      repair_design
-      detailed_placement
-      check_placement
-      set overflow [route_globally repair_${round}_unbuffered]
-    }
-  }
+  set overflow [unbuffer_overflow repair_$round [route_globally repair_$round]]
   estimate_parasitics -global_routing
   record_timing repair_$round
 }

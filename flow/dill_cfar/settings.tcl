@@ -1,11 +1,11 @@
 # Layout settings of the top level dill_cfar, by stage
 
-# Floorplan: outline, frozen with the RTL (the Dill-CFAR design specification, Outline). The
-# partitions sit in the core's corners, so the spine and the channels are what the partition's
-# size leaves between them. The channel may be 30 um at most.
-set die_width 2685.60
-set die_height 2237.76
-set margin_x 20.64
+# Floorplan: outline of release 3.0 (the Dill-CFAR design specification, Outline). The partitions
+# sit in the core's corners, so the spine and the channels are what the partition's size leaves
+# between them. The channel may be 30 um at most.
+set die_width 2585.28
+set die_height 2154.60
+set margin_x 21.12
 set margin_y 18.90
 set channel_limit 30.0
 
@@ -18,9 +18,13 @@ set partitions {
   u_part3 R180 north east
 }
 
-# Floorplan: detection queue SRAMs, lower then upper
+# Floorplan: detection queue SRAMs back to back at the east end of the spine, lower then upper, each
+# with its pins facing the partition edge; side_by_side puts them in a row along the spine instead,
+# west then east
 set queue_sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set queue_sram_arrangement stacked
 set queue_sram_orientations {R0 MX}
+set queue_sram_gap 10.0
 set queue_sram_east_gap 40.0
 
 # Floorplan: strip at the west end of the spine for the magnitude port registers
@@ -42,6 +46,13 @@ set pin_interfaces {
   tap         south {tap_*}
   scan        south {scan_*}
 }
+
+# Floorplan: the south ports that reach reset and test pins run about 950 um up the channel from the
+# chip's driver beside other ports' wires, with no room for a buffer on the way, so they keep five
+# times the least spacing from them. At three times ring_rst_n kept 36 fF to its neighbours against
+# 55 fF to ground (R110), and at 2 um the router wrote the routes at the least spacing (R111).
+set quiet_nets {ring_rst_n tap_trst_n scan_mode scan_en}
+set quiet_net_spacing *5
 
 # Floorplan: routing layers and tracks
 set signal_layer_bottom Metal1
