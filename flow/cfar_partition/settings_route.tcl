@@ -19,14 +19,17 @@ set cts_max_skew 0.2
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock tree: each SRAM's two clock pins get a pair of buffers of their own, fed from the tree
-# level that clocks them about 0.38 ns ahead of the registers' mean at the slow corner. The rest
+# level that clocks them about 0.42 ns ahead of the registers' mean at the slow corner. The line
+# buffer's reads need the advance, since their bank gates sit early in the tree: 0.38 ns gave the
+# reads +0.078 ns flat (R112) and 0.42 ns +0.240 ns (R115). The domain's spread with the SRAMs is
+# then 0.580 ns, and 0.40 ns left two SRAM data pins over their slew limit after routing (R116). The rest
 # of their input hold is left to hold repair. The far buffer drives the long wire from the tap to
 # the near one, whose edge at the SRAM is kept under 0.12 ns at the slow corner, well inside the
 # 150 ps that sign-off allows at clock pins at the typical one. Their delay is first guessed, then
 # measured. Every level of the tree is tried as a tap, because a tree of strong buffers fills most
 # of its nets to the fanout limit, and a full net takes no tap.
-set sram_clock_advance 0.38
-set sram_clock_window {0.35 0.41}
+set sram_clock_advance 0.42
+set sram_clock_window {0.39 0.45}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_far_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_near_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}

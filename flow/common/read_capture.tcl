@@ -34,18 +34,34 @@ proc read_capture_swap {patterns master_name count} {
   if {$master eq "NULL"} {
     error "read_capture_swap: no master $master_name"
   }
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend registers [list {*}[$inst getLocation] $inst]
+        break
+      }
+    }
+  }
+
+  # Registers in rows of 20 um from south to north, each row from west to east, so that a tie cell's
+  # eight loads sit together
+  set bucket [ord::microns_to_dbu 20.0]
+  set registers [lsort -command [list apply {{bucket a b} {
+    set rows [expr {[lindex $a 1] / $bucket - [lindex $b 1] / $bucket}]
+    if {$rows != 0} { return $rows }
+    return [expr {[lindex $a 0] - [lindex $b 0]}]
+  }} $bucket] $registers]
+
   set changed 0
   set tie_loads 8
   set tie_net ""
   set tie_nets {}
   set ties 0
-  foreach inst [$block getInsts] {
+  foreach register $registers {
+    lassign $register x y inst
     set name [$inst getName]
-    set hit 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set hit 1 }
-    }
-    if {!$hit} { continue }
     set old_master [[$inst getMaster] getName]
     if {$old_master ne "sg13g2_sdfrbpq_1"} {
       error "read_capture_swap: $name is $old_master, not the stitched sg13g2_sdfrbpq_1"
@@ -54,13 +70,12 @@ proc read_capture_swap {patterns master_name count} {
     if {$reset_net eq "NULL"} {
       error "read_capture_swap: $name has no reset net"
     }
-    lassign [$inst getLocation] x y
     if {[read_capture_tied_high $reset_net]} {
       set set_net $reset_net
     } else {
       if {$tie_net eq "" || $tie_loads == 8} {
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] read_capture_tie_$ties]
-        set tie_net [odb::dbNet_create $block read_capture_tie_$ties]
+        set tie_net [odb::dbNet_create $block read_capture_high_$ties]
         [$tie findITerm L_HI] connect $tie_net
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED

@@ -364,11 +364,13 @@ if {[llength $touched]} {
 }
 
 # Repair on extracted wires. Hold at the scan ports and partition pins came out up to 0.2 ns
-# worse than at global route, so what the extraction shows is repaired, in two rounds at most,
-# and the touched nets are routed again.
+# worse than at global route, and slew into the queue SRAMs over its limit, so what the extraction
+# shows is repaired, in two rounds at most, and the touched nets are routed again.
 for {set round 1} {$round <= $extracted_repair_rounds} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin} { break }
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin
+      && [sta::max_slew_violation_count] == 0} { break }
   global_route -start_incremental
+  repair_design -slew_margin $extracted_slew_margin
   repair_timing -setup -setup_margin 0.0
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $extracted_hold_margin

@@ -43,12 +43,14 @@ set partition_reset_head {sg13g2_buf_16 sg13g2_inv_16}
 set partition_reset_buffer sg13g2_buf_8
 
 # Clock tree: each queue SRAM's two clock pins get a pair of buffers of their own, fed from the
-# tree net that clocks them about 0.36 ns ahead of the top's registers at the slow corner. The
-# advance is held to 0.4 ns so that skew stays inside 0.6 ns, and the rest of the SRAMs' input
-# hold is left to hold repair. The window is narrower than that on placement estimates, since
-# the extracted routes moved the advance by up to 0.04 ns either way.
-set sram_clock_advance 0.33
-set sram_clock_window {0.30 0.36}
+# tree net that clocks them about 0.30 ns ahead of the top's registers at the slow corner. The
+# read registers are aimed after their own SRAM, so the advance sets only the domain's spread and
+# the SRAMs' input hold, which is left to hold repair. The window is narrower than the spread
+# allows on placement estimates, since the extracted routes moved the advance by up to 0.04 ns
+# either way; at 0.33 ns the extracted wires of release 3.0 put one SRAM 0.39 ns ahead and the
+# domain's spread at 0.571 ns (R112).
+set sram_clock_advance 0.30
+set sram_clock_window {0.27 0.33}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_tap_distance 2400.0
 
@@ -148,6 +150,11 @@ set antenna_ratio_margin 10
 # repaired only here, so its margin covers the 0.05 ns by which sign-off's own extraction has read
 # hold worse than ours.
 set extracted_hold_margin 0.06
+
+# Routing: slew kept in hand on the extracted wires, in percent of each limit. The long nets from
+# the BIST and the write side into both queue SRAMs once came out of detailed routing over the SRAM
+# pins' limit of 0.6 ns (A_BIST_EN at 0.610 ns, R115).
+set extracted_slew_margin 5
 set extracted_repair_rounds 2
 
 # Detailed route: started only from a global route without overflow and with setup missed by no
@@ -182,10 +189,31 @@ proc read_timing_scenes {} {
   set_mode [file rootname [file tail [lindex $::env(SDC) 0]]]
 }
 
-# Each mode's constraints, read again once the tree is built so that port budgets follow it
+# Each mode's constraints, read again once the tree is built so that port budgets follow it. The
+# budgets' reference is the register nearest clk's mean arrival over every scene of the session,
+# and once all scenes exist that can be a ring register, which clk reaches only through the ring's
+# clock mux in the scan modes: the functional budgets then lost the tree's latency (mag_tready
+# -1.46 ns at the tree stage, R115). The mux is held on ring_clk in every mode while the files are
+# read again, and let go after.
 proc read_constraints {} {
+  set select [get_pins -quiet u_ring_clock_mux.u_mux/S]
+  set modes [lmap file $::env(SDC) { file rootname [file tail $file] }]
+  set held [expr {[llength $select] && [llength [get_scenes *]] > 0}]
+  if {$held} {
+    foreach mode $modes {
+      set_mode $mode
+      set_case_analysis 0 $select
+    }
+  }
   foreach file $::env(SDC) {
     read_sdc -mode [file rootname [file tail $file]] $file
+  }
+  if {$held} {
+    foreach mode $modes {
+      set_mode $mode
+      unset_case_analysis $select
+    }
+    set_mode [lindex $modes 0]
   }
 }
 
