@@ -33,49 +33,49 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.8455 ns late and 0.7341 ns early at the fast corner, at
-# u_det_queue.prefetch_q[89]$_DFF_P_/CLK
+# below include: 0.9223 ns late and 0.8043 ns early at the fast corner, at
+# u_config_ring.config_word[33]$_DFF_PP0_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 0.4239 ns late and 0.3705 ns early at the fast corner, at
-# u_config_ring.shadow_q[5]$_DFFE_PP1P_/CLK
+# below include: 0.4404 ns late and 0.3847 ns early at the fast corner, at
+# u_config_ring.ring_q[37]$_DFF_PP0_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.2669 ns late and 0.2341 ns early at the fast corner, at
-# u_jtag_tap.dr_shift_q[8]$_DFFE_PP0P_/CLK
+# below include: 0.2524 ns late and 0.2212 ns early at the fast corner, at
+# u_jtag_tap.dr_shift_q[7]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 5.0055 $magnitude_in
-set_input_delay -clock clk -min 0.7341 $magnitude_in
-set_output_delay -clock clk -max 3.3145 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.7341 [get_ports mag_tready]
+set_input_delay -clock clk -max 5.0823 $magnitude_in
+set_input_delay -clock clk -min 0.8043 $magnitude_in
+set_output_delay -clock clk -max 3.2377 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.8043 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 3.7455 [get_ports det_tready]
-set_input_delay -clock clk -min 0.7341 [get_ports det_tready]
-set_output_delay -clock clk -max 2.0545 $detection_out
-set_output_delay -clock clk -min -0.7341 $detection_out
+set_input_delay -clock clk -max 3.8223 [get_ports det_tready]
+set_input_delay -clock clk -min 0.8043 [get_ports det_tready]
+set_output_delay -clock clk -max 1.9777 $detection_out
+set_output_delay -clock clk -min -0.8043 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.1315 $test_in
-set_input_delay -clock clk -min 0.7341 $test_in
-set_output_delay -clock clk -max 1.4405 [get_ports scan_out*]
-set_output_delay -clock clk -min -0.7341 [get_ports scan_out*]
+set_input_delay -clock clk -max 3.2083 $test_in
+set_input_delay -clock clk -min 0.8043 $test_in
+set_output_delay -clock clk -max 1.3637 [get_ports scan_out*]
+set_output_delay -clock clk -min -0.8043 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 8.4239 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.3705 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 7.5761 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.3705 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 8.4404 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 0.3847 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 7.5596 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.3847 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.2669 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.2341 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.7331 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2341 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.2524 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.2212 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.7476 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2212 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.
