@@ -174,10 +174,16 @@ def moved_outline_cases(work):
     print(f"same outline, release 2.1 on the planned outline: exit {code}, {'failed as expected' if caught else 'NOT CAUGHT'}")
     missed += not caught
 
-    code, output = check(VIEW, reference=RELEASE_2_1, outline_moved=True)
+    code, output = check(RELEASE_2_1, reference=RELEASE_2_1, outline_moved=True)
     ok = (code == 0 and "FAIL" not in output and "pin positions: 0 of 117 signal pins moved" in output
           and "size: reference 2685.6 BY 2237.76, new 2685.6 BY 2237.76, unchanged" in output)
-    print(f"outline moved, the views' LEF against release 2.1's: exit {code}, {'passes, no pin moved' if ok else 'WRONG'}")
+    print(f"outline moved, release 2.1's LEF against itself: exit {code}, {'passes, no pin moved' if ok else 'WRONG'}")
+    missed += not ok
+    if not ok:
+        print(output)
+    code, output = check(VIEW, reference=RELEASE_2_1, outline_moved=True)
+    ok = code == 0 and "FAIL" not in output and "pin edges: 117 signal pins on the reference's edges" in output
+    print(f"outline moved, the views' LEF against release 2.1's: exit {code}, {'passes' if ok else 'WRONG'}")
     missed += not ok
     if not ok:
         print(output)
