@@ -31,7 +31,7 @@ DELAY_CELL = check_hold_area.DELAY_CELL
 # Top modules by instance name prefix
 TOP_MODULES = ("u_mag_input", "u_line_dealer", "u_hit_collector", "u_det_queue", "u_det_output",
                "u_config_ring", "u_jtag_tap", "u_bist_control", "u_scan_clocking", "u_reset_core",
-               "u_reset_datapath", "u_reset_ring", "u_reset_tap")
+               "u_reset_datapath", "u_reset_ring", "u_reset_status", "u_reset_tap")
 PORT_GROUPS = (
     (re.compile(r"^mag_"), "port mag_*"),
     (re.compile(r"^det_"), "port det_*"),
