@@ -107,3 +107,18 @@ R105,c4f7a64,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of
 R103,c2851bc,both,release,0.174,0.000,0.075,0,0,156233,"make release on a clean clone of c2851bc with an empty build folder and an empty HOME: partition rebuilt to R75's DEF (MD5 260a5ae3), top to R96's (7_eco MD5 3c356dd8); cfar_partition SIGNOFF PASS (29 checks; setup +0.082, hold +0.123 ns, 17.62 mW) and dill_cfar SIGNOFF PASS (32 checks: views rebuilt equal to the committed ones, record 17 of 17, goals incl. period 5.714 ns and power, setup +0.174, hold +0.075 ns, 78.39 mW) under the release bars; the own checks, scan checks, equivalence of the final and ECO netlists, planted-fault runs on the routed netlists and flat IR of make signoff's last step pass (make exit 0); excerpt runs/r103_release_2_1_signoff.rst"
 R106,c2851bc,both,result tables,,,,,,,"in R103's clone, on its layouts and own checks: make bist-timing (BENCH PASS), make bist-faults (27 of 27 planted-fault runs on the RTL as expected) and make flat-ports (port slacks of the flat design, every mode and corner), for the result tables of doc/results"
 R107,6ad96de,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of 6ad96de with an empty build folder and an empty HOME, on a new machine: 21 of 21 steps passed in 96 minutes (bench 2704 s, lockstep-2 602 s, handshake 422 s, layout 500 s, views 401 s, own checks 474 s); layouts rebuilt to the DEFs of R75 (260a5ae3) and R96 (7_eco 3c356dd8)"
+R108,c7af483,both,ECO round,0.081,0.000,0.074,0,0,156233,"release 2.1 rebuilt from c2851bc's flow in the session's build folder (DEFs 260a5ae3 and 3c356dd8, equal to R75 and R96) as release 3.0's reference: partition floorplan 497,749.8 um2 of cells and 197,954 um2 of SRAMs (56.95%); top route log with the crosstalk warning on ring_rst_n (0.70 of the supply, 2 nets); wire partition 1,809,584 um, top 721,556 um"
+R109,9e287b1,both,global route,,,,,,,"outline candidates, each in its own checkout and build folder, top at 4 threads: A (SRAMs back to back, spine 302.40, die 5,570,244 um2) placed +0.090 ns, overflow 449/250/0, routed with 0 violations; B (side by side, spine 189.00, 5,262,105 um2) placed -0.208 ns, overflow 5,723/2,785/1,592, not routed; C (side by side, spine 170.10, 5,205,617 um2) placed -0.421 ns, overflow 7,571/3,978/2,822, not routed; A chosen"
+R110,5a1ca92,both,ECO round,0.056,0.000,0.075,0,0,,"outline A, line-buffer read registers on sg13g2_sdfbbp_1, quiet south port nets at 3x spacing (flow of 5a1ca92 before its commit): first global route overflow 1 on a repair buffer's net into both queue SRAMs, cleared by removing it; route setup +0.113 / hold +0.076; crosstalk warnings 0.75 (ring_rst_n) and 0.68 (scan_mode); ring_rst_n coupling 36 fF against 55 fF to ground"
+R111,5a1ca92,dill_cfar,route,,,,0,0,,"quiet nets at 2 um spacing: the router wrote 29,552 um of 351 nets as taper, ring_rst_n at the least spacing (61 fF coupling); warnings 0.73 and 0.67; route setup +0.125"
+R112,5a1ca92,both,own checks,0.078,0.000,0.075,0,0,,"quiet nets at 5x spacing (ring_rst_n 18 fF, scan_mode 15 fF coupling); warnings 0.73 and 0.64; eco setup +0.031; flat: line buffer +0.078 ns, top with SRAMs 0.571 ns (one SRAM 0.39 ns ahead), partition with SRAMs 0.488 ns; views port check and flat check stopped on 64 tie drivers whose nets shared their names; scan definitions of 2.1 differ from the new chains (views not yet written); equivalence of the last netlists and the ECO netlist exit 0"
+R113,5a1ca92,dill_cfar,ECO round,,,,0,0,,"5x spacing with the quiet nets on Metal4-Metal5 and the other 24 south port nets on Metal1-Metal3 by the router's own per-net layers: quiet nets' coupling under 1 fF, warning still 0.63 on scan_mode; first adjustment overflow 1,418; the ECO round's start timing stopped on A_ADDR[3] of bank 1 at 0.63 ns slew (limit 0.60); dropped"
+R114,5a1ca92,dill_cfar,timing,,,,,,,"sessions on R111's routed database: the warning goes away with the quiet nets' coupling scaled to a quarter, and with their drivers sg13g2_buf_8 or sg13g2_buf_16 instead of sg13g2_buf_4; wire resistance scaled to a third or coupling to a half leave it"
+R115,4b9ea96,both,own checks,0.011,0.000,0.075,0,0,,"partition SRAMs 0.42 ns ahead, top queue SRAMs 0.30 ns ahead, tie nets named apart, port budgets read with the ring clock mux held (the tree stage had stopped at mag_tready -1.46 ns with a ring register as reference), slew repaired on the extracted wires (A_BIST_EN at 0.610 ns; slew repair on global routes with 15% overflowed by 1 and was dropped): DEFs 1c9092d3 / 579ca8b1; route setup -0.000 / hold +0.075; flat setup +0.011 (partition interface), hold +0.075, line buffer +0.240, queue +0.122, top ports +0.098, spreads top 0.464 / 0.533, partition 0.115 / 0.580, hierarchy 0.464"
+R116,4b9ea96,cfar_partition,route,,,,0,0,,"partition SRAMs 0.40 ns ahead: the route stage ended with A_DIN[29] of g_sram[2] and g_sram[3] at 0.80 ns slew (limit 0.60); back to 0.42 ns"
+R117,25ce04c,both,views,-0.000,0.000,0.074,0,0,,"R115's layout rebuilt from the committed flow (DEFs 1c9092d3 and 579ca8b1); make views with the port check PASS, make lef-dropin PASS (91 of 119 pins with moved antenna figures), make scan-check PASS"
+R118,25ce04c,both,release,,,,0,0,,"make release on a clean clone of 25ce04c with an empty build folder and an empty HOME, beside R120: layouts rebuilt to R117's DEFs (1c9092d3, 579ca8b1); cfar_partition 28 checks passed and record failed (figures of release 2.1: cell, core and die area, setup +0.250 against +0.082, wire), so the top's run did not start; SIGNOFF FAIL"
+R119,25ce04c,both,sign-off,0.024,0.000,0.075,0,0,157608,"in R118's clone: signoff --record on the partition (--only placement, routing, slack: 3 passed, 7 figures written) and a whole top run with --record: 30 checks passed, levels failed on the partition's FAIL report, 15 figures written; top setup +0.024, hold +0.075 ns, power 78.94 mW, energy a frame 147.80 uJ, IR 0.25%, mutants 28 of 30 and 19 of 20, die-area goals PASS; partition (R118's run) setup +0.250, hold +0.127 ns, 17.76 mW, 33.25 uJ, mutants 26 of 30 and 16 of 20; records committed at 99aa5e1"
+R120,25ce04c,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of 25ce04c with an empty HOME, beside R118: 20 of 21 steps passed (bench 2830 s, layout 654 s, views 436 s); own checks failed on the LEF check's good input that expected the views' LEF to equal release 2.1's; fixed at 99aa5e1 and the own checks run again in that clone: PASS (hold cells partition 0.649%, top 1.993%)"
+R121,25ce04c,both,IR,,,,,,,"in R118's clone on R119's sign-off outputs: make ir (workload on the final netlists in 21.9 minutes, busiest windows, flat IR in func, shift and the peak window), own checks (all but the LEF check's stale good input, fixed at 99aa5e1), make flat-ports, bist-timing and bist-faults (27 of 27) for the result tables of doc/results"
+R123,99aa5e1,dill_cfar,hold cells,,,,,,,"make hold-cells on the layouts of R117 in the project's checkout (script's top modules with u_reset_status added): 339 hold cells in 303 chains, 1.993% of the top's cell area; 140 cells (0.680%) between partition pins and u_hit_collector, where flat hold is +0.209 ns without them; port mag_* 35 cells (-0.093 ns without), collector to queue SRAM inputs 25 (-0.227 ns), scan ports to partition pins 18 (-0.250 ns)"
