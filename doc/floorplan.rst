@@ -9,8 +9,9 @@ partitions sit two by two above and below the spine, mirrored so that each
 partition's pin field faces the spine at its inner end, by the centre of the
 die. The sizes follow from the outline derived in the Dill-CFAR design
 specification, Outline. Each level's floorplan stage takes the die and core
-margins from its settings. The figures below are those of release 3.0's
-plan (outline B). Release 2.1's are in the Dill-CFAR release notes.
+margins from its settings. The figures below are those of release 3.0
+(outline A of the specification). Release 2.1's are in the Dill-CFAR
+release notes.
 
 
 Placement
@@ -28,54 +29,54 @@ lower-left corner of each object.
      - Orientation
      - Note
    * - ``u_part0``
-     - (20.64, 18.90)
+     - (21.12, 18.90)
      - R0
      - south-west
    * - ``u_part2``
-     - (1270.56, 18.90)
+     - (1307.04, 18.90)
      - MY
      - south-east
    * - ``u_part1``
-     - (20.64, 1141.56)
+     - (21.12, 1228.50)
      - MX
      - north-west
    * - ``u_part3``
-     - (1270.56, 1141.56)
+     - (1307.04, 1228.50)
      - R180
      - north-east
    * - spine
-     - (20.64, 952.56)
+     - (21.12, 926.10)
      -
-     - full width of the core, 189.00 um deep, between the partition rows
+     - full width of the core, 302.40 um deep, between the partition rows
    * - channels
-     - (1242.24, 18.90) and (1242.24, 1141.56)
+     - (1278.24, 18.90) and (1278.24, 1228.50)
      -
-     - 28.32 um, between the west and east partitions, routing only
+     - 28.80 um, between the west and east partitions, routing only
    * - magnitude port strip
-     - (20.64, 957.56)
+     - (21.12, 931.10)
      -
      - 40 um wide, west end of the spine
-   * - west queue SRAM (bank 0)
-     - (1275.56, 982.17)
-     - MX
-     - pins facing north
-   * - east queue SRAM (bank 1)
-     - (1882.04, 982.17)
+   * - lower queue SRAM
+     - (1928.10, 958.52)
      - R0
      - pins facing south
+   * - upper queue SRAM
+     - (1928.10, 1077.30)
+     - MX
+     - pins facing north
 
 The margins hold the power ring. They and the channels carry no standard
 cells, only wires and the TopMetal1 power trunks, and every macro has a 5 um
-halo. The queue SRAMs stand side by side on the spine's centre line, in the
-east half of the spine between the east partitions' inner edge and the core
-edge, 10 um apart. That leaves a channel of 30.1 um of rows between each SRAM
-halo and the partition edge it faces, and 13.64 um between the eastern SRAM
-and the core edge. The western SRAM faces north and the eastern one south, so
-that each channel holds one SRAM's pins and read registers. The east
-partitions' pin fields lie beside the western SRAM, so their wires from the
-centre run along the channels, and on Metal5 over the SRAMs, whose
-obstructions end at Metal4. Each of the 96 queue read registers is fixed in
-one of the two rows next to its SRAM's pin edge, under the pin that it takes.
+halo. The queue SRAMs stand back to back on the spine's centre line, with a
+routing channel of 32.4 um between each and the partition edge it faces.
+Their east sides stop 40 um short of the core edge, which leaves room for
+the queue's output registers and the detection port. Each of the 96 queue
+read registers is fixed in one of the two rows next to its SRAM's pin edge,
+under the pin that it takes. The SRAMs begin 265 um east of the east
+partitions' pin fields, so the wires to those fields and the SRAMs' own
+wires use different stretches of the channels. Side by side along the spine
+the SRAMs would have stood beside those pin fields, and global route
+overflowed there (Dill-CFAR design specification, Outline).
 
 Inside a partition
 ------------------
@@ -96,10 +97,10 @@ and 15 um on the pin edge.
      - (4.80, 3.78) and (426.24, 3.78)
      - MX, pins facing north
    * - two along the spine edge
-     - (4.80, 811.10) and (426.24, 811.10)
+     - (4.80, 784.64) and (426.24, 784.64)
      - R0, pins facing south
 
-The pin field runs along the north edge from x = 871.6 um to 1211.6 um and
+The pin field runs along the north edge from x = 907.1 um to 1247.1 um and
 holds the 161 signal pins on Metal4, 2.11 um apart (release 2.1: 400 um at
 2.48 um). The pins are grouped by interface in the
 order in which the top's spine meets them, from west to east: line bus, hit
@@ -118,11 +119,7 @@ drives ``u_part0`` and ``u_part1`` from a line-bus register stage and feeds a
 second stage, which drives ``u_part2`` and ``u_part3``. The collector, the
 slot counter with the four partition clock gates, the TAP, the ring and the
 lockup latches are placed near the centre, where the four pin fields meet.
-The west half of the spine holds most of the top's cells (about 156,000 um2
-final in release 2.1, half of the spine's rows). The queue's write side and
-read registers sit in the channels beside the SRAMs, and the detection port
-at the east end of those channels and in the 13.64 um beside the eastern
-SRAM.
+The queue and the detection port are at the east end.
 
 
 Pins
@@ -211,9 +208,9 @@ would turn every join into a wall of vias that Metal2 and Metal4 cannot cross.
        joined up to the TopMetal1 trunks
    * - taps
      - five per rail on the northernmost and five on the southernmost
-       TopMetal2 strap, at x = 251.28, 753.84, 1256.40, 1758.96 and
-       2261.52 um, a tenth, three tenths and so on of the die's width
-       (release 2.1: 537.12 um apart, now 502.56 um)
+       TopMetal2 strap, at x = 258.53, 775.58, 1292.64, 1809.70 and
+       2326.75 um, a tenth, three tenths and so on of the die's width
+       (release 2.1: 537.12 um apart, now 517.06 um)
 
 Current from the taps reaches the spine north to south on TopMetal1, the
 partitions' straps included. The power-grid stage writes the taps as the
@@ -297,50 +294,71 @@ Release 3.0 layout plan
 =======================
 
 Release 3.0 lays both levels out again in the outline above with release
-2.1's RTL. The points below are what the smaller die changes, with the figure
-of release 2.1 that each must keep.
+2.1's RTL. The points below are what the smaller die changes, with the
+figure of release 2.1 that each must keep. The plan was first written for
+outline B, and its review (Dill-CFAR design review, V1 to V13) moved it to
+outline A.
 
-* Magnitude stream. The die is 172.80 um narrower, so the dealer's wires
-  from the port strip to the centre and on to the east partitions are
-  shorter by about as much. The port strip and its region stay as they are,
-  at the full depth of the new spine, so the 2 ns that the stream leaves
-  inside the block is not spent on new wire.
+* Magnitude stream. The stream leaves 1.364 ns inside the block at the
+  port registers (Dill-CFAR design specification, Magnitude port). The port
+  strip and its region stay as they are at the full depth of the spine, and
+  the west pins keep their spacing, moved 41.58 um south with the spine. The
+  die is 100.32 um narrower, so the dealer's wires to the centre are shorter
+  by about 50 um.
 * Partition interface. Each pin field is 340 um long, 60 um shorter, and
-  ends, as before, about 24 um from the die's centre line. The east partitions' pin fields
-  now lie beside the western queue SRAM, so the top reaches them along the
-  30.1 um channels and on Metal5 above the SRAM. The shift-phase hold at the
-  partition boundary keeps its lockup latches by the centre and its hold
-  repair on extracted wires, and the top's hold cells stay at 1.6% or less.
-* Queue reads. The read registers stay fixed under their SRAM's pins, as in
-  release 2.1, and each SRAM now has a channel of its own for them. The two
-  SRAMs' clock pins are 606 um apart instead of on one column, so the queue's
-  branches of the tree must reach both with the read registers of each
-  aimed after their own SRAM, as in release 2.1 (margin +0.10 ns flat, top
-  domain spread with the SRAM clock pins 0.55 ns or less).
-* Spine. Release 2.1's top cells (about 156,000 um2 final) take about half of
-  the 189 um spine's rows outside the SRAMs, against a quarter before, and
-  the placement density stays at 0.55. Global route must show no overflow
-  and the congestion map no hot spot at the mouths of the SRAM channels.
-* Grid and IR. The same power (78.4 mW at the top, R103) flows on a die 12%
-  smaller, with taps 502.56 um apart instead of 537.12 um and 72 um less
-  from the taps to the spine. The TopMetal2 straps keep their pitch,
-  so the drop per um of strap is unchanged and the paths are shorter. The
-  partition has the same cells on 8% less area, so its own drop is checked
-  again at 0.5% of the supply.
+  ends, as before, about 24 um from the die's centre line. The shift-phase
+  hold at the partition boundary keeps its lockup latches by the centre and
+  its hold repair on extracted wires, and the top's hold cells stay at 1.6%
+  or less.
+* Queue reads. The SRAMs, their read registers and their channels are
+  release 2.1's, moved with the spine, so the queue's tree and the read
+  registers' aims after their own SRAM are built as in release 2.1 (margin
+  +0.10 ns flat, top domain spread with the SRAM clock pins 0.55 ns or
+  less). The SRAMs are aimed 0.30 ns ahead of the registers' mean instead of
+  0.33 ns, because on the extracted wires one came 0.39 ns ahead and the
+  spread reached 0.571 ns; the final reads have +0.122 ns and the spread is
+  0.533 ns.
+* Line-buffer reads. The partition's read registers take the scan flop
+  with the shorter setup from D (``sg13g2_sdfbbp_1``), as the queue's did
+  in release 2.1, with the set held high by a tie cell for each eight
+  registers, since these registers have a reset. Their bank gates sit early
+  in the partition's tree, so the cell alone gave 0.02 ns, and the SRAMs are
+  clocked 0.42 ns ahead of the registers' mean instead of 0.38 ns. The
+  reads then have +0.240 ns flat, and the partition's domain spreads over
+  0.580 ns with its SRAM clock pins, inside the limit of 0.6 ns but over the
+  target of 0.55 ns (``runs/r110_release_3_0_layout.rst``).
+* Spine. The spine and its rows are release 2.1's less 100.32 um of width,
+  so the top's cells take about 28% of its rows.
+* Partition routing. The partition keeps its cells on 8% less area, so its
+  global route and detailed route are judged again (no overflow at the
+  last adjustment, no router violation).
+* Grid and IR. The same power flows on the smaller die. At a fixed aspect
+  and strap pitch the drop does not fall with the size, since the paths
+  shorten as the current per area rises, so the flat drop is expected near
+  release 2.1's (0.49% in func and 1.53% in shift, R104) against 2%. The
+  partition's own drop is checked again at 0.5% of the supply. The taps are
+  517.06 um apart instead of 537.12 um.
 * Clock trees. The top's tree spans a smaller die and the partition's a
-  smaller block. Its buffers, the SRAM clock advance and the read register
+  smaller block. Their buffers, the SRAM clock advance and the read register
   aims are built by the same stages, by query, and the skew limits stay at
   0.6 ns per domain and 0.8 ns across the hierarchy.
 * Scan. The chains hold the same flops and are stitched by location after
-  global placement, eight a level within 5%, with the top's four lockup
-  latches.
+  global placement, eight a level within 5%, with four lockup latches in
+  each of the top's chains.
 * Spare cells. The spare clusters stay at about 1% of the cell area on a
   grid over the spine's rows, clear of the SRAM halos and the pins.
 * Crosstalk. The router warned of crosstalk on ``ring_rst_n`` and
-  ``scan_mode`` in release 2.1 (Dill-CFAR design review, U13). Both are
-  quiet nets that reach reset and test pins across the spine beside busy
-  buses. They are to be routed with double spacing by a non-default rule,
-  with their drivers sized for their load, so that no such warning remains.
+  ``scan_mode`` in release 2.1 (Dill-CFAR design review, U13). Each is a
+  port net of about 930 um that runs up the southern channel, where no cell
+  stands, from the chip's driver to its first buffer in the spine, beside
+  the other south ports' wires. Its driver is the chip's, so the cure planned
+  was room: the four south port nets that reach reset or test pins
+  (``ring_rst_n``, ``tap_trst_n``, ``scan_mode``, ``scan_en``) are routed by
+  a non-default rule at five times the layers' least spacing, set at the
+  floorplan, and ``make crosstalk-check`` fails on any such warning after
+  routing. The spacing halved the nets' coupling, but the warning stays
+  (Dill-CFAR design review, V7, and ``runs/r110_release_3_0_layout.rst``),
+  so the check is listed as open.
 
 
 Checks
@@ -352,7 +370,7 @@ partition positions and orientations, pin sides, keep-outs, channel width,
 spare cells, routing layers and the scan chains. It passes on both placed
 levels, and each of its bad inputs makes it fail. It reports utilization
 without judging it. The 62% target is met by the way the outline is
-derived, which gives the partition 61.98% at the floorplan (the Dill-CFAR
+derived, which gives the partition 61.99% at the floorplan (the Dill-CFAR
 design specification, Outline). The same make target also
 holds the placed setup slack of each level within 5% of the period, and the
 routed partition's setup and hold slack at zero or above. The skew of both

@@ -505,3 +505,25 @@ top's own part (mW)             7.18           7.91           +10.2%
 The top's own part is the top's figure less four partitions. It grows by 0.73 mW: the top's tree is
 now of the two strongest buffers, as the partition's is, and the read registers' chains and the
 ring side's new flops add a little. The project's power goals (34.2 and 147.8 mW) hold.
+
+
+Power of release 3.0
+====================
+
+Release 3.0 lays both levels out again in a smaller outline with release 2.1's RTL
+(``runs/r110_release_3_0_layout.rst``). Sign-off measures both on the same workload and period
+(R119).
+
+=============================== ============== ============== ============
+figure                          2.1            3.0            change
+=============================== ============== ============== ============
+partition power (mW)            17.62 (R100)   17.76 (R119)   +0.8%
+partition energy a frame (uJ)   32.98          33.25          +0.8%
+top power, four partitions (mW)  78.39 (R100)   78.94 (R119)   +0.7%
+top energy a frame (uJ)         146.78         147.80         +0.7%
+top's own part (mW)             7.91           7.91           none
+=============================== ============== ============== ============
+
+The partition's power rises by 0.14 mW (its layout is new: 128 read registers on another cell, a
+deeper tree and 3% more wire), and the top's own part is unchanged. The project's power goals
+(34.2 and 147.8 mW) hold.

@@ -10,7 +10,8 @@ a scale factor. It runs at 175 MHz in IHP SG13G2. Releases up to 1.2 ran
 at 156.25 MHz, and release 2.0 keeps their function, interfaces, outline and
 pins at the faster clock. Release 2.1 keeps release 2.0's and drops a rule on
 how the host may stop ``ring_clk`` across a core reset (see Register ring and
-crossings).
+crossings). Release 3.0 keeps release 2.1's function, ports and pin order in
+a die 7.3% smaller (see Outline).
 
 The design has two hardened levels. The top ``dill_cfar`` receives the lines,
 deals whole lines round-robin to four copies of the partition
@@ -780,17 +781,18 @@ to them.
      - Core (um)
      - Core area (um2)
    * - ``cfar_partition``
-     - 1221.60 x 933.66
-     - 1212.00 x 926.10
-     - 1,122,433
+     - 1257.12 x 907.20
+     - 1247.52 x 899.64
+     - 1,122,319
    * - ``dill_cfar``
-     - 2512.80 x 2094.12
-     - 2471.52 x 2056.32
-     - 5,082,236
+     - 2585.28 x 2154.60
+     - 2543.04 x 2116.80
+     - 5,383,107
 
-The figures of the table are those of candidate B below, the outline
-proposed in the plan, and the placement comparison decides between it and
-two others (see Candidates). They were derived as follows.
+The die is 5,570,244 um2, 7.3% under release 2.1's, at a ratio of 1.19989.
+The figures are those of outline A below, which the comparison of three
+outlines at placement and global route chose (see Candidates). They were
+derived as follows.
 
 * Partition area. Utilization is the area of the cells after the scan swap
   plus that of the SRAMs, over the core area, and its target is 62% at
@@ -810,25 +812,29 @@ two others (see Candidates). They were derived as follows.
   3.78 um.
 * Spine. The spine holds the top's cells, the two 596.48 x 118.78 um queue
   SRAMs and the buses to the partitions. Release 2.1 stacked the SRAMs back
-  to back, which set its depth at 302.40 um while its cells (about
-  156,000 um2 final, R96) took a quarter of it. Release 3.0 places them side
-  by side along the spine's east half, 10 um apart, so the spine only needs
-  one SRAM with its 5 um halos (128.78 um) and a channel on each side for the
-  read registers by the pin edge and the wires to the east partitions' pin
-  fields, which now lie beside the western SRAM.
+  to back at the east end, which set its depth at 302.40 um while its cells
+  (about 156,000 um2 final, R96) took a quarter of it. Side by side along
+  the spine's east half, the spine would need only one SRAM with its halos
+  and a channel on each side. That puts the western SRAM beside the east
+  partitions' pin fields, so every wire to those pins must run in the
+  channel between the SRAM and the partition, since the SRAM blocks Metal1
+  to Metal4 and a wire on Metal5 above it has no way down. Outlines B and C
+  tried it and failed global route (see Candidates), so release 3.0 keeps
+  the SRAMs back to back and the 302.40 um spine, and the die shrinks with
+  the partitions.
 * Aspect. With a channel c between the partitions, margins mx and my and a
   spine S, a partition of width w and height h gives a die of
   (2w + c + 2mx) x (2h + S + 2my), which must be 1.2:1. The margins hold the
   power ring, so my stays at the five rows of release 2.1 (18.90 um) and mx
-  is the nearest figure on the site grid that gives the aspect. The channel
-  is 28.32 um at most 30 um, wide enough for the 28 south-edge pins
-  (26.9 um) and the TopMetal1 trunk pair.
+  is the nearest figure on the site grid that gives the aspect (21.12 um).
+  The channel is 28.80 um, at most 30 um and wide enough for the 28
+  south-edge pins (26.9 um) and the TopMetal1 trunk pair.
 
 Candidates
 ~~~~~~~~~~
 
-Three outlines were compared at placement and global route with the same
-partition area (run record R109 to R112 has the table).
+Three outlines with the same partition area were compared at placement and
+global route (``runs/r108_release_3_0_outline.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -861,8 +867,10 @@ partition area (run record R109 to R112 has the table).
 
 Each is within 0.06% of 1.2:1. A keeps release 2.1's spine and gains only
 the partitions' area. B gives each SRAM channel about the depth of release
-2.1's (32.4 um), and C the least that holds the two rows of read registers
-and some 40 horizontal tracks a layer.
+2.1's, and C the least that holds the two rows of read registers. B and C
+overflowed at global route in the channels beside the western SRAM, where
+both SRAM channels must also carry all 161 wires of an east partition's pin
+field, and A routed as release 2.1 did. Outline A was chosen.
 
 Releases 1.0 to 2.1 used a die of 2685.60 x 2237.76 um with partitions of
 1307.52 x 948.78 um around a 302.40 um spine (Dill-CFAR release notes).
