@@ -1110,3 +1110,150 @@ are those of the final RTL and layouts.
      - ``handshake-bench-plants`` (the plant without the term fails only
        that acknowledge check)
      - listed
+
+
+Review of the release 3.0 outline plan
+======================================
+
+Release 3.0 lays both levels out again in a smaller die with release 2.1's
+RTL (Dill-CFAR design specification, Outline; Dill-CFAR floorplan and
+clocking, Release 3.0 layout plan). The plan, first written for outline B
+with the queue SRAMs side by side in a 189 um spine, was reviewed apart from
+the work that made it, against the requirements and the specification. The
+review recomputed the area sum, rows and sites, and counted tracks and wires
+at the SRAM channels on release 2.1's routed layouts (R108), and read the
+clock, power, scan and crosstalk plans. Its serious finding moved the plan to
+outline A, which the comparison of outlines then chose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - V1
+     - Side by side, the western queue SRAM lies beside both east
+       partitions' pin fields (x = 1280.56 to 1620.56 in outline B), so all
+       161 wires of each field and that SRAM's own wires must pass its
+       channel: about 300 wires against 166 Metal3 and Metal5 tracks in a
+       35.11 um channel. The SRAM blocks Metal1 to Metal4, so a Metal5 wire
+       above it cannot reach a pin. Release 2.1's SRAM channel mouths were
+       already at about 80% of their tracks.
+     - serious
+     - Keep the SRAMs back to back at the east end (outline A, 5,570,244
+       um2, under the 5,700,000 um2 goal), where they begin 265 um east of
+       the east pin fields.
+     - the outline comparison at global route (R109)
+     - fixed: outline A chosen; at the last adjustment outline C overflowed
+       by 2,822 and outline B by 1,592, and neither was routed in detail,
+       while outline A routed with no overflow
+   * - V2
+     - Side by side, the two queue SRAMs' clock pins stand 725 um apart on
+       two branches of the tree, and each 0.01 ns between them comes off
+       the read band of release 2.1 (0.480 to 0.545 ns), which closed with
+       0.001 to 0.006 ns to spare on one column.
+     - serious
+     - Outline A keeps the SRAMs on one column.
+     - the route stage's read-band figures and flat timing
+     - fixed with V1 (outline A)
+   * - V3
+     - The plan cited runs that were not in the run table: the partition's
+       floorplan area (R108) and the comparison of outlines, stated as done.
+     - serious
+     - Record the runs; the comparison decides the outline.
+     - ``runs/runs.csv``, ``runs/r108_release_3_0_outline.rst``
+     - fixed: R108 (release 2.1 rebuilt, DEFs equal to R75 and R96) and
+       R109 (outlines A, B and C) recorded
+   * - V4
+     - In outline B the dealer's east stage, one register set for both east
+       partitions, must route around the western SRAM, 345 to 440 um from
+       their line pins against the interface's 300 um.
+     - minor
+     - Outline A.
+     - flat timing, partition interface class
+     - fixed with V1
+   * - V5
+     - The SRAM position in outline B's table (y = 982.17) did not give the
+       stated channels of 30.1 um.
+     - minor
+     - Correct the table.
+     - the floorplan check
+     - fixed with V1: the table gives outline A's placed positions
+   * - V6
+     - In outline B the 13.64 um east of the eastern SRAM holds no row, so
+       the detection port loses the full-depth spine it had.
+     - minor
+     - Outline A.
+     - flat timing, top ports class
+     - fixed with V1
+   * - V7
+     - The crosstalk plan could not size the driver of the warning nets:
+       ``ring_rst_n`` and ``scan_mode`` are port nets of about 980 um up the
+       southern channel, where no cell stands, driven by the chip's buffer.
+       No check failed while the warning remained.
+     - minor
+     - Space the four south port nets that reach reset and test pins by a
+       non-default rule, and fail the layout on any crosstalk warning after
+       routing, with a bad input.
+     - ``make crosstalk-check``, ``crosstalk-bad``
+     - open after four attempts (R110 to R113): three times the least
+       spacing (``ring_rst_n`` 36 fF to its neighbours against 55 fF to
+       ground; warnings of 0.75 and 0.68 of the supply), 2 um (the router
+       wrote the routes at the least spacing; 0.73 and 0.67), five times
+       (18 fF; 0.73 and 0.64), and five times with the quiet nets on Metal4
+       and Metal5 and the other south ports on Metal1 to Metal3 (under 1 fF
+       on the route stage's extraction, still 0.63 on ``scan_mode``, and a
+       slew miss at a queue SRAM address pin from the crowded spine). With
+       the chip's driver taken as ``sg13g2_buf_8`` the tool no longer warns
+       (R114). The layout keeps five times the spacing; the check fails and
+       is listed in ``signoff/pending``
+   * - V8
+     - The partition's routing was not to be judged again on 8% less area,
+       although release 2.0's partition ended global route with 41 edges
+       over capacity at the first adjustment.
+     - minor
+     - Judge the partition's global and detailed route.
+     - the partition's route stage
+     - checked: overflow 87, 7 and 0 at the three adjustments, no router
+       violation, setup +0.181 ns and hold +0.110 ns after routing on the
+       final layout (R115); 69.1% final utilization
+   * - V9
+     - The plan gave 2 ns for the magnitude stream inside the block (1.364
+       ns), one lockup latch set for the top (four in each of its chains)
+       and a TopMetal2 pitch of 102.09 um that no longer fits.
+     - minor
+     - Correct the figures.
+     - reading
+     - fixed in the plan
+   * - V10
+     - Area, rows and sites, utilization, channel, margins and pin field.
+     - none
+     - None.
+     - the floorplan check
+     - checked: partition 61.99% at the floorplan, die at 1.19989
+   * - V11
+     - The magnitude stream's port path.
+     - none
+     - None.
+     - flat timing, top ports class
+     - checked
+   * - V12
+     - The grid and IR on a smaller die: at a fixed aspect and strap pitch
+       the drop does not fall with the size, so release 2.1's figures are
+       the expectation, not a gain.
+     - none
+     - Say so in the plan.
+     - ``make ir``, sign-off's IR check
+     - fixed in the plan; flat drop 0.47% at 1.25 times the workload,
+       0.70% in the busiest window and 1.33% in shift, against 2% (R121)
+   * - V13
+     - Read registers to the detection port, shift-phase hold, scan, spare
+       cells and the partition's tree.
+     - none
+     - None.
+     - flat timing, ``make scan-check``, the floorplan check
+     - checked
