@@ -2,12 +2,94 @@
 Dill-CFAR release notes
 =======================
 
-Each release is built from its commit on a clean clone with an empty HOME: release 2.1 is
-c2851bc and release 2.0 is 7d8dccd, each with ``make release`` (R103, R82); release 1.2 is e0b0997,
+Each release is built from its commit on a clean clone with an empty HOME: release 3.0 is
+99aa5e1, release 2.1 is c2851bc and release 2.0 is 7d8dccd, each with ``make release`` (R122,
+R103, R82); release 1.2 is e0b0997,
 with ``make release`` (R69); release 1.1 is 69633f9 with its change applied to a copy (``make
 eco-change-dill_cfar``, then ``make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release``, R53);
 release 1.0.1 is 7bb14e0, with ``make release`` (R42). What is closed and open in each release is
 in its section below; items that a later release closed say so there.
+
+Release 3.0
+===========
+
+Release 3.0 is the area derivative of release 2.1: the same RTL, function, ports, pin edges and pin
+order, with both levels laid out again in a 1.2:1 die of 2585.28 x 2154.60 um (5,570,244 um2,
+7.3% under release 2.1's 6,009,700 um2). Release 2.1 stays buildable from c2851bc and remains the
+drop-in line for chips that keep its outline.
+
+What changed from 2.1:
+
+* Outline (Dill-CFAR design specification, Outline): the partition sized at 62% utilization of
+  release 2.1's netlist at freeze, 1257.12 x 907.20 um (release 2.1: 1307.52 x 948.78 um, which
+  that netlist filled to 56.95%); the spine stays 302.40 um with the queue SRAMs back to back. The
+  plan first put the SRAMs side by side in a 189 um spine; its review (Dill-CFAR design review, V1
+  to V13) and a comparison of three outlines at global route (``runs/r108_release_3_0_outline.rst``,
+  R109) showed the side-by-side outlines overflowing in the channels beside the western SRAM.
+* Layout (``runs/r110_release_3_0_layout.rst``, R110 to R117): the line-buffer read registers on
+  the faster-setup scan flop and the partition's SRAMs 0.42 ns ahead (reads +0.240 ns flat, 2.1:
+  +0.058); the queue SRAMs 0.30 ns ahead (reads +0.122 ns, top domain with SRAMs 0.533 ns); the
+  four south reset and test port nets at five times the least spacing; port budgets read with the
+  ring's clock mux held, a repair buffer that overflows the first global route removed, and slew
+  repaired on the extracted wires. The ECO round has no edit.
+* Pins and views: every pin on its edge in release 2.1's order, moved with the outline; the LEF
+  has the new size, and ``make lef-dropin`` now holds it to release 2.1's LEF on a moved outline
+  (pins, edges, order along each edge, layers and shapes) and lists each pin's old and new place
+  and the 91 of 119 pins whose antenna figures moved. New taps at x = 258.53, 775.58, 1292.64,
+  1809.70 and 2326.75 um (Dill-CFAR integration notes, Moving from release 2.1).
+* Checks: the crosstalk check of the layout's repairs (``make crosstalk-check``, with bad inputs
+  among the landing checks), the congestion picture of a global route, and the project's goal of
+  5,700,000 um2 on the top's die area in its sign-off configuration.
+
+On a clean clone of 99aa5e1 with an empty build folder and an empty HOME, ``make release`` rebuilt
+both layouts to R117's DEFs (partition 1c9092d3, top 7_eco 579ca8b1) and gave SIGNOFF PASS under the
+release bars for the partition with 29 checks (R122); the top's release run had not finished when
+these notes were written. The top's whole run on the same layouts passed 30 checks, the goals
+among them, and failed only on the partition's report of the first release run (R119), which had
+stopped on the record of release 2.1's figures (R118), renewed at 99aa5e1. ``make check`` passed
+20 of its 21 steps on a clean clone of 25ce04c and the own checks after the fix at 99aa5e1 (R120).
+
+The figures that changed from 2.1:
+
+============================================ ================= =================
+figure                                       2.1               3.0
+============================================ ================= =================
+die (um2)                                    6,009,700         5,570,244
+partition (um2)                              1,240,550         1,140,459
+partition utilization, floorplan / final     56.95% / 62.3%    61.99% / 69.1%
+top utilization outside the partitions       34.35%            36.44%
+line-buffer reads flat (ns)                  +0.058            +0.240
+queue reads flat (ns)                        +0.150 / +0.145   +0.122
+skew top registers / with SRAMs (ns)         0.513 / 0.544     0.464 / 0.533
+skew partition registers / with SRAMs (ns)   0.093 / 0.449     0.115 / 0.580
+flat setup / hold (ns)                       +0.058 / +0.075   +0.011 / +0.075
+hold cells, partition / top                  0.677% / 1.402%   0.649% / 1.993%
+cells: top synthesized / placed / final      4,273 / 5,762 /   4,271 / 5,791 /
+                                             6,937             7,105
+cells: partition placed / final              28,607 / 31,216   29,059 / 32,802
+routed wire, partition / top (mm)            1.810 / 0.722     1.861 / 0.733
+sign-off setup, partition / top (ns)         +0.082 / +0.174   +0.250 / +0.024
+sign-off hold, partition / top (ns)          +0.123 / +0.075   +0.127 / +0.075
+power, partition / top (mW)                  17.62 / 78.39     17.76 / 78.94
+energy a frame, partition / top (uJ)         32.98 / 146.78    33.25 / 147.80
+============================================ ================= =================
+
+Open in release 3.0:
+
+* The partition's domain spreads over 0.580 ns with its SRAM clock pins, over the target of
+  0.55 ns carried from release 2.1 for the queue (limit 0.6 ns met): the line-buffer reads need the
+  advance, and 0.40 ns left two SRAM data pins over their slew limit after routing (R116).
+* The router's crosstalk warnings on ``scan_mode`` (0.64 of the supply) and ``ring_rst_n`` (0.73)
+  stay after four attempts (design review V7, ``signoff/pending``); with ``sg13g2_buf_8`` drivers
+  from the chip they go away (R114).
+* The partition's tree (finding F2) was not tried again; it is 0.08 ns deeper on the smaller
+  partition.
+* The top's hold cells take 1.993% of its cell area, over finding F1's 1.6% (under the 2% limit);
+  140 of them, between the partitions' pins and the hit collector, are not needed in flat timing
+  (R123).
+* Carried from 2.1: the SRAMs' minimum cycle time (T7), release-equiv, the views fitted at
+  ``sg13g2_buf_4``, netlist fault runs at zero delay, STIL read only by the project's reader, the
+  partition bench's gate-check limits, the handshake bench at zero delay (U1).
 
 Release 2.1
 ===========
@@ -37,8 +119,8 @@ What changed from 2.0:
   their SRAM, checked and sized on the extracted wires at the route stage. The ECO round has no
   edit.
 * Views written again: ``rst_n`` now also times against ``ring_clk``; the LEF equals 2.0's in
-  size, pins, pin order, shapes, vias and obstructions, with the antenna figures of 91 of 119 pins
-  moved (``make lef-dropin`` against release 2.0's LEF). The chip runs its antenna check with release
+  size, pins, pin order, shapes, vias and obstructions, with the antenna figures of 89 of 119 pins
+  moved (a recount on the committed LEF during release 3.0; 91 was stated before) (``make lef-dropin`` against release 2.0's LEF). The chip runs its antenna check with release
   2.1's LEF (Dill-CFAR integration notes, Moving from release 2.0).
 
 Release 2.1 is commit c2851bc. On a clean clone of it with an empty build folder and an empty HOME,

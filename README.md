@@ -11,7 +11,8 @@ lanes, and compares the cell under test with the scaled statistic. Every one of 
 tested by a March C- BIST from the TAP, which names each failing memory. From release 1.2 every
 register bank of 8 flops or more that holds its value sits behind a clock gate. From release 2.1
 the status handshake to the register ring holds its rule whatever the host does with `ring_clk`
-and the resets, and the queue's reads have a tenth of a nanosecond to spare. The design is
+and the resets, and the queue's reads have a tenth of a nanosecond to spare. Release 3.0 has release 2.1's function
+and pins in a die 7.3% smaller. The design is
 specified in `doc/spec.rst`, its ports and registers in `doc/interface.rst`, its floorplan and
 clocks in `doc/floorplan.rst`, its clock gating and power in `doc/power.rst`, what the chip
 needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.rst`,
@@ -19,24 +20,28 @@ needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.r
 
 ![Routed top level: four partitions around the spine, queue SRAMs at the east end, spare clusters in red, clock gates in magenta](doc/images/dill_cfar_routed.png)
 
-The picture is drawn from the final GDS of release 2.1's top (run R96) by `scripts/gds_picture.py`.
+The picture is drawn from the final GDS of release 3.0's top (run R117) by `scripts/gds_picture.py`.
 
-**Status: release 2.1, commit c2851bc.** Release 2.1 is release 2.0 with the status
-handshake made safe across a core reset (design review Q5, closed) and the queue's reads given
-more time, on new base layers of the top, with release 2.0's partition reused as it is and every
-target of the specification held at 5.714 ns. Its plan and the review of it are in Dill-CFAR
-timing results, Timing plan for release 2.1, and Dill-CFAR design review, U1 to U15; the top's
-layouts are in `runs/r96_release_2_1_layout.rst`. On a clean clone of c2851bc with an empty build
-folder and an empty HOME, `make release` rebuilt the partition to R75's layout and the top to R96's
-(the same DEFs) and gave SIGNOFF PASS under the release bars at both levels: the partition with 29
-checks and the top with 32, the views rebuilt equal to the committed ones, the record of figures
-and the goals, the period of 5.714 ns and power among them, met (R103, excerpt in
-`runs/r103_release_2_1_signoff.rst`). `signoff lock` passes in the project's checkout. The figures
-below come from runs at c2851bc and the commits before it; later commits change documents and the
-run table only.
+**Status: release 3.0, commit 99aa5e1.** Release 3.0 is the area derivative of release 2.1:
+the same RTL, function, ports, pin edges and pin order, with both levels laid out again in a 1.2:1
+die of 2585.28 x 2154.60 um, 7.3% smaller than release 2.1's (Dill-CFAR design specification,
+Outline). Its plan and the review of it are in Dill-CFAR floorplan and clocking, Release 3.0
+layout plan, and Dill-CFAR design review, V1 to V13; the outlines compared are in
+`runs/r108_release_3_0_outline.rst` and the layouts in `runs/r110_release_3_0_layout.rst`.
+On a clean clone of 99aa5e1 with an empty build folder and an empty HOME, `make release` (R122)
+rebuilt both layouts to R117's DEFs and gave SIGNOFF PASS under the release bars for the
+partition (29 checks); the top's release run was still running when these notes were written,
+so release 3.0 is not yet signed off at the top. The top's whole run on the same layouts (R119)
+passed 30 checks, with the die-area goal of 5,700,000 um2 and the period of 5.714 ns among them,
+and failed only on the partition's report of the earlier release run (R118), which had stopped
+on the record of release 2.1's figures, since renewed at 99aa5e1. `signoff lock` passes in the project's checkout. The figures below come from runs at
+99aa5e1 and the commits before it; later commits change documents and the run table only.
+Release 2.1 (commit c2851bc) stays the drop-in line for chips that keep its outline.
 
 Building the earlier releases:
 
+- Release 2.1 is commit c2851bc: `make release` on a clean clone with an empty HOME rebuilds its
+  layouts (R103). It keeps release 2.0's outline and is the drop-in line for chips that keep it.
 - Release 2.0 is commit 7d8dccd: `make release` on a clean clone with an empty HOME rebuilds its
   layouts (R82).
 - Release 1.2 is commit e0b0997: `make release` on a clean checkout rebuilds its layouts (R69).
@@ -52,28 +57,29 @@ Building the earlier releases:
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, made at the commits given there, on release
-2.1's final layouts: release 2.0's partition (R75) and the top of R96 with its ECO round. Release
+3.0's final layouts (R115, rebuilt in R117, R118 and R122 to the same DEFs). Release 2.1's,
 2.0's and 1.2's figures are in `doc/release_notes.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period | 5.714 ns in func and bist (project goal since release 2.0), 10 ns in capture, 40 ns shift slots | 5.714 ns, period goal PASS at both levels | R103 |
-| setup at the slow corner, four modes | not negative | sign-off: partition +0.082 ns, top +0.174 ns; flat, both levels: +0.058 ns (the partitions' line-buffer reads); queue reads +0.150 and +0.145 ns (2.0: +0.016 ns); clock-gate enables +0.503 ns | R103, R97 |
-| hold at both corners, four modes | not negative | sign-off: partition +0.123 ns, top +0.075 ns; flat: +0.075 ns; clock-gate enables +0.339 ns | R103, R97 |
-| power and energy on the workload | project goals: partition 34.2 mW, top 147.8 mW | partition 17.62 mW (release 2.0's layout), top 78.39 mW (2.0: 77.64 mW); energy a frame 32.98 uJ in a partition and 146.78 uJ for the top (2.0: 145.37 uJ, +1.0%; `doc/power.rst`) | R103 |
-| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R103 |
-| skew per domain | 0.6 ns, gated branches included; queue target of release 2.1: top with SRAMs 0.55 ns | partition registers 0.093 ns (0.449 ns with its SRAM clocks advanced), top registers 0.513 ns (0.544 ns with the queue SRAMs; 2.0: 0.484 and 0.540 ns) | R97 |
-| skew across the hierarchy | 0.8 ns | 0.513 ns at the slow corner | R97 |
-| hold buffers | under 2% of cell area; top 1.6% or less (finding F1) | partition 0.677%, top 1.402% (2.0: 0.677% and 1.321%) | R97 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift with every flop toggling | flat, both levels: VDD 0.492% and VSS 0.478% at 1.25 times the workload (98.0 mW); shift with every flop toggling and every gate open, 257.2 mW: 1.528% and 1.457%; busiest 20-cycle window (the core reset at the start of the run, 224.8 mW): 0.706% and 0.723% (2.0: 0.441%, 1.572% and 0.682% at worst) | R104 |
-| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 566; top segments 194 to 195, full chains 2,458 to 2,459 cells with 4 lockup latches each; shift simulation from the STIL file PASS | R97, R100 |
-| utilization | outlines fixed | partition 59.0% at placement and 62.3% final (release 2.0's layout); top outside the partitions 34.35% final (2.0: 34.2%) | R96 |
-| outline and pins | as release 2.0 | die and partition outlines unchanged (die-area goals PASS); pins and pin order as 2.0; LEF equal to 2.0's in size, pins, order, shapes, vias and obstructions, with new antenna figures on 91 of 119 pins | R97, R100 |
-| cells | estimates: partition 28,000, top 15,000, 127,000 in all | synthesized: partition 25,816, top 4,273 (2.0: 4,199); top placed 5,762 and final 6,937 (2.0: 5,684 and 6,795) | R96 |
-| spare cells | about 1% of the standard-cell area | partition 36 clusters; top 9 clusters (72 cells), as 2.0 | R96 |
-| BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass; the at-speed run passes | R99, R101 |
-| router violations and antennas | none | 0 and 0 at both levels | R96 |
-| sign-off | SIGNOFF PASS at both levels | partition 29 checks and top 32 under the release bars on a clean clone of c2851bc (R103); partition 30 and top (after its crossing entry and record were renewed) in R100 | R103, R100 |
+| period | 5.714 ns in func and bist (project goal since release 2.0), 10 ns in capture, 40 ns shift slots | 5.714 ns, period goal PASS at both levels | R119 |
+| setup at the slow corner, four modes | not negative | sign-off: partition +0.250 ns, top +0.024 ns; flat, both levels: +0.011 ns (a lockup latch, partition interface class); queue reads +0.122 ns (target +0.10); line-buffer reads +0.240 ns (target +0.10; 2.1: +0.058 ns); clock-gate enables +0.457 ns | R119, R115 |
+| hold at both corners, four modes | not negative | sign-off: partition +0.127 ns, top +0.075 ns; flat: +0.075 ns; clock-gate enables +0.809 ns | R119, R115 |
+| power and energy on the workload | project goals: partition 34.2 mW, top 147.8 mW | partition 17.76 mW, top 78.94 mW (2.1: 17.62 and 78.39 mW); energy a frame 33.25 uJ in a partition and 147.80 uJ for the top (2.1: 32.98 and 146.78 uJ) | R119 |
+| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R119 |
+| skew per domain | 0.6 ns, gated branches included; release 2.1's targets with the SRAM clock pins 0.55 ns | top registers 0.464 ns, 0.533 ns with the queue SRAMs; partition registers 0.115 ns, 0.580 ns with its SRAMs (over the 0.55 ns target, inside 0.6 ns) | R115 |
+| skew across the hierarchy | 0.8 ns | 0.464 ns at the slow corner | R115 |
+| hold buffers | under 2% of cell area; top 1.6% or less (finding F1) | partition 0.649%, top 1.993% (over the 1.6% target, under 2%; 2.1: 0.677% and 1.402%) | R120 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift with every flop toggling | flat, both levels: VDD 0.474% and VSS 0.471% at 1.25 times the workload (98.7 mW); shift with every flop toggling and every gate open, 263.5 mW: 1.331% and 1.318%; busiest 20-cycle window (224.1 mW): 0.690% and 0.698% (2.1: 0.492%, 1.528% and 0.723% at worst) | R121 |
+| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 566; top segments 194 to 195 with 4 lockup latches in each chain; shift simulation from the STIL file PASS | R120 |
+| utilization | 62% at freeze | partition 61.99% at the floorplan, 69.1% final; top outside the partitions 36.44% final (2.1: 56.95%, 62.3% and 34.35%) | R115 |
+| outline and pins | 1.2:1; project goal of release 3.0: die at most 5,700,000 um2 | die 2585.28 x 2154.60 um, 5,570,244 um2, ratio 1.1999 (2.1: 6,009,700 um2); partition 1257.12 x 907.20 um (1,140,459 um2, ceiling 1,240,600); die-area goals PASS at both levels; pins on their edges in release 2.1's order, moved with the outline; new antenna figures on 91 of 119 pins | R119, R117 |
+| cells | estimates: partition 28,000, top 15,000, 127,000 in all | synthesized: partition 25,816, top 4,271; placed 29,059 and 5,791, final 32,802 and 7,105 (2.1: 28,607 / 31,216 and 5,762 / 6,937) | R115 |
+| spare cells | about 1% of the standard-cell area | partition 36 clusters (1.04%); top 9 clusters (72 cells, 0.96%) | R115 |
+| routed wire | | partition 1,860,585 um, top 733,375 um (2.1: 1,809,584 and 721,556 um) | R115 |
+| BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass | R120 |
+| router violations, antennas, crosstalk | none | 0 and 0 at both levels; the router's crosstalk warnings stay on `scan_mode` (0.64 of the supply) and `ring_rst_n` (0.73) after four attempts (listed, `signoff/pending`) | R115 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS under the release bars, 29 checks (R122); top: 30 checks passed in its whole run on the same layouts, levels failed on the partition's earlier report (R119); the top's release run did not finish in this session | R122 |
 
 ## Closed and open
 
@@ -81,8 +87,17 @@ Closed, each with its run or check:
 
 - Specification, interface, floorplan, integration notes and the review table, with the reviews
   of the per-memory BIST result (B1 to B6), status bit 23 (Q1 to Q11), the clock-gating plan
-  (R1 to R10), the 175 MHz timing plan (T1 to T13) and release 2.1's handshake and queue-read
-  plan (U1 to U15), and the tests or runs that cover them (`doc/design_review.rst`).
+  (R1 to R10), the 175 MHz timing plan (T1 to T13), release 2.1's handshake and queue-read
+  plan (U1 to U15) and release 3.0's outline plan (V1 to V13), and the tests or runs that cover
+  them (`doc/design_review.rst`).
+- Release 3.0's outline: three outlines compared at global route (R109,
+  `runs/r108_release_3_0_outline.rst`); the side-by-side queue SRAMs of the first plan overflowed
+  beside the western SRAM (design review V1), and outline A, with the partition sized at 62% and
+  the SRAMs back to back, routed. Die 2585.28 x 2154.60 um, 5,570,244 um2 (2.1: 6,009,700 um2),
+  ratio 1.1999; the die-area goal of 5,700,000 um2 is met at sign-off.
+- The partition's line-buffer reads, release 2.1's tightest paths: +0.240 ns flat (2.1: +0.058 ns),
+  from the faster-setup capture cell and the SRAMs clocked 0.42 ns ahead (R115,
+  `runs/r110_release_3_0_layout.rst`).
 - Design review Q5, the status handshake across a core reset with `ring_clk` stopped: fixed in the
   top's RTL in release 2.1, and the host rule of releases 1.1 to 2.0 is gone. The core's reset
   reaches the ring side only through two synchronizers, and the ring shows a captured word two
@@ -90,11 +105,12 @@ Closed, each with its run or check:
   (`make handshake-bench`, 611 scenarios of stopped clocks and resets in every order) passes on
   release 2.1's RTL and fails on release 2.0's with 104 words that answer a request from before a
   core reset (`make handshake-bench-bad`), and each of its eight planted faults fails it (R98).
-- The queue's reads (finding G1 of release 2.0): +0.150 and +0.145 ns flat at the slow corner in
-  func and bist (2.0: +0.016 ns), with the top domain's spread with its SRAM clock pins at 0.544 ns
-  (target 0.55 ns), from a faster-setup capture register, the top's tree of the strongest buffers
-  and the read registers' clock aimed at their SRAM's and checked on the extracted wires; each
-  change with its figure in `runs/r96_release_2_1_layout.rst`.
+- The queue's reads (finding G1 of release 2.0): +0.122 ns flat at the slow corner in func and
+  bist in release 3.0 (2.1: +0.150 and +0.145 ns, 2.0: +0.016 ns), with the top domain's spread
+  with its SRAM clock pins at 0.533 ns (target 0.55 ns), from a faster-setup capture register, the
+  top's tree of the strongest buffers and the read registers' clock aimed at their SRAM's and
+  checked on the extracted wires (`runs/r96_release_2_1_layout.rst`,
+  `runs/r110_release_3_0_layout.rst`).
 - Bit-exact reference model with its self-check; the bench (twelve runs, locked), the partition's
   own bench with its clock-gate checks (each of the 57 gates held to a count of its bank's loads
   taken without its enable; `make partition-bench-bad` fails as it must), the lane bench, the
@@ -104,31 +120,38 @@ Closed, each with its run or check:
   lockstep-2-0`, 24 of 24 runs PASS: no difference but 11 on `ring_out` in `reset_core` and
   `reset_xfer`, each named as a status word shown two ring edges later, R99; a planted wrong change
   fails it).
-  Sign-off's mutant check passes at both levels (partition 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20, R100); the survivors are explained in
-  `runs/mutants.rst`.
-- The timing record of release 1.2's layouts at 5.714 ns (R72), on release 2.0's (R77) and on
-  release 2.1's (R97): every class meets; the queue class at +0.145 ns in 2.1. The top's hold cells by path (R73, `make hold-cells`): 1.965% of the top's cell
+  Sign-off's mutant check passes at both levels (release 3.0: partition 26 of 30 and 16 of 20,
+  top 28 of 30 and 19 of 20, R118, R119); the survivors are explained in `runs/mutants.rst`.
+- The timing record of release 1.2's layouts at 5.714 ns (R72), on release 2.0's (R77), on
+  release 2.1's (R97) and on release 3.0's (R115): every class meets; in 3.0 the partition
+  interface is the tightest at +0.011 ns, at a lockup latch. The top's hold cells by path (R73, `make hold-cells`): 1.965% of the top's cell
   area in release 1.2, 1.321% in release 2.0, after hold repair moved to the extracted routes
   (finding F1), and 1.402% in release 2.1 (R97).
-- Both levels laid out anew at 5.714 ns for release 2.0 (`runs/r75_release_2_0_layout.rst`), and
-  the top again for release 2.1 with release 2.0's partition, outline and pins, each change with
-  its gain, and one ECO round on the routed top with no edit (`runs/r96_release_2_1_layout.rst`);
-  whole sign-off at both levels with the record of their figures.
+- Both levels laid out anew at 5.714 ns for release 2.0 (`runs/r75_release_2_0_layout.rst`), the
+  top again for release 2.1 with release 2.0's partition, outline and pins
+  (`runs/r96_release_2_1_layout.rst`), and both levels again for release 3.0 in its new outline
+  (`runs/r110_release_3_0_layout.rst`), each change with its gain, and one ECO round on each routed
+  top with no edit; whole sign-off at both levels with the record of their figures.
 - Equivalence of the synthesized, routed and ECO netlists with the RTL, at both levels (R97), the
   read registers' new cell with set and reset held high included (review U10).
 - Own checks: scan structure and shift simulation from the hand-off STIL file, the four-state
   reset run, hold-buffer area, TopMetal2 spacing, flat timing with the clock gates' checks and
   skew, the flat static IR in func, shift and the busiest window, and the LEF against release
-  2.0's, which lists the pins whose antenna figures moved (R97, R100, R104).
-- Hand-off views of release 2.1 (`make views`, committed in `views/dill_cfar/`): LEF; Liberty by
-  mode at three corners with no arc asking less than the flat design needs, `rst_n` now timed
-  against `ring_clk` as well; stand-alone SDC by mode and corner; STIL chain definitions (R97).
+  2.1's on the moved outline, which lists each pin's old and new place and the pins whose
+  antenna figures moved (R97, R100, R104, R117).
+- Hand-off views of release 3.0 (`make views`, committed in `views/dill_cfar/`): LEF of the new
+  outline with every pin on its edge in release 2.1's order; Liberty by mode at three corners with
+  no arc asking less than the flat design needs; stand-alone SDC by mode and corner; STIL chain
+  definitions (R117).
 - Release 1.2's LEF against 1.1's: its antenna figures of 59 of 119 pins, a listed miss in release
   1.2, is no longer a target, because the chip runs its antenna check with the new LEF (Dill-CFAR
   integration notes, Moving from release 1.2); the figure stays in release 1.2's notes.
 
 Open:
 
+- Release 3.0's top has no SIGNOFF PASS under the release bars yet: its release run (R122) was
+  still running when this README was written, after the partition's passed. Its whole run on the
+  same layouts (R119) failed only on the partition's earlier report.
 - The partition's clock tree is not shorter than release 1.2's (finding F2): 1.43 ns on placement
   estimates against 1.34 ns, and the top keeps its one-buffer chain. Three attempts (a tree built
   by hand with the bank gates as its first level, 1.77 ns; the builder's tree of the strongest
@@ -136,8 +159,12 @@ Open:
   are in `runs/r75_release_2_0_layout.rst`. The die's span at a fanout of eight, the gate itself and
   the trees of the four 466-flop and one 546-flop banks set its floor; splitting those banks behind
   copies of their gates is left for a later release.
-- The partition's line-buffer reads are the tightest paths of release 2.1 (+0.058 ns flat, R97),
-  as in release 2.0; the partition was not laid out again.
+- The partition's domain spreads over 0.580 ns with its SRAM clock pins in release 3.0 (limit
+  0.6 ns met, target 0.55 ns missed): the line-buffer reads need the SRAMs' advance of 0.42 ns,
+  and 0.40 ns left two SRAM data pins over their slew limit after routing (R115, R116). The
+  partition's tree was not tried again (finding F2 above); it is 0.08 ns deeper on the smaller
+  partition, and the top's ports (+0.098 ns) and the partition interface (+0.011 ns) lost margin
+  with it.
 - The kit gives no minimum cycle time for its SRAMs, so nothing checks it at 5.714 ns (review T7).
   The speed grade rests on static timing (sign-off and the flat check); capture runs at 10 ns.
 - Release 1.2 is not proved equivalent to release 1.1 (`make -k release-equiv`): in the partition
@@ -151,16 +178,25 @@ Open:
   register deciding a capture changes between `ring_clk` edges rests on the RTL's structure
   (review U1). Without the core-reset term in the ring's capture condition no shown word breaks a
   rule; the term only keeps capture and acknowledge on one edge, which the bench checks (U15).
-- The router warns of crosstalk on `ring_rst_n` and `scan_mode` ahead of reset pins (0.70 to 0.76
-  of the supply), as in release 2.0 (review U13); sign-off's electrical check passes.
+- The top's hold cells take 1.993% of its cell area in release 3.0 (R120), under the 2% limit but
+  over the 1.6% that finding F1 set for the top (2.1: 1.402%). By path (`make hold-cells`, R123),
+  140 of them (0.680% of the area) sit between the partitions' pins and the hit collector, where
+  flat timing holds by +0.209 ns without them; the top's hold repair works on the partitions'
+  timing views, not on the flat design. Not mended in this release.
+- The router warns of crosstalk on `scan_mode` (0.64 of the supply) and `ring_rst_n` (0.73) ahead
+  of reset pins (review U13 and V7): `make crosstalk-check` fails and stands in `signoff/pending`,
+  outside the landing checks, whose bad inputs it passes. Four attempts (three, two and five times
+  the least spacing, and the quiet nets on their own layers) cut the extracted coupling from 36 fF
+  to 18 fF and, on layers of their own, under 1 fF, and left the warning; the plain channel holds
+  no buffer, and with `sg13g2_buf_8` drivers from the chip the warning goes away (R110 to R114).
+  Sign-off's electrical check passes.
 - Sign-off's own mutant check still counts top mutants 8 and 90 (the partition's March engine) as
   survivors, because its bench runs fault-free SRAMs and may not plant a fault inside the design;
   the project's planted-fault runs catch both. Top mutant 23 (a lockup latch's enable) survives
   because the bench never shifts the stitched chains, which the scan shift simulation covers (R100).
   Other survivors are explained in `runs/mutants.rst`.
-- The top's placed estimate is -0.275 ns at the partitions' `rst_n` pins, inside the placement
-  stage's 5% gate; their reset drivers are built at the tree stage, after which the top meets
-  (R96). Before the handshake's RTL the placed estimate was +0.121 ns.
+- The top's route stage ends at -0.000 ns setup on its own extraction (a lockup latch in func),
+  where sign-off and the flat check read +0.011 ns or more (R115, R122).
 - The Liberty views are fitted to the flat design with the interface's drivers (`sg13g2_buf_4`,
   20 fF); with other drivers some arcs ask less than the flat design needs (R44, for release
   1.0.1); the integration notes have the chip time the resets by the stand-alone SDC's bound.
@@ -186,10 +222,12 @@ BIST runs, a four-state reset run, synthesis, equivalence of the synthesized net
 of both levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the
 routed netlists, the top's ECO round with its equivalence, the views' port check, the early
 sign-off on both placed levels, the floorplan, stage-timing and scan checks, and the own checks of
-hold area, TopMetal2 spacing, flat timing with the clock gates' checks and the LEF against release
-2.0's, and prints a tally. On a clean clone of 6ad96de with an empty HOME it passed all 21 of
-its steps in 96 minutes, and its layouts came out with the DEFs of R75 and R96 (R107); the later
-commits change the run table and documents only.
+hold area, TopMetal2 spacing, flat timing with the clock gates' checks, the LEF against release
+2.1's on the moved outline and the bad inputs of the crosstalk check, and prints a tally.
+On a clean clone of 25ce04c with an empty HOME it passed 20 of its 21 steps (R120): the own
+checks stopped on a good input of the LEF check that still expected the views' LEF to equal release
+2.1's, which 99aa5e1 mended, and the own checks then passed in that clone. The later commits change
+documents, the run table and the hold-cell script's list of top modules only.
 
 Other targets:
 
@@ -201,7 +239,8 @@ Other targets:
 | `make gating-lockstep`, `make -k release-equiv` | release 1.2's gated top (release 2.0's copy in `tests/release_2_0`) against release 1.1's under every bench run, port by port; release 1.2's netlists against release 1.1's RTL by proof at both levels (a listed miss, outside `make check`) |
 | `make lockstep-2-0`, `make lockstep-2-0-bad` | the top's RTL against release 2.0's under every bench run, port by port, each difference named by its cause, and a planted wrong change that must fail |
 | `make handshake-bench`, `make handshake-bench-bad`, `make handshake-bench-plants` | the status handshake bench (`tb/handshake_tb.sv`): `ring_clk` stopped across core resets at many phases with the other resets, BIST and scan, on the top's RTL; on release 2.0's RTL, which must fail; and on eight planted faults, each of which must fail |
-| `make lef-dropin` | the views' LEF against release 2.0's (`tests/lef_dropin/release_2_0.lef`): size, pins, order and obstructions equal, and the pins whose antenna figures moved listed in `build/views/dill_cfar/lef_dropin.rst` |
+| `make lef-dropin` | the views' LEF against release 2.1's (`tests/lef_dropin/release_2_1.lef`) on a moved outline: pins, their edges, order along each edge, layers and shapes equal; size, each pin's old and new place and the pins whose antenna figures moved listed in `build/views/dill_cfar/lef_dropin.rst` |
+| `make crosstalk-check`, `make crosstalk-bad` | the crosstalk warnings of the layout's repairs in the stage logs, failing on any after routing (a listed miss, outside `make check`), and its bad inputs |
 | `make timing-record`, `make hold-cells` | the failing and near-failing paths of both levels by class, in every mode (the record of R72 and R77), and the top's hold cells by the paths they sit on (R73) |
 | `make 7_eco-LEVEL`, `make equiv-eco-LEVEL` | the ECO round of a level on its routed database with the edit list `eco/LEVEL/edits.tcl`, and its equivalence; `eco/README.rst` gives the functional-change flow |
 | `make bist-faults`, `make bist-faults-netlist`, `make partition-bench`, `make partition-bench-bad` | planted-fault BIST runs on the RTL and on the routed netlists, the partition's own bench with its clock-gate checks, and their bad inputs (`STUCK_OPEN` names the gates to hold open) |
