@@ -43,11 +43,11 @@ What changed from 2.1:
 
 On a clean clone of 99aa5e1 with an empty build folder and an empty HOME, ``make release`` rebuilt
 both layouts to R117's DEFs (partition 1c9092d3, top 7_eco 579ca8b1) and gave SIGNOFF PASS under the
-release bars for the partition with 29 checks (R122); the top's release run had not finished when
-these notes were written. The top's whole run on the same layouts passed 30 checks, the goals
-among them, and failed only on the partition's report of the first release run (R119), which had
-stopped on the record of release 2.1's figures (R118), renewed at 99aa5e1. ``make check`` passed
-20 of its 21 steps on a clean clone of 25ce04c and the own checks after the fix at 99aa5e1 (R120).
+release bars at both levels, the partition with 29 checks and the top with 32, the views rebuilt
+equal to the committed ones and the record and goals met (R122). The first release run (R118) had
+stopped on the partition's record of release 2.1's figures, renewed at 99aa5e1 (R119). ``make
+check`` passed 20 of its 21 steps on a clean clone of 25ce04c and the own checks after the fix at
+99aa5e1 (R120).
 
 The figures that changed from 2.1:
 

@@ -122,4 +122,4 @@ R119,25ce04c,both,sign-off,0.024,0.000,0.075,0,0,157608,"in R118's clone: signof
 R120,25ce04c,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of 25ce04c with an empty HOME, beside R118: 20 of 21 steps passed (bench 2830 s, layout 654 s, views 436 s); own checks failed on the LEF check's good input that expected the views' LEF to equal release 2.1's; fixed at 99aa5e1 and the own checks run again in that clone: PASS (hold cells partition 0.649%, top 1.993%)"
 R121,25ce04c,both,IR,,,,,,,"in R118's clone on R119's sign-off outputs: make ir (workload on the final netlists in 21.9 minutes, busiest windows, flat IR in func, shift and the peak window), own checks (all but the LEF check's stale good input, fixed at 99aa5e1), make flat-ports, bist-timing and bist-faults (27 of 27) for the result tables of doc/results"
 R123,99aa5e1,dill_cfar,hold cells,,,,,,,"make hold-cells on the layouts of R117 in the project's checkout (script's top modules with u_reset_status added): 339 hold cells in 303 chains, 1.993% of the top's cell area; 140 cells (0.680%) between partition pins and u_hit_collector, where flat hold is +0.209 ns without them; port mag_* 35 cells (-0.093 ns without), collector to queue SRAM inputs 25 (-0.227 ns), scan ports to partition pins 18 (-0.250 ns)"
-R122,99aa5e1,both,release,,,,0,0,,"make release on a clean clone of 99aa5e1 with an empty build folder and an empty HOME: layouts rebuilt to R117's DEFs (1c9092d3, 579ca8b1); cfar_partition SIGNOFF PASS under the release bars (29 checks); the top's release run was still running when the session's documents were written (its whole run on the same layouts, R119, passed 30 checks)"
+R122,99aa5e1,both,release,0.024,0.000,0.075,0,0,157608,"make release on a clean clone of 99aa5e1 with an empty build folder and an empty HOME: layouts rebuilt to R117's DEFs (1c9092d3, 579ca8b1); cfar_partition SIGNOFF PASS (29 checks) and dill_cfar SIGNOFF PASS (32 checks) under the release bars"

@@ -29,12 +29,11 @@ Outline). Its plan and the review of it are in Dill-CFAR floorplan and clocking,
 layout plan, and Dill-CFAR design review, V1 to V13; the outlines compared are in
 `runs/r108_release_3_0_outline.rst` and the layouts in `runs/r110_release_3_0_layout.rst`.
 On a clean clone of 99aa5e1 with an empty build folder and an empty HOME, `make release` (R122)
-rebuilt both layouts to R117's DEFs and gave SIGNOFF PASS under the release bars for the
-partition (29 checks); the top's release run was still running when these notes were written,
-so release 3.0 is not yet signed off at the top. The top's whole run on the same layouts (R119)
-passed 30 checks, with the die-area goal of 5,700,000 um2 and the period of 5.714 ns among them,
-and failed only on the partition's report of the earlier release run (R118), which had stopped
-on the record of release 2.1's figures, since renewed at 99aa5e1. `signoff lock` passes in the project's checkout. The figures below come from runs at
+rebuilt both layouts to R117's DEFs and gave SIGNOFF PASS under the release bars at both levels:
+the partition with 29 checks and the top with 32, the views rebuilt equal to the committed ones, the
+record of figures and the goals, the die area of 5,700,000 um2 and the period of 5.714 ns among
+them, met. The first release run, at 25ce04c (R118), had stopped on the partition's record of
+release 2.1's figures, which R119 renewed. `signoff lock` passes in the project's checkout. The figures below come from runs at
 99aa5e1 and the commits before it; later commits change documents and the run table only.
 Release 2.1 (commit c2851bc) stays the drop-in line for chips that keep its outline.
 
@@ -79,7 +78,7 @@ Figures come from the runs named in `runs/runs.csv`, made at the commits given t
 | routed wire | | partition 1,860,585 um, top 733,375 um (2.1: 1,809,584 and 721,556 um) | R115 |
 | BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass | R120 |
 | router violations, antennas, crosstalk | none | 0 and 0 at both levels; the router's crosstalk warnings stay on `scan_mode` (0.64 of the supply) and `ring_rst_n` (0.73) after four attempts (listed, `signoff/pending`) | R115 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS under the release bars, 29 checks (R122); top: 30 checks passed in its whole run on the same layouts, levels failed on the partition's earlier report (R119); the top's release run did not finish in this session | R122 |
+| sign-off | SIGNOFF PASS at both levels | partition 29 checks and top 32 under the release bars on a clean clone of 99aa5e1 | R122 |
 
 ## Closed and open
 
@@ -149,9 +148,6 @@ Closed, each with its run or check:
 
 Open:
 
-- Release 3.0's top has no SIGNOFF PASS under the release bars yet: its release run (R122) was
-  still running when this README was written, after the partition's passed. Its whole run on the
-  same layouts (R119) failed only on the partition's earlier report.
 - The partition's clock tree is not shorter than release 1.2's (finding F2): 1.43 ns on placement
   estimates against 1.34 ns, and the top keeps its one-buffer chain. Three attempts (a tree built
   by hand with the bank gates as its first level, 1.77 ns; the builder's tree of the strongest
