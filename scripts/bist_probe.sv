@@ -69,10 +69,14 @@ module bist_tap_probe (
     read_pending = 1'b1;
   end
 
-  // Capture-DR is state 4'h6 and MBIST_STAT is 4'b1001: the first capture of done after a BIST
-  always @(posedge tck) begin
+  // The update stage acts on the falling edge of tck in Update-DR
+  always @(negedge tck) begin
     if (start_write && !busy)
       event_line("tap_update");
+  end
+
+  // Capture-DR is state 4'h6 and MBIST_STAT is 4'b1001: the first capture of done after a BIST
+  always @(posedge tck) begin
     if (read_pending && (state_q == 4'h6) && (instruction_q == 4'b1001) && done_flag_q) begin
       event_line("tap_read");
       read_pending = 1'b0;

@@ -1,12 +1,15 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the memory BIST registers.
 //
-// MBIST_CTRL takes a start request that is passed to the core as a level once
-// the previous handshake has ended. When the core's done level arrives, the
+// MBIST_CTRL's update stage acts on the falling edge of tck in Update-DR, as
+// the standard has it, so a start request reaches the core with tck stopped
+// in Run-Test/Idle. A request written while the core still shows the last
+// done waits for that done to fall. When the core's done level arrives, the
 // TAP takes the core's map of failing SRAMs and keeps it only if done is still
-// high three cycles later, since a core reset in that window clears the map. It
-// then withdraws the request, and MBIST_STAT and MBIST_MAP show the result
+// high three cycles later, since a core reset in that window clears the map.
+// It then withdraws the request, and MBIST_STAT and MBIST_MAP show the result
 // until the next request. A dropped map leaves the request set, so the core
-// runs the BIST again after its reset.
+// runs the BIST again after its reset. Test-Logic-Reset clears the request
+// and the result as tap_trst_n does, however the TAP gets there.
 module jtag_tap (
   input  logic tck,
   input  logic trst_n,
@@ -145,8 +148,8 @@ module jtag_tap (
     end
   end
 
-  // A new request waits until the core has dropped the done level of the last one
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Request and result, on the falling edge of tck
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_pending_q <= 1'b0;
       bist_request    <= 1'b0;
@@ -155,10 +158,19 @@ module jtag_tap (
       map_taken_q     <= 18'd0;
       confirm_q       <= 2'd0;
       fail_map_q      <= 18'd0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      start_pending_q <= 1'b0;
+      bist_request    <= 1'b0;
+      done_seen_q     <= done_sync;
+      done_flag_q     <= 1'b0;
+      map_taken_q     <= 18'd0;
+      confirm_q       <= 2'd0;
+      fail_map_q      <= 18'd0;
     end else begin
       done_seen_q <= done_sync;
       if (start_write && !busy) begin
-        start_pending_q <= 1'b1;
+        start_pending_q <= done_sync;
+        bist_request    <= !done_sync;
         done_flag_q     <= 1'b0;
         fail_map_q      <= 18'd0;
       end else if (start_pending_q && !done_sync) begin
