@@ -224,9 +224,9 @@ if {![llength $gate_pins]} {
 # midway between early and late (derates applied, no pessimism removed), less the time of the
 # clock edge that launched it. A domain is one clock: every edge-triggered register and SRAM
 # clock pin that it reaches. Latches and clock gates are no sinks. Skew is the spread of the
-# registers' arrivals, within each level (top, each partition copy) and over all of them. The
-# SRAMs' clock pins are kept apart, because the tree clocks them early on purpose: their advance
-# is reported, and within a level they must still fit the level's limit.
+# arrivals within each level (top, each partition copy), of its registers alone and with its SRAM
+# clock pins, and over every sink of all levels. The tree clocks the SRAMs early on purpose, so
+# their advance is reported too.
 proc level_of {name} {
   global copies
   foreach copy $copies {
@@ -294,15 +294,13 @@ dict for {clock entries} $arrivals {
         $level_skew_limit_ns
     }
   }
-  # The SRAMs' advance is bounded within each level only, so across the hierarchy their spread is
-  # a figure, not an item
-  if {[llength [lsort -unique [lmap entry $registers { lindex $entry 1 }]]] > 1} {
-    skew_result "flat_timing $session skew $clock hierarchy registers" $registers $hierarchy_skew_limit_ns
-    if {[llength $srams]} {
-      lassign [spread $entries] width low high
-      note [format "flat_timing %s skew %s hierarchy registers and SRAMs: spread %.3f ns over %d pins\
-        (%.3f to %.3f ns)"\
-        $session $clock $width [llength $entries] $low $high]
+  # Across the hierarchy every sink counts, SRAM clock pins and their advance included
+  if {[llength [lsort -unique [lmap entry $entries { lindex $entry 1 }]]] > 1} {
+    skew_result "flat_timing $session skew $clock hierarchy registers and SRAMs" $entries $hierarchy_skew_limit_ns
+    if {[llength $srams] && [llength $registers]} {
+      lassign [spread $registers] width low high
+      note [format "flat_timing %s skew %s hierarchy registers: spread %.3f ns over %d pins (%.3f to %.3f ns)"\
+        $session $clock $width [llength $registers] $low $high]
     }
   }
 }

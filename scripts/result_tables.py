@@ -612,7 +612,7 @@ class Tables:
                     cells.append("PASS" if all(entry["verdict"] == "PASS" for entry in mine) else "FAIL")
                     rows.append(cells)
         text += rst_table(["Mode", "Corner", "Clock", "Top registers", "Partition registers, worst copy",
-                           "Registers and SRAM clock pins, worst level", "Hierarchy, registers", "Result"], rows,
+                           "Registers and SRAM clock pins, worst level", "Hierarchy, every sink", "Result"], rows,
                           "Clock skew in the flat design (ns); the limits are 0.6 ns in a domain and 0.8 ns across the "
                           "hierarchy", [8, 6, 14, 12, 18, 20, 12, 8])
         text += "\n"

@@ -14,30 +14,32 @@ SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
 NET = r"(\\\S+ |[^)\s]+)"
 DELAY_CELL = "sg13g2_dlygate4sd3_1"
 DELAY_STAGES = 3
+SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+SRAM_DELAY_STAGES = DELAY_STAGES
 
 
-def delayed_clock(netlist_text, module):
-    """The first scan flop of the module gets its clock through a chain of delay cells."""
+def delayed_clock(netlist_text, module, master="sg13g2_sdfrbpq_1", pin="CLK", stages=DELAY_STAGES):
+    """The module's first instance of the master gets its clock pin through a chain of delay cells."""
     start = re.search(rf"^module {module}\b", netlist_text, re.MULTILINE).start()
-    flop = re.compile(r"^ *sg13g2_sdfrbpq_1 (\\\S+ |\S+) *\(", re.MULTILINE)
-    match = flop.search(netlist_text, start)
+    cell = re.compile(rf"^ *{master} (\\\S+ |\S+) *\(", re.MULTILINE)
+    match = cell.search(netlist_text, start)
     if not match:
-        raise SystemExit(f"bad_inputs: no sg13g2_sdfrbpq_1 in module {module}")
+        raise SystemExit(f"bad_inputs: no {master} in module {module}")
     end = netlist_text.index(");", match.end()) + 2
     block = netlist_text[match.start():end]
-    clock = re.search(r"\.CLK\(\s*" + NET + r"\s*\)", block)
+    clock = re.search(rf"\.{pin}\(\s*" + NET + r"\s*\)", block)
     if not clock:
-        raise SystemExit(f"bad_inputs: {match.group(1).strip()} has no CLK connection")
+        raise SystemExit(f"bad_inputs: {match.group(1).strip()} has no {pin} connection")
     source = clock.group(1).strip()
     source = source + " " if source.startswith("\\") else source
     chain = ""
-    for stage in range(DELAY_STAGES):
+    for stage in range(stages):
         chain += f" wire skew_delay_{stage};\n"
     previous = source
-    for stage in range(DELAY_STAGES):
+    for stage in range(stages):
         chain += f" {DELAY_CELL} skew_delay_cell_{stage} (.A({previous}), .X(skew_delay_{stage}));\n"
         previous = f"skew_delay_{stage}"
-    block = block[:clock.start()] + f".CLK({previous})" + block[clock.end():]
+    block = block[:clock.start()] + f".{pin}({previous})" + block[clock.end():]
     return netlist_text[:match.start()] + chain + block + netlist_text[end:], match.group(1).strip().lstrip("\\")
 
 
@@ -68,10 +70,17 @@ def main():
         base = dict(os.environ, MODE="func", CORNER="slow")
 
         with open(arguments.partition_netlist) as file:
-            skewed, flop = delayed_clock(file.read(), "cfar_partition")
+            partition_text = file.read()
+        skewed, flop = delayed_clock(partition_text, "cfar_partition")
         skewed_path = os.path.join(folder, "cfar_partition_skewed.v")
         with open(skewed_path, "w") as file:
             file.write(skewed)
+
+        # One line-buffer SRAM clocked late, which only an item over every sink of the hierarchy sees
+        late_sram, sram = delayed_clock(partition_text, "cfar_partition", SRAM_MASTER, "A_CLK", SRAM_DELAY_STAGES)
+        late_sram_path = os.path.join(folder, "cfar_partition_late_sram.v")
+        with open(late_sram_path, "w") as file:
+            file.write(late_sram)
 
         with open(arguments.sdc) as file:
             constraints = file.read()
@@ -93,6 +102,9 @@ def main():
             (dict(base, PARTITION_NETLIST=skewed_path, FLAT_TIMING_DIR=os.path.join(folder, "skewed")),
              f"{flop} clocked through {DELAY_STAGES} {DELAY_CELL} in every partition copy",
              r"^FAIL flat_timing func/slow skew clk u_part0 registers: "),
+            (dict(base, PARTITION_NETLIST=late_sram_path, FLAT_TIMING_DIR=os.path.join(folder, "late_sram")),
+             f"{sram} clocked through {SRAM_DELAY_STAGES} {DELAY_CELL} in every partition copy",
+             r"^FAIL flat_timing func/slow skew clk hierarchy registers and SRAMs: "),
             (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight")), "clk at half the period",
              r"^FAIL flat_timing func/slow setup: "),
             (dict(base, SDC=tight_path, FLAT_TIMING_DIR=os.path.join(folder, "tight_gates")),
