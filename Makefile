@@ -3,6 +3,8 @@ include tools/tools.mk
 include tools/views.mk
 include tools/eco.mk
 include tests/handshake/handshake.mk
+include tests/ring_bench/ring_bench.mk
+include tests/tap_bench/tap_bench.mk
 include tests/release_2_0/lockstep.mk
 
 LEVELS := cfar_partition dill_cfar

@@ -3,16 +3,18 @@
 // The ring register shifts on ring_clk, and ring_update loads the shadow from
 // it and the status word into it. The shadow reaches the core as a held word
 // with an update toggle, and the core commits a staged word only if the ring
-// reset stays inactive for four more core cycles. After its own reset the core
-// asks for the shadow again with a request toggle, which the ring side answers
-// by flipping the update toggle. The status word goes back to the ring by a
-// four-phase request and acknowledge. The ring side captures the held word
-// when it acknowledges and shows it two ring_clk edges later, only if no core
-// reset was seen meanwhile; the core's reset reaches the ring side through a
-// reset synchronizer and a two-flop synchronizer, so it is seen even where
-// ring_clk was stopped across it, and no ring register that decides a capture
-// changes between ring_clk edges. Its bit 23 is sticky: the detection queue
-// has held 512 records since the core's reset.
+// reset stays inactive for four more core cycles. A toggle event that arrives
+// during a ring reset or in the four cycles after it is staged when they end,
+// if the core holds a configuration, since it then asks for none. After its
+// own reset the core asks for the shadow again with a request toggle, which
+// the ring side answers by flipping the update toggle. The status word goes
+// back to the ring by a four-phase request and acknowledge. The ring side
+// captures the held word when it acknowledges and shows it two ring_clk edges
+// later, only if no core reset was seen meanwhile; the core's reset reaches
+// the ring side through a reset synchronizer and a two-flop synchronizer, so
+// it is seen even where ring_clk was stopped across it, and no ring register
+// that decides a capture changes between ring_clk edges. Its bit 23 is
+// sticky: the detection queue has held 512 records since the core's reset.
 module config_ring (
   // Ring side
   input  logic        ring_clk,
@@ -195,6 +197,7 @@ module config_ring (
 
   // Toggle events, staging and commit
   logic        update_seen_q;
+  logic        update_held_q;
   logic [36:0] staged_q;
   logic        commit_pending_q;
   logic [1:0]  commit_count_q;
@@ -203,13 +206,14 @@ module config_ring (
   logic        commit;
 
   assign update_event = (update_core != update_seen_q);
-  assign stage        = update_event && !guarded;
+  assign stage        = (update_event || update_held_q) && !guarded;
   assign commit       = !stage && commit_pending_q && ring_alive && (commit_count_q == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_q          <= 3'd4;
       update_seen_q    <= 1'b0;
+      update_held_q    <= 1'b0;
       commit_pending_q <= 1'b0;
       commit_count_q   <= 2'd0;
     end else begin
@@ -219,7 +223,16 @@ module config_ring (
         guard_q <= guard_q - 3'd1;
       end
 
-      update_seen_q <= update_core;
+      // In a ring reset the toggle is back at 0, so a core with a configuration
+      // counts events from there. A core without one follows the toggle, to
+      // drop what its own reset left, and fetches the shadow by request.
+      if (!ring_alive) begin
+        update_seen_q <= config_ready ? 1'b0 : update_core;
+        update_held_q <= 1'b0;
+      end else begin
+        update_seen_q <= update_core;
+        update_held_q <= guarded && (update_held_q || (update_event && config_ready));
+      end
 
       if (stage) begin
         commit_pending_q <= 1'b1;
