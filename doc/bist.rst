@@ -71,35 +71,44 @@ The cycle counts follow from the RTL of the engines and the controller.
 
 * A partition's engine starts on the first edge at which it sees ``bist_run``
   high, makes its 2,560 operations, and raises ``bist_done`` three cycles
-  after the last, when the last read has been compared: 2,564 cycles after
-  ``bist_run`` rises.
+  after the last, when the last read has been compared. ``bist_done`` rises
+  2,563 cycles after ``bist_run`` and is first sampled high on the 2,564th
+  edge.
 * The queue's engine starts the same way and waits four cycles after its last
   operation for the last compare to reach the fail bits: 2,565 cycles.
 * The controller sees every engine done on the next edge and returns the map
   to the TAP: 2,566 core cycles, or 14.66 us, from ``bist_run`` for all 18
   SRAMs.
 
-Around the March, the request crosses into the core through a two-flop
-synchronizer. The controller then holds ``mag_tready`` low and waits until
-the whole datapath has been idle for eight cycles, which takes nine cycles
-when it is already empty and otherwise as long as the lines in flight take to
-drain. ``bist_mode`` follows, and ``bist_run`` one cycle later. After the
-March, the datapath reset and the recovery of the partitions take 17 more
-cycles before the controller releases its hold on ``mag_tready``. The TAP synchronizes the core's
-done into ``tap_tck``, waits three more ``tap_tck`` cycles to be sure that no
-core reset has dropped it, and then sets done in MBIST_STAT. The shortest
-BIST, with an empty datapath, therefore takes about 2,580 core cycles and
-seven ``tap_tck`` cycles from the Update-DR of MBIST_CTRL to done, about
-15.0 us.
+Around the March, the TAP sets the request on the falling edge of
+``tap_tck`` in Update-DR of MBIST_CTRL, or later if it still sees the last
+BIST's done (see the Dill-CFAR interface specification, TAP). The request
+crosses into the core through a two-flop synchronizer, so the BIST starts and
+runs with ``tap_tck`` stopped in Run-Test/Idle. The controller then holds
+``mag_tready`` low and waits until the whole datapath has been idle for eight
+cycles, which takes nine cycles when it is already empty and otherwise as
+long as the lines in flight take to drain. ``bist_mode`` follows, and
+``bist_run`` one cycle later. After the March, the datapath reset and the
+recovery of the partitions take 17 more cycles before the controller releases
+its hold on ``mag_tready``. With an empty datapath ``mag_tready`` is low for
+2,595 core cycles. The TAP synchronizes the core's done into ``tap_tck``, waits
+three more ``tap_tck`` cycles to be sure that no core reset has dropped it,
+and then sets done in MBIST_STAT on a falling edge of ``tap_tck``, so
+``tap_tck`` must run for done to be set. With an empty datapath the core's
+done rises 2,580 core cycles after the falling edge of ``tap_tck`` in Update-DR
+of MBIST_CTRL, and a Capture-DR of MBIST_STAT shows done on the fifth rising
+edge of ``tap_tck`` after the first one that samples the core's done. Done is
+therefore shown within 2,580 core cycles plus 6 ``tap_tck`` cycles of that
+falling edge, 14.98 us with a 5.714 ns core clock and a 40 ns ``tap_tck``
+(14.94 us measured by the directed TAP bench, R125).
 
 The table below is measured in the bench's ``bist`` run with
 ``scripts/bist_probe.sv`` bound into the controller and the TAP
-(``make bist-timing``). Both BISTs of that run are started in mid-frame, so
-their drain includes the lines in flight. The table names its run and core
-clock. Until ``make bist-timing`` is run again at 5.714 ns it is release 1.2's
-run R68 at 6.4 ns, and its times in microseconds are release 1.2's. The
-engines' cycle counts do not depend on the period, but the steps that cross
-to or from ``tap_tck`` take more core cycles at the faster clock.
+(``make bist-timing``). The run makes four BISTs. The first three are started
+in mid-frame, the third with ``det_tready`` held low, so their drain includes
+the lines in flight, and the fourth finds the datapath empty. The table names
+its run, commit and core clock. The engines' cycle counts do not depend on
+the core clock, but the steps that cross to or from ``tap_tck`` do.
 
 .. include:: results/bist_timing.rst
 
@@ -128,14 +137,16 @@ with TMS high on the last, then TMS 1, 0. Capture-IR loads 4'b0001.
      -
      -
      - ``tap_trst_n`` low for at least four ``tap_tck`` cycles, or five
-       cycles with TMS high, then TMS low into Run-Test/Idle.
-       The instruction is IDCODE (32'h1CFA_0001).
+       cycles with TMS high, then TMS low into Run-Test/Idle. Either way
+       Test-Logic-Reset clears the request, done and the map. The
+       instruction is IDCODE (32'h1CFA_0001).
    * - request
      - MBIST_CTRL, 4'b1000
      - 1
      - 1
-     - The capture shows busy. Update-DR sets the request unless one is
-       already pending, and clears done and the map.
+     - The capture shows busy. On the falling edge of ``tap_tck`` in
+       Update-DR the TAP sets the request unless one is already pending, and
+       clears done and the map.
    * - poll
      - MBIST_STAT, 4'b1001
      - 3

@@ -179,12 +179,14 @@ its chain.
      - 8
      - ``clk``, ``shift_clk_top`` in shift
      - 0
-     - chain outputs
+     - chain outputs, 0 in RTL, where the chains are not stitched
 
 ``mag_tready`` is 0 during a core reset and until the configuration has
 arrived after it, and from a BIST request until the datapath is idle again
-after the BIST. The terms that admit beats are registered at the west end, so
-``mag_tready`` falls two cycles after the core takes a BIST request. Otherwise
+after the BIST. The request crosses a two-flop synchronizer and the terms that
+admit beats are registered at the west end, so ``mag_tready`` falls within 4
+core cycles of the falling edge of ``tap_tck`` in Update-DR of MBIST_CTRL, or
+within 5 where the synchronizer's first stage misses an edge. Otherwise
 it is low only while the three-entry skid buffer has no room for every beat
 on its way from the port and one more. While the top waits for ``mag_tuser`` it
 keeps ``mag_tready`` high and discards the beats. ``det_tvalid``, once high,
@@ -310,7 +312,8 @@ protocols are in the Dill-CFAR design specification, Line bus.
      - 1
      - 0
      - no line stored or in process, no marker pending, hit FIFO empty,
-       lanes idle, out of reset and not in BIST
+       lanes idle, out of reset and not in BIST. Registered, so it shows
+       these conditions as they stood in the cycle before.
    * - ``bist_mode``
      - in
      - 1
@@ -325,7 +328,8 @@ protocols are in the Dill-CFAR design specification, Line bus.
      - out
      - 1
      - 0
-     - March finished, held until ``bist_run`` falls
+     - rises when the March has finished and falls on the first rising edge
+       of ``clk`` that samples ``bist_run`` low
    * - ``bist_fail``
      - out
      - 4
@@ -591,16 +595,20 @@ Shift-DR. In scan mode the TAP is held in reset.
    * - MBIST_CTRL
      - 4'b1000
      - 1
-     - Capture gives the start request. Update-DR with 1 sets the request
-       unless it is already set. Update-DR with 0 has no effect. The request
-       clears when the core's done returns through the synchronizer.
+     - Capture gives the start request. Update-DR with 1 sets the request on
+       the falling edge of ``tap_tck`` in Update-DR, unless it is already set,
+       so the request reaches the core even with ``tap_tck`` stopped in
+       Run-Test/Idle. A request written while the TAP still sees the last
+       BIST's done waits for that done to fall and is then set on a later
+       falling edge of ``tap_tck``. Update-DR with 0 has no effect. The
+       request clears when the core's done returns through the synchronizer.
    * - MBIST_STAT
      - 4'b1001
      - 3
      - Captures {fail, done, busy}, so busy is shifted out first. busy is the
        pending request. done is set when a BIST finishes while a request is
-       pending and cleared when a new request is set. fail is that BIST's
-       result, the OR of the MBIST_MAP bits.
+       pending, and cleared when a new request is set and by a TAP reset.
+       fail is that BIST's result, the OR of the MBIST_MAP bits.
    * - MBIST_MAP
      - 4'b1010
      - 18
@@ -613,15 +621,20 @@ Shift-DR. In scan mode the TAP is held in reset.
      - 1
      - Captures 0.
 
-The core's done comes back through a synchronizer on ``tap_tck``, and the
-map is held by the core while done is high. The TAP takes the map on the
-first cycle in which it sees done and keeps it only if done is still high
+The request, done and the map change on falling edges of ``tap_tck``. The
+core's done comes back through a synchronizer on ``tap_tck``, and the map is
+held by the core while done is high. The TAP takes the map on the first
+falling edge at which it sees done and keeps it only if done is still high
 three ``tap_tck`` cycles later. Only then does it set done, load MBIST_MAP
 and withdraw the request. A core reset in that window drops done, so the
 TAP discards the map, keeps the request, and the core runs the BIST again
-after its reset. A BIST that finishes after a TAP reset sets neither done
-nor any map bit. The TAP is held in reset in scan mode, so the map must be
-read before a scan test.
+after its reset.
+
+Test-Logic-Reset clears the request, done and the map, whether
+``tap_trst_n`` or TMS brings the TAP there. Either way is a TAP reset in
+this document. A BIST that finishes after a TAP reset sets neither done nor
+any map bit. The TAP is held in reset in scan mode, so the map must be read
+before a scan test.
 
 Each bit of MBIST_MAP names one SRAM. The positions are the centres of the
 macros on the die, in micrometres from its lower left corner, with the
@@ -819,9 +832,9 @@ Where requests meet
        fetches the shadow, which already holds the new word.
    * - MBIST_CTRL written while a request is pending
      - No effect.
-   * - TAP reset during a BIST
+   * - TAP reset (``tap_trst_n`` or TMS) during a BIST
      - The request clears, the BIST completes, and its result is dropped.
-   * - TAP reset just after a request
+   * - TAP reset (``tap_trst_n`` or TMS) just after a request
      - Whether the BIST starts is free. Once the core has seen the request it
        completes the BIST, and the result is dropped.
    * - Core reset during a BIST

@@ -307,7 +307,8 @@ ports.
 The hit bus back to the top is an ordinary valid and ready handshake.
 ``hit_data`` is held while ``hit_valid`` is high and not taken. Records leave
 in cell order within a line and lines leave in the order received. A marker's
-token follows all records of the lines received before the marker.
+token follows all records of the lines received before the marker and
+precedes every record of the lines received after it.
 
 
 Frame handling
@@ -327,7 +328,8 @@ Waiting for mag_tuser
 After a reset, after a BIST and after a frame's 256th line, the top accepts and
 discards beats until one has ``mag_tuser`` high. That beat is line 0, beat 0
 of the next frame. If any beat was discarded, flag 45 is set in that frame's
-end record. ``mag_tlast`` is not checked on discarded beats.
+end record. A BIST starts a new wait, so only beats discarded after it set
+flag 45. ``mag_tlast`` is not checked on discarded beats.
 
 Early end
 ---------
@@ -372,7 +374,7 @@ configuration they started with.
 
 For verification, the commit follows the ``ring_clk`` edge that sampled
 ``ring_update`` by at most 16 core cycles, and the dealer has presented line 0
-of a frame once more than 64 beats of that frame have been accepted. An update
+of a frame once 64 beats of that frame have been accepted. An update
 whose edge comes after the 64th beat of frame F and at least 16 core cycles
 before the first beat of frame F+1 is accepted therefore applies from F+1 on,
 and not to F. An update nearer a frame start may apply to either frame.
@@ -393,8 +395,13 @@ Three crossings join the ring and the core:
   domain, which is synchronized into ``clk``. On a toggle event the core stages
   the shadow and commits it only if the synchronized ring reset stays inactive
   for 4 core cycles after staging. Otherwise it keeps the old configuration.
-  The core also ignores any toggle event seen while the synchronized ring
-  reset is active or within 4 core cycles after it.
+  While the synchronized ring reset is active, a core that holds a
+  configuration counts toggle events from the toggle's reset value of 0. A
+  toggle event that it sees while that reset is active or within 4 core
+  cycles after it is held and staged when those cycles end. A core without a
+  configuration (after its own reset) drops such events and fetches the
+  shadow with its request. A ring reset alone therefore never sends the
+  default shadow to the core.
 * Request. After a core reset the core asks for the configuration again by
   flipping a request toggle, synchronized into ``ring_clk``. The ring side
   answers by flipping the update toggle without changing the shadow. While it
@@ -447,9 +454,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions BYPASS, IDCODE, MBIST_CTRL, MBIST_STAT and MBIST_MAP. Codes and registers
 are in the Dill-CFAR interface specification, TAP.
 
-A BIST is started by writing 1 to MBIST_CTRL. This sets a request in the TAP,
-which reaches the core through a synchronizer and stays set until the core's
-done returns. The core then:
+A BIST is started by writing 1 to MBIST_CTRL. The TAP sets a request on the
+falling edge of ``tap_tck`` in Update-DR, or later if it still sees the last
+BIST's done. The request reaches the core through a synchronizer even with
+``tap_tck`` stopped in Run-Test/Idle, and stays set until the core's done
+returns. The core then:
 
 1. holds ``mag_tready`` low and lets the skid buffer, dealer, partitions, hit
    FIFOs and detection queue drain (the consumer must give ``det_tready``),
@@ -475,9 +484,10 @@ value kept there, and each bank's mismatch flag sets that bank's fail bit a
 cycle later, so no compare crosses the SRAM stack. A partition's engine keeps
 one fail bit for each of its SRAMs in the same way. A
 rising ``bist_run`` while ``bist_mode`` is high starts the engine.
-``bist_done`` rises when it has finished and stays high until ``bist_run``
-falls, and the fail bits are valid while ``bist_done`` is high. ``bist_done``
-rises within 40,000 core cycles of ``bist_run``.
+``bist_done`` rises when it has finished and falls on the first rising edge of
+``clk`` that samples ``bist_run`` low, and the fail bits are valid while
+``bist_done`` is high. A partition's ``bist_done`` rises 2,563 cycles after
+``bist_run`` and is first sampled high on the 2,564th edge.
 
 The configuration, the status counters and the flags, the queue's flag
 included, are kept across a BIST.
@@ -527,7 +537,7 @@ accepts a transfer while the logic behind it is in reset.
      - 4 ``tap_tck`` cycles
      - Puts the TAP in Test-Logic-Reset, loads IDCODE and clears the
        MBIST_CTRL request. A BIST already running in the core completes, and
-       its result is dropped.
+       its result is dropped in the TAP. Status bits 0 and 1 still show it.
 
 The minimum lengths cover the synchronizers and the crossings. The 4
 ``ring_clk`` cycles of a ring reset last 80 ns, more than the 4 core cycles
@@ -536,8 +546,10 @@ that a staged word waits plus the synchronizer, in all modes.
 After release, each domain's logic acts from the third rising edge of its
 clock (the first two load the synchronizer), or from the fourth if the
 release misses the first edge's setup. The partitions synchronize ``rst_n``
-once more and follow two edges later. A ``ring_update`` or shift on those
-first edges may be ignored.
+once more and follow two edges later. A ``ring_update`` or shift on the edges
+before the logic acts is ignored. One on the edge from which it acts is taken
+as on any later edge, and such an update reaches the core (see Register ring
+and crossings).
 
 After a core reset alone with the ring running, the configuration arrives and
 ``mag_tready`` rises between 4 and 200 core cycles after the release. A
