@@ -1,12 +1,29 @@
 # Top ECO edits
 
-# Round 1 (release 2.0) has no edit. The routed top meets every check at 5.714 ns, and its tightest
-# paths are the queue reads, which take 5.6 ns from the SRAM's clock: 0.04 ns for bank 0 and
-# 0.06 ns for bank 1 in make flat-timing (func at the slow corner). Their read registers are the
-# domain's latest, at 2.00 ns against the earliest SRAM clock pin at 1.47 ns. Two edits that gave
-# bank 0 more time were tried on this layout and left out: a buffer in front of its read
-# registers' gate (0.08 to 0.16 ns more) and the middle buffer of their tree one size smaller
-# (0.10 ns more). Each made those registers the latest by that much and spread the top's registers
-# and SRAMs over 0.61 to 0.63 ns, against the limit of 0.6 ns. The round therefore routes and fills
-# the start again and times it. Release 1.2's round (commit e0b0997) moved the output stream's
-# gate up that release's tree.
+# Clock branches as routed. The tree stage aims its branches on placement estimates, and the
+# reset registers' branch and queue bank 0's, each tapped over 1,100 um from its sinks, came out of
+# the extracted routes 0.14 and 0.10 ns earlier than aimed, against 0.06 ns for the registers'
+# mean. That spread the top's registers and SRAMs over 0.655 ns (limit 0.6 ns). The reset branch's
+# far buffer goes down a size and its near one up two, so that the reset registers come 0.285 ns
+# ahead of the mean. Bank 0 gets a buffer in front of its clock pins behind a near buffer of the
+# smallest size, 0.288 ns ahead, and the buffer before its read registers' gate goes down a size, so
+# that the read keeps its margin (0.124 ns, in a timing session on the routed parasitics).
+# The tree stage fixes its branch cells in place and marks them and their nets untouchable. The
+# marks are lifted for the edits and set again after them, and the cells are left placed, so that
+# a resized one is legalized with the new buffer.
+set branch_cells {reset_clock2095 reset_clock2094 sram_clock2096 read_clock2127}
+set branch_nets {sram_clock2088}
+unset_dont_touch [get_cells $branch_cells]
+unset_dont_touch [get_nets $branch_nets]
+foreach name $branch_cells {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+
+eco_resize reset_clock2095 sg13g2_buf_8
+eco_resize reset_clock2094 sg13g2_buf_4
+eco_buffer sg13g2_buf_2 eco_sram_clock0 -pins {u_det_queue.u_bank0.u_macro/A_CLK u_det_queue.u_bank0.u_macro/A_BIST_CLK}
+eco_resize sram_clock2096 sg13g2_buf_1
+eco_resize read_clock2127 sg13g2_buf_4
+
+set_dont_touch [get_cells [concat $branch_cells eco_sram_clock0*]]
+set_dont_touch [get_nets [concat $branch_nets eco_sram_clock0_net*]]
