@@ -12,6 +12,8 @@ steps=(
   "lockstep   make gating-lockstep"
   "lockstep-2 make lockstep-2-0 lockstep-2-0-bad"
   "handshake  make handshake-bench handshake-bench-bad handshake-bench-plants"
+  "tap-bench  make tap-bench tap-bench-bad"
+  "ring-bench make ring-bench ring-bench-bad"
   "bist-fault make bist-faults"
   "xcheck     make xcheck"
   "synth      make synth"

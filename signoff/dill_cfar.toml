@@ -142,6 +142,29 @@ patch = "tests/faults/tap_keeps_unconfirmed_map.patch"
 command = "make bist-faults"
 says = "bist-faults: MISS core_reset_sweep"
 
+# A TAP whose update stage acts only at rising edges after Update-DR never starts a BIST written
+# with tap_tck then stopped in Run-Test/Idle, and one whose Test-Logic-Reset keeps the request sets
+# done after a TMS reset. The directed TAP bench catches both.
+[[fault]]
+name = "tap_update_on_rising_edge"
+patch = "tests/faults/tap_update_on_rising_edge.patch"
+command = "make tap-bench"
+says = "ERROR update_dr_stopped_tck: mag_tready still high"
+
+[[fault]]
+name = "tap_reset_by_trst_only"
+patch = "tests/faults/tap_reset_by_trst_only.patch"
+command = "make tap-bench"
+says = "ERROR tms_reset_during_bist: TMS high for 5 edges 200 core cycles after the request: MBIST_STAT"
+
+# A core that takes every toggle event of the ring reset's guard into its record drops an update on
+# the first edges that act after the release. The directed ring reset bench catches it.
+[[fault]]
+name = "ring_guard_drops_update"
+patch = "tests/faults/ring_guard_drops_update.patch"
+command = "make ring-bench"
+says = "ERROR update_after_ring_reset: edge 3, release 13.0 ns after a ring_clk edge"
+
 # Power on the bench's workload: release 1.2 takes it to 80% of release 1.1's 184.75 mW
 [[goal]]
 figure = "power_mw"
