@@ -6,12 +6,13 @@
 # mean. That spread the top's registers and SRAMs over 0.655 ns (limit 0.6 ns). The reset branch's
 # far buffer goes down a size and its near one up two, so that the reset registers come 0.285 ns
 # ahead of the mean. Bank 0 gets a buffer in front of its clock pins behind a near buffer of the
-# smallest size, 0.288 ns ahead, and the buffer before its read registers' gate goes down a size, so
-# that the read keeps its margin (0.124 ns, in a timing session on the routed parasitics).
+# smallest size and a far buffer a size up, 0.30 ns ahead, and the buffer before its read
+# registers' gate goes down a size, so that the read keeps its margin (0.136 ns, in a timing
+# session on the parasitics of the round without the far buffer's change).
 # The tree stage fixes its branch cells in place and marks them and their nets untouchable. The
 # marks are lifted for the edits and set again after them, and the cells are left placed, so that
 # a resized one is legalized with the new buffer.
-set branch_cells {reset_clock2095 reset_clock2094 sram_clock2096 read_clock2127}
+set branch_cells {reset_clock2095 reset_clock2094 sram_clock2097 sram_clock2096 read_clock2127}
 set branch_nets {sram_clock2088}
 unset_dont_touch [get_cells $branch_cells]
 unset_dont_touch [get_nets $branch_nets]
@@ -23,7 +24,18 @@ eco_resize reset_clock2095 sg13g2_buf_8
 eco_resize reset_clock2094 sg13g2_buf_4
 eco_buffer sg13g2_buf_2 eco_sram_clock0 -pins {u_det_queue.u_bank0.u_macro/A_CLK u_det_queue.u_bank0.u_macro/A_BIST_CLK}
 eco_resize sram_clock2096 sg13g2_buf_1
+eco_resize sram_clock2097 sg13g2_buf_16
 eco_resize read_clock2127 sg13g2_buf_4
+
+# The output stream's gate hangs on a leaf of the top's tree and has four levels of its own, so its
+# registers are the top's latest. It moves one level up, to the net that feeds its leaf.
+set block [ord::get_db_block]
+set gate_clock [[$block findInst u_det_output.u_cg_output.u_icg] findITerm CLK]
+set leaf [$gate_clock getNet]
+set trunk [[[[[$leaf getFirstOutput] getInst] findITerm A] getNet] getName]
+$gate_clock disconnect
+$gate_clock connect [$block findNet $trunk]
+eco_note connect u_det_output.u_cg_output.u_icg/CLK [$leaf getName] $trunk
 
 set_dont_touch [get_cells [concat $branch_cells eco_sram_clock0*]]
 set_dont_touch [get_nets [concat $branch_nets eco_sram_clock0_net*]]
