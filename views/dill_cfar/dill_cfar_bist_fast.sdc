@@ -33,49 +33,50 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.9223 ns late and 0.8043 ns early at the fast corner, at
-# u_config_ring.config_word[33]$_DFF_PP0_/CLK
+# below include: 0.8505 ns late and 0.7402 ns early at the fast corner, at
+# u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
-# below include: 0.4404 ns late and 0.3847 ns early at the fast corner, at
-# u_config_ring.ring_q[37]$_DFF_PP0_/CLK
+# below include: 0.4465 ns late and 0.3896 ns early at the fast corner, at
+# u_config_ring.status_ring_q[19]$_DFFE_PP0P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.2524 ns late and 0.2212 ns early at the fast corner, at
+# below include: 0.2179 ns late and 0.1909 ns early at the fast corner, at
 # u_jtag_tap.dr_shift_q[7]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 5.0823 $magnitude_in
-set_input_delay -clock clk -min 0.8043 $magnitude_in
-set_output_delay -clock clk -max 3.2377 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.8043 [get_ports mag_tready]
+set_input_delay -clock clk -max 5.0105 $magnitude_in
+set_input_delay -clock clk -min 0.7402 $magnitude_in
+set_output_delay -clock clk -max 3.3095 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.7402 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 3.8223 [get_ports det_tready]
-set_input_delay -clock clk -min 0.8043 [get_ports det_tready]
-set_output_delay -clock clk -max 1.9777 $detection_out
-set_output_delay -clock clk -min -0.8043 $detection_out
+set_input_delay -clock clk -max 3.7505 [get_ports det_tready]
+set_input_delay -clock clk -min 0.7402 [get_ports det_tready]
+set_output_delay -clock clk -max 2.0495 $detection_out
+set_output_delay -clock clk -min -0.7402 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.2083 $test_in
-set_input_delay -clock clk -min 0.8043 $test_in
-set_output_delay -clock clk -max 1.3637 [get_ports scan_out*]
-set_output_delay -clock clk -min -0.8043 [get_ports scan_out*]
+set_input_delay -clock clk -max 3.1365 $test_in
+set_input_delay -clock clk -min 0.7402 $test_in
+set_output_delay -clock clk -max 2.2860 [get_ports {scan_out[1]}]
+set_output_delay -clock clk -max 1.4355 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
+set_output_delay -clock clk -min -0.7402 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
-set_input_delay -clock ring_clk -max 8.4404 [get_ports {ring_in ring_update}]
-set_input_delay -clock ring_clk -min 0.3847 [get_ports {ring_in ring_update}]
-set_output_delay -clock ring_clk -max 7.5596 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.3847 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 8.4465 [get_ports {ring_in ring_update}]
+set_input_delay -clock ring_clk -min 0.3896 [get_ports {ring_in ring_update}]
+set_output_delay -clock ring_clk -max 7.5535 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.3896 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.2524 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.2212 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.7476 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2212 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.2179 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.1909 [get_ports {tap_tms tap_tdi}]
+set_output_delay -clock tap_tck -max 15.7821 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.1909 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.

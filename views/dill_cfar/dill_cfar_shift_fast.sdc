@@ -55,60 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.9616 ns late and 0.8513 ns early at the fast corner, at
+# below include: 0.9191 ns late and 0.8131 ns early at the fast corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 0.9270 ns late and 0.8121 ns early at the fast corner, at
-# u_config_ring.u_sync_ring_alive.q$_DFF_PP0_/CLK
+# below include: 0.8817 ns late and 0.7661 ns early at the fast corner, at
+# u_det_queue.prefetch_q[122]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 0.4710 ns late and 0.4032 ns early at the fast corner, at
-# g_chain[4].u_lockup_part3.u_latch/GATE_N
+# below include: 0.4379 ns late and 0.3741 ns early at the fast corner, at
+# g_chain[5].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.2524 ns late and 0.2212 ns early at the fast corner, at
+# below include: 0.2179 ns late and 0.1909 ns early at the fast corner, at
 # u_jtag_tap.dr_shift_q[7]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 26.8253 $magnitude_in
-set_input_delay -clock shift_clk_top -min 0.7265 $magnitude_in
-set_output_delay -clock shift_clk_top -max 25.1747 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -0.7265 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 26.7819 $magnitude_in
+set_input_delay -clock shift_clk_top -min 0.6821 $magnitude_in
+set_output_delay -clock shift_clk_top -max 25.2181 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -0.6821 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 18.8253 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 0.7265 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 17.1747 $detection_out
-set_output_delay -clock shift_clk_top -min -0.7265 $detection_out
+set_input_delay -clock shift_clk_top -max 18.7819 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 0.6821 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 17.2181 $detection_out
+set_output_delay -clock shift_clk_top -min -0.6821 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 4.9616 $test_in
-set_input_delay -clock clk -min 0.8513 $test_in
+set_input_delay -clock clk -max 4.9191 $test_in
+set_input_delay -clock clk -min 0.8131 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.2007 [get_ports scan_in*]
-set_input_delay -clock shift_clk3 -min 0.1722 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 15.1747 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -0.7265 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.1617 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.1380 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 15.2181 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -0.6821 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 16.8253 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 0.7265 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 15.1747 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -0.7265 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 16.7819 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 0.6821 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 15.2181 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -0.6821 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.2524 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.2212 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.7476 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.2212 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.2179 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.1909 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.7821 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.1909 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.

@@ -55,60 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 2.2494 ns late and 2.0016 ns early at the slow corner, at
+# below include: 2.1327 ns late and 1.8972 ns early at the slow corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 2.2229 ns late and 1.9626 ns early at the slow corner, at
-# u_bist_control.bist_mode$_DFFE_PP0P_/CLK
+# below include: 2.1152 ns late and 1.8583 ns early at the slow corner, at
+# u_det_queue.prefetch_q[108]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 1.0915 ns late and 0.9470 ns early at the slow corner, at
-# g_chain[4].u_lockup_part3.u_latch/GATE_N
+# below include: 1.0195 ns late and 0.8844 ns early at the slow corner, at
+# g_chain[5].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.6203 ns late and 0.5498 ns early at the slow corner, at
-# u_jtag_tap.dr_shift_q[4]$_DFFE_PP0P_/CLK
+# below include: 0.5453 ns late and 0.4837 ns early at the slow corner, at
+# u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 27.9857 $magnitude_in
-set_input_delay -clock shift_clk_top -min 1.7591 $magnitude_in
-set_output_delay -clock shift_clk_top -max 24.0143 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -1.7591 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 27.8843 $magnitude_in
+set_input_delay -clock shift_clk_top -min 1.6604 $magnitude_in
+set_output_delay -clock shift_clk_top -max 24.1157 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -1.6604 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 19.9857 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 1.7591 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 16.0143 $detection_out
-set_output_delay -clock shift_clk_top -min -1.7591 $detection_out
+set_input_delay -clock shift_clk_top -max 19.8843 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 1.6604 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 16.1157 $detection_out
+set_output_delay -clock shift_clk_top -min -1.6604 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 6.2494 $test_in
-set_input_delay -clock clk -min 2.0016 $test_in
+set_input_delay -clock clk -max 6.1327 $test_in
+set_input_delay -clock clk -min 1.8972 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.4842 [get_ports scan_in*]
-set_input_delay -clock shift_clk3 -min 0.4203 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 14.0143 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -1.7591 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.4101 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.3560 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 14.1157 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -1.6604 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 17.9857 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 1.7591 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 14.0143 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -1.7591 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 17.8843 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 1.6604 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 14.1157 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -1.6604 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.6203 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.5498 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.3797 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.5498 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.5453 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.4837 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.4547 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.4837 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.

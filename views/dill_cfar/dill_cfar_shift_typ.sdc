@@ -55,63 +55,60 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 1.4090 ns late and 1.2498 ns early at the typ corner, at
+# below include: 1.3413 ns late and 1.1891 ns early at the typ corner, at
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 1.3912 ns late and 1.2229 ns early at the typ corner, at
-# u_det_queue.read_bank_q$_DFF_PP0_/CLK
+# below include: 1.3280 ns late and 1.1597 ns early at the typ corner, at
+# u_det_queue.prefetch_q[122]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
-# below include: 0.6989 ns late and 0.6029 ns early at the typ corner, at
-# g_chain[4].u_lockup_part3.u_latch/GATE_N
+# below include: 0.6545 ns late and 0.5638 ns early at the typ corner, at
+# g_chain[5].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3856 ns late and 0.3402 ns early at the typ corner, at
-# u_jtag_tap.dr_shift_q[4]$_DFFE_PP0P_/CLK
+# below include: 0.3366 ns late and 0.2973 ns early at the typ corner, at
+# u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 27.2390 [get_ports {mag_tdata[20] mag_tdata[11] mag_tvalid}]
-set_input_delay -clock shift_clk_top -max 27.2391 [get_ports {mag_tdata[31] mag_tdata[30] mag_tdata[29] mag_tdata[28] mag_tdata[27] mag_tdata[26] mag_tdata[25] mag_tdata[24] mag_tdata[23] mag_tdata[22] mag_tdata[21] mag_tdata[19] mag_tdata[18] mag_tdata[17] mag_tdata[16] mag_tdata[15] mag_tdata[14] mag_tdata[13] mag_tdata[12] mag_tdata[10] mag_tdata[9] mag_tdata[8] mag_tdata[7] mag_tdata[6] mag_tdata[5] mag_tdata[4] mag_tdata[3] mag_tdata[2] mag_tdata[1] mag_tdata[0] mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -min 1.0936 $magnitude_in
-set_output_delay -clock shift_clk_top -max 24.7609 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -1.0936 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 27.1793 $magnitude_in
+set_input_delay -clock shift_clk_top -min 1.0335 $magnitude_in
+set_output_delay -clock shift_clk_top -max 24.8207 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -1.0335 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 19.2391 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 1.0936 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 16.7610 [get_ports {det_tdata[46] det_tdata[29] det_tdata[28] det_tdata[25] det_tdata[24] det_tdata[11] det_tdata[8]}]
-set_output_delay -clock shift_clk_top -max 16.7609 [get_ports {det_tdata[47] det_tdata[45] det_tdata[44] det_tdata[43] det_tdata[42] det_tdata[41] det_tdata[40] det_tdata[39] det_tdata[38] det_tdata[37] det_tdata[36] det_tdata[35] det_tdata[34] det_tdata[33] det_tdata[32] det_tdata[31] det_tdata[30] det_tdata[27] det_tdata[26] det_tdata[23] det_tdata[22] det_tdata[21] det_tdata[20] det_tdata[19] det_tdata[18] det_tdata[17] det_tdata[16] det_tdata[15] det_tdata[14] det_tdata[13] det_tdata[12] det_tdata[10] det_tdata[9] det_tdata[7] det_tdata[6] det_tdata[5] det_tdata[4] det_tdata[3] det_tdata[2] det_tdata[1] det_tdata[0] det_tvalid det_tlast}]
-set_output_delay -clock shift_clk_top -min -1.0936 $detection_out
+set_input_delay -clock shift_clk_top -max 19.1793 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 1.0335 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 16.8207 $detection_out
+set_output_delay -clock shift_clk_top -min -1.0335 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en rst_n ring_rst_n}]
-set_input_delay -clock clk -max 5.4090 $test_in
-set_input_delay -clock clk -min 1.2498 $test_in
+set_input_delay -clock clk -max 5.3413 $test_in
+set_input_delay -clock clk -min 1.1891 $test_in
 
 # Scan data at 40% of the shift period, on the shift clock of the segment behind each port:
 # scan_in feeds u_part3, and scan_out leaves the top's segment
-set_input_delay -clock shift_clk3 -max 16.3050 [get_ports scan_in*]
-set_input_delay -clock shift_clk3 -min 0.2640 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 14.7609 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -1.0936 [get_ports scan_out*]
+set_input_delay -clock shift_clk3 -max 16.2556 [get_ports scan_in*]
+set_input_delay -clock shift_clk3 -min 0.2207 [get_ports scan_in*]
+set_output_delay -clock shift_clk_top -max 14.8207 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -1.0335 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 17.2390 [get_ports {ring_in}]
-set_input_delay -clock shift_clk_top -max 17.2391 [get_ports {ring_update}]
-set_input_delay -clock shift_clk_top -min 1.0936 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 14.7609 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -1.0936 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 17.1793 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 1.0335 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 14.8207 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -1.0335 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3856 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.3402 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.6144 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.3402 [get_ports tap_tdo]
+set_input_delay -clock tap_tck -max 16.3366 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.2973 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay -clock tap_tck -max 15.6634 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.2973 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.
