@@ -15,16 +15,16 @@ cfar_partition,timed_endpoints,60735
 cfar_partition,wire_length_um,1.86059e+06
 dill_cfar,bench_cycles,371998
 dill_cfar,bench_frame_cycles,327680
-dill_cfar,cell_area_um2,157608
+dill_cfar,cell_area_um2,158689
 dill_cfar,core_area_um2,730565
 dill_cfar,die_area_um2,5.57024e+06
-dill_cfar,excepted_endpoints,612
+dill_cfar,excepted_endpoints,580
 dill_cfar,exceptions,35
-dill_cfar,hold_slack_ns,0.074687
+dill_cfar,hold_slack_ns,0.074286
 dill_cfar,max_delays_ns,15.714
 dill_cfar,period_ns,5.714
 dill_cfar,power_mw,78.937
-dill_cfar,setup_slack_ns,0.023952
-dill_cfar,synth_cells,4265
-dill_cfar,timed_endpoints,18715
-dill_cfar,wire_length_um,733376
+dill_cfar,setup_slack_ns,0.047077
+dill_cfar,synth_cells,4279
+dill_cfar,timed_endpoints,18726
+dill_cfar,wire_length_um,733516
