@@ -123,3 +123,10 @@ R120,25ce04c,both,landing checks,,,,,,,"make check (.ci/run) on a clean clone of
 R121,25ce04c,both,IR,,,,,,,"in R118's clone on R119's sign-off outputs: make ir (workload on the final netlists in 21.9 minutes, busiest windows, flat IR in func, shift and the peak window), own checks (all but the LEF check's stale good input, fixed at 99aa5e1), make flat-ports, bist-timing and bist-faults (27 of 27) for the result tables of doc/results"
 R123,99aa5e1,dill_cfar,hold cells,,,,,,,"make hold-cells on the layouts of R117 in the project's checkout (script's top modules with u_reset_status added): 339 hold cells in 303 chains, 1.993% of the top's cell area; 140 cells (0.680%) between partition pins and u_hit_collector, where flat hold is +0.209 ns without them; port mag_* 35 cells (-0.093 ns without), collector to queue SRAM inputs 25 (-0.227 ns), scan ports to partition pins 18 (-0.250 ns)"
 R122,99aa5e1,both,release,0.024,0.000,0.075,0,0,157608,"make release on a clean clone of 99aa5e1 with an empty build folder and an empty HOME: layouts rebuilt to R117's DEFs (1c9092d3, 579ca8b1); cfar_partition SIGNOFF PASS (29 checks) and dill_cfar SIGNOFF PASS (32 checks) under the release bars"
+R124,2d9b10f,both,own checks,0.011,0.000,0.075,0,0,,"release 3.0's layouts rebuilt to their DEFs (1c9092d3, 579ca8b1) in a clean clone of 2d9b10f, timed flat with the hierarchy item over every sink: 0.758 ns in func and bist slow, 0.329 ns fast (registers only 0.464 and 0.215 ns); the new bad input (one line-buffer SRAM clocked through three delay cells) fails it (runs/r124_tap_ring_mend.rst)"
+R125,c0ed6cd,dill_cfar,benches,,,,,,,"make tap-bench PASS (mag_tready falls 4 core cycles after the Update-DR fall with tap_tck stopped, low 2,595 cycles, done 2,580 core cycles plus 5 tap_tck edges after the first that samples the core's done, 14.94 us); make tap-bench-bad PASS (release 3.0's TAP fails 5 of 6 scenarios); make ring-bench PASS at 5.714, 8 and 10 ns (20 of 20 updates committed each); make ring-bench-bad PASS (release 3.0: edge 3 0 of 8, edge 4 4 of 8 at 5.714 ns)"
+R126,c0ed6cd,dill_cfar,ECO round,0.050,0.000,0.075,0,0,157334,"the mended top synthesized (4,285 cells) and laid out with release 3.0's flow and partition; flat: top registers 0.655 ns (limit 0.6), the reset registers' branch and bank 0's, tapped 1,120 and 1,270 um away, 0.14 and 0.10 ns earlier than the tree stage's estimates; hierarchy 0.725 ns"
+R127,c0ed6cd,dill_cfar,ECO round,-0.231,,0.074,0,0,,"with the tree stage's reset_tap_distance and sram_tap_distance at 400 and 500 um in the working tree (not committed): bank 0 0.37 ns ahead at the tree stage, route stage setup -0.231 ns on 4 endpoints and 3 capacitance misses; dropped"
+R128,87bc9cc,dill_cfar,ECO round,0.049,0.000,0.075,0,0,,"ECO round on R126: reset branch buffers resized, a buf_2 before bank 0's clock pins, bank 0's read gate buffer down a size; flat top registers and SRAMs 0.579 ns, hierarchy 0.721 ns, queue reads +0.083 ns (target +0.10)"
+R129,87bc9cc,dill_cfar,ECO round,0.050,0.000,0.075,0,0,,"edit list of 4104545 without its gate move (bank 0's far clock buffer up to buf_16 as well): queue reads +0.118 ns, top registers and SRAMs 0.595 ns (target 0.55), the output stream's registers latest at 2.218 ns"
+R130,4104545,dill_cfar,ECO round,0.050,0.000,0.075,0,0,158689,"the output stream's gate one level up the tree as well: flat top registers 0.498 ns, with the queue SRAMs 0.534 ns, hierarchy with every sink 0.661 ns (fast 0.277 ns), queue reads +0.114 ns, partition interface +0.050, top ports +0.188; hold cells 1.962%; 7,240 cells; 0 router and antenna violations"
