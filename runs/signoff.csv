@@ -23,7 +23,7 @@ dill_cfar,exceptions,35
 dill_cfar,hold_slack_ns,0.074286
 dill_cfar,max_delays_ns,15.714
 dill_cfar,period_ns,5.714
-dill_cfar,power_mw,78.937
+dill_cfar,power_mw,79.0552
 dill_cfar,setup_slack_ns,0.047077
 dill_cfar,synth_cells,4279
 dill_cfar,timed_endpoints,18726
