@@ -23,6 +23,11 @@ give_up() {
 TOP_MODULES="mag_input line_dealer hit_collector det_queue det_output config_ring jtag_tap queue_march bist_control scan_clocking dill_cfar"
 rename_pattern=$(echo $TOP_MODULES | tr ' ' '|')
 
+# Release 3.1 mended the TAP, which the directed TAP bench checks against release 3.0's. Both copies
+# here take the compared top's TAP, so that the comparison names the differences of the status
+# handshake alone.
+SHARED_MODULES="jtag_tap"
+
 rm -rf "$OUT"
 mkdir -p "$OUT/release_2_0" "$OUT/release_2_1"
 
@@ -57,9 +62,18 @@ done
 
 # Release 2.0's modules take a prefix, and the working tree's top is renamed
 for module in $TOP_MODULES; do
-  tail -n +2 "tests/release_2_0/$module.sv" |
+  if [[ " $SHARED_MODULES " == *" $module "* ]]; then
+    [ -f "$CHANGED_TOP/$module.sv" ] || give_up "missing $CHANGED_TOP/$module.sv"
+    source_file=$CHANGED_TOP/$module.sv
+    skip=1
+  else
+    source_file=tests/release_2_0/$module.sv
+    skip=2
+  fi
+  tail -n +$skip "$source_file" |
     sed -E "s/\b($rename_pattern)\b( +(u_|#))/release_2_0_\1\2/; s/^module ($rename_pattern)\b/module release_2_0_\1/" \
     > "$OUT/release_2_0/$module.sv"
+  grep -q "^module release_2_0_$module\b" "$OUT/release_2_0/$module.sv" || give_up "no module $module in $source_file"
 done
 sed -E 's/^module dill_cfar\b/module release_2_1_dill_cfar/' "$CHANGED_TOP/dill_cfar.sv" > "$OUT/release_2_1/dill_cfar.sv"
 grep -q "^module release_2_1_dill_cfar" "$OUT/release_2_1/dill_cfar.sv" || give_up "no module dill_cfar in $CHANGED_TOP"
