@@ -267,3 +267,14 @@ handshake as well (design review U2), so a mutant of the new handshake lines wou
 the handshake bench carries planted faults of those lines instead, and each fails it
 (``make handshake-bench-plants``, R98): the showing without the core-reset check, the capture
 without it, and the ring never seeing a core reset, beside five faults forced in the bench.
+
+Release 3.1's top (the bench run of R134, at ceb66bc) caught 27 of 30 and 19 of 20. Its
+survivors are 9 and 90 (the partition's March engine, as 8 and 90 above), 23 (a lockup latch, as
+above) and 8, new in this release: the held toggle event of the ring's guard stuck at 0
+(``u_config_ring.update_held_q``), which brings back release 3.0's dropped update after a ring
+reset. The locked bench makes no update on the first ring edges after a ring reset, so it cannot
+see it. Planted by hand in a scratch copy of 414e37a (``update_held_q`` loaded with 0 in both
+branches), the change fails the ring reset bench (``make ring-bench-5.714``: "ERROR
+update_after_ring_reset: edge 3, release 13.0 ns after a ring_clk edge, first edge 715 ps after
+clk, toggle 0 before: 0 commits by 20 core cycles after the update edge", R135), which the top's
+sign-off also plants as the deliberate fault ``ring_guard_drops_update``.

@@ -130,3 +130,7 @@ R127,c0ed6cd,dill_cfar,ECO round,-0.231,,0.074,0,0,,"with the tree stage's reset
 R128,87bc9cc,dill_cfar,ECO round,0.049,0.000,0.075,0,0,,"ECO round on R126: reset branch buffers resized, a buf_2 before bank 0's clock pins, bank 0's read gate buffer down a size; flat top registers and SRAMs 0.579 ns, hierarchy 0.721 ns, queue reads +0.083 ns (target +0.10)"
 R129,87bc9cc,dill_cfar,ECO round,0.050,0.000,0.075,0,0,,"edit list of 4104545 without its gate move (bank 0's far clock buffer up to buf_16 as well): queue reads +0.118 ns, top registers and SRAMs 0.595 ns (target 0.55), the output stream's registers latest at 2.218 ns"
 R130,4104545,dill_cfar,ECO round,0.050,0.000,0.075,0,0,158689,"the output stream's gate one level up the tree as well: flat top registers 0.498 ns, with the queue SRAMs 0.534 ns, hierarchy with every sink 0.661 ns (fast 0.277 ns), queue reads +0.114 ns, partition interface +0.050, top ports +0.188; hold cells 1.962%; 7,240 cells; 0 router and antenna violations"
+R131,4104545,dill_cfar,views,,,,,,,"make views on R130's layout in the project's checkout: view check PASS at all six Liberty views (878 and 876 port figures), its bad inputs fail; LEF size, pins, shapes and obstructions equal release 3.0's, antenna figures new on 92 of 119 pins (83 against release 2.1's, make lef-dropin PASS); STIL 8 chains of 2,458 to 2,459 cells, shift simulation PASS; committed at 8f6f83f"
+R132,4104545,both,sign-off,0.047,0.000,0.074,0,0,158689,"in the project's checkout on R130's layouts: cfar_partition whole run SIGNOFF PASS (30 checks, record 16/16, figures equal to release 3.0's: setup +0.250, hold +0.127, 17.76 mW); top --record with --only size, placement, routing, slack, exceptions, constrained (6 passed; 580 excepted endpoints against 612 recorded) and then --only power (79.06 mW); committed at ceb66bc and 414e37a"
+R135,414e37a,dill_cfar,bench,,,,,,,"top mutant 8 of sign-off's draw (u_config_ring.update_held_q stuck at 0) planted by hand in a scratch copy: make ring-bench-5.714 fails (update_after_ring_reset: 0 commits by 20 core cycles after the update edge, edge 3), as the ring_guard_drops_update fault does"
+R136,24ca235,dill_cfar,lockstep,,,,,,,"make lockstep-2-0 lockstep-2-0-bad in the project's checkout, both copies with the top's TAP: 24 of 24 runs PASS, 22 differences on ring_out in reset_core and reset_xfer, each named; the planted wrong change fails as it must. At ceb66bc, with release 2.0's TAP on its side, bist and reset_tap had failed with 127 and 29 unexplained differences (R134)"
