@@ -120,6 +120,16 @@ from = ["u_bist_control.tap_fail"]
 to = ["u_jtag_tap.map_taken_q"]
 reason = "the map of failing SRAMs is held while done is high, and the TAP takes it on the synchronized done and keeps it only if done stays high three more cycles"
 
+# The scan chains are stitched by location after placement, and a chain may end on a register of
+# the ring, which its scan_out port then shows in every mode. The port carries chain data only in
+# shift, where the ring's registers take the shift clock; in func and bist nothing samples it.
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.shadow_q"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan_out is read only in scan shift, where the ring's registers are clocked by the shift clock; in func and bist the last flop of a chain, here a shadow register on ring_clk, drives the port unsampled"
+
 # A partition's March engine that skips its reads, or ends its descending elements at their first
 # address, passes every fault-free BIST. The planted-fault runs of the bench catch both.
 [[fault]]
