@@ -2,13 +2,100 @@
 Dill-CFAR release notes
 =======================
 
-Each release is built from its commit on a clean clone with an empty HOME: release 3.0 is
-99aa5e1, release 2.1 is c2851bc and release 2.0 is 7d8dccd, each with ``make release`` (R122,
-R103, R82); release 1.2 is e0b0997,
+Each release is built from its commit on a clean clone with an empty HOME: release 3.1 is
+af526e8 (its release run is described in its section), release 3.0 is 99aa5e1, release 2.1 is
+c2851bc and release 2.0 is 7d8dccd, each with ``make release`` (R122, R103, R82); release 1.2 is
+e0b0997,
 with ``make release`` (R69); release 1.1 is 69633f9 with its change applied to a copy (``make
 eco-change-dill_cfar``, then ``make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release``, R53);
 release 1.0.1 is 7bb14e0, with ``make release`` (R42). What is closed and open in each release is
 in its section below; items that a later release closed say so there.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with three faults of the top's TAP and register ring mended, and the
+top laid out once more in release 3.0's outline and pins. The partition is release 3.0's, rebuilt
+by the release run to the same layout (DEF 1c9092d3). Chips that integrate release 3.0 take 3.1
+as a drop-in: the outline, pins, pin order and taps are unchanged, and the views are written
+again from the new top.
+
+What changed from 3.0:
+
+* TAP (Dill-CFAR interface specification, TAP): MBIST_CTRL's update stage acts on the falling edge
+  of ``tap_tck`` in Update-DR, as IEEE 1149.1 has it, so a BIST written with ``tap_tck`` then
+  stopped in Run-Test/Idle starts: ``mag_tready`` falls within 4 core cycles of that edge (5 where
+  the synchronizer's first stage misses an edge). Release 3.0 needed two more rising edges of
+  ``tap_tck``. Test-Logic-Reset now clears the request, done and the map whether ``tap_trst_n``
+  or five TMS high bring the TAP there; release 3.0 kept them through a TMS reset and set done.
+* Register ring (Dill-CFAR design specification, Register ring and crossings, Update): an update
+  on the third or fourth ``ring_clk`` edge after a ring reset is committed. Release 3.0's core
+  dropped it whenever it held a configuration (every update on the third edge, and half of those
+  on the fourth at 5.714 ns).
+* Tests: the directed TAP bench (``make tap-bench``) and ring reset bench (``make ring-bench``, at
+  5.714, 8 and 10 ns), each with a bad-input run on release 3.0's RTL that must fail
+  (``tests/release_3_0``), among the landing checks; three deliberate-fault patches, planted by the
+  top's sign-off (R125).
+* Flat timing: the skew item across the hierarchy judges every sink, the SRAM clock pins of both
+  levels included, against 0.8 ns. On release 3.0's layouts it reads 0.758 ns (R124); in 3.1
+  0.661 ns.
+* Layout of the top (``runs/r124_tap_ring_mend.rst``): the flow of 3.0, then an ECO round on the
+  routed top with six edits to three clock branches, which the tree stage had aimed on placement
+  estimates and the extracted routes moved: the reset registers' branch and queue bank 0's
+  resized, a buffer in front of bank 0's clock pins, bank 0's read gate buffer down a size, and
+  the output stream's gate one level up the tree.
+* Documents: thirteen behaviours that a reader had to guess are settled in the specification, the
+  interface and the memory BIST results.
+
+The figures that changed from 3.0, from the runs named in ``runs/runs.csv``:
+
+============================================ ================= =================
+figure                                       3.0               3.1
+============================================ ================= =================
+BIST with ``tap_tck`` stopped after Update-DR  not started       started
+TMS reset during a BIST                      done kept         result dropped
+update on ring edge 3 / 4 after a ring reset 0 of 8 / 4 of 8   8 of 8 / 8 of 8
+skew top registers / with SRAMs (ns)         0.464 / 0.533     0.498 / 0.534
+skew across the hierarchy, every sink (ns)   0.758             0.661
+queue reads flat (ns)                        +0.122            +0.114
+top ports / partition interface flat (ns)    +0.098 / +0.011   +0.188 / +0.050
+flat setup / hold (ns)                       +0.011 / +0.075   +0.050 / +0.075
+hold cells, top                              1.993%            1.962%
+cells: top synthesized / placed / final      4,271 / 5,791 /   4,285 / 5,814 /
+                                             7,105             7,240
+top cell area (um2)                          157,608           158,689
+top utilization outside the partitions       36.44%            36.58%
+routed wire, top (um)                        733,376           733,516
+sign-off setup / hold, top (ns)              +0.024 / +0.075   +0.047 / +0.074
+power, top (mW)                              78.94             79.06
+energy a frame, top (uJ)                     147.80            148.02
+============================================ ================= =================
+
+Release 3.1 is commit af526e8. On a clean clone of ceb66bc with an empty build folder and an empty
+HOME, ``make release`` rebuilt both layouts to the same DEFs (partition 1c9092d3, top 7_eco
+759107cd) and gave the partition SIGNOFF PASS under the release bars with 29 checks (R133). The
+top's whole run in the project's checkout on those layouts (R137) failed only its crossing check,
+on a ring register that ends a stitched scan chain and so drives ``scan_out[1]``; the clone's top
+run was stopped, and af526e8 lists that crossing (the port is read only in shift). The top's whole
+run under the release bars in the project's checkout at af526e8 gave SIGNOFF PASS with 33 checks (R138). A
+``make release`` on a clean clone of af526e8 has not been run. ``make check`` on a clean clone of
+ceb66bc passed 22 of its 23 steps (R134); the lockstep with release 2.0 failed on the mended TAP's
+intended differences and passed once both of its copies took the top's TAP (24ca235, R136).
+
+Open in release 3.1:
+
+* The partition's domain spreads over 0.580 ns with its SRAM clock pins (target 0.55 ns, limit
+  0.6 ns met), as in release 3.0; its layout is release 3.0's.
+* The top's hold cells take 1.962% of its cell area, over finding F1's 1.6% (under the 2% limit);
+  70 of them between the queue and the output stream and 40 between the magnitude input and the
+  dealer are not needed in flat timing (R130).
+* The router's crosstalk warnings on ``scan_mode`` and ``ring_rst_n`` (0.73 of the supply each) stay
+  (``signoff/pending``); with ``sg13g2_buf_8`` drivers from the chip they go away (R114).
+* The directed benches run on the RTL, where the synchronizers resolve the same way every time.
+* Carried from 3.0: the partition's tree (F2), the SRAMs' minimum cycle time (T7), release-equiv,
+  the views fitted at ``sg13g2_buf_4``, netlist fault runs at zero delay, STIL read only by the
+  project's reader, the partition bench's gate-check limits, the handshake bench at zero delay
+  (U1).
 
 Release 3.0
 ===========

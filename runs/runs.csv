@@ -134,3 +134,8 @@ R131,4104545,dill_cfar,views,,,,,,,"make views on R130's layout in the project's
 R132,4104545,both,sign-off,0.047,0.000,0.074,0,0,158689,"in the project's checkout on R130's layouts: cfar_partition whole run SIGNOFF PASS (30 checks, record 16/16, figures equal to release 3.0's: setup +0.250, hold +0.127, 17.76 mW); top --record with --only size, placement, routing, slack, exceptions, constrained (6 passed; 580 excepted endpoints against 612 recorded) and then --only power (79.06 mW); committed at ceb66bc and 414e37a"
 R135,414e37a,dill_cfar,bench,,,,,,,"top mutant 8 of sign-off's draw (u_config_ring.update_held_q stuck at 0) planted by hand in a scratch copy: make ring-bench-5.714 fails (update_after_ring_reset: 0 commits by 20 core cycles after the update edge, edge 3), as the ring_guard_drops_update fault does"
 R136,24ca235,dill_cfar,lockstep,,,,,,,"make lockstep-2-0 lockstep-2-0-bad in the project's checkout, both copies with the top's TAP: 24 of 24 runs PASS, 22 differences on ring_out in reset_core and reset_xfer, each named; the planted wrong change fails as it must. At ceb66bc, with release 2.0's TAP on its side, bist and reset_tap had failed with 127 and 29 unexplained differences (R134)"
+R134,ceb66bc,both,landing checks,,,,,,,"make check on a clean clone of ceb66bc with an empty HOME, beside R133: 22 of 23 steps passed in 115 minutes (bench 3077 s with mutants: partition 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20; tap-bench 22 s, ring-bench 131 s; layout rebuilt to DEFs 1c9092d3 and 759107cd); lockstep-2 failed on the TAP's intended differences from release 2.0 (bist 127, reset_tap 29 unexplained), mended at 24ca235 (R136)"
+R133,ceb66bc,both,release,,,,,,,"make release on a clean clone of ceb66bc with an empty build folder and an empty HOME: layouts rebuilt to DEFs 1c9092d3 and 759107cd, views rebuilt; cfar_partition SIGNOFF PASS under the release bars (29 checks); the top's run was stopped once R137 had shown its crossing item failing, so the own checks and flat IR of the release target did not run"
+R137,24ca235,dill_cfar,sign-off,0.047,0.000,0.074,0,0,158689,"whole top run with --release in the project's checkout on R130's layout and R131's views: SIGNOFF FAIL, 32 checks passed (faults 6 of 6, record 17 of 17, levels, goals), crossings failed on one path, u_config_ring.shadow_q[11] (ring_clk) to scan_out[1] in func and bist, where the stitched chain 1 ends"
+R139,ceb66bc,dill_cfar,bench,,,,,,,"make bist-timing in R133's clone: the bench's bist run with the BIST probe (four BISTs, the update now logged on the falling edge of tap_tck), BENCH PASS; its events give the BIST timing table"
+R138,af526e8,dill_cfar,sign-off,0.047,0.000,0.074,0,0,158689,"whole top run with --release in the project's checkout at af526e8 on R130's layout (DEF 759107cd, rebuilt identically in R133 and R134) and R131's views, with the partition's whole run of R132: SIGNOFF PASS, 33 checks (crossings 12 of 12 with the scan_out entry, faults 6 of 6 with the three new plants, record 17 of 17, rebuilt views equal, goals 5 of 5); mutants 27 of 30 and 19 of 20, survivors 8, 9, 23 and 90"

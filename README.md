@@ -12,7 +12,8 @@ tested by a March C- BIST from the TAP, which names each failing memory. From re
 register bank of 8 flops or more that holds its value sits behind a clock gate. From release 2.1
 the status handshake to the register ring holds its rule whatever the host does with `ring_clk`
 and the resets, and the queue's reads have a tenth of a nanosecond to spare. Release 3.0 has release 2.1's function
-and pins in a die 7.3% smaller. The design is
+and pins in a die 7.3% smaller, and release 3.1 mends three faults of its TAP and register ring
+that showed at the ports. The design is
 specified in `doc/spec.rst`, its ports and registers in `doc/interface.rst`, its floorplan and
 clocks in `doc/floorplan.rst`, its clock gating and power in `doc/power.rst`, what the chip
 needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.rst`,
@@ -20,25 +21,32 @@ needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.r
 
 ![Routed top level: four partitions around the spine, queue SRAMs at the east end, spare clusters in red, clock gates in magenta](doc/images/dill_cfar_routed.png)
 
-The picture is drawn from the final GDS of release 3.0's top (run R117) by `scripts/gds_picture.py`.
+The picture is drawn from the final GDS of release 3.1's top (run R130) by `scripts/gds_picture.py`.
 
-**Status: release 3.0, commit 99aa5e1.** Release 3.0 is the area derivative of release 2.1:
-the same RTL, function, ports, pin edges and pin order, with both levels laid out again in a 1.2:1
-die of 2585.28 x 2154.60 um, 7.3% smaller than release 2.1's (Dill-CFAR design specification,
-Outline). Its plan and the review of it are in Dill-CFAR floorplan and clocking, Release 3.0
-layout plan, and Dill-CFAR design review, V1 to V13; the outlines compared are in
-`runs/r108_release_3_0_outline.rst` and the layouts in `runs/r110_release_3_0_layout.rst`.
-On a clean clone of 99aa5e1 with an empty build folder and an empty HOME, `make release` (R122)
-rebuilt both layouts to R117's DEFs and gave SIGNOFF PASS under the release bars at both levels:
-the partition with 29 checks and the top with 32, the views rebuilt equal to the committed ones, the
-record of figures and the goals, the die area of 5,700,000 um2 and the period of 5.714 ns among
-them, met. The first release run, at 25ce04c (R118), had stopped on the partition's record of
-release 2.1's figures, which R119 renewed. `signoff lock` passes in the project's checkout. The figures below come from runs at
-99aa5e1 and the commits before it; later commits change documents and the run table only.
-Release 2.1 (commit c2851bc) stays the drop-in line for chips that keep its outline.
+**Status: release 3.1, commit af526e8.** Release 3.1 is release 3.0 with three faults of the
+top's RTL mended: MBIST_CTRL's update stage now acts on the falling edge of `tap_tck` in
+Update-DR, so a BIST starts with `tap_tck` stopped in Run-Test/Idle; Test-Logic-Reset reached by
+TMS now drops the request and result as `tap_trst_n` does; and an update on the third or fourth
+`ring_clk` edge after a ring reset is committed. Each has a directed run in a bench of its own
+that fails on release 3.0 and passes on 3.1 (`make tap-bench`, `make ring-bench` and their bad
+inputs, R125), and the flat check now judges the skew across the hierarchy on every sink, SRAM
+clock pins included. The partition is release 3.0's; the top was laid out once more in release
+3.0's outline and pins, and its ECO round brought three clock branches to their aims
+(`runs/r124_tap_ring_mend.rst`). On a clean clone of ceb66bc with an empty build folder and an
+empty HOME, `make release` (R133) rebuilt both layouts to the same DEFs (partition 1c9092d3, top
+7_eco 759107cd) and gave the partition SIGNOFF PASS under the release bars (29 checks). The top's
+whole run on these layouts in the project's checkout (R137) then failed one item, a crossing from a
+ring register to a scan output at the end of a stitched chain, so the clone's top run was stopped.
+With that crossing listed (af526e8), the top's whole run under the release bars in the project's
+checkout, on the same layouts and views, gave SIGNOFF PASS with 33 checks (R138). A `make release` on a clean clone
+of af526e8 has not been run. `signoff lock` passes in the project's checkout. The figures below come
+from runs at af526e8 and the commits before it; later commits change documents and the run table
+only.
 
 Building the earlier releases:
 
+- Release 3.0 is commit 99aa5e1: `make release` on a clean clone with an empty HOME rebuilds its
+  layouts (R122). Its TAP and ring have the faults that release 3.1 mends.
 - Release 2.1 is commit c2851bc: `make release` on a clean clone with an empty HOME rebuilds its
   layouts (R103). It keeps release 2.0's outline and is the drop-in line for chips that keep it.
 - Release 2.0 is commit 7d8dccd: `make release` on a clean clone with an empty HOME rebuilds its
@@ -56,34 +64,46 @@ Building the earlier releases:
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, made at the commits given there, on release
-3.0's final layouts (R115, rebuilt in R117, R118 and R122 to the same DEFs). Release 2.1's,
-2.0's and 1.2's figures are in `doc/release_notes.rst`.
+3.1's final layouts (the partition of R115, rebuilt unchanged, and the top of R130). Release 3.0's,
+2.1's, 2.0's and 1.2's figures are in `doc/release_notes.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period | 5.714 ns in func and bist (project goal since release 2.0), 10 ns in capture, 40 ns shift slots | 5.714 ns, period goal PASS at both levels | R119 |
-| setup at the slow corner, four modes | not negative | sign-off: partition +0.250 ns, top +0.024 ns; flat, both levels: +0.011 ns (a lockup latch, partition interface class); queue reads +0.122 ns (target +0.10); line-buffer reads +0.240 ns (target +0.10; 2.1: +0.058 ns); clock-gate enables +0.457 ns | R119, R115 |
-| hold at both corners, four modes | not negative | sign-off: partition +0.127 ns, top +0.075 ns; flat: +0.075 ns; clock-gate enables +0.809 ns | R119, R115 |
-| power and energy on the workload | project goals: partition 34.2 mW, top 147.8 mW | partition 17.76 mW, top 78.94 mW (2.1: 17.62 and 78.39 mW); energy a frame 33.25 uJ in a partition and 147.80 uJ for the top (2.1: 32.98 and 146.78 uJ) | R119 |
-| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R119 |
-| skew per domain | 0.6 ns, gated branches included; release 2.1's targets with the SRAM clock pins 0.55 ns | top registers 0.464 ns, 0.533 ns with the queue SRAMs; partition registers 0.115 ns, 0.580 ns with its SRAMs (over the 0.55 ns target, inside 0.6 ns) | R115 |
-| skew across the hierarchy | 0.8 ns | 0.464 ns at the slow corner | R115 |
-| hold buffers | under 2% of cell area; top 1.6% or less (finding F1) | partition 0.649%, top 1.993% (over the 1.6% target, under 2%; 2.1: 0.677% and 1.402%) | R120 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift with every flop toggling | flat, both levels: VDD 0.474% and VSS 0.471% at 1.25 times the workload (98.7 mW); shift with every flop toggling and every gate open, 263.5 mW: 1.331% and 1.318%; busiest 20-cycle window (224.1 mW): 0.690% and 0.698% (2.1: 0.492%, 1.528% and 0.723% at worst) | R121 |
-| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 566; top segments 194 to 195 with 4 lockup latches in each chain; shift simulation from the STIL file PASS | R120 |
-| utilization | 62% at freeze | partition 61.99% at the floorplan, 69.1% final; top outside the partitions 36.44% final (2.1: 56.95%, 62.3% and 34.35%) | R115 |
-| outline and pins | 1.2:1; project goal of release 3.0: die at most 5,700,000 um2 | die 2585.28 x 2154.60 um, 5,570,244 um2, ratio 1.1999 (2.1: 6,009,700 um2); partition 1257.12 x 907.20 um (1,140,459 um2, ceiling 1,240,600); die-area goals PASS at both levels; pins on their edges in release 2.1's order, moved with the outline; new antenna figures on 91 of 119 pins | R119, R117 |
-| cells | estimates: partition 28,000, top 15,000, 127,000 in all | synthesized: partition 25,816, top 4,271; placed 29,059 and 5,791, final 32,802 and 7,105 (2.1: 28,607 / 31,216 and 5,762 / 6,937) | R115 |
-| spare cells | about 1% of the standard-cell area | partition 36 clusters (1.04%); top 9 clusters (72 cells, 0.96%) | R115 |
-| routed wire | | partition 1,860,585 um, top 733,375 um (2.1: 1,809,584 and 721,556 um) | R115 |
-| BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass | R120 |
-| router violations, antennas, crosstalk | none | 0 and 0 at both levels; the router's crosstalk warnings stay on `scan_mode` (0.64 of the supply) and `ring_rst_n` (0.73) after four attempts (listed, `signoff/pending`) | R115 |
-| sign-off | SIGNOFF PASS at both levels | partition 29 checks and top 32 under the release bars on a clean clone of 99aa5e1 | R122 |
+| period | 5.714 ns in func and bist (project goal since release 2.0), 10 ns in capture, 40 ns shift slots | 5.714 ns, period goal PASS at both levels | R133, R138 |
+| setup at the slow corner, four modes | not negative | sign-off: partition +0.250 ns, top +0.047 ns; flat, both levels: +0.050 ns (a lockup latch, partition interface class); queue reads +0.114 ns (target +0.10); line-buffer reads +0.240 ns (target +0.10); top ports +0.188 ns; clock-gate enables +0.457 ns | R133, R138, R130 |
+| hold at both corners, four modes | not negative | sign-off: partition +0.127 ns, top +0.074 ns; flat: +0.075 ns; clock-gate enables +0.298 ns | R133, R138, R130 |
+| power and energy on the workload | project goals: partition 34.2 mW, top 147.8 mW | partition 17.76 mW, top 79.06 mW (3.0: 17.76 and 78.94 mW); energy a frame 33.25 uJ in a partition and 148.02 uJ for the top (3.0: 33.25 and 147.80 uJ) | R132 |
+| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R138 |
+| skew per domain | 0.6 ns, gated branches included; release 2.1's targets with the SRAM clock pins 0.55 ns | top registers 0.498 ns, 0.534 ns with the queue SRAMs; partition registers 0.115 ns, 0.580 ns with its SRAMs (over the 0.55 ns target, inside 0.6 ns) | R130 |
+| skew across the hierarchy | 0.8 ns | 0.661 ns at the slow corner over every sink, the SRAM clock pins of both levels included (registers alone 0.498 ns); release 3.0: 0.758 ns | R130, R124 |
+| hold buffers | under 2% of cell area; top 1.6% or less (finding F1) | partition 0.649%, top 1.962% (over the 1.6% target, under 2%; 3.0: 1.993%) | R130 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift with every flop toggling | flat, both levels, on release 3.0's layouts: VDD 0.474% and VSS 0.471% at 1.25 times the workload; shift with every flop toggling and every gate open: 1.331% and 1.318%; busiest 20-cycle window: 0.690% and 0.698%. Not run again on release 3.1's top (listed open); sign-off's own IR check passes at both levels | R121, R133, R138 |
+| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 566; top segments 194 to 195 with 4 lockup latches in each chain; shift simulation from the STIL file PASS | R134, R131 |
+| utilization | 62% at freeze | partition 61.99% at the floorplan, 69.1% final; top outside the partitions 36.58% final (3.0: 36.44%) | R130 |
+| outline and pins | 1.2:1; project goal of release 3.0: die at most 5,700,000 um2 | die 2585.28 x 2154.60 um, 5,570,244 um2, ratio 1.1999; partition 1257.12 x 907.20 um; die-area goals PASS at both levels; pins, pin order and taps as in release 3.0 | R138 |
+| cells | estimates: partition 28,000, top 15,000, 127,000 in all | synthesized: partition 25,816, top 4,285; placed 29,059 and 5,814, final 32,802 and 7,240 (3.0: top 4,271 / 5,791 / 7,105) | R130 |
+| spare cells | about 1% of the standard-cell area | partition 36 clusters (1.04%); top 9 clusters (72 cells, 0.96%) | R130 |
+| routed wire | | partition 1,860,585 um, top 733,516 um (3.0: 733,375 um) | R132 |
+| BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass; a BIST written with `tap_tck` then stopped starts, and a TAP reset by TMS drops its result (directed TAP bench) | R134, R125 |
+| configuration after a ring reset | an update on the edges from which the ring acts is taken | 20 of 20 updates committed at 5.714, 8 and 10 ns, edges 3 to 5 (directed ring bench); release 3.0: 12 of 20 missed at 5.714 ns | R125 |
+| router violations, antennas, crosstalk | none | 0 and 0 at both levels; the router's crosstalk warnings stay on `scan_mode` (0.73 of the supply) and `ring_rst_n` (0.73) (listed, `signoff/pending`) | R130 |
+| sign-off | SIGNOFF PASS at both levels | partition 29 checks under the release bars on a clean clone of ceb66bc; top 33 checks under the release bars in the project's checkout at af526e8, on the same layouts (a clean-clone release run of af526e8 not made) | R133, R138 |
 
 ## Closed and open
 
 Closed, each with its run or check:
 
+- Release 3.1's three mends of the top (R125, `runs/r124_tap_ring_mend.rst`): MBIST_CTRL's update
+  stage on the falling edge of `tap_tck` in Update-DR (a BIST written with `tap_tck` then stopped
+  starts, and `mag_tready` falls 4 core cycles after that edge), Test-Logic-Reset by TMS clearing
+  the request, done and the map as `tap_trst_n` does, and an update on the third or fourth
+  `ring_clk` edge after a ring reset committed (20 of 20 at 5.714, 8 and 10 ns). The directed TAP
+  and ring reset benches pass on 3.1 and fail on release 3.0's TAP and ring (`make tap-bench-bad`,
+  `make ring-bench-bad`), and the three deliberate-fault patches that bring each fault back are
+  caught by them and planted by the top's sign-off.
+- The flat check's skew item across the hierarchy takes every sink, the SRAM clock pins of both
+  levels included: 0.661 ns in release 3.1 (R130) and 0.758 ns on release 3.0's layouts (R124),
+  against 0.8 ns; a bad input with one line-buffer SRAM clocked late fails it.
 - Specification, interface, floorplan, integration notes and the review table, with the reviews
   of the per-memory BIST result (B1 to B6), status bit 23 (Q1 to Q11), the clock-gating plan
   (R1 to R10), the 175 MHz timing plan (T1 to T13), release 2.1's handshake and queue-read
@@ -104,33 +124,36 @@ Closed, each with its run or check:
   (`make handshake-bench`, 611 scenarios of stopped clocks and resets in every order) passes on
   release 2.1's RTL and fails on release 2.0's with 104 words that answer a request from before a
   core reset (`make handshake-bench-bad`), and each of its eight planted faults fails it (R98).
-- The queue's reads (finding G1 of release 2.0): +0.122 ns flat at the slow corner in func and
-  bist in release 3.0 (2.1: +0.150 and +0.145 ns, 2.0: +0.016 ns), with the top domain's spread
-  with its SRAM clock pins at 0.533 ns (target 0.55 ns), from a faster-setup capture register, the
+- The queue's reads (finding G1 of release 2.0): +0.114 ns flat at the slow corner in func and
+  bist in release 3.1 (3.0: +0.122 ns, 2.1: +0.150 and +0.145 ns, 2.0: +0.016 ns), with the top
+  domain's spread with its SRAM clock pins at 0.534 ns (target 0.55 ns), from a faster-setup capture register, the
   top's tree of the strongest buffers and the read registers' clock aimed at their SRAM's and
-  checked on the extracted wires (`runs/r96_release_2_1_layout.rst`,
-  `runs/r110_release_3_0_layout.rst`).
+  checked on the extracted wires, and in release 3.1 bank 0's clock branch resized by the ECO
+  round (`runs/r96_release_2_1_layout.rst`, `runs/r110_release_3_0_layout.rst`,
+  `runs/r124_tap_ring_mend.rst`).
 - Bit-exact reference model with its self-check; the bench (twelve runs, locked), the partition's
   own bench with its clock-gate checks (each of the 57 gates held to a count of its bank's loads
   taken without its enable; `make partition-bench-bad` fails as it must), the lane bench, the
   planted-fault BIST runs (27 of 27 on the RTL, R99), the lockstep comparison of release 1.2's
   gated top (release 2.0's copy) with release 1.1's under all twelve bench runs (`make
-  gating-lockstep`, 12 of 12 equal, R99), and of release 2.1's top with release 2.0's (`make
-  lockstep-2-0`, 24 of 24 runs PASS: no difference but 11 on `ring_out` in `reset_core` and
-  `reset_xfer`, each named as a status word shown two ring edges later, R99; a planted wrong change
-  fails it).
-  Sign-off's mutant check passes at both levels (release 3.0: partition 26 of 30 and 16 of 20,
-  top 28 of 30 and 19 of 20, R118, R119); the survivors are explained in `runs/mutants.rst`.
+  gating-lockstep`, 12 of 12 equal, R99), and of the top with release 2.0's, both with release
+  3.1's TAP (`make lockstep-2-0`, 24 of 24 runs PASS: no difference but 11 on `ring_out` in
+  `reset_core` and `reset_xfer`, each named as a status word shown two ring edges later, R136; a
+  planted wrong change fails it).
+  Sign-off's mutant check passes at both levels (release 3.1: partition 26 of 30 and 18 of 20,
+  top 27 of 30 and 19 of 20, R134); the survivors are explained in `runs/mutants.rst`.
 - The timing record of release 1.2's layouts at 5.714 ns (R72), on release 2.0's (R77), on
-  release 2.1's (R97) and on release 3.0's (R115): every class meets; in 3.0 the partition
-  interface is the tightest at +0.011 ns, at a lockup latch. The top's hold cells by path (R73, `make hold-cells`): 1.965% of the top's cell
+  release 2.1's (R97), on release 3.0's (R115) and on release 3.1's (R130): every class meets;
+  in 3.1 the partition interface is the tightest at +0.050 ns, at a lockup latch (3.0: +0.011 ns). The top's hold cells by path (R73, `make hold-cells`): 1.965% of the top's cell
   area in release 1.2, 1.321% in release 2.0, after hold repair moved to the extracted routes
   (finding F1), and 1.402% in release 2.1 (R97).
 - Both levels laid out anew at 5.714 ns for release 2.0 (`runs/r75_release_2_0_layout.rst`), the
   top again for release 2.1 with release 2.0's partition, outline and pins
   (`runs/r96_release_2_1_layout.rst`), and both levels again for release 3.0 in its new outline
   (`runs/r110_release_3_0_layout.rst`), each change with its gain, and one ECO round on each routed
-  top with no edit; whole sign-off at both levels with the record of their figures.
+  top with no edit; the top of release 3.1 once more with the mended RTL, with an ECO round of six
+  edits to three clock branches (`runs/r124_tap_ring_mend.rst`); whole sign-off at both levels with
+  the record of their figures.
 - Equivalence of the synthesized, routed and ECO netlists with the RTL, at both levels (R97), the
   read registers' new cell with set and reset held high included (review U10).
 - Own checks: scan structure and shift simulation from the hand-off STIL file, the four-state
@@ -138,10 +161,10 @@ Closed, each with its run or check:
   skew, the flat static IR in func, shift and the busiest window, and the LEF against release
   2.1's on the moved outline, which lists each pin's old and new place and the pins whose
   antenna figures moved (R97, R100, R104, R117).
-- Hand-off views of release 3.0 (`make views`, committed in `views/dill_cfar/`): LEF of the new
-  outline with every pin on its edge in release 2.1's order; Liberty by mode at three corners with
-  no arc asking less than the flat design needs; stand-alone SDC by mode and corner; STIL chain
-  definitions (R117).
+- Hand-off views of release 3.1 (`make views`, committed in `views/dill_cfar/`): LEF of release
+  3.0's outline with every pin on its edge in release 2.1's order; Liberty by mode at three corners
+  with no arc asking less than the flat design needs; stand-alone SDC by mode and corner; STIL
+  chain definitions (R131).
 - Release 1.2's LEF against 1.1's: its antenna figures of 59 of 119 pins, a listed miss in release
   1.2, is no longer a target, because the chip runs its antenna check with the new LEF (Dill-CFAR
   integration notes, Moving from release 1.2); the figure stays in release 1.2's notes.
@@ -159,8 +182,7 @@ Open:
   0.6 ns met, target 0.55 ns missed): the line-buffer reads need the SRAMs' advance of 0.42 ns,
   and 0.40 ns left two SRAM data pins over their slew limit after routing (R115, R116). The
   partition's tree was not tried again (finding F2 above); it is 0.08 ns deeper on the smaller
-  partition, and the top's ports (+0.098 ns) and the partition interface (+0.011 ns) lost margin
-  with it.
+  partition.
 - The kit gives no minimum cycle time for its SRAMs, so nothing checks it at 5.714 ns (review T7).
   The speed grade rests on static timing (sign-off and the flat check); capture runs at 10 ns.
 - Release 1.2 is not proved equivalent to release 1.1 (`make -k release-equiv`): in the partition
@@ -174,25 +196,32 @@ Open:
   register deciding a capture changes between `ring_clk` edges rests on the RTL's structure
   (review U1). Without the core-reset term in the ring's capture condition no shown word breaks a
   rule; the term only keeps capture and acknowledge on one edge, which the bench checks (U15).
-- The top's hold cells take 1.993% of its cell area in release 3.0 (R120), under the 2% limit but
-  over the 1.6% that finding F1 set for the top (2.1: 1.402%). By path (`make hold-cells`, R123),
-  140 of them (0.680% of the area) sit between the partitions' pins and the hit collector, where
-  flat timing holds by +0.209 ns without them; the top's hold repair works on the partitions'
-  timing views, not on the flat design. Not mended in this release.
-- The router warns of crosstalk on `scan_mode` (0.64 of the supply) and `ring_rst_n` (0.73) ahead
+- The top's hold cells take 1.962% of its cell area in release 3.1 (R130), under the 2% limit but
+  over the 1.6% that finding F1 set for the top (3.0: 1.993%, 2.1: 1.402%). By path (`make
+  hold-cells`, R130), 70 of them between the queue and the output stream and 40 between the
+  magnitude input and the dealer (0.52% of the area) are not needed in flat timing (+0.082 ns
+  without either group); the top's hold repair works on the partitions' timing views and before
+  the ECO round, not on the flat design. Not mended in this release.
+- The router warns of crosstalk on `scan_mode` (0.73 of the supply) and `ring_rst_n` (0.73) ahead
   of reset pins (review U13 and V7): `make crosstalk-check` fails and stands in `signoff/pending`,
   outside the landing checks, whose bad inputs it passes. Four attempts (three, two and five times
   the least spacing, and the quiet nets on their own layers) cut the extracted coupling from 36 fF
   to 18 fF and, on layers of their own, under 1 fF, and left the warning; the plain channel holds
   no buffer, and with `sg13g2_buf_8` drivers from the chip the warning goes away (R110 to R114).
-  Sign-off's electrical check passes.
-- Sign-off's own mutant check still counts top mutants 8 and 90 (the partition's March engine) as
+  Release 3.1's top has the same warnings (R130). Sign-off's electrical check passes.
+- Sign-off's own mutant check counts top mutant 8 (the ring's held toggle event stuck at 0) as a
+  survivor, because the locked bench makes no update right after a ring reset; the ring reset
+  bench catches it (R135). It still counts top mutants 9 and 90 (the partition's March engine) as
   survivors, because its bench runs fault-free SRAMs and may not plant a fault inside the design;
   the project's planted-fault runs catch both. Top mutant 23 (a lockup latch's enable) survives
   because the bench never shifts the stitched chains, which the scan shift simulation covers (R100).
   Other survivors are explained in `runs/mutants.rst`.
-- The top's route stage ends at -0.000 ns setup on its own extraction (a lockup latch in func),
-  where sign-off and the flat check read +0.011 ns or more (R115, R122).
+- The flat static IR (`make ir`, `make flat-ir`) was not run again on release 3.1's top; its
+  figures are release 3.0's (R121). The top changed by a few clock buffers and 135 cells, and
+  sign-off's own IR check passes at both levels (R133, R138).
+- The directed TAP and ring reset benches run on the RTL, where a synchronizer always resolves the
+  same way, so a release or request that misses the first edge's setup is not exercised; the
+  specification's bounds count that edge (R125).
 - The Liberty views are fitted to the flat design with the interface's drivers (`sg13g2_buf_4`,
   20 fF); with other drivers some arcs ask less than the flat design needs (R44, for release
   1.0.1); the integration notes have the chip time the resets by the stand-alone SDC's bound.
@@ -213,17 +242,19 @@ which CI runs through `.ci/run`. It runs the model's self-check, the bench, cove
 both levels through sign-off, the lane bench, the partition bench and the bad inputs of its
 clock-gate checks, the lockstep comparison of release 1.2's gated top with release 1.1, the
 lockstep comparison of the top with release 2.0 with its bad input, the status handshake bench on
-the top's RTL, on release 2.0's RTL (which must fail) and on its planted faults, the planted-fault
+the top's RTL, on release 2.0's RTL (which must fail) and on its planted faults, the directed TAP
+and ring reset benches on the top's RTL and on release 3.0's (which must fail), the planted-fault
 BIST runs, a four-state reset run, synthesis, equivalence of the synthesized netlists, the layout
 of both levels to GDS, equivalence of the last layout netlists, the planted-fault runs on the
 routed netlists, the top's ECO round with its equivalence, the views' port check, the early
 sign-off on both placed levels, the floorplan, stage-timing and scan checks, and the own checks of
 hold area, TopMetal2 spacing, flat timing with the clock gates' checks, the LEF against release
 2.1's on the moved outline and the bad inputs of the crosstalk check, and prints a tally.
-On a clean clone of 25ce04c with an empty HOME it passed 20 of its 21 steps (R120): the own
-checks stopped on a good input of the LEF check that still expected the views' LEF to equal release
-2.1's, which 99aa5e1 mended, and the own checks then passed in that clone. The later commits change
-documents, the run table and the hold-cell script's list of top modules only.
+On a clean clone of ceb66bc with an empty HOME it passed 22 of its 23 steps (R134): the lockstep
+with release 2.0 failed on the mended TAP's intended differences at the ports (an earlier
+`mag_tready` in `bist`, a TMS reset that drops the request in `reset_tap`), which 24ca235 mended by
+giving both copies the top's TAP; the lockstep and its bad input then passed in the project's
+checkout (R136). The later commits change documents, the run table and the sign-off record only.
 
 Other targets:
 
@@ -233,7 +264,8 @@ Other targets:
 | `make release` | `make signoff` under sign-off's release bars |
 | `make eco-change-dill_cfar`, `make eco-signoff-dill_cfar`, `make eco-own-checks-dill_cfar` | a functional change as a metal-only ECO (`eco/README.rst`): the patch applied to a copy in `build/eco_dill_cfar/repo` and its metal-only round with equivalence; the partition's and the ECO's sign-off in the copy with its views; scan, flat timing and flat IR of the ECO's layout. The mainline holds no pending change; release 1.1's is at commit 69633f9 |
 | `make gating-lockstep`, `make -k release-equiv` | release 1.2's gated top (release 2.0's copy in `tests/release_2_0`) against release 1.1's under every bench run, port by port; release 1.2's netlists against release 1.1's RTL by proof at both levels (a listed miss, outside `make check`) |
-| `make lockstep-2-0`, `make lockstep-2-0-bad` | the top's RTL against release 2.0's under every bench run, port by port, each difference named by its cause, and a planted wrong change that must fail |
+| `make lockstep-2-0`, `make lockstep-2-0-bad` | the top's RTL against release 2.0's under every bench run, port by port, each difference named by its cause, and a planted wrong change that must fail; both copies take the top's TAP, whose changes since release 3.0 the directed TAP bench judges |
+| `make tap-bench`, `make tap-bench-bad`, `make ring-bench`, `make ring-bench-bad` | the directed TAP bench (`tb/tap_bist_tb.sv`: a BIST written with `tap_tck` then stopped, TAP resets by TMS and `tap_trst_n` during a BIST) and ring reset bench (`tb/ring_reset_tb.sv`: updates on the first edges after a ring reset, at 5.714, 8 and 10 ns), and each on release 3.0's RTL, which must fail |
 | `make handshake-bench`, `make handshake-bench-bad`, `make handshake-bench-plants` | the status handshake bench (`tb/handshake_tb.sv`): `ring_clk` stopped across core resets at many phases with the other resets, BIST and scan, on the top's RTL; on release 2.0's RTL, which must fail; and on eight planted faults, each of which must fail |
 | `make lef-dropin` | the views' LEF against release 2.1's (`tests/lef_dropin/release_2_1.lef`) on a moved outline: pins, their edges, order along each edge, layers and shapes equal; size, each pin's old and new place and the pins whose antenna figures moved listed in `build/views/dill_cfar/lef_dropin.rst` |
 | `make crosstalk-check`, `make crosstalk-bad` | the crosstalk warnings of the layout's repairs in the stage logs, failing on any after routing (a listed miss, outside `make check`), and its bad inputs |
@@ -260,9 +292,9 @@ runs are listed in `tools/README.rst`; everything that names them lives in `tool
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `partition/`, `top/`, and the file list |
-| `tb/` | the top-level bench (twelve runs), the status handshake bench, the partition bench with its clock-gate monitor, and the lane bench |
+| `tb/` | the top-level bench (twelve runs), the status handshake bench, the directed TAP and ring reset benches, the partition bench with its clock-gate monitor, and the lane bench |
 | `model/` | the bit-exact reference model, its self-check and the case generator |
-| `tests/` | generated cases, the bad inputs of the project's own checks, release 1.1's and 2.0's top RTL and earlier releases' LEFs for the comparisons with them |
+| `tests/` | generated cases, the bad inputs of the project's own checks, release 1.1's and 2.0's top RTL, release 3.0's TAP and ring, and earlier releases' LEFs for the comparisons with them |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level, shared setup and the scan stitch |
 | `scripts/` | the project's own checks, the GDS merge and the layout picture |
