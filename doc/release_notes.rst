@@ -52,7 +52,7 @@ The figures that changed from 3.0, from the runs named in ``runs/runs.csv``:
 ============================================ ================= =================
 figure                                       3.0               3.1
 ============================================ ================= =================
-BIST with ``tap_tck`` stopped after Update-DR  not started       started
+BIST written, then ``tap_tck`` stopped       not started       started
 TMS reset during a BIST                      done kept         result dropped
 update on ring edge 3 / 4 after a ring reset 0 of 8 / 4 of 8   8 of 8 / 8 of 8
 skew top registers / with SRAMs (ns)         0.464 / 0.533     0.498 / 0.534
