@@ -72,8 +72,8 @@ The cycle counts follow from the RTL of the engines and the controller.
 * A partition's engine starts on the first edge at which it sees ``bist_run``
   high, makes its 2,560 operations, and raises ``bist_done`` three cycles
   after the last, when the last read has been compared. ``bist_done`` rises
-  2,563 cycles after ``bist_run`` and is first sampled high on the 2,564th
-  edge.
+  on the 2,564th rising edge of ``clk`` after ``bist_run`` rises, so the
+  2,565th edge is the first that samples it high.
 * The queue's engine starts the same way and waits four cycles after its last
   operation for the last compare to reach the fail bits: 2,565 cycles.
 * The controller sees every engine done on the next edge and returns the map

@@ -486,8 +486,8 @@ one fail bit for each of its SRAMs in the same way. A
 rising ``bist_run`` while ``bist_mode`` is high starts the engine.
 ``bist_done`` rises when it has finished and falls on the first rising edge of
 ``clk`` that samples ``bist_run`` low, and the fail bits are valid while
-``bist_done`` is high. A partition's ``bist_done`` rises 2,563 cycles after
-``bist_run`` and is first sampled high on the 2,564th edge.
+``bist_done`` is high. The number of cycles from ``bist_run`` to
+``bist_done`` is given in Dill-CFAR memory BIST results, Cycles.
 
 The configuration, the status counters and the flags, the queue's flag
 included, are kept across a BIST.
