@@ -20,7 +20,7 @@ define eco_recipe
 	@test -e $(call eco_start,$(1)) || { echo "7_eco-$(1): no $(call eco_start,$(1)); make route first" >&2; exit 1; }
 	@$(STAGE) build/$(1)/stamps/7_eco \
 	    -i flow/$(1)/7_eco.tcl $(addprefix -i ,$(wildcard flow/$(1)/settings*.tcl flow/common flow/eco tools/eco)) \
-	    -i tools/tools.mk -i tools/eco.mk -i $(2) -i $(call eco_start,$(1)) $(foreach sdc,$(STAGE_SDC),-i $(sdc)) -i scripts/gds_merge.py \
+	    -i tools/tools.mk -i tools/eco.mk -i $(2) $(addprefix -i ,$(wildcard $(dir $(2))*.txt)) -i $(call eco_start,$(1)) $(foreach sdc,$(STAGE_SDC),-i $(sdc)) -i scripts/gds_merge.py \
 	    $(if $(filter dill_cfar,$(1)),-i $(ABSTRACT_DIR) -i $(ECO_PARTITION_LAYOUT)) \
 	    -w "$(TOOL_VERSIONS)" \
 	    -o build/$(1)/7_eco.odb -o build/$(1)/7_eco.def -o build/$(1)/7_eco.v -o build/$(1)/7_eco.gds \
