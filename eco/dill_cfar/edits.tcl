@@ -39,3 +39,33 @@ eco_note connect u_det_output.u_cg_output.u_icg/CLK [$leaf getName] $trunk
 
 set_dont_touch [get_cells [concat $branch_cells eco_sram_clock0*]]
 set_dont_touch [get_nets [concat $branch_nets eco_sram_clock0_net*]]
+
+# Hold cells that flat timing does not need (finding F1). The top's hold repair runs on the
+# partitions' timing views and on placement estimates, before this round advances queue bank 0's
+# clock, so it left chains that the flat design on the extracted routes does not need.
+# hold_removal.txt lists those with at least 0.10 ns of flat hold slack without them in every mode
+# and corner, between top registers or into the queue's SRAM inputs (scripts/hold_removal.py);
+# chains on ports, partition pins and reset pins stay.
+set hold_list [file join [file dirname [file normalize $::env(ECO_EDITS)]] hold_removal.txt]
+set hold_names {}
+set input [open $hold_list]
+foreach line [split [read $input] \n] {
+  if {[regexp {^\s*(#|$)} $line]} { continue }
+  lappend hold_names {*}$line
+}
+close $input
+if {![llength $hold_names]} {
+  error "edits.tcl: $hold_list names no hold cell"
+}
+foreach name $hold_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "edits.tcl: no hold cell $name" }
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    error "edits.tcl: $name is a [[$inst getMaster] getName], not a buffer or delay cell"
+  }
+}
+remove_buffers {*}$hold_names
+foreach name $hold_names {
+  if {[$block findInst $name] ne "NULL"} { error "edits.tcl: hold cell $name is still there" }
+}
+eco_note remove_hold_cells [llength $hold_names] from [file tail $hold_list]
