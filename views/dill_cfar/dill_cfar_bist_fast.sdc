@@ -33,7 +33,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.8505 ns late and 0.7402 ns early at the fast corner, at
+# below include: 0.8497 ns late and 0.7395 ns early at the fast corner, at
 # u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
@@ -46,25 +46,25 @@ set_load 0.020 [all_outputs]
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 5.0105 $magnitude_in
-set_input_delay -clock clk -min 0.7402 $magnitude_in
-set_output_delay -clock clk -max 3.3095 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.7402 [get_ports mag_tready]
+set_input_delay -clock clk -max 5.0097 $magnitude_in
+set_input_delay -clock clk -min 0.7395 $magnitude_in
+set_output_delay -clock clk -max 3.3103 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.7395 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 3.7505 [get_ports det_tready]
-set_input_delay -clock clk -min 0.7402 [get_ports det_tready]
-set_output_delay -clock clk -max 2.0495 $detection_out
-set_output_delay -clock clk -min -0.7402 $detection_out
+set_input_delay -clock clk -max 3.7497 [get_ports det_tready]
+set_input_delay -clock clk -min 0.7395 [get_ports det_tready]
+set_output_delay -clock clk -max 2.0503 $detection_out
+set_output_delay -clock clk -min -0.7395 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.1365 $test_in
-set_input_delay -clock clk -min 0.7402 $test_in
+set_input_delay -clock clk -max 3.1357 $test_in
+set_input_delay -clock clk -min 0.7395 $test_in
 set_output_delay -clock clk -max 2.2860 [get_ports {scan_out[1]}]
-set_output_delay -clock clk -max 1.4355 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
-set_output_delay -clock clk -min -0.7402 [get_ports scan_out*]
+set_output_delay -clock clk -max 1.4363 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
+set_output_delay -clock clk -min -0.7395 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
 set_input_delay -clock ring_clk -max 8.4465 [get_ports {ring_in ring_update}]

@@ -33,7 +33,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 2.0653 ns late and 1.8179 ns early at the slow corner, at
+# below include: 2.0625 ns late and 1.8151 ns early at the slow corner, at
 # u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
@@ -41,30 +41,30 @@ set_load 0.020 [all_outputs]
 # u_config_ring.ring_q[15]$_DFF_PP0_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.5453 ns late and 0.4837 ns early at the slow corner, at
+# below include: 0.5453 ns late and 0.4838 ns early at the slow corner, at
 # u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 6.2253 $magnitude_in
-set_input_delay -clock clk -min 1.8179 $magnitude_in
-set_output_delay -clock clk -max 2.0947 [get_ports mag_tready]
-set_output_delay -clock clk -min -1.8179 [get_ports mag_tready]
+set_input_delay -clock clk -max 6.2225 $magnitude_in
+set_input_delay -clock clk -min 1.8151 $magnitude_in
+set_output_delay -clock clk -max 2.0975 [get_ports mag_tready]
+set_output_delay -clock clk -min -1.8151 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 4.9653 [get_ports det_tready]
-set_input_delay -clock clk -min 1.8179 [get_ports det_tready]
-set_output_delay -clock clk -max 0.8347 $detection_out
-set_output_delay -clock clk -min -1.8179 $detection_out
+set_input_delay -clock clk -max 4.9625 [get_ports det_tready]
+set_input_delay -clock clk -min 1.8151 [get_ports det_tready]
+set_output_delay -clock clk -max 0.8375 $detection_out
+set_output_delay -clock clk -min -1.8151 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 4.3513 $test_in
-set_input_delay -clock clk -min 1.8179 $test_in
+set_input_delay -clock clk -max 4.3485 $test_in
+set_input_delay -clock clk -min 1.8151 $test_in
 set_output_delay -clock clk -max 2.2860 [get_ports {scan_out[1]}]
-set_output_delay -clock clk -max 0.2207 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
-set_output_delay -clock clk -min -1.8179 [get_ports scan_out*]
+set_output_delay -clock clk -max 0.2235 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
+set_output_delay -clock clk -min -1.8151 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
 set_input_delay -clock ring_clk -max 9.1113 [get_ports {ring_in ring_update}]
@@ -74,9 +74,9 @@ set_output_delay -clock ring_clk -min -0.9828 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
 set_input_delay -clock tap_tck -max 16.5453 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tap_tck -min 0.4837 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -min 0.4838 [get_ports {tap_tms tap_tdi}]
 set_output_delay -clock tap_tck -max 15.4547 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.4837 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.4838 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so
 # its paths get one core period as a bound and no hold check.

@@ -35,7 +35,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 0.8505 ns late and 0.7402 ns early at the fast corner, at
+# below include: 0.8497 ns late and 0.7395 ns early at the fast corner, at
 # u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
@@ -44,31 +44,31 @@ set_load 0.020 [all_outputs]
 
 # Magnitude stream, west edge, at 65% of the tester period
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 7.3505 $magnitude_in
-set_input_delay -clock clk -min 0.7402 $magnitude_in
-set_output_delay -clock clk -max 5.6495 [get_ports mag_tready]
-set_output_delay -clock clk -min -0.7402 [get_ports mag_tready]
+set_input_delay -clock clk -max 7.3497 $magnitude_in
+set_input_delay -clock clk -min 0.7395 $magnitude_in
+set_output_delay -clock clk -max 5.6503 [get_ports mag_tready]
+set_output_delay -clock clk -min -0.7395 [get_ports mag_tready]
 
 # Detection stream, east edge, at 45% of the tester period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 5.3505 [get_ports det_tready]
-set_input_delay -clock clk -min 0.7402 [get_ports det_tready]
-set_output_delay -clock clk -max 3.6495 $detection_out
-set_output_delay -clock clk -min -0.7402 $detection_out
+set_input_delay -clock clk -max 5.3497 [get_ports det_tready]
+set_input_delay -clock clk -min 0.7395 [get_ports det_tready]
+set_output_delay -clock clk -max 3.6503 $detection_out
+set_output_delay -clock clk -min -0.7395 $detection_out
 
 # Scan and resets, south and west edges, at 40% of the tester period. The tester drives the core
 # and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en scan_in* rst_n ring_rst_n}]
-set_input_delay -clock clk -max 4.8505 $test_in
-set_input_delay -clock clk -min 0.7402 $test_in
-set_output_delay -clock clk -max 3.1495 [get_ports scan_out*]
-set_output_delay -clock clk -min -0.7402 [get_ports scan_out*]
+set_input_delay -clock clk -max 4.8497 $test_in
+set_input_delay -clock clk -min 0.7395 $test_in
+set_output_delay -clock clk -max 3.1503 [get_ports scan_out*]
+set_output_delay -clock clk -min -0.7395 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the tester period, as the ring shifts with the top's clock
-set_input_delay -clock clk -max 4.8505 [get_ports {ring_in ring_update}]
-set_input_delay -clock clk -min 0.7402 [get_ports {ring_in ring_update}]
-set_output_delay -clock clk -max 3.1495 [get_ports ring_out]
-set_output_delay -clock clk -min -0.7402 [get_ports ring_out]
+set_input_delay -clock clk -max 4.8497 [get_ports {ring_in ring_update}]
+set_input_delay -clock clk -min 0.7395 [get_ports {ring_in ring_update}]
+set_output_delay -clock clk -max 3.1503 [get_ports ring_out]
+set_output_delay -clock clk -min -0.7395 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
 set_input_delay -clock tap_tck -max 16.2179 [get_ports {tap_tms tap_tdi tap_trst_n}]

@@ -35,46 +35,46 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 2.0653 ns late and 1.8179 ns early at the slow corner, at
+# below include: 2.0625 ns late and 1.8151 ns early at the slow corner, at
 # u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.5453 ns late and 0.4837 ns early at the slow corner, at
+# below include: 0.5453 ns late and 0.4838 ns early at the slow corner, at
 # u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge, at 65% of the tester period
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 8.5653 $magnitude_in
-set_input_delay -clock clk -min 1.8179 $magnitude_in
-set_output_delay -clock clk -max 4.4347 [get_ports mag_tready]
-set_output_delay -clock clk -min -1.8179 [get_ports mag_tready]
+set_input_delay -clock clk -max 8.5625 $magnitude_in
+set_input_delay -clock clk -min 1.8151 $magnitude_in
+set_output_delay -clock clk -max 4.4375 [get_ports mag_tready]
+set_output_delay -clock clk -min -1.8151 [get_ports mag_tready]
 
 # Detection stream, east edge, at 45% of the tester period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 6.5653 [get_ports det_tready]
-set_input_delay -clock clk -min 1.8179 [get_ports det_tready]
-set_output_delay -clock clk -max 2.4347 $detection_out
-set_output_delay -clock clk -min -1.8179 $detection_out
+set_input_delay -clock clk -max 6.5625 [get_ports det_tready]
+set_input_delay -clock clk -min 1.8151 [get_ports det_tready]
+set_output_delay -clock clk -max 2.4375 $detection_out
+set_output_delay -clock clk -min -1.8151 $detection_out
 
 # Scan and resets, south and west edges, at 40% of the tester period. The tester drives the core
 # and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en scan_in* rst_n ring_rst_n}]
-set_input_delay -clock clk -max 6.0653 $test_in
-set_input_delay -clock clk -min 1.8179 $test_in
-set_output_delay -clock clk -max 1.9347 [get_ports scan_out*]
-set_output_delay -clock clk -min -1.8179 [get_ports scan_out*]
+set_input_delay -clock clk -max 6.0625 $test_in
+set_input_delay -clock clk -min 1.8151 $test_in
+set_output_delay -clock clk -max 1.9375 [get_ports scan_out*]
+set_output_delay -clock clk -min -1.8151 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the tester period, as the ring shifts with the top's clock
-set_input_delay -clock clk -max 6.0653 [get_ports {ring_in ring_update}]
-set_input_delay -clock clk -min 1.8179 [get_ports {ring_in ring_update}]
-set_output_delay -clock clk -max 1.9347 [get_ports ring_out]
-set_output_delay -clock clk -min -1.8179 [get_ports ring_out]
+set_input_delay -clock clk -max 6.0625 [get_ports {ring_in ring_update}]
+set_input_delay -clock clk -min 1.8151 [get_ports {ring_in ring_update}]
+set_output_delay -clock clk -max 1.9375 [get_ports ring_out]
+set_output_delay -clock clk -min -1.8151 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
 set_input_delay -clock tap_tck -max 16.5453 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.4837 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.4838 [get_ports {tap_tms tap_tdi tap_trst_n}]
 set_output_delay -clock tap_tck -max 15.4547 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.4837 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.4838 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.

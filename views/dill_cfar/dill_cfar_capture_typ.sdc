@@ -35,45 +35,45 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 1.2875 ns late and 1.1270 ns early at the typ corner, at
+# below include: 1.2859 ns late and 1.1255 ns early at the typ corner, at
 # u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3366 ns late and 0.2973 ns early at the typ corner, at
+# below include: 0.3367 ns late and 0.2973 ns early at the typ corner, at
 # u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge, at 65% of the tester period
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 7.7875 $magnitude_in
-set_input_delay -clock clk -min 1.1270 $magnitude_in
-set_output_delay -clock clk -max 5.2125 [get_ports mag_tready]
-set_output_delay -clock clk -min -1.1270 [get_ports mag_tready]
+set_input_delay -clock clk -max 7.7859 $magnitude_in
+set_input_delay -clock clk -min 1.1255 $magnitude_in
+set_output_delay -clock clk -max 5.2141 [get_ports mag_tready]
+set_output_delay -clock clk -min -1.1255 [get_ports mag_tready]
 
 # Detection stream, east edge, at 45% of the tester period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 5.7875 [get_ports det_tready]
-set_input_delay -clock clk -min 1.1270 [get_ports det_tready]
-set_output_delay -clock clk -max 3.2125 $detection_out
-set_output_delay -clock clk -min -1.1270 $detection_out
+set_input_delay -clock clk -max 5.7859 [get_ports det_tready]
+set_input_delay -clock clk -min 1.1255 [get_ports det_tready]
+set_output_delay -clock clk -max 3.2141 $detection_out
+set_output_delay -clock clk -min -1.1255 $detection_out
 
 # Scan and resets, south and west edges, at 40% of the tester period. The tester drives the core
 # and ring resets in step with clk.
 set test_in [get_ports {scan_mode scan_en scan_in* rst_n ring_rst_n}]
-set_input_delay -clock clk -max 5.2875 $test_in
-set_input_delay -clock clk -min 1.1270 $test_in
-set_output_delay -clock clk -max 2.7125 [get_ports scan_out*]
-set_output_delay -clock clk -min -1.1270 [get_ports scan_out*]
+set_input_delay -clock clk -max 5.2859 $test_in
+set_input_delay -clock clk -min 1.1255 $test_in
+set_output_delay -clock clk -max 2.7141 [get_ports scan_out*]
+set_output_delay -clock clk -min -1.1255 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the tester period, as the ring shifts with the top's clock
-set_input_delay -clock clk -max 5.2875 [get_ports {ring_in ring_update}]
-set_input_delay -clock clk -min 1.1270 [get_ports {ring_in ring_update}]
-set_output_delay -clock clk -max 2.7125 [get_ports ring_out]
-set_output_delay -clock clk -min -1.1270 [get_ports ring_out]
+set_input_delay -clock clk -max 5.2859 [get_ports {ring_in ring_update}]
+set_input_delay -clock clk -min 1.1255 [get_ports {ring_in ring_update}]
+set_output_delay -clock clk -max 2.7141 [get_ports ring_out]
+set_output_delay -clock clk -min -1.1255 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3366 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -max 16.3367 [get_ports {tap_tms tap_tdi tap_trst_n}]
 set_input_delay -clock tap_tck -min 0.2973 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_output_delay -clock tap_tck -max 15.6634 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -max 15.6633 [get_ports tap_tdo]
 set_output_delay -clock tap_tck -min -0.2973 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's

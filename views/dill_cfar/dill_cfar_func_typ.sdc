@@ -30,7 +30,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port delays on clk count from its registers' mean clock arrival, which the figures
-# below include: 1.2875 ns late and 1.1270 ns early at the typ corner, at
+# below include: 1.2859 ns late and 1.1255 ns early at the typ corner, at
 # u_line_dealer.east_data[14]$_DFF_P_/CLK
 
 # Port delays on ring_clk count from its registers' mean clock arrival, which the figures
@@ -38,30 +38,30 @@ set_load 0.020 [all_outputs]
 # u_config_ring.status_ring_q[2]$_DFFE_PP0P_/CLK
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.3366 ns late and 0.2973 ns early at the typ corner, at
+# below include: 0.3367 ns late and 0.2973 ns early at the typ corner, at
 # u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock clk -max 5.4475 $magnitude_in
-set_input_delay -clock clk -min 1.1270 $magnitude_in
-set_output_delay -clock clk -max 2.8725 [get_ports mag_tready]
-set_output_delay -clock clk -min -1.1270 [get_ports mag_tready]
+set_input_delay -clock clk -max 5.4459 $magnitude_in
+set_input_delay -clock clk -min 1.1255 $magnitude_in
+set_output_delay -clock clk -max 2.8741 [get_ports mag_tready]
+set_output_delay -clock clk -min -1.1255 [get_ports mag_tready]
 
 # Detection stream, east edge
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock clk -max 4.1875 [get_ports det_tready]
-set_input_delay -clock clk -min 1.1270 [get_ports det_tready]
-set_output_delay -clock clk -max 1.6125 $detection_out
-set_output_delay -clock clk -min -1.1270 $detection_out
+set_input_delay -clock clk -max 4.1859 [get_ports det_tready]
+set_input_delay -clock clk -min 1.1255 [get_ports det_tready]
+set_output_delay -clock clk -max 1.6141 $detection_out
+set_output_delay -clock clk -min -1.1255 $detection_out
 
 # Scan and core reset, south and west edges, at 40% of the core period
 set test_in [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay -clock clk -max 3.5735 $test_in
-set_input_delay -clock clk -min 1.1270 $test_in
+set_input_delay -clock clk -max 3.5719 $test_in
+set_input_delay -clock clk -min 1.1255 $test_in
 set_output_delay -clock clk -max 2.2860 [get_ports {scan_out[1]}]
-set_output_delay -clock clk -max 0.9985 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
-set_output_delay -clock clk -min -1.1270 [get_ports scan_out*]
+set_output_delay -clock clk -max 1.0001 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[0]}]
+set_output_delay -clock clk -min -1.1255 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of its period
 set_input_delay -clock ring_clk -max 8.6885 [get_ports {ring_in ring_update}]
@@ -70,9 +70,9 @@ set_output_delay -clock ring_clk -max 7.3115 [get_ports ring_out]
 set_output_delay -clock ring_clk -min -0.6057 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
-set_input_delay -clock tap_tck -max 16.3366 [get_ports {tap_tms tap_tdi}]
+set_input_delay -clock tap_tck -max 16.3367 [get_ports {tap_tms tap_tdi}]
 set_input_delay -clock tap_tck -min 0.2973 [get_ports {tap_tms tap_tdi}]
-set_output_delay -clock tap_tck -max 15.6634 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -max 15.6633 [get_ports tap_tdo]
 set_output_delay -clock tap_tck -min -0.2973 [get_ports tap_tdo]
 
 # Asynchronous resets. Each is released through a two-flop synchronizer in its own domain, so

@@ -59,8 +59,8 @@ set_load 0.020 [all_outputs]
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 0.8817 ns late and 0.7661 ns early at the fast corner, at
-# u_det_queue.prefetch_q[122]$_DFF_P_/CLK
+# below include: 0.8807 ns late and 0.7661 ns early at the fast corner, at
+# u_det_queue.prefetch_q[149]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
 # below include: 0.4379 ns late and 0.3741 ns early at the fast corner, at
@@ -73,17 +73,17 @@ set_load 0.020 [all_outputs]
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 26.7819 $magnitude_in
-set_input_delay -clock shift_clk_top -min 0.6821 $magnitude_in
-set_output_delay -clock shift_clk_top -max 25.2181 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -0.6821 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 26.7809 $magnitude_in
+set_input_delay -clock shift_clk_top -min 0.6822 $magnitude_in
+set_output_delay -clock shift_clk_top -max 25.2191 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -0.6822 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 18.7819 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 0.6821 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 17.2181 $detection_out
-set_output_delay -clock shift_clk_top -min -0.6821 $detection_out
+set_input_delay -clock shift_clk_top -max 18.7809 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 0.6822 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 17.2191 $detection_out
+set_output_delay -clock shift_clk_top -min -0.6822 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
@@ -95,14 +95,14 @@ set_input_delay -clock clk -min 0.8131 $test_in
 # scan_in feeds u_part3, and scan_out leaves the top's segment
 set_input_delay -clock shift_clk3 -max 16.1617 [get_ports scan_in*]
 set_input_delay -clock shift_clk3 -min 0.1380 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 15.2181 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -0.6821 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -max 15.2191 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -0.6822 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 16.7819 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 0.6821 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 15.2181 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -0.6821 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 16.7809 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 0.6822 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 15.2191 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -0.6822 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
 set_input_delay -clock tap_tck -max 16.2179 [get_ports {tap_tms tap_tdi tap_trst_n}]

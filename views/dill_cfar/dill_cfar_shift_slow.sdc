@@ -59,7 +59,7 @@ set_load 0.020 [all_outputs]
 # u_scan_clocking.slot_q[0]$_SDFF_PP0_/CLK
 
 # Port delays on shift_clk_top count from its registers' mean clock arrival, which the figures
-# below include: 2.1152 ns late and 1.8583 ns early at the slow corner, at
+# below include: 2.1128 ns late and 1.8561 ns early at the slow corner, at
 # u_det_queue.prefetch_q[108]$_DFF_P_/CLK
 
 # Port delays on shift_clk3 count from its registers' mean clock arrival, which the figures
@@ -67,23 +67,23 @@ set_load 0.020 [all_outputs]
 # g_chain[5].u_lockup_part3.u_latch/GATE_N
 
 # Port delays on tap_tck count from its registers' mean clock arrival, which the figures
-# below include: 0.5453 ns late and 0.4837 ns early at the slow corner, at
+# below include: 0.5453 ns late and 0.4838 ns early at the slow corner, at
 # u_jtag_tap.dr_shift_q[1]$_DFFE_PP0P_/CLK
 
 # Magnitude stream, west edge. Its registers shift on the top's shift clock, so the port is timed
 # against that clock at the test modes' share, 65% of its period.
 set magnitude_in [get_ports {mag_tdata* mag_tvalid mag_tlast mag_tuser}]
-set_input_delay -clock shift_clk_top -max 27.8843 $magnitude_in
-set_input_delay -clock shift_clk_top -min 1.6604 $magnitude_in
-set_output_delay -clock shift_clk_top -max 24.1157 [get_ports mag_tready]
-set_output_delay -clock shift_clk_top -min -1.6604 [get_ports mag_tready]
+set_input_delay -clock shift_clk_top -max 27.8819 $magnitude_in
+set_input_delay -clock shift_clk_top -min 1.6582 $magnitude_in
+set_output_delay -clock shift_clk_top -max 24.1181 [get_ports mag_tready]
+set_output_delay -clock shift_clk_top -min -1.6582 [get_ports mag_tready]
 
 # Detection stream, east edge, on the top's shift clock at 45% of its period
 set detection_out [get_ports {det_tdata* det_tvalid det_tlast}]
-set_input_delay -clock shift_clk_top -max 19.8843 [get_ports det_tready]
-set_input_delay -clock shift_clk_top -min 1.6604 [get_ports det_tready]
-set_output_delay -clock shift_clk_top -max 16.1157 $detection_out
-set_output_delay -clock shift_clk_top -min -1.6604 $detection_out
+set_input_delay -clock shift_clk_top -max 19.8819 [get_ports det_tready]
+set_input_delay -clock shift_clk_top -min 1.6582 [get_ports det_tready]
+set_output_delay -clock shift_clk_top -max 16.1181 $detection_out
+set_output_delay -clock shift_clk_top -min -1.6582 $detection_out
 
 # Scan controls and resets, south and west edges, at 40% of the tester period. The tester drives
 # the core and ring resets in step with clk.
@@ -95,20 +95,20 @@ set_input_delay -clock clk -min 1.8972 $test_in
 # scan_in feeds u_part3, and scan_out leaves the top's segment
 set_input_delay -clock shift_clk3 -max 16.4101 [get_ports scan_in*]
 set_input_delay -clock shift_clk3 -min 0.3560 [get_ports scan_in*]
-set_output_delay -clock shift_clk_top -max 14.1157 [get_ports scan_out*]
-set_output_delay -clock shift_clk_top -min -1.6604 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -max 14.1181 [get_ports scan_out*]
+set_output_delay -clock shift_clk_top -min -1.6582 [get_ports scan_out*]
 
 # Register ring, south edge, at 40% of the shift period, as the ring shifts with the top's registers
-set_input_delay -clock shift_clk_top -max 17.8843 [get_ports {ring_in ring_update}]
-set_input_delay -clock shift_clk_top -min 1.6604 [get_ports {ring_in ring_update}]
-set_output_delay -clock shift_clk_top -max 14.1157 [get_ports ring_out]
-set_output_delay -clock shift_clk_top -min -1.6604 [get_ports ring_out]
+set_input_delay -clock shift_clk_top -max 17.8819 [get_ports {ring_in ring_update}]
+set_input_delay -clock shift_clk_top -min 1.6582 [get_ports {ring_in ring_update}]
+set_output_delay -clock shift_clk_top -max 14.1181 [get_ports ring_out]
+set_output_delay -clock shift_clk_top -min -1.6582 [get_ports ring_out]
 
 # TAP, south edge, at 40% of its period. tap_tdo leaves on the falling edge.
 set_input_delay -clock tap_tck -max 16.5453 [get_ports {tap_tms tap_tdi tap_trst_n}]
-set_input_delay -clock tap_tck -min 0.4837 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay -clock tap_tck -min 0.4838 [get_ports {tap_tms tap_tdi tap_trst_n}]
 set_output_delay -clock tap_tck -max 15.4547 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -min -0.4837 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -min -0.4838 [get_ports tap_tdo]
 
 # TAP and core crossings. The TAP is held in reset, but its flops still launch towards the core's
 # synchronizers and take the BIST results, so these paths keep their bound of one tester period.
