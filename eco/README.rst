@@ -24,12 +24,22 @@ Edit                                               Effect
 ``eco_repair_setup {PIN ...} -margin NS``          setup on the named endpoints, by trying every size
                                                    of each cell on their worst path
 ``eco_repair_hold {PIN ...} MASTER``               a delay cell in front of each named pin
+``remove_buffers NAME ...``                        buffers or delay cells taken out, each one's
+                                                   input net joined to its loads
 ``source FILE``                                    a netlist patch (below), or any other edits
 ================================================== ==================================================
 
 Sizing in ``eco_repair_setup`` keeps a size only if the named endpoints gain and no scene's setup
 or hold falls below both its figure before the change and the floor (``-hold_floor``, 0.03 ns by
-default). An empty list is allowed and gives a copy of the start, routed and filled again.
+default). An empty list is allowed and gives a copy of the start, routed and filled again. Lists
+that an edit list reads from its own folder (``eco/<level>/*.txt``) are inputs of the stage as
+well, so a changed list redoes the round.
+
+The top's list holds release 3.1's edits of three clock branches and, from release 3.1.1, the
+removal of the hold cells named in ``eco/dill_cfar/hold_removal.txt``, which
+``scripts/hold_removal.py`` writes from the chain table of ``make hold-cells``
+(``runs/r140_hold_cell_removal.rst``). The list checks that every name is a buffer or delay cell
+before the removal and that none is left after it.
 
 The stage runs three router sessions. The first times the start on its own extraction, the second
 makes the round, and the third extracts and times the result. Extraction removes the router's
