@@ -86,9 +86,9 @@ netlist is missing from its level's sign-off power table, which then belongs to 
 Results
 =======
 
-The tables below name the commit and layouts of the run that made them: run R121 on release 3.0's
-layouts (R117), with the window power at 5.714 ns. Release 2.1's run was R104 and release 2.0's
-R81.
+The tables below name the commit and layouts of the run that made them: run R145 on release
+3.1.1's layouts (the partition of R117 and the top of R141), with the window power at 5.714 ns.
+Release 3.0's run was R121, release 2.1's R104 and release 2.0's R81.
 
 .. include:: ir_results.inc
 
@@ -96,11 +96,13 @@ R81.
 What the results show
 =====================
 
-In release 3.0's run (R121) no rail is over the limit: 0.47% at 1.25 times the workload, 0.70% in
-the busiest window and 1.33% in shift (release 2.1, R104: 0.49%, 0.72% and 1.53%; release 2.0,
-R81: 0.44%, 0.68% and 1.57%; release 1.2, R68: 0.37%, 0.55% and 1.58%). The smaller die of release
-3.0 carries the same power with taps 517 um apart, and the drop stays where release 2.1's was,
-a little lower in shift. The top's tree of the two strongest buffers draws a little more in the
+In release 3.1.1's run (R145) no rail is over the limit: 0.52% at 1.25 times the workload, 0.75%
+in the busiest window and 1.42% in shift, each on VSS (release 3.0, R121: 0.47%, 0.70% and 1.33%;
+release 2.1, R104: 0.49%, 0.72% and 1.53%; release 2.0, R81: 0.44%, 0.68% and 1.57%; release 1.2,
+R68: 0.37%, 0.55% and 1.58%). The power is release 3.0's within 0.1 mW; the worst nodes lie in the
+spine at the die's centre, beside a buffer of the top's clock tree (``free_clock2086``), and VSS
+there drops 0.06 to 0.07 points more than VDD (release 3.0: within 0.01). The smaller die of release
+3.0 carries the same power with taps 517 um apart, and the drop stays where release 2.1's was. The top's tree of the two strongest buffers draws a little more in the
 spine, where the worst node lies. Shift comes
 closest, because every flop of both levels toggles in it and every bank clock gate is open there
 through ``scan_en``.
