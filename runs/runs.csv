@@ -139,3 +139,9 @@ R133,ceb66bc,both,release,,,,,,,"make release on a clean clone of ceb66bc with a
 R137,24ca235,dill_cfar,sign-off,0.047,0.000,0.074,0,0,158689,"whole top run with --release in the project's checkout on R130's layout and R131's views: SIGNOFF FAIL, 32 checks passed (faults 6 of 6, record 17 of 17, levels, goals), crossings failed on one path, u_config_ring.shadow_q[11] (ring_clk) to scan_out[1] in func and bist, where the stitched chain 1 ends"
 R139,ceb66bc,dill_cfar,bench,,,,,,,"make bist-timing in R133's clone: the bench's bist run with the BIST probe (four BISTs, the update now logged on the falling edge of tap_tck), BENCH PASS; its events give the BIST timing table"
 R138,af526e8,dill_cfar,sign-off,0.047,0.000,0.074,0,0,158689,"whole top run with --release in the project's checkout at af526e8 on R130's layout (DEF 759107cd, rebuilt identically in R133 and R134) and R131's views, with the partition's whole run of R132: SIGNOFF PASS, 33 checks (crossings 12 of 12 with the scan_out entry, faults 6 of 6 with the three new plants, record 17 of 17, rebuilt views equal, goals 5 of 5); mutants 27 of 30 and 19 of 20, survivors 8, 9, 23 and 90"
+R140,966ada9,dill_cfar,ECO round,0.016,0.000,0.032,0,0,,"first hold-cell list (in the working tree, not committed): all 114 cells of the 90 chains with at least 0.10 ns of flat hold slack without them, between top registers or into the queue's SRAM inputs, removed in the top's ECO round on R130's start; routed clean, but five queue SRAM pins over the 0.6 ns slew limit (bank 0 A_DIN[32] 1.23 ns, bank 1 A_DIN[25] 0.84, A_ADDR[7] 0.73, A_DIN[19] 0.69, bank 0 A_BIST_ADDR[5] 0.67); the round's own timing on the partitions' views"
+R141,fce6f50,dill_cfar,ECO round,0.049,0.000,0.075,0,0,157987,"the list keeps the cell that drives each SRAM pin: 92 cells of 74 chains removed; no router, antenna or placement violation, no slew miss; netlist equal to the RTL (make equiv-eco-dill_cfar); flat (make flat-timing): setup +0.049 ns, hold +0.075 ns in every mode, top registers 0.485 ns, with queue SRAMs 0.518 ns, hierarchy 0.659 / 0.276 ns; make hold-cells: 222 cells in 178 chains, 1.526% of the top's cell area; make timing-record: queue +0.115, top ports +0.191, partition interface +0.050 ns, other classes as R130; make flat-ports; final netlist 7,148 cells, utilization outside the partitions 36.49%; crosstalk check as R130 (route stage only); picture drawn from the GDS"
+R142,fce6f50,dill_cfar,views,,,,,,,"make views on R141's layout in the project's checkout: view check PASS at all six Liberty views, its bad inputs fail; LEF and STIL unchanged; Liberty tables move by up to 13 ps at the slow corner, 8 ps typical, 5 ps fast but one row of det_tdata[28]'s late clock to output (31 ps less); SDC port figures by 3 ps at most; scan shift simulation PASS"
+R143,1acda0e,dill_cfar,sign-off,0.047,0.000,0.074,0,0,157987,"whole top run with --release in the project's checkout on R141's layout and R142's views, with the partition's whole run of R132: SIGNOFF PASS, 33 checks (faults 6 of 6, record 17 of 17 against the record that R144 renewed during the run, committed as 1f69f3a; mutants 27 of 30 and 19 of 20 with survivors 8, 9, 23 and 90 as in R138), 54 minutes"
+R144,1acda0e,dill_cfar,sign-off,0.047,0.000,0.074,0,0,157987,"signoff --record in the project's checkout on R141's layout (--only size, placement, routing, power, slack, constrained, exceptions, record): 7 passed, 13 figures written: cell area 157,987 um2, wire 732,663 um, setup +0.046755 ns, hold +0.074286 ns, 79.0561 mW"
+R145,327c02c,both,IR,,,,,,,"make ir in the project's checkout on R141's top and the partition of R117 (DEFs a3fa24e9 and 1c9092d3), with R143's sign-off outputs: workload on the final netlists in 22.6 minutes, 14 busiest windows, flat IR: 1.25 x workload 98.8 mW VDD 0.462% VSS 0.522%; shift 263.6 mW 1.353% / 1.424%; peak window 224.2 mW 0.694% / 0.749%; limit 2%; 49 minutes"
