@@ -2,14 +2,77 @@
 Dill-CFAR release notes
 =======================
 
-Each release is built from its commit on a clean clone with an empty HOME: release 3.1 is
-af526e8 (its release run is described in its section), release 3.0 is 99aa5e1, release 2.1 is
+Each release is built from its commit on a clean clone with an empty HOME: release 3.1.1 is
+1f69f3a (R146), release 3.1 is af526e8 (its release run is described in its section), release
+3.0 is 99aa5e1, release 2.1 is
 c2851bc and release 2.0 is 7d8dccd, each with ``make release`` (R122, R103, R82); release 1.2 is
 e0b0997,
 with ``make release`` (R69); release 1.1 is 69633f9 with its change applied to a copy (``make
 eco-change-dill_cfar``, then ``make eco-signoff-dill_cfar ECO_SIGNOFF_ARGS=--release``, R53);
 release 1.0.1 is 7bb14e0, with ``make release`` (R42). What is closed and open in each release is
 in its section below; items that a later release closed say so there.
+
+Release 3.1.1
+=============
+
+Release 3.1.1 is release 3.1 with the top's hold cells that it does not need taken out by its ECO
+round, and one count of the memory BIST results corrected. The RTL, the partition's layout, the
+top's floorplan, placement and clock tree, the outline, pins, LEF and STIL are release 3.1's; the
+Liberty views and the port constraints are written again and move by a few picoseconds at most.
+Chips that integrate release 3.1 take 3.1.1 as a drop-in.
+
+What changed from 3.1:
+
+* Layout of the top (``runs/r140_hold_cell_removal.rst``): the ECO round removes 92 hold cells of
+  74 chains with at least 0.10 ns of flat hold slack without them in every mode and corner,
+  between top registers or into the queue's SRAM inputs (``scripts/hold_removal.py``,
+  ``eco/dill_cfar/hold_removal.txt``). In front of an SRAM pin the last cell of a chain stays, to
+  drive the long wire. The route stage's hold repair, on the partitions' timing views and before
+  the ECO round moved queue bank 0's clock, had left them.
+* Documents: a partition's ``bist_done`` rises on the 2,564th rising edge of ``clk`` after
+  ``bist_run`` rises, and the 2,565th edge is the first that samples it high (Dill-CFAR memory BIST
+  results, Cycles). Release 3.1's documents said 2,563 and 2,564, one edge short; the design and the
+  BIST timing table were right. The specification's TAP and BIST paragraph now points to that item.
+
+The figures that changed from 3.1, from the runs named in ``runs/runs.csv``:
+
+============================================ ================= =================
+figure                                       3.1               3.1.1
+============================================ ================= =================
+hold cells, top                              1.962%            1.526%
+hold cells, top (cells / chains)             314 / 246         222 / 178
+cells: top final                             7,240             7,148
+top cell area (um2)                          158,689           157,987
+top utilization outside the partitions       36.58%            36.49%
+routed wire, top (um)                        733,516           732,663
+flat setup / hold (ns)                       +0.050 / +0.075   +0.049 / +0.075
+queue reads / top ports flat (ns)            +0.114 / +0.188   +0.115 / +0.191
+skew top registers / with SRAMs (ns)         0.498 / 0.534     0.485 / 0.518
+skew across the hierarchy, every sink (ns)   0.661             0.659
+sign-off setup / hold, top (ns)              +0.047 / +0.074   +0.047 / +0.074
+power, top (mW)                              79.06             79.06
+============================================ ================= =================
+
+Release 3.1.1 is commit 1f69f3a. On a clean clone of it with an empty build folder and an empty
+HOME, ``make release`` rebuilt both layouts to the same DEFs as the project's checkout (partition
+1c9092d3, top 7_eco a3fa24e9) and gave SIGNOFF PASS under the release bars at both levels: the
+partition with 29 checks and the top with 32 (the lock is judged in the project's checkout, where
+the top's whole run gave 33, R143), with the equivalence, scan, planted-fault, own and flat IR
+checks passing, in 169 minutes (R146). ``make check`` on a clean clone of 8c05e50 passed 23 of 23
+steps (R147). The flat static IR of both levels, which release 3.1 had not run again, is 0.52% at
+1.25 times the workload, 0.75% in the busiest window and 1.42% in shift, against 2% (R145).
+
+Open in release 3.1.1:
+
+* The partition's domain spreads over 0.580 ns with its SRAM clock pins (target 0.55 ns, limit
+  0.6 ns met), as in release 3.0; its layout is release 3.0's.
+* The router's crosstalk warnings on ``scan_mode`` and ``ring_rst_n`` (0.73 of the supply each) stay
+  (``signoff/pending``); with ``sg13g2_buf_8`` drivers from the chip they go away (R114).
+* The directed benches run on the RTL, where the synchronizers resolve the same way every time.
+* Carried from 3.1: the partition's tree (F2), the SRAMs' minimum cycle time (T7), release-equiv,
+  the views fitted at ``sg13g2_buf_4``, netlist fault runs at zero delay, STIL read only by the
+  project's reader, the partition bench's gate-check limits, the handshake bench at zero delay
+  (U1).
 
 Release 3.1
 ===========
@@ -88,7 +151,7 @@ Open in release 3.1:
   0.6 ns met), as in release 3.0; its layout is release 3.0's.
 * The top's hold cells take 1.962% of its cell area, over finding F1's 1.6% (under the 2% limit);
   70 of them between the queue and the output stream and 40 between the magnitude input and the
-  dealer are not needed in flat timing (R130).
+  dealer are not needed in flat timing (R130). Closed in release 3.1.1 (1.526%, R141).
 * The router's crosstalk warnings on ``scan_mode`` and ``ring_rst_n`` (0.73 of the supply each) stay
   (``signoff/pending``); with ``sg13g2_buf_8`` drivers from the chip they go away (R114).
 * The directed benches run on the RTL, where the synchronizers resolve the same way every time.

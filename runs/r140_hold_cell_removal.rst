@@ -125,3 +125,14 @@ Views, sign-off and IR
 
   The limit is 2%. The power is 3.0's within 0.1 mW (98.8, 263.6 and 224.2 mW); the worst nodes
   lie in the spine at the die's centre.
+- R146: ``make release`` on a clean clone of 1f69f3a with an empty build folder and an empty HOME
+  rebuilt both layouts to the checkout's DEFs (partition 1c9092d3, top 7_eco a3fa24e9) and the
+  views equal to the committed ones, and gave SIGNOFF PASS under the release bars at both levels
+  (partition 29 checks, top 32; the lock is judged only in the project's checkout), with the
+  equivalence, scan, planted-fault, own and flat IR checks passing, in 169 minutes.
+- R147: ``make check`` on a clean clone of 8c05e50: 23 of 23 steps in 110 minutes.
+
+Not tried here: a hold margin other than 0.10 ns, and the chains into the SRAM inputs with a
+buffer of the kit in place of their last hold cell, which would count as logic rather than hold
+area; the chains on the magnitude ports, partition pins and scan ports, whose hold the flat design
+needs or which rest on the interface's budgets.

@@ -12,8 +12,9 @@ tested by a March C- BIST from the TAP, which names each failing memory. From re
 register bank of 8 flops or more that holds its value sits behind a clock gate. From release 2.1
 the status handshake to the register ring holds its rule whatever the host does with `ring_clk`
 and the resets, and the queue's reads have a tenth of a nanosecond to spare. Release 3.0 has release 2.1's function
-and pins in a die 7.3% smaller, and release 3.1 mends three faults of its TAP and register ring
-that showed at the ports. The design is
+and pins in a die 7.3% smaller, release 3.1 mends three faults of its TAP and register ring
+that showed at the ports, and release 3.1.1 takes out of 3.1's top the hold cells that it does not
+need. The design is
 specified in `doc/spec.rst`, its ports and registers in `doc/interface.rst`, its floorplan and
 clocks in `doc/floorplan.rst`, its clock gating and power in `doc/power.rst`, what the chip
 needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.rst`,
@@ -21,27 +22,33 @@ needs to integrate it in `doc/integration.rst`, and its results in `doc/timing.r
 
 ![Routed top level: four partitions around the spine, queue SRAMs at the east end, spare clusters in red, clock gates in magenta](doc/images/dill_cfar_routed.png)
 
-The picture is drawn from the final GDS of release 3.1's top (run R130) by `scripts/gds_picture.py`.
+The picture is drawn from the final GDS of release 3.1.1's top (run R141) by `scripts/gds_picture.py`.
 
-**Status: release 3.1, commit af526e8.** Release 3.1 is release 3.0 with three faults of the
-top's RTL mended: MBIST_CTRL's update stage now acts on the falling edge of `tap_tck` in
-Update-DR, so a BIST starts with `tap_tck` stopped in Run-Test/Idle; Test-Logic-Reset reached by
-TMS now drops the request and result as `tap_trst_n` does; and an update on the third or fourth
-`ring_clk` edge after a ring reset is committed. Each has a directed run in a bench of its own
-that fails on release 3.0 and passes on 3.1 (`make tap-bench`, `make ring-bench` and their bad
-inputs, R125), and the flat check now judges the skew across the hierarchy on every sink, SRAM
-clock pins included. The partition is release 3.0's; the top was laid out once more in release
-3.0's outline and pins, and its ECO round brought three clock branches to their aims
-(`runs/r124_tap_ring_mend.rst`). On a clean clone of ceb66bc with an empty build folder and an
-empty HOME, `make release` (R133) rebuilt both layouts to the same DEFs (partition 1c9092d3, top
-7_eco 759107cd) and gave the partition SIGNOFF PASS under the release bars (29 checks). The top's
-whole run on these layouts in the project's checkout (R137) then failed one item, a crossing from a
-ring register to a scan output at the end of a stitched chain, so the clone's top run was stopped.
-With that crossing listed (af526e8), the top's whole run under the release bars in the project's
-checkout, on the same layouts and views, gave SIGNOFF PASS with 33 checks (R138). A `make release` on a clean clone
-of af526e8 has not been run. `signoff lock` passes in the project's checkout. The figures below come
-from runs at af526e8 and the commits before it; later commits change documents and the run table
-only.
+**Status: release 3.1.1, commit 1f69f3a.** Release 3.1.1 is release 3.1 with the top's hold cells
+that it does not need taken out: its ECO round removes 92 hold cells with at least 0.10 ns of flat
+hold slack without them in every mode and corner, and the top's hold cells fall from 1.962% to
+1.526% of its cell area, under finding F1's 1.6% (R141, `runs/r140_hold_cell_removal.rst`). The
+RTL, the partition, and the top's floorplan, placement and clock tree are release 3.1's; flat hold
+stays at +0.075 ns. The memory BIST results now give a partition's `bist_done` count right (the
+2,564th edge after `bist_run`; release 3.1's documents said 2,563). In the project's checkout the
+top's whole run under the release bars on the new layout and views gave SIGNOFF PASS with 33
+checks (R143), after `signoff --record` renewed its figures (R144). On a clean clone of 1f69f3a
+with an empty build folder and an empty HOME, `make release` (R146) rebuilt both layouts to the
+same DEFs (partition 1c9092d3, top 7_eco a3fa24e9) and gave SIGNOFF PASS under the release bars at
+both levels (partition 29 checks, top 32; the lock is judged in the project's checkout only), with
+the equivalence, scan, planted-fault, own and flat IR checks passing, in 169 minutes. `make check`
+on a clean clone of 8c05e50 passed 23 of 23 steps (R147). `signoff lock`
+passes in the project's checkout. The figures below come from runs at 1f69f3a and the commits
+before it, and from the flat IR run at 327c02c (R145); the commits after 1f69f3a change
+documents, pictures, result tables and the run table only.
+
+Release 3.1 is commit af526e8: release 3.0 with three faults of the top's RTL mended (MBIST_CTRL's
+update stage on the falling edge of `tap_tck` in Update-DR, Test-Logic-Reset by TMS dropping the
+request and result, an update on the third or fourth `ring_clk` edge after a ring reset
+committed), each with a directed bench run that fails on release 3.0 (R125), and the top laid out
+once more with an ECO round on three clock branches (`runs/r124_tap_ring_mend.rst`). `make
+release` on a clean clone of ceb66bc rebuilt its layouts and gave the partition SIGNOFF PASS
+(R133); the top's whole run in the checkout at af526e8 gave SIGNOFF PASS with 33 checks (R138).
 
 Building the earlier releases:
 
@@ -64,35 +71,44 @@ Building the earlier releases:
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, made at the commits given there, on release
-3.1's final layouts (the partition of R115, rebuilt unchanged, and the top of R130). Release 3.0's,
-2.1's, 2.0's and 1.2's figures are in `doc/release_notes.rst`.
+3.1.1's final layouts (the partition of R115, rebuilt unchanged, and the top of R141). Release 3.1's,
+3.0's, 2.1's, 2.0's and 1.2's figures are in `doc/release_notes.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period | 5.714 ns in func and bist (project goal since release 2.0), 10 ns in capture, 40 ns shift slots | 5.714 ns, period goal PASS at both levels | R133, R138 |
-| setup at the slow corner, four modes | not negative | sign-off: partition +0.250 ns, top +0.047 ns; flat, both levels: +0.050 ns (a lockup latch, partition interface class); queue reads +0.114 ns (target +0.10); line-buffer reads +0.240 ns (target +0.10); top ports +0.188 ns; clock-gate enables +0.457 ns | R133, R138, R130 |
-| hold at both corners, four modes | not negative | sign-off: partition +0.127 ns, top +0.074 ns; flat: +0.075 ns; clock-gate enables +0.298 ns | R133, R138, R130 |
-| power and energy on the workload | project goals: partition 34.2 mW, top 147.8 mW | partition 17.76 mW, top 79.06 mW (3.0: 17.76 and 78.94 mW); energy a frame 33.25 uJ in a partition and 148.02 uJ for the top (3.0: 33.25 and 147.80 uJ) | R132 |
-| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R138 |
-| skew per domain | 0.6 ns, gated branches included; release 2.1's targets with the SRAM clock pins 0.55 ns | top registers 0.498 ns, 0.534 ns with the queue SRAMs; partition registers 0.115 ns, 0.580 ns with its SRAMs (over the 0.55 ns target, inside 0.6 ns) | R130 |
-| skew across the hierarchy | 0.8 ns | 0.661 ns at the slow corner over every sink, the SRAM clock pins of both levels included (registers alone 0.498 ns); release 3.0: 0.758 ns | R130, R124 |
-| hold buffers | under 2% of cell area; top 1.6% or less (finding F1) | partition 0.649%, top 1.962% (over the 1.6% target, under 2%; 3.0: 1.993%) | R130 |
-| static IR drop | 2% at 1.25 times the workload's power, and in shift with every flop toggling | flat, both levels, on release 3.0's layouts: VDD 0.474% and VSS 0.471% at 1.25 times the workload; shift with every flop toggling and every gate open: 1.331% and 1.318%; busiest 20-cycle window: 0.690% and 0.698%. Not run again on release 3.1's top (listed open); sign-off's own IR check passes at both levels | R121, R133, R138 |
-| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 566; top segments 194 to 195 with 4 lockup latches in each chain; shift simulation from the STIL file PASS | R134, R131 |
-| utilization | 62% at freeze | partition 61.99% at the floorplan, 69.1% final; top outside the partitions 36.58% final (3.0: 36.44%) | R130 |
-| outline and pins | 1.2:1; project goal of release 3.0: die at most 5,700,000 um2 | die 2585.28 x 2154.60 um, 5,570,244 um2, ratio 1.1999; partition 1257.12 x 907.20 um; die-area goals PASS at both levels; pins, pin order and taps as in release 3.0 | R138 |
-| cells | estimates: partition 28,000, top 15,000, 127,000 in all | synthesized: partition 25,816, top 4,285; placed 29,059 and 5,814, final 32,802 and 7,240 (3.0: top 4,271 / 5,791 / 7,105) | R130 |
+| period | 5.714 ns in func and bist (project goal since release 2.0), 10 ns in capture, 40 ns shift slots | 5.714 ns, period goal PASS at both levels | R133, R143 |
+| setup at the slow corner, four modes | not negative | sign-off: partition +0.250 ns, top +0.047 ns; flat, both levels: +0.049 ns (a lockup latch, partition interface class); queue reads +0.115 ns (target +0.10); line-buffer reads +0.240 ns (target +0.10); top ports +0.191 ns; clock-gate enables +0.457 ns | R133, R143, R141 |
+| hold at both corners, four modes | not negative | sign-off: partition +0.127 ns, top +0.074 ns; flat: +0.075 ns; clock-gate enables +0.296 ns | R133, R143, R141 |
+| power and energy on the workload | project goals: partition 34.2 mW, top 147.8 mW | partition 17.76 mW, top 79.06 mW (3.0: 17.76 and 78.94 mW); energy a frame 33.25 uJ in a partition and 148.02 uJ for the top (3.0: 33.25 and 147.80 uJ) | R132, R144 |
+| throughput | 328,000 cycles a frame at most | 327,680 (bench `workload`, LANES = 4); sign-off goal PASS | R143 |
+| skew per domain | 0.6 ns, gated branches included; release 2.1's targets with the SRAM clock pins 0.55 ns | top registers 0.485 ns, 0.518 ns with the queue SRAMs; partition registers 0.115 ns, 0.580 ns with its SRAMs (over the 0.55 ns target, inside 0.6 ns) | R141 |
+| skew across the hierarchy | 0.8 ns | 0.659 ns at the slow corner over every sink, the SRAM clock pins of both levels included (registers alone 0.485 ns); release 3.1: 0.661 ns, release 3.0: 0.758 ns | R141, R130, R124 |
+| hold buffers | under 2% of cell area; top 1.6% or less (finding F1) | partition 0.649%, top 1.526% (3.1: 1.962%, 3.0: 1.993%) | R141 |
+| static IR drop | 2% at 1.25 times the workload's power, and in shift with every flop toggling | flat, both levels, on release 3.1.1's layouts: VDD 0.462% and VSS 0.522% at 1.25 times the workload (98.8 mW); shift with every flop toggling and every gate open: 1.353% and 1.424%; busiest 20-cycle window: 0.694% and 0.749% (release 3.0: 0.474 / 0.471%, 1.331 / 1.318%, 0.690 / 0.698%, R121); sign-off's own IR check passes at both levels | R145, R133, R143 |
+| scan | 8 chains a level, balanced within 5%, lockup latches | partition 8 x 566; top segments 194 to 195 with 4 lockup latches in each chain; shift simulation from the STIL file PASS | R134, R142 |
+| utilization | 62% at freeze | partition 61.99% at the floorplan, 69.1% final; top outside the partitions 36.49% final (3.1: 36.58%, 3.0: 36.44%) | R141 |
+| outline and pins | 1.2:1; project goal of release 3.0: die at most 5,700,000 um2 | die 2585.28 x 2154.60 um, 5,570,244 um2, ratio 1.1999; partition 1257.12 x 907.20 um; die-area goals PASS at both levels; pins, pin order and taps as in release 3.0 | R143 |
+| cells | estimates: partition 28,000, top 15,000, 127,000 in all | synthesized: partition 25,816, top 4,285; placed 29,059 and 5,814, final 32,802 and 7,148 (3.1: top final 7,240; 3.0: 4,271 / 5,791 / 7,105) | R130, R141 |
 | spare cells | about 1% of the standard-cell area | partition 36 clusters (1.04%); top 9 clusters (72 cells, 0.96%) | R130 |
-| routed wire | | partition 1,860,585 um, top 733,516 um (3.0: 733,375 um) | R132 |
-| BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass; a BIST written with `tap_tck` then stopped starts, and a TAP reset by TMS drops its result (directed TAP bench) | R134, R125 |
+| routed wire | | partition 1,860,585 um, top 732,663 um (3.1: 733,516 um, 3.0: 733,375 um) | R132, R144 |
+| BIST | every SRAM tested, result per memory | 27 planted-fault runs on the RTL and 5 on the routed netlists pass; a BIST written with `tap_tck` then stopped starts, and a TAP reset by TMS drops its result (directed TAP bench) | R134, R146, R125 |
 | configuration after a ring reset | an update on the edges from which the ring acts is taken | 20 of 20 updates committed at 5.714, 8 and 10 ns, edges 3 to 5 (directed ring bench); release 3.0: 12 of 20 missed at 5.714 ns | R125 |
-| router violations, antennas, crosstalk | none | 0 and 0 at both levels; the router's crosstalk warnings stay on `scan_mode` (0.73 of the supply) and `ring_rst_n` (0.73) (listed, `signoff/pending`) | R130 |
-| sign-off | SIGNOFF PASS at both levels | partition 29 checks under the release bars on a clean clone of ceb66bc; top 33 checks under the release bars in the project's checkout at af526e8, on the same layouts (a clean-clone release run of af526e8 not made) | R133, R138 |
+| router violations, antennas, crosstalk | none | 0 and 0 at both levels; the router's crosstalk warnings stay on `scan_mode` (0.73 of the supply) and `ring_rst_n` (0.73) (listed, `signoff/pending`) | R130, R141 |
+| sign-off | SIGNOFF PASS at both levels | `make release` on a clean clone of 1f69f3a: partition 29 checks, top 32 checks under the release bars; top 33 checks with the lock in the project's checkout | R146, R143 |
 
 ## Closed and open
 
 Closed, each with its run or check:
 
+- Finding F1, the top's hold cells at 1.6% of its cell area or less: 1.526% in release 3.1.1
+  (R141; 3.1: 1.962%). The top's ECO round removes the 92 hold cells of 74 chains that keep at
+  least 0.10 ns of flat hold slack without them in every mode and corner, between top registers or
+  into the queue's SRAM inputs; at an SRAM pin the last cell stays to drive the long wire, since
+  without it five SRAM pins broke the slew limit (R140). Flat hold stays at +0.075 ns and
+  sign-off's at +0.074 ns (`runs/r140_hold_cell_removal.rst`).
+- The flat static IR of both levels on release 3.1.1's layouts (`make ir`, R145; release 3.1 had
+  kept release 3.0's figures): 0.52% at 1.25 times the workload, 0.75% in the busiest window and
+  1.42% in shift, each on VSS, against 2% (`doc/ir.rst`).
 - Release 3.1's three mends of the top (R125, `runs/r124_tap_ring_mend.rst`): MBIST_CTRL's update
   stage on the falling edge of `tap_tck` in Update-DR (a BIST written with `tap_tck` then stopped
   starts, and `mag_tready` falls 4 core cycles after that edge), Test-Logic-Reset by TMS clearing
@@ -124,9 +140,9 @@ Closed, each with its run or check:
   (`make handshake-bench`, 611 scenarios of stopped clocks and resets in every order) passes on
   release 2.1's RTL and fails on release 2.0's with 104 words that answer a request from before a
   core reset (`make handshake-bench-bad`), and each of its eight planted faults fails it (R98).
-- The queue's reads (finding G1 of release 2.0): +0.114 ns flat at the slow corner in func and
-  bist in release 3.1 (3.0: +0.122 ns, 2.1: +0.150 and +0.145 ns, 2.0: +0.016 ns), with the top
-  domain's spread with its SRAM clock pins at 0.534 ns (target 0.55 ns), from a faster-setup capture register, the
+- The queue's reads (finding G1 of release 2.0): +0.115 ns flat at the slow corner in func and
+  bist in release 3.1.1 (3.1: +0.114 ns, 3.0: +0.122 ns, 2.1: +0.150 and +0.145 ns, 2.0: +0.016 ns),
+  with the top domain's spread with its SRAM clock pins at 0.518 ns (target 0.55 ns), from a faster-setup capture register, the
   top's tree of the strongest buffers and the read registers' clock aimed at their SRAM's and
   checked on the extracted wires, and in release 3.1 bank 0's clock branch resized by the ECO
   round (`runs/r96_release_2_1_layout.rst`, `runs/r110_release_3_0_layout.rst`,
@@ -144,15 +160,17 @@ Closed, each with its run or check:
   top 27 of 30 and 19 of 20, R134); the survivors are explained in `runs/mutants.rst`.
 - The timing record of release 1.2's layouts at 5.714 ns (R72), on release 2.0's (R77), on
   release 2.1's (R97), on release 3.0's (R115) and on release 3.1's (R130): every class meets;
-  in 3.1 the partition interface is the tightest at +0.050 ns, at a lockup latch (3.0: +0.011 ns). The top's hold cells by path (R73, `make hold-cells`): 1.965% of the top's cell
+  in 3.1 the partition interface is the tightest at +0.050 ns, at a lockup latch (3.0: +0.011 ns),
+  and so in 3.1.1 (R141). The top's hold cells by path (R73, `make hold-cells`): 1.965% of the top's cell
   area in release 1.2, 1.321% in release 2.0, after hold repair moved to the extracted routes
-  (finding F1), and 1.402% in release 2.1 (R97).
+  (finding F1), 1.402% in release 2.1 (R97), 1.962% in 3.1 (R130) and 1.526% in 3.1.1 (R141).
 - Both levels laid out anew at 5.714 ns for release 2.0 (`runs/r75_release_2_0_layout.rst`), the
   top again for release 2.1 with release 2.0's partition, outline and pins
   (`runs/r96_release_2_1_layout.rst`), and both levels again for release 3.0 in its new outline
   (`runs/r110_release_3_0_layout.rst`), each change with its gain, and one ECO round on each routed
   top with no edit; the top of release 3.1 once more with the mended RTL, with an ECO round of six
-  edits to three clock branches (`runs/r124_tap_ring_mend.rst`); whole sign-off at both levels with
+  edits to three clock branches (`runs/r124_tap_ring_mend.rst`), to which release 3.1.1 adds the
+  removal of 92 hold cells (`runs/r140_hold_cell_removal.rst`); whole sign-off at both levels with
   the record of their figures.
 - Equivalence of the synthesized, routed and ECO netlists with the RTL, at both levels (R97), the
   read registers' new cell with set and reset held high included (review U10).
@@ -161,10 +179,13 @@ Closed, each with its run or check:
   skew, the flat static IR in func, shift and the busiest window, and the LEF against release
   2.1's on the moved outline, which lists each pin's old and new place and the pins whose
   antenna figures moved (R97, R100, R104, R117).
-- Hand-off views of release 3.1 (`make views`, committed in `views/dill_cfar/`): LEF of release
+- Hand-off views of release 3.1.1 (`make views`, committed in `views/dill_cfar/`): LEF of release
   3.0's outline with every pin on its edge in release 2.1's order; Liberty by mode at three corners
   with no arc asking less than the flat design needs; stand-alone SDC by mode and corner; STIL
-  chain definitions (R131).
+  chain definitions (R142; LEF and STIL as in 3.1, R131). Each corner's Liberty view, of the top and
+  of the partition, is written in a timing session of that corner alone, so the fast views carry
+  the fast corner's delays (the partition's `bist_done`, clock to output at the tables' least slew
+  and load: 0.98 ns fast, 2.30 ns slow).
 - Release 1.2's LEF against 1.1's: its antenna figures of 59 of 119 pins, a listed miss in release
   1.2, is no longer a target, because the chip runs its antenna check with the new LEF (Dill-CFAR
   integration notes, Moving from release 1.2); the figure stays in release 1.2's notes.
@@ -196,19 +217,14 @@ Open:
   register deciding a capture changes between `ring_clk` edges rests on the RTL's structure
   (review U1). Without the core-reset term in the ring's capture condition no shown word breaks a
   rule; the term only keeps capture and acknowledge on one edge, which the bench checks (U15).
-- The top's hold cells take 1.962% of its cell area in release 3.1 (R130), under the 2% limit but
-  over the 1.6% that finding F1 set for the top (3.0: 1.993%, 2.1: 1.402%). By path (`make
-  hold-cells`, R130), 70 of them between the queue and the output stream and 40 between the
-  magnitude input and the dealer (0.52% of the area) are not needed in flat timing (+0.082 ns
-  without either group); the top's hold repair works on the partitions' timing views and before
-  the ECO round, not on the flat design. Not mended in this release.
 - The router warns of crosstalk on `scan_mode` (0.73 of the supply) and `ring_rst_n` (0.73) ahead
   of reset pins (review U13 and V7): `make crosstalk-check` fails and stands in `signoff/pending`,
   outside the landing checks, whose bad inputs it passes. Four attempts (three, two and five times
   the least spacing, and the quiet nets on their own layers) cut the extracted coupling from 36 fF
   to 18 fF and, on layers of their own, under 1 fF, and left the warning; the plain channel holds
   no buffer, and with `sg13g2_buf_8` drivers from the chip the warning goes away (R110 to R114).
-  Release 3.1's top has the same warnings (R130). Sign-off's electrical check passes.
+  Release 3.1's top has the same warnings (R130), and so has 3.1.1's, whose ECO round adds none
+  (R141). Sign-off's electrical check passes.
 - Sign-off's own mutant check counts top mutant 8 (the ring's held toggle event stuck at 0) as a
   survivor, because the locked bench makes no update right after a ring reset; the ring reset
   bench catches it (R135). It still counts top mutants 9 and 90 (the partition's March engine) as
@@ -216,9 +232,6 @@ Open:
   the project's planted-fault runs catch both. Top mutant 23 (a lockup latch's enable) survives
   because the bench never shifts the stitched chains, which the scan shift simulation covers (R100).
   Other survivors are explained in `runs/mutants.rst`.
-- The flat static IR (`make ir`, `make flat-ir`) was not run again on release 3.1's top; its
-  figures are release 3.0's (R121). The top changed by a few clock buffers and 135 cells, and
-  sign-off's own IR check passes at both levels (R133, R138).
 - The directed TAP and ring reset benches run on the RTL, where a synchronizer always resolves the
   same way, so a release or request that misses the first edge's setup is not exercised; the
   specification's bounds count that edge (R125).
@@ -250,11 +263,9 @@ routed netlists, the top's ECO round with its equivalence, the views' port check
 sign-off on both placed levels, the floorplan, stage-timing and scan checks, and the own checks of
 hold area, TopMetal2 spacing, flat timing with the clock gates' checks, the LEF against release
 2.1's on the moved outline and the bad inputs of the crosstalk check, and prints a tally.
-On a clean clone of ceb66bc with an empty HOME it passed 22 of its 23 steps (R134): the lockstep
-with release 2.0 failed on the mended TAP's intended differences at the ports (an earlier
-`mag_tready` in `bist`, a TMS reset that drops the request in `reset_tap`), which 24ca235 mended by
-giving both copies the top's TAP; the lockstep and its bad input then passed in the project's
-checkout (R136). The later commits change documents, the run table and the sign-off record only.
+On a clean clone of 8c05e50 with an empty HOME it passed 23 of its 23 steps in 110 minutes (R147;
+bench 2,819 s with mutants, layout 598 s, own checks 590 s). The later commits change documents and
+the run table only.
 
 Other targets:
 
