@@ -236,7 +236,7 @@ Open in release 3.0:
   partition.
 * The top's hold cells take 1.993% of its cell area, over finding F1's 1.6% (under the 2% limit);
   140 of them, between the partitions' pins and the hit collector, are not needed in flat timing
-  (R123).
+  (R123). Closed in release 3.1.1 (1.526%, R141).
 * Carried from 2.1: the SRAMs' minimum cycle time (T7), release-equiv, the views fitted at
   ``sg13g2_buf_4``, netlist fault runs at zero delay, STIL read only by the project's reader, the
   partition bench's gate-check limits, the handshake bench at zero delay (U1).
