@@ -109,6 +109,10 @@ Closed, each with its run or check:
 - The flat static IR of both levels on release 3.1.1's layouts (`make ir`, R145; release 3.1 had
   kept release 3.0's figures): 0.52% at 1.25 times the workload, 0.75% in the busiest window and
   1.42% in shift, each on VSS, against 2% (`doc/ir.rst`).
+- A partition's `bist_done` count in Dill-CFAR memory BIST results, Cycles: it rises on the
+  2,564th rising edge of `clk` after `bist_run` rises and is first sampled high on the 2,565th,
+  as the BIST timing table measures (R139); release 3.1's documents were one edge short. The
+  specification's TAP and BIST paragraph points to that item (documents only).
 - Release 3.1's three mends of the top (R125, `runs/r124_tap_ring_mend.rst`): MBIST_CTRL's update
   stage on the falling edge of `tap_tck` in Update-DR (a BIST written with `tap_tck` then stopped
   starts, and `mag_tready` falls 4 core cycles after that edge), Test-Logic-Reset by TMS clearing
@@ -118,7 +122,8 @@ Closed, each with its run or check:
   `make ring-bench-bad`), and the three deliberate-fault patches that bring each fault back are
   caught by them and planted by the top's sign-off.
 - The flat check's skew item across the hierarchy takes every sink, the SRAM clock pins of both
-  levels included: 0.661 ns in release 3.1 (R130) and 0.758 ns on release 3.0's layouts (R124),
+  levels included: 0.659 ns in release 3.1.1 (R141), 0.661 ns in 3.1 (R130) and 0.758 ns on
+  release 3.0's layouts (R124),
   against 0.8 ns; a bad input with one line-buffer SRAM clocked late fails it.
 - Specification, interface, floorplan, integration notes and the review table, with the reviews
   of the per-memory BIST result (B1 to B6), status bit 23 (Q1 to Q11), the clock-gating plan
